@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+THREADS ?= 8
+export TMPDIR := /tmp
+
+LEVELS := qos_part surat_qos
+
+.PHONY: help ci bench mutants coverage early model signoff
+
+help:
+	@echo "make ci        what CI runs: lock, design, bench and mutants of both levels, the partition"
+	@echo "               through global placement, early sign-off and the floorplan check"
+	@echo "make bench     lock, design and bench of both levels"
+	@echo "make model     Murphi models of the share protocol and the tag pipeline"
+	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
+
+# FUNCTION
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench-$$level || exit 1; \
+	done
+
+mutants:
+	signoff run signoff/surat_qos.toml -j $(THREADS) --only mutants --out build/signoff/mutants-surat_qos
+
+coverage:
+	signoff run signoff/surat_qos.toml -j $(THREADS) --only coverage --out build/signoff/coverage-surat_qos
+
+model:
+	bash model/murphi/run.sh
+
+-include flow/flow.mk

@@ -1,0 +1,100 @@
+{
+ "top": "surat_qos",
+ "files": [
+  "rtl/qos_ar_in.v",
+  "rtl/qos_bist.v",
+  "rtl/qos_icg.v",
+  "rtl/qos_part.v",
+  "rtl/qos_queue.v",
+  "rtl/qos_ram_256x32.v",
+  "rtl/qos_ram_64x256.v",
+  "rtl/qos_regs.v",
+  "rtl/qos_retbuf.v",
+  "rtl/qos_rf_128x64.v",
+  "rtl/qos_rout.v",
+  "rtl/qos_rx.v",
+  "rtl/qos_sched.v",
+  "rtl/qos_share.v",
+  "rtl/qos_stat.v",
+  "rtl/qos_sync.v",
+  "rtl/qos_tags.v",
+  "rtl/qos_tx.v",
+  "rtl/sq_broker.v",
+  "rtl/sq_cfg.v",
+  "rtl/sq_noc_slice.v",
+  "rtl/sq_reset.v",
+  "rtl/sq_ring.v",
+  "rtl/sq_stats.v",
+  "rtl/surat_qos.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "lclk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "rclk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  }
+ ],
+ "reset": {
+  "port": "lrst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rrst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "surat_qos_tb",
+  "files": [
+   "tb/surat_qos_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "plusargs": [
+   "+test=workload",
+   "+test=ooo",
+   "+test=order",
+   "+test=config",
+   "+test=caps",
+   "+test=small_caps",
+   "+test=lclk_reset",
+   "+test=rclk_reset",
+   "+test=errors",
+   "+test=bist",
+   "+test=map",
+   "+test=latency"
+  ]
+ },
+ "model": "model/surat_qos_ref.sv",
+ "macros": [
+  "qos_part",
+  "fakeram7_256x32"
+ ],
+ "flow": {
+  "config": "flow/surat_qos/config.mk",
+  "sdc": [
+   "flow/sdc/surat_qos.func.sdc",
+   "flow/sdc/surat_qos.shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_read_gbps",
+  "claimed": null
+ },
+ "spec": "doc/spec.rst",
+ "platform": "asap7",
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete
+cases through it. A second set of cases was found later by reading the plan. Each case below held
+for the plan as first written, and the plan was changed as stated. The last column names the test
+or run that covers it. Runs are those of the top-level testbench (``+test=NAME``) unless stated.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The broker lowers P0's share from 512 to 256 bytes. P0 applies it two cycles later and
+       issues two 64-byte reads under the old share meanwhile, reaching 320 bytes, while the broker
+       acts on an older report of 192 bytes and grants P1 768 bytes: 1,088 bytes against a cap of
+       1,024.
+     - high
+     - Each grant toggles a per-tenant sequence bit, reports echo the bit of the applied share,
+       and freed headroom is re-granted only on a report with the new bit and outstanding bytes
+       at or under the new share.
+     - Murphi model ``share.m``; chip-wide cap checked every cycle in ``caps``
+   * - 2
+     - With bank ``{tag[0], beat}``, 32-byte reads use only banks 0 and 2, and the RX write and
+       the R read of a stored beat meet on one single-port bank about half the time, so R loses
+       cycles.
+     - high
+     - Bank ``{tag[1]^beat, tag[0]}`` and entry ``{tag[6:2], beat}``. Reads win conflicts, a
+       two-entry holding buffer keeps the losing write, and in-order beats bypass the banks.
+     - ``ooo``; ``read_gbps`` of ``workload``
+   * - 3
+     - One read port on the tag context, read for every arriving beat, is busy every cycle at
+       peak, so a stored beat never gets its RID and the buffer fills.
+     - high
+     - The context is read for beats that enter the R stage only. The bypass is decided from the
+       order-list heads in flops.
+     - ``ooo`` with R stalls; Murphi model ``tagpipe.m``
+   * - 4
+     - Software polls statistics on all four modules. Configuration packets cost no link credit,
+       so four a cycle reach the decoder, which takes one, and a lost packet never frees its tag.
+     - high
+     - Two configuration credits per partition; the request carries the tag, and the response
+       waits in a slot in flops until its tag heads the tenant's order list.
+     - ``config``
+   * - 5
+     - The remote die grants its initial credits as soon as ``lrst_n`` rises, while the partition
+       is still in its reset pipeline, and the credits are lost.
+     - high
+     - ``ucie{k}_rx_ready`` rises only when the partition is out of reset and BIST, and the
+       remote die grants credits and returns beats only while it is high.
+     - ``lclk_reset``, whose remote model obeys ``ucie{k}_rx_ready``
+   * - 6
+     - Read A (ID 0x14) waits in tenant 3, a map write moves source 5 to tenant 7, and read B (ID
+       0x14) overtakes A.
+     - high
+     - A map write is refused while the source has any request queued or outstanding (see case
+       S3 below).
+     - ``map`` under the same-ID order checker
+   * - 7
+     - A cap of 128 bytes split four ways gives 32-byte shares, a 64-byte read never fits, the
+       queue fills, AR stalls, and the packet that would raise the cap cannot enter.
+     - high
+     - Shares are at least 64 bytes, a chip-wide cap below 256 bytes is refused with SLVERR, and
+       the specification states that a full tenant queue stalls AR for the module.
+     - ``small_caps``
+   * - 8
+     - ``bist_start`` rises with 100 tags outstanding, March C- overwrites returns, BIST fails on
+       good macros and the queues point at zeroed entries.
+     - medium
+     - BIST starts only while idle after reset, holds the functional logic in reset, and needs an
+       lclk reset after ``bist_done``.
+     - ``bist``, on RTL and on the final netlist
+   * - 9
+     - Two tenants, a 32-byte quantum and 32-byte reads: every third cycle neither fits its
+       deficit and the round refills without an issue, so two reads issue in three cycles.
+     - medium
+     - The refill happens in the pick cycle, selected by an OR of "any fits without refill".
+     - ``order`` (two-tenant part); ``read_gbps``
+   * - 10
+     - All partitions leave reset together and send the same counter index in each frame, so all
+       four updates go to one statistics macro.
+     - medium
+     - Partition k is pulled in slot 2k, and the macro is ``counter[1] ^ partition[0]``.
+     - ``config`` statistics comparison
+   * - 11
+     - The statistics macros fill a 50 um strip, and the 513-bit ring band cannot pass over
+       them, since M6 over a macro has at most 492 usable tracks.
+     - high
+     - An 80 um strip, macros in its north half and a ring band of about 27 um in its south half.
+     - top global route without overflow in the strip; layout picture
+   * - 12
+     - A top register on the adapter ports adds a cycle each way, and tag reuse becomes 8 cycles.
+     - medium
+     - Adapter pins go straight to the partition's RX and TX registers.
+     - ``latency`` assertions at the pins
+   * - 13
+     - About 6,200 flops, 3,000 to 5,000 hold buffers and tree growth give 4,200 to 5,000 um2 of
+       cells, so a 20,000 um2 core misses 53% utilization.
+     - medium
+     - Plan the core at about 22,200 um2 and hang the macros' clock pins on the register tree.
+     - first synthesis and placement of ``qos_part`` (run records)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Four tenants rotate 32-byte reads, so tenant 0 holds tags 0, 4, 8 and so on, all in bank
+       0. Tag 0 returns late and bypasses, R then reads tags 4, 8 and 12 in successive cycles
+       while tags 32, 36 and 40 arrive for bank 0. Two writes fill the holding buffer, and the
+       third beat is lost because RX has no ready.
+     - high
+     - When the holding buffer is full, the R stage may not read the bank of its oldest entry in
+       that cycle, so the entry retires. R may serve another tenant from another bank.
+     - Murphi model ``tagpipe.m`` (overflow is an error); ``ooo`` (holding-buffer case)
+   * - S2
+     - Two configuration packets of tenant 2 wait behind a slow read. Their responses return
+       both credits on arrival and wait in the two slots, so a third packet issues and its
+       response finds no slot; its tag never completes and AR stalls.
+     - high
+     - A configuration credit returns when the R stage takes the response out of its slot.
+     - ``config`` (packets behind a slow read)
+   * - S3
+     - Sources 4 and 9 map to tenant 3. A packet from source 4 moves source 9 while a read of
+       source 9 is queued behind it. The write waits for that read, the read waits behind the
+       packet's response, and the response waits for the write. A source that remaps itself
+       hangs alone.
+     - high
+     - A map write never waits: it is refused with SLVERR while the source has any request
+       queued or outstanding, the writing packet included.
+     - ``map``
+   * - S4
+     - A tenant held at a 64-byte share collects deficit at every refill, and once its share is
+       raised it wins every pick for thousands of cycles. Under the other reading, its unspent
+       deficit blocks the refill and the link idles.
+     - medium
+     - The refill happens only in a cycle that picks, adds the quantum only to tenants whose head
+       fits its tag cap and share, and the deficit is bounded.
+     - ``caps`` (a share raised after a long hold)
+   * - S5
+     - The adapter pins' budgets are timed from the partition's clock pin, while the top's tree
+       adds its own latency before it, so RX inputs miss hold and TX outputs lose that latency.
+     - high
+     - Port budgets at both levels count from the mean clock arrival at the registers, and the
+       top's tree balances the partitions' clock pins early by their own insertion delay, so a
+       partition's registers see the clock when the top's registers do.
+     - flat timing across both levels (own script) at SS and FF
+   * - S6
+     - Tenants A and B return 64-byte reads as A0, B0, A1, B1. With the context read only on a
+       read's first beat, A1 leaves with B's RID and releases B's bytes.
+     - high
+     - The tag context is read for every beat that enters the R stage, and the specification
+       states that beats of different tenants may interleave.
+     - ``ooo`` (interleaved returns); Murphi model ``tagpipe.m``

@@ -1,0 +1,187 @@
+Reference model
+===============
+
+``surat_qos_ref`` is a behavioural, cycle-based model of the whole top: four partitions, the
+configuration decoder, the broker, the statistics and the ring. It has exactly the ports of
+``surat_qos`` and the same ``TENANTS`` parameter, so the testbench can run against either. It is
+written from :doc:`interface` and :doc:`partition` alone and is the executable form of the
+interface. The testbench is debugged against it before the RTL exists, and the RTL is later
+compared with it in behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/surat_qos_ref.sv``
+     - module ``surat_qos_ref``: port bundles, reset pipelines, BIST, configuration decoder,
+       register map, broker and ring
+   * - ``model/qos_part_ref_pkg.sv``
+     - package ``qos_part_ref_pkg`` with class ``qos_part_ref``, one partition stepped once per
+       ``lclk`` cycle
+
+The model builds with Verilator 5 (``--binary --timing``) and uses classes, queues and no DPI.
+The testbench runs against it when ``QOS_DUT`` is defined as ``surat_qos_ref``.
+
+Structure
+---------
+
+Everything in the lclk domain happens in one ``always`` block. In each cycle the block applies
+the releases that fall due, updates the broker, steps the four partitions in module order and
+then lets the configuration decoder execute one packet. Outputs are computed at the end of the
+cycle and reach the pins on the next edge, so the pins behave as registered outputs. The ring is
+a separate ``always`` block on ``rclk`` and shares no state with the rest.
+
+A partition step does the following, in this order:
+
+- takes the R beat if ``noc_r_ready`` is high;
+- checks an RX beat against the drop rules and stores it by tag;
+- lets the R stage move one beat to the R output path;
+- picks one request by deficit round-robin and issues it;
+- accepts an AR and queues it with its tenant;
+- counts the link credit from the previous cycle and computes the next outputs.
+
+Partitions are stepped in turn, and each one sees the outstanding bytes that the earlier ones
+charged in the same cycle. This is how the model keeps the chip-wide cap exactly without any
+broker messages.
+
+What is modelled exactly
+------------------------
+
+- The three request kinds and their responses, including SLVERR beats for unsupported requests
+  and one-beat configuration responses.
+- The source-to-tenant map and its refusal while the source has a request queued or outstanding,
+  the writing packet included.
+- Per-tenant tag caps, applied shares, deficits and round-robin order, with the refill made in
+  the pick cycle, and one pick per cycle.
+- Link credits (zero after reset, granted on ``ucie{k}_rx_credit`` after ``ucie{k}_rx_ready``
+  rises, at most 255) and the two configuration credits per partition.
+- The flit format, the three RX drop reasons and the saturating ``drops`` count.
+- Per-tenant order lists, so a tenant's responses leave in acceptance order while tenants
+  interleave, also inside a 64-byte read.
+- Tag reuse only after the last beat of a read has left the return buffer.
+- The register map with every SLVERR case.
+- The broker's chip-wide cap, shares of at least 64 bytes and the 32-cycle binding delay.
+- Resets of each domain alone, BIST hold and the ring's two stages.
+
+Cycle timing
+------------
+
+Cycles are counted at the die pins, as in the Pipeline section of :doc:`partition`. The model
+reproduces that table's figures at the pins, not its internal stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - model
+     - limit
+   * - AR accepted at ``noc{k}_ar_*``
+     - first cycle the request can be picked
+     - 4
+     -
+   * - pick
+     - flit at ``ucie{k}_tx_*``
+     - 2
+     -
+   * - beat at ``ucie{k}_rx_*``, its tenant's next beat
+     - the beat at ``noc{k}_r_*`` (return latency)
+     - 5
+     - 6
+   * - last beat at ``ucie{k}_rx_*``, request waiting for a tag
+     - flit with that tag at ``ucie{k}_tx_*`` (tag reuse)
+     - 6
+     - 7
+   * - credit at ``ucie{k}_rx_credit``
+     - first pick that can use it
+     - 2
+     -
+   * - configuration packet picked
+     - executed by the decoder (at the earliest)
+     - 3
+     -
+   * - configuration packet executed
+     - response ready for the R stage
+     - 3
+     -
+   * - ``cap[t]`` write executed
+     - first pick bound by the new cap and shares
+     - 32
+     - 32
+   * - ``lrst_n`` at the pin, either edge
+     - lclk logic in or out of reset
+     - 5
+     -
+   * - ``rrst_n`` at the pin, either edge
+     - ring in or out of reset
+     - 3
+     -
+   * - ``ring_in_*``
+     - ``ring_out_*``
+     - 2 ``rclk``
+     -
+   * - BIST accepted
+     - ``bist_done``
+     - 2,600
+     -
+
+Each module accepts one AR per cycle and returns one 32-byte beat per cycle in steady state, so
+the peak workload reads 128 GB/s on the model.
+
+What the model abstracts
+------------------------
+
+- No macros. The return buffer is storage per tag, with no banks, holding buffer or bypass, so
+  bank conflicts never cost a cycle. The queue and tag-context regfiles are plain arrays.
+- No scan and no clock gates. ``scan_out`` is driven low and ``scan_en`` and ``scan_in`` are
+  ignored.
+- BIST is a timer of 2,600 cycles, and ``bist_fail`` is always zero.
+- Statistics are exact 32-bit counts that a read returns at once. The short counters, their flush
+  and the two statistics macros are not modelled, so a read never lags.
+- The broker has no ``brk_*`` messages and no sequence bits. It sees every partition at once, so
+  its shares apply in the cycle it sets them.
+- The AR register slices and AR buffer are a fixed delay. ``noc{k}_ar_ready`` is low while any
+  tenant queue holds ``128 / TENANTS`` requests, counted from acceptance at the pins. The RTL has
+  a few more places in its slices, so its ready may fall a few requests later.
+- The R register and the top's R slice are a four-beat queue between the R stage and the pins.
+- The register bus and ``cfg_req``/``cfg_rsp`` are fixed delays. The decoder takes one packet per
+  cycle from the four partitions in turn.
+
+Choices where the notes are open
+--------------------------------
+
+- Refill. When no tenant can be picked only for want of deficit, every tenant with a read at its
+  head that fits its tag cap and share gets its quantum, and the pick is made with the new
+  deficits. A refill needs a free tag and a free link credit. If one quantum is not enough for
+  any of them (a 32-byte quantum with 64-byte reads), the quantum is added a second time in the
+  same cycle, so the scheduler stays work-conserving.
+- Deficit. A tenant's deficit is cleared in every cycle in which it has no request that the
+  scheduler can see.
+- Shares. After reset and after each cap write every partition gets ``cap[t] / 4``. Every 128
+  cycles the broker moves share above max(64, outstanding) from partitions that were never held
+  by their share in that period to those that were, in steps of 32 bytes. A tenant with a cap
+  write still pending is left alone.
+- Cap writes. ``grant[p][t]`` changes when the write is executed, and ``cap[t] / 4`` becomes the
+  applied share 32 cycles later, for a raise as for a lowering. From then on a read of the tenant
+  is picked only if the chip-wide sum of outstanding bytes plus its own stays within the new cap.
+- Register values. A write is checked as a whole 32-bit value, so a ``cap[t]`` write above
+  65,535 is refused like one below 256.
+- Queued or outstanding. A request counts for the ``map`` refusal from its acceptance at the
+  pins until its tag is released, two cycles after its last beat has left the return buffer.
+- RX. A beat for a tag held by a configuration packet or an unsupported request is dropped as not
+  outstanding. A credit beyond 255 is lost.
+- Statistics. Read flits are counted at the pick, and read beats when they leave the return
+  buffer. Counters 2 and 3 count only heads that the scheduler can see.
+- BIST. ``bist_start`` is accepted in the first cycle in which the lclk logic is out of reset,
+  has accepted no AR since the reset and ``test_mode`` is low. An AR accepted in that same cycle
+  is lost with the rest of the state. A second BIST needs an lclk reset first. ``bist_done``
+  falls when the next reset reaches the logic.
+- Test mode. With ``test_mode`` high, ``lrst_n`` skips the three synchronizer flops and reaches
+  the logic through the two pipeline flops, and ``rrst_n`` acts at once.
+- Ring. The data stages are not reset. ``ring_out_data`` is zero until the first word passes,
+  where the RTL is unknown, so a testbench should read it only after ``ring_out_valid``.
+
+Between ``lrst_n`` falling and the reset reaching the logic the model keeps running, and it
+accepts an AR as usual. The NoC master and the remote die are reset with the pin, so no testbench
+should drive traffic in those five cycles.

@@ -1,0 +1,231 @@
+Partition design
+================
+
+``qos_part`` serves one UCIe x16 module. It accepts one AR per cycle from the top's NoC slice,
+queues it by tenant, picks one request per cycle by deficit round-robin, sends reads as flits to
+the adapter, and returns 32 bytes per cycle on R. This note gives the units, the pipeline and the
+signals between the units. Port and register behaviour is in the interface note.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``qos_ar_in``
+     - AR input buffer (two entries, ready from a flop), legality check, source-to-tenant map,
+       per-source request counts, enqueue
+   * - ``qos_queue``
+     - per-tenant FIFOs in the queue regfile (``128 / TENANTS`` entries each), head and tail
+       pointers, cost and kind of every entry in flops
+   * - ``qos_sched``
+     - deficit round-robin pick, per-tenant tag and byte counters against the caps, link and
+       configuration credit counters
+   * - ``qos_tx``
+     - TX flit register and ``cfg_req`` register, loaded from the queue head one cycle after the
+       pick; tag context write and order-list append
+   * - ``qos_tags``
+     - free-tag FIFO, tag-context regfile, per-tenant order lists (next-tag links in flops)
+   * - ``qos_rx``
+     - RX input register, drop check, link credit return
+   * - ``qos_retbuf``
+     - four 64x256 banks, present bits, two-entry write-holding buffer
+   * - ``qos_rout``
+     - R stage: bypass decision, head-of-tenant selection, context read, configuration response
+       slots, unsupported-request beats, R output register, tag and byte release
+   * - ``qos_regs``
+     - register bus slave
+   * - ``qos_stat``
+     - four 10-bit counters per tenant and their flush on ``stat_pull``
+   * - ``qos_share``
+     - applied shares, sequence bits and reports to the broker
+   * - ``qos_bist``
+     - March C- over the macros of its level
+   * - wrappers
+     - ``qos_ram_64x256``, ``qos_rf_128x64``, ``qos_ram_256x32``, ``qos_icg``, ``qos_sync``
+
+The partition has one internal reset, ``rst``, a flop loaded from the ``lrst_n`` port (active high
+inside), and held high while BIST runs or has finished.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a beat or a request is at the die pin. The adapter ports go straight
+to the partition's RX and TX registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - tag reuse (limit 7)
+     - return latency (limit 6)
+   * - 0
+     - last beat at ``ucie_rx_*``
+     - beat at ``ucie_rx_*``
+   * - 1
+     - RX register; bypass decided from the order-list heads; context read address
+     - RX register; bypass or bank write; context read address
+   * - 2
+     - R stage: context data (tenant, bytes, ID)
+     - R stage with RID
+   * - 3
+     - R register loaded; tag pushed to the free FIFO and released from the counters
+     - R register
+   * - 4
+     - pick with the freed tag; queue head read address
+     - top R slice
+   * - 5
+     - flit assembled into the TX register
+     - at ``noc_r_*`` pins
+   * - 6
+     - flit at ``ucie_tx_*``
+     -
+
+A request accepted at the top's AR pins in cycle 0 is in the top slice in cycle 1, in the
+partition's AR buffer in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
+
+Request side
+------------
+
+Each queue entry holds 64 bits. A read holds ARADDR[47:5], ARID and the length bit; a
+configuration packet holds ARID, the write bit, the register address and the write data; an
+unsupported request holds ARID and ARLEN. The cost (0, 32 or 64 bytes) and kind of every entry are
+also kept in flops, so the scheduler sees the head and next-head costs of every tenant without a
+regfile read.
+
+The scheduler computes, for every tenant and in parallel with the arbiter, its byte and tag counts
+both as if picked (with its head cost) and as if not, together with the next eligibility of each.
+The one-hot grant only selects between them, so the loop is arbiter, refill select, 2:1 mux and
+flop. Eligibility is computed with and without the round's quantum; an OR of "any fits without a
+refill" selects the set.
+
+A pick pops the free-tag FIFO in the same cycle, reads the queue head at ``{tenant, head}`` and
+advances the head. In the next cycle ``qos_tx`` loads the TX register (read) or the ``cfg_req``
+register (configuration), writes the tag context and appends the tag to the tenant's order list.
+An unsupported request takes a tag and an order-list place but sends nothing.
+
+Return side
+-----------
+
+Beats are stored at bank ``{tag[1] ^ beat, tag[0]}`` and entry ``{tag[6:2], beat}``, so 32-byte
+reads spread over all four banks and the two beats of a 64-byte read fall in different banks.
+
+In cycle 1, the arriving tag is compared with the order-list head of every tenant. A beat that is
+its tenant's next beat to deliver, and finds the R stage free, bypasses the banks. Any other beat
+is written. A read of a bank wins a conflict; the losing write goes to a two-entry write-holding
+buffer, which retires an entry into its bank in the next cycle in which that bank is idle. A read
+of a held beat is served from the buffer. When the holding buffer is full, the R stage may not read
+the bank of its oldest entry in that cycle, so that the entry retires; the R stage may read another
+tenant's beat from another bank.
+
+Each cycle the R stage takes at most one beat: the bypass beat, or else the next beat of a tenant
+whose order-list head is ready (stored beat present, configuration response in its slot, or an
+unsupported request), chosen round-robin. The tag context is read once for every beat that enters
+the R stage, so beats of different tenants may interleave and each carries its own RID. When the
+last beat of a request has left the buffer, the tag returns to the free FIFO, the tenant's tag and
+byte counts are released, and the order-list head advances.
+
+Configuration responses wait in two slots in flops. A configuration credit returns to the
+scheduler when the R stage takes a response out of its slot, so a response never finds both slots
+full.
+
+Signals between the units
+-------------------------
+
+Costs are coded in two bits: 0 = no bytes, 1 = 32 bytes, 2 = 64 bytes. Kinds: 0 = read, 1 =
+configuration, 2 = unsupported. Every signal below is synchronous to ``lclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``tag_avail``, ``tag_next[6:0]``
+     - ``qos_tags``
+     - ``qos_sched``
+     - the free FIFO is not empty, and its head
+   * - ``tag_pop``
+     - ``qos_sched``
+     - ``qos_tags``
+     - a request is picked in this cycle and takes ``tag_next``
+   * - ``iss_valid``, ``iss_tag[6:0]``, ``iss_tenant[4:0]``, ``iss_kind[1:0]``, ``iss_two``,
+       ``iss_len[7:0]``, ``iss_id[7:0]``
+     - ``qos_tx``
+     - ``qos_tags``
+     - the cycle after a pick: write the tag context and append the tag to the tenant's order
+       list (``iss_two``: a 64-byte read; ``iss_len``: ARLEN of an unsupported request)
+   * - ``crd_ret``
+     - ``qos_rx``
+     - ``qos_sched``
+     - one link credit returned
+   * - ``rel_valid``, ``rel_tenant[4:0]``, ``rel_cost[1:0]``, ``rel_src[5:0]``
+     - ``qos_rout``
+     - ``qos_sched``, ``qos_ar_in``
+     - the last beat of a request has left the buffer: release its tag and bytes and its source
+       count
+   * - ``cfg_cred_ret``
+     - ``qos_rout``
+     - ``qos_sched``
+     - a configuration response was taken out of its slot
+   * - ``beat_valid``, ``beat_tenant[4:0]``
+     - ``qos_rout``
+     - ``qos_stat``
+     - a read's R beat left the partition
+   * - ``free_count[7:0]``
+     - ``qos_tags``
+     - ``qos_regs``
+     - free tags
+   * - ``drops[15:0]``
+     - ``qos_rx``
+     - ``qos_regs``
+     - beats dropped
+   * - ``rx_open``
+     - ``qos_part``
+     - ``qos_rx``
+     - out of reset and BIST; beats and credits are dropped otherwise (the same signal drives
+       ``ucie_rx_ready``)
+   * - ``test_sel``, ``test_ce``, ``test_we``, ``test_addr[7:0]``, ``test_bit``
+     - ``qos_bist``
+     - every macro wrapper
+     - BIST owns the macros; the data pattern is ``test_bit`` on every bit
+   * - ``rdata`` of each wrapper
+     - wrapper
+     - ``qos_bist`` and its unit
+     - read data, one cycle after the read
+
+Macro wrappers
+--------------
+
+Each wrapper holds one macro and a multiplexer for BIST. While ``test_sel`` is high the macro
+follows ``test_ce``, ``test_we`` and ``test_addr`` (its low bits), and writes ``test_bit`` to
+every data bit. Read data is registered in the macro and valid one cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - functional ports
+   * - ``qos_ram_64x256``
+     - ``fakeram7_64x256``
+     - ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
+   * - ``qos_rf_128x64``
+     - ``fakeregfile_128x64``
+     - ``clk``, ``wen``, ``waddr[6:0]``, ``wdata[63:0]``, ``ren``, ``raddr[6:0]``,
+       ``rdata[63:0]``; the write mask is all ones
+   * - ``qos_ram_256x32``
+     - ``fakeram7_256x32``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[31:0]``, ``rdata[31:0]``
+   * - ``qos_icg``
+     - ``ICGx1_ASAP7_75t_R``
+     - ``clk``, ``en``, ``scan_en``, ``gclk``
+   * - ``qos_sync``
+     - three plain flops
+     - ``clk``, ``d``, ``q``
+
+The regfile's read and write ports may use one address in one cycle; the read then returns the old
+word. No unit relies on either outcome.

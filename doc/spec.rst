@@ -1,0 +1,183 @@
+surat-qos specification
+=======================
+
+surat-qos regulates the read traffic that one edge of a chiplet accelerator's compute die sends
+to remote HBM over four UCIe x16 modules at 16 GT/s. Each module has one partition
+(``qos_part``), which maps AXI4 AR requests from the NoC to 16 tenants, tags them, caps each
+tenant's outstanding tags and bytes, and schedules the link by deficit round-robin within the
+remote die's link credits. Requests leave as 256-bit flits to the adapter, and returns come back
+at 256 bits per cycle through an 8 KB buffer indexed by tag. The shared top (``surat_qos``) holds
+the broker that splits each tenant's chip-wide byte cap among the modules, the configuration
+decoder, the statistics store and two flop stages of the compute tiles' 512-bit broadcast ring.
+
+The design is built in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks. The partition is
+hardened once and placed four times under the top.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   partition
+   model
+   models
+   verification
+   design_review
+   integration
+
+Function
+--------
+
+Each module sustains one request and 32 bytes of return per cycle, so the block moves
+4 x 32 bytes x 1.0 GHz = 128 GB/s. A tag covers one 64-byte read, so 128 tags fill the 8 KB return
+buffer exactly. Tags bound the cross-die round trip: with a tag reuse loop of 7 cycles, 128 tags
+cover a remote latency of up to about 120 cycles at one 32-byte read per cycle.
+
+The port behaviour, registers, request kinds, ordering and latency limits are in
+:doc:`interface`. The partition's units and pipeline are in :doc:`partition`.
+
+Supported reads are 32 or 64 bytes (ARSIZE = 5, ARLEN of 0 or 1, INCR, within one 64-byte line).
+Every other request is answered with SLVERR in order with its tenant's other requests, and
+without a link request. ARBURST = ``2'b11`` marks a configuration packet, which enters its
+partition like a read, so that its response keeps AXI ordering, and is executed by the top.
+
+``TENANTS`` sizes the partition. It is 16, and 12 to 24 are supported with the same throughput.
+The queue regfile holds ``128 / TENANTS`` entries per tenant.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - mode
+     - drives
+   * - ``lclk``
+     - 1.0 GHz (16 GT/s x 16 lanes over 256 bits)
+     - func
+     - every register except the ring
+   * - ``rclk``
+     - 1.1 GHz
+     - func
+     - the two ring stages and their reset synchronizer
+   * - ``lclk``, ``rclk``
+     - 100 MHz
+     - shift
+     - scan shift, with ``scan_en`` = 1 and ``test_mode`` = 1
+
+The two clocks are asynchronous, and no signal crosses between them. Setup uncertainty is 30 ps
+on ``lclk`` and 33 ps on ``rclk``, and hold uncertainty 8 ps on both. Timing is signed off at
+SS (0.63 V, 100 C) for setup and at FF for hold, both with 5% OCV and extracted parasitics. The
+macros have typical views only and carry 10% derates.
+
+Clock gates (``ICGx1``, test enable from ``scan_en``) sit on the wide data registers: the RX and R
+data stages, the TX flit register and the ring stages. The macros' clock pins hang on the register
+tree rather than a tree of their own, which halves the hold buffering on their inputs.
+
+Resets
+------
+
+Both resets are synchronized in the top by three flops of their own clock. ``lrst_n`` then passes
+through two pipeline flops to every partition, so all lclk logic enters and leaves reset in the
+same cycle. All resets behind the synchronizers are synchronous, because no ASAP7 scan flop has an
+asynchronous reset. With ``test_mode`` = 1 each reset bypasses its synchronizer, so scan controls
+it.
+
+A reset of one domain acts on that domain alone. The adapter, the remote die and the NoC master
+are reset with the lclk domain. ``ucie{k}_rx_ready`` tells the remote die when it may grant its
+initial credits, so no credit is lost in the reset pipeline.
+
+Test and memory BIST
+--------------------
+
+Scan is full: every flop except the synchronizer stages is a scan flop (``SDFHx1``, inverted
+output only, so chains invert). Chains are kept per clock domain: eight lclk chains in each
+partition, two lclk and two rclk chains in the top, 36 at the pins. They are stitched by location
+after placement by our own script.
+
+``bist_start`` runs March C- on every macro of every level in parallel at lclk speed. The run
+takes ``10 x 256`` operations on the statistics macros, the longest, so about 2,600 cycles. Its
+rules are in :doc:`interface`.
+
+Floorplan
+---------
+
+All figures in this section are planning estimates until the first placement replaces them.
+
+Partition area. About 6,200 flops as ``SDFHx1`` (0.36 um2) and 17,000 other cells at 0.08 um2
+give 3,600 um2 of cells. Hold buffers on the 1,344 macro input pins, the clock tree and repair
+bring this to about 5,000 um2. The six macros take 4 x 1,556 + 2 x 281 = 6,786 um2. At 53%
+utilization the core is about (5,000 + 6,786) / 0.53 = 22,200 um2.
+
+Outline. The four partitions sit in module order along the south edge, separated by 12 um
+channels, under a top strip of about 80 um. The strip's north half holds the 42 um statistics
+macros with their halos, and its south half a ring band of about 27 um, which carries 513 wires at
+70% of the M4 and M6 tracks. The die is about 3.5:1, so with partitions of width w and height h,
+``4w + 3 x 12 + 10 = 3.5 (h + 90)`` and ``w h = 22,200``, which gives partitions of about
+177 x 125 um and a die of about 754 x 215 um (0.16 mm2).
+
+Partition floorplan, following the data flow:
+
+- Return path in the west two thirds. The four 64x256 banks stand as a 2 x 2 block with the west
+  column mirrored, so that all their pins face a central spine about 30 um wide. RX pins are on
+  the south edge under the spine and R pins on the north edge above it, so return data runs
+  straight north.
+- Request path in the east third. AR pins are on the north edge, the two 128x64 regfiles stand
+  upright between the spine and the scheduler with their pins facing it, and TX pins are on the
+  south edge.
+- Register, broker, statistics, test and clock pins sit in the middle of the north edge. No pin
+  faces a channel.
+
+Top strip, west to east: the NoC slice of module k above partition k, and the configuration
+decoder, broker, statistics and their two macros in the middle of the north half. The ring runs
+along the south half of the strip on M4 and M6, with its stage columns at one third and two thirds
+of the width, so each of the three segments is about 250 um. The input and output segments each
+have 909 - 320 - 33 = 556 ps and the middle one a full period.
+
+Layers and power
+----------------
+
+- Partitions route signals on M1 to M6. The top's signals go up to M7, and M8 and M9 carry only
+  power.
+- The ring and the east-west top buses stay in the top strip on M4 and M6. Over the partitions,
+  M7 holds only the power via stacks from M8 down to the partitions' M6 straps.
+- Partition grid: M1 and M2 rails, M5 and M6 straps, and M5 straps across the macros' M4 supply
+  pins. The partition's supply pins are on M6.
+- Top grid: M7 straps over the whole die, M8 and M9 straps, and bumps at a 50 um pitch over the
+  whole outline, VDD and VSS alternating. The power sources for IR analysis are the bump
+  footprints on M9.
+- The static IR-drop limit is 3% per rail at 1.25 times the peak workload's power. It is split as
+  2.25% for the top and 0.75% for a partition, since their drops add. Sign-off computes drop at
+  the workload's own power, so the limits there are 1.8% and 0.6%.
+- SRAM power for IR analysis is the specification's estimate: 2.4 mW for a 64x256, 1.5 mW for a
+  128x64 and 0.6 mW for a 256x32.
+- Vt: LVT and RVT, with SLVT only where a path needs it, and at most 25% of cells SLVT.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - ``noc{k}_*``
+     - 400 ps
+     - 400 ps
+     - ``lclk``
+   * - ``ucie{k}_*``
+     - 550 ps
+     - 500 ps
+     - ``lclk``
+   * - ``ring_*``
+     - 320 ps
+     - 320 ps
+     - ``rclk``
+
+Budgets count from the mean clock arrival at the registers. The partition's adapter pins take the
+die's budgets plus 20 ps for the stub through the south margin (570 ps in, 520 ps out). Its other
+pins face top registers next to the boundary and get 400 ps each way, which leaves 600 ps for the
+flop and the short wire on the top side.

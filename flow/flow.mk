@@ -1,0 +1,91 @@
+QOS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+PART_CONFIG = $(QOS_ROOT)/flow/qos_part/config.mk
+PART_WORK = $(QOS_ROOT)/build/qos_part
+PART_RESULTS = $(PART_WORK)/results/asap7/qos_part/base
+PART_LOGS = $(PART_WORK)/logs/asap7/qos_part/base
+PART_REPORTS = $(PART_WORK)/reports/asap7/qos_part/base
+PART_STAMPS = $(PART_WORK)/stamps
+
+# ORFS
+# Eight threads in every tool. The platform sets DONT_USE_CELLS itself, so our list goes on the
+# command line: DFFHQx4 has no scan twin and must not appear.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PART_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=8 DONT_USE_CELLS='$(PART_DONT_USE)'
+PART_OPENROAD = env TMPDIR=/tmp openroad -no_init -no_splash -threads 8 -exit
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs changes. Each stamp holds the hash of the
+# files below, the previous stamp among them, so a change flows down to every later stage.
+PART_SYNTH_INPUTS = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v)) \
+	$(PART_CONFIG) $(QOS_ROOT)/flow/flow.mk $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
+PART_FLOORPLAN_INPUTS = $(PART_STAMPS)/synth.sha $(PART_CONFIG) \
+	$(QOS_ROOT)/flow/qos_part/floorplan.tcl $(QOS_ROOT)/flow/qos_part/tapcell.tcl \
+	$(QOS_ROOT)/flow/qos_part/pdn.tcl $(QOS_ROOT)/flow/scripts/scan_swap.tcl
+PART_GPL_INPUTS = $(PART_STAMPS)/floorplan.sha $(QOS_ROOT)/flow/scripts/scan_stitch.tcl
+PART_PLACE_INPUTS = $(PART_STAMPS)/gpl.sha
+PART_CTS_INPUTS = $(PART_STAMPS)/place.sha $(QOS_ROOT)/flow/qos_part/post_cts.tcl
+
+# The tools' own words for a constraint that matches nothing, and any error.
+PART_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 
+
+# $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result
+define part_stage
+	@mkdir -p $(PART_STAMPS)
+	@sum=$$(for file in $(2); do echo "$${file#$(QOS_ROOT)/}"; cat "$$file"; done | sha256sum | cut -c1-64); \
+	if [ -f $(4) ] && [ "$$(cat $(PART_STAMPS)/$(1).sha 2>/dev/null)" = "$$sum" ]; then \
+		echo "qos_part $(1): inputs unchanged, $(notdir $(4)) kept"; \
+	else \
+		rm -f $(PART_STAMPS)/$(1).sha && \
+		$(PART_ORFS) $(3) && \
+		echo $$sum > $(PART_STAMPS)/$(1).sha; \
+	fi
+endef
+
+# STAGES
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts
+part-synth:
+	$(call part_stage,synth,$(PART_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(PART_RESULTS)/1_synth.odb)
+	env ODB=$(PART_RESULTS)/1_synth.odb $(PART_OPENROAD) $(QOS_ROOT)/flow/scripts/count_cells.tcl \
+		| tee $(PART_REPORTS)/cell_count.txt
+
+part-floorplan: part-synth
+	$(call part_stage,floorplan,$(PART_FLOORPLAN_INPUTS),do-floorplan,$(PART_RESULTS)/2_floorplan.odb)
+
+part-gpl: part-floorplan
+	$(call part_stage,gpl,$(PART_GPL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(PART_RESULTS)/3_3_place_gp.odb)
+	@! grep -HE '$(PART_LOG_FAULTS)' $(PART_LOGS)/[123]_*.log
+	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/gate.tcl RUN_LOG_NAME_STEM=gate_func \
+		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc
+	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/gate.tcl RUN_LOG_NAME_STEM=gate_shift \
+		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.shift.sdc
+	env ODB=$(PART_RESULTS)/3_3_place_gp.odb CONFIG=$(PART_CONFIG) STAGE=gpl \
+		$(PART_OPENROAD) $(QOS_ROOT)/scripts/check_floorplan.tcl
+
+part-place: part-gpl
+	$(call part_stage,place,$(PART_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PART_RESULTS)/3_place.odb)
+
+part-cts: part-place
+	$(call part_stage,cts,$(PART_CTS_INPUTS),do-cts,$(PART_RESULTS)/4_cts.odb)
+
+# CHECKS AND REPORTS
+.PHONY: part-check part-check-test part-report part-early
+part-check: part-place
+	env ODB=$(PART_RESULTS)/3_place.odb CONFIG=$(PART_CONFIG) STAGE=place \
+		$(PART_OPENROAD) $(QOS_ROOT)/scripts/check_floorplan.tcl
+
+part-check-test: part-gpl
+	env ODB=$(PART_RESULTS)/3_3_place_gp.odb CONFIG=$(PART_CONFIG) \
+		$(QOS_ROOT)/tests/cases/floorplan/run.sh
+
+part-report: part-place
+	env RESULTS=$(PART_RESULTS) SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc \
+		$(PART_OPENROAD) $(QOS_ROOT)/flow/scripts/report_placed.tcl | tee $(PART_REPORTS)/placed.txt
+	env QT_QPA_PLATFORM=offscreen ODB=$(PART_RESULTS)/3_place.odb IMAGE=$(QOS_ROOT)/doc/images/qos_part_placed.png \
+		openroad -no_init -no_splash -threads 8 -gui -exit $(QOS_ROOT)/flow/scripts/save_image.tcl
+
+part-early: part-place
+	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff-early/qos_part

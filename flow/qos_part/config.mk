@@ -1,0 +1,58 @@
+export DESIGN_NAME = qos_part
+export DESIGN_NICKNAME = qos_part
+export PLATFORM = asap7
+
+export QOS_FLOW = $(abspath $(dir $(DESIGN_CONFIG))/..)
+export QOS_ROOT = $(abspath $(QOS_FLOW)/..)
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v))
+export SDC_FILE = $(QOS_FLOW)/sdc/qos_part.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# LIBRARIES
+# The SRAM views are typical only and serve both corners.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export DIE_AREA = 0 0 181.332 129.33
+export CORE_AREA = 2.16 2.16 179.172 127.17
+export QOS_SPINE_WIDTH = 30
+export QOS_MACRO_HALO = 2
+export QOS_PIN_KEEPOUT = 4
+export QOS_ROW_MIN = 14
+# Macros, keep-outs and pins go in as the footprint. ORFS skips its own pin placer when it still
+# sees FOOTPRINT_TCL at placement, which needs KEEP_VARS; that placer crashes on placed pin groups.
+export FOOTPRINT_TCL = $(QOS_FLOW)/qos_part/floorplan.tcl
+export KEEP_VARS = 1
+export POST_FLOORPLAN_TCL = $(QOS_FLOW)/scripts/scan_swap.tcl
+export TAPCELL_TCL = $(QOS_FLOW)/qos_part/tapcell.tcl
+export PDN_TCL = $(QOS_FLOW)/qos_part/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+# Chains as clock, first scan port bit and count. The synchronizer stages of qos_sync stay plain flops.
+export SCAN_CHAINS = lclk 0 8
+export SCAN_SKIP = */sync_stage*
+export POST_GLOBAL_PLACE_TCL = $(QOS_FLOW)/scripts/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export FLOW_SCAN_FREE = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(QOS_FLOW)/qos_part/post_cts.tcl
+export QOS_SDC = $(SDC_FILE)

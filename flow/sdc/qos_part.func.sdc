@@ -1,0 +1,47 @@
+source /opt/signoff/sdc.tcl
+
+# LCLK
+create_clock -name lclk -period 1000 [get_ports lclk]
+set_clock_uncertainty -setup 30 [get_clocks lclk]
+set_clock_uncertainty -hold 8 [get_clocks lclk]
+
+# CASE ANALYSIS
+# Functional mode holds scan and test off. The flow sets FLOW_SCAN_FREE to leave both pins free, so
+# that its hold repair also covers the shift paths; sign-off reads these lines.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports -filter "direction == output" *]
+set_load 10 [get_ports -filter "direction == output" ucie_*]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their own delays get twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+set outside [at_mean_arrival lclk]
+
+# ADAPTER RX AND TX
+# Die budgets of 550 ps in and 500 ps out, plus 20 ps for the stub through the south margin.
+set adapter_inputs [get_ports -filter "direction == input" ucie_*]
+set adapter_outputs [get_ports -filter "direction == output" ucie_*]
+set_input_delay {*}$outside -max 570 $adapter_inputs
+set_input_delay {*}$outside -min 0 $adapter_inputs
+set_output_delay {*}$outside -max 520 $adapter_outputs
+set_output_delay {*}$outside -min 0 $adapter_outputs
+
+# NOC, REGISTER BUS, BROKER, STATISTICS, TEST AND RESET
+# The top drives and samples these from flops next to the boundary.
+set boundary_inputs [get_ports -filter "direction == input && name !~ ucie_*" *]
+set boundary_inputs [lsearch -all -inline -not -exact $boundary_inputs [get_ports lclk]]
+set boundary_outputs [get_ports -filter "direction == output && name !~ ucie_*" *]
+set_input_delay {*}$outside -max 400 $boundary_inputs
+set_input_delay {*}$outside -min 0 $boundary_inputs
+set_output_delay {*}$outside -max 400 $boundary_outputs
+set_output_delay {*}$outside -min 0 $boundary_outputs

@@ -1,0 +1,81 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = surat_qos
+export DESIGN_NICKNAME  = surat_qos
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW := $(PROJECT_ROOT)/flow/surat_qos
+ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+# The partition is read from its abstract, so none of its own RTL is listed here.
+TOP_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(TOP_RTL)/surat_qos.v \
+                       $(sort $(wildcard $(TOP_RTL)/sq_*.v)) \
+                       $(TOP_RTL)/qos_bist.v \
+                       $(TOP_RTL)/qos_ram_256x32.v \
+                       $(TOP_RTL)/qos_sync.v \
+                       $(TOP_RTL)/qos_icg.v
+export SDC_FILE      = $(PROJECT_ROOT)/flow/sdc/surat_qos.func.sdc
+export TOP_SDC       = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/stage_setup.tcl
+export FLOW_TEST_PINS_FREE = 1
+
+# MACROS AND PARTITION VIEWS
+# The partition's views are written one corner per session (make top-part-views).
+PART_VIEWS   ?= $(PROJECT_ROOT)/build/surat_qos/views
+export PART_LEF      = $(PART_VIEWS)/qos_part.lef
+export PART_SLOW_LIB = $(PART_VIEWS)/qos_part_slow.lib
+export PART_FAST_LIB = $(PART_VIEWS)/qos_part_fast.lib
+STATS_LEF := $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+STATS_LIB := $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(STATS_LEF) $(PART_LEF)
+export ADDITIONAL_LIBS = $(STATS_LIB) $(PART_SLOW_LIB)
+export SYNTH_BLACKBOXES = qos_part
+
+# CORNERS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STATS_LIB) $(PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STATS_LIB) $(PART_FAST_LIB)
+export ASAP7_USE_VT   = LVT RVT
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# FLOORPLAN
+# The die follows from the partition's LEF (plan.tcl).
+export DIE_AREA  := $(shell tclsh $(TOP_FLOW)/die_area.tcl $(PART_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW)/die_area.tcl $(PART_LEF) core)
+ifeq ($(strip $(DIE_AREA)),)
+  $(error no die area: the partition's abstract $(PART_LEF) is missing or has no SIZE)
+endif
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO     = 5 5
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/post_pdn.tcl
+
+# LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0

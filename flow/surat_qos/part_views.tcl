@@ -1,0 +1,42 @@
+# Timing views and abstract of the partition, for the corner VIEW_CORNER alone.
+set corner $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavour [dict get {slow SS fast FF} $corner]
+
+# LIBERTY OF THIS CORNER ONLY
+# With several corners loaded, the fast view gets the slow clock-to-output.
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_*.lib*] {
+  if {![string match *_FAKE* $lib]} {
+    read_liberty $lib
+  }
+}
+read_db $::env(PART_DB)
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![info exists read([$master getName])]} {
+    read_liberty $platform/lib/NLDM/[$master getName].lib
+    set read([$master getName]) 1
+  }
+}
+
+# CONSTRAINTS WITHOUT A DRIVING CELL
+# write_timing_model would count the clock port's driving cell into every arc, so the
+# partition's set_driving_cell is skipped while its SDC is read.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_skipped set_driving_cell
+
+set spef [file rootname $::env(PART_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name qos_part_$corner $::env(VIEW_DIR)/qos_part_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/qos_part.lef

@@ -1,0 +1,67 @@
+source $::env(TOP_FLOW)/bumps.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set bumps [bump_sites [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# The core is the top strip. Rails join M7 through via stacks, so M3 to M6 carry no straps
+# and the ring band keeps its M4 and M6 tracks. M7 and M9 run to the die edge over the
+# partitions. M8 and M9 line up with the bumps: a VSS strap runs 2.5 um past every
+# bump centre and a VDD strap 2.5 um before it, so that each 16 um footprint covers two
+# straps of each net. pdngen's offset is the centre of the first strap.
+set strap_pitch 10.0
+set strap_width 1.6
+lassign [lindex $bumps 0] bump_x bump_y
+set m9_offset [expr {fmod($bump_x + $strap_pitch / 4 - $core_x0 + 10 * $strap_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod($bump_y + $strap_pitch / 4 - $core_y0 + 10 * $strap_pitch, $strap_pitch)}]
+set pair_spacing [expr {$strap_pitch / 2 - $strap_width}]
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m9_offset -starts_with GROUND \
+  -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# V8 arrays at the default pitch fail the GDS wire check, hence the wider cut pitch.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Over each partition the grid adds M8 straps in line with the core's, and joins the
+# partition's M6 supply pins from M7. V6 arrays need a wider cut pitch than pdngen's default
+# to meet the deck's 45 nm cut spacing.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qos_part"} {
+    set part_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
+set part_m8_offset [expr {fmod($bump_y + $strap_pitch / 4 - $part_y0 + 10 * $strap_pitch, $strap_pitch)}]
+define_pdn_grid -name partitions -macro -cells qos_part -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
+  -offset $part_m8_offset -starts_with GROUND
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
+
+# STATISTICS MACROS
+# Their supply pins run on M4, crossed by M5 straps, with M6 up to the top grid's M7.
+define_pdn_grid -name stats_macros -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid stats_macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid stats_macros -layer M6 -width 0.288 -spacing 0.96 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid stats_macros -layers {M4 M5}
+add_pdn_connect -grid stats_macros -layers {M5 M6}
+add_pdn_connect -grid stats_macros -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,10 @@
+# RING FENCES
+# The ring stages now stand in their columns. The fences go before legalization, because
+# check_placement fails on a region where the rows do not start at the core's lower edge.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}

@@ -1,0 +1,308 @@
+// Configuration packets of the four partitions, executed by address and answered.
+module sq_cfg #(
+  parameter TENANTS = 16
+) (
+  input              clk,
+  input              rst,
+
+  // PARTITION PACKETS
+  input      [3:0]   cfg_req_valid,
+  input      [27:0]  cfg_req_tag,
+  input      [3:0]   cfg_req_write,
+  input      [47:0]  cfg_req_addr,
+  input      [127:0] cfg_req_wdata,
+  output reg [3:0]   cfg_rsp_valid,
+  output reg [27:0]  cfg_rsp_tag,
+  output reg [3:0]   cfg_rsp_err,
+  output reg [127:0] cfg_rsp_rdata,
+
+  // PARTITION REGISTER BUSES
+  output reg [3:0]   reg_req_valid,
+  output reg         reg_req_write,     // shared by the four buses
+  output reg [7:0]   reg_req_addr,
+  output reg [31:0]  reg_req_wdata,
+  input      [3:0]   reg_rsp_valid,
+  input      [3:0]   reg_rsp_err,
+  input      [127:0] reg_rsp_rdata,
+
+  // BROKER
+  output             cap_write,
+  output     [4:0]   cap_tenant,
+  output     [15:0]  cap_value,
+  input      [15:0]  cap_read_value,
+  output     [1:0]   grant_read_part,
+  output     [4:0]   grant_read_tenant,
+  input      [15:0]  grant_read_value,
+
+  // STATISTICS
+  output reg         stat_read,
+  output reg [1:0]   stat_read_part,
+  output reg [4:0]   stat_read_tenant,
+  output reg [1:0]   stat_read_counter,
+  input              stat_read_done,
+  input      [31:0]  stat_read_data
+);
+
+  localparam [31:0] DESIGN_ID = 32'h5351_0001;
+
+  localparam [1:0] SLOT_EMPTY  = 2'd0;
+  localparam [1:0] SLOT_QUEUED = 2'd1;
+  localparam [1:0] SLOT_BUSY   = 2'd2;
+  localparam [1:0] SLOT_DONE   = 2'd3;
+
+  localparam [1:0] KIND_TOP  = 2'd0;
+  localparam [1:0] KIND_STAT = 2'd1;
+  localparam [1:0] KIND_REG  = 2'd2;
+
+  // SLOT STATE
+  // Each partition has two slots, as it has two configuration credits. A slot samples
+  // its packet straight from the partition's pins and keeps it until the response has
+  // left. Its data field holds the write data until execution and the read data after.
+  wire [15:0]  slot_state;
+  wire [55:0]  slot_tag;
+  wire [7:0]   slot_write;
+  wire [95:0]  slot_addr;
+  wire [255:0] slot_data;
+  wire [7:0]   slot_err;
+  wire [15:0]  slot_kind;
+  wire [7:0]   slot_next_used;
+
+  reg  [3:0]   older;
+
+  // SERVERS
+  reg         top_valid;
+  reg [2:0]   top_slot;
+  reg         top_write;
+  reg [11:0]  top_addr;
+  reg [31:0]  top_data;
+
+  reg         stat_busy;
+  reg [2:0]   stat_owner;
+  reg [3:0]   reg_busy;
+  reg [11:0]  reg_owner;
+
+  wire        top_err;
+  wire [31:0] top_rdata;
+
+  // HEAD OF EACH PARTITION
+  wire [3:0] head_slot;
+  wire [3:0] eligible;
+  wire [3:0] send;
+  wire [3:0] send_slot;
+
+  genvar part;
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_head
+      wire [1:0] old_state = slot_state[2*(2*part + older[part]) +: 2];
+      wire [1:0] young_state = slot_state[2*(2*part + !older[part]) +: 2];
+      wire [2:0] head_index = 2*part + head_slot[part];
+      wire [1:0] kind = slot_kind[2*head_index +: 2];
+      wire [1:0] target = slot_addr[12*head_index + 8 +: 2];
+      wire       queued = (old_state == SLOT_QUEUED) | (young_state == SLOT_QUEUED);
+
+      assign head_slot[part] = (old_state == SLOT_QUEUED) ? older[part] : ~older[part];
+      assign eligible[part] = queued &
+                              ((kind == KIND_TOP) |
+                               ((kind == KIND_STAT) & ~stat_busy) |
+                               ((kind == KIND_REG) & ~reg_busy[target]));
+
+      assign send[part] = (old_state == SLOT_DONE) | (young_state == SLOT_DONE);
+      assign send_slot[part] = (old_state == SLOT_DONE) ? older[part] : ~older[part];
+    end
+  endgenerate
+
+  // ROUND-ROBIN PICK
+  reg  [1:0] turn;
+
+  wire [3:0] from_turn = ~((4'd1 << turn) - 4'd1);
+  wire [7:0] eligible_wide = {eligible, eligible & from_turn};
+  wire [7:0] eligible_first = eligible_wide & (~eligible_wide + 8'd1);
+  wire [3:0] pick_onehot = eligible_first[7:4] | eligible_first[3:0];
+  wire       pick = |pick_onehot;
+  wire [1:0] pick_part = {pick_onehot[2] | pick_onehot[3], pick_onehot[1] | pick_onehot[3]};
+  wire [2:0] pick_index = {pick_part, head_slot[pick_part]};
+  wire [1:0] pick_kind = slot_kind[2*pick_index +: 2];
+  wire       pick_write = slot_write[pick_index];
+  wire [11:0] pick_addr = slot_addr[12*pick_index +: 12];
+  wire [31:0] pick_data = slot_data[32*pick_index +: 32];
+  wire [1:0] pick_target = pick_addr[9:8];
+
+  wire pick_top = pick & (pick_kind == KIND_TOP);
+  wire pick_stat = pick & (pick_kind == KIND_STAT);
+  wire pick_reg = pick & (pick_kind == KIND_REG);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      turn <= 2'd0;
+      top_valid <= 1'b0;
+      stat_read <= 1'b0;
+      stat_busy <= 1'b0;
+      reg_req_valid <= 4'd0;
+      reg_busy <= 4'd0;
+    end else begin
+      if (pick) begin
+        turn <= pick_part + 2'd1;
+      end
+      top_valid <= pick_top;
+      stat_read <= pick_stat;
+      if (pick_stat) begin
+        stat_busy <= 1'b1;
+      end else if (stat_read_done) begin
+        stat_busy <= 1'b0;
+      end
+      reg_req_valid <= {3'd0, pick_reg} << pick_target;
+      reg_busy <= (reg_busy & ~reg_rsp_valid) | ({3'd0, pick_reg} << pick_target);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pick_top) begin
+      top_slot <= pick_index;
+      top_write <= pick_write;
+      top_addr <= pick_addr;
+      top_data <= pick_data;
+    end
+    if (pick_stat) begin
+      stat_owner <= pick_index;
+      stat_read_part <= pick_addr[8:7];
+      stat_read_tenant <= pick_addr[6:2];
+      stat_read_counter <= pick_addr[1:0];
+    end
+    if (pick_reg) begin
+      reg_owner[3*pick_target +: 3] <= pick_index;
+      reg_req_write <= pick_write;
+      reg_req_addr <= pick_addr[7:0];
+      reg_req_wdata <= pick_data;
+    end
+  end
+
+  // TOP REGISTERS
+  wire top_is_id = (top_addr == 12'h000);
+  wire top_is_cap = (top_addr[11:5] == 7'h02);
+  wire top_is_grant = (top_addr[11:7] == 5'h01);
+  wire top_tenant_ok = (top_addr[4:0] < TENANTS);
+  wire cap_value_ok = (top_data[31:16] == 16'd0) & (top_data[15:8] != 8'd0);
+
+  wire top_read_ok = ~top_write & (top_is_id | ((top_is_cap | top_is_grant) & top_tenant_ok));
+  wire top_write_ok = top_write & top_is_cap & top_tenant_ok & cap_value_ok;
+
+  assign cap_write = top_valid & top_write_ok;
+  assign cap_tenant = top_addr[4:0];
+  assign cap_value = top_data[15:0];
+  assign grant_read_part = top_addr[6:5];
+  assign grant_read_tenant = top_addr[4:0];
+
+  assign top_err = ~top_read_ok & ~top_write_ok;
+  assign top_rdata = ~top_read_ok ? 32'd0 :
+                     top_is_id ? DESIGN_ID :
+                     top_is_cap ? {16'd0, cap_read_value} : {16'd0, grant_read_value};
+
+  // SLOTS
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_slot
+      localparam PART = entry / 2;
+      localparam SLOT = entry % 2;
+
+      reg [1:0]  state;
+      reg [6:0]  tag;
+      reg        write;
+      reg [11:0] addr;
+      reg [31:0] data;
+      reg        err;
+      reg [1:0]  kind;
+
+      wire [11:0] in_addr = cfg_req_addr[12*PART +: 12];
+      wire        in_write = cfg_req_write[PART];
+      wire        other_used = (slot_state[2*(entry ^ 1) +: 2] != SLOT_EMPTY);
+      wire        enqueue = cfg_req_valid[PART] & (SLOT[0] ? other_used : (state == SLOT_EMPTY));
+      wire        issue = pick & (pick_index == entry);
+      wire        top_done = top_valid & (top_slot == entry);
+      wire        stat_done = stat_read_done & stat_busy & (stat_owner == entry);
+      wire [3:0]  reg_match;
+      wire        leave = send[PART] & (send_slot[PART] == SLOT[0]);
+
+      genvar bus;
+      for (bus = 0; bus < 4; bus = bus + 1) begin : g_bus
+        assign reg_match[bus] = reg_rsp_valid[bus] & reg_busy[bus] & (reg_owner[3*bus +: 3] == entry);
+      end
+
+      wire [1:0] bus_index = {reg_match[3] | reg_match[2], reg_match[3] | reg_match[1]};
+      wire       reg_done = |reg_match;
+      wire       done = top_done | stat_done | reg_done;
+
+      wire [1:0] in_kind = (in_addr[11:10] == 2'b10) ? KIND_REG :
+                           ((in_addr[11:9] == 3'b010) & ~in_write & (in_addr[6:2] < TENANTS)) ? KIND_STAT :
+                           KIND_TOP;
+
+      wire [1:0] next_state = enqueue ? SLOT_QUEUED :
+                              issue ? SLOT_BUSY :
+                              done ? SLOT_DONE :
+                              leave ? SLOT_EMPTY : state;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          state <= SLOT_EMPTY;
+        end else begin
+          state <= next_state;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (enqueue) begin
+          tag <= cfg_req_tag[7*PART +: 7];
+          write <= in_write;
+          addr <= in_addr;
+          data <= cfg_req_wdata[32*PART +: 32];
+          kind <= in_kind;
+        end else if (done) begin
+          data <= top_done ? top_rdata :
+                  stat_done ? stat_read_data : reg_rsp_rdata[32*bus_index +: 32];
+          err <= top_done ? top_err :
+                 stat_done ? 1'b0 : reg_rsp_err[bus_index];
+        end
+      end
+
+      assign slot_state[2*entry +: 2] = state;
+      assign slot_tag[7*entry +: 7] = tag;
+      assign slot_write[entry] = write;
+      assign slot_addr[12*entry +: 12] = addr;
+      assign slot_data[32*entry +: 32] = data;
+      assign slot_err[entry] = err;
+      assign slot_kind[2*entry +: 2] = kind;
+      assign slot_next_used[entry] = (next_state != SLOT_EMPTY);
+
+      always @(posedge clk) begin
+        slot_overflow: assert (rst | ~(enqueue & (state != SLOT_EMPTY)));
+      end
+    end
+  endgenerate
+
+  // RESPONSES
+  // The older slot moves to the other one as soon as it empties, so the two slots
+  // execute and answer in arrival order when both are ready.
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_response
+      wire [2:0] send_index = 2*part + send_slot[part];
+
+      always @(posedge clk) begin
+        if (rst) begin
+          older[part] <= 1'b0;
+          cfg_rsp_valid[part] <= 1'b0;
+        end else begin
+          older[part] <= slot_next_used[2*part + older[part]] ? older[part] : ~older[part];
+          cfg_rsp_valid[part] <= send[part];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (send[part]) begin
+          cfg_rsp_tag[7*part +: 7] <= slot_tag[7*send_index +: 7];
+          cfg_rsp_err[part] <= slot_err[send_index];
+          cfg_rsp_rdata[32*part +: 32] <= slot_data[32*send_index +: 32];
+        end
+      end
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,47 @@
+include = "signoff/surat_qos.limits.toml"
+design = "designs/surat_qos.json"
+
+[files]
+synth = "build/surat_qos/results/asap7/surat_qos/base/1_synth.v"
+odb = "build/surat_qos/results/asap7/surat_qos/base/6_final.odb"
+gds = "build/surat_qos/results/asap7/surat_qos/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/surat_qos.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/surat_qos.shift.sdc"]
+
+[[macro]]
+name = "qos_part"
+lef = "build/qos_part/views/qos_part.lef"
+gds = "build/qos_part/results/asap7/qos_part/base/6_final.gds"
+lib = { slow = "build/qos_part/views/qos_part_slow.lib", fast = "build/qos_part/views/qos_part_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# RESET PINS
+# Both reset pins are asynchronous at the die and enter their own three-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized by three flops of their own clock"

@@ -1,0 +1,119 @@
+class chip_checker;
+
+  // PIN VIEW
+  int bytes_out [MODULES][TENANTS];
+  int tags_out [MODULES][TENANTS];
+  int flit_checks;
+
+  // CHIP-WIDE CAPS
+  int cap_limit [TENANTS];
+  int cap_lower_value [TENANTS];
+  int cap_lower_ticket [TENANTS];   // lowering write waiting for its response, 0 if none
+  longint cap_lower_at [TENANTS];   // first flit cycle that the lowered cap binds, 0 until known
+
+  // TAG CAPS
+  int tag_limit [MODULES][TENANTS];
+  int tag_lower_value [MODULES][TENANTS];
+  int tag_lower_ticket [MODULES][TENANTS];
+  longint tag_lower_at [MODULES][TENANTS];
+
+  function new();
+    flit_checks = 0;
+    reset();
+  endfunction
+
+  function void reset();
+    for (int t = 0; t < TENANTS; t++) begin
+      cap_limit[t] = CAP_RESET;
+      cap_lower_ticket[t] = 0;
+      cap_lower_at[t] = 0;
+      for (int m = 0; m < MODULES; m++) begin
+        bytes_out[m][t] = 0;
+        tags_out[m][t] = 0;
+        tag_limit[m][t] = TAG_CAP_RESET;
+        tag_lower_ticket[m][t] = 0;
+        tag_lower_at[m][t] = 0;
+      end
+    end
+  endfunction
+
+  function int chip_bytes(int tenant);
+    int sum = 0;
+    for (int m = 0; m < MODULES; m++)
+      sum += bytes_out[m][tenant];
+    return sum;
+  endfunction
+
+  function void flit(int module_index, int tenant, int bytes);
+    bytes_out[module_index][tenant] += bytes;
+    tags_out[module_index][tenant]++;
+    flit_checks++;
+    if (chip_bytes(tenant) > cap_limit[tenant])
+      fail($sformatf("module %0d tenant %0d: flit brings the chip-wide bytes outstanding at the pins to %0d, above cap %0d",
+                     module_index, tenant, chip_bytes(tenant), cap_limit[tenant]));
+    if (tags_out[module_index][tenant] > tag_limit[module_index][tenant])
+      fail($sformatf("module %0d tenant %0d: %0d tags outstanding at the pins, above tag cap %0d",
+                     module_index, tenant, tags_out[module_index][tenant], tag_limit[module_index][tenant]));
+  endfunction
+
+  function void release_read(int module_index, int tenant, int bytes);
+    bytes_out[module_index][tenant] -= bytes;
+    tags_out[module_index][tenant]--;
+  endfunction
+
+  // A raised cap may be used from the cycle in which its write is accepted. A
+  // lowered one binds flits only from its response plus the stated 32 cycles,
+  // the pick-to-flit delay and a small margin.
+  function void write_accepted(int ticket, logic [11:0] address, logic [31:0] data);
+    int tenant;
+    int partition;
+    if (address >= 12'h040 && address < 12'h040 + TENANTS) begin
+      tenant = int'(address) - 'h040;
+      if (int'(data) >= cap_limit[tenant]) begin
+        cap_limit[tenant] = int'(data);
+        cap_lower_ticket[tenant] = 0;
+      end else begin
+        cap_lower_value[tenant] = int'(data);
+        cap_lower_ticket[tenant] = ticket;
+        cap_lower_at[tenant] = 0;
+      end
+    end
+    if (address >= 12'h800 && address < 12'hC00 && int'(address) % 256 >= TAG_CAP && int'(address) % 256 < TAG_CAP + TENANTS) begin
+      partition = (int'(address) - 'h800) / 256;
+      tenant = int'(address) % 256 - TAG_CAP;
+      if (int'(data) >= tag_limit[partition][tenant]) begin
+        tag_limit[partition][tenant] = int'(data);
+        tag_lower_ticket[partition][tenant] = 0;
+      end else begin
+        tag_lower_value[partition][tenant] = int'(data);
+        tag_lower_ticket[partition][tenant] = ticket;
+        tag_lower_at[partition][tenant] = 0;
+      end
+    end
+  endfunction
+
+  function void write_done(int ticket);
+    for (int t = 0; t < TENANTS; t++) begin
+      if (cap_lower_ticket[t] == ticket && cap_lower_at[t] == 0)
+        cap_lower_at[t] = cycle + CAP_BIND_CYCLES + PICK_TO_FLIT + 2;
+      for (int m = 0; m < MODULES; m++)
+        if (tag_lower_ticket[m][t] == ticket && tag_lower_at[m][t] == 0)
+          tag_lower_at[m][t] = cycle + PICK_TO_FLIT + 2;
+    end
+  endfunction
+
+  function void tick();
+    for (int t = 0; t < TENANTS; t++) begin
+      if (cap_lower_ticket[t] != 0 && cap_lower_at[t] != 0 && cycle >= cap_lower_at[t]) begin
+        cap_limit[t] = cap_lower_value[t];
+        cap_lower_ticket[t] = 0;
+      end
+      for (int m = 0; m < MODULES; m++)
+        if (tag_lower_ticket[m][t] != 0 && tag_lower_at[m][t] != 0 && cycle >= tag_lower_at[m][t]) begin
+          tag_limit[m][t] = tag_lower_value[m][t];
+          tag_lower_ticket[m][t] = 0;
+        end
+    end
+  endfunction
+
+endclass
