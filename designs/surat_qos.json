@@ -78,6 +78,8 @@
  "model": "model/surat_qos_ref.sv",
  "macros": [
   "qos_part",
+  "fakeram7_64x256",
+  "fakeregfile_128x64",
   "fakeram7_256x32"
  ],
  "flow": {

@@ -169,7 +169,6 @@ module qos_part #(
   wire [4:0]              map_tenant;
   wire [TENANTS*8-1:0]    tag_cap_next;
   wire [TENANTS*12-1:0]   quantum;
-  wire [TENANTS*12-1:0]   quantum_next;
   wire [TENANTS*16-1:0]   share;
   wire [TENANTS*16-1:0]   share_next;
   wire [TENANTS*14-1:0]   outstanding;
@@ -298,7 +297,6 @@ module qos_part #(
     .enq_two      (enq_two),
     .tag_cap_next (tag_cap_next),
     .quantum      (quantum),
-    .quantum_next (quantum_next),
     .share_next   (share_next),
     .tag_avail    (tag_avail),
     .tag_pop      (tag_pop),
@@ -367,7 +365,6 @@ module qos_part #(
     .map_tenant    (map_tenant),
     .tag_cap_next  (tag_cap_next),
     .quantum       (quantum),
-    .quantum_next  (quantum_next),
     .share         (share),
     .outstanding   (outstanding),
     .free_count    (free_count),
@@ -577,7 +574,8 @@ module qos_part #(
   );
 
   // MEMORY BIST
-  // Read data of the four banks first, so that the short macros fill the low 1024 bits.
+  // The banks' read data must fill the low 1024 bits, which qos_bist checks as the macros
+  // of half depth.
   qos_bist #(
     .ADDR_BITS  (7),
     .DATA_BITS  (1152),

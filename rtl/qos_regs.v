@@ -24,7 +24,6 @@ module qos_regs #(
   // LIMITS
   output [TENANTS*8-1:0]     tag_cap_next,
   output [TENANTS*12-1:0]    quantum,
-  output [TENANTS*12-1:0]    quantum_next,
 
   // STATUS
   input  [TENANTS*16-1:0]    share,
@@ -81,7 +80,7 @@ module qos_regs #(
   // same-ID reads can never be reordered across two tenants.
   wire map_ok     = (req_wdata < TENANTS) & ~source_busy[req_addr[5:0]];
   wire cap_ok     = (req_wdata != 32'd0) & (req_wdata <= 32'd128);
-  wire quantum_ok = (req_wdata >= 32'd32) & (req_wdata <= 32'd4095);
+  wire quantum_ok = (req_wdata >= 32'd64) & (req_wdata <= 32'd4095);
   wire value_ok   = in_map ? map_ok : (in_cap ? cap_ok : quantum_ok);
 
   wire error  = ~known | (req_write & ~(writable & value_ok));
@@ -113,23 +112,25 @@ module qos_regs #(
         end
       end
 
-      assign tag_cap[8*t +: 8]          = cap;
-      assign tag_cap_next[8*t +: 8]     = cap_next;
-      assign quantum[12*t +: 12]        = round;
-      assign quantum_next[12*t +: 12]   = round_next;
+      assign tag_cap[8*t +: 8]      = cap;
+      assign tag_cap_next[8*t +: 8] = cap_next;
+      assign quantum[12*t +: 12]    = round;
     end
   endgenerate
 
   // READ DATA
-  wire [31:0] read_value =
-      in_map     ? {27'd0, map_table[5*req_addr[5:0] +: 5]} :
-      in_cap     ? {24'd0, tag_cap[8*slot +: 8]} :
-      in_quantum ? {20'd0, quantum[12*slot +: 12]} :
-      in_status  ? {14'd0, cfg_credits, link_credits, free_count} :
-      in_drops   ? {16'd0, drops} :
-      in_params  ? {16'd0, QDEPTH[7:0], 2'd0, COUNT[5:0]} :
-      in_share   ? {16'd0, share[16*slot +: 16]} :
-                   {18'd0, outstanding[14*slot +: 14]};
+  // The address ranges are disjoint, so the fields are ORed. The write checks stay off this
+  // path because a write returns zero anyway.
+  wire read_ok = req_valid & ~req_write & known;
+
+  wire [31:0] read_value = ({32{in_map}} & {27'd0, map_table[5*req_addr[5:0] +: 5]})
+                         | ({32{in_cap}} & {24'd0, tag_cap[8*slot +: 8]})
+                         | ({32{in_quantum}} & {20'd0, quantum[12*slot +: 12]})
+                         | ({32{in_status}} & {14'd0, cfg_credits, link_credits, free_count})
+                         | ({32{in_drops}} & {16'd0, drops})
+                         | ({32{in_params}} & {16'd0, QDEPTH[7:0], 2'd0, COUNT[5:0]})
+                         | ({32{in_share}} & {16'd0, share[16*slot +: 16]})
+                         | ({32{in_outstanding}} & {18'd0, outstanding[14*slot +: 14]});
 
   // RESPONSE REGISTER
   always @(posedge clk) begin
@@ -140,7 +141,7 @@ module qos_regs #(
     end else begin
       reg_rsp_valid <= req_valid;
       reg_rsp_err   <= req_valid & error;
-      reg_rsp_rdata <= (req_valid & ~req_write & ~error) ? read_value : 32'd0;
+      reg_rsp_rdata <= read_ok ? read_value : 32'd0;
     end
   end
 

@@ -17,7 +17,6 @@ module qos_sched #(
   // LIMITS
   input  [TENANTS*8-1:0]    tag_cap_next,
   input  [TENANTS*12-1:0]   quantum,
-  input  [TENANTS*12-1:0]   quantum_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  [TENANTS*16-1:0]   share_next,        // shares as applied from the next cycle
   /* verilator lint_on UNUSEDSIGNAL */
@@ -133,18 +132,18 @@ module qos_sched #(
     end
   endfunction
 
-  // Deficit flags of a head {fits after one quantum, fits now}
-  function [1:0] deficit_flags;
-    input [12:0] value;
-    input [11:0] round;
-    input [2:0]  meta;
-    reg          read;
-    reg          carry;
+  // The head fits a deficit of this many whole 32-byte units
+  function deficit_fits;
+    input [7:0] units;
+    input [2:0] meta;
     begin
-      read  = meta[1:0] == KIND_READ;
-      carry = ({1'b0, value[5:0]} + {1'b0, round[5:0]}) >= 7'd64;
-      deficit_flags[0] = ~read | (meta[2] ? |value[12:6] : |value[12:5]);
-      deficit_flags[1] = ~read | ~meta[2] | |value[12:6] | |round[11:6] | carry;
+      if (meta[1:0] != KIND_READ) begin
+        deficit_fits = 1'b1;
+      end else if (meta[2]) begin
+        deficit_fits = |units[7:1];
+      end else begin
+        deficit_fits = |units;
+      end
     end
   endfunction
 
@@ -159,22 +158,18 @@ module qos_sched #(
   wire [TENANTS-1:0] head_two;
   wire [TENANTS-1:0] ready_caps;             // fits caps and resources
   wire [TENANTS-1:0] ready_now;              // also fits its deficit
-  wire [TENANTS-1:0] ready_refill;           // fits its deficit after one quantum
 
-  wire any_now    = |ready_now;
-  wire any_refill = |ready_refill;
-  wire any_caps   = |ready_caps;
+  wire any_now  = |ready_now;
+  wire any_caps = |ready_caps;
 
-  // A read fits after two quanta in every case (quantum is at least 32), so the sets
-  // step from one refill to two when no tenant fits after one.
-  wire refill       = any_caps & ~any_now;
-  wire refill_twice = ~any_refill;
+  // A quantum is at least 64 bytes, so after one refill every read that fits its caps also
+  // fits its deficit, and the refilled set is ready_caps itself.
+  wire refill = any_caps & ~any_now;
 
-  wire [TENANTS-1:0] grant_now    = round_robin(ready_now, rr_after);
-  wire [TENANTS-1:0] grant_refill = round_robin(ready_refill, rr_after);
-  wire [TENANTS-1:0] grant_caps   = round_robin(ready_caps, rr_after);
+  wire [TENANTS-1:0] grant_now  = round_robin(ready_now, rr_after);
+  wire [TENANTS-1:0] grant_caps = round_robin(ready_caps, rr_after);
 
-  assign pick_grant = any_now ? grant_now : (any_refill ? grant_refill : grant_caps);
+  assign pick_grant = any_now ? grant_now : grant_caps;
   assign pick_valid = any_caps;
   assign tag_pop    = any_caps;
 
@@ -189,13 +184,11 @@ module qos_sched #(
       reg        fit_tag;
       reg        fit_share;
       reg        deficit_ok;
-      reg        refill_ok;
       reg [7:0]  tags_held;
       reg [8:0]  charge;                     // outstanding bytes in 32-byte units
       reg [12:0] deficit;
 
       wire [11:0] round      = quantum[12*t +: 12];
-      wire [11:0] round_next = quantum_next[12*t +: 12];
       wire [7:0]  cap        = tag_cap_next[8*t +: 8];
       wire [10:0] limit      = share_next[16*t+5 +: 11];
       wire [3:0]  count      = queue_count[4*t +: 4];
@@ -208,11 +201,10 @@ module qos_sched #(
       assign head_unsup[t] = valid & ~is_read & ~is_cfg;
       assign head_two[t]   = two;
 
-      wire short = (is_read & ~credit_any) | (is_cfg & ~cfg_any);
+      wire starved = (is_read & ~credit_any) | (is_cfg & ~cfg_any);
 
-      assign ready_caps[t]   = fits & ~short & tag_avail;
+      assign ready_caps[t]   = fits & ~starved & tag_avail;
       assign ready_now[t]    = ready_caps[t] & deficit_ok;
-      assign ready_refill[t] = ready_caps[t] & refill_ok;
 
       // NEXT HEAD AND COUNTS, AS IF NOT PICKED AND AS IF PICKED
       wire       released    = rel_valid & (rel_tenant == t);
@@ -250,29 +242,21 @@ module qos_sched #(
       wire fits_take = take_valid & fit_tag_take & (~take_read | fit_share_take);
 
       // DEFICIT
-      // Every deficit that this cycle can leave is formed early, with the flags of the next
+      // Both deficits that this cycle can leave are formed early, with the flag of the next
       // head, so that the refill and the grant only select. Only read heads that fit their
-      // caps are topped up. A refilled tenant had less than 64 bytes of deficit, so the
-      // deficit stays under quantum + 64 without a clamp, and a pick never takes it below 0.
-      wire        topped    = refill & fits & is_read;
-      wire [12:0] price     = {6'd0, head_cost, 5'd0};
-      wire [12:0] plus_one  = deficit + {1'b0, round};
-      wire [12:0] plus_two  = deficit + {round, 1'b0};
-      wire [12:0] less_none = deficit - price;
-      wire [12:0] less_one  = plus_one - price;
-      wire [12:0] less_two  = plus_two - price;
+      // caps are topped up, and they had less than 64 bytes of deficit, so the deficit stays
+      // under quantum + 64 without a clamp and a pick never takes it below zero.
+      wire        topped      = refill & fits & is_read;
+      wire [12:0] price       = {6'd0, head_cost, 5'd0};
+      wire [12:0] topped_up   = deficit + {1'b0, round};
+      wire [12:0] paid        = deficit - price;
+      wire [12:0] topped_paid = topped_up - price;
 
-      wire [1:0] flags_none      = deficit_flags(deficit, round_next, stay_meta);
-      wire [1:0] flags_one       = deficit_flags(plus_one, round_next, stay_meta);
-      wire [1:0] flags_two       = deficit_flags(plus_two, round_next, stay_meta);
-      wire [1:0] flags_less_none = deficit_flags(less_none, round_next, take_meta);
-      wire [1:0] flags_less_one  = deficit_flags(less_one, round_next, take_meta);
-      wire [1:0] flags_less_two  = deficit_flags(less_two, round_next, take_meta);
+      wire [12:0] kept  = topped ? topped_up : deficit;
+      wire [12:0] spent = topped ? topped_paid : paid;
 
-      wire [12:0] kept        = topped ? (refill_twice ? plus_two : plus_one) : deficit;
-      wire [1:0]  kept_flags  = topped ? (refill_twice ? flags_two : flags_one) : flags_none;
-      wire [12:0] spent       = topped ? (refill_twice ? less_two : less_one) : less_none;
-      wire [1:0]  spent_flags = topped ? (refill_twice ? flags_less_two : flags_less_one) : flags_less_none;
+      wire kept_fits  = topped ? deficit_fits(topped_up[12:5], stay_meta) : deficit_fits(deficit[12:5], stay_meta);
+      wire spent_fits = topped ? deficit_fits(topped_paid[12:5], take_meta) : deficit_fits(paid[12:5], take_meta);
 
       // An empty queue has no deficit, and its head flags are not used.
       always @(posedge clk) begin
@@ -285,7 +269,6 @@ module qos_sched #(
           fit_tag    <= 1'b0;
           fit_share  <= 1'b0;
           deficit_ok <= 1'b0;
-          refill_ok  <= 1'b0;
           tags_held  <= 8'd0;
           charge     <= 9'd0;
           deficit    <= 13'd0;
@@ -297,8 +280,7 @@ module qos_sched #(
           fits       <= fits_take;
           fit_tag    <= fit_tag_take;
           fit_share  <= fit_share_take;
-          deficit_ok <= spent_flags[0];
-          refill_ok  <= spent_flags[1];
+          deficit_ok <= spent_fits;
           tags_held  <= tags_take;
           charge     <= charge_take;
           deficit    <= take_valid ? spent : 13'd0;
@@ -310,8 +292,7 @@ module qos_sched #(
           fits       <= fits_stay;
           fit_tag    <= fit_tag_stay;
           fit_share  <= fit_share_stay;
-          deficit_ok <= kept_flags[0];
-          refill_ok  <= kept_flags[1];
+          deficit_ok <= kept_fits;
           tags_held  <= tags_stay;
           charge     <= charge_stay;
           deficit    <= stay_valid ? kept : 13'd0;

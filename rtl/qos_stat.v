@@ -23,8 +23,21 @@ module qos_stat #(
 
   localparam integer FINAL = 4 * TENANTS - 1;
 
-  reg       pull;
-  reg [6:0] index;                          // {tenant, counter} sent next
+  function [9:0] select_value;
+    input [40*TENANTS-1:0] values;
+    input [4*TENANTS-1:0]  onehot;
+    integer i;
+    begin
+      select_value = 10'd0;
+      for (i = 0; i < 4 * TENANTS; i = i + 1) begin
+        select_value = select_value | (values[10*i +: 10] & {10{onehot[i]}});
+      end
+    end
+  endfunction
+
+  reg                 pull;
+  reg [6:0]           index;                // {tenant, counter} sent next
+  reg [4*TENANTS-1:0] turn;                 // index as one-hot, for the flush and the read
 
   always @(posedge clk) begin
     if (rst) begin
@@ -50,11 +63,9 @@ module qos_stat #(
       assign event_hit[3] = hold_link[t];
 
       for (c = 0; c < 4; c = c + 1) begin : counter
-        localparam [6:0] SLOT = 4 * t + c;
-
         reg [9:0] value;
 
-        wire flush = pull & (index == SLOT);
+        wire flush = pull & turn[4*t+c];
 
         always @(posedge clk) begin
           if (rst) begin
@@ -75,6 +86,7 @@ module qos_stat #(
   always @(posedge clk) begin
     if (rst) begin
       index        <= 7'd0;
+      turn         <= {{(4*TENANTS-1){1'b0}}, 1'b1};
       stat_valid   <= 1'b0;
       stat_tenant  <= 5'd0;
       stat_counter <= 2'd0;
@@ -83,9 +95,10 @@ module qos_stat #(
       stat_valid <= pull;
       if (pull) begin
         index        <= (index == FINAL[6:0]) ? 7'd0 : index + 7'd1;
+        turn         <= {turn[4*TENANTS-2:0], turn[4*TENANTS-1]};
         stat_tenant  <= index[6:2];
         stat_counter <= index[1:0];
-        stat_value   <= values[10*index +: 10];
+        stat_value   <= select_value(values, turn);
       end
     end
   end

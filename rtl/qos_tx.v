@@ -57,13 +57,12 @@ module qos_tx (
     end
   end
 
+  // Loaded in every cycle, so that the late pick is not an enable on this path
   always @(posedge clk) begin
-    if (pick_valid) begin
-      issue_tag    <= pick_tag;
-      issue_tenant <= pick_tenant;
-      issue_kind   <= pick_kind;
-      issue_two    <= pick_two;
-    end
+    issue_tag    <= pick_tag;
+    issue_tenant <= pick_tenant;
+    issue_kind   <= pick_kind;
+    issue_two    <= pick_two;
   end
 
   wire issue_read = issue_valid & (issue_kind == KIND_READ);

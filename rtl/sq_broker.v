@@ -29,8 +29,10 @@ module sq_broker #(
   localparam ENTRIES = 4 * TENANTS;
   localparam [4:0] LAST_TENANT = TENANTS[4:0] - 5'd1;
 
+  // Shares, bounds and outstanding bytes are kept in units of 32 bytes. Every read
+  // charges 32 or 64 bytes, so rounding a share down to 32 bytes changes no pick.
   localparam [15:0] RESET_CAP   = 16'd32768;
-  localparam [10:0] RESET_SHARE = 11'd256;
+  localparam [10:0] RESET_SHARE = 11'd256;          // 8192 bytes
 
   // ONE-HOT READS
   function [10:0] select11;
@@ -52,9 +54,6 @@ module sq_broker #(
       select1 = |(values & hot);
     end
   endfunction
-
-  // Shares, bounds and outstanding bytes are kept in units of 32 bytes. Every read
-  // charges 32 or 64 bytes, so a share rounded down to 32 bytes admits the same reads.
 
   // REPORT REGISTERS
   reg [3:0]  rpt_valid;
@@ -78,10 +77,9 @@ module sq_broker #(
     rpt_hungry <= brk_rpt_hungry;
   end
 
-  // STATE OF EVERY TENANT AND PARTITION
-  // Entry e = p * TENANTS + t. bound is the most that partition p may have outstanding
-  // for tenant t under any grant that it may have applied, so the bounds of a tenant are
-  // what its cap must cover.
+  // STATE VECTORS
+  // Entry p * TENANTS + t belongs to partition p and tenant t. Its bound covers the
+  // partition's outstanding bytes under every grant that it may have applied.
   wire [16*TENANTS-1:0] cap_all;
   wire [TENANTS-1:0]    rebalance_all;
   wire [11*ENTRIES-1:0] granted_all;
@@ -115,7 +113,6 @@ module sq_broker #(
   assign grant_read_value = {grant_read_units[grant_read_part], 5'd0};
 
   // REPORT CHECK
-  // A report covers the last grant when its outstanding bytes are within the share.
   wire [TENANTS-1:0] report_hot [0:3];
   wire [3:0]         covered;
 
@@ -134,8 +131,9 @@ module sq_broker #(
   endgenerate
 
   // VISIT SELECT
-  // One tenant is read per cycle. A tenant is never in two stages at once, and a cap
-  // write drops the tenant's visit in flight and makes it the next one.
+  // A tenant is never in two stages at once, so a visit never acts on its own old
+  // state. A cap write drops the tenant's visit in flight, and the tenant is then
+  // revisited first until every share above the new target has been cut.
   reg  [4:0]  rr_tenant;
   reg         urgent;
   reg  [4:0]  urgent_tenant;
@@ -145,11 +143,15 @@ module sq_broker #(
   reg         b_valid;
   reg  [4:0]  b_tenant;
 
-  wire [4:0]  visit_tenant = urgent ? urgent_tenant : rr_tenant;
+  wire        urgent_busy = (a_valid & (a_tenant == urgent_tenant)) |
+                            (b_valid & (b_tenant == urgent_tenant));
+  wire        take_urgent = urgent & ~urgent_busy;
+  wire [4:0]  visit_tenant = take_urgent ? urgent_tenant : rr_tenant;
   wire [TENANTS-1:0] visit_hot;
   wire        visit_busy = (a_valid & (a_tenant == visit_tenant)) |
                            (b_valid & (b_tenant == visit_tenant));
   wire        visit = ~visit_busy & ~(cap_write & (cap_tenant == visit_tenant));
+  wire        urgent_done;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -160,20 +162,18 @@ module sq_broker #(
       if (cap_write) begin
         urgent <= 1'b1;
         urgent_tenant <= cap_tenant;
-      end else if (visit) begin
+      end else if (urgent_done) begin
         urgent <= 1'b0;
       end
-      if (~urgent) begin
+      if (~take_urgent) begin
         rr_tenant <= (rr_tenant == LAST_TENANT) ? 5'd0 : rr_tenant + 5'd1;
       end
     end
   end
 
-  // STAGE A: READ, PAIR SUMS AND PER-PARTITION TERMS
-  // Reports only ever lower a bound, so sums of older bounds are safe to act on.
+  // STAGE A
+  // Reports only ever lower a bound, so headroom computed from older bounds is safe.
   wire [10:0] visit_cap;
-  wire [10:0] visit_target = {2'd0, visit_cap[10:2]};
-  wire [43:0] visit_bound;
 
   generate
     for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_visit_hot
@@ -189,55 +189,36 @@ module sq_broker #(
   endgenerate
 
   reg  [10:0] a_cap;
-  reg  [10:0] a_target;
   reg         a_rebalance;
-  reg  [11:0] a_sum01;
-  reg  [11:0] a_sum23;
   reg  [43:0] a_granted;
   reg  [43:0] a_bound;
+  reg  [43:0] a_reported;
   reg  [3:0]  a_seq;
   reg  [3:0]  a_pending;
   reg  [3:0]  a_wants;
-  reg  [3:0]  a_above;
-  reg  [3:0]  a_below;
-  reg  [43:0] a_gap;
-  reg  [3:0]  a_slack;
-  reg  [43:0] a_reclaim;
 
   always @(posedge clk) begin
     a_tenant <= visit_tenant;
     a_cap <= visit_cap;
-    a_target <= visit_target;
     a_rebalance <= select1(rebalance_all, visit_hot);
-    a_sum01 <= {1'b0, visit_bound[10:0]} + {1'b0, visit_bound[21:11]};
-    a_sum23 <= {1'b0, visit_bound[32:22]} + {1'b0, visit_bound[43:33]};
   end
 
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_visit
       localparam BASE = TENANTS * part;
 
-      wire [10:0] granted = select11(granted_all[11*BASE +: 11*TENANTS], visit_hot);
-      wire [10:0] reported = select11(reported_all[11*BASE +: 11*TENANTS], visit_hot);
-
-      assign visit_bound[11*part +: 11] = select11(bound_all[11*BASE +: 11*TENANTS], visit_hot);
-
       always @(posedge clk) begin
-        a_granted[11*part +: 11] <= granted;
-        a_bound[11*part +: 11] <= visit_bound[11*part +: 11];
+        a_granted[11*part +: 11] <= select11(granted_all[11*BASE +: 11*TENANTS], visit_hot);
+        a_bound[11*part +: 11] <= select11(bound_all[11*BASE +: 11*TENANTS], visit_hot);
+        a_reported[11*part +: 11] <= select11(reported_all[11*BASE +: 11*TENANTS], visit_hot);
         a_seq[part] <= select1(seq_all[BASE +: TENANTS], visit_hot);
         a_pending[part] <= select1(pending_all[BASE +: TENANTS], visit_hot);
         a_wants[part] <= select1(wants_all[BASE +: TENANTS], visit_hot);
-        a_above[part] <= granted > visit_target;
-        a_below[part] <= granted < visit_target;
-        a_gap[11*part +: 11] <= visit_target - granted;
-        a_slack[part] <= {1'b0, granted} >= {1'b0, reported} + 12'd4;
-        a_reclaim[11*part +: 11] <= reported + 11'd2;
       end
     end
   endgenerate
 
-  // STAGE B: FREE HEADROOM
+  // STAGE B
   reg  [10:0] b_free;
   reg         b_fits;
   reg  [10:0] b_target;
@@ -249,6 +230,7 @@ module sq_broker #(
   reg  [3:0]  b_wants;
   reg  [3:0]  b_above;
   reg  [3:0]  b_below;
+  reg  [3:0]  b_tight;
   reg  [43:0] b_gap;
   reg  [3:0]  b_slack;
   reg  [43:0] b_reclaim;
@@ -256,8 +238,10 @@ module sq_broker #(
   // The bounds of a tenant never add up to more than 2047 units, so bit 13 is the sign
   // and bits 12 and 11 are zero whenever the headroom is positive.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [13:0] a_free = {3'd0, a_cap} - {2'd0, a_sum01} - {2'd0, a_sum23};
+  wire [13:0] a_free = {3'd0, a_cap} - {3'd0, a_bound[10:0]} - {3'd0, a_bound[21:11]} -
+                       {3'd0, a_bound[32:22]} - {3'd0, a_bound[43:33]};
   /* verilator lint_on UNUSEDSIGNAL */
+  wire [10:0] a_target = {2'd0, a_cap[10:2]};
 
   always @(posedge clk) begin
     b_tenant <= a_tenant;
@@ -270,12 +254,23 @@ module sq_broker #(
     b_seq <= a_seq;
     b_pending <= a_pending;
     b_wants <= a_wants;
-    b_above <= a_above;
-    b_below <= a_below;
-    b_gap <= a_gap;
-    b_slack <= a_slack;
-    b_reclaim <= a_reclaim;
   end
+
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_terms
+      wire [10:0] granted = a_granted[11*part +: 11];
+      wire [10:0] reported = a_reported[11*part +: 11];
+
+      always @(posedge clk) begin
+        b_above[part] <= granted > a_target;
+        b_below[part] <= granted < a_target;
+        b_tight[part] <= granted == a_bound[11*part +: 11];
+        b_gap[11*part +: 11] <= a_target - granted;
+        b_slack[part] <= {1'b0, granted} >= {1'b0, reported} + 12'd4;
+        b_reclaim[11*part +: 11] <= reported + 11'd2;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -288,26 +283,40 @@ module sq_broker #(
   end
 
   // DECISION
-  // After a cap write the tenant is rebalanced to a quarter of the cap each: larger
-  // shares are cut, smaller ones grow from free headroom only. Otherwise a hungry
-  // partition grows by up to 256 bytes of headroom, and without headroom a partition
-  // that is neither hungry nor using its share gives some back. A partition gets no
-  // new grant until it has echoed the last one.
+  // The sequence bit is one bit wide, so a partition gets no new grant until it has
+  // echoed the last one. A cut takes the echo from the live state, this cycle's report
+  // included, so that it waits for no further visit. Growth and reclaim act only on
+  // partitions that had echoed at the read, whose hunger and outstanding bytes are fresh.
   reg  [1:0]  turn;
 
+  wire [TENANTS-1:0] b_hot;
+  wire [3:0]  acked;
+  wire [3:0]  settled_part = ~b_pending;
+
+  generate
+    for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_commit_hot
+      assign b_hot[tenant] = b_tenant == tenant;
+    end
+    for (part = 0; part < 4; part = part + 1) begin : g_acked
+      wire echo_now = |(report_hot[part] & b_hot) & (rpt_seq[part] == b_seq[part]);
+
+      assign acked[part] = ~select1(pending_all[TENANTS*part +: TENANTS], b_hot) | echo_now;
+    end
+  endgenerate
+
   wire        commit = b_valid & ~(cap_write & (cap_tenant == b_tenant));
-  wire [3:0]  acked = ~b_pending;
   wire [10:0] step = (b_free[10:3] != 8'd0) ? 11'd8 : b_free;
   wire        hungry = |b_wants;
+  wire        tight = &b_tight;
 
+  // After a lowered cap, no share grows until every partition is back within its own.
   wire [3:0]  cut = {4{b_rebalance}} & acked & b_above;
-  wire [3:0]  grow = {4{b_rebalance & (b_free != 11'd0)}} & acked & b_below;
-  wire [3:0]  raise = {4{~b_rebalance & (step != 11'd0)}} & acked & b_wants;
-  wire [3:0]  reclaim = {4{~b_rebalance & (step == 11'd0) & hungry}} & acked & ~b_wants & b_slack;
+  wire [3:0]  grow = {4{b_rebalance & tight & (b_free != 11'd0)}} & settled_part & b_below;
+  wire [3:0]  raise = {4{~b_rebalance & (step != 11'd0)}} & settled_part & b_wants;
+  wire [3:0]  reclaim = {4{~b_rebalance & (step == 11'd0) & hungry}} & settled_part & ~b_wants & b_slack;
   wire [3:0]  more = grow | raise;
 
-  // One partition may take headroom per visit and one may give share back, each
-  // chosen from a turn that moves on after every such grant.
+  // ONE GROWTH AND ONE RECLAIM PER VISIT
   wire [3:0]  from_turn = ~((4'd1 << turn) - 4'd1);
 
   wire [7:0]  more_wide = {more, more & from_turn};
@@ -319,7 +328,9 @@ module sq_broker #(
   wire [3:0]  reclaim_pick = reclaim_first[7:4] | reclaim_first[3:0];
 
   wire [3:0]  grant = cut | more_pick | reclaim_pick;
-  wire        settled = b_rebalance & b_fits & ~(|b_above) & ~(|b_below);
+  wire        settled = b_rebalance & b_fits & tight & ~(|b_above) & ~(|b_below);
+
+  assign urgent_done = commit & urgent & (b_tenant == urgent_tenant) & ~(|(b_above & ~acked));
 
   wire [43:0] new_share;
   wire [43:0] new_bound;
@@ -391,8 +402,8 @@ module sq_broker #(
   endgenerate
 
   // ENTRY STATE
-  // A grant wins over a report of the same entry in the same cycle. Such a report
-  // echoes the previous grant, and the next report with the new bit decides.
+  // A grant wins over a report of the same entry in the same cycle. That report can
+  // only echo the previous grant, and the next report with the new bit decides.
   genvar entry;
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry

@@ -18,7 +18,7 @@ module sq_cfg #(
 
   // PARTITION REGISTER BUSES
   output reg [3:0]   reg_req_valid,
-  output reg         reg_req_write,     // shared by the four buses
+  output reg         reg_req_write,     // one register for the four buses
   output reg [7:0]   reg_req_addr,
   output reg [31:0]  reg_req_wdata,
   input      [3:0]   reg_rsp_valid,
@@ -44,6 +44,7 @@ module sq_cfg #(
 );
 
   localparam [31:0] DESIGN_ID = 32'h5351_0001;
+  localparam [5:0]  TENANT_LIMIT = TENANTS[5:0];
 
   localparam [1:0] SLOT_EMPTY  = 2'd0;
   localparam [1:0] SLOT_QUEUED = 2'd1;
@@ -55,9 +56,9 @@ module sq_cfg #(
   localparam [1:0] KIND_REG  = 2'd2;
 
   // SLOT STATE
-  // Each partition has two slots, as it has two configuration credits. A slot samples
-  // its packet straight from the partition's pins and keeps it until the response has
-  // left. Its data field holds the write data until execution and the read data after.
+  // Two slots per partition match its two configuration credits. A slot samples its
+  // packet from the partition's pins and keeps it until the response has left, and its
+  // data field holds the write data until execution and the read data after it.
   wire [15:0]  slot_state;
   wire [55:0]  slot_tag;
   wire [7:0]   slot_write;
@@ -180,7 +181,7 @@ module sq_cfg #(
   wire top_is_id = (top_addr == 12'h000);
   wire top_is_cap = (top_addr[11:5] == 7'h02);
   wire top_is_grant = (top_addr[11:7] == 5'h01);
-  wire top_tenant_ok = (top_addr[4:0] < TENANTS);
+  wire top_tenant_ok = ({1'b0, top_addr[4:0]} < TENANT_LIMIT);
   wire cap_value_ok = (top_data[31:16] == 16'd0) & (top_data[15:8] != 8'd0);
 
   wire top_read_ok = ~top_write & (top_is_id | ((top_is_cap | top_is_grant) & top_tenant_ok));
@@ -231,9 +232,8 @@ module sq_cfg #(
       wire       reg_done = |reg_match;
       wire       done = top_done | stat_done | reg_done;
 
-      wire [1:0] in_kind = (in_addr[11:10] == 2'b10) ? KIND_REG :
-                           ((in_addr[11:9] == 3'b010) & ~in_write & (in_addr[6:2] < TENANTS)) ? KIND_STAT :
-                           KIND_TOP;
+      wire       in_stat = (in_addr[11:9] == 3'b010) & ~in_write & ({1'b0, in_addr[6:2]} < TENANT_LIMIT);
+      wire [1:0] in_kind = (in_addr[11:10] == 2'b10) ? KIND_REG : in_stat ? KIND_STAT : KIND_TOP;
 
       wire [1:0] next_state = enqueue ? SLOT_QUEUED :
                               issue ? SLOT_BUSY :

@@ -42,9 +42,8 @@ module sq_noc_slice (
 );
 
   // AR SLICE
-  // Both slices are two-entry skid buffers: ready comes from a flop, and the second
-  // entry catches the transfer of the cycle in which the output stalls. The data
-  // registers load through clock gates.
+  // Each slice is a two-entry skid buffer with ready from a flop. The second entry
+  // catches the transfer that arrives in the cycle in which the output stalls.
   localparam AR_BITS = 69;
 
   wire [AR_BITS-1:0] ar_in = {pin_ar_id, pin_ar_addr, pin_ar_len, pin_ar_size, pin_ar_burst};

@@ -1,4 +1,4 @@
-// Statistics store: flushes of the partitions' short counters added into two 256x32 macros.
+// Statistics store that adds the partitions' counter flushes into two 256x32 macros.
 module sq_stats (
   input             clk,
   input             rst,

@@ -1,4 +1,4 @@
-// Top of surat-qos: four partitions, their NoC slices, the shared control units and the ring.
+// Top level of surat-qos around its four partitions.
 module surat_qos (
   // MODULE 0 NOC AR
   input            noc0_ar_valid,
@@ -128,7 +128,7 @@ module surat_qos (
   input            test_mode,
   input            scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [35:0]    scan_in,             // chains 32 to 35 are stitched after placement
+  input  [35:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [35:0]    scan_out,
   input            bist_start,
@@ -337,6 +337,7 @@ module surat_qos (
     .pin_r_resp    (noc3_r_resp),
     .pin_r_last    (noc3_r_last)
   );
+
   // PARTITIONS
   wire [3:0]   reg_req_valid;
   wire         reg_req_write;
@@ -630,6 +631,7 @@ module surat_qos (
     .bist_done        (part_bist_done[3]),
     .bist_fail        (part_bist_fail[3])
   );
+
   // CONFIGURATION
   wire        cap_write;
   wire [4:0]  cap_tenant;
@@ -806,8 +808,8 @@ module surat_qos (
   );
 
   // SCAN
-  // Chains 32 to 35 run through the top's own flops and are stitched after placement.
-  // Until then their outputs are driven low and their inputs are left open.
+  // Chains 32 to 35 through the top's own flops are stitched after placement, so the
+  // RTL drives their outputs low and leaves their inputs open.
   assign scan_out[35:32] = 4'd0;
 
 endmodule
