@@ -2,7 +2,7 @@ Interface
 =========
 
 This note gives what is seen at the ports and registers of ``surat_qos`` and of its partition
-``qos_part``. It is the reference for the testbench. Sizes follow ``TENANTS`` (16 as built),
+``qos_part``. It is the reference for the testbench. Sizes follow ``TENANTS`` (12 as built),
 and a tenant number is 5 bits wide everywhere.
 
 Clocks and resets

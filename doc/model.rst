@@ -41,9 +41,9 @@ A partition step does the following, in this order:
 - accepts an AR and queues it with its tenant;
 - counts the link credit from the previous cycle and computes the next outputs.
 
-Partitions are stepped in turn, and each one sees the outstanding bytes that the earlier ones
-charged in the same cycle. This is how the model keeps the chip-wide cap exactly without any
-broker messages.
+A partition picks a read only within the share that the broker has applied. The broker sees
+every partition at once, so it keeps the shares of a tenant within ``cap[t]`` without any broker
+messages, and the chip-wide cap then holds as the interface states it.
 
 What is modelled exactly
 ------------------------
@@ -61,7 +61,8 @@ What is modelled exactly
   interleave, also inside a 64-byte read.
 - Tag reuse only after the last beat of a read has left the return buffer.
 - The register map with every SLVERR case.
-- The broker's chip-wide cap, shares of at least 64 bytes and the 32-cycle binding delay.
+- The broker's shares of at least 64 bytes, the 32-cycle binding delay of a cap write, the drain
+  of a lowered cap per partition and the liveness rule for moving share.
 - Resets of each domain alone, BIST hold and the ring's two stages.
 
 Cycle timing
@@ -113,6 +114,14 @@ reproduces that table's figures at the pins, not its internal stages.
      - lclk logic in or out of reset
      - 5
      -
+   * - lclk logic out of reset
+     - first statistics read executed
+     - 256
+     - 256
+   * - share held with spare share elsewhere, no drain
+     - share moved to the partition (at the latest)
+     - 128
+     - 1,000
    * - ``rrst_n`` at the pin, either edge
      - ring in or out of reset
      - 3
@@ -137,8 +146,10 @@ What the model abstracts
 - No scan and no clock gates. ``scan_out`` is driven low and ``scan_en`` and ``scan_in`` are
   ignored.
 - BIST is a timer of 2,600 cycles, and ``bist_fail`` is always zero.
-- Statistics are exact 32-bit counts that a read returns at once. The short counters, their flush
-  and the two statistics macros are not modelled, so a read never lags.
+- Statistics are exact 32-bit counts. The short counters, their flush and the two statistics
+  macros are not modelled, so a read never lags. The clearing after a reset is a wait of 256
+  cycles, in which the decoder holds a statistics read at the head of its partition's packets
+  and serves the other partitions.
 - The broker has no ``brk_*`` messages and no sequence bits. It sees every partition at once, so
   its shares apply in the cycle it sets them.
 - The AR register slices and AR buffer are a fixed delay. ``noc{k}_ar_ready`` is low while any
@@ -153,34 +164,42 @@ Choices where the notes are open
 
 - Refill. When no tenant can be picked only for want of deficit, every tenant with a read at its
   head that fits its tag cap and share gets its quantum, and the pick is made with the new
-  deficits. A refill needs a free tag and a free link credit. If one quantum is not enough for
-  any of them (a 32-byte quantum with 64-byte reads), the quantum is added a second time in the
-  same cycle, so the scheduler stays work-conserving.
+  deficits. A refill needs a free tag and a free link credit. The quantum is at least 64 bytes,
+  so one addition always lets such a tenant fit.
 - Deficit. A tenant's deficit is cleared in every cycle in which it has no request that the
   scheduler can see.
-- Shares. After reset and after each cap write every partition gets ``cap[t] / 4``. Every 128
-  cycles the broker moves share above max(64, outstanding) from partitions that were never held
-  by their share in that period to those that were, in steps of 32 bytes. A tenant with a cap
-  write still pending is left alone.
-- Cap writes. ``grant[p][t]`` changes when the write is executed, and ``cap[t] / 4`` becomes the
-  applied share 32 cycles later, for a raise as for a lowering. From then on a read of the tenant
-  is picked only if the chip-wide sum of outstanding bytes plus its own stays within the new cap.
+- Shares. After reset every partition gets ``cap[t] / 4``. Every 128 cycles the broker looks at
+  each tenant. A partition that was held by its share in that period, and now has less than 128
+  bytes of share above its outstanding bytes, takes the cap's free room (``cap[t]`` less the sum
+  of the shares) and the share above max(64, outstanding) of every other partition. The pool is
+  split between the takers in steps of 32 bytes. A tenant with a cap write pending, or with a
+  lowered cap still draining, is left alone.
+- Cap writes. ``cap[t]`` takes a write when the decoder executes it, and the shares follow 32
+  cycles later. A lowering cuts every share above ``cap[t] / 4`` (in steps of 32 bytes, at least 64) to
+  that value and leaves the others. A raise adds the free room to every share in equal steps of
+  32 bytes, unless a lowered cap is still draining. ``grant[p][t]`` always shows the share that
+  the partition applies.
+- Drain. A lowered cap drains while any partition holds more bytes than its share. Partitions at
+  or under their share go on picking within it, and no share grows until the drain has ended.
 - Register values. A write is checked as a whole 32-bit value, so a ``cap[t]`` write above
-  65,535 is refused like one below 256.
+  65,535 is refused like one below 256, and ``quantum[t]`` takes 64 to 4,095.
 - Queued or outstanding. A request counts for the ``map`` refusal from its acceptance at the
   pins until its tag is released, two cycles after its last beat has left the return buffer.
 - RX. A beat for a tag held by a configuration packet or an unsupported request is dropped as not
   outstanding. A credit beyond 255 is lost.
 - Statistics. Read flits are counted at the pick, and read beats when they leave the return
-  buffer. Counters 2 and 3 count only heads that the scheduler can see.
+  buffer. Counters 2 and 3 count only heads that the scheduler can see. A reset of the lclk
+  domain, BIST included, clears every count.
 - BIST. ``bist_start`` is accepted in the first cycle in which the lclk logic is out of reset,
   has accepted no AR since the reset and ``test_mode`` is low. An AR accepted in that same cycle
   is lost with the rest of the state. A second BIST needs an lclk reset first. ``bist_done``
   falls when the next reset reaches the logic.
 - Test mode. With ``test_mode`` high, ``lrst_n`` skips the three synchronizer flops and reaches
   the logic through the two pipeline flops, and ``rrst_n`` acts at once.
-- Ring. The data stages are not reset. ``ring_out_data`` is zero until the first word passes,
-  where the RTL is unknown, so a testbench should read it only after ``ring_out_valid``.
+- Ring. The data stages are not reset, and ``ring_out_data`` changes only with a valid word, in
+  reset too. It is zero until the first word passes, where the RTL is unknown, so a testbench
+  should read it only after ``ring_out_valid``. A word taken at the fourth ``rclk`` edge after
+  ``rrst_n`` rises is the first that passes for certain.
 
 Between ``lrst_n`` falling and the reset reaching the logic the model keeps running, and it
 accepts an AR as usual. The NoC master and the remote die are reset with the pin, so no testbench

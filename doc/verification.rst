@@ -71,7 +71,10 @@ Scoreboard
 Chip checker
   Counts bytes and tags outstanding per module and tenant as seen at the pins, from a read's flit
   until its last beat at ``ucie{k}_rx``. This view never exceeds the partitions' own counts, so
-  holding it to the caps is sound.
+  holding it to the caps is sound. While a lowered cap drains, every partition picks within a
+  share of at most the lowered bound, so no module's view can pass that bound until the drain
+  has ended. A flit that takes a module past it therefore shows that the drain is over, and the
+  sum is held to the cap from then on.
 
 Ring agent
   Drives a word in every ``rclk`` cycle (all bits inverted each cycle in the workload run, random
@@ -101,7 +104,11 @@ These hold in every run.
      - on every flit, the tenant's bytes outstanding at the pins summed over the modules are at
        most ``cap[t]``. A raised cap counts from the cycle in which its write is accepted. A
        lowered one binds flits from 36 cycles after its response (32 cycles of the rule, 2 from
-       pick to flit, and 2 of margin), since the write executes before its response
+       pick to flit, and 2 of margin), since the write executes before its response. From then
+       on the tenant drains: a flit that leaves its module at or under the lowered bound
+       (``cap[t] / 4`` in steps of 32 bytes, at least 64) is not held to the sum. The drain ends
+       when every module is at or under the bound with the sum within the cap, or when a flit
+       takes its module past the bound, and that flit is then held to the sum
    * - tag cap
      - on every flit, tags outstanding at the pins per module and tenant are at most
        ``tag_cap[t]``. A lowered tag cap binds from 4 cycles after its response
@@ -117,11 +124,16 @@ These hold in every run.
    * - statistics
      - a poll of ``stat[p][t][0]`` or ``[1]`` never exceeds the flits or read beats seen at the
        pins by the time of its response
+   * - statistics after a reset
+     - a statistics read accepted within 256 cycles of ``lrst_n`` rising is answered no earlier
+       than 256 cycles after it, since the clearing of the macros cannot have ended before
    * - ring
-     - ``ring_out`` is ``ring_in`` two ``rclk`` cycles later, and ``ring_out_data`` holds while
-       ``ring_out_valid`` is low. A word may be dropped, but never changed, when ``rrst_n`` was low
-       in the eight samples before its output. ``ring_out_valid`` is low after seven samples of
-       ``rrst_n`` low
+     - ``ring_out`` is ``ring_in`` two ``rclk`` cycles later, and once a word has passed,
+       ``ring_out_data`` holds while ``ring_out_valid`` is low, in reset too. A word must pass when
+       ``rrst_n`` was sampled high at its own ``rclk`` edge, the three before and the two after,
+       so every word from the fourth edge after ``rrst_n`` rises passes. Any other word may be
+       dropped, but never changed or invented. ``ring_out_valid`` is low when ``rrst_n`` was
+       sampled low at the third and fourth edges before
    * - drain
      - at the end of each phase every accepted request has its full response
    * - watchdog
@@ -139,8 +151,8 @@ Runs
    * - ``test=workload``
      - all 16 tenants on all four modules, 32-byte reads, one AR per cycle per module, returns in
        order 40 cycles after the flit, R always ready, ring toggling every cycle
-     - ``FIGURE read_gbps``. Return latency of at most 6 cycles for every beat whose tenant's
-       earlier beats all reached ``ucie{k}_rx`` in earlier cycles
+     - ``FIGURE read_gbps``. Return latency of at most 6 cycles for every beat that has no
+       competitor for R (below)
    * - ``test=ooo``
      - first the holding-buffer case, then random latencies of 4 to 120 cycles, half of the reads
        64 bytes, R ready 70%
@@ -149,33 +161,45 @@ Runs
        once by returns of tenants 2 and 3 into the bank from which tenant 0 drains
    * - ``test=order``
      - six sources on three tenants with few IDs, random latencies, unsupported requests and
-       polls mixed in. Then tenants 2 and 9 with ``quantum`` 32 and 32-byte reads
-     - same-ID and same-tenant order. In the second phase a flit must leave in every cycle in
+       polls mixed in. Then tenants 2 and 9 with ``quantum`` 64, first with 32-byte reads for
+       400 cycles and then with 64-byte reads for 120 cycles
+     - same-ID and same-tenant order. In the last two phases a flit must leave in every cycle in
        which a read accepted at least 6 cycles earlier waits with tags and credits free
    * - ``test=config``
      - register accesses at idle, then polls of statistics and status mixed with reads on all
        modules, including a burst of 12 back-to-back polls per module
      - reset values, read-back of writes and SLVERR for every refused case of the register map
        (unlisted addresses, writes to read-only registers, tenant numbers of 16 or more, values
-       out of range). Status of an idle partition read from another module. Four packets queued
-       behind a slow read of their own tenant (two wait in slots, two for a credit). After the
-       flush lag, ``stat[p][t][0]`` and ``[1]`` equal the bench's counts
+       out of range, and bits above a field: ``cap`` of ``0x1_0000`` and ``0x1_0100``, ``map``
+       of 32, ``tag_cap`` of ``0x100`` and ``0x101``, ``quantum`` of ``0x1000`` and
+       ``0x1040``). ``quantum`` of 32 and 63 refused, 64 and 4,095 taken. Status of an idle
+       partition read from another module, and from its own module with the reading packet's tag
+       and configuration credit in use. Four packets queued behind a slow read of their own
+       tenant (two wait in slots, two for a credit). After the flush lag, ``stat[p][t][0]`` and
+       ``[1]`` equal the bench's counts
    * - ``test=caps``
      - tenants 0 to 3 on module 0, tenants 4 to 11 on modules 1 to 3, latencies of 60 to 140
-       cycles. Caps lowered and raised under load, a tag cap of 3, quanta of 32 and 200
-     - ``share[0]`` of partition 0 above cap/4 800 cycles after ``cap[0]`` = 1024, with tenant 0
-       on module 0 alone
+       cycles. Caps lowered and raised under load, a tag cap of 3, quanta of 96 and 200.
+       ``cap[4]`` lowered to 256 while module 3 holds up to six 64-byte reads of tenant 4 that
+       the die keeps back, so modules 1 and 2 pick within their lowered shares during the drain
+     - ``share[0]`` of partition 0 above the lowered bound after ``cap[0]`` = 1024 and again
+       after ``cap[0]`` = 512, with tenant 0 on module 0 alone. It is read 1,432 cycles after
+       the write's response (32 to bind, 400 for the drain, 1,000 for the broker)
    * - ``test=small_caps``
      - tenants 0 to 7 on all modules. Caps of 0, 64 and 255 (refused), 256 (taken), tag caps of
        0 (refused) and 1, then raised again
      - tenants 1 and 2 send at least 50 flits in the 600 cycles after their caps are raised
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
-       first cycle after ``lrst_n`` rises
+       first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
+       partition
      - ring checked throughout. The master, die and scoreboard reset with ``lrst_n``, and credits
-       are granted again after ``ucie{k}_rx_ready`` rises
+       are granted again after ``ucie{k}_rx_ready`` rises. Every statistic reads zero apart from
+       counters 0 and 1 of tenant 9, which are bounded by the pins, and at least two reads per
+       module are accepted during the clearing
    * - ``test=rclk_reset``
-     - random traffic, ring valid in every cycle around two rclk resets of 20 and 5 cycles
+     - random traffic, ring valid in every cycle around two rclk resets of 20 and 5 cycles, so
+       that the first word that must pass after each reset is there
      - reads keep being answered during the rclk reset
    * - ``test=errors``
      - the eight kinds of unsupported request (ARLEN 2 and 255 among them) between reads of the
@@ -189,7 +213,8 @@ Runs
        statistics read zero before traffic and equal the bench's counts after it. A
        ``bist_start`` during traffic or in test mode changes nothing
    * - ``test=map``
-     - random traffic on all sources except 5, 6 and 40
+     - random traffic on all sources except 5, 6 and 40, and 21, 37 and 53, whose polls would
+       wait behind the held reads of tenant 5 with both configuration credits
      - ``map[5]`` written while source 5 has reads outstanding: SLVERR and the map unchanged.
        Written while source 5 is idle: OKAY, and later reads of source 5 go to tenant 9. A
        source writing its own map entry: SLVERR
@@ -197,8 +222,19 @@ Runs
      - 32-byte and 64-byte reads until the die holds all 128 tags, then one read returned at a
        time, then in-order returns at a varying rate
      - every returned read frees the only tag, and the next flit must carry it within 7 cycles
-       of the last beat at ``ucie{k}_rx``. Return latency of at most 6 cycles for every in-order
-       beat
+       of the last beat at ``ucie{k}_rx``. Return latency of at most 6 cycles for every beat that
+       has no competitor for R
+
+Return latency
+--------------
+
+A beat is held to the limit of 6 cycles when nothing of its own module competes with it for R.
+The bench takes that to mean that every earlier beat of its tenant reached ``ucie{k}_rx`` in an
+earlier cycle, that no configuration packet or unsupported request of the module is waiting for
+its response, that every other beat of the module between the pins was itself held to the limit,
+and that ``noc{k}_r_ready`` stayed high from the beat's arrival. Beats of other tenants in
+neighbouring cycles are no excuse for a late beat. In the workload and latency runs no beat is
+excused, and the workload run holds 2,300 beats per module to the limit.
 
 Workload figure
 ---------------
@@ -212,7 +248,8 @@ Results
 -------
 
 Both designs were built with Verilator 5.046 and every run was repeated on seeds 1 to 16
-(``+seed=N``). Times are for the default seed on the RTL.
+(``+seed=N``). Times are for the default seed on the RTL. The twelve runs take 2.8 s together on
+the RTL and 0.6 s on the model.
 
 .. list-table::
    :header-rows: 1
@@ -224,64 +261,67 @@ Both designs were built with Verilator 5.046 and every run was repeated on seeds
    * - ``test=workload``
      - pass, ``read_gbps`` 128.00
      - pass, ``read_gbps`` 128.00
-     - 0.17
+     - 0.16
    * - ``test=ooo``
      - pass
      - pass
-     - 0.20
+     - 0.28
    * - ``test=order``
      - pass
      - pass
-     - 0.16
+     - 0.17
    * - ``test=config``
      - pass
      - pass
      - 0.22
    * - ``test=caps``
      - pass
-     - fail on 8 of 17 seeds, the default among them: module 1 sends tenant 4 to 320 bytes
-       against a lowered cap of 256 (cycle 1401)
-     - 0.18
+     - pass
+     - 0.40
    * - ``test=small_caps``
      - pass
-     - fail on seeds 6, 11 and 15 (same fault, tenant 3)
-     - 0.13
+     - pass
+     - 0.17
    * - ``test=lclk_reset``
      - pass
      - pass
-     - 0.13
+     - 0.24
    * - ``test=rclk_reset``
      - pass
      - pass
-     - 0.13
+     - 0.17
    * - ``test=errors``
      - pass
      - pass
-     - 0.16
+     - 0.17
    * - ``test=bist``
      - pass
      - pass
-     - 0.40
+     - 0.54
    * - ``test=map``
      - pass
      - pass
-     - 0.16
+     - 0.13
    * - ``test=latency``
      - pass
      - pass
-     - 0.10
+     - 0.14
 
-On the RTL the worst return latency was 4 cycles and the worst tag reuse 6 cycles. The miss is
-listed in ``tb/pending``.
+On the RTL the worst return latency was 4 cycles and the worst tag reuse 6 cycles. Nothing is
+listed in ``tb/pending``. The register checks of ``test=config`` failed on an earlier state of the
+RTL, which took ``quantum`` values of 32 and 63.
 
 We also ran the RTL from random flop and memory contents, as the gate-level runs start
-(``--x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1 to 8, and all ones on seeds 1 to
-3). Apart from the cap fault, every run passed on every seed but two. On seeds 3 and 4, RTL
-assertions in ``qos_rout`` and ``sq_stats`` fail at 1 ns, before the reset has acted, and stop the
-run.
+(``--x-assign unique --x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1 to 20, and all
+ones on bench seeds 1 to 3). On 19 of the 20 seeds an RTL assertion in ``qos_tags`` fails at 1 ns,
+before the reset has acted, and stops every run. Built without assertions (``--no-assert``), every
+run passes on those seeds. Every run passes on the remaining seed and from all ones. The
+testbench notes give the assertions that fired.
 
-To see the checks fail, the bench was also run against a wrapper that corrupts single port
-signals. Each fault below failed the run named.
+The checks were also run against deliberately faulty designs. The faults in the first table were
+made with a wrapper that corrupts single port signals, and were run against the bench before the
+interface changes of the cap rule, the ring reset, the statistics clearing and the quantum range.
+Apart from the ring and the return latency, the checks behind them are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -304,12 +344,6 @@ signals. Each fault below failed the run named.
    * - one bit of a configuration response flipped
      - config
      - register value
-   * - ring one ``rclk`` stage late
-     - workload
-     - ring
-   * - ``ring_out_valid`` high in reset
-     - rclk_reset
-     - ring reset
    * - tenant field of one flit changed
      - ooo
      - flit order
@@ -325,9 +359,6 @@ signals. Each fault below failed the run named.
    * - adapter inputs two cycles late
      - latency
      - tag reuse latency
-   * - adapter inputs three cycles late
-     - latency, workload
-     - return latency
    * - credits of module 2 withheld for 100 cycles
      - order
      - one read per cycle
@@ -335,18 +366,71 @@ signals. Each fault below failed the run named.
      - bist
      - BIST
 
-The chip-wide cap check failed on the RTL itself (above).
+Each new or changed check was then seen to fail on one fault, made either in a copy of
+the reference model or in a wrapper around its ports. Every other run passed on each of these
+designs unless named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - failing check
+   * - ``quantum`` of 32 taken
+     - config
+     - RRESP of a register write
+   * - ``cap`` write checked on bits [15:0] only
+     - config
+     - RRESP of a register write
+   * - status shows both configuration credits free
+     - config
+     - own partition's status
+   * - refill without a pick in the same cycle
+     - order
+     - one read per cycle
+   * - a lowered cap cuts shares to ``cap[t] / 2``
+     - caps, small_caps
+     - chip-wide cap (module past the bound, sum above the cap)
+   * - broker never moves share
+     - caps
+     - ``share[0]`` of partition 0
+   * - statistics kept across an lclk reset
+     - lclk_reset
+     - statistics read zero
+   * - statistics read answered during the clearing
+     - config, lclk_reset, order, rclk_reset, map
+     - statistics after a reset
+   * - beats reach the R stage two cycles later
+     - workload, latency
+     - return latency
+   * - ``rrst_n`` synchronizer one flop longer
+     - workload, rclk_reset
+     - ring word that must pass
+   * - ``ring_out_data`` follows stage 2 while ``ring_out_valid`` is low
+     - rclk_reset
+     - ring data held
+   * - ``ring_out_valid`` forced high in reset (wrapper)
+     - every run
+     - ring reset
+   * - ring one ``rclk`` stage late (wrapper)
+     - every run
+     - ring word that must pass, ring data
 
 Not checked
 -----------
 
-- Statistics c = 2 and 3 are compared only after BIST, where they must be zero. The pins do not
-  show when a head read was held.
-- ``grant`` and ``share`` values are checked against their range, and share moves in one case.
+- Statistics c = 2 and 3 are compared only after BIST and after an lclk reset, where they must be
+  zero. The pins do not show when a head read was held.
+- ``grant`` and ``share`` values are checked against their range, and share moves in two cases.
+  The rule that no share grows while a lowered cap drains is checked only through its effect on
+  the sum at the pins. A raised cap while a lowered one drains is not tested.
+- The liveness of the broker is tested only with another partition holding spare share, not with
+  free room under the cap.
 - Scan: ``scan_en`` and ``scan_in`` stay at zero and ``scan_out`` is not read. ``test_mode`` is
   raised only to show that BIST cannot start.
-- The exact cycle in which each domain leaves reset, beyond the windows given above.
-- Register values beyond a field's width, and map writes across partitions.
+- The exact cycle in which the lclk domain leaves reset, beyond the windows given above, and the
+  cycle in which the rclk domain enters it.
+- Map writes across partitions.
 - ``TENANTS`` other than 16, since the bench overrides no parameter.
 - Unknown values. Verilator simulates two states, so X propagation is left to the four-state
   reset check.

@@ -9,6 +9,8 @@ package qos_part_ref_pkg;
   localparam int CREDIT_MAX = 255;
   localparam int CONFIG_CREDITS = 2;
   localparam int ROUT_DEPTH = 4;          // beats held between the R stage and the pins
+  localparam int QUANTUM_MIN = 64;
+  localparam int QUANTUM_MAX = 4095;
 
   // DELAYS IN LCLK CYCLES
   localparam longint AR_TO_PICK = 4;          // AR at the pins to the first cycle it can be picked
@@ -112,7 +114,6 @@ package qos_part_ref_pkg;
     logic tx_valid;                       // in the TX register
     logic [255:0] tx_data;
     config_request_t config_out [$];
-    int room [MAX_TENANTS];               // bytes left under the chip-wide cap in force
     bit share_held [MAX_TENANTS];         // held by the share since the last rebalance
     bit ar_accepted;
 
@@ -165,7 +166,6 @@ package qos_part_ref_pkg;
         deficit[t] = 0;
         tags_held[t] = 0;
         outstanding[t] = 0;
-        room[t] = 0;
         share_held[t] = 0;
         for (int c = 0; c < 4; c++)
           stats[t][c] = 0;
@@ -370,7 +370,7 @@ package qos_part_ref_pkg;
           tag_fits = tags_held[t] < tag_cap[t];
           case (head.kind)
             KIND_READ: begin
-              share_fits = outstanding[t] + head.bytes <= share[t] && head.bytes <= room[t];
+              share_fits = outstanding[t] + head.bytes <= share[t];
               if (tag_fits && outstanding[t] + head.bytes > share[t])
                 share_held[t] = 1;
               if (!(tag_fits && share_fits))
@@ -394,16 +394,14 @@ package qos_part_ref_pkg;
         any_refill |= wants_refill[t];
       end
 
-      // refill in the pick cycle
+      // Refill in the pick cycle. The quantum is at least 64 bytes, so one
+      // addition lets every tenant that wants it fit.
       if (!any_pick && any_refill) begin
-        for (int round = 0; round < 2 && !any_pick; round++) begin
-          for (int t = 0; t < tenants; t++) begin
-            if (wants_refill[t]) begin
-              deficit[t] += quantum[t];
-              if (queue[t][0].bytes <= deficit[t])
-                can_pick[t] = 1;
-              any_pick |= can_pick[t];
-            end
+        for (int t = 0; t < tenants; t++) begin
+          if (wants_refill[t]) begin
+            deficit[t] += quantum[t];
+            can_pick[t] = queue[t][0].bytes <= deficit[t];
+            any_pick |= can_pick[t];
           end
         end
       end
@@ -448,7 +446,6 @@ package qos_part_ref_pkg;
       case (head.kind)
         KIND_READ: begin
           outstanding[tenant] += head.bytes;
-          room[tenant] -= head.bytes;
           deficit[tenant] -= head.bytes;
           link_credits--;
           stats[tenant][0]++;
@@ -573,7 +570,7 @@ package qos_part_ref_pkg;
         if (r - 'h60 >= tenants)
           error = 1;
         else if (write) begin
-          if (data < 32 || data > 4095)
+          if (data < QUANTUM_MIN || data > QUANTUM_MAX)
             error = 1;
           else
             quantum[r - 'h60] = int'(data);

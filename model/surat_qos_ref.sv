@@ -1,6 +1,6 @@
 // Behavioural reference model of surat_qos, cycle-based, with the ports of the top.
 module surat_qos_ref #(
-  parameter int TENANTS = 16
+  parameter int TENANTS = 12
 ) (
   // NOC MODULE 0
   input  logic          noc0_ar_valid,
@@ -128,6 +128,8 @@ module surat_qos_ref #(
   localparam longint REBALANCE_PERIOD = 128;
   localparam longint CONFIG_TO_SLOT = 3;        // decoder to the response slot of the partition
   localparam int BIST_CYCLES = 2600;
+  localparam longint STATS_CLEAR_CYCLES = 256;
+  localparam int SHARE_SLACK = 128;             // spare share at which a held partition takes no more
 
   // PORT BUNDLES
   part_in_t part_in [4];
@@ -169,6 +171,7 @@ module surat_qos_ref #(
   int bist_count;
   bit idle;
   int config_last;
+  longint stats_clear_until;                // statistics reads wait until the macros are cleared
 
   // BROKER
   typedef struct {
@@ -209,6 +212,7 @@ module surat_qos_ref #(
     end
     cap_changes.delete();
     config_last = 3;
+    stats_clear_until = now + 1 + STATS_CLEAR_CYCLES;
   endfunction
 
   // BROKER
@@ -219,26 +223,47 @@ module surat_qos_ref #(
     return 0;
   endfunction
 
-  // Slack above max(64, outstanding) moves from partitions that were never held by their share
-  // to those that were. Shares only move here, where every partition is seen at once, so no
-  // share ever drops below the bytes outstanding under it.
+  // A lowered cap drains while some partition holds more than its share.
+  function bit draining(int tenant);
+    for (int p = 0; p < 4; p++)
+      if (part[p].outstanding[tenant] > part[p].share[tenant])
+        return 1;
+    return 0;
+  endfunction
+
+  function int share_sum(int tenant);
+    int sum;
+    sum = 0;
+    for (int p = 0; p < 4; p++)
+      sum += part[p].share[tenant];
+    return sum;
+  endfunction
+
+  // Partitions held by their share in the last period, and not holding spare
+  // share now, take the cap's free room and the share above max(64,
+  // outstanding) of all others. Shares only move here and when a cap write
+  // applies, where every partition is seen at once, and never while a lowered
+  // cap drains.
   function void rebalance();
     for (int t = 0; t < TENANTS; t++) begin
-      int held;
+      bit wants [4];
+      int takers;
       int pool;
       int each;
       bit first;
 
-      held = 0;
-      for (int p = 0; p < 4; p++)
-        held += int'(part[p].share_held[t]);
+      takers = 0;
+      for (int p = 0; p < 4; p++) begin
+        wants[p] = part[p].share_held[t] && part[p].share[t] - part[p].outstanding[t] < SHARE_SLACK;
+        takers += int'(wants[p]);
+      end
 
-      if (!cap_pending(t) && held > 0 && held < 4) begin
-        pool = 0;
+      if (!cap_pending(t) && !draining(t) && takers > 0) begin
+        pool = cap_in_force[t] - share_sum(t);
         for (int p = 0; p < 4; p++) begin
           int keep;
           int give;
-          if (part[p].share_held[t])
+          if (wants[p])
             continue;
           keep = part[p].outstanding[t] > SHARE_MIN ? part[p].outstanding[t] : SHARE_MIN;
           give = part[p].share[t] > keep ? (part[p].share[t] - keep) / 32 * 32 : 0;
@@ -246,12 +271,12 @@ module surat_qos_ref #(
           pool += give;
         end
 
-        each = pool / held / 32 * 32;
+        each = pool / takers / 32 * 32;
         first = 1;
         for (int p = 0; p < 4; p++) begin
-          if (!part[p].share_held[t])
+          if (!wants[p])
             continue;
-          part[p].share[t] += first ? pool - each * (held - 1) : each;
+          part[p].share[t] += first ? pool - each * (takers - 1) : each;
           first = 0;
         end
 
@@ -264,13 +289,38 @@ module surat_qos_ref #(
     end
   endfunction
 
+  // A lowered cap cuts every share above cap / 4 (in 32-byte steps, at least
+  // 64) and leaves the rest, so bytes already outstanding drain per partition.
+  // A raised cap adds its free room to every share in equal steps, unless a
+  // lowered cap is still draining.
+  function void apply_cap(int tenant, int value);
+    if (value < cap_in_force[tenant]) begin
+      int bound;
+      bound = value / 4 / 32 * 32;
+      if (bound < SHARE_MIN)
+        bound = SHARE_MIN;
+      for (int p = 0; p < 4; p++)
+        if (part[p].share[tenant] > bound)
+          part[p].share[tenant] = bound;
+      cap_in_force[tenant] = value;
+    end else begin
+      cap_in_force[tenant] = value;
+      if (!draining(tenant)) begin
+        int step;
+        step = (value - share_sum(tenant)) / 4 / 32 * 32;
+        for (int p = 0; p < 4; p++)
+          part[p].share[tenant] += step;
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      grant[p][tenant] = part[p].share[tenant];
+  endfunction
+
   function void broker_update();
     while (cap_changes.size() > 0 && cap_changes[0].due <= now) begin
       cap_change_t change;
       change = cap_changes.pop_front();
-      cap_in_force[change.tenant] = change.value;
-      for (int p = 0; p < 4; p++)
-        part[p].share[change.tenant] = change.value / 4;
+      apply_cap(change.tenant, change.value);
     end
 
     if (now % REBALANCE_PERIOD == 0)
@@ -297,8 +347,6 @@ module surat_qos_ref #(
         error = 1;
       else begin
         cap[t] = int'(data);
-        for (int p = 0; p < 4; p++)
-          grant[p][t] = int'(data) / 4;
         cap_changes.push_back('{tenant: t, value: int'(data), due: now + CAP_DELAY});
       end
     end else if (a >= 'h080 && a < 'h100 && (a - 'h080) % 32 < TENANTS) begin
@@ -316,12 +364,21 @@ module surat_qos_ref #(
       value = '0;
   endfunction
 
+  function bit statistics_read(config_request_t request);
+    int a;
+    a = int'(request.address);
+    return !request.write && a >= 'h400 && a < 'h600 && (a - 'h400) / 4 % 32 < TENANTS;
+  endfunction
+
   // CONFIGURATION DECODER
+  // A statistics read waits at the head of its partition's packets until the
+  // macros have been cleared after the reset.
   function void decode_config();
     for (int offset = 1; offset <= 4; offset++) begin
       int p;
       p = (config_last + offset) % 4;
-      if (part[p].config_out.size() > 0 && part[p].config_out[0].due <= now) begin
+      if (part[p].config_out.size() > 0 && part[p].config_out[0].due <= now
+          && !(statistics_read(part[p].config_out[0]) && now < stats_clear_until)) begin
         config_request_t request;
         logic [31:0] value;
         logic error;
@@ -340,16 +397,7 @@ module surat_qos_ref #(
       part[p].apply_due(now);
     broker_update();
 
-    // Partitions are stepped in turn, so the room under a cap takes the picks made earlier in
-    // the same cycle into account.
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < MAX_TENANTS; t++) begin
-        int used;
-        used = 0;
-        for (int q = 0; q < 4; q++)
-          used += part[q].outstanding[t];
-        part[p].room[t] = cap_in_force[t] - used;
-      end
       part[p].step(now, part_in[p]);
       if (part[p].ar_accepted)
         idle = 0;
@@ -433,7 +481,8 @@ module surat_qos_ref #(
     rrst_sync = {rrst_sync[1:0], rrst_n};
     in_reset = test_mode ? !rrst_n : !rrst_sync[2];
     ring_out_valid <= ring_valid_second && !in_reset;
-    ring_out_data <= ring_data_second;
+    if (ring_valid_second && !in_reset)
+      ring_out_data <= ring_data_second;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Partition of surat-qos that serves one UCIe x16 module.
 module qos_part #(
-  parameter TENANTS = 16
+  parameter TENANTS = 12
 ) (
   input          lclk,
   input          lrst_n,

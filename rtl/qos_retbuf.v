@@ -19,15 +19,17 @@ module qos_retbuf (
   input           rx_err,
   input  [255:0]  rx_data,
 
-  // BEAT TAKEN INTO THE R STAGE
-  input  [3:0]    take_bank,
-  input           take_bypass,
-  input  [1:0]    take_hold,
-  input           take_cfg,
-  input           take_blank,
+  // BEAT PICKED LAST CYCLE
+  input  [3:0]    take_bank,                    // bank read of a stored beat
+  input           take_bypass,                  // the RX beat of last cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [1:0]    take_hold,                    // unused, see the notes on the return side
+  input           take_cfg,                     // unused, see the notes on the return side
+  input           take_blank,                   // unused, see the notes on the return side
+  /* verilator lint_on UNUSEDSIGNAL */
   input  [6:0]    take_tag,
   input           take_beat,
-  input  [31:0]   take_cfg_data,
+  input  [31:0]   take_cfg_data,                // configuration word of the beat in the R stage
 
   input           rel_valid,
   input  [6:0]    rel_tag,
@@ -46,8 +48,8 @@ module qos_retbuf (
 );
 
   // ADDRESS MAPPING
-  wire [1:0] rx_bank   = {rx_tag[1] ^ rx_beat, rx_tag[0]};
-  wire [5:0] rx_entry  = {rx_tag[6:2], rx_beat};
+  wire [1:0] rx_bank    = {rx_tag[1] ^ rx_beat, rx_tag[0]};
+  wire [5:0] rx_entry   = {rx_tag[6:2], rx_beat};
   wire [5:0] take_entry = {take_tag[6:2], take_beat};
 
   reg  [6:0]   hold_tag_0;
@@ -68,60 +70,59 @@ module qos_retbuf (
   assign hold_block      = hold_valid[0] & hold_valid[1];
   assign hold_block_bank = hold_old ? hold_bank_1 : hold_bank_0;
 
-  // R STAGE READS
-  wire [3:0] read_bank = take_bank;
-
   // HOLDING BUFFER RETIREMENT
-  // The older entry goes first. The younger one never retires into the older one's bank,
-  // even when the older one is served to R, so that the bank write data select stays early.
-  wire       old_valid    = hold_old ? hold_valid[1] : hold_valid[0];
-  wire       young_valid  = hold_old ? hold_valid[0] : hold_valid[1];
-  wire [1:0] old_bank     = hold_old ? hold_bank_1 : hold_bank_0;
-  wire [1:0] young_bank   = hold_old ? hold_bank_0 : hold_bank_1;
-  wire       old_served   = hold_old ? take_hold[1] : take_hold[0];
-  wire       young_served = hold_old ? take_hold[0] : take_hold[1];
+  // qos_rout reads no bank that holds an entry, so an entry always retires into its bank,
+  // unless the older entry has the same bank and goes first.
+  wire same_bank = hold_bank_0 == hold_bank_1;
 
-  wire retire_old   = old_valid & ~old_served & ~read_bank[old_bank];
-  wire retire_young = young_valid & ~young_served & ~read_bank[young_bank] & ~(old_valid & (young_bank == old_bank));
+  wire [1:0] retire;
 
-  wire [1:0] retire = hold_old ? {retire_old, retire_young} : {retire_young, retire_old};
+  assign retire[0] = hold_valid[0] & ~(hold_valid[1] & same_bank & hold_old);
+  assign retire[1] = hold_valid[1] & ~(hold_valid[0] & same_bank & ~hold_old);
 
-  wire [3:0] hold_for_bank;
-  wire [3:0] hold_pick_1;
-  wire [3:0] retire_into;
+  wire [3:0] held;
+  wire [3:0] retire_0_into;
+  wire [3:0] retire_1_into;
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : retire_decode
-      assign hold_for_bank[b] = (old_valid & (old_bank == b)) | (young_valid & (young_bank == b));
-      assign hold_pick_1[b]   = (old_valid & (old_bank == b)) ? hold_old : ~hold_old;
-      assign retire_into[b]   = (retire[0] & (hold_bank_0 == b)) | (retire[1] & (hold_bank_1 == b));
+      assign held[b]          = (hold_valid[0] & (hold_bank_0 == b)) | (hold_valid[1] & (hold_bank_1 == b));
+      assign retire_0_into[b] = retire[0] & (hold_bank_0 == b);
+      assign retire_1_into[b] = retire[1] & (hold_bank_1 == b);
     end
   endgenerate
 
+  // READS
+  // A bypass beat was written into its bank last cycle and is read back now, or, if its bank
+  // was busy, it is served from the holding buffer.
+  reg        pass_held;                  // the RX beat of last cycle went to the holding buffer
+  reg        pass_slot;                  // and to this entry
+
+  wire [1:0] take_bank_number = {take_tag[1] ^ take_beat, take_tag[0]};
+  wire [3:0] read_bank        = take_bank | ({4{take_bypass & ~pass_held}} & (4'b0001 << take_bank_number));
+  wire       read_hold        = take_bypass & pass_held;
+
   // RX WRITE
-  // A bank with a held entry takes no RX write, even when the entry cannot retire in this
-  // cycle, because its address and data select already point at the entry.
-  wire rx_write   = rx_accept & ~take_bypass;
-  wire rx_blocked = read_bank[rx_bank] | hold_for_bank[rx_bank];
-  wire rx_to_bank = rx_write & ~rx_blocked;
-  wire rx_to_hold = rx_write & rx_blocked;
+  // An accepted beat is written whenever its bank is free and held otherwise.
+  wire rx_to_hold = rx_accept & (held[rx_bank] | read_bank[rx_bank]);
 
   // BANKS
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
-      wire         write_rx    = rx_to_bank & (rx_bank == b);
-      wire         write_hold  = retire_into[b];
-      wire [5:0]   hold_addr   = hold_pick_1[b] ? hold_entry_1 : hold_entry_0;
-      wire [5:0]   write_addr  = hold_for_bank[b] ? hold_addr : rx_entry;
-      wire [255:0] hold_word   = hold_pick_1[b] ? hold_data_1 : hold_data_0;
-      wire [255:0] write_data  = hold_for_bank[b] ? hold_word : rx_data;
+      wire         read        = read_bank[b];
+      wire         write_rx    = rx_accept & (rx_bank == b) & ~held[b];
+      wire [5:0]   hold_addr   = retire_1_into[b] ? hold_entry_1 : hold_entry_0;
+      wire [5:0]   write_addr  = held[b] ? hold_addr : rx_entry;
+      wire [255:0] write_data  = ({256{retire_0_into[b]}} & hold_data_0)
+                               | ({256{retire_1_into[b]}} & hold_data_1)
+                               | ({256{~held[b]}} & rx_data);
 
       qos_ram_64x256 ram (
         .clk       (clk),
-        .ce        (read_bank[b] | write_rx | write_hold),
-        .we        (~read_bank[b]),
-        .addr      (read_bank[b] ? take_entry : write_addr),
+        .ce        (read | held[b] | write_rx),
+        .we        (~read),
+        .addr      (read ? take_entry : write_addr),
         .wdata     (write_data),
         .rdata     (bank_rdata[b*256 +: 256]),
         .test_sel  (test_sel),
@@ -134,8 +135,12 @@ module qos_retbuf (
   endgenerate
 
   // HOLDING BUFFER UPDATE
-  wire [1:0] hold_remain = hold_valid & ~retire & ~take_hold;
+  // At most one entry remains after retirement, so a new entry always finds a slot. Every
+  // accepted beat is copied into the free slot, and the slot becomes valid only when the beat
+  // is held, which keeps the late bank and bypass decisions off the clock gates.
+  wire [1:0] hold_remain = hold_valid & ~retire;
   wire       hold_slot   = hold_remain[0];
+  wire [1:0] hold_copy   = {rx_accept & hold_slot, rx_accept & ~hold_slot};
   wire [1:0] hold_load   = {rx_to_hold & hold_slot, rx_to_hold & ~hold_slot};
 
   always @(posedge clk) begin
@@ -144,18 +149,28 @@ module qos_retbuf (
       hold_old   <= 1'b0;
     end else begin
       hold_valid <= hold_remain | hold_load;
-      if (!hold_remain[hold_old]) begin
-        hold_old <= hold_remain[~hold_old] ? ~hold_old : hold_slot;
-      end
+      hold_old   <= hold_remain[1];
     end
   end
 
   always @(posedge clk) begin
-    if (hold_load[0]) begin
+    if (rst) begin
+      pass_held <= 1'b0;
+    end else begin
+      pass_held <= rx_to_hold;
+    end
+  end
+
+  always @(posedge clk) begin
+    pass_slot <= hold_slot;
+  end
+
+  always @(posedge clk) begin
+    if (hold_copy[0]) begin
       hold_tag_0  <= rx_tag;
       hold_beat_0 <= rx_beat;
     end
-    if (hold_load[1]) begin
+    if (hold_copy[1]) begin
       hold_tag_1  <= rx_tag;
       hold_beat_1 <= rx_beat;
     end
@@ -166,14 +181,14 @@ module qos_retbuf (
 
   qos_icg hold_gate_0 (
     .clk     (clk),
-    .en      (hold_load[0]),
+    .en      (hold_copy[0]),
     .scan_en (scan_en),
     .gclk    (hold_clk_0)
   );
 
   qos_icg hold_gate_1 (
     .clk     (clk),
-    .en      (hold_load[1]),
+    .en      (hold_copy[1]),
     .scan_en (scan_en),
     .gclk    (hold_clk_1)
   );
@@ -187,11 +202,10 @@ module qos_retbuf (
   end
 
 `ifndef SYNTHESIS
-  // Two entries always suffice: a full buffer bars R from the older entry's bank, so at
-  // least one entry leaves in every cycle in which a new one may arrive.
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(rx_to_hold && hold_remain[0] && hold_remain[1]));
+      assert ((read_bank & held) == 4'd0);
+      assert (!(hold_remain[0] && hold_remain[1]));
     end
   end
 `endif
@@ -220,9 +234,8 @@ module qos_retbuf (
   end
 
   // STAGE DATA
-  // Bypass, held, configuration and blank beats reach R through this register, and bank
-  // beats straight from the macro outputs.
-  wire stage_load = take_bypass | take_hold[0] | take_hold[1] | take_cfg | take_blank;
+  // A beat served from the holding buffer reaches R through this register, bank beats
+  // straight from the macro outputs.
   wire stage_clk;
   reg  [255:0] stage_data;
   reg  [3:0]   bank_sel;
@@ -232,16 +245,13 @@ module qos_retbuf (
 
   qos_icg stage_gate (
     .clk     (clk),
-    .en      (stage_load),
+    .en      (read_hold),
     .scan_en (scan_en),
     .gclk    (stage_clk)
   );
 
   always @(posedge stage_clk) begin
-    stage_data <= ({256{take_bypass}} & rx_data)
-                | ({256{take_hold[0]}} & hold_data_0)
-                | ({256{take_hold[1]}} & hold_data_1)
-                | {224'd0, {32{take_cfg}} & take_cfg_data};
+    stage_data <= pass_slot ? hold_data_1 : hold_data_0;
   end
 
   always @(posedge clk) begin
@@ -250,7 +260,7 @@ module qos_retbuf (
       stage_sel <= 1'b0;
     end else begin
       bank_sel  <= read_bank;
-      stage_sel <= stage_load;
+      stage_sel <= read_hold;
     end
   end
 
@@ -264,7 +274,8 @@ module qos_retbuf (
                    | ({256{bank_sel[1]}} & bank_rdata[511:256])
                    | ({256{bank_sel[2]}} & bank_rdata[767:512])
                    | ({256{bank_sel[3]}} & bank_rdata[1023:768])
-                   | ({256{stage_sel}} & stage_data);
+                   | ({256{stage_sel}} & stage_data)
+                   | {224'd0, take_cfg_data};
 
   assign beat_err = beat_error[{stage_tag, stage_beat}];
 

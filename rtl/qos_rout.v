@@ -54,10 +54,12 @@ module qos_rout #(
 
   // BUFFER
   input  [1:0]             hold_valid,
-  input  [13:0]            hold_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [13:0]            hold_tag,                   // bank bits only
   input  [1:0]             hold_beat,
-  input                    hold_block,
-  input  [1:0]             hold_block_bank,
+  input                    hold_block,                 // unused, see the notes on the return side
+  input  [1:0]             hold_block_bank,            // unused, see the notes on the return side
+  /* verilator lint_on UNUSEDSIGNAL */
   output [3:0]             take_bank,
   output                   take_bypass,
   output [1:0]             take_hold,
@@ -73,12 +75,33 @@ module qos_rout #(
   localparam KIND_READ   = 2'd0;
   localparam KIND_CONFIG = 2'd1;
   localparam KIND_UNSUP  = 2'd2;
-  localparam OUT_DEPTH   = 3;
+  localparam OUT_DEPTH   = 4;
+  localparam SKID_DEPTH  = 3;
 
   genvar t;
   genvar j;
+  genvar k;
+
+  // PIPELINE
+  // A beat is picked in cycle n, read from its bank, from the holding buffer or for its
+  // context in cycle n+1, and is in the R stage in cycle n+2. The take register between the
+  // pick and the reads keeps the round-robin pick off the macro pins.
+  reg                take_valid;      // a beat or a probe was picked last cycle
+  reg                take_probe;      // that pick was a probe
+  reg                take_beat_out;   // that pick sends a beat
+  reg  [3:0]         take_read;       // bank read of a stored beat
+  reg                take_pass;       // the RX beat of last cycle
+  reg  [6:0]         take_tag_q;
+  reg                take_beat_q;
+  reg                take_last;
+  reg                take_is_read;
+  reg                take_err;
+  reg  [1:0]         take_slot;
+  reg  [TENANTS-1:0] take_grant;
 
   // CONFIGURATION RESPONSE SLOTS
+  // A slot is freed one cycle after its pick, and its word is read in the R stage, one cycle
+  // before the slot can be loaded again.
   reg  [1:0]  slot_valid;
   reg  [6:0]  slot_tag_0;
   reg  [6:0]  slot_tag_1;
@@ -95,7 +118,7 @@ module qos_rout #(
     if (rst) begin
       slot_valid <= 2'b00;
     end else begin
-      slot_valid <= (slot_valid & ~slot_take) | slot_load;
+      slot_valid <= (slot_valid & ~take_slot) | slot_load;
     end
   end
 
@@ -125,22 +148,42 @@ module qos_rout #(
     if (rst) begin
       cfg_cred_ret <= 1'b0;
     end else begin
-      cfg_cred_ret <= |slot_take;
+      cfg_cred_ret <= |take_slot;
     end
   end
 
   // OUTPUT SPACE
-  // A beat taken in cycle n reaches the output queue at the end of cycle n+1, so the take
-  // is allowed only while the queue and the R stage together leave room for it.
+  // A beat picked in cycle n reaches the output queue at the end of cycle n+2, so the pick
+  // is allowed only while the queue, the R stage and the take register leave room for it.
   reg                stage_valid;
+  reg                stage_probe;
   reg  [TENANTS-1:0] stage_grant;
   reg                out_valid;
   reg  [1:0]         skid_count;
 
-  wire [2:0] out_used  = {2'd0, out_valid} + {1'd0, skid_count} + {2'd0, stage_valid};
+  wire [2:0] out_used  = {2'd0, out_valid} + {1'd0, skid_count} + {2'd0, stage_valid} + {2'd0, take_beat_out};
   wire       out_space = out_used < OUT_DEPTH;
 
+  // BANKS NOT TO READ
+  // A bank read in cycle n+1 must find no entry in the write-holding buffer, so that every
+  // entry retires in the next cycle, or in the one after behind an older entry of its bank.
+  // A bank is barred when it holds an entry now, or when the RX beat goes to the bank that is
+  // being read now and will be held. A held beat is therefore read from its bank once it has
+  // retired, except the RX beat itself, which qos_retbuf serves from the buffer.
+  wire [1:0] hold_bank_0 = {hold_tag[1] ^ hold_beat[0], hold_tag[0]};
+  wire [1:0] hold_bank_1 = {hold_tag[8] ^ hold_beat[1], hold_tag[7]};
+  wire [1:0] rx_bank     = {rx_tag[1] ^ rx_beat, rx_tag[0]};
+  wire [1:0] take_bank_q = {take_tag_q[1] ^ take_beat_q, take_tag_q[0]};
+  wire [3:0] read_now    = take_read | ({4{take_pass}} & (4'b0001 << take_bank_q));
+
+  wire [3:0] barred = ({4{hold_valid[0]}} & (4'b0001 << hold_bank_0))
+                    | ({4{hold_valid[1]}} & (4'b0001 << hold_bank_1))
+                    | ({4{rx_valid}} & read_now & (4'b0001 << rx_bank));
+
   // PER-TENANT ELIGIBILITY
+  // Requests come in two sets. Early requests depend only on flops: a stored beat, a
+  // configuration response in its slot, or an unsupported request. A bypass request is the
+  // beat in the RX register, and at most one tenant can have it.
   // ARLEN of an unsupported request is kept only in the tag context. Its first grant reads
   // the context and sends nothing, and its beats follow once the count is loaded.
   reg  [TENANTS-1:0]   next_beat;       // beat of the head read to deliver next
@@ -148,16 +191,14 @@ module qos_rout #(
   reg  [TENANTS-1:0]   unsup_probe;     // context read for that count in flight
   reg  [8*TENANTS-1:0] unsup_left;      // beats still to send after the next one
 
-  wire [TENANTS-1:0] request;
-  wire [TENANTS-1:0] grant;
-  wire [TENANTS-1:0] is_last;
-  wire [TENANTS-1:0] is_probe;
-  wire [TENANTS-1:0] use_bypass;
-  wire [TENANTS-1:0] use_hold_0;
-  wire [TENANTS-1:0] use_hold_1;
-  wire [TENANTS-1:0] use_slot_0;
-  wire [TENANTS-1:0] use_slot_1;
-  wire [TENANTS-1:0] use_blank;
+  wire [TENANTS-1:0]   early;
+  wire [TENANTS-1:0]   bypass;
+  wire [TENANTS-1:0]   grant;
+  wire [TENANTS-1:0]   is_last;
+  wire [TENANTS-1:0]   is_probe;
+  wire [TENANTS-1:0]   use_slot_0;
+  wire [TENANTS-1:0]   use_slot_1;
+  wire [TENANTS-1:0]   use_blank;
   wire [4*TENANTS-1:0] use_bank;
 
   generate
@@ -174,32 +215,26 @@ module qos_rout #(
       wire [1:0] bank     = {tag[1] ^ beat, tag[0]};
 
       // Read beats
-      wire stored  = arrived[beat];
-      wire in_hold_0 = hold_valid[0] & (hold_tag[6:0] == tag) & (hold_beat[0] == beat);
-      wire in_hold_1 = hold_valid[1] & (hold_tag[13:7] == tag) & (hold_beat[1] == beat);
-      wire in_bank   = stored & ~in_hold_0 & ~in_hold_1;
-      wire barred    = hold_block & (bank == hold_block_bank) & in_bank;
-      wire bypass    = rx_valid & (rx_tag == tag) & (rx_beat == beat) & ~stored;
-      wire read_ok   = is_read & (bypass | (stored & ~barred));
+      wire stored    = arrived[beat];
+      wire from_bank = is_read & stored & ~barred[bank];
+      wire matched   = is_read & ~stored & rx_valid & (rx_tag == tag) & (rx_beat == beat);
 
       // Configuration responses
-      wire slot_0 = slot_valid[0] & (slot_tag_0 == tag);
-      wire slot_1 = slot_valid[1] & (slot_tag_1 == tag);
+      wire slot_0 = slot_valid[0] & ~take_slot[0] & (slot_tag_0 == tag);
+      wire slot_1 = slot_valid[1] & ~take_slot[1] & (slot_tag_1 == tag);
       wire cfg_ok = is_cfg & (slot_0 | slot_1);
 
       // Unsupported requests
       wire unsup_ok = is_unsup & ~unsup_probe[t];
 
-      assign request[t]        = out_space & (read_ok | cfg_ok | unsup_ok);
-      assign is_probe[t]       = is_unsup & ~unsup_known[t];
-      assign is_last[t]        = (is_read & (beat | ~two)) | is_cfg | (is_unsup & unsup_known[t] & (left == 8'd0));
-      assign use_bypass[t]     = is_read & bypass;
-      assign use_hold_0[t]     = is_read & in_hold_0;
-      assign use_hold_1[t]     = is_read & in_hold_1;
-      assign use_slot_0[t]     = is_cfg & slot_0;
-      assign use_slot_1[t]     = is_cfg & slot_1;
-      assign use_blank[t]      = is_unsup & unsup_known[t];
-      assign use_bank[4*t +: 4] = {4{is_read & in_bank}} & (4'b0001 << bank);
+      assign early[t]           = out_space & (from_bank | cfg_ok | unsup_ok);
+      assign bypass[t]          = out_space & matched;
+      assign is_probe[t]        = is_unsup & ~unsup_known[t];
+      assign is_last[t]         = (is_read & (beat | ~two)) | is_cfg | (is_unsup & unsup_known[t] & (left == 8'd0));
+      assign use_slot_0[t]      = is_cfg & slot_0;
+      assign use_slot_1[t]      = is_cfg & slot_1;
+      assign use_blank[t]       = is_unsup & unsup_known[t];
+      assign use_bank[4*t +: 4] = {4{is_read}} & (4'b0001 << bank);
 
       always @(posedge clk) begin
         if (rst) begin
@@ -217,14 +252,14 @@ module qos_rout #(
           unsup_known[t] <= 1'b0;
         end else if (grant[t] && is_probe[t]) begin
           unsup_probe[t] <= 1'b1;
-        end else if (unsup_probe[t] && stage_grant[t]) begin
+        end else if (unsup_probe[t] && stage_probe && stage_grant[t]) begin
           unsup_known[t] <= 1'b1;
           unsup_probe[t] <= 1'b0;
         end
       end
 
       always @(posedge clk) begin
-        if (unsup_probe[t] && stage_grant[t]) begin
+        if (unsup_probe[t] && stage_probe && stage_grant[t]) begin
           unsup_left[8*t +: 8] <= ctx_len;
         end else if (grant[t] && unsup_known[t]) begin
           unsup_left[8*t +: 8] <= left - 8'd1;
@@ -233,100 +268,155 @@ module qos_rout #(
     end
   endgenerate
 
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((bypass & (bypass - 1'b1)) == {TENANTS{1'b0}});
+      assert ((early & bypass) == {TENANTS{1'b0}});
+    end
+  end
+`endif
+
   // ROUND-ROBIN PICK
   // Tenants after the last winner come first, the lowest number first within each group.
-  // A win by the highest tenant leaves no one after it, so its bit is not kept.
+  // A win by the highest tenant leaves no one after it, so its bit is not kept. The early
+  // winner is found from flops alone, and the bypass request wins only when no early request
+  // is ranked before it.
   reg  [TENANTS-2:0] last_grant;
   wire [TENANTS-1:0] after_last;
-  wire [TENANTS-1:0] request_after;
-  wire [TENANTS-1:0] first_after;
-  wire [TENANTS-1:0] first_any;
+  wire [TENANTS-1:0] early_after;
+  wire [TENANTS-1:0] before_after;      // an early request after the last winner is below t
+  wire [TENANTS-1:0] before_any;        // an early request is below t
+  wire [TENANTS-1:0] ranked_before;     // an early request comes before t
 
-  assign after_last[0]    = 1'b0;
-  assign first_after[0]   = request_after[0];
-  assign first_any[0]     = request[0];
-  assign request_after    = request & after_last;
+  assign after_last[0]   = 1'b0;
+  assign before_after[0] = 1'b0;
+  assign before_any[0]   = 1'b0;
+  assign early_after     = early & after_last;
 
   generate
     for (t = 1; t < TENANTS; t = t + 1) begin : rank
-      assign after_last[t]  = |last_grant[t-1:0];
-      assign first_after[t] = request_after[t] & ~|request_after[t-1:0];
-      assign first_any[t]   = request[t] & ~|request[t-1:0];
+      assign after_last[t]   = |last_grant[t-1:0];
+      assign before_after[t] = |early_after[t-1:0];
+      assign before_any[t]   = |early[t-1:0];
     end
   endgenerate
 
-  assign grant = |request_after ? first_after : first_any;
+  wire any_after   = |early_after;
+  wire any_request = |early | |bypass;
+
+  assign ranked_before = (after_last & before_after) | (~after_last & ({TENANTS{any_after}} | before_any));
+
+  wire [TENANTS-1:0] early_grant = any_after ? (early_after & ~before_after) : (early & ~before_any);
+  wire               bypass_wins = |(bypass & ~ranked_before);
+
+  assign grant        = bypass_wins ? bypass : early_grant;
+  assign head_advance = grant & is_last;
 
   always @(posedge clk) begin
     if (rst) begin
       last_grant <= {(TENANTS-1){1'b0}};
-    end else if (|request) begin
+    end else if (any_request) begin
       last_grant <= grant[TENANTS-2:0];
     end
   end
 
-  assign head_advance = grant & is_last;
-
-  // TAKE INTO THE R STAGE
-  wire [6:0] pick_tag;
-  wire       pick_beat;
+  // TAKE REGISTER
+  wire [6:0] early_tag;
+  wire [3:0] early_bank;
 
   generate
-    for (j = 0; j < 7; j = j + 1) begin : pick_tag_bit
+    for (j = 0; j < 7; j = j + 1) begin : early_tag_bit
       wire [TENANTS-1:0] column;
       for (t = 0; t < TENANTS; t = t + 1) begin : tenant
-        assign column[t] = grant[t] & head_tag[7*t + j];
+        assign column[t] = early_grant[t] & head_tag[7*t + j];
       end
-      assign pick_tag[j] = |column;
+      assign early_tag[j] = |column;
     end
-    for (j = 0; j < 4; j = j + 1) begin : take_bank_bit
+    for (j = 0; j < 4; j = j + 1) begin : early_bank_bit
       wire [TENANTS-1:0] column;
       for (t = 0; t < TENANTS; t = t + 1) begin : tenant
-        assign column[t] = grant[t] & use_bank[4*t + j];
+        assign column[t] = early_grant[t] & use_bank[4*t + j];
       end
-      assign take_bank[j] = |column;
+      assign early_bank[j] = |column;
     end
   endgenerate
 
-  assign pick_beat     = |(grant & next_beat);
-  assign slot_take     = {|(grant & use_slot_1), |(grant & use_slot_0)};
-  assign take_bypass   = |(grant & use_bypass);
-  assign take_hold     = {|(grant & use_hold_1), |(grant & use_hold_0)};
-  assign take_cfg      = |slot_take;
-  assign take_blank    = |(grant & use_blank);
-  assign take_tag      = pick_tag;
-  assign take_beat     = pick_beat;
-  assign take_cfg_data = slot_take[1] ? slot_data_1 : slot_data_0;
-  assign ctx_ren       = |request;
-  assign ctx_raddr     = pick_tag;
+  wire early_beat = |(early_grant & next_beat);
+
+  assign slot_take = {|(grant & use_slot_1), |(grant & use_slot_0)};
 
   wire pick_probe = |(grant & is_probe);
-  wire pick_last  = |(grant & is_last);
-  wire pick_read  = |take_bank | take_bypass | |take_hold;
-  wire pick_err   = (slot_take[0] & slot_err_0) | (slot_take[1] & slot_err_1) | take_blank;
+  wire pick_blank = |(grant & use_blank);
+  wire pick_err   = (slot_take[0] & slot_err_0) | (slot_take[1] & slot_err_1) | pick_blank;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      take_valid    <= 1'b0;
+      take_probe    <= 1'b0;
+      take_beat_out <= 1'b0;
+      take_read     <= 4'd0;
+      take_pass     <= 1'b0;
+      take_slot     <= 2'b00;
+      take_grant    <= {TENANTS{1'b0}};
+    end else begin
+      take_valid    <= any_request;
+      take_probe    <= pick_probe;
+      take_beat_out <= any_request & ~pick_probe;
+      take_read     <= {4{~bypass_wins}} & early_bank;
+      take_pass     <= bypass_wins;
+      take_slot     <= slot_take;
+      take_grant    <= grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    take_tag_q   <= bypass_wins ? rx_tag : early_tag;
+    take_beat_q  <= bypass_wins ? rx_beat : early_beat;
+    take_last    <= |(grant & is_last);
+    take_is_read <= bypass_wins | (|early_bank);
+    take_err     <= pick_err;
+  end
+
+  assign take_bank   = take_read;
+  assign take_bypass = take_pass;
+  assign take_tag    = take_tag_q;
+  assign take_beat   = take_beat_q;
+  assign take_cfg    = |take_slot;
+  assign take_blank  = take_beat_out & ~take_is_read & ~(|take_slot);
+  assign take_hold   = 2'b00;
+  assign ctx_ren     = take_valid;
+  assign ctx_raddr   = take_tag_q;
 
   // R STAGE
   reg                stage_last;
   reg                stage_read;
   reg                stage_err;
   reg  [6:0]         stage_tag;
+  reg  [1:0]         stage_slot;
 
   always @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
+      stage_probe <= 1'b0;
       stage_grant <= {TENANTS{1'b0}};
+      stage_slot  <= 2'b00;
     end else begin
-      stage_valid <= |request & ~pick_probe;
-      stage_grant <= grant;
+      stage_valid <= take_beat_out;
+      stage_probe <= take_probe;
+      stage_grant <= take_grant;
+      stage_slot  <= take_slot;
     end
   end
 
   always @(posedge clk) begin
-    stage_last <= pick_last;
-    stage_read <= pick_read;
-    stage_err  <= pick_err;
-    stage_tag  <= pick_tag;
+    stage_last <= take_last;
+    stage_read <= take_is_read;
+    stage_err  <= take_err;
+    stage_tag  <= take_tag_q;
   end
+
+  assign take_cfg_data = ({32{stage_slot[0]}} & slot_data_0) | ({32{stage_slot[1]}} & slot_data_1);
 
   wire stage_resp_err = stage_read ? beat_err : stage_err;
 
@@ -347,60 +437,59 @@ module qos_rout #(
   end
 
   // OUTPUT QUEUE
-  // The R register drives the ports. Two skid entries catch the beats already in the
-  // R stage when the NoC stops taking them.
-  reg  [255:0] out_data;
-  reg  [7:0]   out_id;
-  reg          out_err;
-  reg          out_last;
-  reg          out_read;
-  reg  [4:0]   out_tenant;
-  reg  [255:0] skid_head_data;
-  reg  [7:0]   skid_head_id;
-  reg          skid_head_err;
-  reg          skid_head_last;
-  reg          skid_head_read;
-  reg  [4:0]   skid_head_tenant;
-  reg  [255:0] skid_tail_data;
-  reg  [7:0]   skid_tail_id;
-  reg          skid_tail_err;
-  reg          skid_tail_last;
-  reg          skid_tail_read;
-  reg  [4:0]   skid_tail_tenant;
+  // The R register drives the ports. Three skid entries catch the beats already in the
+  // take register and the R stage when the NoC stops taking them.
+  reg  [255:0]              out_data;
+  reg  [7:0]                out_id;
+  reg                       out_err;
+  reg                       out_last;
+  reg                       out_read;
+  reg  [4:0]                out_tenant;
+  wire [256*SKID_DEPTH-1:0] skid_data;
+  reg  [8*SKID_DEPTH-1:0]   skid_id;
+  reg  [SKID_DEPTH-1:0]     skid_err;
+  reg  [SKID_DEPTH-1:0]     skid_last;
+  reg  [SKID_DEPTH-1:0]     skid_read;
+  reg  [5*SKID_DEPTH-1:0]   skid_tenant;
+  reg  [1:0]                skid_head;
+  reg  [1:0]                skid_tail;
 
   wire out_pop    = out_valid & noc_r_ready;
   wire out_free   = ~out_valid | out_pop;
   wire from_skid  = out_free & (skid_count != 2'd0);
   wire out_load   = out_free & ((skid_count != 2'd0) | stage_valid);
+  wire skid_push  = stage_valid & ~(out_free & (skid_count == 2'd0));
 
-  // Skid occupancy after the R register has taken its head
-  wire [1:0] skid_kept = skid_count - {1'b0, from_skid};
-  wire       stage_to_skid = stage_valid & ~(out_free & (skid_count == 2'd0));
-  wire       head_load = (from_skid & (skid_count == 2'd2)) | (stage_to_skid & (skid_kept == 2'd0));
-  wire       head_from_tail = from_skid & (skid_count == 2'd2);
-  wire       tail_load = stage_to_skid & (skid_kept == 2'd1);
+  wire [1:0] skid_head_next = (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
+  wire [1:0] skid_tail_next = (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_count <= 2'd0;
+      skid_head  <= 2'd0;
+      skid_tail  <= 2'd0;
     end else begin
       out_valid  <= ~out_free | out_load;
-      skid_count <= skid_kept + {1'b0, stage_to_skid};
+      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, from_skid};
+      if (from_skid) begin
+        skid_head <= skid_head_next;
+      end
+      if (skid_push) begin
+        skid_tail <= skid_tail_next;
+      end
     end
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(stage_to_skid && skid_kept == 2'd2));
+      assert (!(skid_push && !from_skid && skid_count == 2'd3));
     end
   end
 `endif
 
   wire out_clk;
-  wire head_clk;
-  wire tail_clk;
 
   qos_icg out_gate (
     .clk     (clk),
@@ -409,55 +498,54 @@ module qos_rout #(
     .gclk    (out_clk)
   );
 
-  qos_icg head_gate (
-    .clk     (clk),
-    .en      (head_load),
-    .scan_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  qos_icg tail_gate (
-    .clk     (clk),
-    .en      (tail_load),
-    .scan_en (scan_en),
-    .gclk    (tail_clk)
-  );
+  wire [255:0] skid_head_data   = skid_data[256*skid_head +: 256];
+  wire [7:0]   skid_head_id     = skid_id[8*skid_head +: 8];
+  wire [4:0]   skid_head_tenant = skid_tenant[5*skid_head +: 5];
 
   always @(posedge out_clk) begin
     out_data <= from_skid ? skid_head_data : beat_data;
   end
 
-  always @(posedge head_clk) begin
-    skid_head_data <= head_from_tail ? skid_tail_data : beat_data;
-  end
-
-  always @(posedge tail_clk) begin
-    skid_tail_data <= beat_data;
-  end
-
   always @(posedge clk) begin
     if (out_load) begin
       out_id     <= from_skid ? skid_head_id : ctx_id;
-      out_err    <= from_skid ? skid_head_err : stage_resp_err;
-      out_last   <= from_skid ? skid_head_last : stage_last;
-      out_read   <= from_skid ? skid_head_read : stage_read;
+      out_err    <= from_skid ? skid_err[skid_head] : stage_resp_err;
+      out_last   <= from_skid ? skid_last[skid_head] : stage_last;
+      out_read   <= from_skid ? skid_read[skid_head] : stage_read;
       out_tenant <= from_skid ? skid_head_tenant : ctx_tenant;
     end
-    if (head_load) begin
-      skid_head_id     <= head_from_tail ? skid_tail_id : ctx_id;
-      skid_head_err    <= head_from_tail ? skid_tail_err : stage_resp_err;
-      skid_head_last   <= head_from_tail ? skid_tail_last : stage_last;
-      skid_head_read   <= head_from_tail ? skid_tail_read : stage_read;
-      skid_head_tenant <= head_from_tail ? skid_tail_tenant : ctx_tenant;
-    end
-    if (tail_load) begin
-      skid_tail_id     <= ctx_id;
-      skid_tail_err    <= stage_resp_err;
-      skid_tail_last   <= stage_last;
-      skid_tail_read   <= stage_read;
-      skid_tail_tenant <= ctx_tenant;
-    end
   end
+
+  generate
+    for (k = 0; k < SKID_DEPTH; k = k + 1) begin : skid_entry
+      wire         load = skid_push & (skid_tail == k);
+      wire         entry_clk;
+      reg  [255:0] data;
+
+      qos_icg gate (
+        .clk     (clk),
+        .en      (load),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= beat_data;
+      end
+
+      assign skid_data[256*k +: 256] = data;
+
+      always @(posedge clk) begin
+        if (load) begin
+          skid_id[8*k +: 8]     <= ctx_id;
+          skid_err[k]           <= stage_resp_err;
+          skid_last[k]          <= stage_last;
+          skid_read[k]          <= stage_read;
+          skid_tenant[5*k +: 5] <= ctx_tenant;
+        end
+      end
+    end
+  endgenerate
 
   assign noc_r_valid = out_valid;
   assign noc_r_id    = out_id;

@@ -62,18 +62,51 @@ module qos_rx (
   end
 
   // DROP CHECK
-  wire rx_outstanding = tag_read[rx_tag];
-  wire rx_beat_legal  = ~rx_beat | tag_two[rx_tag];
-  wire rx_duplicate   = present[{rx_tag, rx_beat}];
+  // The tag is decoded once and the three lookups share the lines, so each RX tag flop
+  // drives only the decoder.
+  wire [127:0] tag_line;
+
+  genvar i;
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : tag_decode
+      assign tag_line[i] = rx_tag == i;
+    end
+  endgenerate
+
+  wire [127:0] present_0;
+  wire [127:0] present_1;
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : present_split
+      assign present_0[i] = present[2*i];
+      assign present_1[i] = present[2*i + 1];
+    end
+  endgenerate
+
+  wire rx_outstanding = |(tag_line & tag_read);
+  wire rx_two         = |(tag_line & tag_two);
+  wire rx_arrived_0   = |(tag_line & present_0);
+  wire rx_arrived_1   = |(tag_line & present_1);
+  wire rx_beat_legal  = ~rx_beat | rx_two;
+  wire rx_duplicate   = rx_beat ? rx_arrived_1 : rx_arrived_0;
 
   assign rx_accept = rx_valid & rx_outstanding & rx_beat_legal & ~rx_duplicate;
 
-  wire rx_drop = rx_valid & ~rx_accept;
+  // The count follows one cycle behind the drop.
+  reg rx_dropped;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rx_dropped <= 1'b0;
+    end else begin
+      rx_dropped <= rx_valid & ~rx_accept;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       drops <= 16'd0;
-    end else if (rx_drop && drops != 16'hffff) begin
+    end else if (rx_dropped && drops != 16'hffff) begin
       drops <= drops + 16'd1;
     end
   end

@@ -61,58 +61,109 @@ module qos_tags #(
 );
 
   localparam KIND_READ = 2'd0;
-  localparam KIND_FREE = 2'd3;
 
   genvar i;
   genvar t;
   genvar j;
 
-  // FREE TAG FIFO
-  // Every tag is free after reset, so the entries reset to 0..127 and no sweep is needed.
-  reg  [895:0] free_list;
-  reg  [6:0]   free_read;
-  reg  [6:0]   free_write;
+  // FREE TAGS
+  // The free map holds every free tag, the offered one included. A popped tag leaves the map
+  // one cycle later and is masked from the pick until then, so that tag_pop, which the
+  // scheduler settles late in its cycle, reaches only the offer register.
+  reg  [127:0] free_map;
+  reg  [6:0]   offer_tag;
+  reg          offer_valid;
+  reg  [6:0]   taken_tag;
+  reg          taken_valid;
   reg  [7:0]   free_total;
 
+  wire [127:0] offer_bit;
+  wire [127:0] taken_bit;
+  wire [127:0] release_bit;
+
   generate
-    for (i = 0; i < 128; i = i + 1) begin : free_entry
-      always @(posedge clk) begin
-        if (rst) begin
-          free_list[7*i +: 7] <= i;
-        end else if (rel_valid && free_write == i) begin
-          free_list[7*i +: 7] <= rel_tag;
-        end
-      end
+    for (i = 0; i < 128; i = i + 1) begin : free_decode
+      assign offer_bit[i]   = offer_valid & (offer_tag == i);
+      assign taken_bit[i]   = taken_valid & (taken_tag == i);
+      assign release_bit[i] = rel_valid & (rel_tag == i);
     end
   endgenerate
 
+  wire [127:0] candidate = free_map & ~offer_bit & ~taken_bit;
+
+  // Lowest candidate, in groups of 16
+  wire [7:0]  group_any;
+  wire [31:0] group_index;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : pick_group
+      wire [15:0] bits = candidate[16*i +: 16];
+      reg  [3:0]  lowest;
+      integer     k;
+
+      always @(*) begin
+        lowest = 4'd0;
+        for (k = 15; k >= 0; k = k - 1) begin
+          if (bits[k]) begin
+            lowest = k[3:0];
+          end
+        end
+      end
+
+      assign group_any[i]          = |bits;
+      assign group_index[4*i +: 4] = lowest;
+    end
+  endgenerate
+
+  reg [2:0] pick_group_number;
+  integer   g;
+
+  always @(*) begin
+    pick_group_number = 3'd0;
+    for (g = 7; g >= 0; g = g - 1) begin
+      if (group_any[g]) begin
+        pick_group_number = g[2:0];
+      end
+    end
+  end
+
+  wire       pick_found = |group_any;
+  wire [6:0] pick_tag   = {pick_group_number, group_index[4*pick_group_number +: 4]};
+  wire       offer_load = ~offer_valid | tag_pop;
+
   always @(posedge clk) begin
     if (rst) begin
-      free_read  <= 7'd0;
-      free_write <= 7'd0;
-      free_total <= 8'd128;
+      free_map    <= {128{1'b1}};
+      offer_valid <= 1'b1;
+      offer_tag   <= 7'd0;
+      taken_valid <= 1'b0;
+      free_total  <= 8'd128;
     end else begin
-      if (tag_pop) begin
-        free_read <= free_read + 7'd1;
+      free_map    <= (free_map & ~taken_bit) | release_bit;
+      taken_valid <= tag_pop;
+      free_total  <= free_total + {7'd0, rel_valid} - {7'd0, tag_pop};
+      if (offer_load) begin
+        offer_valid <= pick_found | rel_valid;
+        offer_tag   <= pick_found ? pick_tag : rel_tag;
       end
-      if (rel_valid) begin
-        free_write <= free_write + 7'd1;
-      end
-      free_total <= free_total + {7'd0, rel_valid} - {7'd0, tag_pop};
     end
+  end
+
+  always @(posedge clk) begin
+    taken_tag <= offer_tag;
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(tag_pop && free_total == 8'd0));
-      assert (!(rel_valid && !tag_pop && free_total == 8'd128));
+      assert (!(tag_pop && !offer_valid));
+      assert (!(rel_valid && free_map[rel_tag]));
     end
   end
 `endif
 
-  assign tag_avail  = free_total != 8'd0;
-  assign tag_next   = free_list[7*free_read +: 7];
+  assign tag_avail  = offer_valid;
+  assign tag_next   = offer_tag;
   assign free_count = free_total;
 
   // TAG CONTEXT
@@ -138,84 +189,113 @@ module qos_tags #(
   assign ctx_tenant = ctx_rf_rdata[23:19];
 
   // PER-TAG STATE
+  // A kind is written when its tag is issued, and the free map tells a free tag apart.
   reg [255:0] kind_of_tag;
   reg [127:0] two_of_tag;
   reg [895:0] link;
 
   always @(posedge clk) begin
-    if (rst) begin
-      kind_of_tag <= {128{KIND_FREE}};
-    end else begin
-      if (rel_valid) begin
-        kind_of_tag[2*rel_tag +: 2] <= KIND_FREE;
-      end
-      if (iss_valid) begin
-        kind_of_tag[2*iss_tag +: 2] <= iss_kind;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
     if (iss_valid) begin
-      two_of_tag[iss_tag] <= iss_two;
+      kind_of_tag[2*iss_tag +: 2] <= iss_kind;
+      two_of_tag[iss_tag]         <= iss_two;
     end
   end
 
   generate
     for (i = 0; i < 128; i = i + 1) begin : tag_state
-      assign tag_read[i] = kind_of_tag[2*i +: 2] == KIND_READ;
+      assign tag_read[i] = ~free_map[i] & (kind_of_tag[2*i +: 2] == KIND_READ);
     end
   endgenerate
 
   assign tag_two = two_of_tag;
 
+  // ARRIVALS
+  wire [1:0] arrival_bit = {rx_beat, ~rx_beat};
+
   // ORDER LISTS
-  reg  [TENANTS-1:0]   list_valid;
+  // Each list keeps its first three entries in flops: head and second with their kind, length
+  // and arrived beats, the third as a tag alone. When a head has been taken, the second moves
+  // up, the third becomes the second with its state read by tag, and the link of the third
+  // gives the new third. Both reads index by the same flopped tag, so neither waits on the
+  // other.
+  reg  [TENANTS-1:0]   list_head_valid;
   reg  [7*TENANTS-1:0] list_head;
   reg  [2*TENANTS-1:0] list_head_kind;
   reg  [TENANTS-1:0]   list_head_two;
   reg  [2*TENANTS-1:0] list_head_arrived;
-  reg  [7*TENANTS-1:0] list_tail;
+  reg  [TENANTS-1:0]   list_second_valid;
   reg  [7*TENANTS-1:0] list_second;
   reg  [2*TENANTS-1:0] list_second_kind;
   reg  [TENANTS-1:0]   list_second_two;
   reg  [2*TENANTS-1:0] list_second_arrived;
-  reg  [TENANTS-1:0]   pending;            // advanced last cycle, second entry not yet read
+  reg  [TENANTS-1:0]   list_third_valid;
+  reg  [7*TENANTS-1:0] list_third;
+  reg  [7*TENANTS-1:0] list_tail;
 
-  assign head_valid   = list_valid;
-  assign head_tag     = list_head;
-  assign head_kind    = list_head_kind;
-  assign head_two     = list_head_two;
-  assign head_arrived = list_head_arrived;
+  // The head taken for the last time in a cycle stays in its flops for one more cycle,
+  // while the second entry stands in for it, so that the late pick of qos_rout only loads
+  // these flops.
+  reg [TENANTS-1:0] taken;
 
   always @(posedge clk) begin
     if (rst) begin
-      pending <= {TENANTS{1'b0}};
+      taken <= {TENANTS{1'b0}};
     end else begin
-      pending <= head_advance;
+      taken <= head_advance;
     end
   end
 
-  // Link lookup for the tenant that advanced last cycle. Its new head came from the second
-  // entry, so the entry after it is read here and serves either as its second entry or, if
-  // the tenant advances again at once, as its next head.
-  wire [6:0] pending_head;
+  // Lookup for the tenant whose head was taken
+  wire [6:0] lookup_index;
 
   generate
-    for (j = 0; j < 7; j = j + 1) begin : pending_head_bit
+    for (j = 0; j < 7; j = j + 1) begin : lookup_index_bit
       wire [TENANTS-1:0] column;
       for (t = 0; t < TENANTS; t = t + 1) begin : tenant
-        assign column[t] = pending[t] & list_head[7*t + j];
+        assign column[t] = taken[t] & list_third[7*t + j];
       end
-      assign pending_head[j] = |column;
+      assign lookup_index[j] = |column;
     end
   endgenerate
 
-  wire [6:0] lookup_tag     = link[7*pending_head +: 7];
-  wire [1:0] lookup_kind    = kind_of_tag[2*lookup_tag +: 2];
-  wire       lookup_two     = two_of_tag[lookup_tag];
-  wire       lookup_hit     = rx_accept & (rx_tag == lookup_tag);
-  wire [1:0] lookup_arrived = present[2*lookup_tag +: 2] | {lookup_hit & rx_beat, lookup_hit & ~rx_beat};
+  wire [127:0] lookup_line;
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : lookup_decode
+      assign lookup_line[i] = lookup_index == i;
+    end
+  endgenerate
+
+  wire [6:0] lookup_next;
+  wire [1:0] lookup_kind;
+  wire       lookup_two;
+  wire [1:0] lookup_arrived;
+  wire [1:0] lookup_present;
+
+  generate
+    for (j = 0; j < 7; j = j + 1) begin : lookup_link_bit
+      wire [127:0] column;
+      for (i = 0; i < 128; i = i + 1) begin : entry
+        assign column[i] = lookup_line[i] & link[7*i + j];
+      end
+      assign lookup_next[j] = |column;
+    end
+    for (j = 0; j < 2; j = j + 1) begin : lookup_state_bit
+      wire [127:0] kind_column;
+      wire [127:0] arrived_column;
+      for (i = 0; i < 128; i = i + 1) begin : entry
+        assign kind_column[i]    = lookup_line[i] & kind_of_tag[2*i + j];
+        assign arrived_column[i] = lookup_line[i] & present[2*i + j];
+      end
+      assign lookup_kind[j]    = |kind_column;
+      assign lookup_present[j] = |arrived_column;
+    end
+  endgenerate
+
+  wire lookup_hit = rx_accept & (rx_tag == lookup_index);
+
+  assign lookup_two     = |(lookup_line & two_of_tag);
+  assign lookup_arrived = lookup_present | ({2{lookup_hit}} & arrival_bit);
 
   // Link write for an append
   wire [6:0] append_tail;
@@ -234,7 +314,7 @@ module qos_tags #(
 
   generate
     for (t = 0; t < TENANTS; t = t + 1) begin : append_decode
-      assign append_list[t] = iss_valid & (iss_tenant == t) & list_valid[t];
+      assign append_list[t] = iss_valid & (iss_tenant == t) & list_head_valid[t];
     end
   endgenerate
 
@@ -248,62 +328,83 @@ module qos_tags #(
 
   generate
     for (t = 0; t < TENANTS; t = t + 1) begin : list
-      wire [6:0] head       = list_head[7*t +: 7];
-      wire [6:0] tail       = list_tail[7*t +: 7];
-      wire [6:0] second     = list_second[7*t +: 7];
-      wire       valid      = list_valid[t];
-      wire       append     = iss_valid & (iss_tenant == t);
-      wire       advance    = head_advance[t];
-      wire       several    = valid & (head != tail);
-      wire       head_hit   = rx_accept & (rx_tag == head);
-      wire       second_hit = rx_accept & (rx_tag == second);
-      wire [1:0] hit_beat   = {rx_beat, ~rx_beat};
+      wire [6:0] head         = list_head[7*t +: 7];
+      wire [6:0] second       = list_second[7*t +: 7];
+      wire [6:0] third        = list_third[7*t +: 7];
+      wire [6:0] tail         = list_tail[7*t +: 7];
+      wire       advance      = taken[t];
+      wire       append       = iss_valid & (iss_tenant == t);
+      wire       head_hit     = rx_accept & (rx_tag == head);
+      wire       second_hit   = rx_accept & (rx_tag == second);
+      wire [1:0] head_now     = list_head_arrived[2*t +: 2] | ({2{head_hit}} & arrival_bit);
+      wire [1:0] second_now   = list_second_arrived[2*t +: 2] | ({2{second_hit}} & arrival_bit);
+      wire       more         = list_third_valid[t] & (third != tail);
 
-      // Candidate for the next head
-      wire [6:0] next_tag     = pending[t] ? lookup_tag : second;
-      wire [1:0] next_kind    = pending[t] ? lookup_kind : list_second_kind[2*t +: 2];
-      wire       next_two     = pending[t] ? lookup_two : list_second_two[t];
-      wire [1:0] next_arrived = pending[t] ? lookup_arrived : (list_second_arrived[2*t +: 2] | ({2{second_hit}} & hit_beat));
+      // Occupancy once the taken head has left
+      wire head_kept   = advance ? list_second_valid[t] : list_head_valid[t];
+      wire second_kept = advance ? list_third_valid[t] : list_second_valid[t];
+      wire third_kept  = advance ? more : list_third_valid[t];
+
+      wire to_head   = append & ~head_kept;
+      wire to_second = append & head_kept & ~second_kept;
+      wire to_third  = append & head_kept & second_kept & ~third_kept;
+
+      // Heads as qos_rout sees them
+      assign head_valid[t]           = advance ? list_second_valid[t] : list_head_valid[t];
+      assign head_tag[7*t +: 7]      = advance ? second : head;
+      assign head_kind[2*t +: 2]     = advance ? list_second_kind[2*t +: 2] : list_head_kind[2*t +: 2];
+      assign head_two[t]             = advance ? list_second_two[t] : list_head_two[t];
+      assign head_arrived[2*t +: 2]  = advance ? list_second_arrived[2*t +: 2] : list_head_arrived[2*t +: 2];
 
       always @(posedge clk) begin
         if (rst) begin
-          list_valid[t] <= 1'b0;
-        end else if (advance) begin
-          list_valid[t] <= several | append;
-        end else if (append) begin
-          list_valid[t] <= 1'b1;
+          list_head_valid[t]   <= 1'b0;
+          list_second_valid[t] <= 1'b0;
+          list_third_valid[t]  <= 1'b0;
+        end else begin
+          list_head_valid[t]   <= head_kept | append;
+          list_second_valid[t] <= second_kept | (append & head_kept);
+          list_third_valid[t]  <= third_kept | (append & head_kept & second_kept);
         end
       end
 
       always @(posedge clk) begin
-        if (advance && several) begin
-          list_head[7*t +: 7]         <= next_tag;
-          list_head_kind[2*t +: 2]    <= next_kind;
-          list_head_two[t]            <= next_two;
-          list_head_arrived[2*t +: 2] <= next_arrived;
-        end else if ((advance || !valid) && append) begin
+        if (to_head) begin
           list_head[7*t +: 7]         <= iss_tag;
           list_head_kind[2*t +: 2]    <= iss_kind;
           list_head_two[t]            <= iss_two;
           list_head_arrived[2*t +: 2] <= 2'b00;
-        end else if (head_hit) begin
-          list_head_arrived[2*t +: 2] <= list_head_arrived[2*t +: 2] | hit_beat;
+        end else if (advance) begin
+          list_head[7*t +: 7]         <= second;
+          list_head_kind[2*t +: 2]    <= list_second_kind[2*t +: 2];
+          list_head_two[t]            <= list_second_two[t];
+          list_head_arrived[2*t +: 2] <= second_now;
+        end else begin
+          list_head_arrived[2*t +: 2] <= head_now;
         end
       end
 
       always @(posedge clk) begin
-        if (pending[t] && several) begin
-          list_second[7*t +: 7]         <= lookup_tag;
-          list_second_kind[2*t +: 2]    <= lookup_kind;
-          list_second_two[t]            <= lookup_two;
-          list_second_arrived[2*t +: 2] <= lookup_arrived;
-        end else if (valid && !several && append) begin
+        if (to_second) begin
           list_second[7*t +: 7]         <= iss_tag;
           list_second_kind[2*t +: 2]    <= iss_kind;
           list_second_two[t]            <= iss_two;
           list_second_arrived[2*t +: 2] <= 2'b00;
-        end else if (second_hit) begin
-          list_second_arrived[2*t +: 2] <= list_second_arrived[2*t +: 2] | hit_beat;
+        end else if (advance) begin
+          list_second[7*t +: 7]         <= third;
+          list_second_kind[2*t +: 2]    <= lookup_kind;
+          list_second_two[t]            <= lookup_two;
+          list_second_arrived[2*t +: 2] <= lookup_arrived;
+        end else begin
+          list_second_arrived[2*t +: 2] <= second_now;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (to_third) begin
+          list_third[7*t +: 7] <= iss_tag;
+        end else if (advance) begin
+          list_third[7*t +: 7] <= lookup_next;
         end
       end
 
@@ -314,5 +415,13 @@ module qos_tags #(
       end
     end
   endgenerate
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((taken & (taken - 1'b1)) == {TENANTS{1'b0}});
+    end
+  end
+`endif
 
 endmodule

@@ -136,9 +136,9 @@ module surat_qos (
   output [4:0]     bist_fail
 );
 
-  // The partition is hardened with TENANTS = 16 inside it. This value must match it, and
+  // The partition is hardened with TENANTS = 12 inside it. This value must match it, and
   // both may be set anywhere from 12 to 24.
-  localparam TENANTS = 16;
+  localparam TENANTS = 12;
 
   // RESETS
   wire part_rst_n;

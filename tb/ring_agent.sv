@@ -13,11 +13,13 @@ module ring_agent (
 
   import surat_qos_tb_pkg::*;
 
+  localparam int JUDGE_AFTER = 8;       // samples before the first reset has acted
+
   logic         sent_valid [3];
   logic [511:0] sent_data [3];
-  logic [8:0]   reset_history;          // rrst_n of the last nine samples
+  logic [5:0]   reset_history;          // rrst_n as sampled at this edge and the five before
   logic [511:0] last_out_data;
-  bit           last_clean;
+  bit           word_seen;
   longint       samples;
 
   initial begin
@@ -27,7 +29,7 @@ module ring_agent (
     end
     reset_history = '0;
     last_out_data = '0;
-    last_clean = 1'b0;
+    word_seen = 1'b0;
     samples = 0;
     words_checked = 0;
     words_dropped = 0;
@@ -36,45 +38,48 @@ module ring_agent (
       ring_in_data[32 * i +: 32] = $urandom;
   end
 
-  // Sample n holds the word that the DUT took at this edge and the output that
-  // it showed before it. The output at sample n must be the word of sample n-2.
-  // Close to a reset edge the three-flop synchronizer leaves the cycle open, so
-  // a word may then be dropped, but never changed.
+  // Sample n holds the word that the DUT takes at this edge and the output that
+  // it showed before it, so the output at sample n must be the word of sample
+  // n-2. A word must pass when rrst_n was sampled high at the three edges
+  // before its own, since the synchronizer has then released the reset, and
+  // at its own edge and the two until its output, since no reset can have
+  // reached it yet. Any other word may be dropped, never changed. The output
+  // must be low when rrst_n was sampled low at both the third and the fourth
+  // edge before it.
   always @(posedge rclk) begin
-    bit clean;
+    bit must_pass;
     bit in_reset;
     samples++;
-    reset_history = {reset_history[7:0], rrst_n};
+    reset_history = {reset_history[4:0], rrst_n};
     sent_valid[2] = sent_valid[1];
     sent_data[2] = sent_data[1];
     sent_valid[1] = sent_valid[0];
     sent_data[1] = sent_data[0];
     sent_valid[0] = ring_in_valid;
     sent_data[0] = ring_in_data;
-    clean = reset_history == 9'h1ff;
-    in_reset = reset_history[6:0] == 7'h00;
+    must_pass = reset_history == 6'h3f;
+    in_reset = reset_history[4:3] == 2'b00;
 
-    if (in_reset && samples > 8 && ring_out_valid)
-      fail("ring_out_valid is high while the rclk domain is in reset");
-
-    if (clean) begin
-      if (ring_out_valid != sent_valid[2])
-        fail($sformatf("ring_out_valid %0d, expected %0d two rclk cycles after ring_in", ring_out_valid, sent_valid[2]));
+    if (samples > JUDGE_AFTER) begin
+      if (in_reset && ring_out_valid)
+        fail("ring_out_valid is high while the rclk domain is in reset");
+      if (ring_out_valid && !sent_valid[2])
+        fail("ring_out_valid is high, but no word was taken two rclk cycles earlier");
       else if (ring_out_valid && ring_out_data != sent_data[2])
         fail($sformatf("ring_out_data %h differs from the ring_in word two rclk cycles earlier %h",
                        ring_out_data[63:0], sent_data[2][63:0]));
       else if (ring_out_valid)
         words_checked++;
-      if (!ring_out_valid && last_clean && ring_out_data != last_out_data)
-        fail("ring_out_data changed while ring_out_valid was low");
-    end else if (!in_reset && samples > 8) begin
-      if (ring_out_valid && !(sent_valid[2] && ring_out_data == sent_data[2]))
-        fail("ring word changed or invented around an rclk reset");
-      if (!ring_out_valid && sent_valid[2])
+      if (must_pass && sent_valid[2] && !ring_out_valid)
+        fail("a ring word taken with rrst_n high for three rclk cycles before it was dropped");
+      else if (sent_valid[2] && !ring_out_valid)
         words_dropped++;
+      if (!ring_out_valid && word_seen && ring_out_data != last_out_data)
+        fail("ring_out_data changed while ring_out_valid was low");
+      if (ring_out_valid)
+        word_seen = 1'b1;
     end
 
-    last_clean = clean;
     last_out_data = ring_out_data;
 
     ring_in_valid <= toggle || $urandom_range(99, 0) < valid_pct;

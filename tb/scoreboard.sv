@@ -17,7 +17,7 @@ typedef struct {
   bit flitted;
   int tag;
   bit [1:0] arrived;
-  bit [1:0] in_order;
+  bit [1:0] timed;          // held to the return latency
   longint arrival0;
   longint arrival1;
 } entry_t;
@@ -45,6 +45,13 @@ class scoreboard;
   bit check_latency;
   int latency_checks;
   int latency_worst;
+  int untimed_beats;            // arrived, not yet on R, and not held to the latency
+  int other_pending;            // configuration and unsupported requests not yet answered
+  longint r_stall_at;           // last cycle with noc_r_ready low
+
+  // STATISTICS AFTER A RESET
+  longint stats_wait_until;     // a statistics read accepted before this must not be answered earlier
+  int stats_waits;
 
   // RESULTS FOR THE TESTS
   bit done [int];
@@ -60,6 +67,8 @@ class scoreboard;
     check_latency = 1'b0;
     latency_checks = 0;
     latency_worst = 0;
+    stats_waits = 0;
+    stats_wait_until = 0;
     reset();
   endfunction
 
@@ -73,6 +82,9 @@ class scoreboard;
     end
     for (int g = 0; g < TAGS; g++)
       tag_ticket[g] = 0;
+    untimed_beats = 0;
+    other_pending = 0;
+    r_stall_at = 0;
     for (int t = 0; t < TENANTS; t++) begin
       flit_count[t] = 0;
       beat_count[t] = 0;
@@ -129,7 +141,7 @@ class scoreboard;
     entry.flitted = 1'b0;
     entry.tag = -1;
     entry.arrived = 2'b00;
-    entry.in_order = 2'b00;
+    entry.timed = 2'b00;
     entry.arrival0 = 0;
     entry.arrival1 = 0;
     if (entry.kind == READ)
@@ -140,6 +152,8 @@ class scoreboard;
         chip.write_accepted(request.ticket, request.addr[43:32], request.addr[31:0]);
     end
     entries[entry.ticket] = entry;
+    if (entry.kind != READ)
+      other_pending++;
     order[entry.tenant].push_back(entry.ticket);
     if (entry.kind == READ)
       awaiting[entry.tenant].push_back(entry.ticket);
@@ -169,8 +183,11 @@ class scoreboard;
   endfunction
 
   // BEAT AT UCIE_RX
-  // A beat is in order when every earlier beat of its tenant reached the pins
-  // in an earlier cycle. Only such beats are held to the return latency.
+  // A beat is held to the return latency when every earlier beat of its tenant
+  // reached the pins in an earlier cycle and nothing else of this module can
+  // compete with it for R: no configuration or unsupported request waits, and
+  // every beat still between the pins was itself held to the latency. Beats of
+  // other tenants in neighbouring cycles are allowed.
   function void rx_beat(int tag, int beat);
     int ticket = tag_ticket[tag];
     int tenant;
@@ -192,8 +209,12 @@ class scoreboard;
     end
     if (beat == 1 && !entries[ticket].arrived[0])
       ahead_ready = 1'b0;
+    if (untimed_beats > 0 || other_pending > 0)
+      ahead_ready = 1'b0;
     entries[ticket].arrived[beat] = 1'b1;
-    entries[ticket].in_order[beat] = ahead_ready;
+    entries[ticket].timed[beat] = ahead_ready;
+    if (!ahead_ready)
+      untimed_beats++;
     if (beat == 0)
       entries[ticket].arrival0 = cycle;
     else
@@ -237,7 +258,9 @@ class scoreboard;
         if (data != expected)
           fail($sformatf("%s: RDATA %h, expected %h (address %h tag %0d)", where, data, expected, entry.addr, entry.tag));
         beat_count[tenant]++;
-        if (check_latency && entry.in_order[beat]) begin
+        if (!entry.timed[beat])
+          untimed_beats--;
+        if (check_latency && entry.timed[beat] && r_stall_at < (beat == 0 ? entry.arrival0 : entry.arrival1)) begin
           longint latency = cycle - (beat == 0 ? entry.arrival0 : entry.arrival1);
           latency_checks++;
           if (latency > latency_worst)
@@ -249,6 +272,12 @@ class scoreboard;
       end
       CONFIG: begin
         configs_checked++;
+        if (statistic_read(entry.addr[43:32], entry.addr[44]) && entry.accepted < stats_wait_until) begin
+          stats_waits++;
+          if (cycle < stats_wait_until)
+            fail($sformatf("%s: statistics read answered %0d cycles before the macros can have been cleared after the lclk reset",
+                           where, stats_wait_until - cycle));
+        end
         if (resp != entry.resp)
           fail($sformatf("%s: configuration %s of register %h: RRESP %b, expected %b",
                          where, entry.addr[44] ? "write" : "read", entry.addr[43:32], resp, entry.resp));
@@ -283,6 +312,8 @@ class scoreboard;
     entries[ticket].next_beat++;
     if (entries[ticket].next_beat == entry.beats) begin
       void'(order[tenant].pop_front());
+      if (entry.kind != READ)
+        other_pending--;
       if (entry.kind == READ && !entry.flitted)
         fail($sformatf("%s: read answered without a flit", where));
       entries.delete(ticket);

@@ -315,6 +315,8 @@ module surat_qos_tb;
               fail($sformatf("module %0d: no flit although a read has waited %0d cycles with tags and credits free",
                              k, ACCEPT_TO_FLIT));
           end
+          if (!r_ready[k])
+            board[k].r_stall_at = cycle;
           if (r_valid[k] && r_ready[k]) begin
             board[k].r_beat(r_id[k], r_data[k], r_resp[k], r_last[k]);
             if (window_open)
@@ -359,6 +361,9 @@ module surat_qos_tb;
           rx_err[k] <= die[k].out_err;
         end
       end
+      if (lrst_next && !lrst_n)
+        for (int k = 0; k < MODULES; k++)
+          board[k].stats_wait_until = cycle + 1 + STATS_CLEAR_CYCLES;
       lrst_n <= lrst_next;
       bist_start <= bist_request;
 
@@ -712,32 +717,39 @@ module surat_qos_tb;
     cycles(1500);
     drain(3000);
 
-    // two tenants with a 32-byte quantum must still send one read per cycle
+    // Two tenants at the smallest quantum must still send one read per cycle,
+    // first with 32-byte reads and then with 64-byte reads, where every pick
+    // needs the refill of its own cycle.
     for (int k = 0; k < MODULES; k++)
       foreach (quantum_tenants[i])
-        tickets.push_back(config_access(k, 63, local_address(k, QUANTUM + quantum_tenants[i]), 1'b1, 32));
+        tickets.push_back(config_access(k, 63, local_address(k, QUANTUM + quantum_tenants[i]), 1'b1, QUANTUM_MIN));
     wait_boards(1000);
     set_returns(RETURN_FIXED, 30, 30);
-    set_traffic(0, 100);
     for (int k = 0; k < MODULES; k++) begin
       master[k].sources = '{quantum_tenants[0], quantum_tenants[1]};
       master[k].sources_in_turn = 1'b1;
     end
+    one_read_per_cycle(0, 400, 300);
+    one_read_per_cycle(100, 120, 100);
+  endtask
+
+  task automatic one_read_per_cycle(int long_pct, int window, int minimum);
+    int checks_before [MODULES];
+    set_traffic(long_pct, 100);
+    for (int k = 0; k < MODULES; k++)
+      checks_before[k] = pick_checks[k];
     traffic(1'b1);
     cycles(40);
     pick_check = 1'b1;
-    cycles(400);
+    cycles(window);
     pick_check = 1'b0;
     drain(2000);
-    for (int k = 0; k < MODULES; k++)
-      $display("module %0d: one read per cycle held in %0d cycles", k, pick_checks[k]);
-    for (int k = 0; k < MODULES; k++)
-      if (pick_checks[k] < 300)
-        fail($sformatf("module %0d: only %0d cycles qualified for the one-read-per-cycle check", k, pick_checks[k]));
-    for (int k = 0; k < MODULES; k++)
-      foreach (quantum_tenants[i])
-        void'(config_access(k, 63, local_address(k, QUANTUM + quantum_tenants[i]), 1'b1, QUANTUM_RESET));
-    wait_boards(1000);
+    for (int k = 0; k < MODULES; k++) begin
+      $display("module %0d: one read per cycle held in %0d cycles with %0d%% 64-byte reads",
+               k, pick_checks[k] - checks_before[k], long_pct);
+      if (pick_checks[k] - checks_before[k] < minimum)
+        fail($sformatf("module %0d: only %0d cycles qualified for the one-read-per-cycle check", k, pick_checks[k] - checks_before[k]));
+    end
   endtask
 
   // TEST CONFIG
@@ -746,10 +758,15 @@ module surat_qos_tb;
     start_up();
     register_checks();
     wait_boards(3000);
+    // A packet that reads its own partition's status sees its own tag and
+    // configuration credit in use.
     for (int p = 0; p < MODULES; p++) begin
       int q = (p + 1) % MODULES;
       cycles(20);
       void'(config_expect(p, 63, local_address(q, STATUS), {14'd0, 2'd2, 8'(die[q].granted - die[q].flits), 8'd128},
+                          32'h0003_ffff));
+      wait_boards(500);
+      void'(config_expect(p, 63, local_address(p, STATUS), {14'd0, 2'd1, 8'(die[p].granted - die[p].flits), 8'd127},
                           32'h0003_ffff));
       wait_boards(500);
     end
@@ -786,6 +803,8 @@ module surat_qos_tb;
     void'(config_access(0, 63, cap_address(3), 1'b1, 4096));
     void'(config_expect(0, 63, cap_address(3), 4096));
     void'(config_access(0, 63, cap_address(3), 1'b1, 255));
+    void'(config_access(0, 63, cap_address(3), 1'b1, 32'h1_0000));
+    void'(config_access(0, 63, cap_address(3), 1'b1, 32'h1_0100));
     void'(config_expect(0, 63, cap_address(3), 4096));
     void'(config_access(0, 63, cap_address(3), 1'b1, 0));
     void'(config_access(0, 63, cap_address(3), 1'b1, 256));
@@ -809,6 +828,7 @@ module surat_qos_tb;
         void'(config_expect(p, 62, local_address(p, MAP + s), s % TENANTS));
       void'(config_expect(p, 62, local_address(p, MAP + 63), 63 % TENANTS));
       void'(config_access(p, 62, local_address(p, MAP + 9), 1'b1, TENANTS));
+      void'(config_access(p, 62, local_address(p, MAP + 9), 1'b1, 32));
       void'(config_expect(p, 62, local_address(p, MAP + 9), 9));
       void'(config_expect(p, 62, local_address(p, TAG_CAP + 5), TAG_CAP_RESET));
       void'(config_access(p, 62, local_address(p, TAG_CAP + 5), 1'b1, 0));
@@ -816,12 +836,18 @@ module surat_qos_tb;
       void'(config_access(p, 62, local_address(p, TAG_CAP + 5), 1'b1, 1));
       void'(config_expect(p, 62, local_address(p, TAG_CAP + 5), 1));
       void'(config_access(p, 62, local_address(p, TAG_CAP + 5), 1'b1, 128));
+      void'(config_access(p, 62, local_address(p, TAG_CAP + 5), 1'b1, 32'h100));
+      void'(config_access(p, 62, local_address(p, TAG_CAP + 5), 1'b1, 32'h101));
       void'(config_expect(p, 62, local_address(p, TAG_CAP + 5), 128));
       void'(config_expect(p, 62, local_address(p, QUANTUM + 5), QUANTUM_RESET));
-      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 31));
-      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 4096));
+      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 100));
       void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 32));
-      void'(config_expect(p, 62, local_address(p, QUANTUM + 5), 32));
+      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 63));
+      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 32'h1000));
+      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 32'h1040));
+      void'(config_expect(p, 62, local_address(p, QUANTUM + 5), 100));
+      void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 64));
+      void'(config_expect(p, 62, local_address(p, QUANTUM + 5), 64));
       void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, 4095));
       void'(config_expect(p, 62, local_address(p, QUANTUM + 5), 4095));
       void'(config_access(p, 62, local_address(p, QUANTUM + 5), 1'b1, QUANTUM_RESET));
@@ -840,37 +866,54 @@ module surat_qos_tb;
 
   // TEST CAPS
   task automatic run_caps();
-    int tickets [$];
+    int ticket;
+    int mixed_sources [$] = '{0, 1, 2, 3, 16, 17, 18, 19};
+    int tenant0_sources [$] = '{0, 16, 32, 48};
     set_returns(RETURN_RANDOM, 60, 140);
     set_traffic(50, 90);
     for (int k = 0; k < MODULES; k++)
       master[k].depth = 3;
-    master[0].sources = '{0, 1, 2, 3, 16, 17, 18, 19};
+    master[0].sources = mixed_sources;
     for (int k = 1; k < MODULES; k++)
       set_sources(k, 4, 8);
     start_up();
     traffic(1'b1);
     cycles(200);
 
-    // tenant 0 runs on module 0 alone, so the broker must move share to it
-    tickets.push_back(config_access(0, 63, cap_address(0), 1'b1, 1024));
-    tickets.push_back(config_access(0, 63, cap_address(1), 1'b1, 512));
-    tickets.push_back(config_access(0, 63, cap_address(2), 1'b1, 256));
-    tickets.push_back(config_access(0, 63, cap_address(4), 1'b1, 2048));
-    tickets.push_back(config_access(1, 63, local_address(1, TAG_CAP + 4), 1'b1, 3));
-    tickets.push_back(config_access(2, 63, local_address(2, QUANTUM + 5), 1'b1, 200));
-    tickets.push_back(config_access(0, 63, local_address(0, QUANTUM + 0), 1'b1, 32));
-    cycles(800);
-    void'(config_range(0, 63, local_address(0, SHARE + 0), 1024 / 4 + 1, 1024));
+    void'(config_access(0, 63, cap_address(1), 1'b1, 512));
+    void'(config_access(0, 63, cap_address(2), 1'b1, 256));
+    void'(config_access(0, 63, cap_address(4), 1'b1, 2048));
+    void'(config_access(1, 63, local_address(1, TAG_CAP + 4), 1'b1, 3));
+    void'(config_access(2, 63, local_address(2, QUANTUM + 5), 1'b1, 200));
+    void'(config_access(0, 63, local_address(0, QUANTUM + 0), 1'b1, 96));
+    cycles(400);
+
+    // Tenant 0 alone on module 0 is held by its share while the other
+    // partitions hold their shares unused, so once the lowered cap has
+    // drained the broker must move share to partition 0.
+    master[0].sources = tenant0_sources;
+    ticket = config_access(0, 63, cap_address(0), 1'b1, 1024);
+    share_moves(ticket, 0, 1024);
     void'(config_range(0, 63, grant_address(0, 0), 64, 1024));
+    master[0].sources = mixed_sources;
     cycles(100);
 
+    // Module 3 holds tenant 4 in held reads while its cap drops to 256, so
+    // modules 1 and 2 pick within their lowered shares while it drains.
     void'(config_access(0, 63, cap_address(0), 1'b1, 8192));
+    for (int i = 0; i < 6; i++)
+      master[3].push(read_request(4, i, line_address(1'b1, MARK_SLOW, HELD), 1'b1));
+    cycles(100);
     void'(config_access(0, 63, cap_address(4), 1'b1, 256));
-    cycles(600);
-    void'(config_access(0, 63, cap_address(0), 1'b1, 512));
+    cycles(500);
+    die[3].release_all();
+    cycles(100);
+
+    master[0].sources = tenant0_sources;
+    ticket = config_access(0, 63, cap_address(0), 1'b1, 512);
     void'(config_access(3, 63, local_address(3, TAG_CAP + 6), 1'b1, 2));
-    cycles(600);
+    share_moves(ticket, 0, 512);
+    master[0].sources = mixed_sources;
 
     for (int t = 0; t < 5; t++)
       void'(config_access(0, 63, cap_address(t), 1'b1, CAP_RESET));
@@ -878,7 +921,17 @@ module surat_qos_tb;
     void'(config_access(3, 63, local_address(3, TAG_CAP + 6), 1'b1, TAG_CAP_RESET));
     cycles(300);
     drain(3000);
-    $display("chip-wide and tag caps checked on %0d flits", chip.flit_checks);
+    $display("chip-wide and tag caps checked on %0d flits, %0d of them while a lowered cap drained",
+             chip.flit_checks, chip.drain_flits);
+  endtask
+
+  // The drain of bytes above the lowered share takes at most the slowest
+  // return (140 cycles plus R stalls), so 400 cycles are allowed for it before
+  // the broker's 1,000 cycles start.
+  task automatic share_moves(int ticket, int tenant, int cap);
+    wait_ticket(0, ticket);
+    cycles(CAP_BIND_CYCLES + 400 + SHARE_LIVENESS);
+    void'(config_range(0, 63, local_address(0, SHARE + tenant), lowered_share(cap) + 1, cap));
   endtask
 
   // TEST SMALL CAPS
@@ -945,18 +998,33 @@ module surat_qos_tb;
     lclk_reset_request = 1'b1;
     cycles(24);
     traffic(1'b0);
+    for (int k = 0; k < MODULES; k++)
+      board[k].stats_waits = 0;
 
-    // AR valid from the first cycle after lrst_n rises
+    // AR valid from the first cycle after lrst_n rises. The statistics behind
+    // the read wait for the clearing and then read zero, apart from tenant 9.
     for (int k = 0; k < MODULES; k++) begin
       request_t request = read_request(9, k, line_address(1'b1, 4'h0, 4'h0), 1'b1);
       tickets[k] = request.ticket;
       master[k].push(request);
+      for (int t = 0; t < TENANTS; t++)
+        for (int c = 0; c < 4; c++)
+          if (t != 9)
+            void'(config_expect(k, 63, stat_address(k, t, c), 0));
+          else if (c < 2)
+            void'(config_access(k, 63, stat_address(k, t, c)));
     end
     lclk_reset_request = 1'b0;
     released = cycle + 1;
     for (int k = 0; k < MODULES; k++)
       wait_ticket(k, tickets[k], 1000);
     $display("reads presented from cycle %0d, answered by cycle %0d", released, cycle);
+    wait_boards(3000);
+    for (int k = 0; k < MODULES; k++)
+      if (board[k].stats_waits < 2)
+        fail($sformatf("module %0d: only %0d statistics reads were accepted during the clearing", k, board[k].stats_waits));
+    $display("statistics read zero after the reset, %0d of them accepted during the clearing, the last answered at cycle %0d",
+             board[0].stats_waits + board[1].stats_waits + board[2].stats_waits + board[3].stats_waits, cycle);
     traffic(1'b1);
     cycles(800);
     drain(3000);
@@ -1139,8 +1207,11 @@ module surat_qos_tb;
     int tickets [$];
     set_returns(RETURN_RANDOM, 4, 60);
     set_traffic(40, 85, 5);
+    // Sources 21, 37 and 53 share tenant 5 with source 5. Their polls would wait
+    // behind the held reads with both configuration credits, and the map
+    // writes could then not be picked until the reads were released.
     for (int k = 0; k < MODULES; k++)
-      exclude_sources(k, '{5, 6, 40});
+      exclude_sources(k, '{5, 6, 21, 37, 40, 53});
     start_up();
     traffic(1'b1);
     cycles(200);

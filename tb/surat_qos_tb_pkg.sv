@@ -1,7 +1,7 @@
 package surat_qos_tb_pkg;
 
   localparam int MODULES = 4;
-  localparam int TENANTS = 16;
+  localparam int TENANTS = 12;
   localparam int TENANT_CODES = 32;  // the tenant field is 5 bits wide
   localparam int TAGS = 128;
   localparam int SOURCES = 64;
@@ -16,11 +16,16 @@ package surat_qos_tb_pkg;
   localparam int PICK_TO_FLIT = 2;
   localparam int ACCEPT_TO_FLIT = 6;
   localparam int FLUSH_LAG = 32 * TENANTS;
+  localparam int STATS_CLEAR_CYCLES = 256;
+  localparam int SHARE_LIVENESS = 1000;
+  localparam int SHARE_MIN = 64;
 
   localparam logic [31:0] DESIGN_ID = 32'h5351_0001;
   localparam int CAP_RESET = 32768;
   localparam int TAG_CAP_RESET = 128;
   localparam int QUANTUM_RESET = 64;
+  localparam int QUANTUM_MIN = 64;
+  localparam int QUANTUM_MAX = 4095;
 
   // address nibble [47:44] of a read tells the remote die how to answer it
   localparam logic [3:0] MARK_SLOW = 4'hD;
@@ -147,7 +152,7 @@ package surat_qos_tb_pkg;
       if (offset < 'h80) begin
         if (offset - 'h60 >= TENANTS)
           return SLVERR;
-        return (write && (data < 32 || data > 4095)) ? SLVERR : OKAY;
+        return (write && (data < QUANTUM_MIN || data > QUANTUM_MAX)) ? SLVERR : OKAY;
       end
       if (offset <= 'h82)
         return write ? SLVERR : OKAY;
@@ -156,6 +161,16 @@ package surat_qos_tb_pkg;
       return SLVERR;
     end
     return SLVERR;
+  endfunction
+
+  function automatic bit statistic_read(logic [11:0] address, bit write);
+    return !write && address >= 12'h400 && address < 12'h600 && ((int'(address) - 'h400) / 4) % 32 < TENANTS;
+  endfunction
+
+  // Per-partition share after a write lowers cap[t] to this value
+  function automatic int lowered_share(int cap);
+    int share = cap / 4 / 32 * 32;
+    return share < SHARE_MIN ? SHARE_MIN : share;
   endfunction
 
   function automatic logic [11:0] cap_address(int tenant);
