@@ -29,3 +29,4 @@ model:
 	bash model/murphi/run.sh
 
 -include flow/flow.mk
+-include flow/surat_qos.mk

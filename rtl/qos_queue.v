@@ -81,9 +81,15 @@ module qos_queue #(
         end
       end
 
+      // Each entry is written at a constant offset, because a store at a variable offset
+      // simulates wrongly in the design as Yosys flattens it.
+      integer entry;
+
       always @(posedge clk) begin
-        if (push) begin
-          slots[3*tail +: 3] <= {enq_two, enq_kind};
+        for (entry = 0; entry < QDEPTH; entry = entry + 1) begin
+          if (push && tail == entry) begin
+            slots[3*entry +: 3] <= {enq_two, enq_kind};
+          end
         end
       end
 

@@ -170,10 +170,22 @@ module sq_cfg #(
       stat_read_counter <= pick_addr[1:0];
     end
     if (pick_reg) begin
-      reg_owner[3*pick_target +: 3] <= pick_index;
       reg_req_write <= pick_write;
       reg_req_addr <= pick_addr[7:0];
       reg_req_wdata <= pick_data;
+    end
+  end
+
+  // OWNER OF EACH REGISTER BUS
+  // Each owner is stored at a constant offset, because a store at a variable offset
+  // simulates wrongly in the design as Yosys flattens it.
+  integer owner;
+
+  always @(posedge clk) begin
+    for (owner = 0; owner < 4; owner = owner + 1) begin
+      if (pick_reg && pick_target == owner) begin
+        reg_owner[3*owner +: 3] <= pick_index;
+      end
     end
   end
 

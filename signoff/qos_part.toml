@@ -2,7 +2,7 @@ include = "signoff/qos_part.limits.toml"
 design = "designs/qos_part.json"
 
 [files]
-synth = "build/qos_part/results/asap7/qos_part/base/1_synth.v"
+synth = "build/qos_part/results/asap7/qos_part/base/1_2_yosys.v"
 odb = "build/qos_part/results/asap7/qos_part/base/6_final.odb"
 gds = "build/qos_part/results/asap7/qos_part/base/6_final.gds"
 

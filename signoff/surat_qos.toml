@@ -2,7 +2,7 @@ include = "signoff/surat_qos.limits.toml"
 design = "designs/surat_qos.json"
 
 [files]
-synth = "build/surat_qos/results/asap7/surat_qos/base/1_synth.v"
+synth = "build/surat_qos/results/asap7/surat_qos/base/1_2_yosys.v"
 odb = "build/surat_qos/results/asap7/surat_qos/base/6_final.odb"
 gds = "build/surat_qos/results/asap7/surat_qos/base/6_final.gds"
 
@@ -16,9 +16,9 @@ sdc = ["flow/sdc/surat_qos.shift.sdc"]
 
 [[macro]]
 name = "qos_part"
-lef = "build/qos_part/views/qos_part.lef"
+lef = "build/surat_qos/views/qos_part.lef"
 gds = "build/qos_part/results/asap7/qos_part/base/6_final.gds"
-lib = { slow = "build/qos_part/views/qos_part_slow.lib", fast = "build/qos_part/views/qos_part_fast.lib" }
+lib = { slow = "build/surat_qos/views/qos_part_slow.lib", fast = "build/surat_qos/views/qos_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -45,3 +45,10 @@ scheme = "reset"
 from = ["lrst_n", "rrst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized by three flops of their own clock"
+
+# In shift mode test_mode bypasses both synchronizers, so scan drives the resets directly.
+[[crossing]]
+scheme = "other"
+from = ["lrst_n", "rrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and scan drives both resets"
