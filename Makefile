@@ -27,6 +27,7 @@ coverage:
 
 model:
 	bash model/murphi/run.sh
+	bash model/murphi/check_broken.sh
 
 -include flow/flow.mk
 -include flow/surat_qos.mk

@@ -1,18 +1,16 @@
--- Broker share protocol of one tenant over the brk_* links of two partitions.
-
 const
   PARTS: 2;
-  CAP_MIN: 4;      -- units of 64 B, the smallest chip-wide cap accepted
+  CAP_MIN: 4;      -- units of 64 B, the smallest cap[t] accepted
   CAP_MAX: 5;
-  DEPTH: 2;        -- brk_* is registered on both sides of the boundary
-  RESET_SHARE: 2;
+  GRANT_DEPTH: 2;  -- brk_* is registered on both sides of the boundary
+  REPORT_DEPTH: 1;
+  STEP: 4;         -- largest raise, 256 B
+  SLACK: 2;        -- reclaim needs this much share above the reported bytes
 
 type
   part_t: 0..PARTS-1;
   units_t: 0..CAP_MAX;
   total_t: 0..PARTS*CAP_MAX;
-  slot_t: 0..DEPTH-1;
-  count_t: 0..DEPTH;
 
   grant_t: record
     share: units_t;
@@ -20,47 +18,47 @@ type
   end;
 
   report_t: record
-    fits: boolean;          -- outstanding <= applied share
+    bytes: units_t;          -- outstanding
     seq: boolean;
     hungry: boolean;
   end;
 
   grant_pipe_t: record
-    count: count_t;
-    message: array [slot_t] of grant_t;
+    count: 0..GRANT_DEPTH;
+    message: array [0..GRANT_DEPTH-1] of grant_t;
   end;
 
+  -- Reports of one tenant are TENANTS cycles apart, so the two registers
+  -- of the link never hold two of them.
   report_pipe_t: record
-    count: count_t;
-    message: array [slot_t] of report_t;
+    count: 0..REPORT_DEPTH;
+    message: array [0..REPORT_DEPTH-1] of report_t;
   end;
 
 var
-  -- PARTITIONS
+  -- PARTITIONS (qos_share and the scheduler)
   applied: array [part_t] of units_t;
   applied_seq: array [part_t] of boolean;
   outstanding: array [part_t] of units_t;
-  queued: array [part_t] of boolean;
 
-  -- BROKER
-  cap_written: units_t;
-  cap: units_t;                          -- cap in force
+  -- BROKER (sq_broker)
+  cap: units_t;
+  rebalance: boolean;                    -- cap written, shares not yet settled
   granted: array [part_t] of units_t;
-  grant_seq: array [part_t] of boolean;
+  bound: array [part_t] of units_t;      -- covers outstanding under every grant applied
+  reported: array [part_t] of units_t;
+  seq: array [part_t] of boolean;
   pending: array [part_t] of boolean;    -- last grant not yet echoed
-  held: array [part_t] of units_t;       -- bound on max(share, outstanding)
   wants: array [part_t] of boolean;
 
   -- LINKS
   grants: array [part_t] of grant_pipe_t;
   reports: array [part_t] of report_pipe_t;
 
--- HELPERS
+  -- CHECKER
+  cap_limit: units_t;                    -- highest cap since the shares last settled
 
-function other(p: part_t): part_t;
-begin
-  return PARTS - 1 - p;
-end;
+-- HELPERS
 
 function max_units(a: units_t; b: units_t): units_t;
 begin
@@ -70,22 +68,20 @@ begin
   return b;
 end;
 
-function total_held(): total_t;
-var sum: total_t;
+function min_units(a: units_t; b: units_t): units_t;
 begin
-  sum := 0;
-  for p: part_t do
-    sum := sum + held[p];
+  if a < b then
+    return a;
   end;
-  return sum;
+  return b;
 end;
 
-function total_granted(): total_t;
+function total_bound(): total_t;
 var sum: total_t;
 begin
   sum := 0;
   for p: part_t do
-    sum := sum + granted[p];
+    sum := sum + bound[p];
   end;
   return sum;
 end;
@@ -110,37 +106,24 @@ begin
   return sum;
 end;
 
-function hungry(p: part_t): boolean;
-begin
-  return queued[p] & outstanding[p] + 1 > applied[p];
-end;
-
--- A lower cap comes into force only once the books show every partition
--- inside it, so the cap check never sees reads that were legal when issued.
-procedure settle_cap();
-begin
-  if total_held() <= cap_written then
-    cap := cap_written;
-  end;
-end;
-
 procedure send_grant(p: part_t; share: units_t);
-var slot: slot_t;
+var slot: 0..GRANT_DEPTH-1;
 begin
-  assert share >= 1 "grant below the minimum share";
-  assert grants[p].count < DEPTH "grant link overflow";
-  grant_seq[p] := !grant_seq[p];
+  assert share >= 1 "grant below 64 B";
+  assert grants[p].count < GRANT_DEPTH "grant link overflow";
+  seq[p] := !seq[p];
   granted[p] := share;
   pending[p] := true;
+  wants[p] := false;
   slot := grants[p].count;
   grants[p].message[slot].share := share;
-  grants[p].message[slot].seq := grant_seq[p];
+  grants[p].message[slot].seq := seq[p];
   grants[p].count := grants[p].count + 1;
 end;
 
 procedure pop_grant(p: part_t);
 begin
-  for slot: slot_t do
+  for slot: 0..GRANT_DEPTH-1 do
     if slot + 1 < grants[p].count then
       grants[p].message[slot] := grants[p].message[slot + 1];
     end;
@@ -151,7 +134,7 @@ end;
 
 procedure pop_report(p: part_t);
 begin
-  for slot: slot_t do
+  for slot: 0..REPORT_DEPTH-1 do
     if slot + 1 < reports[p].count then
       reports[p].message[slot] := reports[p].message[slot + 1];
     end;
@@ -164,17 +147,18 @@ end;
 
 startstate "reset"
 begin
-  cap_written := CAP_MIN;
   cap := CAP_MIN;
+  rebalance := false;
+  cap_limit := CAP_MIN;
   for p: part_t do
-    applied[p] := RESET_SHARE;
+    applied[p] := CAP_MIN / PARTS;
     applied_seq[p] := false;
     outstanding[p] := 0;
-    queued[p] := false;
-    granted[p] := RESET_SHARE;
-    grant_seq[p] := false;
+    granted[p] := CAP_MIN / PARTS;
+    bound[p] := CAP_MIN / PARTS;
+    reported[p] := 0;
+    seq[p] := false;
     pending[p] := false;
-    held[p] := RESET_SHARE;
     wants[p] := false;
     grants[p].count := 0;
     undefine grants[p].message;
@@ -187,19 +171,11 @@ end;
 
 ruleset p: part_t do
 
-  rule "read queued"
-    !queued[p]
-  ==>
-  begin
-    queued[p] := true;
-  end;
-
   rule "read issued"
-    queued[p] & outstanding[p] + 1 <= applied[p]
+    outstanding[p] + 1 <= applied[p]
   ==>
   begin
     outstanding[p] := outstanding[p] + 1;
-    queued[p] := false;
   end;
 
   rule "read completed"
@@ -219,21 +195,24 @@ ruleset p: part_t do
     if grant.seq = applied_seq[p] then
       error "partition received a grant it has already applied";
     end;
-    assert grant.share >= 1 "applied share below the minimum";
     applied[p] := grant.share;
     applied_seq[p] := grant.seq;
   end;
 
-  rule "report sent"
-    reports[p].count < DEPTH
-  ==>
-  var slot: slot_t;
-  begin
-    slot := reports[p].count;
-    reports[p].message[slot].fits := outstanding[p] <= applied[p];
-    reports[p].message[slot].seq := applied_seq[p];
-    reports[p].message[slot].hungry := hungry(p);
-    reports[p].count := reports[p].count + 1;
+  -- A report may say hungry only while the next read would not fit the share.
+  ruleset hungry: boolean do
+    rule "report sent"
+      reports[p].count < REPORT_DEPTH &
+      (hungry -> outstanding[p] + 1 > applied[p])
+    ==>
+    var slot: 0..REPORT_DEPTH-1;
+    begin
+      slot := reports[p].count;
+      reports[p].message[slot].bytes := outstanding[p];
+      reports[p].message[slot].seq := applied_seq[p];
+      reports[p].message[slot].hungry := hungry;
+      reports[p].count := reports[p].count + 1;
+    end;
   end;
 
 end;
@@ -242,6 +221,8 @@ end;
 
 ruleset p: part_t do
 
+  -- Only a report that echoes the last grant is used. Its bytes free the
+  -- headroom above the new share once they fit under it.
   rule "report received"
     reports[p].count > 0
   ==>
@@ -249,103 +230,132 @@ ruleset p: part_t do
   begin
     report := reports[p].message[0];
     pop_report(p);
-    if report.seq = grant_seq[p] then
+    if report.bytes > bound[p] then
+      error "report shows more outstanding than the bound";
+    end;
+    if report.seq = seq[p] then
       pending[p] := false;
       wants[p] := report.hungry;
-      if report.fits then
-        held[p] := granted[p];
-        settle_cap();
+      reported[p] := report.bytes;
+      if report.bytes <= granted[p] then
+        bound[p] := granted[p];
       end;
     elsif !pending[p] then
       error "report echoes a grant that was never sent";
     end;
   end;
 
-  -- A raise is reserved in the books before it is sent, and a hungry flag
-  -- is used once, so one report never buys two raises.
-  rule "share raised"
-    !pending[p] & wants[p] & granted[p] < CAP_MAX &
-    total_held() - held[p] + max_units(held[p], granted[p] + 1) <= cap_written
-  ==>
-  begin
-    held[p] := max_units(held[p], granted[p] + 1);
-    wants[p] := false;
-    send_grant(p, granted[p] + 1);
-  end;
+end;
 
-  rule "share reclaimed"
-    !pending[p] & !wants[p] & wants[other(p)] & granted[p] > 1 &
-    total_held() + 1 > cap_written
+-- One visit of the tenant. A partition with a grant in flight gets no other,
+-- because the sequence bit is one bit wide. Each visit grows at most one share
+-- and reclaims at most one, and either partition may come first.
+ruleset first: part_t do
+  rule "tenant visited"
+    true
   ==>
+  var free: total_t;
+  var fits: boolean;
+  var target: units_t;
+  var tight: boolean;
+  var settled: boolean;
+  var grown: boolean;
+  var reclaimed: boolean;
+  var amount: units_t;
+  var p: part_t;
   begin
-    send_grant(p, granted[p] - 1);
-  end;
+    fits := total_bound() <= cap;
+    free := 0;
+    if fits then
+      free := cap - total_bound();
+    end;
+    target := cap / PARTS;
+    tight := forall q: part_t do bound[q] = granted[q] end;
+    settled := rebalance & fits & tight &
+               (forall q: part_t do granted[q] = target end);
 
-  -- The largest share is cut first (lower index on a tie), so a cap write
-  -- never moves headroom from one partition to the other by itself.
-  rule "share cut to cap"
-    !pending[p] & granted[p] > 1 & total_granted() > cap_written &
-    (forall q: part_t do granted[q] < granted[p] | (granted[q] = granted[p] & q >= p) end)
-  ==>
-  var excess: total_t;
-  begin
-    excess := total_granted() - cap_written;
-    if granted[p] > excess + 1 then
-      send_grant(p, granted[p] - excess);
-    else
-      send_grant(p, 1);
+    grown := false;
+    reclaimed := false;
+    for index: part_t do
+      p := (first + index) % PARTS;
+      if rebalance & !settled then
+        -- cut every share above the target, then grow the others once drained
+        if !pending[p] & granted[p] > target then
+          send_grant(p, target);
+        elsif !pending[p] & granted[p] < target & tight & free > 0 & !grown then
+          amount := min_units(target - granted[p], free);
+          bound[p] := bound[p] + amount;
+          send_grant(p, granted[p] + amount);
+          grown := true;
+        end;
+      elsif !rebalance then
+        if !pending[p] & wants[p] & free > 0 & !grown then
+          amount := min_units(free, STEP);
+          bound[p] := bound[p] + amount;
+          send_grant(p, granted[p] + amount);
+          grown := true;
+        elsif !pending[p] & !wants[p] & free = 0 & !reclaimed &
+              (exists q: part_t do wants[q] end) &
+              granted[p] >= reported[p] + SLACK then
+          send_grant(p, reported[p] + 1);
+          reclaimed := true;
+        end;
+      end;
+    end;
+
+    if settled then
+      rebalance := false;
+      cap_limit := cap;
     end;
   end;
-
 end;
 
 -- CAP WRITES
 
 ruleset value: CAP_MIN..CAP_MAX do
   rule "cap written"
-    value != cap_written
+    true
   ==>
   begin
-    cap_written := value;
-    settle_cap();
+    cap := value;
+    rebalance := true;
+    cap_limit := max_units(cap_limit, value);
   end;
 end;
 
 -- SAFETY
 
-invariant "applied shares and outstanding reads fit the cap"
-  total_claimed() <= cap;
-
-invariant "outstanding reads fit the cap"
-  total_outstanding() <= cap;
-
-invariant "broker books cover every partition"
+invariant "bounds cover every partition"
   forall p: part_t do
-    held[p] >= applied[p] & held[p] >= outstanding[p] & held[p] >= granted[p]
+    bound[p] >= applied[p] & bound[p] >= outstanding[p] & bound[p] >= granted[p]
   end;
 
-invariant "books fit the cap in force"
-  total_held() <= cap & cap >= cap_written;
+invariant "bounds fit the cap once the shares have settled"
+  !rebalance -> total_bound() <= cap;
 
-invariant "every share is at least one unit"
+invariant "bounds fit the highest cap since the shares settled"
+  total_bound() <= cap_limit;
+
+invariant "applied shares and outstanding reads fit the cap"
+  total_claimed() <= cap_limit & (!rebalance -> total_claimed() <= cap);
+
+invariant "every share is at least 64 B"
   forall p: part_t do
     applied[p] >= 1 & granted[p] >= 1
   end;
 
 -- PROGRESS
 
-liveness "a lower cap comes into force"
-  cap = cap_written;
+liveness "a cap write settles"
+  !rebalance;
 
--- The model is symmetric in the two partitions, so partition 0 stands for both.
-liveness "a partition can take all spare headroom"
-  cap = cap_written & applied[0] + 1 = cap;
-
-liveness "a queued read issues"
-  !queued[0];
+ruleset p: part_t do
+  liveness "a partition can take all spare share"
+    !rebalance & applied[p] + 1 = cap;
+end;
 
 cover "cap lowered under reads in flight"
-  total_outstanding() > cap_written;
+  total_outstanding() > cap;
 
 cover "share applied below outstanding reads"
   exists p: part_t do
@@ -354,5 +364,5 @@ cover "share applied below outstanding reads"
 
 cover "grant crosses a stale report"
   exists p: part_t do
-    pending[p] & reports[p].count > 0 & reports[p].message[0].seq != grant_seq[p]
+    pending[p] & reports[p].count > 0 & reports[p].message[0].seq != seq[p]
   end;

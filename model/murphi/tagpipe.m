@@ -1,5 +1,3 @@
--- Tag, order-list and return-buffer pipeline of one partition, cycle by cycle.
-
 const
   TAGS: 4;
   TENANTS: 2;
@@ -77,7 +75,7 @@ var
   hold: array [hold_t] of held_t;
   hold_count: 0..HOLD;
   rstage: rstage_t;
-  ready: array [tenant_t] of boolean;     -- cached ready_beat(), for the guard
+  ready: array [tenant_t] of boolean;     -- ready_beat() kept as state for a cheap guard
 
   -- REMOTE DIE AND CHECKER
   requested: array [tag_t] of array [beat_t] of boolean;
