@@ -15,27 +15,35 @@ PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PART_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=8 DONT_USE_CELLS='$(PART_DONT_USE)'
+PART_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	fakeram7_64x256.lef fakeregfile_128x64.lef
 PART_OPENROAD = env TMPDIR=/tmp openroad -no_init -no_splash -threads 8 -exit
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes. Each stamp holds the hash of the
 # files below, the previous stamp among them, so a change flows down to every later stage.
 PART_SYNTH_INPUTS = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v)) \
-	$(PART_CONFIG) $(QOS_ROOT)/flow/flow.mk $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
+	$(PART_CONFIG) $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
 PART_FLOORPLAN_INPUTS = $(PART_STAMPS)/synth.sha $(PART_CONFIG) \
 	$(QOS_ROOT)/flow/qos_part/floorplan.tcl $(QOS_ROOT)/flow/qos_part/tapcell.tcl \
 	$(QOS_ROOT)/flow/qos_part/pdn.tcl $(QOS_ROOT)/flow/scripts/scan_swap.tcl
-PART_GPL_INPUTS = $(PART_STAMPS)/floorplan.sha $(QOS_ROOT)/flow/scripts/scan_stitch.tcl
-PART_PLACE_INPUTS = $(PART_STAMPS)/gpl.sha
+PART_GPL_INPUTS = $(PART_STAMPS)/floorplan.sha $(QOS_ROOT)/flow/qos_part/global_place.tcl \
+	$(QOS_ROOT)/flow/scripts/scan_stitch.tcl
+PART_PLACE_INPUTS = $(PART_STAMPS)/gpl.sha $(QOS_ROOT)/flow/qos_part/detail_place.tcl
 PART_CTS_INPUTS = $(PART_STAMPS)/place.sha $(QOS_ROOT)/flow/qos_part/post_cts.tcl
 
 # The tools' own words for a constraint that matches nothing, and any error.
 PART_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 
 
-# $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result
+# In shift mode OpenSTA passes no clock through an ICG whose SE is held at 1, so the registers
+# behind it show as unconstrained. Sign-off times them, and the gate skips that one check there.
+PART_SHIFT_CHECKS = -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+
+# $(1) stage, $(2) inputs, $(3) ORFS targets, $(4) result. The command-line settings count too.
 define part_stage
 	@mkdir -p $(PART_STAMPS)
-	@sum=$$(for file in $(2); do echo "$${file#$(QOS_ROOT)/}"; cat "$$file"; done | sha256sum | cut -c1-64); \
+	@sum=$$( (echo '$(PART_DONT_USE)'; for file in $(2); do echo "$${file#$(QOS_ROOT)/}"; cat "$$file"; done) \
+		| sha256sum | cut -c1-64); \
 	if [ -f $(4) ] && [ "$$(cat $(PART_STAMPS)/$(1).sha 2>/dev/null)" = "$$sum" ]; then \
 		echo "qos_part $(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \
@@ -57,11 +65,12 @@ part-floorplan: part-synth
 
 part-gpl: part-floorplan
 	$(call part_stage,gpl,$(PART_GPL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(PART_RESULTS)/3_3_place_gp.odb)
-	@! grep -HE '$(PART_LOG_FAULTS)' $(PART_LOGS)/[123]_*.log
 	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/gate.tcl RUN_LOG_NAME_STEM=gate_func \
-		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc
+		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc GATE_CHECKS=
 	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/gate.tcl RUN_LOG_NAME_STEM=gate_shift \
-		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.shift.sdc
+		GATE_ODB=$(PART_RESULTS)/3_3_place_gp.odb GATE_SDC=$(QOS_ROOT)/flow/sdc/qos_part.shift.sdc \
+		GATE_CHECKS='$(PART_SHIFT_CHECKS)'
+	@grep -HE '$(PART_LOG_FAULTS)' $(PART_LOGS)/[123]_*.log $(PART_LOGS)/gate_*.log; test $$? -eq 1
 	env ODB=$(PART_RESULTS)/3_3_place_gp.odb CONFIG=$(PART_CONFIG) STAGE=gpl \
 		$(PART_OPENROAD) $(QOS_ROOT)/scripts/check_floorplan.tcl
 
@@ -72,7 +81,11 @@ part-cts: part-place
 	$(call part_stage,cts,$(PART_CTS_INPUTS),do-cts,$(PART_RESULTS)/4_cts.odb)
 
 # CHECKS AND REPORTS
-.PHONY: part-check part-check-test part-report part-early
+.PHONY: part-ci part-check part-check-test part-report part-early
+part-ci: part-gpl part-check-test
+	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_3_place_gp.odb \
+		--out build/signoff-early/qos_part
+
 part-check: part-place
 	env ODB=$(PART_RESULTS)/3_place.odb CONFIG=$(PART_CONFIG) STAGE=place \
 		$(PART_OPENROAD) $(QOS_ROOT)/scripts/check_floorplan.tcl
@@ -82,10 +95,14 @@ part-check-test: part-gpl
 		$(QOS_ROOT)/tests/cases/floorplan/run.sh
 
 part-report: part-place
-	env RESULTS=$(PART_RESULTS) SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc \
-		$(PART_OPENROAD) $(QOS_ROOT)/flow/scripts/report_placed.tcl | tee $(PART_REPORTS)/placed.txt
-	env QT_QPA_PLATFORM=offscreen ODB=$(PART_RESULTS)/3_place.odb IMAGE=$(QOS_ROOT)/doc/images/qos_part_placed.png \
-		openroad -no_init -no_splash -threads 8 -gui -exit $(QOS_ROOT)/flow/scripts/save_image.tcl
+	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+		REPORT_ODB=$(PART_RESULTS)/3_place.odb REPORT_SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc \
+		REPORT_DEF=$(PART_RESULTS)/3_place.def
+	mkdir -p $(QOS_ROOT)/doc/images
+	klayout -zz -r $(QOS_ROOT)/flow/scripts/layout_image.py -rd defin=$(PART_RESULTS)/3_place.def \
+		-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(PART_LEFS))" \
+		-rd out=$(QOS_ROOT)/doc/images/qos_part_placed.png -rd width=900
 
 part-early: part-place
-	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff-early/qos_part
+	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_place.odb \
+		--out build/signoff-early/qos_part

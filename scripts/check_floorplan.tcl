@@ -16,7 +16,7 @@ proc microns {value} {
 }
 
 # FLOW SETTINGS
-# Only plain 'export NAME = value' lines are read; continuation lines are joined first.
+# Only plain 'export NAME = value' lines are read, after continuation lines are joined.
 set channel [open $::env(CONFIG)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
@@ -26,14 +26,14 @@ foreach line [split $text \n] {
     dict set settings $name $value
   }
 }
-foreach name {MAX_ROUTING_LAYER QOS_MACRO_HALO QOS_PIN_KEEPOUT QOS_ROW_MIN SCAN_CHAINS SCAN_SKIP} {
+foreach name {MAX_ROUTING_LAYER QOS_MACRO_HALO_X QOS_MACRO_HALO_Y QOS_ROW_MIN SCAN_CHAINS SCAN_SKIP} {
   if {![dict exists $settings $name]} {
     fault "$name is not set in $::env(CONFIG)"
     dict set settings $name {}
   }
 }
-set halo [expr {[dict get $settings QOS_MACRO_HALO] * $dbu}]
-set keepout [expr {[dict get $settings QOS_PIN_KEEPOUT] * $dbu}]
+set halo_x [expr {[dict get $settings QOS_MACRO_HALO_X] * $dbu}]
+set halo_y [expr {[dict get $settings QOS_MACRO_HALO_Y] * $dbu}]
 set row_min [expr {[dict get $settings QOS_ROW_MIN] * $dbu}]
 
 # ROUTING LAYERS
@@ -53,13 +53,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it. The band binds at the final stage.
+# Cells, taps and macros over the core, fill and decap aside, as sign-off counts it. The band
+# binds at the final stage (STAGE final) and is only reported before.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ni {CORE_SPACER}} {
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
@@ -128,7 +129,6 @@ foreach bank $east {
     fault "east bank [$bank getName] is [$bank getOrient], not R0"
   }
 }
-set pin_sides [dict create]
 foreach inst $macros {
   set box [$inst getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -142,7 +142,6 @@ foreach inst $macros {
     }
   }
   set side [expr {$sum / $count < $middle ? "west" : "east"}]
-  dict set pin_sides $inst $side
   set facing [expr {$spine_middle < $middle ? "west" : "east"}]
   if {$side ne $facing} {
     fault "[$inst getName] has its pins on the $side edge, away from the spine"
@@ -150,17 +149,26 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-# Rows stop a halo short of every macro, and no row piece is shorter than the tap rule allows.
+# A halo around every macro holds no row and no cell. Its x part also keeps cells off the pin
+# edges. No row piece is shorter than the tap rule allows.
+set zones {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] [$inst getName]]
+}
+proc in_zone {box zone} {
+  lassign $zone x0 y0 x1 y1
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box dx] < $row_min} {
     fault "row [$row getName] is [microns [$box dx]] um long"
   }
-  foreach inst $macros {
-    set keep [$inst getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
-        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      fault "row [$row getName] enters the halo of [$inst getName]"
+  foreach zone $zones {
+    if {[in_zone $box $zone]} {
+      fault "row [$row getName] enters the halo of [lindex $zone 4]"
     }
   }
 }
@@ -169,34 +177,21 @@ foreach row [$block getRows] {
 if {$stage eq "gpl"} {
   puts "cells against keep-outs: not judged before detailed placement"
 } else {
-  set zones {}
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    lappend zones [list [expr {[$box xMin] - $halo}] $y0 [expr {[$box xMax] + $halo}] $y1 [$inst getName]]
-    if {[dict get $pin_sides $inst] eq "west"} {
-      lappend zones [list [expr {[$box xMin] - $keepout}] $y0 [$box xMin] $y1 [$inst getName]]
-    } else {
-      lappend zones [list [$box xMax] $y0 [expr {[$box xMax] + $keepout}] $y1 [$inst getName]]
-    }
-  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
-    set box [$inst getBBox]
     foreach zone $zones {
-      lassign $zone x0 y0 x1 y1 name
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        fault "[$inst getName] lies in the keep-out of $name"
+      if {[in_zone [$inst getBBox] $zone]} {
+        fault "[$inst getName] lies in the halo of [lindex $zone 4]"
       }
     }
   }
 }
 
 # PINS
-# No signal pin on the east or west edge; each interface on its own stretch of north or south.
+# No signal pin is on the east or west edge, and each interface has its own stretch of the
+# north or south edge.
 set die [$block getDieArea]
 set east_third [expr {[$core xMin] + 2.0 * [$core dx] / 3}]
 set stretches {

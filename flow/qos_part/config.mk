@@ -8,6 +8,9 @@ export QOS_ROOT = $(abspath $(QOS_FLOW)/..)
 # SYNTHESIS
 export VERILOG_FILES = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v))
 export SDC_FILE = $(QOS_FLOW)/sdc/qos_part.func.sdc
+# The flow reads that SDC with scan_en and test_mode free, so that hold repair also sees the shift
+# paths. Sign-off's modes hold both pins by case analysis.
+export FLOW_SCAN_FREE = 1
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -26,14 +29,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 181.332 129.33
-export CORE_AREA = 2.16 2.16 179.172 127.17
+# Core 199.638 x 151.2 um (3697 sites, 560 rows), sized from the placed and tree-built partition
+# for 53% at the end. The 2.16 um margin keeps the core corner on both the row and the M4 track grid.
+export DIE_AREA = 0 0 203.958 155.52
+export CORE_AREA = 2.16 2.16 201.798 153.36
 export QOS_SPINE_WIDTH = 30
-export QOS_MACRO_HALO = 2
-export QOS_PIN_KEEPOUT = 4
+export QOS_MACRO_HALO_X = 4
+export QOS_MACRO_HALO_Y = 2
 export QOS_ROW_MIN = 14
-# Macros, keep-outs and pins go in as the footprint. ORFS skips its own pin placer when it still
-# sees FOOTPRINT_TCL at placement, which needs KEEP_VARS; that placer crashes on placed pin groups.
+# Macros, keep-outs and pins go in as the footprint. The ORFS pin placer crashes on pin groups
+# that are already placed, and ORFS skips it only if FOOTPRINT_TCL survives into placement, which
+# takes KEEP_VARS.
 export FOOTPRINT_TCL = $(QOS_FLOW)/qos_part/floorplan.tcl
 export KEEP_VARS = 1
 export POST_FLOORPLAN_TCL = $(QOS_FLOW)/scripts/scan_swap.tcl
@@ -46,13 +52,15 @@ export MAX_ROUTING_LAYER = M6
 # Chains as clock, first scan port bit and count. The synchronizer stages of qos_sync stay plain flops.
 export SCAN_CHAINS = lclk 0 8
 export SCAN_SKIP = */sync_stage*
-export POST_GLOBAL_PLACE_TCL = $(QOS_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(QOS_FLOW)/qos_part/global_place.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export FLOW_SCAN_FREE = 1
+export POST_DETAIL_PLACE_TCL = $(QOS_FLOW)/qos_part/detail_place.tcl
 
 # CLOCK TREE
+# Hold keeps 10 ps in the partition, since flat timing across the levels reads a few ps worse.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(QOS_FLOW)/qos_part/post_cts.tcl
 export QOS_SDC = $(SDC_FILE)

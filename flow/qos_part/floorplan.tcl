@@ -7,8 +7,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set halo $::env(QOS_MACRO_HALO)
-set keepout $::env(QOS_PIN_KEEPOUT)
+set halo_x $::env(QOS_MACRO_HALO_X)
 set row_min $::env(QOS_ROW_MIN)
 
 # Round up to a grid that counts from the core's corner.
@@ -58,7 +57,7 @@ place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -ori
 # QUEUE AND TAG CONTEXT REGFILES
 # Upright at the west edge of the east third, pins facing the spine. The row segment left between
 # them and the east banks must keep its taps, so it is at least QOS_ROW_MIN long.
-set rf_x [expr {max($east_x + $bank_width + 2 * $halo + $row_min,
+set rf_x [expr {max($east_x + $bank_width + 2 * $halo_x + $row_min,
                     $core_x0 + 2.0 * $core_width / 3 - $rf_width)}]
 set rf_x [grid_up $rf_x $core_x0 $site_width]
 set rf_pitch [expr {ceil($rf_height / $y_step - 1e-6) * $y_step}]
@@ -71,21 +70,8 @@ set context [lsearch -inline -not -exact $regfiles $queue]
 place_macro -macro_name $context -location [list $rf_x $rf_lower_y] -orientation R0 -exact
 place_macro -macro_name $queue -location [list $rf_x [expr {$rf_lower_y + $rf_pitch}]] -orientation R0 -exact
 
-# PIN SIDE KEEP-OUTS
-# Standard cells stay clear of the macros' pin edges, where the 500 or so M4 pins of a bank escape.
 foreach name [concat $banks $regfiles] {
-  set inst [$block findInst $name]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($dbu)}]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  set y0 [expr {[$box yMin] / double($dbu) - $halo}]
-  set y1 [expr {[$box yMax] / double($dbu) + $halo}]
-  if {[$inst getOrient] eq "MY"} {
-    create_blockage -region [list $x1 $y0 [expr {$x1 + $keepout}] $y1]
-  } else {
-    create_blockage -region [list [expr {$x0 - $keepout}] $y0 $x0 $y1]
-  }
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # PINS

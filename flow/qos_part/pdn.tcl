@@ -18,10 +18,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The SRAMs bring VDD and VSS as M4 bars across their whole width. M5 straps cross them and
-# join the core's M6 straps above.
+# join the core's M6 straps above. The grid's halo stays inside the rows' halo, so that the rails
+# of the first row beside a macro keep their vias to the core's M5 straps.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
-  -cells {fakeram7_64x256 fakeregfile_128x64} \
-  -halo [lrepeat 4 $::env(QOS_MACRO_HALO)]
+  -cells {fakeram7_64x256 fakeregfile_128x64} -halo 1
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -8,11 +8,11 @@ set faults 0
 
 # CONSTRAINTS
 # Read as sign-off reads them, with the SDC's own case analysis. check_setup only prints, so its
-# report is read back: any line in it is a fault.
+# report is read back: any line in it is a fault. GATE_CHECKS can narrow the checks.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(GATE_SDC)
 set report $::env(OBJECTS_DIR)/gate_check_setup.txt
-check_setup -verbose > $report
+check_setup -verbose {*}$::env(GATE_CHECKS) > $report
 set channel [open $report]
 foreach line [split [read $channel] \n] {
   if {[string trim $line] ne ""} {

@@ -18,7 +18,7 @@ view.load_layout(defin, options, True)
 view.max_hier()
 
 # LAYERS
-# Cell outlines, keep-outs and pins; wires and cell internals would hide the placement.
+# Cell outlines, blockages and pins only, since wires and cell internals would hide the placement.
 # The signal pins are the M5 pins on the north and south edges.
 colors = {"OUTLINE": 0x5070c0, "PLACEMENT_BLK": 0xe08030, "M5.PIN": 0xc02020}
 layers = view.begin_layers()
@@ -30,9 +30,11 @@ while not layers.at_end():
         node.fill_color = colors[name]
         node.frame_color = colors[name]
         node.dither_pattern = 1 if name == "OUTLINE" else 5
+        node.width = 3 if name == "M5.PIN" else 1
     else:
         node.visible = False
     layers.next()
 
+box = view.cellview(0).layout().top_cell().dbbox()
 view.zoom_fit()
-view.save_image(out, int(width), int(float(width) * float(aspect)))
+view.save_image(out, int(width), int(int(width) * box.height() / box.width()))

@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Order flops along a column: bands of ten rows, each band walked in x, alternate bands reversed.
 # The walk runs south to north, or north to south with descending.
 proc walk_column {flops descending} {
-  set band_height [expr {10 * [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set band_height [expr {10 * [$site getHeight]}]
   set bands [dict create]
   foreach flop $flops {
     lassign [$flop getLocation] x y

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks lclk]
 
 # CASE ANALYSIS
 # Functional mode holds scan and test off. The flow sets FLOW_SCAN_FREE to leave both pins free, so
-# that its hold repair also covers the shift paths; sign-off reads these lines.
+# that its hold repair also covers the shift paths. Sign-off reads these lines.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]

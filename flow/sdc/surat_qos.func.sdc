@@ -8,8 +8,12 @@ set_clock_uncertainty -setup 33 [get_clocks rclk]
 set_clock_uncertainty -hold 8 [get_clocks {lclk rclk}]
 
 # MODE
-# The flow sets FLOW_TEST_PINS_FREE, so that scan shift paths get hold repair as well.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+# The flow sets FLOW_SCAN_FREE, so that the scan shift paths get hold repair as well.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  # Flow only: both test pins are static in every mode and feed both clock domains, so no
+  # timed path starts at them.
+  set_false_path -from [get_ports {scan_en test_mode}]
+} else {
   # Functional mode: no scan shift.
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: both resets pass through their synchronizers.

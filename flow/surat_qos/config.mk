@@ -8,7 +8,7 @@ ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
 # The partition is read from its abstract, so none of its own RTL is listed here.
-TOP_RTL ?= $(PROJECT_ROOT)/rtl
+TOP_RTL := $(PROJECT_ROOT)/rtl
 export VERILOG_FILES = $(TOP_RTL)/surat_qos.v \
                        $(sort $(wildcard $(TOP_RTL)/sq_*.v)) \
                        $(TOP_RTL)/qos_bist.v \
@@ -18,7 +18,7 @@ export VERILOG_FILES = $(TOP_RTL)/surat_qos.v \
 export SDC_FILE      = $(PROJECT_ROOT)/flow/sdc/surat_qos.func.sdc
 export TOP_SDC       = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/stage_setup.tcl
-export FLOW_TEST_PINS_FREE = 1
+export FLOW_SCAN_FREE = 1
 
 # MACROS AND PARTITION VIEWS
 # The partition's views are written one corner per session (make top-part-views).
@@ -41,6 +41,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STATS_LIB) $(PART_FAST_LIB)
 export ASAP7_USE_VT   = LVT RVT
 
 # SYNTHESIS
+# Yosys's own reader stops at a labelled assertion inside a generate loop (sq_stats), so the
+# slang frontend reads the RTL and leaves the assertions out.
+export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
@@ -64,6 +67,12 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# SCAN
+# Chains as clock, first scan port bit and count: two on lclk and two through the ring stages
+# on rclk. The synchronizer stages stay plain flops.
+export SCAN_CHAINS = lclk 32 2 rclk 34 2
+export SCAN_SKIP   = */sync_stage*
+
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H           = M4 M6
@@ -72,7 +81,7 @@ export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -81,44 +81,110 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $placed adapter pins under their partition pins"
 
-# RING STAGES
-# Each sq_ring instance is fenced in a column of the ring band, found from the ring ports.
-# The fences hold through global placement only (post_global_place.tcl).
-proc stage_prefix {inst_name} {
-  set cut [string last / $inst_name]
+# SCAN FLOPS
+# The swap creates new flop instances, so it comes before the fences that list them.
+source $::env(TOP_FLOW)/../scripts/scan_swap.tcl
+
+# FENCES
+# The ring stages and the shared units are fenced through global placement only
+# (post_global_place.tcl). Each unit is the top-level instance found from a net that it
+# drives or reads.
+proc unit_of {inst} {
+  set name [$inst getName]
+  set cut [string first / $name]
   if {$cut < 0} {
-    error "$inst_name is not inside a ring stage instance"
+    error "$name is not inside a unit instance"
   }
-  return [string range $inst_name 0 [expr {$cut - 1}]]
+  return [string range $name 0 [expr {$cut - 1}]]
 }
+
+proc fence {block name units box} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $units [lindex [split [$inst getName] /] 0]] >= 0} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts [format "floorplan: fence %s (%s), %d cells in x %.1f to %.1f, y %.1f to %.1f" \
+    $name [join $units {, }] $count $x0 $x1 $y0 $y1]
+}
+
+# Units that drive the inputs of an instance, through at most depth levels of logic.
+proc fanin_units {inst depth} {
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string first / [$driver getName]] > 0} {
+      lappend units [unit_of $driver]
+    }
+    if {$depth > 1 && ![[$driver getMaster] isSequential]} {
+      lappend units {*}[fanin_units $driver [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $units]
+}
+
+proc unit_area {block units} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $units [lindex [split [$inst getName] /] 0]] >= 0} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+
+# RING STAGES
+# One column of the ring band each, at a third and two thirds of the die width. A column is a
+# third full: the placer pads every cell, and the tree and repair buffers come later.
 set ring_in_net [[$block findBTerm "ring_in_data\[0\]"] getNet]
 set ring_out_net [[$block findBTerm "ring_out_data\[0\]"] getNet]
-set first_stage [stage_prefix [[[lindex [$ring_in_net getITerms] 0] getInst] getName]]
-set second_stage [stage_prefix [[[$ring_out_net getFirstOutput] getInst] getName]]
+set first_stage [unit_of [[lindex [$ring_in_net getITerms] 0] getInst]]
+set second_stage [unit_of [[$ring_out_net getFirstOutput] getInst]]
 if {$first_stage eq $second_stage} {
   error "ring_in and ring_out meet in one instance $first_stage"
 }
 set band_y0 [dict get $plan band_y0]
 set band_y1 [dict get $plan band_y1]
 foreach stage [list $first_stage $second_stage] column_x [dict get $plan ring_x] {
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[string first "$stage/" [$inst getName]] == 0} {
-      lappend members $inst
-      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
-    }
-  }
-  # A third full: the placer pads every cell, and the tree and repair buffers come later.
-  set column_w [expr {max(8.0, ceil($area / 0.33 / ($band_y1 - $band_y0)))}]
-  set x0 [expr {round(($column_x - $column_w / 2) * $dbu)}]
-  set x1 [expr {round(($column_x + $column_w / 2) * $dbu)}]
-  set region [odb::dbRegion_create $block $stage]
-  odb::dbBox_create $region $x0 [expr {round($band_y0 * $dbu)}] $x1 [expr {round($band_y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $stage]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "floorplan: ring stage %s, %d cells, column %.1f um wide at x %.1f" \
-    $stage [llength $members] $column_w $column_x]
+  set column_w [expr {max(8.0, ceil([unit_area $block $stage] / 0.33 / ($band_y1 - $band_y0)))}]
+  fence $block $stage $stage [list [expr {$column_x - $column_w / 2}] $band_y0 \
+    [expr {$column_x + $column_w / 2}] $band_y1]
 }
+
+# SHARED UNITS
+# The configuration decoder, the broker, the statistics and their BIST serve all four modules,
+# so they stand in the middle of the strip's north half, around the statistics macros, a third
+# full.
+set first_partition [lindex $partitions 0 1]
+set stats_unit [lindex [split [lindex $stats_macros 0 0] /] 0]
+set shared [list \
+  [unit_of [[[[$first_partition findITerm cfg_rsp_valid] getNet] getFirstOutput] getInst]] \
+  [unit_of [[[[$first_partition findITerm brk_grant_valid] getNet] getFirstOutput] getInst]] \
+  $stats_unit]
+
+# The statistics macros' BIST is the other unit in the fan-in of a macro's address pin.
+set address_mux [[[[[lindex $stats_macros 0 1] findITerm "addr_in\[0\]"] getNet] getFirstOutput] getInst]
+foreach unit [fanin_units $address_mux 3] {
+  if {$unit ni $shared} {
+    lappend shared $unit
+  }
+}
+
+set north_y0 $band_y1
+set north_y1 [lindex [dict get $plan core] 3]
+set shared_w [expr {max(80.0, ceil([unit_area $block $shared] / 0.33 / ($north_y1 - $north_y0)))}]
+fence $block shared $shared [list [expr {$middle - $shared_w / 2}] $north_y0 \
+  [expr {$middle + $shared_w / 2}] $north_y1]

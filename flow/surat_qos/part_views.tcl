@@ -1,7 +1,7 @@
 # Timing views and abstract of the partition, for the corner VIEW_CORNER alone.
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flavour [dict get {slow SS fast FF} $corner]
+set flavour [dict get {slow SS typ TT fast FF} $corner]
 
 # LIBERTY OF THIS CORNER ONLY
 # With several corners loaded, the fast view gets the slow clock-to-output.

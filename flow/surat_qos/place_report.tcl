@@ -1,10 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+load_design $stage.odb 3_place.sdc
 source $::env(TOP_FLOW)/plan.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/3_top_floorplan.rpt w]
+set report [open $::env(REPORTS_DIR)/${stage}_top.rpt w]
 proc say {channel text} {
   puts $text
   puts $channel $text
@@ -26,7 +27,7 @@ set previous {}
 foreach entry [lsort -dictionary -index 0 $partitions] {
   lassign $entry name box
   set line [format "%-8s at %.3f %.3f, %.3f x %.3f um" $name [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
   if {$previous ne ""} {
     append line [format ", channel to the west %.3f um" [expr {([$box xMin] - [$previous xMax]) / double($dbu)}]]
   }
@@ -53,27 +54,35 @@ say $report [format "top cells %d (%.0f um2), LVT %d, RVT %d, SLVT %d (%.1f%%)" 
   [dict get $vt L] [dict get $vt R] [dict get $vt SL] [expr {100.0 * [dict get $vt SL] / max($own, 1)}]]
 
 # WHERE THE UNITS LANDED
-# The bounding box of each instance's cells, taken from the first level of the hierarchy.
-set boxes [dict create]
+# For each top-level instance, the x and y ranges that hold the middle 90% of its cells, so a
+# few far repair buffers do not hide where the unit stands.
+set spots [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set cut [string first / $name]
   if {$cut < 0 || [[$inst getMaster] isBlock]} {
     continue
   }
-  set unit [string range $name 0 [expr {$cut - 1}]]
   lassign [$inst getLocation] x y
-  if {[dict exists $boxes $unit]} {
-    lassign [dict get $boxes $unit] x0 y0 x1 y1 count
-    dict set boxes $unit [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}] [incr count]]
-  } else {
-    dict set boxes $unit [list $x $y $x $y 1]
-  }
+  dict lappend spots [string range $name 0 [expr {$cut - 1}]] [list $x $y]
 }
-dict for {unit box} $boxes {
-  lassign $box x0 y0 x1 y1 count
-  say $report [format "  %-24s %6d cells in x %.1f to %.1f, y %.1f to %.1f" $unit $count \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+proc middle_range {values dbu} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  set low [lindex $values [expr {int(0.05 * $count)}]]
+  set high [lindex $values [expr {int(0.95 * $count) - ($count > 1 ? 1 : 0)}]]
+  return [format "%.1f to %.1f" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+foreach unit [lsort -dictionary [dict keys $spots]] {
+  set points [dict get $spots $unit]
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  say $report [format "  %-10s %6d cells, 90%% in x %s, y %s" $unit [llength $points] \
+    [middle_range $xs $dbu] [middle_range $ys $dbu]]
 }
 
 # TIMING AT THE SLOW CORNER
@@ -84,5 +93,5 @@ say $report [format "hold at fast: WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $::env(REPORTS_DIR)/3_top_paths.rpt
+  -fields {slew cap input_pins fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_top_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1

@@ -8,3 +8,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SCAN CHAINS
+source $::env(TOP_FLOW)/../scripts/scan_stitch.tcl
+
+# SUPPLIES
+# Buffers that timing-driven placement added join VDD and VSS here.
+global_connect

@@ -44,9 +44,16 @@ puts "top cells: $total"
 dict for {flavour count} $vt {
   puts [format "  %-4s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
 }
-puts "by module (one instance each):"
+# Synthesis may give each instance a module of its own, so modules are summed by their
+# original name.
+set by_name [dict create]
 dict for {module list} $cells {
-  if {$module ne "surat_qos" || [llength $list]} {
-    puts [format "  %-40s %6d" $module [llength [flatten $module]]]
-  }
+  regsub {^\\} $module {} name
+  regsub {\$.*$} $name {} name
+  regsub {^\$paramod\\?([^\\]+).*$} $name {\1} name
+  dict incr by_name $name [llength $list]
+}
+puts "own cells by module:"
+foreach name [lsort [dict keys $by_name]] {
+  puts [format "  %-16s %6d" $name [dict get $by_name $name]]
 }

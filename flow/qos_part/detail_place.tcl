@@ -1,0 +1,3 @@
+# SUPPLIES
+# Buffers that repair_design added join VDD and VSS here.
+global_connect

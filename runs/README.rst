@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is setup at the slow corner (SS,
+0.63 V, 100 C) with the SDC as sign-off reads it, except where a record says that it comes from
+the flow's own repair log. Area is cells, taps and macros, with the utilization of the core in
+parentheses. A dash means the stage was not reached or not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`001 <001-part-first-synthesis>`
+     - ``qos_part``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,103 cells + 6,786 macros
+   * - :doc:`002 <002-part-first-placement>`
+     - ``qos_part``
+     - detailed placement
+     - -252
+     - -239.1
+     - -
+     - -
+     - -
+     - 16,441 (46.9%)
+   * - :doc:`005 <005-part-first-tree>`
+     - ``qos_part``
+     - clock tree, repair stopped
+     - -562
+     - -455.0
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`006 <006-part-placement-new-rtl>`
+     - ``qos_part``
+     - detailed placement
+     - -209
+     - -8.7
+     - -
+     - -
+     - -
+     - 14,869 (42.4%)
+   * - :doc:`007 <007-part-tree-new-rtl>`
+     - ``qos_part``
+     - clock tree and repair
+     - -188
+     - -3.6
+     - +7.8 (fast)
+     - -
+     - -
+     - 15,660 (45%)
