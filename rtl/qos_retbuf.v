@@ -35,8 +35,9 @@ module qos_retbuf (
   input  [6:0]    rel_tag,
 
   // BUFFER STATE
+  // The holding buffer has one entry. The ports keep room for a second one, which stays empty.
   output reg [255:0] present,
-  output reg [1:0]   hold_valid,
+  output [1:0]       hold_valid,
   output [13:0]      hold_tag,
   output [1:0]       hold_beat,
   output             hold_block,
@@ -52,71 +53,45 @@ module qos_retbuf (
   wire [5:0] rx_entry   = {rx_tag[6:2], rx_beat};
   wire [5:0] take_entry = {take_tag[6:2], take_beat};
 
-  reg  [6:0]   hold_tag_0;
-  reg  [6:0]   hold_tag_1;
-  reg          hold_beat_0;
-  reg          hold_beat_1;
-  reg  [255:0] hold_data_0;
-  reg  [255:0] hold_data_1;
-  reg          hold_old;                 // index of the older entry
+  reg          hold_full;
+  reg  [6:0]   held_tag;
+  reg          held_beat;
+  reg  [255:0] hold_data;
 
-  wire [1:0] hold_bank_0  = {hold_tag_0[1] ^ hold_beat_0, hold_tag_0[0]};
-  wire [1:0] hold_bank_1  = {hold_tag_1[1] ^ hold_beat_1, hold_tag_1[0]};
-  wire [5:0] hold_entry_0 = {hold_tag_0[6:2], hold_beat_0};
-  wire [5:0] hold_entry_1 = {hold_tag_1[6:2], hold_beat_1};
+  wire [1:0] hold_bank  = {held_tag[1] ^ held_beat, held_tag[0]};
+  wire [5:0] hold_entry = {held_tag[6:2], held_beat};
 
-  assign hold_tag        = {hold_tag_1, hold_tag_0};
-  assign hold_beat       = {hold_beat_1, hold_beat_0};
-  assign hold_block      = hold_valid[0] & hold_valid[1];
-  assign hold_block_bank = hold_old ? hold_bank_1 : hold_bank_0;
+  assign hold_valid      = {1'b0, hold_full};
+  assign hold_tag        = {7'd0, held_tag};
+  assign hold_beat       = {1'b0, held_beat};
+  assign hold_block      = 1'b0;
+  assign hold_block_bank = hold_bank;
 
-  // HOLDING BUFFER RETIREMENT
-  // qos_rout reads no bank that holds an entry, so an entry always retires into its bank,
-  // unless the older entry has the same bank and goes first.
-  wire same_bank = hold_bank_0 == hold_bank_1;
-
-  wire [1:0] retire;
-
-  assign retire[0] = hold_valid[0] & ~(hold_valid[1] & same_bank & hold_old);
-  assign retire[1] = hold_valid[1] & ~(hold_valid[0] & same_bank & ~hold_old);
-
-  wire [3:0] held;
-  wire [3:0] retire_0_into;
-  wire [3:0] retire_1_into;
-
-  genvar b;
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : retire_decode
-      assign held[b]          = (hold_valid[0] & (hold_bank_0 == b)) | (hold_valid[1] & (hold_bank_1 == b));
-      assign retire_0_into[b] = retire[0] & (hold_bank_0 == b);
-      assign retire_1_into[b] = retire[1] & (hold_bank_1 == b);
-    end
-  endgenerate
+  // HOLDING BUFFER
+  // qos_rout reads no bank that holds the entry, nor the bank that the RX beat will enter as
+  // the entry, so the entry always retires into its bank in the cycle after it was loaded and
+  // one entry is enough.
+  wire [3:0] held = {4{hold_full}} & (4'b0001 << hold_bank);
 
   // READS
   // A bypass beat was written into its bank last cycle and is read back now, or, if its bank
-  // was busy, it is served from the holding buffer.
-  reg        pass_held;                  // the RX beat of last cycle went to the holding buffer
-  reg        pass_slot;                  // and to this entry
-
+  // was busy, it is the entry of the holding buffer and is served from there.
   wire [1:0] take_bank_number = {take_tag[1] ^ take_beat, take_tag[0]};
-  wire [3:0] read_bank        = take_bank | ({4{take_bypass & ~pass_held}} & (4'b0001 << take_bank_number));
-  wire       read_hold        = take_bypass & pass_held;
+  wire [3:0] read_bank        = take_bank | ({4{take_bypass & ~hold_full}} & (4'b0001 << take_bank_number));
+  wire       read_hold        = take_bypass & hold_full;
 
   // RX WRITE
   // An accepted beat is written whenever its bank is free and held otherwise.
   wire rx_to_hold = rx_accept & (held[rx_bank] | read_bank[rx_bank]);
 
   // BANKS
+  genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
       wire         read        = read_bank[b];
       wire         write_rx    = rx_accept & (rx_bank == b) & ~held[b];
-      wire [5:0]   hold_addr   = retire_1_into[b] ? hold_entry_1 : hold_entry_0;
-      wire [5:0]   write_addr  = held[b] ? hold_addr : rx_entry;
-      wire [255:0] write_data  = ({256{retire_0_into[b]}} & hold_data_0)
-                               | ({256{retire_1_into[b]}} & hold_data_1)
-                               | ({256{~held[b]}} & rx_data);
+      wire [5:0]   write_addr  = held[b] ? hold_entry : rx_entry;
+      wire [255:0] write_data  = held[b] ? hold_data : rx_data;
 
       qos_ram_64x256 ram (
         .clk       (clk),
@@ -135,77 +110,38 @@ module qos_retbuf (
   endgenerate
 
   // HOLDING BUFFER UPDATE
-  // At most one entry remains after retirement, so a new entry always finds a slot. Every
-  // accepted beat is copied into the free slot, and the slot becomes valid only when the beat
-  // is held, which keeps the late bank and bypass decisions off the clock gates.
-  wire [1:0] hold_remain = hold_valid & ~retire;
-  wire       hold_slot   = hold_remain[0];
-  wire [1:0] hold_copy   = {rx_accept & hold_slot, rx_accept & ~hold_slot};
-  wire [1:0] hold_load   = {rx_to_hold & hold_slot, rx_to_hold & ~hold_slot};
-
   always @(posedge clk) begin
     if (rst) begin
-      hold_valid <= 2'b00;
-      hold_old   <= 1'b0;
+      hold_full <= 1'b0;
     end else begin
-      hold_valid <= hold_remain | hold_load;
-      hold_old   <= hold_remain[1];
+      hold_full <= rx_to_hold;
     end
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      pass_held <= 1'b0;
-    end else begin
-      pass_held <= rx_to_hold;
+    if (rx_to_hold) begin
+      held_tag  <= rx_tag;
+      held_beat <= rx_beat;
     end
   end
 
-  always @(posedge clk) begin
-    pass_slot <= hold_slot;
-  end
+  wire hold_clk;
 
-  always @(posedge clk) begin
-    if (hold_copy[0]) begin
-      hold_tag_0  <= rx_tag;
-      hold_beat_0 <= rx_beat;
-    end
-    if (hold_copy[1]) begin
-      hold_tag_1  <= rx_tag;
-      hold_beat_1 <= rx_beat;
-    end
-  end
-
-  wire hold_clk_0;
-  wire hold_clk_1;
-
-  qos_icg hold_gate_0 (
+  qos_icg hold_gate (
     .clk     (clk),
-    .en      (hold_copy[0]),
+    .en      (rx_to_hold),
     .scan_en (scan_en),
-    .gclk    (hold_clk_0)
+    .gclk    (hold_clk)
   );
 
-  qos_icg hold_gate_1 (
-    .clk     (clk),
-    .en      (hold_copy[1]),
-    .scan_en (scan_en),
-    .gclk    (hold_clk_1)
-  );
-
-  always @(posedge hold_clk_0) begin
-    hold_data_0 <= rx_data;
-  end
-
-  always @(posedge hold_clk_1) begin
-    hold_data_1 <= rx_data;
+  always @(posedge hold_clk) begin
+    hold_data <= rx_data;
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst) begin
       assert ((read_bank & held) == 4'd0);
-      assert (!(hold_remain[0] && hold_remain[1]));
     end
   end
 `endif
@@ -227,9 +163,28 @@ module qos_retbuf (
     end
   end
 
+  // The error bit is written one cycle after its beat, still a cycle before the R stage of
+  // that beat can read it.
+  reg       error_write;
+  reg [7:0] error_index;
+  reg       error_value;
+
   always @(posedge clk) begin
-    if (rx_accept) begin
-      beat_error[{rx_tag, rx_beat}] <= rx_err;
+    if (rst) begin
+      error_write <= 1'b0;
+    end else begin
+      error_write <= rx_accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    error_index <= {rx_tag, rx_beat};
+    error_value <= rx_err;
+  end
+
+  always @(posedge clk) begin
+    if (error_write) begin
+      beat_error[error_index] <= error_value;
     end
   end
 
@@ -251,7 +206,7 @@ module qos_retbuf (
   );
 
   always @(posedge stage_clk) begin
-    stage_data <= pass_slot ? hold_data_1 : hold_data_0;
+    stage_data <= hold_data;
   end
 
   always @(posedge clk) begin

@@ -75,7 +75,6 @@ module qos_rout #(
   localparam KIND_READ   = 2'd0;
   localparam KIND_CONFIG = 2'd1;
   localparam KIND_UNSUP  = 2'd2;
-  localparam OUT_DEPTH   = 4;
   localparam SKID_DEPTH  = 3;
 
   genvar t;
@@ -83,9 +82,9 @@ module qos_rout #(
   genvar k;
 
   // PIPELINE
-  // A beat is picked in cycle n, read from its bank, from the holding buffer or for its
-  // context in cycle n+1, and is in the R stage in cycle n+2. The take register between the
-  // pick and the reads keeps the round-robin pick off the macro pins.
+  // A beat is picked in cycle n. In cycle n+1 it is read from its bank or from the holding
+  // buffer, and its context is read, and in cycle n+2 it is in the R stage. The take register
+  // between the pick and the reads keeps the round-robin pick off the macro pins.
   reg                take_valid;      // a beat or a probe was picked last cycle
   reg                take_probe;      // that pick was a probe
   reg                take_beat_out;   // that pick sends a beat
@@ -155,21 +154,23 @@ module qos_rout #(
   // OUTPUT SPACE
   // A beat picked in cycle n reaches the output queue at the end of cycle n+2, so the pick
   // is allowed only while the queue, the R stage and the take register leave room for it.
+  // The beats in the queue and the R stage are counted one cycle ahead into two flags.
   reg                stage_valid;
   reg                stage_probe;
   reg  [TENANTS-1:0] stage_grant;
   reg                out_valid;
   reg  [1:0]         skid_count;
+  reg                room_two;        // queue and R stage hold at most two beats
+  reg                room_three;      // they hold at most three
 
-  wire [2:0] out_used  = {2'd0, out_valid} + {1'd0, skid_count} + {2'd0, stage_valid} + {2'd0, take_beat_out};
-  wire       out_space = out_used < OUT_DEPTH;
+  wire out_space = take_beat_out ? room_two : room_three;
 
   // BANKS NOT TO READ
-  // A bank read in cycle n+1 must find no entry in the write-holding buffer, so that every
-  // entry retires in the next cycle, or in the one after behind an older entry of its bank.
-  // A bank is barred when it holds an entry now, or when the RX beat goes to the bank that is
-  // being read now and will be held. A held beat is therefore read from its bank once it has
-  // retired, except the RX beat itself, which qos_retbuf serves from the buffer.
+  // A bank read in cycle n+1 must not find the entry of the write-holding buffer in its bank,
+  // so that the entry retires in that cycle. A bank is barred when it holds the entry now, or
+  // when the RX beat goes to the bank that is being read now and will become the entry. A
+  // held beat is therefore read from its bank once it has retired, except the RX beat itself,
+  // which qos_retbuf serves from the buffer.
   wire [1:0] hold_bank_0 = {hold_tag[1] ^ hold_beat[0], hold_tag[0]};
   wire [1:0] hold_bank_1 = {hold_tag[8] ^ hold_beat[1], hold_tag[7]};
   wire [1:0] rx_bank     = {rx_tag[1] ^ rx_beat, rx_tag[0]};
@@ -344,11 +345,14 @@ module qos_rout #(
 
   wire early_beat = |(early_grant & next_beat);
 
-  assign slot_take = {|(grant & use_slot_1), |(grant & use_slot_0)};
+  // The bypass winner is always a read, so everything else follows the early winner.
+  assign slot_take = {2{~bypass_wins}} & {|(early_grant & use_slot_1), |(early_grant & use_slot_0)};
 
-  wire pick_probe = |(grant & is_probe);
-  wire pick_blank = |(grant & use_blank);
-  wire pick_err   = (slot_take[0] & slot_err_0) | (slot_take[1] & slot_err_1) | pick_blank;
+  wire early_last  = |(early_grant & is_last);
+  wire bypass_last = |(bypass & is_last);
+  wire pick_probe  = ~bypass_wins & |(early_grant & is_probe);
+  wire pick_blank  = ~bypass_wins & |(early_grant & use_blank);
+  wire pick_err    = (slot_take[0] & slot_err_0) | (slot_take[1] & slot_err_1) | pick_blank;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -373,7 +377,7 @@ module qos_rout #(
   always @(posedge clk) begin
     take_tag_q   <= bypass_wins ? rx_tag : early_tag;
     take_beat_q  <= bypass_wins ? rx_beat : early_beat;
-    take_last    <= |(grant & is_last);
+    take_last    <= bypass_wins ? bypass_last : early_last;
     take_is_read <= bypass_wins | (|early_bank);
     take_err     <= pick_err;
   end
@@ -463,6 +467,20 @@ module qos_rout #(
   wire [1:0] skid_head_next = (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
   wire [1:0] skid_tail_next = (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
 
+  wire       out_valid_next  = ~out_free | out_load;
+  wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, from_skid};
+  wire [2:0] queued_next     = {2'd0, out_valid_next} + {1'd0, skid_count_next} + {2'd0, take_beat_out};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      room_two   <= 1'b1;
+      room_three <= 1'b1;
+    end else begin
+      room_two   <= queued_next <= 3'd2;
+      room_three <= queued_next <= 3'd3;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
@@ -470,8 +488,8 @@ module qos_rout #(
       skid_head  <= 2'd0;
       skid_tail  <= 2'd0;
     end else begin
-      out_valid  <= ~out_free | out_load;
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, from_skid};
+      out_valid  <= out_valid_next;
+      skid_count <= skid_count_next;
       if (from_skid) begin
         skid_head <= skid_head_next;
       end

@@ -61,15 +61,25 @@ module qos_rx (
     end
   end
 
+  // The drop check takes the tag as two one-hot groups from its own flops, so that the
+  // lookups wait neither for a decoder nor for the load on rx_tag in the other units.
+  reg [7:0]  tag_high;
+  reg [15:0] tag_low;
+
+  always @(posedge clk) begin
+    if (rx_load) begin
+      tag_high <= 8'b0000_0001 << ucie_rx_tag[6:4];
+      tag_low  <= 16'b0000_0000_0000_0001 << ucie_rx_tag[3:0];
+    end
+  end
+
   // DROP CHECK
-  // The tag is decoded once and the three lookups share the lines, so each RX tag flop
-  // drives only the decoder.
   wire [127:0] tag_line;
 
   genvar i;
   generate
     for (i = 0; i < 128; i = i + 1) begin : tag_decode
-      assign tag_line[i] = rx_tag == i;
+      assign tag_line[i] = tag_high[i / 16] & tag_low[i % 16];
     end
   endgenerate
 

@@ -73,23 +73,23 @@ module qos_tags #(
   reg  [127:0] free_map;
   reg  [6:0]   offer_tag;
   reg          offer_valid;
-  reg  [6:0]   taken_tag;
-  reg          taken_valid;
+  reg  [6:0]   popped_tag;
+  reg          popped_valid;
   reg  [7:0]   free_total;
 
   wire [127:0] offer_bit;
-  wire [127:0] taken_bit;
+  wire [127:0] popped_bit;
   wire [127:0] release_bit;
 
   generate
     for (i = 0; i < 128; i = i + 1) begin : free_decode
       assign offer_bit[i]   = offer_valid & (offer_tag == i);
-      assign taken_bit[i]   = taken_valid & (taken_tag == i);
+      assign popped_bit[i]  = popped_valid & (popped_tag == i);
       assign release_bit[i] = rel_valid & (rel_tag == i);
     end
   endgenerate
 
-  wire [127:0] candidate = free_map & ~offer_bit & ~taken_bit;
+  wire [127:0] candidate = free_map & ~offer_bit & ~popped_bit;
 
   // Lowest candidate, in groups of 16
   wire [7:0]  group_any;
@@ -133,15 +133,15 @@ module qos_tags #(
 
   always @(posedge clk) begin
     if (rst) begin
-      free_map    <= {128{1'b1}};
-      offer_valid <= 1'b1;
-      offer_tag   <= 7'd0;
-      taken_valid <= 1'b0;
-      free_total  <= 8'd128;
+      free_map     <= {128{1'b1}};
+      offer_valid  <= 1'b1;
+      offer_tag    <= 7'd0;
+      popped_valid <= 1'b0;
+      free_total   <= 8'd128;
     end else begin
-      free_map    <= (free_map & ~taken_bit) | release_bit;
-      taken_valid <= tag_pop;
-      free_total  <= free_total + {7'd0, rel_valid} - {7'd0, tag_pop};
+      free_map     <= (free_map & ~popped_bit) | release_bit;
+      popped_valid <= tag_pop;
+      free_total   <= free_total + {7'd0, rel_valid} - {7'd0, tag_pop};
       if (offer_load) begin
         offer_valid <= pick_found | rel_valid;
         offer_tag   <= pick_found ? pick_tag : rel_tag;
@@ -150,7 +150,7 @@ module qos_tags #(
   end
 
   always @(posedge clk) begin
-    taken_tag <= offer_tag;
+    popped_tag <= offer_tag;
   end
 
 `ifndef SYNTHESIS
@@ -194,10 +194,16 @@ module qos_tags #(
   reg [127:0] two_of_tag;
   reg [895:0] link;
 
+  // Stores at a variable offset are written per element: Yosys turns the indexed form into a
+  // shift whose netlist simulates wrongly in Verilator.
+  integer tag_index;
+
   always @(posedge clk) begin
-    if (iss_valid) begin
-      kind_of_tag[2*iss_tag +: 2] <= iss_kind;
-      two_of_tag[iss_tag]         <= iss_two;
+    for (tag_index = 0; tag_index < 128; tag_index = tag_index + 1) begin
+      if (iss_valid && iss_tag == tag_index) begin
+        kind_of_tag[2*tag_index +: 2] <= iss_kind;
+        two_of_tag[tag_index]         <= iss_two;
+      end
     end
   end
 
@@ -232,10 +238,12 @@ module qos_tags #(
   reg  [7*TENANTS-1:0] list_third;
   reg  [7*TENANTS-1:0] list_tail;
 
-  // The head taken for the last time in a cycle stays in its flops for one more cycle,
-  // while the second entry stands in for it, so that the late pick of qos_rout only loads
-  // these flops.
+  // A head taken for the last time stays in its flops for one more cycle, and the second
+  // entry stands in for it, so that the late pick of qos_rout only loads these flops. The
+  // copy without reset drives the head view alone. It differs from the other in its reset
+  // because synthesis merges flops that are alike.
   reg [TENANTS-1:0] taken;
+  reg [TENANTS-1:0] taken_view;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -243,6 +251,10 @@ module qos_tags #(
     end else begin
       taken <= head_advance;
     end
+  end
+
+  always @(posedge clk) begin
+    taken_view <= head_advance;
   end
 
   // Lookup for the tenant whose head was taken
@@ -320,9 +332,13 @@ module qos_tags #(
 
   wire append_linked = |append_list;
 
+  integer link_index;
+
   always @(posedge clk) begin
-    if (append_linked) begin
-      link[7*append_tail +: 7] <= iss_tag;
+    for (link_index = 0; link_index < 128; link_index = link_index + 1) begin
+      if (append_linked && append_tail == link_index) begin
+        link[7*link_index +: 7] <= iss_tag;
+      end
     end
   end
 
@@ -350,11 +366,13 @@ module qos_tags #(
       wire to_third  = append & head_kept & second_kept & ~third_kept;
 
       // Heads as qos_rout sees them
-      assign head_valid[t]           = advance ? list_second_valid[t] : list_head_valid[t];
-      assign head_tag[7*t +: 7]      = advance ? second : head;
-      assign head_kind[2*t +: 2]     = advance ? list_second_kind[2*t +: 2] : list_head_kind[2*t +: 2];
-      assign head_two[t]             = advance ? list_second_two[t] : list_head_two[t];
-      assign head_arrived[2*t +: 2]  = advance ? list_second_arrived[2*t +: 2] : list_head_arrived[2*t +: 2];
+      wire view = taken_view[t];
+
+      assign head_valid[t]           = view ? list_second_valid[t] : list_head_valid[t];
+      assign head_tag[7*t +: 7]      = view ? second : head;
+      assign head_kind[2*t +: 2]     = view ? list_second_kind[2*t +: 2] : list_head_kind[2*t +: 2];
+      assign head_two[t]             = view ? list_second_two[t] : list_head_two[t];
+      assign head_arrived[2*t +: 2]  = view ? list_second_arrived[2*t +: 2] : list_head_arrived[2*t +: 2];
 
       always @(posedge clk) begin
         if (rst) begin
