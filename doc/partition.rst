@@ -27,14 +27,16 @@ Units
      - TX flit register and ``cfg_req`` register, loaded from the queue head one cycle after the
        pick; tag context write and order-list append
    * - ``qos_tags``
-     - free-tag FIFO, tag-context regfile, per-tenant order lists (next-tag links in flops)
+     - free-tag map, tag-context regfile, per-tenant order lists (next-tag links in flops, with
+       the first three entries of each list in flops)
    * - ``qos_rx``
      - RX input register, drop check, link credit return
    * - ``qos_retbuf``
-     - four 64x256 banks, present bits, two-entry write-holding buffer
+     - four 64x256 banks, present bits, one-entry write-holding buffer
    * - ``qos_rout``
-     - R stage: bypass decision, head-of-tenant selection, context read, configuration response
-       slots, unsupported-request beats, R output register, tag and byte release
+     - R stage: head-of-tenant selection into a take register, context read, configuration
+       response slots, unsupported-request beats, R output register and skid, tag and byte
+       release
    * - ``qos_regs``
      - register bus slave
    * - ``qos_stat``
@@ -65,23 +67,30 @@ to the partition's RX and TX registers.
      - last beat at ``ucie_rx_*``
      - beat at ``ucie_rx_*``
    * - 1
-     - RX register; bypass decided from the order-list heads; context read address
-     - RX register; bypass or bank write; context read address
+     - RX register; bank write; R-stage pick from the order-list heads into the take register
+     - RX register; bank write (or holding buffer); pick into the take register
    * - 2
-     - R stage: context data (tenant, bytes, ID)
-     - R stage with RID
+     - bank and context reads from the take register
+     - bank or holding-buffer read, context read
    * - 3
-     - R register loaded; tag pushed to the free FIFO and released from the counters
-     - R register
+     - R stage with tenant, bytes and ID
+     - R stage with RID
    * - 4
-     - pick with the freed tag; queue head read address
-     - top R slice
+     - R register loaded; tag freed in the free map and released from the counters
+     - R register
    * - 5
-     - flit assembled into the TX register
-     - at ``noc_r_*`` pins
+     - pick with the freed tag; queue head read
+     - top R slice, at ``noc_r_*`` pins
    * - 6
+     - flit assembled into the TX register
+     -
+   * - 7
      - flit at ``ucie_tx_*``
      -
+
+Both loops are at their limits measured at the pins: 7 cycles of tag reuse and 5 of return latency
+(the limit is 6). Neither has a cycle to spare, so a register added on either path must be paid
+for elsewhere in the same loop.
 
 A request accepted at the top's AR pins in cycle 0 is in the top slice in cycle 1, in the
 partition's AR buffer in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
@@ -101,7 +110,7 @@ The one-hot grant only selects between them, so the loop is arbiter, refill sele
 flop. Eligibility is computed with and without the round's quantum; an OR of "any fits without a
 refill" selects the set.
 
-A pick pops the free-tag FIFO in the same cycle, reads the queue head at ``{tenant, head}`` and
+A pick takes the offered free tag in the same cycle, reads the queue head at ``{tenant, head}`` and
 advances the head. In the next cycle ``qos_tx`` loads the TX register (read) or the ``cfg_req``
 register (configuration), writes the tag context and appends the tag to the tenant's order list.
 An unsupported request takes a tag and an order-list place but sends nothing.
@@ -112,24 +121,34 @@ Return side
 Beats are stored at bank ``{tag[1] ^ beat, tag[0]}`` and entry ``{tag[6:2], beat}``, so 32-byte
 reads spread over all four banks and the two beats of a 64-byte read fall in different banks.
 
-In cycle 1, the arriving tag is compared with the order-list head of every tenant. A beat that is
-its tenant's next beat to deliver, and finds the R stage free, bypasses the banks. Any other beat
-is written. A read of a bank wins a conflict; the losing write goes to a two-entry write-holding
-buffer, which retires an entry into its bank in the next cycle in which that bank is idle. A read
-of a held beat is served from the buffer. When the holding buffer is full, the R stage may not read
-the bank of its oldest entry in that cycle, so that the entry retires; the R stage may read another
-tenant's beat from another bank.
+Every accepted beat is written into its bank in cycle 1. A beat that is its tenant's next beat to
+deliver may be picked for the R stage in the same cycle and is then read back from its bank in
+cycle 2. This replaces the plan's bypass around the banks: the pick no longer drives a 256-bit
+multiplexer late in the cycle, at the cost of one bank write and one bank read for every beat.
 
-Each cycle the R stage takes at most one beat: the bypass beat, or else the next beat of a tenant
-whose order-list head is ready (stored beat present, configuration response in its slot, or an
-unsupported request), chosen round-robin. The tag context is read once for every beat that enters
-the R stage, so beats of different tenants may interleave and each carries its own RID. When the
-last beat of a request has left the buffer, the tag returns to the free FIFO, the tenant's tag and
-byte counts are released, and the order-list head advances.
+The R stage reads at most one bank per cycle. When the RX write meets that read on one bank, the
+read wins, and the beat waits in a one-entry write-holding buffer. The R stage never reads the bank
+that holds the entry, nor the bank that the RX beat will enter as the entry, so the entry always
+retires in the next cycle and one entry is enough. A beat picked in its RX cycle whose bank was
+busy is served from the holding buffer.
+
+Each cycle the pick takes at most one beat: the next beat of a tenant whose order-list head is
+ready (stored beat present, configuration response in its slot, or an unsupported request), chosen
+round-robin. Requests that depend only on flops are ranked first without waiting for the RX tag,
+and the arriving beat wins only when no such request ranks before it. The tag context is read
+once for every beat that enters the R stage, so beats of different tenants may interleave and each
+carries its own RID. When the last beat of a request has left the buffer, the tag returns to the
+free map, the tenant's tag and byte counts are released, and the order-list head advances.
+
+Free tags are kept in a 128-bit map, and the lowest free tag is offered from a flop. The order in
+which tags are handed out is free.
 
 Configuration responses wait in two slots in flops. A configuration credit returns to the
 scheduler when the R stage takes a response out of its slot, so a response never finds both slots
 full.
+
+The R output holds the R register and three skid entries, and a beat is picked only while they have
+room for it, so a registered ``noc_r_ready`` never stalls the pipeline with a beat in flight.
 
 Signals between the units
 -------------------------
@@ -147,7 +166,7 @@ configuration, 2 = unsupported. Every signal below is synchronous to ``lclk``.
    * - ``tag_avail``, ``tag_next[6:0]``
      - ``qos_tags``
      - ``qos_sched``
-     - the free FIFO is not empty, and its head
+     - a tag is free, and the one offered
    * - ``tag_pop``
      - ``qos_sched``
      - ``qos_tags``
