@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 LEVELS := qos_part surat_qos
 
-.PHONY: help ci bench mutants coverage early model signoff
+.PHONY: help ci bench mutants coverage model signoff
 
 help:
 	@echo "make ci        what CI runs: lock, design, bench and mutants of both levels, the partition"
@@ -12,6 +12,22 @@ help:
 	@echo "make bench     lock, design and bench of both levels"
 	@echo "make model     Murphi models of the share protocol and the tag pipeline"
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
+
+# CI
+# Function of both levels with mutants, the partition through global placement with its gates and
+# early sign-off, and the top's early sign-off on its synthesized netlist.
+.PHONY: ci-function ci-top-early
+ci: ci-function part-ci ci-top-early
+
+ci-function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-$$level || exit 1; \
+	done
+
+ci-top-early: part-gpl
+	$(MAKE) top-part-views PART_DB=$(CURDIR)/build/qos_part/results/asap7/qos_part/base/3_3_place_gp.odb
+	$(MAKE) top-synth
+	$(MAKE) top-early TOP_EARLY_INPUT=build/surat_qos/results/asap7/surat_qos/base/1_2_yosys.v
 
 # FUNCTION
 bench:

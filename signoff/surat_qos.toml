@@ -18,7 +18,7 @@ sdc = ["flow/sdc/surat_qos.shift.sdc"]
 name = "qos_part"
 lef = "build/surat_qos/views/qos_part.lef"
 gds = "build/qos_part/results/asap7/qos_part/base/6_final.gds"
-lib = { slow = "build/surat_qos/views/qos_part_slow.lib", fast = "build/surat_qos/views/qos_part_fast.lib" }
+lib = { slow = "build/surat_qos/views/qos_part_slow.lib", typical = "build/surat_qos/views/qos_part_typ.lib", fast = "build/surat_qos/views/qos_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
