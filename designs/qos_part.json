@@ -72,8 +72,7 @@
  "flow": {
   "config": "flow/qos_part/config.mk",
   "sdc": [
-   "flow/sdc/qos_part.func.sdc",
-   "flow/sdc/qos_part.shift.sdc"
+   "flow/sdc/qos_part.func.sdc"
   ]
  },
  "goal": {

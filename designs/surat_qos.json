@@ -85,8 +85,7 @@
  "flow": {
   "config": "flow/surat_qos/config.mk",
   "sdc": [
-   "flow/sdc/surat_qos.func.sdc",
-   "flow/sdc/surat_qos.shift.sdc"
+   "flow/sdc/surat_qos.func.sdc"
   ]
  },
  "goal": {

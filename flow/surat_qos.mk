@@ -1,4 +1,4 @@
-# TOP LEVEL: surat_qos through OpenROAD-flow-scripts
+# TOP LEVEL
 TOP_THREADS ?= 6
 TOP_WORK    ?= $(CURDIR)/build/surat_qos
 TOP_CONFIG  := $(CURDIR)/flow/surat_qos/config.mk
@@ -25,7 +25,8 @@ TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib ce
 # ORFS follows the RTL and its own databases, not our settings, hooks and constraints. When
 # their hash changes, every stage from the synthesized database on is removed, so that ORFS
 # runs it again.
-TOP_FLOW_INPUTS = $(TOP_CONFIG) $(sort $(wildcard $(CURDIR)/flow/surat_qos/*.tcl)) \
+TOP_HOOKS = plan die_area floorplan pdn bumps bump_map post_pdn pins post_global_place post_cts stage_setup
+TOP_FLOW_INPUTS = $(TOP_CONFIG) $(foreach hook,$(TOP_HOOKS),$(CURDIR)/flow/surat_qos/$(hook).tcl) \
   $(CURDIR)/flow/scripts/scan_swap.tcl $(CURDIR)/flow/scripts/scan_stitch.tcl \
   $(CURDIR)/flow/sdc/surat_qos.func.sdc
 
@@ -59,7 +60,7 @@ top-place-repair: top-place
 top-cts: top-inputs
 	$(TOP_ORFS) cts
 
-# The display settings act only in a GUI session, which runs offscreen here. Cells are drawn only
+# The display settings act only in a GUI run, which is offscreen here. Cells are drawn only
 # when they span a few pixels, so the picture is taken large and scaled down.
 top-picture: top-place
 	env QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/surat_qos/picture.tcl
@@ -67,13 +68,14 @@ top-picture: top-place
 	magick $(TOP_WORK)/reports/asap7/surat_qos/base/surat_qos_placed_full.png -resize 1100x -colors 64 \
 	  doc/images/surat_qos_placed.png
 
-# The bump map and signoff's power sources are read from the M9 straps of the built grid.
-top-bumps: top-floorplan
+# The bump map and signoff's power sources are read from the M9 straps of the built grid
+# (post_pdn.tcl), so the floorplan must exist.
+top-bumps:
 	cp $(TOP_RESULTS)/power_sources.toml flow/surat_qos/power_sources.toml
 	@echo "bump map: $(TOP_RESULTS)/bump_map.csv"
 
 # PARTITION VIEWS
-# One openroad session per corner, each with that corner's Liberty alone, from the partition's
+# One openroad run per corner, each with that corner's Liberty alone, from the partition's
 # database. Sign-off reads a typical view as well.
 PART_DB ?= $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.odb
 PART_SDC ?= $(CURDIR)/flow/sdc/qos_part.func.sdc

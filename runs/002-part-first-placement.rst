@@ -153,9 +153,9 @@ Checks
   ``[WARNING STA-0366] port 'scan_enable' not found.`` in the log, which the grep stops on. With
   the boundary output delays removed, ``check_setup`` reported ``There are 391 output ports
   missing set_output_delay`` and the script exited with FLW-0931.
-- ``scripts/check_floorplan.tcl`` passed at the global and the detailed placement. The five cases
-  under ``tests/cases/floorplan/`` (a pin on the east edge, a west bank left unmirrored, a chain
-  cut after ``scan_in[3]``, MAX_ROUTING_LAYER M7) each failed with their own message.
+- ``scripts/check_floorplan.tcl`` passed at the global and the detailed placement. The four bad
+  inputs under ``tests/cases/floorplan/`` (a pin on the east edge, a west bank left unmirrored, a
+  chain cut after ``scan_in[3]``, MAX_ROUTING_LAYER M7) each failed with their own message.
 - ``signoff run signoff/qos_part.toml --early`` on ``3_place.odb``: lock, placement (taps),
   exceptions, constrained and sdc passed, SIGNOFF PARTIAL.
 

@@ -27,7 +27,7 @@ then ``check_placement`` stopped ORFS's detailed placement step::
 
    Error: detail_place.tcl, 38 vector::_M_range_check: __n (which is 496) >= this->size() (which is 321)
 
-A session of its own showed the cause: the same database passes with the fences removed and
+A separate openroad run showed the cause: the same database passes with the fences removed and
 fails with them. The fences now hold through global placement only, and
 ``post_global_place.tcl`` removes them before legalization. The ring columns stay where global
 placement put them, since detailed placement moves cells only locally.

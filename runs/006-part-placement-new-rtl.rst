@@ -117,6 +117,6 @@ Checks
 ------
 
 ``make part-ci`` passed: the gate in both modes, the log grep, ``check_floorplan`` at global
-placement, the five bad-input cases, and ``signoff --early`` on ``3_3_place_gp.odb`` (lock,
+placement, the four bad inputs, and ``signoff --early`` on ``3_3_place_gp.odb`` (lock,
 placement, exceptions, constrained and sdc, SIGNOFF PARTIAL). ``check_floorplan`` also passed on
 ``3_place.odb``. Hold, the tree, routing and IR drop were not run on this netlist.

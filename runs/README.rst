@@ -63,3 +63,57 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
      - -
      - 15,660 (45%)
+   * - :doc:`003 <003-top-bringup>`
+     - ``surat_qos``
+     - detailed placement (bring-up)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`004 <004-top-first-synthesis>`
+     - ``surat_qos``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35,905 cells + 2 macros + 4 partitions
+   * - :doc:`008 <008-top-first-placement>`
+     - ``surat_qos``
+     - detailed placement, placement repair
+     - -293
+     - -167.2
+     - +6.7 (fast, ideal clocks)
+     - -
+     - -
+     - 154,061 (65%)
+   * - :doc:`009 <009-part-core-resize>`
+     - ``qos_part``
+     - clock tree and repair
+     - -195
+     - -50.3
+     - +9.4 (fast)
+     - -
+     - -
+     - 15,719 (52%)
+   * - :doc:`010 <010-part-placement-closed>`
+     - ``qos_part``
+     - clock tree and repair
+     - -0.3 (placed -6.7)
+     - -0.0004 (placed -0.014)
+     - +8.4 (fast)
+     - -
+     - -
+     - 15,140 (50%)
+   * - :doc:`011 <011-top-partition-tree-views>`
+     - ``surat_qos``
+     - detailed placement; clock tree stopped in hold repair
+     - -127
+     - -1.9
+     - -5.2 (fast, ideal clocks)
+     - -
+     - -
+     - 133,479 (64%)

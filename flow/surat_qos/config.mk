@@ -21,7 +21,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/stage_setup.tcl
 export FLOW_SCAN_FREE = 1
 
 # MACROS AND PARTITION VIEWS
-# The partition's views are written one corner per session (make top-part-views).
+# The partition's views are written one corner per openroad run (make top-part-views).
 PART_VIEWS   ?= $(PROJECT_ROOT)/build/surat_qos/views
 export PART_LEF      = $(PART_VIEWS)/qos_part.lef
 export PART_SLOW_LIB = $(PART_VIEWS)/qos_part_slow.lib
@@ -84,7 +84,9 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE AND REPAIR
+# The tree builder balances each partition's lclk pin by the insertion delay in its view
+# (min and max_clock_tree_path), so -no_insertion_delay must stay off. Port budgets follow the
+# tree, so repair waits for post_cts.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0

@@ -1,4 +1,3 @@
-# Prints DIE_AREA or CORE_AREA for make, from the partition's LEF.
 source [file join [file dirname [info script]] plan.tcl]
 
 lassign $argv lef_file which

@@ -59,6 +59,9 @@ foreach row [$block getRows] {
 
 # ADAPTER PINS
 # Each ucie pin stands on the south edge right under the partition pin that it drives or reads.
+# The stub between them stays a bare wire: the nearest rows are in the strip, so a port or
+# repair buffer would take the net up there and back, and the partition's own port buffers
+# drive it.
 set placed 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -77,6 +80,7 @@ foreach bterm [$block getBTerms] {
   set box [[lindex $target 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   place_pin -pin_name $port -layer M5 -location [list $x 0.0] -pin_size {0.024 0.3} -force_to_die_boundary
+  [$bterm getNet] setDoNotTouch 1
   incr placed
 }
 puts "floorplan: $placed adapter pins under their partition pins"

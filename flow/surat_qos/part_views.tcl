@@ -1,4 +1,3 @@
-# Timing views and abstract of the partition, for the corner VIEW_CORNER alone.
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flavour [dict get {slow SS typ TT fast FF} $corner]
@@ -36,7 +35,12 @@ if {[file exists $spef]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
+# CLOCK LATENCY
+# A database from before the tree (stage 3 or earlier) has an unbuffered clock net, whose
+# propagated delay would come out as several ns of insertion delay, so its clock stays ideal.
+if {[regexp {^([0-9])_} [file tail $::env(PART_DB)] -> stage] && $stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name qos_part_$corner $::env(VIEW_DIR)/qos_part_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/qos_part.lef

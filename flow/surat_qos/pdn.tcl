@@ -15,11 +15,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# The core is the top strip. Rails join M7 through via stacks, so M3 to M6 carry no straps
-# and the ring band keeps its M4 and M6 tracks. M7 and M9 run to the die edge over the
-# partitions. M8 and M9 line up with the bumps: a VSS strap runs 2.5 um past every
-# bump centre and a VDD strap 2.5 um before it, so that each 16 um footprint covers two
-# straps of each net. pdngen's offset is the centre of the first strap.
+# Rows exist in the top strip only. Rails join M7 through via stacks, so M3 to M6 carry no
+# straps and the ring band keeps its M4 and M6 tracks. M7 and M9 run over the partitions to
+# the die edge, and M8 comes from the partitions' grid there. M8 and M9 line up with the
+# bumps: a VSS strap runs 2.5 um past every bump centre and a VDD strap 2.5 um before it, so
+# that each 16 um footprint covers two straps of each net. pdngen's offset is the centre of
+# the first strap.
 set strap_pitch 10.0
 set strap_width 1.6
 lassign [lindex $bumps 0] bump_x bump_y
@@ -41,7 +42,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Over each partition the grid adds M8 straps in line with the core's, and joins the
+# Over each partition the grid adds M8 straps in line with the top grid's, and joins the
 # partition's M6 supply pins from M7. V6 arrays need a wider cut pitch than pdngen's default
 # to meet the deck's 45 nm cut spacing.
 foreach inst [$block getInsts] {

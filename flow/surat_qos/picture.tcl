@@ -8,6 +8,16 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/*" visible false
+
+# UNITS IN COLOUR
+# Ring stages, NoC slices, broker, configuration decoder, statistics and their BIST.
+set group 0
+foreach pattern {u_ring* u_slice* u_broker/* u_cfg/* u_stats/* u_bist/*} {
+  select -type Inst -name $pattern -highlight $group
+  incr group
+}
+gui::clear_selections
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]

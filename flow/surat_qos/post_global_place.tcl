@@ -1,6 +1,7 @@
-# RING FENCES
-# The ring stages now stand in their columns. The fences go before legalization, because
-# check_placement fails on a region where the rows do not start at the core's lower edge.
+# FENCES
+# The ring stages and the shared units now stand in their fences. The fences go before
+# legalization, because check_placement fails on a region where the rows do not start at the
+# core's lower edge.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group

@@ -1,4 +1,3 @@
-# Sourced by every stage after its constraints are read.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # M8 AND M9 RESISTANCE

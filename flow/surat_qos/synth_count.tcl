@@ -1,10 +1,10 @@
-# Counts the top's own cells in the hierarchical netlist, by module and by threshold voltage.
-# The partitions and the statistics macros are not the top's own cells.
 lassign $argv netlist
 set channel [open $netlist]
 set text [read $channel]
 close $channel
 
+# LEAF CELLS BY MODULE
+# The partitions and the statistics macros are not the top's own cells.
 set cells [dict create]
 set children [dict create]
 set module ""
