@@ -44,19 +44,19 @@ threads.
      - 226 MB
      - no error, three covers hit
    * - ``tagpipe.m``
-     - 1,532,848
-     - 12,077,932
-     - 60 s
-     - 88 MB
-     - no error or deadlock, two covers hit
+     - 3,078,230
+     - 19,137,846
+     - 106 to 112 s
+     - 196 MB
+     - no error or deadlock, six covers hit
 
-Of the tag pipeline's states, 1,430,392 belong to the real bank map and 102,456 to the stress
+Of the tag pipeline's states, 2,663,992 belong to the real bank map and 414,238 to the stress
 start state described below. Run times vary with the load of the machine. Rumur reports a cover
 that is never hit as an error, so the covers also show that the cases they name were reached.
 
 Each model also has deliberately broken copies in ``tests/cases/murphi/``. The first line of a
 copy names its bug, and the second the error that the checker must report. ``check_broken.sh``
-runs every copy and passes only when each fails with its own error (40 s for all seven).
+runs every copy and passes only when each fails with its own error (54 s for all nine).
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +74,22 @@ runs every copy and passes only when each fails with its own error (40 s for all
      - no share is ever taken back from a partition that is not hungry
      - liveness "a partition can take all spare share"
    * - ``tagpipe_no_bar.m``
-     - R not barred from the oldest held write's bank when the holding buffer is full
+     - R not barred from the bank that the RX beat enters as the holding-buffer entry
+     - write-holding buffer overflow
+   * - ``tagpipe_no_entry_bar.m``
+     - R not barred from the bank of the holding-buffer entry
      - write-holding buffer overflow
    * - ``tagpipe_first_beat_context.m``
      - tag context read on a read's first beat only, its ID held for the second
      - beat carries the ID of a completed read
    * - ``tagpipe_early_release.m``
-     - tag released when the first beat of its read leaves R
+     - tag released when the first beat of its read leaves the R stage
      - invariant "a tag is free, on one list or draining"
    * - ``tagpipe_no_hold.m``
-     - a write that loses a bank conflict is dropped
+     - a write that loses its bank to a read is dropped
+     - read of a buffer entry that holds no beat
+   * - ``tagpipe_stale_beat.m``
+     - the beat number of a finished 64-byte read kept for the tenant's next read
      - deadlock
 
 Share protocol
@@ -218,43 +224,61 @@ have ended. The testbench has the matching case (``share[0]`` read in ``test=cap
 Tag pipeline
 ------------
 
-``tagpipe.m`` is one partition's return side at four tags and two tenants, stepped one clock
-cycle per rule. It follows the Partition design note, Return side, and the Pipeline table there.
-In every cycle the environment may issue a read of 32 or 64 B for either tenant (tag from the
-free FIFO, context written, tag appended to the tenant's order list), return any one requested
-beat into RX in any order, and stall R.
+``tagpipe.m`` is the return side of one partition as built in ``qos_rx``, ``qos_retbuf``,
+``qos_tags`` and ``qos_rout``, at four tags and two tenants, stepped one clock cycle per rule. In
+every cycle the environment may pop the offered tag for a read of 32 or 64 B of either tenant,
+return any one requested beat into RX in any order, and hold ``noc_r_ready`` low while the R
+register holds a beat. The rest follows the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - table or register
      - model
-   * - free-tag FIFO, tag context (tenant, ID)
-     - four tags. The context regfile is read for every beat that enters R
+   * - free map, offer register
+     - one bit per tag, the lowest free tag offered from a register. A popped tag is masked from
+       the offer until it leaves the map in the next cycle, and a released tag is offered at once
+       when no other tag is free
+   * - issue register of ``qos_tx``
+     - tag, tenant and size, the cycle after the pop. It writes the tag context and appends the
+       tag to its tenant's list
+   * - tag context
+     - tenant and ID per tag, read from the take register for every beat
    * - order lists
-     - head, tail, next-tag links, beat of the head read and a size bit per tag
+     - head and second entry with size and arrived flags, the third entry as a tag, the tail, the
+       next-tag links and the taken flag, with which the second entry stands in for the head for
+       one cycle
    * - return buffer
-     - one entry per tag and beat, in bank ``{tag[1]^beat, tag[0]}`` at entry ``{tag[6:2], beat}``
-       (just the beat at four tags)
+     - present bits, set in the RX cycle and cleared at release, and one entry per tag and beat
+       in bank ``{tag[1]^beat, tag[0]}`` at entry ``{tag[6:2], beat}`` (just the beat at four tags)
    * - write-holding buffer
-     - two entries, oldest first
-   * - RX register, R stage
-     - one beat each. The R stage holds its beat while R is stalled
+     - one entry
+   * - R side
+     - take register, R stage, release register, round-robin pointer, and the count of beats in
+       the R register and its three skid entries
 
-Within a cycle, in this order:
+Within a cycle, all from the registers at the start of the cycle:
 
-- The R stage's beat leaves if R is not stalled. Its last beat releases the tag, which reaches
-  the free FIFO at the end of the cycle.
-- At most one beat enters R. It is the next beat of a tenant, taken from RX (bypass), from the
-  holding buffer or from its bank, and the context is read for it. The R stage is free when it is
-  empty or its beat leaves in this cycle. Any tenant with a ready beat may win, which covers the
-  round-robin of the RTL.
-- An RX beat that did not enter R is written to its bank. If R reads that bank in this cycle, the
-  beat goes to the holding buffer.
-- A held write retires into its bank when neither R nor RX uses the bank in this cycle. Entries
-  of different banks may retire together.
-- A full holding buffer bars R from the bank of its oldest entry for the cycle.
-- The scheduler's issue and the remote die's return are registered at the end of the cycle.
+- A tenant requests the R stage when the next beat of its head read is stored and its bank is not
+  barred, or when that beat is in RX. Requests are taken only while the R register, its skid
+  entries, the R stage and the take register hold at most three beats, so that the new beat finds
+  room however long R stalls. The pick is round-robin from the last winner, and the RX beat wins
+  only when no request for a stored beat ranks before it. The pick loads the take register, and
+  the last beat of a read marks the head as taken.
+- The order lists take the appended tag and move up after a taken head, as in ``qos_tags``.
+- The R stage hands its beat to the R register or a skid entry, where it is checked. The R
+  register gives up its beat unless R is stalled. The last beat of a read loads the release
+  register.
+- The take register's beat is read from its bank, or from the holding buffer when it is the RX
+  beat of the pick cycle and went there. Its context is read in the same cycle.
+- The holding buffer's entry retires into its bank. A read of that bank in the same cycle is an
+  overflow, since the entry would have to stay and one entry is all there is.
+- The RX beat is written into its bank, or becomes the entry when its bank is read or holds the
+  retiring entry.
+- A bank is barred for the pick when it holds the entry, or when the RX beat goes to the bank that
+  is read in this cycle and so becomes the next entry.
+- The issue register writes the context and asks the remote die for the read. The release register
+  frees its tag and clears its present bits. The offer is loaded when it is empty or popped.
 
 Checks:
 
@@ -263,147 +287,139 @@ Checks:
 
    * - property
      - kind
-   * - every tag is in the free FIFO, on exactly one order list, or in R as its read's last beat
+   * - every tag is free, in the issue register, on exactly one order list, or draining (in the
+       take register, R stage or release register as its read's last beat), and every list ends
+       at its tail
      - invariant
-   * - every beat is in at most one place (requested, RX, buffer, holding buffer, R), and stored
-       beats belong to busy tags
+   * - every beat is in at most one place (requested, RX, holding buffer, a bank entry not yet read,
+       R stage), requested and arriving beats have no present bit, held and stored beats have one,
+       and only busy tags have present bits, stored beats or a context
      - invariant
-   * - no write to a slot that holds a beat, and no read of an empty slot
+   * - the arrived flags in the list flops equal the present bits
+     - invariant
+   * - no write to a bank entry that holds an unread beat, no read of an entry that holds none, and
+       no tag released with a beat still unread
      - error
-   * - every delivered beat carries its own read's tenant, ID and data, reads of a tenant complete
-       in issue order and beats in beat order, and the tag is released with the last beat
-     - error on delivery
-   * - the holding buffer never takes a third entry
+   * - every beat carries its own read's tenant, ID and data, reads of a tenant complete in issue
+       order and beats in beat order, and the tag is released with the last beat
+     - error when the R stage hands the beat over
+   * - the holding buffer's entry always retires in the cycle after it was loaded
+     - error ("write-holding buffer overflow")
+   * - the R register and its skid entries never take a fifth beat
      - error
    * - no state in which the pipeline can only stand still
      - deadlock check
 
 The deadlock check stands for "every issued read is delivered". Issues, returns and retirements
 are bounded by the four tags, so a read that can never be delivered leads, once the other reads
-have drained and the stuck tenant holds every tag, to a state that only stutters. On an earlier
-state of the model the same was checked as a liveness property ("all tags free" reachable from
-every state). It passed, in 216 s against 52 s without it, which leaves too little margin below
-five minutes.
+have drained and the stuck tenant holds every tag, to a state that only stutters.
 
-IDs are the age of a read among its tenant's reads, renumbered when a read completes, so no
-counter wraps in the state. Since a source belongs to one tenant, reads of different tenants
-never share an ID, and the model compares tenant and age.
+IDs are the age of a read among its tenant's reads, renumbered when a read completes, so no counter
+wraps in the state. Since a source belongs to one tenant, reads of different tenants never share an
+ID, and the model compares tenant and age.
 
-At four tags a bank holds two beats. Filling the holding buffer needs four beats of one bank
-(two held, one read by R and one arriving), so with the real map the holding buffer never holds
-more than one entry and the overflow check is empty. A second start state therefore maps every
-beat to bank 0 and issues for tenant 0 only. There every read meets every write, the buffer
-fills (covered) and the barring rule is needed. Both start states are part of every run.
+At four tags a bank holds two beats, so with the real map a write that loses its bank to a read
+never meets a second read of that bank, and the barring rule is never needed there (it still takes
+effect, and the cover "R held back by a barred bank" is hit in both start states). A second start
+state therefore maps every beat to bank 0 and issues for tenant 0 only. There every read meets
+every write, and a read in the cycle after a conflict would meet the held write. Both start states
+are part of every run.
+
+Covers, each hit in the run above: a bypass beat served from the holding buffer, R held back by a
+barred bank, the R register and skid entries full, an order list of four reads, beats of two reads
+interleaved in R, and a tag released while no other tag is free.
 
 What the model leaves out:
 
-- The RTL's later return side. ``qos_rout`` and ``qos_retbuf`` now write every beat into its bank
-  and read it back instead of bypassing. R never reads a bank that holds a held write or that the
-  RX beat will enter as one, and only the RX beat of the pick cycle is served from the holding
-  buffer. The pick is registered one cycle ahead of the R stage, tags come from a free map
-  (lowest first), and the order lists keep three entries in flops and advance a cycle after the
-  pick. None of this is modelled, so the results hold for the return side of the Partition design
-  note only. A model of the new scheme needs the registered pick and the delayed head advance.
-- Configuration responses, unsupported requests, SLVERR beats and dropped returns. They share the
-  order lists but were not asked of this model.
-- Byte and tag counters, deficits and link credits. Issue is free whenever a tag is free.
-- The R register and the top's R slice. A stall holds the R stage directly.
-- The remote die's latency. A beat may return in the cycle after its issue.
+- Two 64-byte reads at once. The scheduler keeps at most one 64-byte read outstanding. Without that
+  limit, and with any requesting tenant allowed to win the pick, the real-map start state alone
+  passed 15.9 million states in eleven minutes and was still growing. Interleaving of two 64-byte
+  reads (A0, B0, A1, B1) is left to ``test=ooo``.
+- Configuration responses, unsupported requests and their context probe, SLVERR beats, dropped and
+  duplicate returns, link credits, and the byte and tag counters. The scheduler pops whenever a tag
+  is offered.
+- The data in the R register and the skid entries. They are counted, not stored, and each beat is
+  checked when the R stage hands it over, where the RTL captures its data, ID and last flag.
+- The two room flags of ``qos_rout``, which count the output one cycle ahead. The model computes the
+  same count from the registers of the current cycle.
+- Cycle counts. Tag reuse and return latency are measured by the testbench, not here, so the
+  model cannot show the late release of a 64-byte read whose beats return in reverse order, nor a
+  probe of an unsupported request delaying a beat from RX.
+- The remote die's latency. A beat may enter RX three cycles after its pop, earlier than any real
+  return.
 
 What had to be decided:
 
-- The order-list logic must know, in the cycle a beat enters R, whether it is the read's last
-  beat. The context regfile gives its data a cycle later, so a size bit per tag is kept in flops
-  beside the next-tag links. ``qos_tags`` has it.
-- An RX write wins its bank over a held write. The held write waits for a cycle in which neither
-  R nor RX uses the bank.
-- A held beat that R takes leaves the holding buffer and is never written to its bank.
-- In a cycle in which the last beat of a list's head enters R and a new tag is appended to the
-  same list, the head is removed first, so an emptied list takes the new tag as its head.
-- The tag is released when its last beat moves from the R stage to the R register, and it can be
-  issued again from the next cycle.
+- A stored beat is counted from its bank write until R reads it, and its present bit from its RX
+  cycle until its tag is released. The two differ for one cycle while the beat waits in the holding
+  buffer, and R must not read the beat in that cycle.
+- A beat that R takes from the holding buffer is still written into its bank, and that copy is
+  never read.
+- The context of a read is not read after its last beat has left the R stage. The model clears it
+  there, so a later read would be an error.
+- Both parts of the barring rule are needed. Without either, a read meets the held write in the
+  next cycle (the two broken copies below).
 
 Counterexamples:
 
-On the specified return side the model found none. The copies with a deliberate bug give these
-traces, each from the shortest run.
+On the return side as built the model found none. The broken copies give these traces, each from
+the stress start state unless stated. Beats are written tag.beat.
 
-*Holding buffer overflow* (``tagpipe_no_bar.m``, stress start state, tenant 0 only, one bank).
+*RX beat not barred* (``tagpipe_no_bar.m``). Tenant 0 issues a 64-byte read on tag 0 and 32-byte
+reads on tags 1 to 3.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - issue
-     - return into RX
-     - R
+     - RX register
+     - take register
      - holding buffer after the cycle
-   * - 1
-     - tag 0, 32 B
-     -
-     -
-     -
-   * - 2
-     - tag 1, 32 B
-     - 0.0
-     -
-     -
-   * - 3
-     - tag 2, 64 B
-     - 1.0
-     - 0.0 by bypass
-     -
    * - 4
-     - tag 3, 64 B
-     - 2.0
-     - stalled; 1.0 written
+     - 0.1, stored (the head waits for 0.0)
+     -
      -
    * - 5
+     - 0.0, picked from RX
      -
-     - 3.0
-     - stalled; 2.0 written
      -
    * - 6
-     -
-     - 2.1
-     - reads 1.0; 3.0 held
-     - 3.0
+     - 1.0, held because bank 0 is read
+     - reads 0.0 from bank 0; 0.1 is picked, since bank 0 is not barred
+     - 1.0
    * - 7
-     - tag 0, 32 B
-     - 3.1
-     - stalled; 2.1 written, so 3.0 cannot retire
-     - 3.0
-   * - 8
-     -
-     - 0.0
-     - reads 2.0; 3.1 held
-     - 3.0, 3.1
-   * - 9
-     -
-     -
-     - reads 2.1 from bank 0; 0.0 cannot be held
+     - 2.0
+     - reads 0.1 from bank 0 while 1.0 must retire there
      - overflow
 
-Beats are written tag.beat. With the barring rule, R may not read bank 0 in cycle 9, so 0.0 is
-written directly and the buffer keeps its two entries. This is the design review's overflow case
-at four tags, and ``test=ooo`` runs it at full size (three successive reads of one bank while
-three returns for that bank arrive).
+With the rule, bank 0 is barred in cycle 6, and 0.1 is picked once the entries for bank 0 have
+retired.
 
-*Context read on the first beat only* (``tagpipe_first_beat_context.m``). Tenant A issues a
-64-byte read on tag 0, tenant B a 32-byte read on tag 1. The beats return as A0, B0, A1 in
-successive cycles with R ready, and each bypasses. A1 enters R with the ID held from B0, and B's
-read completes while A1 still carries B's ID. This is the design review's interleaving case
-with B's read one beat long. Testbench case: in ``test=ooo``, a 64-byte read of one tenant and
-a 32-byte read of another returned as A0, B0, A1 in consecutive cycles with R ready, checking the
-RID of each beat.
+*Entry not barred* (``tagpipe_no_entry_bar.m``). The same reads and returns. In cycle 6 the RX beat
+1.0 is held and bank 0 is barred. In cycle 7 the entry 1.0 retires, the RX beat 2.0 becomes the next
+entry because its bank holds the retiring one, and 0.1 is picked because only the current entry's
+bank would bar it. In cycle 8 the read of 0.1 meets 2.0, which must retire into bank 0.
+
+The holding-buffer case of ``test=ooo`` returns beats into the bank from which tenant 0 drains,
+which needs both parts of the rule, and ``qos_retbuf`` asserts that no bank read meets the entry.
+
+*Context read on the first beat only* (``tagpipe_first_beat_context.m``, real map). Tenant 0 issues
+a 64-byte read on tag 0 and tenant 1 a 32-byte read on tag 1. The beats return as 0.0, 1.0, 0.1 in
+successive cycles with R ready, and each is picked from RX. 0.1 reaches the R stage with the ID
+held from 1.0 after tenant 1's read has completed. Testbench case: in ``test=ooo``, a 64-byte read
+of one tenant and a 32-byte read of another returned as A0, B0, A1 in consecutive cycles with R
+ready, checking the RID of each beat.
 
 *Tag released early* (``tagpipe_early_release.m``). A 64-byte read on tag 0 releases its tag when
-beat 0 leaves R, while beat 1 is still expected and the tag is still its list's head. Testbench
-case: with every other tag in use, a 64-byte read whose second beat waits in the buffer behind an
-R stall. No flit may carry its tag until that beat has left on R, and the beat must leave intact.
-The testbench has no directed case for this. ``test=latency`` comes closest, holding all tags and
-returning one read at a time, and its scoreboard would see an overwritten beat.
+beat 0 leaves the R stage, so the tag is free while beat 1 is still in the take register. The
+testbench has no directed case. ``test=latency`` comes closest, holding all tags and returning one
+read at a time, and its scoreboard would see an overwritten beat.
 
-*Write dropped* (``tagpipe_no_hold.m``). In the stress start state a beat that loses its bank to a
-read is lost, its read never completes, and once its tenant holds all four tags the pipeline
-stands still. The bench's drain check in ``test=ooo`` catches a lost beat.
+*Write dropped* (``tagpipe_no_hold.m``). Tenant 0's 32-byte reads on tags 0 to 3 return in
+successive cycles. 1.0 arrives while 0.0 is read from bank 0 and is lost, but its present bit is
+set, so R later reads an empty entry. The bench's drain check in ``test=ooo`` catches a lost beat.
+
+*Beat number kept* (``tagpipe_stale_beat.m``). After tenant 0's 64-byte read on tag 0, the R stage
+keeps beat number 1 for the tenant's next read, a 32-byte read that has no beat 1. It is never
+delivered, and once tenant 0 holds every tag the pipeline stands still. In the bench the tenant's
+reads stop, and the drain check fails.

@@ -22,7 +22,9 @@ PART_OPENROAD = env TMPDIR=/tmp openroad -no_init -no_splash -threads 8 -exit
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes. Each stamp holds the hash of the
 # files below, the previous stamp among them, so a change flows down to every later stage.
-PART_SYNTH_INPUTS = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v)) \
+PART_RTL = $(addprefix $(QOS_ROOT)/,$(shell python3 -c \
+	'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(QOS_ROOT)/designs/qos_part.json))
+PART_SYNTH_INPUTS = $(QOS_ROOT)/designs/qos_part.json $(PART_RTL) \
 	$(PART_CONFIG) $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
 PART_FLOORPLAN_INPUTS = $(PART_STAMPS)/synth.sha $(PART_CONFIG) \
 	$(QOS_ROOT)/flow/qos_part/floorplan.tcl $(QOS_ROOT)/flow/qos_part/tapcell.tcl \
@@ -81,7 +83,7 @@ part-cts: part-place
 	$(call part_stage,cts,$(PART_CTS_INPUTS),do-cts,$(PART_RESULTS)/4_cts.odb)
 
 # CHECKS AND REPORTS
-.PHONY: part-ci part-check part-check-test part-report part-early
+.PHONY: part-ci part-check part-check-test part-report part-report-tree part-early
 part-ci: part-gpl part-check-test
 	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_3_place_gp.odb \
 		--out build/signoff-early/qos_part
@@ -102,6 +104,11 @@ part-report: part-place
 	klayout -zz -r $(QOS_ROOT)/flow/scripts/layout_image.py -rd defin=$(PART_RESULTS)/3_place.def \
 		-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(PART_LEFS))" \
 		-rd out=$(QOS_ROOT)/doc/images/qos_part_placed.png -rd width=900
+
+part-report-tree: part-cts
+	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_tree \
+		REPORT_ODB=$(PART_RESULTS)/4_1_cts.odb REPORT_SDC=$(QOS_ROOT)/flow/sdc/qos_part.func.sdc \
+		REPORT_DEF=$(PART_RESULTS)/4_1_cts.def REPORT_TREE=1
 
 part-early: part-place
 	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_place.odb \

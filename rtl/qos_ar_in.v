@@ -26,12 +26,13 @@ module qos_ar_in #(
   // SOURCE COUNTS
   input                   rel_valid,
   input  [5:0]            rel_src,
-  output [63:0]           source_busy,
 
   // MAP
   input                   map_write,
   input  [5:0]            map_source,
   input  [4:0]            map_tenant,
+  input  [5:0]            next_source,        // map_source of the next cycle
+  output reg              map_busy,           // map_source has a request queued or outstanding
   output [319:0]          map_table
 );
 
@@ -103,7 +104,11 @@ module qos_ar_in #(
   wire [63:0] unsup_entry = {48'd0, len, id};
   wire [63:0] entry       = is_read ? read_entry : (is_cfg ? cfg_entry : unsup_entry);
 
-  wire [4:0] tenant = map_table[5*id[7:2] +: 5];
+  // Both slots look up their tenant, and read_side only selects, so that the buffer's
+  // front mux is not in series with the map lookup on the way to take.
+  wire [4:0] tenant_0 = map_table[5*slot_0[7:2] +: 5];
+  wire [4:0] tenant_1 = map_table[5*slot_1[7:2] +: 5];
+  wire [4:0] tenant   = read_side ? tenant_1 : tenant_0;
 
   // QUEUE ROOM
   // The stage register's entry is counted against its queue. A pick in this cycle is not,
@@ -118,7 +123,10 @@ module qos_ar_in #(
     end
   endgenerate
 
-  assign take = front_valid & room[tenant[IW-1:0]];
+  wire room_0 = room[tenant_0[IW-1:0]];
+  wire room_1 = room[tenant_1[IW-1:0]];
+
+  assign take = front_valid & (read_side ? room_1 : room_0);
 
   // ENQUEUE STAGE
   always @(posedge clk) begin
@@ -129,20 +137,21 @@ module qos_ar_in #(
     end
   end
 
+  // Loaded in every cycle, so that the late take is not an enable on this path. Every user
+  // qualifies these with enq_valid.
   always @(posedge clk) begin
-    if (take) begin
-      enq_tenant <= tenant;
-      enq_kind   <= kind;
-      enq_two    <= is_read & len[0];
-      enq_data   <= entry;
-    end
+    enq_tenant <= tenant;
+    enq_kind   <= kind;
+    enq_two    <= is_read & len[0];
+    enq_data   <= entry;
   end
 
   // SOURCE COUNTS
   // A request counts from its acceptance into the buffer until rel_valid, and the count
-  // is raised one cycle after acceptance, so source_busy also covers that cycle.
-  reg       counted;
-  reg [5:0] counted_source;
+  // is raised one cycle after acceptance, so map_busy also covers that cycle.
+  reg         counted;
+  reg  [5:0]  counted_source;
+  wire [63:0] held_next;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -167,11 +176,13 @@ module qos_ar_in #(
       wire up   = counted & (counted_source == s);
       wire down = rel_valid & (rel_src == s);
 
+      wire [7:0] requests_next = requests + {7'd0, up} - {7'd0, down};
+
       always @(posedge clk) begin
         if (rst) begin
           requests <= 8'd0;
         end else begin
-          requests <= requests + {7'd0, up} - {7'd0, down};
+          requests <= requests_next;
         end
       end
 
@@ -183,9 +194,20 @@ module qos_ar_in #(
         end
       end
 
-      assign source_busy[s]    = (requests != 8'd0) | up;
+      assign held_next[s]        = requests_next != 8'd0;
       assign map_table[5*s +: 5] = mapped;
     end
   endgenerate
+
+  // MAP WRITE CHECK
+  // map_busy is formed a cycle early for the source that the register bus presents now, from
+  // the next counts and this cycle's acceptance, so that the map write starts from a flop.
+  always @(posedge clk) begin
+    if (rst) begin
+      map_busy <= 1'b0;
+    end else begin
+      map_busy <= held_next[next_source] | (ar_accept & (noc_ar_id[7:2] == next_source));
+    end
+  end
 
 endmodule

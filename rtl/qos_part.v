@@ -163,11 +163,11 @@ module qos_part #(
   wire [4:0]              sent_tenant;
 
   wire [319:0]            map_table;
-  wire [63:0]             source_busy;
+  wire                    map_busy;
   wire                    map_write;
   wire [5:0]              map_source;
   wire [4:0]              map_tenant;
-  wire [TENANTS*8-1:0]    tag_cap_next;
+  wire [TENANTS*8-1:0]    tag_cap;
   wire [TENANTS*12-1:0]   quantum;
   wire [TENANTS*16-1:0]   share;
   wire [TENANTS*16-1:0]   share_next;
@@ -253,10 +253,11 @@ module qos_part #(
     .enq_data     (enq_data),
     .rel_valid    (rel_valid),
     .rel_src      (rel_src),
-    .source_busy  (source_busy),
     .map_write    (map_write),
     .map_source   (map_source),
     .map_tenant   (map_tenant),
+    .next_source  (reg_req_addr[5:0]),
+    .map_busy     (map_busy),
     .map_table    (map_table)
   );
 
@@ -295,7 +296,7 @@ module qos_part #(
     .enq_tenant   (enq_tenant),
     .enq_kind     (enq_kind),
     .enq_two      (enq_two),
-    .tag_cap_next (tag_cap_next),
+    .tag_cap      (tag_cap),
     .quantum      (quantum),
     .share_next   (share_next),
     .tag_avail    (tag_avail),
@@ -359,11 +360,11 @@ module qos_part #(
     .reg_rsp_err   (reg_rsp_err),
     .reg_rsp_rdata (reg_rsp_rdata),
     .map_table     (map_table),
-    .source_busy   (source_busy),
+    .map_busy      (map_busy),
     .map_write     (map_write),
     .map_source    (map_source),
     .map_tenant    (map_tenant),
-    .tag_cap_next  (tag_cap_next),
+    .tag_cap       (tag_cap),
     .quantum       (quantum),
     .share         (share),
     .outstanding   (outstanding),

@@ -87,7 +87,7 @@ module qos_queue #(
 
       always @(posedge clk) begin
         for (entry = 0; entry < QDEPTH; entry = entry + 1) begin
-          if (push && tail == entry) begin
+          if (push && tail == entry[PW-1:0]) begin
             slots[3*entry +: 3] <= {enq_two, enq_kind};
           end
         end

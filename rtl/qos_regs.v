@@ -16,13 +16,13 @@ module qos_regs #(
 
   // MAP
   input  [319:0]             map_table,
-  input  [63:0]              source_busy,
+  input                      map_busy,           // map_source has a request queued or outstanding
   output                     map_write,
   output [5:0]               map_source,
   output [4:0]               map_tenant,
 
   // LIMITS
-  output [TENANTS*8-1:0]     tag_cap_next,
+  output [TENANTS*8-1:0]     tag_cap,
   output [TENANTS*12-1:0]    quantum,
 
   // STATUS
@@ -37,11 +37,51 @@ module qos_regs #(
   localparam integer QDEPTH = 128 / TENANTS;
   localparam integer COUNT  = TENANTS;
 
+  // SELECT HELPERS
+  function [4:0] select_source;
+    input [319:0] entries;
+    input [7:0]   group;
+    input [7:0]   member;
+    integer n;
+    begin
+      select_source = 5'd0;
+      for (n = 0; n < 64; n = n + 1) begin
+        select_source = select_source | (entries[5*n +: 5] & {5{group[n / 8] & member[n % 8]}});
+      end
+    end
+  endfunction
+
+  function [15:0] select_tenant;
+    input [16*TENANTS-1:0] words;
+    input [TENANTS-1:0]    onehot;
+    integer n;
+    begin
+      select_tenant = 16'd0;
+      for (n = 0; n < TENANTS; n = n + 1) begin
+        select_tenant = select_tenant | (words[16*n +: 16] & {16{onehot[n]}});
+      end
+    end
+  endfunction
+
   // REQUEST REGISTER
-  reg        req_valid;
-  reg        req_write;
-  reg [7:0]  req_addr;
-  reg [31:0] req_wdata;
+  // The address is decoded on its way into the register, so that the read mux and the write
+  // enables start from one-hot flops. A single address register fanned out to every field
+  // was the slowest path of the read.
+  reg               req_valid;
+  reg               req_write;
+  reg [5:0]         req_source;
+  reg [31:0]        req_wdata;
+  reg [TENANTS-1:0] req_tenant;              // per-tenant index, zero when out of range
+  reg [7:0]         req_group;               // source bits [5:3], one-hot
+  reg [7:0]         req_member;              // source bits [2:0], one-hot
+  reg               in_map;
+  reg               in_cap;
+  reg               in_quantum;
+  reg               in_status;
+  reg               in_drops;
+  reg               in_params;
+  reg               in_share;
+  reg               in_outstanding;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -51,26 +91,31 @@ module qos_regs #(
     end
   end
 
+  integer n;
+
   always @(posedge clk) begin
-    req_write <= reg_req_write;
-    req_addr  <= reg_req_addr;
-    req_wdata <= reg_req_wdata;
+    req_write      <= reg_req_write;
+    req_source     <= reg_req_addr[5:0];
+    req_wdata      <= reg_req_wdata;
+    in_map         <= reg_req_addr[7:6] == 2'b00;
+    in_cap         <= reg_req_addr[7:5] == 3'b010;
+    in_quantum     <= reg_req_addr[7:5] == 3'b011;
+    in_status      <= reg_req_addr == 8'h80;
+    in_drops       <= reg_req_addr == 8'h81;
+    in_params      <= reg_req_addr == 8'h82;
+    in_share       <= reg_req_addr[7:5] == 3'b101;
+    in_outstanding <= reg_req_addr[7:5] == 3'b110;
+    for (n = 0; n < TENANTS; n = n + 1) begin
+      req_tenant[n] <= reg_req_addr[4:0] == n[4:0];
+    end
+    for (n = 0; n < 8; n = n + 1) begin
+      req_group[n]  <= reg_req_addr[5:3] == n[2:0];
+      req_member[n] <= reg_req_addr[2:0] == n[2:0];
+    end
   end
 
   // DECODE
-  wire [4:0] index    = req_addr[4:0];
-  wire       index_ok = {1'b0, index} < COUNT[5:0];
-  wire [4:0] slot     = index_ok ? index : 5'd0;
-
-  wire in_map         = req_addr[7:6] == 2'b00;
-  wire in_cap         = req_addr[7:5] == 3'b010;
-  wire in_quantum     = req_addr[7:5] == 3'b011;
-  wire in_status      = req_addr == 8'h80;
-  wire in_drops       = req_addr == 8'h81;
-  wire in_params      = req_addr == 8'h82;
-  wire in_share       = req_addr[7:5] == 3'b101;
-  wire in_outstanding = req_addr[7:5] == 3'b110;
-
+  wire index_ok   = |req_tenant;
   wire per_tenant = in_cap | in_quantum | in_share | in_outstanding;
   wire known      = in_map | (per_tenant & index_ok) | in_status | in_drops | in_params;
   wire writable   = in_map | in_cap | in_quantum;
@@ -78,20 +123,28 @@ module qos_regs #(
   // WRITE CHECK
   // A map write is refused while its source has a request queued or outstanding, so that
   // same-ID reads can never be reordered across two tenants.
-  wire map_ok     = (req_wdata < TENANTS) & ~source_busy[req_addr[5:0]];
+  wire map_ok     = (req_wdata < TENANTS) & ~map_busy;
   wire cap_ok     = (req_wdata != 32'd0) & (req_wdata <= 32'd128);
   wire quantum_ok = (req_wdata >= 32'd64) & (req_wdata <= 32'd4095);
   wire value_ok   = in_map ? map_ok : (in_cap ? cap_ok : quantum_ok);
 
-  wire error  = ~known | (req_write & ~(writable & value_ok));
-  wire commit = req_valid & req_write & ~error;
+  wire error = ~known | (req_write & ~(writable & value_ok));
 
-  assign map_write  = commit & in_map;
-  assign map_source = req_addr[5:0];
+  // Each kind of write is accepted from its own check, so that the source counts behind
+  // map_busy reach only the map and the response.
+  wire write_any     = req_valid & req_write;
+  wire cap_write     = write_any & in_cap & cap_ok;
+  wire quantum_write = write_any & in_quantum & quantum_ok;
+
+  assign map_write  = write_any & in_map & map_ok;
+  assign map_source = req_source;
   assign map_tenant = req_wdata[4:0];
 
   // LIMIT REGISTERS
-  wire [TENANTS*8-1:0] tag_cap;
+  // The scheduler reads these registers, so a write binds the pick two cycles after it.
+  wire [16*TENANTS-1:0] cap_words;
+  wire [16*TENANTS-1:0] quantum_words;
+  wire [16*TENANTS-1:0] outstanding_words;
 
   genvar t;
   generate
@@ -99,22 +152,26 @@ module qos_regs #(
       reg [7:0]  cap;
       reg [11:0] round;
 
-      wire [7:0]  cap_next   = (commit && in_cap && index == t) ? req_wdata[7:0] : cap;
-      wire [11:0] round_next = (commit && in_quantum && index == t) ? req_wdata[11:0] : round;
-
       always @(posedge clk) begin
         if (rst) begin
           cap   <= 8'd128;
           round <= 12'd64;
         end else begin
-          cap   <= cap_next;
-          round <= round_next;
+          if (cap_write && req_tenant[t]) begin
+            cap <= req_wdata[7:0];
+          end
+          if (quantum_write && req_tenant[t]) begin
+            round <= req_wdata[11:0];
+          end
         end
       end
 
-      assign tag_cap[8*t +: 8]      = cap;
-      assign tag_cap_next[8*t +: 8] = cap_next;
-      assign quantum[12*t +: 12]    = round;
+      assign tag_cap[8*t +: 8]   = cap;
+      assign quantum[12*t +: 12] = round;
+
+      assign cap_words[16*t +: 16]         = {8'd0, cap};
+      assign quantum_words[16*t +: 16]     = {4'd0, round};
+      assign outstanding_words[16*t +: 16] = {2'd0, outstanding[14*t +: 14]};
     end
   endgenerate
 
@@ -123,14 +180,20 @@ module qos_regs #(
   // path because a write returns zero anyway.
   wire read_ok = req_valid & ~req_write & known;
 
-  wire [31:0] read_value = ({32{in_map}} & {27'd0, map_table[5*req_addr[5:0] +: 5]})
-                         | ({32{in_cap}} & {24'd0, tag_cap[8*slot +: 8]})
-                         | ({32{in_quantum}} & {20'd0, quantum[12*slot +: 12]})
+  wire [4:0]  map_value         = select_source(map_table, req_group, req_member);
+  wire [15:0] cap_value         = select_tenant(cap_words, req_tenant);
+  wire [15:0] quantum_value     = select_tenant(quantum_words, req_tenant);
+  wire [15:0] share_value       = select_tenant(share, req_tenant);
+  wire [15:0] outstanding_value = select_tenant(outstanding_words, req_tenant);
+
+  wire [31:0] read_value = ({32{in_map}} & {27'd0, map_value})
+                         | ({32{in_cap}} & {16'd0, cap_value})
+                         | ({32{in_quantum}} & {16'd0, quantum_value})
                          | ({32{in_status}} & {14'd0, cfg_credits, link_credits, free_count})
                          | ({32{in_drops}} & {16'd0, drops})
                          | ({32{in_params}} & {16'd0, QDEPTH[7:0], 2'd0, COUNT[5:0]})
-                         | ({32{in_share}} & {16'd0, share[16*slot +: 16]})
-                         | ({32{in_outstanding}} & {18'd0, outstanding[14*slot +: 14]});
+                         | ({32{in_share}} & {16'd0, share_value})
+                         | ({32{in_outstanding}} & {16'd0, outstanding_value});
 
   // RESPONSE REGISTER
   always @(posedge clk) begin

@@ -15,7 +15,7 @@ module qos_sched #(
   input                     enq_two,
 
   // LIMITS
-  input  [TENANTS*8-1:0]    tag_cap_next,
+  input  [TENANTS*8-1:0]    tag_cap,
   input  [TENANTS*12-1:0]   quantum,
   /* verilator lint_off UNUSEDSIGNAL */
   input  [TENANTS*16-1:0]   share_next,        // shares as applied from the next cycle
@@ -156,7 +156,7 @@ module qos_sched #(
   wire [TENANTS-1:0] head_cfg;
   wire [TENANTS-1:0] head_unsup;
   wire [TENANTS-1:0] head_two;
-  wire [TENANTS-1:0] ready_caps;             // fits caps and resources
+  wire [TENANTS-1:0] ready_caps;             // fits caps and credits
   wire [TENANTS-1:0] ready_now;              // also fits its deficit
 
   wire any_now  = |ready_now;
@@ -164,14 +164,16 @@ module qos_sched #(
 
   // A quantum is at least 64 bytes, so after one refill every read that fits its caps also
   // fits its deficit, and the refilled set is ready_caps itself.
-  wire refill = any_caps & ~any_now;
+  wire refill = tag_avail & any_caps & ~any_now;
 
   wire [TENANTS-1:0] grant_now  = round_robin(ready_now, rr_after);
   wire [TENANTS-1:0] grant_caps = round_robin(ready_caps, rr_after);
 
-  assign pick_grant = any_now ? grant_now : grant_caps;
-  assign pick_valid = any_caps;
-  assign tag_pop    = any_caps;
+  // Every pick needs a free tag. tag_avail gates the grant after the arbiter, because it
+  // comes from the tag unit and would otherwise start the arbiter's path.
+  assign pick_grant = {TENANTS{tag_avail}} & (any_now ? grant_now : grant_caps);
+  assign pick_valid = tag_avail & any_caps;
+  assign tag_pop    = pick_valid;
 
   genvar t;
   generate
@@ -189,7 +191,7 @@ module qos_sched #(
       reg [12:0] deficit;
 
       wire [11:0] round      = quantum[12*t +: 12];
-      wire [7:0]  cap        = tag_cap_next[8*t +: 8];
+      wire [7:0]  cap        = tag_cap[8*t +: 8];
       wire [10:0] limit      = share_next[16*t+5 +: 11];
       wire [3:0]  count      = queue_count[4*t +: 4];
       wire [2:0]  head       = head_meta[3*t +: 3];
@@ -203,7 +205,7 @@ module qos_sched #(
 
       wire starved = (is_read & ~credit_any) | (is_cfg & ~cfg_any);
 
-      assign ready_caps[t]   = fits & ~starved & tag_avail;
+      assign ready_caps[t]   = fits & ~starved;
       assign ready_now[t]    = ready_caps[t] & deficit_ok;
 
       // NEXT HEAD AND COUNTS, AS IF NOT PICKED AND AS IF PICKED
@@ -309,8 +311,8 @@ module qos_sched #(
 
   // PICK OUTPUTS
   // Without a tenant that fits now, the pick is a refilled read.
-  wire pick_read = any_now ? |(grant_now & head_read) : any_caps;
-  wire pick_cfg  = any_now & |(grant_now & head_cfg);
+  wire pick_read = tag_avail & (any_now ? |(grant_now & head_read) : any_caps);
+  wire pick_cfg  = tag_avail & any_now & |(grant_now & head_cfg);
 
   assign pick_tenant = encode(pick_grant);
   assign pick_two    = |(pick_grant & head_two);

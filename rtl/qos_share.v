@@ -27,23 +27,12 @@ module qos_share #(
   localparam integer IW   = $clog2(TENANTS);
 
   // GRANT REGISTER
-  reg        grant_valid;
-  reg [4:0]  grant_tenant;
   reg [15:0] grant_share;
   reg        grant_seq;
 
   always @(posedge clk) begin
-    if (rst) begin
-      grant_valid <= 1'b0;
-    end else begin
-      grant_valid <= brk_grant_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    grant_tenant <= brk_grant_tenant;
-    grant_share  <= brk_grant_share;
-    grant_seq    <= brk_grant_seq;
+    grant_share <= brk_grant_share;
+    grant_seq   <= brk_grant_seq;
   end
 
   // APPLIED SHARES
@@ -57,11 +46,21 @@ module qos_share #(
       reg [15:0] applied;
       reg        applied_seq;
       reg        held;                       // held by its share since the last report
+      reg        granted;                    // the grant register holds a grant for t
 
-      wire granted  = grant_valid & (grant_tenant == t);
       wire reported = report_tenant == t;
 
       assign share_next[16*t +: 16] = granted ? grant_share : applied;
+
+      // The tenant is decoded in front of the grant register, because the granted share goes
+      // straight into the scheduler's share test.
+      always @(posedge clk) begin
+        if (rst) begin
+          granted <= 1'b0;
+        end else begin
+          granted <= brk_grant_valid & (brk_grant_tenant == t);
+        end
+      end
 
       always @(posedge clk) begin
         if (rst) begin

@@ -9,10 +9,10 @@ module sq_broker #(
   input             cap_write,
   input      [4:0]  cap_tenant,
   input      [15:0] cap_value,
-  output     [15:0] cap_read_value,
+  output reg [15:0] cap_read_value,           // a cycle after cap_tenant
   input      [1:0]  grant_read_part,
   input      [4:0]  grant_read_tenant,
-  output     [15:0] grant_read_value,
+  output reg [15:0] grant_read_value,         // a cycle after grant_read_part and _tenant
 
   // PARTITION LINKS
   output reg [3:0]  brk_grant_valid,
@@ -55,7 +55,29 @@ module sq_broker #(
     end
   endfunction
 
+  // CAP WRITE REGISTER
+  // A cap write is registered before it reaches any broker state, which keeps the
+  // decoder's address and range checks out of the visit pipeline. A cap read in the
+  // cycle after the write takes the registered value.
+  reg        write_valid;
+  reg [4:0]  write_tenant;
+  reg [15:0] write_value;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cap_write;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_tenant <= cap_tenant;
+    write_value <= cap_value;
+  end
+
   // REPORT REGISTERS
+  // Outstanding bytes are whole units of 32 bytes, so bits [4:0] only feed the checks.
   reg [3:0]  rpt_valid;
   reg [19:0] rpt_tenant;
   reg [63:0] rpt_bytes;
@@ -84,21 +106,24 @@ module sq_broker #(
   wire [TENANTS-1:0]    rebalance_all;
   wire [11*ENTRIES-1:0] granted_all;
   wire [11*ENTRIES-1:0] bound_all;
-  wire [11*ENTRIES-1:0] reported_all;
+  wire [11*ENTRIES-1:0] reclaim_all;
   wire [ENTRIES-1:0]    seq_all;
   wire [ENTRIES-1:0]    pending_all;
   wire [ENTRIES-1:0]    wants_all;
 
   // REGISTER READS
   wire [TENANTS-1:0] cap_hot;
+  wire [TENANTS-1:0] write_hot;
   wire [TENANTS-1:0] grant_read_hot;
   wire [10:0]        grant_read_units [0:3];
+  wire [15:0]        cap_stored;
 
   genvar tenant;
   genvar bit_index;
   generate
     for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_read_hot
       assign cap_hot[tenant] = cap_tenant == tenant;
+      assign write_hot[tenant] = write_valid & (write_tenant == tenant);
       assign grant_read_hot[tenant] = grant_read_tenant == tenant;
     end
     for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_cap_read
@@ -106,15 +131,24 @@ module sq_broker #(
       for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_column
         assign column[tenant] = cap_all[16*tenant + bit_index];
       end
-      assign cap_read_value[bit_index] = select1(column, cap_hot);
+      assign cap_stored[bit_index] = select1(column, cap_hot);
     end
   endgenerate
 
-  assign grant_read_value = {grant_read_units[grant_read_part], 5'd0};
+  // Both reads are registered here, so the decoder's address and the wide selects take
+  // a cycle of their own.
+  always @(posedge clk) begin
+    cap_read_value <= (write_valid & (write_tenant == cap_tenant)) ? write_value : cap_stored;
+    grant_read_value <= {grant_read_units[grant_read_part], 5'd0};
+  end
 
   // REPORT CHECK
+  // An echoing report lowers its entry's bound to the grant in the next cycle, once the
+  // compare with the grant has been registered. A grant in between changes the sequence
+  // bit or wins the entry, so the late update never acts on a newer grant.
   wire [TENANTS-1:0] report_hot [0:3];
-  wire [3:0]         covered;
+  wire [43:0]        report_reclaim;
+  reg  [3:0]         covered;
 
   genvar part;
   generate
@@ -125,32 +159,63 @@ module sq_broker #(
         assign report_hot[part][tenant] = rpt_valid[part] & (rpt_tenant[5*part +: 5] == tenant);
       end
 
-      assign covered[part] = rpt_bytes[16*part +: 16] <= {select11(granted, report_hot[part]), 5'd0};
+      wire [10:0] units = rpt_bytes[16*part + 5 +: 11];
+
+      // A reclaim leaves the reported bytes and 64 more. The level saturates, and a
+      // saturated level never has the slack for a reclaim.
+      assign report_reclaim[11*part +: 11] = (units >= 11'd2045) ? 11'd2047 : units + 11'd2;
+
+      always @(posedge clk) begin
+        covered[part] <= units <= select11(granted, report_hot[part]);
+      end
       assign grant_read_units[part] = select11(granted, grant_read_hot);
     end
   endgenerate
 
   // VISIT SELECT
-  // A tenant is never in two stages at once, so a visit never acts on its own old
-  // state. A cap write drops the tenant's visit in flight, and the tenant is then
-  // revisited first until every share above the new target has been cut.
+  // A visit is chosen in one cycle, reads its tenant's shares and bounds in the next and
+  // commits four cycles after that. A tenant is never in two stages at once, so a commit
+  // never acts on state that an earlier commit of the same tenant has changed. A cap write drops the
+  // tenant's visits in flight, and the tenant is then revisited first until every share
+  // above the new target has been cut.
   reg  [4:0]  rr_tenant;
   reg         urgent;
   reg  [4:0]  urgent_tenant;
 
+  reg         v_valid;
+  reg  [4:0]  v_tenant;
+  reg  [TENANTS-1:0] v_hot;
   reg         a_valid;
   reg  [4:0]  a_tenant;
   reg         b_valid;
   reg  [4:0]  b_tenant;
+  reg  [TENANTS-1:0] b_hot;
+  reg         c_valid;
+  reg  [4:0]  c_tenant;
+  reg         d_valid;
+  reg  [4:0]  d_tenant;
+  reg  [TENANTS-1:0] d_hot;
 
-  wire        urgent_busy = (a_valid & (a_tenant == urgent_tenant)) |
-                            (b_valid & (b_tenant == urgent_tenant));
-  wire        take_urgent = urgent & ~urgent_busy;
-  wire [4:0]  visit_tenant = take_urgent ? urgent_tenant : rr_tenant;
-  wire [TENANTS-1:0] visit_hot;
-  wire        visit_busy = (a_valid & (a_tenant == visit_tenant)) |
-                           (b_valid & (b_tenant == visit_tenant));
-  wire        visit = ~visit_busy & ~(cap_write & (cap_tenant == visit_tenant));
+  function in_flight;
+    input [4:0] tenant_number;
+    begin
+      in_flight = (v_valid & (v_tenant == tenant_number)) |
+                  (a_valid & (a_tenant == tenant_number)) |
+                  (b_valid & (b_tenant == tenant_number)) |
+                  (c_valid & (c_tenant == tenant_number)) |
+                  (d_valid & (d_tenant == tenant_number));
+    end
+  endfunction
+
+  function killed;
+    input [4:0] tenant_number;
+    begin
+      killed = write_valid & (write_tenant == tenant_number);
+    end
+  endfunction
+
+  wire        take_urgent = urgent & ~in_flight(urgent_tenant);
+  wire [4:0]  select_tenant = take_urgent ? urgent_tenant : rr_tenant;
   wire        urgent_done;
 
   always @(posedge clk) begin
@@ -159,9 +224,9 @@ module sq_broker #(
       urgent <= 1'b0;
       urgent_tenant <= 5'd0;
     end else begin
-      if (cap_write) begin
+      if (write_valid) begin
         urgent <= 1'b1;
-        urgent_tenant <= cap_tenant;
+        urgent_tenant <= write_tenant;
       end else if (urgent_done) begin
         urgent <= 1'b0;
       end
@@ -171,20 +236,51 @@ module sq_broker #(
     end
   end
 
-  // STAGE A
+  always @(posedge clk) begin
+    if (rst) begin
+      v_valid <= 1'b0;
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      v_valid <= ~in_flight(select_tenant);
+      a_valid <= v_valid & ~killed(v_tenant);
+      b_valid <= a_valid & ~killed(a_tenant);
+      c_valid <= b_valid & ~killed(b_tenant);
+      d_valid <= c_valid & ~killed(c_tenant);
+    end
+  end
+
+  always @(posedge clk) begin
+    v_tenant <= select_tenant;
+    a_tenant <= v_tenant;
+    b_tenant <= a_tenant;
+    c_tenant <= b_tenant;
+    d_tenant <= c_tenant;
+  end
+
+  generate
+    for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_tenant_hot
+      always @(posedge clk) begin
+        v_hot[tenant] <= select_tenant == tenant;
+        b_hot[tenant] <= a_tenant == tenant;
+        d_hot[tenant] <= c_tenant == tenant;
+      end
+    end
+  endgenerate
+
+  // STAGE A: READ
   // Reports only ever lower a bound, so headroom computed from older bounds is safe.
   wire [10:0] visit_cap;
 
   generate
-    for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_visit_hot
-      assign visit_hot[tenant] = visit_tenant == tenant;
-    end
     for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1) begin : g_visit_cap
       wire [TENANTS-1:0] column;
       for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_column
         assign column[tenant] = cap_all[16*tenant + 5 + bit_index];
       end
-      assign visit_cap[bit_index] = select1(column, visit_hot);
+      assign visit_cap[bit_index] = select1(column, v_hot);
     end
   endgenerate
 
@@ -192,15 +288,10 @@ module sq_broker #(
   reg         a_rebalance;
   reg  [43:0] a_granted;
   reg  [43:0] a_bound;
-  reg  [43:0] a_reported;
-  reg  [3:0]  a_seq;
-  reg  [3:0]  a_pending;
-  reg  [3:0]  a_wants;
 
   always @(posedge clk) begin
-    a_tenant <= visit_tenant;
     a_cap <= visit_cap;
-    a_rebalance <= select1(rebalance_all, visit_hot);
+    a_rebalance <= select1(rebalance_all, v_hot);
   end
 
   generate
@@ -208,139 +299,194 @@ module sq_broker #(
       localparam BASE = TENANTS * part;
 
       always @(posedge clk) begin
-        a_granted[11*part +: 11] <= select11(granted_all[11*BASE +: 11*TENANTS], visit_hot);
-        a_bound[11*part +: 11] <= select11(bound_all[11*BASE +: 11*TENANTS], visit_hot);
-        a_reported[11*part +: 11] <= select11(reported_all[11*BASE +: 11*TENANTS], visit_hot);
-        a_seq[part] <= select1(seq_all[BASE +: TENANTS], visit_hot);
-        a_pending[part] <= select1(pending_all[BASE +: TENANTS], visit_hot);
-        a_wants[part] <= select1(wants_all[BASE +: TENANTS], visit_hot);
+        a_granted[11*part +: 11] <= select11(granted_all[11*BASE +: 11*TENANTS], v_hot);
+        a_bound[11*part +: 11] <= select11(bound_all[11*BASE +: 11*TENANTS], v_hot);
       end
     end
   endgenerate
 
-  // STAGE B
-  reg  [10:0] b_free;
-  reg         b_fits;
-  reg  [10:0] b_target;
+  // STAGE B: PAIR SUMS AND COMPARES
+  reg  [11:0] b_low_bounds;                 // partitions 0 and 1
+  reg  [11:0] b_high_bounds;                // partitions 2 and 3
+  reg  [10:0] b_cap;
   reg         b_rebalance;
   reg  [43:0] b_granted;
   reg  [43:0] b_bound;
-  reg  [3:0]  b_seq;
-  reg  [3:0]  b_pending;
-  reg  [3:0]  b_wants;
   reg  [3:0]  b_above;
   reg  [3:0]  b_below;
   reg  [3:0]  b_tight;
   reg  [43:0] b_gap;
-  reg  [3:0]  b_slack;
-  reg  [43:0] b_reclaim;
 
-  // The bounds of a tenant never add up to more than 2047 units, so bit 13 is the sign
-  // and bits 12 and 11 are zero whenever the headroom is positive.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [13:0] a_free = {3'd0, a_cap} - {3'd0, a_bound[10:0]} - {3'd0, a_bound[21:11]} -
-                       {3'd0, a_bound[32:22]} - {3'd0, a_bound[43:33]};
-  /* verilator lint_on UNUSEDSIGNAL */
   wire [10:0] a_target = {2'd0, a_cap[10:2]};
 
   always @(posedge clk) begin
-    b_tenant <= a_tenant;
-    b_free <= a_free[13] ? 11'd0 : a_free[10:0];
-    b_fits <= ~a_free[13];
-    b_target <= a_target;
+    b_low_bounds <= {1'b0, a_bound[10:0]} + {1'b0, a_bound[21:11]};
+    b_high_bounds <= {1'b0, a_bound[32:22]} + {1'b0, a_bound[43:33]};
+    b_cap <= a_cap;
     b_rebalance <= a_rebalance;
     b_granted <= a_granted;
     b_bound <= a_bound;
-    b_seq <= a_seq;
-    b_pending <= a_pending;
-    b_wants <= a_wants;
   end
 
   generate
-    for (part = 0; part < 4; part = part + 1) begin : g_terms
+    for (part = 0; part < 4; part = part + 1) begin : g_compare
       wire [10:0] granted = a_granted[11*part +: 11];
-      wire [10:0] reported = a_reported[11*part +: 11];
 
       always @(posedge clk) begin
         b_above[part] <= granted > a_target;
         b_below[part] <= granted < a_target;
         b_tight[part] <= granted == a_bound[11*part +: 11];
         b_gap[11*part +: 11] <= a_target - granted;
-        b_slack[part] <= {1'b0, granted} >= {1'b0, reported} + 12'd4;
-        b_reclaim[11*part +: 11] <= reported + 11'd2;
+      end
+    end
+  endgenerate
+
+  // STAGE C: HEADROOM AND REPORTS
+  // The bounds of a tenant never add up to more than 2047 units, the largest cap, so the
+  // headroom fits 12 bits with bit 11 as its sign. The echo state, hunger and reclaim
+  // level are read here, together and later than the bounds, so growth and reclaim act
+  // only on partitions that had echoed at this read.
+  wire [11:0] headroom = {1'b0, b_cap} - b_low_bounds - b_high_bounds;
+
+  reg  [10:0] c_free;
+  reg         c_fits;
+  reg         c_free_some;
+  reg  [3:0]  c_step;
+  reg  [10:0] c_target;
+  reg         c_rebalance;
+  reg  [43:0] c_granted;
+  reg  [43:0] c_bound;
+  reg  [3:0]  c_above;
+  reg  [3:0]  c_below;
+  reg         c_tight;
+  reg  [43:0] c_gap;
+  reg  [3:0]  c_seq;
+  reg  [3:0]  c_echoed;
+  reg  [3:0]  c_hungry;
+  reg  [43:0] c_reclaim_to;
+
+  always @(posedge clk) begin
+    c_free <= headroom[10:0];
+    c_fits <= ~headroom[11];
+    c_free_some <= ~headroom[11] & (headroom[10:0] != 11'd0);
+    c_step <= (headroom[10:3] != 8'd0) ? 4'd8 : {1'b0, headroom[2:0]};
+    c_target <= {2'd0, b_cap[10:2]};
+    c_rebalance <= b_rebalance;
+    c_granted <= b_granted;
+    c_bound <= b_bound;
+    c_above <= b_above;
+    c_below <= b_below;
+    c_tight <= &b_tight;
+    c_gap <= b_gap;
+  end
+
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_echo_read
+      localparam BASE = TENANTS * part;
+
+      always @(posedge clk) begin
+        c_seq[part] <= select1(seq_all[BASE +: TENANTS], b_hot);
+        c_echoed[part] <= ~select1(pending_all[BASE +: TENANTS], b_hot);
+        c_hungry[part] <= select1(wants_all[BASE +: TENANTS], b_hot);
+        c_reclaim_to[11*part +: 11] <= select11(reclaim_all[11*BASE +: 11*TENANTS], b_hot);
+      end
+    end
+  endgenerate
+
+  // STAGE D: CANDIDATES
+  // Each partition's share after a growth or a reclaim is added up here, so that the
+  // commit only chooses. A growth in a rebalance needs every bound equal to its grant, so
+  // the new bound is the new share there. A negative headroom allows no growth, so the
+  // sums take its low bits unchecked.
+  wire [3:0]  has_slack;
+
+  reg  [10:0] d_target;
+  reg         d_rebalance;
+  reg         d_settled;
+  reg  [3:0]  d_seq;
+  reg  [3:0]  d_above;
+  reg  [3:0]  d_more;
+  reg  [3:0]  d_reclaim;
+  reg  [43:0] d_share;
+  reg  [43:0] d_bound;
+
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_candidate
+      wire [10:0] granted = c_granted[11*part +: 11];
+      wire [10:0] bound = c_bound[11*part +: 11];
+      wire [10:0] reclaim_to = c_reclaim_to[11*part +: 11];
+      wire [10:0] raised = granted + {7'd0, c_step};
+      wire [10:0] grown = granted + c_free;
+      wire        full_gap = c_gap[11*part +: 11] < c_free;
+      wire [10:0] regrown = full_gap ? c_target : grown;
+      wire [10:0] more_share = c_rebalance ? regrown : raised;
+      wire        reclaim_here = ~c_rebalance & ~c_free_some & ~c_hungry[part];
+      wire [11:0] granted_less = {1'b0, granted} - 12'd2;    // negative below 2 units
+
+      assign has_slack[part] = ~granted_less[11] & (reclaim_to <= granted_less[10:0]);
+
+      always @(posedge clk) begin
+        d_share[11*part +: 11] <= reclaim_here ? reclaim_to : more_share;
+        d_bound[11*part +: 11] <= c_rebalance ? more_share : bound + {7'd0, c_step};
       end
     end
   endgenerate
 
   always @(posedge clk) begin
-    if (rst) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-    end else begin
-      a_valid <= visit;
-      b_valid <= a_valid & ~(cap_write & (cap_tenant == a_tenant));
-    end
+    d_target <= c_target;
+    d_rebalance <= c_rebalance;
+    d_settled <= c_rebalance & c_fits & c_tight & ~(|c_above) & ~(|c_below);
+    d_seq <= c_seq;
+    d_above <= c_above;
+    // After a lowered cap, no share grows until every partition is back within its own.
+    d_more <= ({4{c_rebalance & c_tight & c_free_some}} & c_echoed & c_below) |
+              ({4{~c_rebalance & c_free_some}} & c_echoed & c_hungry);
+    d_reclaim <= {4{~c_rebalance & ~c_free_some & (|c_hungry)}} & c_echoed & ~c_hungry & has_slack;
   end
 
-  // DECISION
+  // COMMIT
   // The sequence bit is one bit wide, so a partition gets no new grant until it has
   // echoed the last one. A cut takes the echo from the live state, this cycle's report
   // included, so that it waits for no further visit. Growth and reclaim act only on
-  // partitions that had echoed at the read, whose hunger and outstanding bytes are fresh.
+  // partitions that had echoed at the echo read, whose hunger and reclaim level are fresh.
   reg  [1:0]  turn;
 
-  wire [TENANTS-1:0] b_hot;
   wire [3:0]  acked;
-  wire [3:0]  settled_part = ~b_pending;
 
   generate
-    for (tenant = 0; tenant < TENANTS; tenant = tenant + 1) begin : g_commit_hot
-      assign b_hot[tenant] = b_tenant == tenant;
-    end
     for (part = 0; part < 4; part = part + 1) begin : g_acked
-      wire echo_now = |(report_hot[part] & b_hot) & (rpt_seq[part] == b_seq[part]);
+      wire echo_now = |(report_hot[part] & d_hot) & (rpt_seq[part] == d_seq[part]);
 
-      assign acked[part] = ~select1(pending_all[TENANTS*part +: TENANTS], b_hot) | echo_now;
+      assign acked[part] = ~select1(pending_all[TENANTS*part +: TENANTS], d_hot) | echo_now;
     end
   endgenerate
 
-  wire        commit = b_valid & ~(cap_write & (cap_tenant == b_tenant));
-  wire [10:0] step = (b_free[10:3] != 8'd0) ? 11'd8 : b_free;
-  wire        hungry = |b_wants;
-  wire        tight = &b_tight;
-
-  // After a lowered cap, no share grows until every partition is back within its own.
-  wire [3:0]  cut = {4{b_rebalance}} & acked & b_above;
-  wire [3:0]  grow = {4{b_rebalance & tight & (b_free != 11'd0)}} & settled_part & b_below;
-  wire [3:0]  raise = {4{~b_rebalance & (step != 11'd0)}} & settled_part & b_wants;
-  wire [3:0]  reclaim = {4{~b_rebalance & (step == 11'd0) & hungry}} & settled_part & ~b_wants & b_slack;
-  wire [3:0]  more = grow | raise;
+  wire        commit = d_valid & ~killed(d_tenant);
+  wire [3:0]  cut = {4{d_rebalance}} & acked & d_above;
 
   // ONE GROWTH AND ONE RECLAIM PER VISIT
   wire [3:0]  from_turn = ~((4'd1 << turn) - 4'd1);
 
-  wire [7:0]  more_wide = {more, more & from_turn};
+  wire [7:0]  more_wide = {d_more, d_more & from_turn};
   wire [7:0]  more_first = more_wide & (~more_wide + 8'd1);
   wire [3:0]  more_pick = more_first[7:4] | more_first[3:0];
 
-  wire [7:0]  reclaim_wide = {reclaim, reclaim & from_turn};
+  wire [7:0]  reclaim_wide = {d_reclaim, d_reclaim & from_turn};
   wire [7:0]  reclaim_first = reclaim_wide & (~reclaim_wide + 8'd1);
   wire [3:0]  reclaim_pick = reclaim_first[7:4] | reclaim_first[3:0];
 
   wire [3:0]  grant = cut | more_pick | reclaim_pick;
-  wire        settled = b_rebalance & b_fits & tight & ~(|b_above) & ~(|b_below);
 
-  assign urgent_done = commit & urgent & (b_tenant == urgent_tenant) & ~(|(b_above & ~acked));
+  assign urgent_done = commit & urgent & (d_tenant == urgent_tenant) & ~(|(d_above & ~acked));
 
   wire [43:0] new_share;
-  wire [43:0] new_bound;
 
   always @(posedge clk) begin
     if (rst) begin
       turn <= 2'd0;
       brk_grant_valid <= 4'd0;
     end else begin
-      if (commit & ((|more) | (|reclaim))) begin
+      if (commit & ((|d_more) | (|d_reclaim))) begin
         turn <= turn + 2'd1;
       end
       brk_grant_valid <= {4{commit}} & grant;
@@ -349,20 +495,47 @@ module sq_broker #(
 
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_grant
-      wire [10:0] gap = b_gap[11*part +: 11];
-      wire [10:0] amount = ~b_rebalance ? step : (gap < b_free) ? gap : b_free;
-
-      assign new_bound[11*part +: 11] = b_bound[11*part +: 11] + amount;
-      assign new_share[11*part +: 11] = cut[part] ? b_target :
-                                        reclaim_pick[part] ? b_reclaim[11*part +: 11] :
-                                        b_granted[11*part +: 11] + amount;
+      assign new_share[11*part +: 11] = cut[part] ? d_target : d_share[11*part +: 11];
 
       always @(posedge clk) begin
         if (commit & grant[part]) begin
-          brk_grant_tenant[5*part +: 5] <= b_tenant;
+          brk_grant_tenant[5*part +: 5] <= d_tenant;
           brk_grant_share[16*part +: 16] <= {new_share[11*part +: 11], 5'd0};
-          brk_grant_seq[part] <= ~b_seq[part];
+          brk_grant_seq[part] <= ~d_seq[part];
         end
+      end
+    end
+  endgenerate
+
+  // CHECKS
+  // Flops start random, so rst can pulse on its own before the reset pipeline has filled.
+  // The checks start once rst has been high for eight cycles running, longer than that
+  // pipeline, by which time every partition has been reset as well.
+  reg [2:0] reset_run;
+  reg       reset_seen;
+
+  initial begin
+    reset_run = 3'd0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_run <= rst ? reset_run + 3'd1 : 3'd0;
+    if (rst & (reset_run == 3'd7)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    report_lockstep: assert (~reset_seen | rst | (rpt_valid == 4'd0) |
+                             ((rpt_valid == 4'hf) & (rpt_tenant[4:0] == rpt_tenant[9:5]) &
+                              (rpt_tenant[4:0] == rpt_tenant[14:10]) & (rpt_tenant[4:0] == rpt_tenant[19:15])));
+  end
+
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_report_check
+      always @(posedge clk) begin
+        assert (~reset_seen | rst | ~rpt_valid[part] | (rpt_bytes[16*part +: 5] == 5'd0));
       end
     end
   endgenerate
@@ -373,16 +546,14 @@ module sq_broker #(
       reg [15:0] cap;
       reg        rebalance;
 
-      wire written = cap_write & cap_hot[tenant];
-
       always @(posedge clk) begin
         if (rst) begin
           cap <= RESET_CAP;
           rebalance <= 1'b0;
-        end else if (written) begin
-          cap <= cap_value;
+        end else if (write_hot[tenant]) begin
+          cap <= write_value;
           rebalance <= 1'b1;
-        end else if (commit & settled & (b_tenant == tenant)) begin
+        end else if (commit & d_settled & d_hot[tenant]) begin
           rebalance <= 1'b0;
         end
       end
@@ -396,7 +567,8 @@ module sq_broker #(
                               {2'd0, bound_all[11*(3*TENANTS + tenant) +: 11]};
 
       always @(posedge clk) begin
-        cap_covers_bounds: assert (rst | rebalance | ({bound_sum, 5'd0} <= {2'd0, cap}));
+        assert (~reset_seen | rst | rebalance | ({bound_sum, 5'd0} <= {2'd0, cap}));
+        assert (~reset_seen | rst | (bound_sum < 13'd2048));
       end
     end
   endgenerate
@@ -412,12 +584,13 @@ module sq_broker #(
 
       reg [10:0] granted;
       reg [10:0] bound;
-      reg [10:0] reported;
+      reg [10:0] reclaim_to;                // reported bytes and 64 more, saturated
       reg        seq;
       reg        pending;
       reg        wants;
+      reg        last_echo;                 // echoing report in the last cycle
 
-      wire        granting = commit & grant[PART] & (b_tenant == TENANT[4:0]);
+      wire        granting = commit & grant[PART] & d_hot[TENANT];
       wire        report = report_hot[PART][TENANT];
       wire        echo = rpt_seq[PART] == seq;
       wire [15:0] report_bytes = rpt_bytes[16*PART +: 16];
@@ -426,38 +599,51 @@ module sq_broker #(
         if (rst) begin
           granted <= RESET_SHARE;
           bound <= RESET_SHARE;
-          reported <= 11'd0;
           seq <= 1'b0;
           pending <= 1'b0;
           wants <= 1'b0;
         end else if (granting) begin
           granted <= new_share[11*PART +: 11];
           if (more_pick[PART]) begin
-            bound <= new_bound[11*PART +: 11];
+            bound <= d_bound[11*PART +: 11];
           end
           seq <= ~seq;
           pending <= 1'b1;
           wants <= 1'b0;
-        end else if (report & echo) begin
-          pending <= 1'b0;
-          wants <= rpt_hungry[PART];
-          reported <= report_bytes[15:5];
-          if (covered[PART]) begin
+        end else begin
+          if (report & echo) begin
+            pending <= 1'b0;
+            wants <= rpt_hungry[PART];
+          end
+          if (last_echo & covered[PART]) begin
             bound <= granted;
           end
         end
       end
 
+      always @(posedge clk) begin
+        last_echo <= ~granting & report & echo;
+      end
+
+      // The reclaim level needs no reset. The partitions report each tenant in the same
+      // cycle, so no partition of a tenant is hungry before every entry of that tenant has
+      // taken its first report, and a reclaim needs a hungry partition.
+      always @(posedge clk) begin
+        if (~granting & report & echo) begin
+          reclaim_to <= report_reclaim[11*PART +: 11];
+        end
+      end
+
       assign granted_all[11*entry +: 11] = granted;
       assign bound_all[11*entry +: 11] = bound;
-      assign reported_all[11*entry +: 11] = reported;
+      assign reclaim_all[11*entry +: 11] = reclaim_to;
       assign seq_all[entry] = seq;
       assign pending_all[entry] = pending;
       assign wants_all[entry] = wants;
 
       always @(posedge clk) begin
-        report_within_bound: assert (rst | ~report | (report_bytes <= {bound, 5'd0}));
-        report_seq_sent: assert (rst | ~report | echo | pending);
+        assert (~reset_seen | rst | ~report | (report_bytes <= {bound, 5'd0}));
+        assert (~reset_seen | rst | ~report | echo | pending);
       end
     end
   endgenerate

@@ -55,18 +55,23 @@ module sq_cfg #(
   localparam [1:0] KIND_STAT = 2'd1;
   localparam [1:0] KIND_REG  = 2'd2;
 
+  localparam [1:0] ANSWER_NONE  = 2'd0;
+  localparam [1:0] ANSWER_ID    = 2'd1;
+  localparam [1:0] ANSWER_CAP   = 2'd2;
+  localparam [1:0] ANSWER_GRANT = 2'd3;
+
   // SLOT STATE
   // Two slots per partition match its two configuration credits. A slot samples its
   // packet from the partition's pins and keeps it until the response has left, and its
   // data field holds the write data until execution and the read data after it.
-  wire [15:0]  slot_state;
-  wire [55:0]  slot_tag;
-  wire [7:0]   slot_write;
-  wire [95:0]  slot_addr;
-  wire [255:0] slot_data;
-  wire [7:0]   slot_err;
-  wire [15:0]  slot_kind;
-  wire [7:0]   slot_next_used;
+  wire [1:0]  slot_state [0:7];
+  wire [6:0]  slot_tag [0:7];
+  wire [7:0]  slot_write;
+  wire [11:0] slot_addr [0:7];
+  wire [31:0] slot_data [0:7];
+  wire [7:0]  slot_err;
+  wire [1:0]  slot_kind [0:7];
+  wire [7:0]  slot_next_used;
 
   reg  [3:0]   older;
 
@@ -82,9 +87,6 @@ module sq_cfg #(
   reg [3:0]   reg_busy;
   reg [11:0]  reg_owner;
 
-  wire        top_err;
-  wire [31:0] top_rdata;
-
   // HEAD OF EACH PARTITION
   wire [3:0] head_slot;
   wire [3:0] eligible;
@@ -94,14 +96,14 @@ module sq_cfg #(
   genvar part;
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_head
-      wire [1:0] old_state = slot_state[2*(2*part + older[part]) +: 2];
-      wire [1:0] young_state = slot_state[2*(2*part + !older[part]) +: 2];
-      wire [2:0] head_index = 2*part + head_slot[part];
-      wire [1:0] kind = slot_kind[2*head_index +: 2];
-      wire [1:0] target = slot_addr[12*head_index + 8 +: 2];
-      wire       queued = (old_state == SLOT_QUEUED) | (young_state == SLOT_QUEUED);
+      wire [1:0]  old_state = older[part] ? slot_state[2*part + 1] : slot_state[2*part];
+      wire [1:0]  young_state = older[part] ? slot_state[2*part] : slot_state[2*part + 1];
+      wire        old_queued = old_state == SLOT_QUEUED;
+      wire        queued = old_queued | (young_state == SLOT_QUEUED);
+      wire [1:0]  kind = head_slot[part] ? slot_kind[2*part + 1] : slot_kind[2*part];
+      wire [1:0]  target = head_slot[part] ? slot_addr[2*part + 1][9:8] : slot_addr[2*part][9:8];
 
-      assign head_slot[part] = (old_state == SLOT_QUEUED) ? older[part] : ~older[part];
+      assign head_slot[part] = old_queued ? older[part] : ~older[part];
       assign eligible[part] = queued &
                               ((kind == KIND_TOP) |
                                ((kind == KIND_STAT) & ~stat_busy) |
@@ -122,10 +124,30 @@ module sq_cfg #(
   wire       pick = |pick_onehot;
   wire [1:0] pick_part = {pick_onehot[2] | pick_onehot[3], pick_onehot[1] | pick_onehot[3]};
   wire [2:0] pick_index = {pick_part, head_slot[pick_part]};
-  wire [1:0] pick_kind = slot_kind[2*pick_index +: 2];
-  wire       pick_write = slot_write[pick_index];
-  wire [11:0] pick_addr = slot_addr[12*pick_index +: 12];
-  wire [31:0] pick_data = slot_data[32*pick_index +: 32];
+  wire [7:0] pick_slot;
+
+  reg  [1:0]  pick_kind;
+  reg         pick_write;
+  reg  [11:0] pick_addr;
+  reg  [31:0] pick_data;
+
+  integer slot_index;
+
+  always @(*) begin
+    pick_kind = 2'd0;
+    pick_write = 1'b0;
+    pick_addr = 12'd0;
+    pick_data = 32'd0;
+    for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin
+      if (pick_slot[slot_index]) begin
+        pick_kind = pick_kind | slot_kind[slot_index];
+        pick_write = pick_write | slot_write[slot_index];
+        pick_addr = pick_addr | slot_addr[slot_index];
+        pick_data = pick_data | slot_data[slot_index];
+      end
+    end
+  end
+
   wire [1:0] pick_target = pick_addr[9:8];
 
   wire pick_top = pick & (pick_kind == KIND_TOP);
@@ -183,7 +205,7 @@ module sq_cfg #(
 
   always @(posedge clk) begin
     for (owner = 0; owner < 4; owner = owner + 1) begin
-      if (pick_reg && pick_target == owner) begin
+      if (pick_reg && pick_target == owner[1:0]) begin
         reg_owner[3*owner +: 3] <= pick_index;
       end
     end
@@ -205,10 +227,54 @@ module sq_cfg #(
   assign grant_read_part = top_addr[6:5];
   assign grant_read_tenant = top_addr[4:0];
 
-  assign top_err = ~top_read_ok & ~top_write_ok;
-  assign top_rdata = ~top_read_ok ? 32'd0 :
-                     top_is_id ? DESIGN_ID :
-                     top_is_cap ? {16'd0, cap_read_value} : {16'd0, grant_read_value};
+  // TOP ANSWER
+  // The broker registers its reads, so a top register read is answered in the cycle after
+  // it executes, with the value of the executing cycle.
+  reg        answer_valid;
+  reg [2:0]  answer_slot;
+  reg        answer_err;
+  reg [1:0]  answer_source;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= top_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (top_valid) begin
+      answer_slot <= top_slot;
+      answer_err <= ~top_read_ok & ~top_write_ok;
+      answer_source <= ~top_read_ok ? ANSWER_NONE :
+                       top_is_id ? ANSWER_ID :
+                       top_is_cap ? ANSWER_CAP : ANSWER_GRANT;
+    end
+  end
+
+  wire [31:0] answer_rdata = (answer_source == ANSWER_ID) ? DESIGN_ID :
+                             (answer_source == ANSWER_CAP) ? {16'd0, cap_read_value} :
+                             (answer_source == ANSWER_GRANT) ? {16'd0, grant_read_value} : 32'd0;
+
+  // CHECKS
+  // Flops start random, so rst can pulse on its own before the reset pipeline has filled.
+  // The checks start once rst has been high for eight cycles running, longer than that
+  // pipeline, by which time every partition has been reset as well.
+  reg [2:0] reset_run;
+  reg       reset_seen;
+
+  initial begin
+    reset_run = 3'd0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_run <= rst ? reset_run + 3'd1 : 3'd0;
+    if (rst & (reset_run == 3'd7)) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // SLOTS
   genvar entry;
@@ -227,10 +293,10 @@ module sq_cfg #(
 
       wire [11:0] in_addr = cfg_req_addr[12*PART +: 12];
       wire        in_write = cfg_req_write[PART];
-      wire        other_used = (slot_state[2*(entry ^ 1) +: 2] != SLOT_EMPTY);
+      wire        other_used = (slot_state[entry ^ 1] != SLOT_EMPTY);
       wire        enqueue = cfg_req_valid[PART] & (SLOT[0] ? other_used : (state == SLOT_EMPTY));
-      wire        issue = pick & (pick_index == entry);
-      wire        top_done = top_valid & (top_slot == entry);
+      wire        issue = pick_slot[entry];
+      wire        top_done = answer_valid & (answer_slot == entry);
       wire        stat_done = stat_read_done & stat_busy & (stat_owner == entry);
       wire [3:0]  reg_match;
       wire        leave = send[PART] & (send_slot[PART] == SLOT[0]);
@@ -240,9 +306,25 @@ module sq_cfg #(
         assign reg_match[bus] = reg_rsp_valid[bus] & reg_busy[bus] & (reg_owner[3*bus +: 3] == entry);
       end
 
-      wire [1:0] bus_index = {reg_match[3] | reg_match[2], reg_match[3] | reg_match[1]};
       wire       reg_done = |reg_match;
       wire       done = top_done | stat_done | reg_done;
+
+      // A bus answers one slot at a time, so at most one match is set.
+      reg [31:0] bus_rdata;
+      reg        bus_err;
+
+      integer bus_index;
+
+      always @(*) begin
+        bus_rdata = 32'd0;
+        bus_err = 1'b0;
+        for (bus_index = 0; bus_index < 4; bus_index = bus_index + 1) begin
+          if (reg_match[bus_index]) begin
+            bus_rdata = bus_rdata | reg_rsp_rdata[32*bus_index +: 32];
+            bus_err = bus_err | reg_rsp_err[bus_index];
+          end
+        end
+      end
 
       wire       in_stat = (in_addr[11:9] == 3'b010) & ~in_write & ({1'b0, in_addr[6:2]} < TENANT_LIMIT);
       wire [1:0] in_kind = (in_addr[11:10] == 2'b10) ? KIND_REG : in_stat ? KIND_STAT : KIND_TOP;
@@ -268,24 +350,25 @@ module sq_cfg #(
           data <= cfg_req_wdata[32*PART +: 32];
           kind <= in_kind;
         end else if (done) begin
-          data <= top_done ? top_rdata :
-                  stat_done ? stat_read_data : reg_rsp_rdata[32*bus_index +: 32];
-          err <= top_done ? top_err :
-                 stat_done ? 1'b0 : reg_rsp_err[bus_index];
+          data <= top_done ? answer_rdata :
+                  stat_done ? stat_read_data : bus_rdata;
+          err <= top_done ? answer_err :
+                 stat_done ? 1'b0 : bus_err;
         end
       end
 
-      assign slot_state[2*entry +: 2] = state;
-      assign slot_tag[7*entry +: 7] = tag;
+      assign pick_slot[entry] = pick_onehot[PART] & (head_slot[PART] == SLOT[0]);
+      assign slot_state[entry] = state;
+      assign slot_tag[entry] = tag;
       assign slot_write[entry] = write;
-      assign slot_addr[12*entry +: 12] = addr;
-      assign slot_data[32*entry +: 32] = data;
+      assign slot_addr[entry] = addr;
+      assign slot_data[entry] = data;
       assign slot_err[entry] = err;
-      assign slot_kind[2*entry +: 2] = kind;
+      assign slot_kind[entry] = kind;
       assign slot_next_used[entry] = (next_state != SLOT_EMPTY);
 
       always @(posedge clk) begin
-        slot_overflow: assert (rst | ~(enqueue & (state != SLOT_EMPTY)));
+        assert (~reset_seen | rst | ~(enqueue & (state != SLOT_EMPTY)));
       end
     end
   endgenerate
@@ -295,23 +378,23 @@ module sq_cfg #(
   // execute and answer in arrival order when both are ready.
   generate
     for (part = 0; part < 4; part = part + 1) begin : g_response
-      wire [2:0] send_index = 2*part + send_slot[part];
+      wire old_used = older[part] ? slot_next_used[2*part + 1] : slot_next_used[2*part];
 
       always @(posedge clk) begin
         if (rst) begin
           older[part] <= 1'b0;
           cfg_rsp_valid[part] <= 1'b0;
         end else begin
-          older[part] <= slot_next_used[2*part + older[part]] ? older[part] : ~older[part];
+          older[part] <= old_used ? older[part] : ~older[part];
           cfg_rsp_valid[part] <= send[part];
         end
       end
 
       always @(posedge clk) begin
         if (send[part]) begin
-          cfg_rsp_tag[7*part +: 7] <= slot_tag[7*send_index +: 7];
-          cfg_rsp_err[part] <= slot_err[send_index];
-          cfg_rsp_rdata[32*part +: 32] <= slot_data[32*send_index +: 32];
+          cfg_rsp_tag[7*part +: 7] <= send_slot[part] ? slot_tag[2*part + 1] : slot_tag[2*part];
+          cfg_rsp_err[part] <= send_slot[part] ? slot_err[2*part + 1] : slot_err[2*part];
+          cfg_rsp_rdata[32*part +: 32] <= send_slot[part] ? slot_data[2*part + 1] : slot_data[2*part];
         end
       end
     end

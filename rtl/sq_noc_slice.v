@@ -4,7 +4,7 @@ module sq_noc_slice (
   input          rst,
   input          scan_en,
   input          hold,                  // keep AR ready low from the next cycle on
-  output         ar_take,               // an AR is accepted at the pins in this cycle
+  output reg     ar_taken,              // an AR was accepted at the pins in the last cycle
 
   // AR PINS
   input          pin_ar_valid,
@@ -63,12 +63,14 @@ module sq_noc_slice (
       ar_main_valid <= 1'b0;
       ar_skid_valid <= 1'b0;
       ar_ready_q <= 1'b0;
+      ar_taken <= 1'b0;
     end else begin
       if (ar_main_free) begin
         ar_main_valid <= ar_skid_valid | ar_in_take;
       end
       ar_skid_valid <= ar_skid_next;
       ar_ready_q <= ~ar_skid_next & ~hold;
+      ar_taken <= ar_in_take;
     end
   end
 
@@ -98,7 +100,6 @@ module sq_noc_slice (
   end
 
   assign pin_ar_ready = ar_ready_q;
-  assign ar_take = ar_in_take;
   assign part_ar_valid = ar_main_valid;
   assign {part_ar_id, part_ar_addr, part_ar_len, part_ar_size, part_ar_burst} = ar_main;
 

@@ -52,41 +52,39 @@ module sq_stats (
     end
   end
 
-  // FLUSH INPUT REGISTERS
-  reg [3:0]  flush_valid;
-  reg [19:0] flush_tenant;
-  reg [7:0]  flush_counter;
-  reg [39:0] flush_value;
+  // FLUSH REGISTER
+  // Pulls are two cycles apart and answered after a fixed delay, so at most one flush
+  // arrives per cycle and a single register takes it from whichever partition sent it.
+  reg       update;
+  reg [1:0] update_part;
+  reg [4:0] update_tenant;
+  reg [1:0] update_counter;
+  reg [9:0] update_value;
 
   always @(posedge clk) begin
     if (rst) begin
-      flush_valid <= 4'd0;
+      update <= 1'b0;
     end else begin
-      flush_valid <= stat_valid;
+      update <= |stat_valid;
     end
   end
 
-  genvar part;
-  generate
-    for (part = 0; part < 4; part = part + 1) begin : g_flush
-      always @(posedge clk) begin
-        if (stat_valid[part]) begin
-          flush_tenant[5*part +: 5] <= stat_tenant[5*part +: 5];
-          flush_counter[2*part +: 2] <= stat_counter[2*part +: 2];
-          flush_value[10*part +: 10] <= stat_value[10*part +: 10];
-        end
+  integer flush_index;
+
+  always @(posedge clk) begin
+    update_part <= {stat_valid[3] | stat_valid[2], stat_valid[3] | stat_valid[1]};
+    update_tenant <= 5'd0;
+    update_counter <= 2'd0;
+    update_value <= 10'd0;
+    for (flush_index = 0; flush_index < 4; flush_index = flush_index + 1) begin
+      if (stat_valid[flush_index]) begin
+        update_tenant <= stat_tenant[5*flush_index +: 5];
+        update_counter <= stat_counter[2*flush_index +: 2];
+        update_value <= stat_value[10*flush_index +: 10];
       end
     end
-  endgenerate
+  end
 
-  // UPDATE SELECT
-  // Pulls are two cycles apart and answered after a fixed delay, so at most one flush
-  // arrives per cycle and each macro sees at most one every two cycles.
-  wire       update = |flush_valid;
-  wire [1:0] update_part = {flush_valid[3] | flush_valid[2], flush_valid[3] | flush_valid[1]};
-  wire [4:0] update_tenant = flush_tenant[5*update_part +: 5];
-  wire [1:0] update_counter = flush_counter[2*update_part +: 2];
-  wire [9:0] update_value = flush_value[10*update_part +: 10];
   wire       update_macro = update_counter[1] ^ update_part[0];
   wire [7:0] update_addr = {update_part, update_tenant, update_counter[0]};
 
@@ -124,13 +122,37 @@ module sq_stats (
       cfg_addr <= {read_part, read_tenant, read_counter[0]};
     end
     if (cfg_wait) begin
-      read_data <= ram_rdata[32*cfg_macro +: 32];
+      read_data <= cfg_macro ? ram_rdata[63:32] : ram_rdata[31:0];
     end
+  end
+
+  // CHECKS
+  // Flops start random, so rst can pulse on its own before the reset pipeline has filled.
+  // The checks start once rst has been high for eight cycles running, longer than that
+  // pipeline, by which time every partition has been reset as well.
+  reg [2:0] reset_run;
+  reg       reset_seen;
+
+  initial begin
+    reset_run = 3'd0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_run <= rst ? reset_run + 3'd1 : 3'd0;
+    if (rst & (reset_run == 3'd7)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    flush_single: assert (~reset_seen | rst | ((stat_valid & (stat_valid - 4'd1)) == 4'd0));
   end
 
   // MACROS
   // A flush reads its entry in one cycle and writes the sum in the next.
   genvar macro;
+  genvar bit_index;
   generate
     for (macro = 0; macro < 2; macro = macro + 1) begin : g_ram
       reg [7:0] write_addr;
@@ -153,13 +175,34 @@ module sq_stats (
         end
       end
 
+      // The sum must reach the macro in the cycle of its read, so the adder is built for
+      // the macro's late read data. Bits 9 to 5 are added for both carries from bits 4 to 0,
+      // and above bit 9 the count only takes the carry, through a prefix of ones instead of
+      // a ripple chain.
+      wire [31:0] count = ram_rdata[32*macro +: 32];
+      wire [5:0]  low_sum = {1'b0, count[4:0]} + {1'b0, write_value[4:0]};
+      wire [5:0]  mid_sum = {1'b0, count[9:5]} + {1'b0, write_value[9:5]};
+      wire [5:0]  mid_carried = {1'b0, count[9:5]} + {1'b0, write_value[9:5]} + 6'd1;
+      wire [5:0]  mid = low_sum[5] ? mid_carried : mid_sum;
+      wire        carry = mid[5];
+      wire [31:0] sum;
+
+      assign sum[9:0] = {mid[4:0], low_sum[4:0]};
+      for (bit_index = 10; bit_index < 32; bit_index = bit_index + 1) begin : g_carry
+        if (bit_index == 10) begin : g_first
+          assign sum[bit_index] = count[bit_index] ^ carry;
+        end else begin : g_next
+          assign sum[bit_index] = count[bit_index] ^ (carry & (&count[bit_index-1:10]));
+        end
+      end
+
       wire cfg_here = cfg_go & (cfg_macro == macro);
       wire ram_ce = ~rst & (clearing | update_read[macro] | write_pend[macro] | cfg_here);
       wire ram_we = clearing | write_pend[macro];
       wire [7:0] ram_addr = clearing ? clear_addr :
                             write_pend[macro] ? write_addr :
                             update_read[macro] ? update_addr : cfg_addr;
-      wire [31:0] ram_wdata = clearing ? 32'd0 : ram_rdata[32*macro +: 32] + {22'd0, write_value};
+      wire [31:0] ram_wdata = clearing ? 32'd0 : sum;
 
       qos_ram_256x32 u_ram (
         .clk       (clk),
@@ -176,15 +219,11 @@ module sq_stats (
       );
 
       always @(posedge clk) begin
-        flush_spacing: assert (rst | ~(update_read[macro] & write_pend[macro]));
+        assert (~reset_seen | rst | ~(update_read[macro] & write_pend[macro]));
       end
     end
   endgenerate
 
   assign test_rdata = ram_rdata;
-
-  always @(posedge clk) begin
-    flush_single: assert (rst | ((flush_valid & (flush_valid - 4'd1)) == 4'd0));
-  end
 
 endmodule

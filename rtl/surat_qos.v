@@ -157,28 +157,34 @@ module surat_qos (
   );
 
   // MEMORY BIST CONTROL
-  // BIST starts only if no AR has been accepted at any module since the reset, this
-  // cycle included, and the slices stop accepting from then on. Every partition thus
-  // sees the same start and none has taken traffic.
-  wire [3:0] ar_take;
+  // A start is asked for in one cycle and taken in the next, and only if no module has
+  // accepted an AR up to and including the asking cycle. Asking drops AR ready for the
+  // next cycle, so nothing is accepted once the start is taken, and a start that an AR
+  // cancels costs one cycle of ready. Each slice registers its own AR handshake, so no AR
+  // pin has a path to any ready in the same cycle.
+  wire [3:0] ar_taken;
 
   reg        bist_start_q;
   reg        ar_seen;
+  reg        bist_asked;
   reg        bist_running;
 
-  wire       bist_go = bist_start_q & ~test_mode & ~ar_seen & ~(|ar_take) & ~bist_running;
+  wire       ar_before = ar_seen | (|ar_taken);
+  wire       bist_ask = bist_start_q & ~test_mode & ~ar_before & ~bist_running;
+  wire       bist_go = bist_asked & ~ar_before;
+  wire       ar_hold = bist_ask | bist_go;
   wire       func_rst = lclk_rst | bist_running;
 
   always @(posedge lclk) begin
     if (lclk_rst) begin
       bist_start_q <= 1'b0;
       ar_seen <= 1'b0;
+      bist_asked <= 1'b0;
       bist_running <= 1'b0;
     end else begin
       bist_start_q <= bist_start;
-      if (|ar_take) begin
-        ar_seen <= 1'b1;
-      end
+      ar_seen <= ar_before;
+      bist_asked <= bist_ask;
       if (bist_go) begin
         bist_running <= 1'b1;
       end
@@ -206,8 +212,8 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
-    .hold          (bist_go),
-    .ar_take       (ar_take[0]),
+    .hold          (ar_hold),
+    .ar_taken      (ar_taken[0]),
     .pin_ar_valid  (noc0_ar_valid),
     .pin_ar_ready  (noc0_ar_ready),
     .pin_ar_id     (noc0_ar_id),
@@ -240,8 +246,8 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
-    .hold          (bist_go),
-    .ar_take       (ar_take[1]),
+    .hold          (ar_hold),
+    .ar_taken      (ar_taken[1]),
     .pin_ar_valid  (noc1_ar_valid),
     .pin_ar_ready  (noc1_ar_ready),
     .pin_ar_id     (noc1_ar_id),
@@ -274,8 +280,8 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
-    .hold          (bist_go),
-    .ar_take       (ar_take[2]),
+    .hold          (ar_hold),
+    .ar_taken      (ar_taken[2]),
     .pin_ar_valid  (noc2_ar_valid),
     .pin_ar_ready  (noc2_ar_ready),
     .pin_ar_id     (noc2_ar_id),
@@ -308,8 +314,8 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
-    .hold          (bist_go),
-    .ar_take       (ar_take[3]),
+    .hold          (ar_hold),
+    .ar_taken      (ar_taken[3]),
     .pin_ar_valid  (noc3_ar_valid),
     .pin_ar_ready  (noc3_ar_ready),
     .pin_ar_id     (noc3_ar_id),

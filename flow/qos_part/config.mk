@@ -6,7 +6,9 @@ export QOS_FLOW = $(abspath $(dir $(DESIGN_CONFIG))/..)
 export QOS_ROOT = $(abspath $(QOS_FLOW)/..)
 
 # SYNTHESIS
-export VERILOG_FILES = $(sort $(wildcard $(QOS_ROOT)/rtl/qos_*.v))
+# The RTL files are those of the design's own description, which sign-off reads too.
+export VERILOG_FILES = $(addprefix $(QOS_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(QOS_ROOT)/designs/qos_part.json))
 export SDC_FILE = $(QOS_FLOW)/sdc/qos_part.func.sdc
 # The flow reads that SDC with scan_en and test_mode free, so that hold repair also sees the shift
 # paths. Sign-off's modes hold both pins by case analysis.

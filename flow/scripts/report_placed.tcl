@@ -5,8 +5,12 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(REPORT_ODB)
 set block [ord::get_db_block]
 
-# The SDC as sign-off reads it, at the slow corner alone, with placement parasitics.
+# The SDC as sign-off reads it, at the slow corner alone, with placement parasitics. With
+# REPORT_TREE set, the clocks propagate and the port budgets count from the tree.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
+if {[info exists ::env(REPORT_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -4,14 +4,13 @@ const
   TAGS: 4;
   TENANTS: 2;
   BANKS: 4;
-  HOLD: 2;         -- write-holding buffer entries
+  QUEUE: 4;        -- R register and three skid entries
 
 type
   tag_t: 0..TAGS-1;
   tenant_t: 0..TENANTS-1;
   beat_t: 0..1;
   bank_t: 0..BANKS-1;
-  hold_t: 0..HOLD-1;
   age_t: 0..TAGS-1;          -- position of a read among its tenant's reads
   size_t: 1..2;              -- beats of a read
 
@@ -28,25 +27,34 @@ type
     id: age_t;
   end;
 
-  rx_t: record
+  issue_t: record            -- qos_tx register, the cycle after a pick
+    valid: boolean;
+    tag: tag_t;
+    tenant: tenant_t;
+    two: boolean;
+  end;
+
+  beat_reg_t: record         -- RX register and holding buffer
     valid: boolean;
     tag: tag_t;
     beat: beat_t;
     data: data_t;
   end;
 
-  slot_t: record
+  slot_t: record             -- a bank entry whose beat R has not read yet
     valid: boolean;
     data: data_t;
   end;
 
-  held_t: record
+  take_t: record
+    valid: boolean;
+    pass: boolean;           -- the RX beat of the pick cycle
     tag: tag_t;
     beat: beat_t;
-    data: data_t;
+    last: boolean;
   end;
 
-  rstage_t: record
+  stage_t: record
     valid: boolean;
     tag: tag_t;
     last: boolean;
@@ -55,34 +63,60 @@ type
     data: data_t;
   end;
 
+  release_t: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
+  arrived_t: array [beat_t] of boolean;
+
+  list_t: record
+    head_valid: boolean;
+    head: tag_t;
+    head_two: boolean;
+    head_arrived: arrived_t;
+    second_valid: boolean;
+    second: tag_t;
+    second_two: boolean;
+    second_arrived: arrived_t;
+    third_valid: boolean;
+    third: tag_t;
+    tail: tag_t;
+    taken: boolean;          -- head taken for the last time in the last cycle
+  end;
+
 var
-  -- TAGS
-  free_tags: array [tag_t] of tag_t;      -- FIFO, oldest first
-  free_count: 0..TAGS;
-  busy: array [tag_t] of boolean;
-  context: array [tag_t] of context_t;    -- tag-context regfile
+  -- FREE MAP AND TAG CONTEXT
+  free: array [tag_t] of boolean;
+  offer_valid: boolean;
+  offer: tag_t;
+  issue: issue_t;
+  context: array [tag_t] of context_t;
+  two_of_tag: array [tag_t] of boolean;
 
   -- ORDER LISTS
-  listed: array [tenant_t] of boolean;
-  head: array [tenant_t] of tag_t;
-  tail: array [tenant_t] of tag_t;
-  head_beat: array [tenant_t] of beat_t;
-  next_tag: array [tag_t] of tag_t;
-  long_read: array [tag_t] of boolean;    -- size bit in flops beside the links
+  list: array [tenant_t] of list_t;
+  link: array [tag_t] of tag_t;
+  next_beat: array [tenant_t] of beat_t;  -- qos_rout
 
   -- RETURN BUFFER
   one_bank: boolean;                      -- stress start state
-  rx: rx_t;
-  stored: array [tag_t] of array [beat_t] of slot_t;
-  hold: array [hold_t] of held_t;
-  hold_count: 0..HOLD;
-  rstage: rstage_t;
-  ready: array [tenant_t] of boolean;     -- ready_beat() kept as state for a cheap guard
+  rx: beat_reg_t;
+  present: array [tag_t] of arrived_t;
+  bank: array [tag_t] of array [beat_t] of slot_t;
+  hold: beat_reg_t;
+
+  -- R STAGE AND OUTPUT
+  take: take_t;
+  stage: stage_t;
+  release: release_t;
+  queued: 0..QUEUE;                       -- R register and skid entries in use
+  last_winner: tenant_t;
 
   -- REMOTE DIE AND CHECKER
-  requested: array [tag_t] of array [beat_t] of boolean;
+  requested: array [tag_t] of arrived_t;
   reads: array [tenant_t] of 0..TAGS;     -- issued and not yet delivered
-  next_beat: array [tenant_t] of beat_t;
+  expect_beat: array [tenant_t] of beat_t;
 
 -- BUFFER MAPPING
 
@@ -96,62 +130,162 @@ begin
   return ((tag / 2 + beat) % 2) * 2 + tag % 2;
 end;
 
-function held_at(tag: tag_t; beat: beat_t): 0..HOLD;
+-- HEADS AS THE R STAGE SEES THEM
+
+-- For one cycle after a head is taken for the last time, the second entry
+-- stands in for it while the list moves.
+function view_valid(t: tenant_t): boolean;
 begin
-  for i: hold_t do
-    if i < hold_count then
-      if hold[i].tag = tag & hold[i].beat = beat then
-        return i;
-      end;
-    end;
+  if list[t].taken then
+    return list[t].second_valid;
   end;
-  return HOLD;
+  return list[t].head_valid;
 end;
 
-function in_rx(tag: tag_t; beat: beat_t): boolean;
+function view_tag(t: tenant_t): tag_t;
+begin
+  if list[t].taken then
+    return list[t].second;
+  end;
+  return list[t].head;
+end;
+
+function view_two(t: tenant_t): boolean;
+begin
+  if list[t].taken then
+    return list[t].second_two;
+  end;
+  return list[t].head_two;
+end;
+
+function view_arrived(t: tenant_t; beat: beat_t): boolean;
+begin
+  if list[t].taken then
+    return list[t].second_arrived[beat];
+  end;
+  return list[t].head_arrived[beat];
+end;
+
+function arrives(tag: tag_t; beat: beat_t): boolean;
 begin
   return rx.valid & rx.tag = tag & rx.beat = beat;
 end;
 
--- R STAGE CANDIDATES
+-- PICK
 
--- The next beat of a tenant can enter R from RX (bypass), from the holding
--- buffer or from its bank. A full holding buffer bars R from the bank of its
--- oldest entry, so that entry retires in this cycle.
-function ready_beat(t: tenant_t): boolean;
-var tag: tag_t;
+-- A bank is barred when the holding buffer's entry belongs to it, or when the
+-- RX beat goes to the bank that is being read now and will become the entry.
+function barred(b: bank_t): boolean;
+begin
+  if hold.valid then
+    if bank_of(hold.tag, hold.beat) = b then
+      return true;
+    end;
+  end;
+  if rx.valid & take.valid then
+    if bank_of(rx.tag, rx.beat) = b & bank_of(take.tag, take.beat) = b then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- A picked beat reaches the output queue two cycles later.
+function out_space(): boolean;
+var count: 0..QUEUE + 1;
+begin
+  count := queued;
+  if stage.valid then
+    count := count + 1;
+  end;
+  if take.valid then
+    return count <= 2;
+  end;
+  return count <= 3;
+end;
+
+function from_bank(t: tenant_t): boolean;
 var beat: beat_t;
 begin
-  if !listed[t] then
+  if !view_valid(t) then
     return false;
   end;
-  tag := head[t];
-  beat := head_beat[t];
-  if in_rx(tag, beat) | held_at(tag, beat) < HOLD then
-    return true;
-  end;
-  if !stored[tag][beat].valid then
+  beat := next_beat[t];
+  if !view_arrived(t, beat) then
     return false;
   end;
-  if hold_count = HOLD then
-    return bank_of(tag, beat) != bank_of(hold[0].tag, hold[0].beat);
-  end;
-  return true;
+  return !barred(bank_of(view_tag(t), beat));
 end;
 
-procedure update_ready();
+function from_rx(t: tenant_t): boolean;
+var beat: beat_t;
 begin
+  if !view_valid(t) then
+    return false;
+  end;
+  beat := next_beat[t];
+  return !view_arrived(t, beat) & arrives(view_tag(t), beat);
+end;
+
+-- Round robin: tenants after the last winner come first, the lowest number
+-- first. Requests from the banks are ranked without the RX tag, and the RX
+-- beat wins only when none of them ranks before it.
+function rank(t: tenant_t): 0..TENANTS - 1;
+begin
+  return (t + TENANTS - last_winner - 1) % TENANTS;
+end;
+
+function pick_now(): 0..TENANTS;
+var winner: 0..TENANTS;
+begin
+  winner := TENANTS;
+  if !out_space() then
+    return TENANTS;
+  end;
   for t: tenant_t do
-    ready[t] := ready_beat(t);
+    if from_bank(t) then
+      if winner = TENANTS then
+        winner := t;
+      elsif rank(t) < rank(winner) then
+        winner := t;
+      end;
+    end;
+  end;
+  for t: tenant_t do
+    if from_rx(t) then
+      if winner = TENANTS then
+        winner := t;
+      elsif rank(t) < rank(winner) then
+        winner := t;
+      end;
+    end;
+  end;
+  return winner;
+end;
+
+-- At most one 64-byte read is outstanding, to keep the run under five minutes.
+function long_read_out(): boolean;
+begin
+  if issue.valid then
+    if issue.two then
+      return true;
+    end;
+  end;
+  return exists g: tag_t do
+    !isundefined(two_of_tag[g]) & two_of_tag[g]
   end;
 end;
 
-function pick_allowed(pick: 0..TENANTS; stall: boolean): boolean;
+-- FREE MAP
+
+function lowest_candidate(): 0..TAGS;
 begin
-  if (rstage.valid & stall) | !(exists t: tenant_t do ready[t] end) then
-    return pick = TENANTS;
+  for g: tag_t do
+    if free[g] & !(offer_valid & offer = g) & !(issue.valid & issue.tag = g) then
+      return g;
+    end;
   end;
-  return pick < TENANTS & ready[pick];
+  return TAGS;
 end;
 
 -- CHECKER
@@ -159,18 +293,18 @@ end;
 procedure deliver(var completed: boolean);
 var t: tenant_t;
 begin
-  t := rstage.tenant;
-  assert rstage.data.tenant = t "beat delivered with another tenant's ID";
-  assert rstage.id = rstage.data.age "beat delivered with another read's ID";
-  assert rstage.data.age = 0 "reads of a tenant delivered out of order";
-  assert rstage.data.beat = next_beat[t] "beats of a read delivered out of order";
-  assert rstage.last = rstage.data.last "tag released on the wrong beat";
-  if rstage.data.last then
-    next_beat[t] := 0;
+  t := stage.tenant;
+  assert stage.data.tenant = t "beat delivered with another tenant's ID";
+  assert stage.id = stage.data.age "beat delivered with another read's ID";
+  assert stage.data.age = 0 "reads of a tenant delivered out of order";
+  assert stage.data.beat = expect_beat[t] "beats of a read delivered out of order";
+  assert stage.last = stage.data.last "tag released on the wrong beat";
+  if stage.data.last then
+    expect_beat[t] := 0;
   else
-    next_beat[t] := 1;
+    expect_beat[t] := 1;
   end;
-  completed := rstage.data.last;
+  completed := stage.data.last;
 end;
 
 procedure age_one(var age: age_t);
@@ -187,7 +321,7 @@ procedure renumber(t: tenant_t);
 begin
   reads[t] := reads[t] - 1;
   for g: tag_t do
-    if busy[g] then
+    if !isundefined(context[g].tenant) then
       if context[g].tenant = t then
         age_one(context[g].id);
       end;
@@ -200,111 +334,106 @@ begin
   end;
   for g: tag_t do
     for beat: beat_t do
-      if stored[g][beat].valid then
-        if stored[g][beat].data.tenant = t then
-          age_one(stored[g][beat].data.age);
+      if bank[g][beat].valid then
+        if bank[g][beat].data.tenant = t then
+          age_one(bank[g][beat].data.age);
         end;
       end;
     end;
   end;
-  for i: hold_t do
-    if i < hold_count then
-      if hold[i].data.tenant = t then
-        age_one(hold[i].data.age);
-      end;
+  if hold.valid then
+    if hold.data.tenant = t then
+      age_one(hold.data.age);
     end;
   end;
-  if rstage.valid then
-    if rstage.data.tenant = t then
-      age_one(rstage.data.age);
+  if stage.valid then
+    if stage.data.tenant = t then
+      age_one(stage.data.age);
     end;
-    if rstage.tenant = t then
-      if rstage.id = 0 then
+    if stage.tenant = t then
+      if stage.id = 0 then
         error "beat carries the ID of a completed read";
       end;
-      rstage.id := rstage.id - 1;
+      stage.id := stage.id - 1;
     end;
   end;
 end;
 
--- QUEUE HELPERS
-
-procedure remove_held(i: hold_t);
+procedure write_bank(tag: tag_t; beat: beat_t; data: data_t);
 begin
-  for j: hold_t do
-    if j >= i & j + 1 < hold_count then
-      hold[j] := hold[j + 1];
-    end;
-  end;
-  hold_count := hold_count - 1;
-  undefine hold[hold_count];
+  assert !bank[tag][beat].valid "stored beat overwritten";
+  bank[tag][beat].valid := true;
+  bank[tag][beat].data := data;
 end;
 
-procedure pop_free(var tag: tag_t);
+procedure clear_list_fields(var entry: list_t);
 begin
-  tag := free_tags[0];
-  for i: tag_t do
-    if i + 1 < free_count then
-      free_tags[i] := free_tags[i + 1];
-    end;
+  if !entry.head_valid then
+    undefine entry.head;
+    undefine entry.head_two;
+    undefine entry.head_arrived;
+    undefine entry.tail;
   end;
-  free_count := free_count - 1;
-  undefine free_tags[free_count];
-end;
-
-procedure push_free(tag: tag_t);
-begin
-  for i: tag_t do
-    if i < free_count then
-      assert free_tags[i] != tag "tag freed twice";
-    end;
+  if !entry.second_valid then
+    undefine entry.second;
+    undefine entry.second_two;
+    undefine entry.second_arrived;
   end;
-  free_tags[free_count] := tag;
-  free_count := free_count + 1;
+  if !entry.third_valid then
+    undefine entry.third;
+  end;
 end;
 
 -- RESET
 
--- At four tags a bank holds two beats, and filling the holding buffer takes
--- four beats of one bank, so the real map never fills it. The stress start
--- state puts every beat in bank 0 and issues for tenant 0 only, so that the
--- buffer fills and the barring rule is exercised.
+-- At four tags a bank holds two beats, so with the real map a write that
+-- loses its bank to a read never meets a second read of that bank, and the
+-- barring rule is never needed. The stress start state puts every beat in
+-- bank 0 and issues for tenant 0 only. There every read meets every write,
+-- and a read in the cycle after a conflict would meet the held write.
 ruleset stress: boolean do
 startstate "reset"
 begin
   one_bank := stress;
-  undefine free_tags;
+  undefine offer;
+  undefine issue;
   undefine context;
-  undefine head;
-  undefine tail;
-  undefine next_tag;
-  undefine long_read;
+  undefine two_of_tag;
+  undefine list;
+  undefine link;
   undefine rx;
-  undefine stored;
+  undefine bank;
   undefine hold;
-  undefine rstage;
+  undefine take;
+  undefine stage;
+  undefine release;
   for g: tag_t do
-    free_tags[g] := g;
-    busy[g] := false;
-    requested[g][0] := false;
-    requested[g][1] := false;
-  end;
-  free_count := TAGS;
-  for t: tenant_t do
-    listed[t] := false;
-    head_beat[t] := 0;
-    reads[t] := 0;
-    next_beat[t] := 0;
-  end;
-  rx.valid := false;
-  for g: tag_t do
+    free[g] := true;
     for beat: beat_t do
-      stored[g][beat].valid := false;
+      present[g][beat] := false;
+      requested[g][beat] := false;
+      bank[g][beat].valid := false;
     end;
   end;
-  hold_count := 0;
-  rstage.valid := false;
-  update_ready();
+  offer_valid := true;
+  offer := 0;
+  issue.valid := false;
+  for t: tenant_t do
+    list[t].head_valid := false;
+    list[t].second_valid := false;
+    list[t].third_valid := false;
+    list[t].taken := false;
+    next_beat[t] := 0;
+    reads[t] := 0;
+    expect_beat[t] := 0;
+  end;
+  rx.valid := false;
+  hold.valid := false;
+  take.valid := false;
+  stage.valid := false;
+  release.valid := false;
+  queued := 0;
+  last_winner := TENANTS - 1;
 end;
 end;
 
@@ -312,152 +441,282 @@ end;
 
 ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
         return_tag: 0..TAGS; return_beat: beat_t;
-        stall: boolean; pick: 0..TENANTS do
+        ready: boolean do
 
   rule "cycle"
-    (issue_tenant = TENANTS -> issue_beats = 1) &
-    (issue_tenant < TENANTS -> free_count > 0) &
-    (one_bank -> issue_tenant = 0 | issue_tenant = TENANTS) &
+    (queued = 0 -> ready) &
     (return_tag = TAGS -> return_beat = 0) &
+    (issue_tenant = TENANTS -> issue_beats = 1) &
+    (issue_tenant < TENANTS -> offer_valid) &
+    (one_bank & issue_tenant < TENANTS -> issue_tenant = 0) &
     (return_tag < TAGS -> requested[return_tag][return_beat]) &
-    (stall -> rstage.valid) &
-    pick_allowed(pick, stall)
+    (issue_beats = 2 -> !long_read_out())
   ==>
-  var released: boolean;
-  var released_tag: tag_t;
   var completed: boolean;
   var completed_tenant: tenant_t;
-  var tag: tag_t;
-  var beat: beat_t;
-  var slot: 0..HOLD;
+  var completed_tag: tag_t;
+  var released: release_t;
+  var picked: take_t;
+  var advance: array [tenant_t] of boolean;
+  var old: list_t;
+  var entry: list_t;
+  var appended: boolean;
+  var head_kept: boolean;
+  var second_kept: boolean;
+  var third_kept: boolean;
+  var more: boolean;
   var read_bank: 0..BANKS;
-  var write_bank: 0..BANKS;
-  var bypass: boolean;
+  var read_hold: boolean;
   var to_hold: boolean;
-  var retired: array [bank_t] of boolean;
-  var i: 0..HOLD;
+  var rx_bank: bank_t;
+  var pick: 0..TENANTS;
+  var candidate: 0..TAGS;
+  var popped: tag_t;
+  var tag: tag_t;
   begin
-    -- R stage to the R register
-    released := false;
+    released := release;
     completed := false;
-    if rstage.valid & !stall then
-      completed_tenant := rstage.data.tenant;
-      deliver(completed);
-      if rstage.data.beat = 0 then
-        released := true;
-        released_tag := rstage.tag;
-      end;
-      rstage.valid := false;
-      undefine rstage.tag;
-      undefine rstage.last;
-      undefine rstage.tenant;
-      undefine rstage.id;
-      undefine rstage.data;
-    end;
 
-    -- Next beat into R, with a context read for every beat
-    read_bank := BANKS;
-    bypass := false;
+    -- Pick into the take register
+    for t: tenant_t do
+      advance[t] := false;
+    end;
+    pick := pick_now();
     if pick < TENANTS then
-      tag := head[pick];
-      beat := head_beat[pick];
-      rstage.valid := true;
-      rstage.tag := tag;
-      rstage.last := beat = 1 | !long_read[tag];
-      rstage.tenant := context[tag].tenant;
-      rstage.id := context[tag].id;
-      slot := held_at(tag, beat);
-      if in_rx(tag, beat) then
-        bypass := true;
-        rstage.data := rx.data;
-      elsif slot < HOLD then
-        rstage.data := hold[slot].data;
-        remove_held(slot);
+      last_winner := pick;
+      picked.valid := true;
+      picked.pass := from_rx(pick);
+      picked.tag := view_tag(pick);
+      picked.beat := next_beat[pick];
+      picked.last := picked.beat = 1 | !view_two(pick);
+      if picked.last then
+        advance[pick] := true;
+        next_beat[pick] := 0;
       else
-        read_bank := bank_of(tag, beat);
-        assert stored[tag][beat].valid "read of an empty buffer slot";
-        rstage.data := stored[tag][beat].data;
-        stored[tag][beat].valid := false;
-        undefine stored[tag][beat].data;
+        next_beat[pick] := 1;
+      end;
+    else
+      undefine picked;
+      picked.valid := false;
+    end;
+
+    -- Order lists, from the flops of this cycle
+    for t: tenant_t do
+      old := list[t];
+      entry := old;
+      appended := issue.valid;
+      if appended then
+        appended := issue.tenant = t;
       end;
 
-      -- order list
-      if rstage.last then
-        if head[pick] = tail[pick] then
-          listed[pick] := false;
-          undefine head[pick];
-          undefine tail[pick];
-        else
-          head[pick] := next_tag[tag];
+      more := false;
+      if old.third_valid then
+        more := old.third != old.tail;
+      end;
+      if old.taken then
+        head_kept := old.second_valid;
+        second_kept := old.third_valid;
+        third_kept := more;
+      else
+        head_kept := old.head_valid;
+        second_kept := old.second_valid;
+        third_kept := old.third_valid;
+      end;
+
+      -- A tag appended behind a head is linked from the tail, even when that
+      -- head is the one being taken.
+      if appended & old.head_valid then
+        link[old.tail] := issue.tag;
+      end;
+
+      if appended & !head_kept then
+        entry.head := issue.tag;
+        entry.head_two := issue.two;
+        entry.head_arrived[0] := false;
+        entry.head_arrived[1] := false;
+      elsif old.taken then
+        if old.second_valid then
+          entry.head := old.second;
+          entry.head_two := old.second_two;
+          for beat: beat_t do
+            entry.head_arrived[beat] := old.second_arrived[beat] | arrives(old.second, beat);
+          end;
         end;
-        undefine next_tag[tag];
-        head_beat[pick] := 0;
-      else
-        head_beat[pick] := 1;
+      elsif old.head_valid then
+        for beat: beat_t do
+          entry.head_arrived[beat] := old.head_arrived[beat] | arrives(old.head, beat);
+        end;
       end;
+
+      if appended & head_kept & !second_kept then
+        entry.second := issue.tag;
+        entry.second_two := issue.two;
+        entry.second_arrived[0] := false;
+        entry.second_arrived[1] := false;
+      elsif old.taken then
+        if old.third_valid then
+          entry.second := old.third;
+          entry.second_two := two_of_tag[old.third];
+          for beat: beat_t do
+            entry.second_arrived[beat] := present[old.third][beat] | arrives(old.third, beat);
+          end;
+        end;
+      elsif old.second_valid then
+        for beat: beat_t do
+          entry.second_arrived[beat] := old.second_arrived[beat] | arrives(old.second, beat);
+        end;
+      end;
+
+      if appended & head_kept & second_kept & !third_kept then
+        entry.third := issue.tag;
+      elsif old.taken & more then
+        entry.third := link[old.third];
+      end;
+
+      if appended then
+        entry.tail := issue.tag;
+      end;
+      entry.head_valid := head_kept | appended;
+      entry.second_valid := second_kept | (appended & head_kept);
+      entry.third_valid := third_kept | (appended & head_kept & second_kept);
+      entry.taken := advance[t];
+      clear_list_fields(entry);
+      list[t] := entry;
     end;
 
-    -- RX beat to its bank or to the holding buffer
-    write_bank := BANKS;
-    to_hold := false;
-    if rx.valid & !bypass then
-      if bank_of(rx.tag, rx.beat) = read_bank then
-        to_hold := true;
-      else
-        write_bank := bank_of(rx.tag, rx.beat);
-        assert !stored[rx.tag][rx.beat].valid "stored beat overwritten";
-        stored[rx.tag][rx.beat].valid := true;
-        stored[rx.tag][rx.beat].data := rx.data;
+    -- R stage to the output queue
+    if queued > 0 & ready then
+      queued := queued - 1;
+    end;
+    if stage.valid then
+      completed_tenant := stage.data.tenant;
+      completed_tag := stage.tag;
+      deliver(completed);
+      if queued = QUEUE then
+        error "R output queue overflow";
       end;
+      queued := queued + 1;
+      release.valid := stage.data.beat = 0;
+      release.tag := stage.tag;
+    else
+      release.valid := false;
+    end;
+    if !release.valid then
+      undefine release.tag;
     end;
 
-    -- Held writes retire into idle banks, oldest first
-    for b: bank_t do
-      retired[b] := false;
-    end;
-    i := 0;
-    while i < hold_count do
-      tag := hold[i].tag;
-      beat := hold[i].beat;
-      if bank_of(tag, beat) != read_bank & bank_of(tag, beat) != write_bank &
-         !retired[bank_of(tag, beat)] then
-        retired[bank_of(tag, beat)] := true;
-        assert !stored[tag][beat].valid "stored beat overwritten";
-        stored[tag][beat].valid := true;
-        stored[tag][beat].data := hold[i].data;
-        remove_held(i);
+    -- Take register to the R stage: bank or holding-buffer read, context read
+    read_bank := BANKS;
+    read_hold := false;
+    if take.valid then
+      stage.valid := true;
+      stage.tag := take.tag;
+      stage.last := take.last;
+      stage.tenant := context[take.tag].tenant;
+      stage.id := context[take.tag].id;
+      if take.pass & hold.valid then
+        assert hold.tag = take.tag & hold.beat = take.beat "bypass beat is not the held one";
+        read_hold := true;
+        stage.data := hold.data;
       else
-        i := i + 1;
+        read_bank := bank_of(take.tag, take.beat);
+        assert bank[take.tag][take.beat].valid "read of a buffer entry that holds no beat";
+        stage.data := bank[take.tag][take.beat].data;
+        bank[take.tag][take.beat].valid := false;
+        undefine bank[take.tag][take.beat].data;
       end;
+    else
+      undefine stage;
+      stage.valid := false;
     end;
 
-    if to_hold then
-      if hold_count = HOLD then
+    -- The held write retires into its bank. A held beat that R takes in this
+    -- cycle is written too, and never read from the bank.
+    if hold.valid then
+      if bank_of(hold.tag, hold.beat) = read_bank then
         error "write-holding buffer overflow";
       end;
-      hold[hold_count].tag := rx.tag;
-      hold[hold_count].beat := rx.beat;
-      hold[hold_count].data := rx.data;
-      hold_count := hold_count + 1;
+      if read_hold then
+        assert !bank[hold.tag][hold.beat].valid "stored beat overwritten";
+      else
+        write_bank(hold.tag, hold.beat, hold.data);
+      end;
     end;
 
-    -- Scheduler issues a read
-    if issue_tenant < TENANTS then
-      pop_free(tag);
-      busy[tag] := true;
-      context[tag].tenant := issue_tenant;
-      context[tag].id := reads[issue_tenant];
-      long_read[tag] := issue_beats = 2;
-      requested[tag][0] := true;
-      requested[tag][1] := issue_beats = 2;
-      if listed[issue_tenant] then
-        next_tag[tail[issue_tenant]] := tag;
-      else
-        listed[issue_tenant] := true;
-        head[issue_tenant] := tag;
+    -- RX beat to its bank, or to the holding buffer when the bank is busy
+    to_hold := false;
+    if rx.valid then
+      rx_bank := bank_of(rx.tag, rx.beat);
+      to_hold := rx_bank = read_bank;
+      if hold.valid then
+        to_hold := to_hold | bank_of(hold.tag, hold.beat) = rx_bank;
       end;
-      tail[issue_tenant] := tag;
-      reads[issue_tenant] := reads[issue_tenant] + 1;
+      assert !present[rx.tag][rx.beat] "beat arrived twice";
+      present[rx.tag][rx.beat] := true;
+      if !to_hold then
+        write_bank(rx.tag, rx.beat, rx.data);
+      end;
+    end;
+    if to_hold then
+      hold := rx;
+    else
+      undefine hold;
+      hold.valid := false;
+    end;
+
+    take := picked;
+
+    -- Issue of the last pick: context write and a request to the remote die
+    if issue.valid then
+      tag := issue.tag;
+      context[tag].tenant := issue.tenant;
+      context[tag].id := reads[issue.tenant];
+      two_of_tag[tag] := issue.two;
+      requested[tag][0] := true;
+      requested[tag][1] := issue.two;
+      reads[issue.tenant] := reads[issue.tenant] + 1;
+    end;
+
+    -- Free map and the registered offer
+    if issue_tenant < TENANTS then
+      popped := offer;
+    end;
+    if !offer_valid | issue_tenant < TENANTS then
+      candidate := lowest_candidate();
+      if candidate < TAGS then
+        offer_valid := true;
+        offer := candidate;
+      elsif released.valid then
+        offer_valid := true;
+        offer := released.tag;
+      else
+        offer_valid := false;
+        undefine offer;
+      end;
+    end;
+    if issue.valid then
+      free[issue.tag] := false;
+    end;
+    if issue_tenant < TENANTS then
+      issue.valid := true;
+      issue.tag := popped;
+      issue.tenant := issue_tenant;
+      issue.two := issue_beats = 2;
+    else
+      undefine issue;
+      issue.valid := false;
+    end;
+
+    -- Release of a tag whose last beat left the R stage in the last cycle
+    if released.valid then
+      tag := released.tag;
+      assert !free[tag] "tag freed twice";
+      assert !bank[tag][0].valid & !bank[tag][1].valid "tag released with a beat still in the buffer";
+      free[tag] := true;
+      present[tag][0] := false;
+      present[tag][1] := false;
+      undefine two_of_tag[tag];
+      undefine link[tag];
     end;
 
     -- Remote die returns a beat into RX
@@ -468,27 +727,18 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       rx.data.tenant := context[return_tag].tenant;
       rx.data.age := context[return_tag].id;
       rx.data.beat := return_beat;
-      rx.data.last := return_beat = 1 | !long_read[return_tag];
+      rx.data.last := return_beat = 1 | !two_of_tag[return_tag];
       requested[return_tag][return_beat] := false;
     else
+      undefine rx;
       rx.valid := false;
-      undefine rx.tag;
-      undefine rx.beat;
-      undefine rx.data;
     end;
 
-    -- Tag released after its last beat left R
-    if released then
-      push_free(released_tag);
-      busy[released_tag] := false;
-      undefine context[released_tag];
-      undefine long_read[released_tag];
-    end;
     if completed then
+      undefine context[completed_tag];
       renumber(completed_tenant);
     end;
 
-    update_ready();
   end;
 
 end;
@@ -496,47 +746,75 @@ end;
 -- OWNERSHIP
 
 function tags_owned_once(): boolean;
-var count: array [tag_t] of 0..TAGS * 3;
-var free: array [tag_t] of boolean;
+var count: array [tag_t] of 0..TAGS * 4;
 var walk: tag_t;
 var ended: boolean;
 begin
   for g: tag_t do
     count[g] := 0;
-    free[g] := false;
+    if free[g] then
+      count[g] := count[g] + 1;
+    end;
   end;
-  for i: tag_t do
-    if i < free_count then
-      count[free_tags[i]] := count[free_tags[i]] + 1;
-      free[free_tags[i]] := true;
+  if issue.valid then
+    if !free[issue.tag] then
+      return false;
     end;
   end;
   for t: tenant_t do
-    if listed[t] then
-      walk := head[t];
-      ended := false;
-      for step: tag_t do
-        if !ended then
-          count[walk] := count[walk] + 1;
-          if walk = tail[t] then
-            ended := true;
-          else
-            walk := next_tag[walk];
+    if list[t].taken & !list[t].head_valid then
+      return false;
+    end;
+    if list[t].head_valid then
+      if !list[t].taken then
+        count[list[t].head] := count[list[t].head] + 1;
+      end;
+      if list[t].second_valid then
+        count[list[t].second] := count[list[t].second] + 1;
+      end;
+      if list[t].third_valid then
+        if !list[t].second_valid then
+          return false;
+        end;
+        walk := list[t].third;
+        count[walk] := count[walk] + 1;
+        ended := walk = list[t].tail;
+        for step: tag_t do
+          if !ended then
+            walk := link[walk];
+            count[walk] := count[walk] + 1;
+            ended := walk = list[t].tail;
           end;
         end;
-      end;
-      if !ended then
+        if !ended then
+          return false;
+        end;
+      elsif list[t].second_valid then
+        if list[t].tail != list[t].second then
+          return false;
+        end;
+      elsif list[t].tail != list[t].head then
         return false;
       end;
+    elsif list[t].second_valid | list[t].third_valid then
+      return false;
     end;
   end;
-  if rstage.valid then
-    if rstage.last then
-      count[rstage.tag] := count[rstage.tag] + 1;
+  if take.valid then
+    if take.last then
+      count[take.tag] := count[take.tag] + 1;
     end;
+  end;
+  if stage.valid then
+    if stage.last then
+      count[stage.tag] := count[stage.tag] + 1;
+    end;
+  end;
+  if release.valid then
+    count[release.tag] := count[release.tag] + 1;
   end;
   for g: tag_t do
-    if count[g] != 1 | busy[g] = free[g] then
+    if count[g] != 1 then
       return false;
     end;
   end;
@@ -550,31 +828,49 @@ invariant "a tag is free, on one list or draining"
 
 function beats_in_one_place(): boolean;
 var count: array [tag_t] of array [beat_t] of 0..5;
+var idle: boolean;
 begin
   for g: tag_t do
+    idle := free[g];
+    if issue.valid then
+      idle := idle & issue.tag != g;
+    end;
+    if idle & !isundefined(context[g].tenant) then
+      return false;
+    end;
     for beat: beat_t do
       count[g][beat] := 0;
       if requested[g][beat] then
-        count[g][beat] := count[g][beat] + 1;
-      end;
-      if stored[g][beat].valid then
-        count[g][beat] := count[g][beat] + 1;
-        if !busy[g] then
+        if present[g][beat] | idle then
           return false;
         end;
+        count[g][beat] := count[g][beat] + 1;
+      end;
+      if bank[g][beat].valid then
+        if !present[g][beat] | idle then
+          return false;
+        end;
+        count[g][beat] := count[g][beat] + 1;
+      end;
+      if present[g][beat] & idle then
+        return false;
       end;
     end;
   end;
   if rx.valid then
+    if present[rx.tag][rx.beat] then
+      return false;
+    end;
     count[rx.tag][rx.beat] := count[rx.tag][rx.beat] + 1;
   end;
-  for i: hold_t do
-    if i < hold_count then
-      count[hold[i].tag][hold[i].beat] := count[hold[i].tag][hold[i].beat] + 1;
+  if hold.valid then
+    if !present[hold.tag][hold.beat] then
+      return false;
     end;
+    count[hold.tag][hold.beat] := count[hold.tag][hold.beat] + 1;
   end;
-  if rstage.valid then
-    count[rstage.tag][rstage.data.beat] := count[rstage.tag][rstage.data.beat] + 1;
+  if stage.valid then
+    count[stage.tag][stage.data.beat] := count[stage.tag][stage.data.beat] + 1;
   end;
   for g: tag_t do
     for beat: beat_t do
@@ -589,16 +885,55 @@ end;
 invariant "a beat is in one place at most, and only for a busy tag"
   beats_in_one_place();
 
+-- The arrived flags of the list flops follow the present bits of the buffer.
+function arrived_flags_match(): boolean;
+begin
+  for t: tenant_t do
+    if list[t].head_valid & !list[t].taken then
+      for beat: beat_t do
+        if list[t].head_arrived[beat] != present[list[t].head][beat] then
+          return false;
+        end;
+      end;
+    end;
+    if list[t].second_valid then
+      for beat: beat_t do
+        if list[t].second_arrived[beat] != present[list[t].second][beat] then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "arrived flags of the order lists match the present bits"
+  arrived_flags_match();
+
 -- PROGRESS
 
 -- Issues, returns and retirements are bounded by the tags, so a read that can
 -- never be delivered leads to a state that only stutters. The verifier's
--- deadlock check therefore stands for "every read is delivered". A liveness
--- property saying the same costs three times the run time.
+-- deadlock check therefore stands for "every read is delivered".
 
-cover "holding buffer full"
-  hold_count = HOLD;
+cover "bypass beat served from the holding buffer"
+  take.valid & take.pass & hold.valid;
+
+cover "R held back by a barred bank"
+  exists t: tenant_t do
+    view_valid(t) & view_arrived(t, next_beat[t]) & barred(bank_of(view_tag(t), next_beat[t]))
+  end;
+
+cover "R output queue full"
+  queued = QUEUE;
+
+cover "order list of four reads"
+  exists t: tenant_t do
+    list[t].third_valid & list[t].third != list[t].tail
+  end;
 
 cover "beats of two reads interleave on R"
-  rstage.valid & !rstage.last &
-  (exists t: tenant_t do t != rstage.tenant & head_beat[t] = 1 end);
+  stage.valid & !stage.last & take.valid & take.tag != stage.tag;
+
+cover "tag released while no other tag is free"
+  release.valid & forall g: tag_t do !free[g] end;
