@@ -200,7 +200,7 @@ module qos_tags #(
 
   always @(posedge clk) begin
     for (tag_index = 0; tag_index < 128; tag_index = tag_index + 1) begin
-      if (iss_valid && iss_tag == tag_index) begin
+      if (iss_valid && iss_tag == tag_index[6:0]) begin
         kind_of_tag[2*tag_index +: 2] <= iss_kind;
         two_of_tag[tag_index]         <= iss_two;
       end
@@ -336,7 +336,7 @@ module qos_tags #(
 
   always @(posedge clk) begin
     for (link_index = 0; link_index < 128; link_index = link_index + 1) begin
-      if (append_linked && append_tail == link_index) begin
+      if (append_linked && append_tail == link_index[6:0]) begin
         link[7*link_index +: 7] <= iss_tag;
       end
     end
