@@ -168,3 +168,45 @@ Second review
      - The tag context is read for every beat that enters the R stage, and the specification
        states that beats of different tenants may interleave.
      - ``ooo`` (interleaved returns); Murphi model ``tagpipe.m``
+
+Review of the return side as built
+----------------------------------
+
+The return side was reworked for timing after the first two reviews: every beat now passes through
+its bank, the R-stage pick goes into a take register, the holding buffer has one entry, and a
+free map replaces the tag FIFO (see :doc:`partition`). The change was reviewed in the same way,
+and each case was confirmed on the RTL in a directed simulation of the return-side units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 64-byte read returns beat 1 before beat 0 while every tag is in use and a read waits for
+       a tag. Beat 0 is picked from RX, beat 1 from its bank a cycle later, and the release
+       follows the second beat, so the flit with the freed tag is at the TX pins 8 cycles after
+       the last beat (limit 7).
+     - medium
+     - Release the tag from the take register, with tenant and cost from flops, so reuse is 6
+       cycles in order and 7 in reverse order. Not yet made; listed in the pending list.
+     - ``latency`` with reverse-order 64-byte returns (to be added)
+   * - R2
+     - An unsupported request's probe outranks an RX beat whose bank is barred for one more cycle
+       by the holding buffer, so the beat reaches the R pins 7 cycles after RX (limit 6).
+     - medium
+     - Let the RX beat win over a probe, or keep ARLEN in the order-list flops so that no probe is
+       needed. Not yet made; listed in the pending list.
+     - directed return-latency case with an unsupported request (to be added)
+   * - R3
+     - With no spare cycle in the tag-reuse loop, one competing pick of another tenant makes reuse
+       8 cycles, and the interface note's tag-reuse row did not say "without contention", as the
+       requirement does.
+     - low
+     - The row counts cycles with no other beat competing for the R stage; the fix of R1 restores
+       the spare cycle.
+     - ``latency`` assertions

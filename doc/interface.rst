@@ -483,8 +483,8 @@ Ordering
        R channel never sees its data overwritten; a return for a tag that is not outstanding is
        dropped and counted
    * - one buffer bank
-     - a read of the bank wins, and the write waits in a two-entry holding buffer; no beat is lost
-       and R order is unchanged
+     - a read of the bank wins, and the write waits in a holding buffer; no beat is lost and R
+       order is unchanged
    * - one statistics entry
      - a configuration read and a flush update of the same entry may meet; the read returns the
        value before or after that update (order free)
