@@ -74,6 +74,12 @@ The two endpoints left are ``rout/unsup_probe[5]`` and ``rout/tenant[8].left[0]`
 0.1 ps. The worst hold endpoints at the fast corner are the queue regfile's ``wdata_in`` pins and
 scan inputs in ``rout``. Utilization after the tree and repair is 50% (15,140 um2).
 
+A later ``make part-report-tree`` ran the whole flow again on a newer RTL (52,271 logic cells) and
+met setup after the tree: worst slack +0.1 ps at the slow corner (``rx/tag_low[13]`` into the
+enable of ``retbuf/hold_gate``), hold +18.3 ps slow and +8.1 ps fast, 4,377 hold buffers, 50%
+utilization. The tightest endpoints there are clock gate enables fed straight from the ports
+``noc_r_ready`` (+5.7 ps) and ``ucie_rx_valid`` (+6.5 ps).
+
 Checks
 ------
 
