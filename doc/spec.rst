@@ -40,8 +40,10 @@ Every other request is answered with SLVERR in order with its tenant's other req
 without a link request. ARBURST = ``2'b11`` marks a configuration packet, which enters its
 partition like a read, so that its response keeps AXI ordering, and is executed by the top.
 
-``TENANTS`` sizes the partition. It is 16, and 12 to 24 are supported with the same throughput.
-The queue regfile holds ``128 / TENANTS`` entries per tenant.
+``TENANTS`` sizes the partition. It is 12, and 12 to 24 are supported with the same throughput.
+The first synthesis gave 50,200, 54,900 and 66,400 cells at 12, 16 and 24 tenants, so 12 is the
+count nearest the planned 23,000 cells (run 001). The queue regfile holds ``128 / TENANTS``
+entries per tenant, 10 at 12 tenants.
 
 Clocks
 ------
@@ -103,37 +105,38 @@ rules are in :doc:`interface`.
 Floorplan
 ---------
 
-All figures in this section are planning estimates until the first placement replaces them.
+Partition area. The plan assumed about 6,200 flops and 17,000 other cells, 3,600 um2 of cells and
+about 5,000 um2 after hold buffers, the tree and repair. The first synthesis was 2.5 times larger,
+and after the timing rounds the partition synthesizes to 52,800 logic cells with 8,100 flops. At
+placement the cells, taps and macros (4 x 1,556 + 2 x 281 = 6,786 um2) take about 14,500 um2, and
+the tree, hold buffers and repair bring this to about 16,000 um2 (run 009). At 53% utilization
+the core is 16,000 / 0.53 = 30,200 um2.
 
-Partition area. About 6,200 flops as ``SDFHx1`` (0.36 um2) and 17,000 other cells at 0.08 um2
-give 3,600 um2 of cells. Hold buffers on the 1,344 macro input pins, the clock tree and repair
-bring this to about 5,000 um2. The six macros take 4 x 1,556 + 2 x 281 = 6,786 um2. At 53%
-utilization the core is about (5,000 + 6,786) / 0.53 = 22,200 um2.
-
-Outline. The four partitions sit in module order along the south edge, separated by 12 um
-channels, under a top strip of about 80 um. The strip's north half holds the 42 um statistics
-macros with their halos, and its south half a ring band of about 27 um, which carries 513 wires at
-70% of the M4 and M6 tracks. The die is about 3.5:1, so with partitions of width w and height h,
-``4w + 3 x 12 + 10 = 3.5 (h + 90)`` and ``w h = 22,200``, which gives partitions of about
-177 x 125 um and a die of about 754 x 215 um (0.16 mm2).
+Outline. The four partitions sit in module order along the south edge, separated by plain
+channels of at most 12 um, under a top strip. The strip's north half holds the 42 um statistics
+macros with their halos, and its south half a ring band of 27 um, which carries 513 wires at 70%
+of the M4 and M6 tracks. With partitions of width w and height h, the outline rule
+``4w + 46 = 3.5 (h + 90)`` and ``w h = 30,200`` give a core of about 200 x 151 um. On the row and
+site grid the partition's core is 199.638 x 151.2 um and its die 203.958 x 155.52 um. The top's
+die follows from the partition's LEF: 860.544 x 246.24 um (0.212 mm2, aspect 3.495), with
+channels of 11.466 um (run 011).
 
 Partition floorplan, following the data flow:
 
-- Return path in the west two thirds. The four 64x256 banks stand as a 2 x 2 block with the west
-  column mirrored, so that all their pins face a central spine about 30 um wide. RX pins are on
+- Return path in the west. The four 64x256 banks stand as a 2 x 2 block flush with the west edge,
+  the west column mirrored, so that all their pins face a central spine of 30 um. RX pins are on
   the south edge under the spine and R pins on the north edge above it, so return data runs
   straight north.
 - Request path in the east third. AR pins are on the north edge, the two 128x64 regfiles stand
-  upright between the spine and the scheduler with their pins facing it, and TX pins are on the
-  south edge.
+  upright east of the banks with their pins facing them, and TX pins are on the south edge.
 - Register, broker, statistics, test and clock pins sit in the middle of the north edge. No pin
   faces a channel.
 
 Top strip, west to east: the NoC slice of module k above partition k, and the configuration
 decoder, broker, statistics and their two macros in the middle of the north half. The ring runs
-along the south half of the strip on M4 and M6, with its stage columns at one third and two thirds
-of the width, so each of the three segments is about 250 um. The input and output segments each
-have 909 - 320 - 33 = 556 ps and the middle one a full period.
+along the south half of the strip on M4 and M6, with its stage columns at about one third and two
+thirds of the width, so each of the three segments is under 300 um. The input and output
+segments each have 909 - 320 - 33 = 556 ps and the middle one a full period.
 
 Layers and power
 ----------------
