@@ -12,19 +12,59 @@ statistics store and two flop stages of the 512-bit broadcast ring. The design i
 
 ![placed partition](doc/images/qos_part_placed.png)
 
-The picture is `qos_part` after detailed placement (run 008): the four 64x256 banks as a 2 x 2
+The picture is `qos_part` after detailed placement (run 010): the four 64x256 banks as a 2 x 2
 block around the return spine in the west, the two 128x64 regfiles east of it, and the request
 path in the east third. The top after placement is in `doc/images/surat_qos_placed.png`.
 
 Status
 ------
 
-FIGURES_STATUS
+The bench figures come from the RTL of commit `aec6b89`; the physical figures come from the run
+records in `runs/`, each of which says which netlist it placed (run 010 placed that same
+partition RTL; run 011 placed an earlier top RTL). Nothing is signed off yet: no level
+has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
+`--early`).
+
+Closed:
+
+- specification, interface, partition design, review table and reference model (`doc/`);
+- two Murphi models, both passing in under two minutes (`make model`);
+- full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
+- the self-checking testbench, twelve runs passing on the RTL and on the reference model;
+- the partition placed and tree-built at the slow corner within the period (run 010);
+- the top placed with the partition four times (run 011); early sign-off of both levels in CI.
+
+Open (each stands in `signoff/pending`, or below):
+
+- top placed setup misses by 127 ps (run 011);
+- mutants: 23 of 30 caught at the partition level (bar 26); at the top no mutant is drawn yet,
+  because one run's stimulus depends on clock-process order in the flattened build;
+- tag reuse is 8 cycles and return latency 7 in two corner cases found by the review of the
+  return side (`doc/design_review.rst`, R1 and R2);
+- the top's early sign-off sees 812 endpoints fed by constant partition outputs;
+- routing, GDS, hand-off views, IR drop, scan-shift and BIST simulation on netlists, flat
+  timing, coverage: not run yet.
 
 Targets
 -------
 
-TARGET_TABLE
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload` |
+| tag reuse at the pins | at most 7 cycles | 7; 8 with a 64-byte read returned beat 1 first | bench `test=latency`; review R1 |
+| return latency at the pins | at most 6 cycles | 5; 7 behind an unsupported request's probe | bench `test=latency`; review R2 |
+| lclk, partition | 1.0 GHz at SS with OCV | placed -6.7 ps, after the tree -0.3 ps (estimated wires) | run 010 |
+| lclk, top | 1.0 GHz at SS with OCV | placed -127 ps (partition's placed views) | run 011 |
+| rclk | 1.1 GHz | ring output +35.8 ps placed | run 011 |
+| hold | FF, 8 ps uncertainty | +8.4 ps after the partition's tree | run 010 |
+| partition utilization | 53% | 47.9% placed, 50% after the tree | run 010 |
+| outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 011 |
+| channels | at most 12 um | 11.47 um | run 011 |
+| SLVT share | at most 25% | 0% | runs 010, 011 |
+| partition cells | 46,000 planned, 1.5 times allowed | 52,761 logic cells | run 010 |
+| top's own cells | 30,000 planned | 31,157 | run 011 |
+| static IR drop | 3% at 1.25 times peak | not run | |
+| DRC, LVS, routing | clean | not run | |
 
 Building
 --------
