@@ -117,3 +117,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
      - -
      - 133,479 (64%)
+   * - :doc:`012 <012-tenants-count>`
+     - ``qos_part``
+     - synthesis at 12, 16 and 24 tenants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 50,243 / 54,910 / 66,364 cells
