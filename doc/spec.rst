@@ -42,7 +42,7 @@ partition like a read, so that its response keeps AXI ordering, and is executed 
 
 ``TENANTS`` sizes the partition. It is 12, and 12 to 24 are supported with the same throughput.
 The first synthesis gave 50,200, 54,900 and 66,400 cells at 12, 16 and 24 tenants, so 12 is the
-count nearest the planned 23,000 cells (run 001). The queue regfile holds ``128 / TENANTS``
+count nearest the planned 23,000 cells (run 012). The queue regfile holds ``128 / TENANTS``
 entries per tenant, 10 at 12 tenants.
 
 Clocks
