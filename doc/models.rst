@@ -54,41 +54,43 @@ Of the tag pipeline's states, 2,663,992 belong to the real bank map and 414,238 
 start state described below. Run times vary with the load of the machine. Rumur reports a cover
 that is never hit as an error, so the covers also show that the cases they name were reached.
 
-Each model also has deliberately broken copies in ``tests/cases/murphi/``. The first line of a
-copy names its bug, and the second the error that the checker must report. ``check_broken.sh``
-runs every copy and passes only when each fails with its own error (54 s for all nine).
+Each model also has deliberately broken variants in ``tests/cases/murphi/``, kept as patches on
+the model so that they follow it as it changes. The first line of a patch names its bug, the
+second the error that the checker must report, and the third the model it applies to.
+``check_broken.sh`` applies each patch to a copy in ``build/model/broken`` and passes only when
+every copy fails with its own error.
 
 .. list-table::
    :header-rows: 1
 
-   * - copy
+   * - patch
      - bug
      - checker reports
-   * - ``share_old_seq.m``
+   * - ``share_old_seq.patch``
      - headroom freed on a report with the old sequence bit
      - invariant "bounds cover every partition"
-   * - ``share_second_grant.m``
+   * - ``share_second_grant.patch``
      - a new grant sent before the last one is echoed
      - invariant "bounds cover every partition"
-   * - ``share_no_reclaim.m``
+   * - ``share_no_reclaim.patch``
      - no share is ever taken back from a partition that is not hungry
      - liveness "a partition can take all spare share"
-   * - ``tagpipe_no_bar.m``
+   * - ``tagpipe_no_bar.patch``
      - R not barred from the bank that the RX beat enters as the holding-buffer entry
      - write-holding buffer overflow
-   * - ``tagpipe_no_entry_bar.m``
+   * - ``tagpipe_no_entry_bar.patch``
      - R not barred from the bank of the holding-buffer entry
      - write-holding buffer overflow
-   * - ``tagpipe_first_beat_context.m``
+   * - ``tagpipe_first_beat_context.patch``
      - tag context read on a read's first beat only, its ID held for the second
      - beat carries the ID of a completed read
-   * - ``tagpipe_early_release.m``
+   * - ``tagpipe_early_release.patch``
      - tag released when the first beat of its read leaves the R stage
      - invariant "a tag is free, on one list or draining"
-   * - ``tagpipe_no_hold.m``
+   * - ``tagpipe_no_hold.patch``
      - a write that loses its bank to a read is dropped
      - read of a buffer entry that holds no beat
-   * - ``tagpipe_stale_beat.m``
+   * - ``tagpipe_stale_beat.patch``
      - the beat number of a finished 64-byte read kept for the tenant's next read
      - deadlock
 
@@ -184,7 +186,7 @@ What had to be decided:
 
 Counterexamples:
 
-*Report from before a reclaim* (``share_old_seq.m``, the failing case of the design review's first
+*Report from before a reclaim* (``share_old_seq.patch``, the failing case of the design review's first
 finding). Units of 64 B, ``cap[t]`` = 4.
 
 1. P0 issues two reads and is at its share of 2.
@@ -197,7 +199,7 @@ The next visit would raise P0 to 3, and with P1 still at 2 the tenant could hold
 a cap of 4. The testbench covers this with the chip-wide cap check in ``test=caps``, which moves
 shares under load.
 
-*Report from before a raise* (``share_second_grant.m``). Found by a run of the model without the
+*Report from before a raise* (``share_second_grant.patch``). Found by a run of the model without the
 rule of one grant in flight, which ``sq_broker`` already has.
 
 1. P0 issues two reads, reports hungry (2 units, bit 0), and sends a second report with bit 0 that
@@ -215,7 +217,7 @@ lowered again within two report periods (``2 * TENANTS`` cycles) of the raise, w
 cap check on. The testbench has no such case yet. The Verification note, Not checked, lists the
 related case of a raise during a drain.
 
-*No reclaim* (``share_no_reclaim.m``). The liveness check fails for both partitions. An idle
+*No reclaim* (``share_no_reclaim.patch``). The liveness check fails for both partitions. An idle
 partition keeps its 2 units, so a hungry one never gets more than the cap less those 2 units. The first
 version of this property compared the share with the written cap instead of the settled one and
 held even without reclaim, because cap writes moved the shares. It now needs the rebalance to
@@ -365,7 +367,7 @@ Counterexamples:
 On the return side as built the model found none. The broken copies give these traces, each from
 the stress start state unless stated. Beats are written tag.beat.
 
-*RX beat not barred* (``tagpipe_no_bar.m``). Tenant 0 issues a 64-byte read on tag 0 and 32-byte
+*RX beat not barred* (``tagpipe_no_bar.patch``). Tenant 0 issues a 64-byte read on tag 0 and 32-byte
 reads on tags 1 to 3.
 
 .. list-table::
@@ -395,7 +397,7 @@ reads on tags 1 to 3.
 With the rule, bank 0 is barred in cycle 6, and 0.1 is picked once the entries for bank 0 have
 retired.
 
-*Entry not barred* (``tagpipe_no_entry_bar.m``). The same reads and returns. In cycle 6 the RX beat
+*Entry not barred* (``tagpipe_no_entry_bar.patch``). The same reads and returns. In cycle 6 the RX beat
 1.0 is held and bank 0 is barred. In cycle 7 the entry 1.0 retires, the RX beat 2.0 becomes the next
 entry because its bank holds the retiring one, and 0.1 is picked because only the current entry's
 bank would bar it. In cycle 8 the read of 0.1 meets 2.0, which must retire into bank 0.
@@ -403,23 +405,23 @@ bank would bar it. In cycle 8 the read of 0.1 meets 2.0, which must retire into 
 The holding-buffer case of ``test=ooo`` returns beats into the bank from which tenant 0 drains,
 which needs both parts of the rule, and ``qos_retbuf`` asserts that no bank read meets the entry.
 
-*Context read on the first beat only* (``tagpipe_first_beat_context.m``, real map). Tenant 0 issues
+*Context read on the first beat only* (``tagpipe_first_beat_context.patch``, real map). Tenant 0 issues
 a 64-byte read on tag 0 and tenant 1 a 32-byte read on tag 1. The beats return as 0.0, 1.0, 0.1 in
 successive cycles with R ready, and each is picked from RX. 0.1 reaches the R stage with the ID
 held from 1.0 after tenant 1's read has completed. Testbench case: in ``test=ooo``, a 64-byte read
 of one tenant and a 32-byte read of another returned as A0, B0, A1 in consecutive cycles with R
 ready, checking the RID of each beat.
 
-*Tag released early* (``tagpipe_early_release.m``). A 64-byte read on tag 0 releases its tag when
+*Tag released early* (``tagpipe_early_release.patch``). A 64-byte read on tag 0 releases its tag when
 beat 0 leaves the R stage, so the tag is free while beat 1 is still in the take register. The
 testbench has no directed case. ``test=latency`` comes closest, holding all tags and returning one
 read at a time, and its scoreboard would see an overwritten beat.
 
-*Write dropped* (``tagpipe_no_hold.m``). Tenant 0's 32-byte reads on tags 0 to 3 return in
+*Write dropped* (``tagpipe_no_hold.patch``). Tenant 0's 32-byte reads on tags 0 to 3 return in
 successive cycles. 1.0 arrives while 0.0 is read from bank 0 and is lost, but its present bit is
 set, so R later reads an empty entry. The bench's drain check in ``test=ooo`` catches a lost beat.
 
-*Beat number kept* (``tagpipe_stale_beat.m``). After tenant 0's 64-byte read on tag 0, the R stage
+*Beat number kept* (``tagpipe_stale_beat.patch``). After tenant 0's 64-byte read on tag 0, the R stage
 keeps beat number 1 for the tenant's next read, a 32-byte read that has no beat 1. It is never
 delivered, and once tenant 0 holds every tag the pipeline stands still. In the bench the tenant's
 reads stop, and the drain check fails.
