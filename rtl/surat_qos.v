@@ -382,6 +382,24 @@ module surat_qos (
   wire [3:0]   part_bist_done;
   wire [3:0]   part_bist_fail;
 
+  // CONSTANT PARTITION OUTPUTS
+  // The reserved flit bits, the top bits of the byte report and RRESP[0] are constants in
+  // the partition. Its timing view has no arc for a constant output, so they are driven
+  // here from constants and the partition pins are left open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [1023:0] part_tx_data;
+  wire [63:0]   part_rpt_bytes;
+  wire [7:0]    part_r_resp;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign ucie0_tx_data = {176'd0, part_tx_data[79:37], 16'd0, part_tx_data[20:16], 4'd0, part_tx_data[11:4], 4'h1};
+  assign ucie1_tx_data = {176'd0, part_tx_data[335:293], 16'd0, part_tx_data[276:272], 4'd0, part_tx_data[267:260], 4'h1};
+  assign ucie2_tx_data = {176'd0, part_tx_data[591:549], 16'd0, part_tx_data[532:528], 4'd0, part_tx_data[523:516], 4'h1};
+  assign ucie3_tx_data = {176'd0, part_tx_data[847:805], 16'd0, part_tx_data[788:784], 4'd0, part_tx_data[779:772], 4'h1};
+
+  assign brk_rpt_bytes = {2'd0, part_rpt_bytes[61:48], 2'd0, part_rpt_bytes[45:32], 2'd0, part_rpt_bytes[29:16], 2'd0, part_rpt_bytes[13:0]};
+  assign slice_r_resp  = {part_r_resp[7], 1'b0, part_r_resp[5], 1'b0, part_r_resp[3], 1'b0, part_r_resp[1], 1'b0};
+
   qos_part u_part0 (
     .lclk             (lclk),
     .lrst_n           (part_rst_n),
@@ -396,10 +414,10 @@ module surat_qos (
     .noc_r_ready      (slice_r_ready[0]),
     .noc_r_id         (slice_r_id[7:0]),
     .noc_r_data       (slice_r_data[255:0]),
-    .noc_r_resp       (slice_r_resp[1:0]),
+    .noc_r_resp       (part_r_resp[1:0]),
     .noc_r_last       (slice_r_last[0]),
     .ucie_tx_valid    (ucie0_tx_valid),
-    .ucie_tx_data     (ucie0_tx_data),
+    .ucie_tx_data     (part_tx_data[255:0]),
     .ucie_rx_valid    (ucie0_rx_valid),
     .ucie_rx_data     (ucie0_rx_data),
     .ucie_rx_tag      (ucie0_rx_tag),
@@ -429,7 +447,7 @@ module surat_qos (
     .brk_grant_seq    (brk_grant_seq[0]),
     .brk_rpt_valid    (brk_rpt_valid[0]),
     .brk_rpt_tenant   (brk_rpt_tenant[4:0]),
-    .brk_rpt_bytes    (brk_rpt_bytes[15:0]),
+    .brk_rpt_bytes    (part_rpt_bytes[15:0]),
     .brk_rpt_seq      (brk_rpt_seq[0]),
     .brk_rpt_hungry   (brk_rpt_hungry[0]),
     .stat_pull        (stat_pull[0]),
@@ -460,10 +478,10 @@ module surat_qos (
     .noc_r_ready      (slice_r_ready[1]),
     .noc_r_id         (slice_r_id[15:8]),
     .noc_r_data       (slice_r_data[511:256]),
-    .noc_r_resp       (slice_r_resp[3:2]),
+    .noc_r_resp       (part_r_resp[3:2]),
     .noc_r_last       (slice_r_last[1]),
     .ucie_tx_valid    (ucie1_tx_valid),
-    .ucie_tx_data     (ucie1_tx_data),
+    .ucie_tx_data     (part_tx_data[511:256]),
     .ucie_rx_valid    (ucie1_rx_valid),
     .ucie_rx_data     (ucie1_rx_data),
     .ucie_rx_tag      (ucie1_rx_tag),
@@ -493,7 +511,7 @@ module surat_qos (
     .brk_grant_seq    (brk_grant_seq[1]),
     .brk_rpt_valid    (brk_rpt_valid[1]),
     .brk_rpt_tenant   (brk_rpt_tenant[9:5]),
-    .brk_rpt_bytes    (brk_rpt_bytes[31:16]),
+    .brk_rpt_bytes    (part_rpt_bytes[31:16]),
     .brk_rpt_seq      (brk_rpt_seq[1]),
     .brk_rpt_hungry   (brk_rpt_hungry[1]),
     .stat_pull        (stat_pull[1]),
@@ -524,10 +542,10 @@ module surat_qos (
     .noc_r_ready      (slice_r_ready[2]),
     .noc_r_id         (slice_r_id[23:16]),
     .noc_r_data       (slice_r_data[767:512]),
-    .noc_r_resp       (slice_r_resp[5:4]),
+    .noc_r_resp       (part_r_resp[5:4]),
     .noc_r_last       (slice_r_last[2]),
     .ucie_tx_valid    (ucie2_tx_valid),
-    .ucie_tx_data     (ucie2_tx_data),
+    .ucie_tx_data     (part_tx_data[767:512]),
     .ucie_rx_valid    (ucie2_rx_valid),
     .ucie_rx_data     (ucie2_rx_data),
     .ucie_rx_tag      (ucie2_rx_tag),
@@ -557,7 +575,7 @@ module surat_qos (
     .brk_grant_seq    (brk_grant_seq[2]),
     .brk_rpt_valid    (brk_rpt_valid[2]),
     .brk_rpt_tenant   (brk_rpt_tenant[14:10]),
-    .brk_rpt_bytes    (brk_rpt_bytes[47:32]),
+    .brk_rpt_bytes    (part_rpt_bytes[47:32]),
     .brk_rpt_seq      (brk_rpt_seq[2]),
     .brk_rpt_hungry   (brk_rpt_hungry[2]),
     .stat_pull        (stat_pull[2]),
@@ -588,10 +606,10 @@ module surat_qos (
     .noc_r_ready      (slice_r_ready[3]),
     .noc_r_id         (slice_r_id[31:24]),
     .noc_r_data       (slice_r_data[1023:768]),
-    .noc_r_resp       (slice_r_resp[7:6]),
+    .noc_r_resp       (part_r_resp[7:6]),
     .noc_r_last       (slice_r_last[3]),
     .ucie_tx_valid    (ucie3_tx_valid),
-    .ucie_tx_data     (ucie3_tx_data),
+    .ucie_tx_data     (part_tx_data[1023:768]),
     .ucie_rx_valid    (ucie3_rx_valid),
     .ucie_rx_data     (ucie3_rx_data),
     .ucie_rx_tag      (ucie3_rx_tag),
@@ -621,7 +639,7 @@ module surat_qos (
     .brk_grant_seq    (brk_grant_seq[3]),
     .brk_rpt_valid    (brk_rpt_valid[3]),
     .brk_rpt_tenant   (brk_rpt_tenant[19:15]),
-    .brk_rpt_bytes    (brk_rpt_bytes[63:48]),
+    .brk_rpt_bytes    (part_rpt_bytes[63:48]),
     .brk_rpt_seq      (brk_rpt_seq[3]),
     .brk_rpt_hungry   (brk_rpt_hungry[3]),
     .stat_pull        (stat_pull[3]),
