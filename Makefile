@@ -45,5 +45,21 @@ model:
 	bash model/murphi/run.sh
 	bash model/murphi/check_broken.sh
 
+# SIGN-OFF
+# Both levels to GDS with their sign-off runs, then our own checks on the final databases. The
+# steps are kept going past a failure (make -k), so that one run lists every miss, and make
+# still fails if any step failed.
+SIM_CHECKS  := check-scan check-bist check-reset-x check-throughput
+PHYS_CHECKS := check-flat-timing check-slvt check-ir-sum check-outline
+
+.PHONY: check-sim check-phys
+check-sim: $(SIM_CHECKS)
+check-phys: $(PHYS_CHECKS)
+
+signoff:
+	$(MAKE) -k part-signoff top-signoff check-sim check-phys
+
 -include flow/flow.mk
 -include flow/surat_qos.mk
+-include scripts/sim.mk
+-include scripts/phys.mk

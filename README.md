@@ -37,11 +37,9 @@ Closed:
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- mutants: 23 of 30 caught at the partition level (bar 26); at the top no mutant is drawn yet,
-  because one run's stimulus depends on clock-process order in the flattened build;
+- mutants: 23 of 30 caught at the partition level and 20 of 30 at the top (bar 26);
 - tag reuse is 8 cycles and return latency 7 in two corner cases found by the review of the
   return side (`doc/design_review.rst`, R1 and R2);
-- the top's early sign-off sees 812 endpoints fed by constant partition outputs;
 - routing, GDS, hand-off views, IR drop, scan-shift and BIST simulation on netlists, flat
   timing, coverage: not run yet.
 
@@ -82,8 +80,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make part-cts`, `make top-place` | the partition through the clock tree, the top through placement |
 | `make signoff` | every level from RTL to GDS, then sign-off (not yet complete) |
 
-`make ci` took 30 minutes on 15 cores from a clean checkout (about 5 minutes of partition mutants, 11 of top mutants, 17 for the partition flow with its checks, and the top's views, synthesis and early sign-off). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`
-and `tb/pending`.
+`make ci` took 30 minutes on 15 cores from a clean checkout (about 5 minutes of partition mutants, 11 of top mutants, 17 for the partition flow with its checks, and the top's views, synthesis and early sign-off). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
