@@ -39,6 +39,13 @@ Both resets are low from time zero for 20 cycles. Outputs are judged only after 
 acted, because gate-level runs start from random states. The bench writes no files, uses no DPI
 and does not reach inside ``dut``.
 
+Random stimulus comes from two generators of the bench's own (xorshift64*), one for everything on
+``lclk`` and one for the ring agent on ``rclk``, both seeded from ``+seed=N`` (1 by default). The
+two clocks rise together now and then, and a simulator may run the processes of the two domains
+in either order there. With a shared ``$urandom`` stream that order changed the lclk stimulus,
+so an RTL build and a netlist build of the same run saw different traffic. With one stream per
+domain they see the same. ``$urandom`` is not used, so a reseed of it changes nothing either.
+
 Models
 ------
 
@@ -46,8 +53,10 @@ NoC master
   One per module. It keeps a queue of requests and holds the head on AR until it is taken. A
   generator refills the queue from per-run settings: the sources to use (in turn or at random),
   the share of 64-byte reads, statistics and status polls, unsupported requests, reads that the
-  remote die answers with ``rx_err``, and slow reads. ``noc{k}_r_ready`` is high with a set
-  probability.
+  remote die answers with ``rx_err``, and slow reads. Unsupported requests can be given random
+  lengths of up to a set ARLEN. ``noc{k}_r_ready`` is high with a set probability. Some phases
+  feed the master from the run instead, one read at a time for the tenant with the fewest reads
+  waiting.
 
 Remote die
   One per module, reset with ``lrst_n``. It grants 64 initial link credits, one a cycle and only
@@ -56,7 +65,9 @@ Remote die
   outstanding at the die. Returns follow one of three modes: in order after a fixed latency, after
   a random latency per beat (the two beats of a 64-byte read then come in either order and
   interleave with other reads' beats), or held until the run releases them by tag. Beats and
-  credits are sent only while ``ucie{k}_rx_ready`` is high. The data of a beat is a function of
+  credits are sent only while ``ucie{k}_rx_ready`` is high. A run can hold the returned credits
+  back, so that the partition spends the credits it has and then picks nothing, and can grant
+  credits only every other cycle. The data of a beat is a function of
   module, address and beat number, so nothing is stored. Address bits [47:40] of a read mark beats
   to return with ``rx_err`` (``0xE``), slow reads (``0xD``) and reads held by the run (``0xDF``).
 
@@ -66,7 +77,9 @@ Scoreboard
   map write is answered OKAY). Each R beat must be the next beat of the head of its tenant's list:
   RID, beat number, RLAST, RRESP and data. Each flit must carry the oldest read of its tenant that
   has no flit yet, with that read's address and length. The scoreboard also counts flits and read
-  beats per tenant for the statistics.
+  beats per tenant for the statistics, and SLVERR beats of unsupported requests against their
+  lengths. It holds the pick-order model and the release watch described under Scheduling
+  checks.
 
 Chip checker
   Counts bytes and tags outstanding per module and tenant as seen at the pins, from a read's flit
@@ -149,7 +162,7 @@ Runs
      - traffic
      - checks beyond the assertions
    * - ``test=workload``
-     - all 16 tenants on all four modules, 32-byte reads, one AR per cycle per module, returns in
+     - all 12 tenants on all four modules, 32-byte reads, one AR per cycle per module, returns in
        order 40 cycles after the flit, R always ready, ring toggling every cycle
      - ``FIGURE read_gbps``. Return latency of at most 6 cycles for every beat that has no
        competitor for R (below)
@@ -162,33 +175,47 @@ Runs
    * - ``test=order``
      - six sources on three tenants with few IDs, random latencies, unsupported requests and
        polls mixed in. Then tenants 2 and 9 with ``quantum`` 64, first with 32-byte reads for
-       400 cycles and then with 64-byte reads for 120 cycles
-     - same-ID and same-tenant order. In the last two phases a flit must leave in every cycle in
-       which a read accepted at least 6 cycles earlier waits with tags and credits free
+       400 cycles and then with 64-byte reads for 120 cycles. Then all tenants with unequal
+       quanta for 2,400 cycles, and two passes of tenants held by a tag cap of 1
+     - same-ID and same-tenant order. In the two-tenant phases a flit must leave in every cycle
+       in which a read accepted at least 6 cycles earlier waits with tags and credits free. Pick
+       order and service shares under unequal quanta, and the release of held tenants (Scheduling
+       checks)
    * - ``test=config``
      - register accesses at idle, then polls of statistics and status mixed with reads on all
        modules, including a burst of 12 back-to-back polls per module
      - reset values, read-back of writes and SLVERR for every refused case of the register map
-       (unlisted addresses, writes to read-only registers, tenant numbers of 16 or more, values
+       (unlisted addresses, writes to read-only registers, tenant numbers of 12 or more, values
        out of range, and bits above a field: ``cap`` of ``0x1_0000`` and ``0x1_0100``, ``map``
        of 32, ``tag_cap`` of ``0x100`` and ``0x101``, ``quantum`` of ``0x1000`` and
        ``0x1040``). ``quantum`` of 32 and 63 refused, 64 and 4,095 taken. Status of an idle
        partition read from another module, and from its own module with the reading packet's tag
        and configuration credit in use. Four packets queued behind a slow read of their own
        tenant (two wait in slots, two for a credit). After the flush lag, ``stat[p][t][0]`` and
-       ``[1]`` equal the bench's counts
+       ``[1]`` equal the bench's counts. Through every module, every data bit of a write: ``cap``
+       of 256 plus one of bits 16 to 31, ``quantum`` of 64 plus one of bits 12 to 31 and
+       ``tag_cap`` of 1 plus one of bits 7 to 31 are refused, and ``cap`` values ``0xffff``,
+       ``0xaaaa``, ``0x5555`` and ``0x100`` and ``quantum`` values ``0xfff``, ``0xaaa``, ``0x555``
+       and ``0x40`` read back. Statistics 2 and 3 in directed cases (Scheduling checks)
    * - ``test=caps``
      - tenants 0 to 3 on module 0, tenants 4 to 11 on modules 1 to 3, latencies of 60 to 140
        cycles. Caps lowered and raised under load, a tag cap of 3, quanta of 96 and 200.
        ``cap[4]`` lowered to 256 while module 3 holds up to six 64-byte reads of tenant 4 that
        the die keeps back, so modules 1 and 2 pick within their lowered shares during the drain
      - ``share[0]`` of partition 0 above the lowered bound after ``cap[0]`` = 1024 and again
-       after ``cap[0]`` = 512, with tenant 0 on module 0 alone. It is read 1,432 cycles after
-       the write's response (32 to bind, 400 for the drain, 1,000 for the broker)
+       after ``cap[0]`` = 512, with tenant 0 on module 0 alone. Once the chip checker has seen
+       the drain end, module 0 stops its random traffic and tenant 0 gets two held reads more
+       than the lowered share takes, so that the partition stays held by its share, and the
+       share is read 1,006 cycles later (6 for the return latency, 1,000 for the broker). Then
+       share levels, donors and lone partitions for every tenant of every module (Scheduling
+       checks)
    * - ``test=small_caps``
-     - tenants 0 to 7 on all modules. Caps of 0, 64 and 255 (refused), 256 (taken), tag caps of
-       0 (refused) and 1, then raised again
-     - tenants 1 and 2 send at least 50 flits in the 600 cycles after their caps are raised
+     - tenants 0 to 11 on all modules. Caps of 0, 64 and 255 (refused), 256 (taken), tag caps of
+       0 (refused) and 1, then held reads of tenants 1 and 2, and the caps raised again. Then 36
+       rounds of one tenant per module held by a share of 64 or 96 bytes or a tag cap of 1 to 3
+     - held reads settle at 2 of tenant 1 on every module and 1 of tenant 2 where its tag cap is
+       1. After the raise, tenant 2 and then tenant 1 must recover within the bounds derived
+       under Scheduling checks, and the release watch holds in the rounds that follow
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
        first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
@@ -203,9 +230,14 @@ Runs
      - reads keep being answered during the rclk reset
    * - ``test=errors``
      - the eight kinds of unsupported request (ARLEN 2 and 255 among them) between reads of the
-       same ID, reads returned with ``rx_err``, then three dropped returns per module
-     - no flit for an unsupported request. ``drops`` reads 0 before and 3 after a return for a
-       tag that is not outstanding, beat 1 of a 32-byte read and a second copy of a beat
+       same ID, reads returned with ``rx_err``. Unsupported requests with ARLEN 3 to 17, 31 to
+       33, 63 to 65, 127 to 129, 200, 254 and 255 on two tenants between other traffic, then
+       3,000 cycles in which 30% of the requests from every source are unsupported with ARLEN
+       of 1 to 40 and R is ready half of the time. Then three dropped returns per module
+     - no flit for an unsupported request. The SLVERR beats counted at R equal the sum of ARLEN
+       + 1 over the accepted unsupported requests. ``drops`` reads 0 before and 3 after a
+       return for a tag that is not outstanding, beat 1 of a 32-byte read and a second copy of
+       a beat
    * - ``test=bist``
      - ``bist_start`` after reset with the design idle and an AR waiting, an lclk reset, traffic
        with ``bist_start`` raised again, then ``bist_start`` in test mode
@@ -217,13 +249,113 @@ Runs
        wait behind the held reads of tenant 5 with both configuration credits
      - ``map[5]`` written while source 5 has reads outstanding: SLVERR and the map unchanged.
        Written while source 5 is idle: OKAY, and later reads of source 5 go to tenant 9. A
-       source writing its own map entry: SLVERR
+       source writing its own map entry: SLVERR. Then every source of every partition, three
+       at a time, with 33 reads outstanding: SLVERR and the map unchanged, and once idle again
+       a write is taken and written back. One source per partition with 70 reads outstanding,
+       and one with 127 outstanding and 9 queued behind a tag cap of 127, the same way
    * - ``test=latency``
      - 32-byte and 64-byte reads until the die holds all 128 tags, then one read returned at a
-       time, then in-order returns at a varying rate
+       time, then in-order returns at a varying rate. Then two directed cases per module:
+       ``reversed_returns`` (a 64-byte read at the head of its tenant gets beat 1 one cycle
+       before beat 0, with every tag in use) and ``probe_meets_beat`` (an unsupported request's
+       probe meets another tenant's beat into the bank just read, the AR moved over offsets 0
+       to 9)
      - every returned read frees the only tag, and the next flit must carry it within 7 cycles
        of the last beat at ``ucie{k}_rx``. Return latency of at most 6 cycles for every beat that
-       has no competitor for R
+       has no competitor for R. In ``reversed_returns`` at least two reuses per module are
+       measured against 7 cycles, and in ``probe_meets_beat`` at least 8 of 10 cases against 6
+
+Scheduling checks
+-----------------
+
+These checks follow the scheduling rules of the interface note to the cycle, so each needs the
+stimulus that makes the rule's outcome known. Bounds use the numbers of the interface and
+partition notes: a read is picked at the earliest 4 cycles after its AR and its flit follows 2
+cycles after the pick (``ACCEPT_TO_FLIT`` = 6, ``PICK_TO_FLIT`` = 2).
+
+Pick order (``test=order``)
+  Every module gets its own set of quanta from 64 to 1,000 bytes (80 among them, so that deficits
+  carry remainders). The die holds its credit returns until the partition has spent its credits
+  on one tenant's reads, so that every queue is empty and every deficit is zero, and the last
+  pick is known. Each tenant then gets eight reads, the credits flow one every other cycle, and
+  a feeder keeps every queue eight or nine reads deep. The scoreboard predicts every pick:
+  round-robin from the tenant after the last one picked among those whose head fits the deficit,
+  and when none fits, one quantum for every backlogged tenant (capped at the quantum plus 64) in
+  the same cycle. About 1,200 picks per module are predicted. A head counts as seen by the
+  scheduler 10 cycles before its flit, and a head any younger stops the check as a lost backlog.
+
+Service shares (``test=order``)
+  Over the same picks every tenant started with no deficit and stayed backlogged, so with R
+  refills its bytes B lie between R x quantum - quantum - 64 and R x quantum, since a deficit is
+  never negative and never above the quantum plus 64. Some whole R must fit every tenant of the
+  module. This check stands apart from the pick order, which follows the design after a wrong
+  pick so that the shares are measured over the whole window.
+
+Held tenant released (``test=order``)
+  On every module all tenants but one (the runner) get a tag cap of 1, one held read and five
+  reads behind it. Each picks its held read with a deficit of 64 from a refill, which leaves 32
+  or less. Their quanta are then raised to 2,048, the runner sends 40 reads and refills go by, the
+  credits are spent and the held reads returned, and the runner gets four reads with no deficit.
+  When the credits flow again, a held tenant can send at most one read before the next refill,
+  which gives the runner its quantum, and one more before the round-robin reaches the runner.
+  More than two reads of any tenant before the runner's first flit means that the tenant saved
+  deficit while it was held. Two passes change the runner, so every tenant is held on every
+  module.
+
+Statistics 2 and 3 (``test=config``)
+  Counters 2 and 3 are read before and after two directed cases, each time after a quiet flush
+  lag of ``32 * TENANTS`` cycles, so the differences are exact counts. In the first case the
+  credits are spent and one read of every tenant waits for a credit for 200 cycles. The head is
+  seen at most 6 cycles after its AR and a credit at ``ucie{k}_rx_credit`` is usable 2 cycles
+  later, so counter 3 must grow by the cycles from the AR to the first returned credit, less 8
+  and plus 4. In the second case even tenants hold one held read under a tag cap of 1 and odd
+  tenants one 64-byte held read under a share of 64 (``cap`` of 256), each with a second read
+  waiting. Counter 2 must grow by the cycles from the second read's AR to the held read's last
+  beat at ``ucie{k}_rx``, within 8 either way, since the release follows the beat by at most
+  the return latency.
+
+Share levels (``test=caps``)
+  At caps of 4 x 256 down to 4 x 64 bytes every tenant but one gets nine held reads of 32 or 64
+  bytes on every module while the credits are spent. Once the picks have settled, each tenant must
+  hold exactly the longest run of its reads from the head whose bytes fit the share that its
+  partition reports. The share is read before the picks, after them and after the count. The
+  broker may move share while the reads are picked, and may then leave a partition with less
+  share than it has outstanding, so a tenant whose share moved is judged only on its next read
+  not fitting the last share. At 64 bytes no share can move, and at 96 no partition holds the
+  128 bytes of spare share for which the liveness rule asks the broker to move share. At these
+  two levels, on every module whose shares stayed put, every pick must also follow the
+  pick-order model within the reported shares and quanta, with a flit in every cycle while some
+  head fits. At least eight modules must be judged this way.
+
+Release watch (``test=small_caps``)
+  One tenant per module, each on its own module, with a share of 64 (``cap`` of 256, which
+  cannot move) or of at least 96 (``cap`` of 384 with no other partition using the tenant), or a
+  tag cap of 1 to 3. Returns come in order after 12 cycles and R is always ready. The interface
+  releases a read's charge and its tag when its last beat leaves the return buffer, and a read
+  waiting only for a tag has its flit within 7 cycles of that beat at ``ucie{k}_rx``. A read
+  waiting only for the charge or the tag cap must have it just as soon, so a flit is due in every
+  cycle in which the flits before it, less the reads whose last beat arrived at least 7 cycles
+  earlier, leave room under the share or tag cap for a head at least 6 cycles old. This also
+  asks for back-to-back picks while the tenant fits. With a share of 64 the tenant's bytes at the
+  pins never pass 64.
+
+Donors and lone partitions (``test=caps``)
+  In each of four passes every tenant has one donor partition holding 320 to 512 bytes of held
+  64-byte reads (a different amount for each tenant) when its cap drops to 1024, while the other
+  three ask for more than their new share of 256. Until the donor has drained, the chip checker
+  allows no other partition past 256 bytes. Once it has drained, its 256 bytes of spare share must
+  reach at least one receiver within 1,000 cycles. In four more passes every tenant asks for more
+  than 256 bytes on one partition alone, and that partition must get more share within 1,000
+  cycles, since each of the others has 256 bytes to spare.
+
+Small caps recovered (``test=small_caps``)
+  Tenant 2's tag cap of 1 is in force when the top executes the raising write, before its
+  response, and its five other held reads can then be picked one per cycle, so all six must be at
+  the die within 2 + 6 + 4 cycles of the response. Tenant 1's raised cap is in force 32 cycles
+  after the write, and a partition held by its share while the cap has room gets more share
+  within 1,000 cycles, so every module must hold a third read by 32 + 1,000 + 2 + 4 cycles after
+  the response. Neither bound depends on the random traffic before it, and a design that keeps
+  either cap low never meets it.
 
 Return latency
 --------------
@@ -247,76 +379,104 @@ At one beat per cycle on each module the figure is 128, against a goal of at lea
 Results
 -------
 
-Both designs were built with Verilator 5.046 and every run was repeated on seeds 1 to 16
-(``+seed=N``). Times are for the default seed on the RTL. The twelve runs take 2.8 s together on
-the RTL and 0.6 s on the model.
+Both designs were built with Verilator 5.046. The stimulus was swept over seeds
+(``+seed=N +verilator+seed+N``) on the partition's bench build: ``test=caps`` and
+``test=small_caps`` on seeds 2 to 101 and ``test=map`` on seeds 2 to 21, and all twelve runs of the
+top's build on seeds 2 to 11. No run failed in the sweep. The failures seen on earlier seed sweeps
+came from the bench: the two clock domains shared one random stream, held reads were not let go
+during drains, one donor check was wrong, and a share-move check assumed a drain ends within 400
+cycles. The times below were taken before the two directed cases of ``test=latency`` were added.
+The RTL column is a plain build, and the sign-off column the build that the mutant check makes
+(``-O1``, random initial values, every mutant present and switched off).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - reference model
-     - RTL
-     - time (s)
+     - cycles
+     - model (s)
+     - RTL (s)
+     - sign-off build (s)
    * - ``test=workload``
-     - pass, ``read_gbps`` 128.00
-     - pass, ``read_gbps`` 128.00
-     - 0.16
+     - 2,452
+     - 0.05
+     - 0.17
+     - 0.25
    * - ``test=ooo``
-     - pass
-     - pass
-     - 0.28
-   * - ``test=order``
-     - pass
-     - pass
-     - 0.17
-   * - ``test=config``
-     - pass
-     - pass
+     - 2,716
+     - 0.06
      - 0.22
+     - 0.29
+   * - ``test=order``
+     - 6,998
+     - 0.11
+     - 0.48
+     - 0.75
+   * - ``test=config``
+     - 6,938
+     - 0.07
+     - 0.38
+     - 0.64
    * - ``test=caps``
-     - pass
-     - pass
-     - 0.40
+     - 16,405
+     - 0.23
+     - 1.02
+     - 1.77
    * - ``test=small_caps``
-     - pass
-     - pass
-     - 0.17
+     - 14,013
+     - 0.11
+     - 0.78
+     - 1.27
    * - ``test=lclk_reset``
-     - pass
-     - pass
+     - 3,261
+     - 0.04
      - 0.24
+     - 0.33
    * - ``test=rclk_reset``
-     - pass
-     - pass
-     - 0.17
-   * - ``test=errors``
-     - pass
-     - pass
-     - 0.17
-   * - ``test=bist``
-     - pass
-     - pass
-     - 0.54
-   * - ``test=map``
-     - pass
-     - pass
+     - 1,678
+     - 0.04
      - 0.13
-   * - ``test=latency``
-     - pass
-     - pass
+     - 0.18
+   * - ``test=errors``
+     - 9,804
      - 0.14
+     - 0.68
+     - 0.96
+   * - ``test=bist``
+     - 7,323
+     - 0.08
+     - 0.43
+     - 0.63
+   * - ``test=map``
+     - 11,733
+     - 0.14
+     - 0.87
+     - 1.16
+   * - ``test=latency``
+     - 1,378
+     - 0.03
+     - 0.09
+     - 0.13
+   * - all twelve
+     -
+     - 1.1
+     - 5.5
+     - 8.3
 
-On the RTL the worst return latency was 4 cycles and the worst tag reuse 6 cycles. Nothing is
-listed in ``tb/pending``. The register checks of ``test=config`` failed on an earlier state of the
-RTL, which took ``quantum`` values of 32 and 63.
+On the RTL ``read_gbps`` is 128.00 (``signoff run --only lock,design,bench`` at both levels). The
+two directed cases of ``test=latency`` fail on the current RTL, as the design review's findings R1
+and R2 predict: tag 25 of module 0 is reused 8 cycles after its last beat at ``ucie0_rx``
+(limit 7), and a beat that meets a probe reaches ``noc1_r_*`` after 7 cycles (limit 6). Both stand
+in ``signoff/pending`` until the RTL fix lands.
 
-We also ran the RTL from random flop and memory contents, as the gate-level runs start
-(``--x-assign unique --x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1 to 20, and all
-ones on bench seeds 1 to 3). On 19 of the 20 seeds an RTL assertion in ``qos_tags`` fails at 1 ns,
-before the reset has acted, and stops every run. Built without assertions (``--no-assert``), every
-run passes on those seeds. Every run passes on the remaining seed and from all ones. The
-testbench notes give the assertions that fired.
+Mutant check
+------------
+
+With ``test=latency`` failing on the unmutated design, the mutant check stops before it draws
+(``signoff run --only mutants``: "with no mutant on, run test=latency ... does not pass"), so no
+score is measured with this bench. The last scores, with the bench before the two directed cases,
+are 23 of 30 at the partition and 20 of 30 at the top, against a bar of 26 (the survivors are
+listed in ``signoff/pending``).
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
@@ -367,8 +527,8 @@ Apart from the ring and the return latency, the checks behind them are unchanged
      - BIST
 
 Each new or changed check was then seen to fail on one fault, made either in a copy of
-the reference model or in a wrapper around its ports. Every other run passed on each of these
-designs unless named here.
+the reference model, in a wrapper around its ports, or by the mutant check. Every other run passed
+on each of the earlier designs unless named here.
 
 .. list-table::
    :header-rows: 1
@@ -415,15 +575,71 @@ designs unless named here.
    * - ring one ``rclk`` stage late (wrapper)
      - every run
      - ring word that must pass, ring data
+   * - a raised cap adds no share and the broker never moves share (model)
+     - small_caps, caps
+     - tenant 1 holds 2 reads 1,039 cycles after the raise; ``share[0]`` of partition 0
+   * - a raised tag cap ignored (model)
+     - small_caps, order, config
+     - tenant 2 holds 1 read 13 cycles after the raise; held tenant released; read-back
+   * - the broker moves share only for tenants 0 to 7 (model)
+     - caps
+     - no receiver gets the donor's share; a lone partition is held for 1,007 cycles
+   * - the donor gives share it still has outstanding, also while a cap drains (model)
+     - caps
+     - chip-wide cap; share levels
+   * - tenant 5 gets two quanta per refill (model)
+     - order
+     - pick order; service shares (no common number of rounds)
+   * - a share fit tested with ``<`` for tenant 6 (model)
+     - caps
+     - share levels
+   * - counter 3 never counts tenant 4, counter 2 ignores the share (two models)
+     - config
+     - statistics 2 and 3 (grew by 0)
+   * - per-source request count wraps at 32, or at 128 (two models)
+     - map
+     - map write of an idle source refused
+   * - unsupported requests of ARLEN 100 or more end a beat early (model)
+     - errors
+     - RLAST; SLVERR beat count
+   * - write data bit 19 lost in packets from module 2 (model)
+     - config
+     - write data bits
+   * - spent deficit bit 12 inverted, module 2 tenant 7 (mutant)
+     - order
+     - pick order
+   * - round-robin wrap lost in module 0 (mutant)
+     - order
+     - pick order
+   * - a held tenant topped up in refills, module 2 tenant 6 (mutant)
+     - order
+     - held tenant released (5 reads before the runner)
+   * - two share compares of the scheduler, module 1 tenant 4 and module 3 tenant 6 (mutants)
+     - small_caps
+     - release watch
+   * - counter 3 of module 1 tenant 11 held at 0, and its increment of module 2 tenant 1 at 0
+       (mutants)
+     - config
+     - statistics 2 and 3
+   * - bit 2 of the unsupported beat count of module 0 stuck at 1 (mutant)
+     - errors
+     - RLAST under random unsupported lengths
 
 Not checked
 -----------
 
-- Statistics c = 2 and 3 are compared only after BIST and after an lclk reset, where they must be
-  zero. The pins do not show when a head read was held.
-- ``grant`` and ``share`` values are checked against their range, and share moves in two cases.
-  The rule that no share grows while a lowered cap drains is checked only through its effect on
-  the sum at the pins. A raised cap while a lowered one drains is not tested.
+- Statistics c = 2 and 3 are compared exactly only after BIST and after an lclk reset, where they
+  must be zero, and within 8 cycles in the two directed cases of ``test=config``. Under random
+  traffic the pins do not show when a head read was held.
+- ``grant`` values are checked against their range only. ``share`` is read for the share levels
+  and the share moves. The rule that no share grows while a lowered cap drains is checked only
+  through its effect on the sum at the pins. A raised cap while a lowered one drains is not
+  tested.
+- The pick order is predicted only with every tenant backlogged and, where shares bind, only at
+  shares of 64 and 96 bytes on modules whose shares did not move. Under random traffic only work
+  conservation in the two-tenant phases and the caps are checked.
+- The release watch takes the tag reuse limit for a read held by its share or tag cap, which the
+  interface note does not state.
 - The liveness of the broker is tested only with another partition holding spare share, not with
   free room under the cap.
 - Scan: ``scan_en`` and ``scan_in`` stay at zero and ``scan_out`` is not read. ``test_mode`` is
@@ -431,6 +647,8 @@ Not checked
 - The exact cycle in which the lclk domain leaves reset, beyond the windows given above, and the
   cycle in which the rclk domain enters it.
 - Map writes across partitions.
-- ``TENANTS`` other than 16, since the bench overrides no parameter.
+- ``TENANTS`` other than 12, since the bench overrides no parameter.
+- Gate-level runs. The netlist of the mutant check's flattened design was run only as the mutant
+  check runs it, with every mutant switched off.
 - Unknown values. Verilator simulates two states, so X propagation is left to the four-state
   reset check.

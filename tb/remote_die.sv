@@ -18,6 +18,8 @@ class remote_die;
   int initial_credits;
   int credit_delay;
   int credit_wait;              // cycles after ucie_rx_ready rises before the first grant
+  bit credit_hold;              // returned credits wait until the test lets them go
+  int credit_period;            // cycles between grants
   return_mode_e mode;
   int latency;
   int latency_min;
@@ -37,6 +39,7 @@ class remote_die;
   bit tag_long [TAGS];
   int tag_tenant [TAGS];
   bit [1:0] tag_sent [TAGS];
+  longint last_beat_at [TAGS];  // cycle of the last beat of the tag's latest read
   int busy_count;
   int held [$];                 // tags in flit order that wait for the test
 
@@ -79,6 +82,7 @@ class remote_die;
       tag_addr[g] = '0;
       tag_long[g] = 1'b0;
       tag_tenant[g] = 0;
+      last_beat_at[g] = 0;
     end
     out_beat = '{tag: 0, beat: 0, due: 0, inject: 1'b0, data: '0};
     reset();
@@ -86,6 +90,8 @@ class remote_die;
 
   function void reset();
     credits_to_grant = initial_credits;
+    credit_hold = 1'b0;
+    credit_period = 1;
     credit_due.delete();
     ready_since = -1;
     granted = 0;
@@ -182,10 +188,10 @@ class remote_die;
           scheduled.push_back('{tag: tag, beat: 1, due: due, inject: 1'b0, data: '0});
       end
       RETURN_RANDOM: begin
-        due = cycle + $urandom_range(latency_max, latency_min) + slow_cycles(data[79:32]);
+        due = cycle + lclk_random.range(latency_max, latency_min) + slow_cycles(data[79:32]);
         scheduled.push_back('{tag: tag, beat: 0, due: due, inject: 1'b0, data: '0});
         if (long_read) begin
-          due = cycle + $urandom_range(latency_max, latency_min) + slow_cycles(data[79:32]);
+          due = cycle + lclk_random.range(latency_max, latency_min) + slow_cycles(data[79:32]);
           scheduled.push_back('{tag: tag, beat: 1, due: due, inject: 1'b0, data: '0});
         end
       end
@@ -203,6 +209,7 @@ class remote_die;
     tag_sent[tag][beat] = 1'b1;
     beats_sent++;
     if (tag_sent[tag][0] && (tag_sent[tag][1] || !tag_long[tag])) begin
+      last_beat_at[tag] = cycle;
       if (check_tag_reuse && busy_count == TAGS && board.read_waiting() && granted - flits >= 2) begin
         reuse_armed = 1'b1;
         reuse_tag = tag;
@@ -226,7 +233,8 @@ class remote_die;
       credits_to_grant++;
       void'(credit_due.pop_front());
     end
-    if (rx_ready && ready_since >= 0 && cycle >= ready_since + credit_wait && credits_to_grant > 0) begin
+    if (rx_ready && ready_since >= 0 && cycle >= ready_since + credit_wait && credits_to_grant > 0 && !credit_hold
+        && cycle % credit_period == 0) begin
       out_credit = 1'b1;
       credits_to_grant--;
     end
@@ -246,7 +254,7 @@ class remote_die;
           if (scheduled[i].due <= cycle)
             ready.push_back(i);
         if (ready.size() > 0) begin
-          pick = ready[$urandom_range(ready.size() - 1, 0)];
+          pick = ready[lclk_random.range(ready.size() - 1, 0)];
           out_beat = scheduled[pick];
           scheduled.delete(pick);
           out_valid = 1'b1;
@@ -272,6 +280,17 @@ class remote_die;
       end
   endfunction
 
+  // beat 1 of a 64-byte read one cycle before beat 0
+  function void release_reversed(int tag);
+    script.push_back('{tag: tag, beat: 1, due: 0, inject: 1'b0, data: '0});
+    script.push_back('{tag: tag, beat: 0, due: 0, inject: 1'b0, data: '0});
+    foreach (held[i])
+      if (held[i] == tag) begin
+        held.delete(i);
+        break;
+      end
+  endfunction
+
   function void release_beat(int tag, int beat);
     script.push_back('{tag: tag, beat: beat, due: 0, inject: 1'b0, data: '0});
   endfunction
@@ -284,9 +303,9 @@ class remote_die;
   function void release_all();
     foreach (held[i]) begin
       int tag = held[i];
-      scheduled.push_back('{tag: tag, beat: 0, due: cycle + $urandom_range(20, 1), inject: 1'b0, data: '0});
+      scheduled.push_back('{tag: tag, beat: 0, due: cycle + lclk_random.range(20, 1), inject: 1'b0, data: '0});
       if (tag_long[tag])
-        scheduled.push_back('{tag: tag, beat: 1, due: cycle + $urandom_range(20, 1), inject: 1'b0, data: '0});
+        scheduled.push_back('{tag: tag, beat: 1, due: cycle + lclk_random.range(20, 1), inject: 1'b0, data: '0});
     end
     held.delete();
   endfunction

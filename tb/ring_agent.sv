@@ -21,6 +21,8 @@ module ring_agent (
   logic [511:0] last_out_data;
   bit           word_seen;
   longint       samples;
+  random_stream ring_random;
+  int           seed;
 
   initial begin
     for (int i = 0; i < 3; i++) begin
@@ -34,8 +36,11 @@ module ring_agent (
     words_checked = 0;
     words_dropped = 0;
     ring_in_valid = 1'b0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    ring_random = new(64'(seed) ^ 64'h5249_4e47_0000_0000);
     for (int i = 0; i < 16; i++)
-      ring_in_data[32 * i +: 32] = $urandom;
+      ring_in_data[32 * i +: 32] = ring_random.next();
   end
 
   // Sample n holds the word that the DUT takes at this edge and the output that
@@ -82,12 +87,12 @@ module ring_agent (
 
     last_out_data = ring_out_data;
 
-    ring_in_valid <= toggle || $urandom_range(99, 0) < valid_pct;
+    ring_in_valid <= toggle || ring_random.range(99, 0) < valid_pct;
     if (toggle)
       ring_in_data <= ~ring_in_data;
     else
       for (int i = 0; i < 16; i++)
-        ring_in_data[32 * i +: 32] <= $urandom;
+        ring_in_data[32 * i +: 32] <= ring_random.next();
   end
 
 endmodule

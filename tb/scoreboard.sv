@@ -49,6 +49,48 @@ class scoreboard;
   int other_pending;            // configuration and unsupported requests not yet answered
   longint r_stall_at;           // last cycle with noc_r_ready low
 
+  // PICK ORDER
+  bit drr_on;
+  int drr_quantum [TENANTS];
+  int drr_deficit [TENANTS];
+  int drr_last;
+  int drr_checks;
+  int drr_wrong;
+  bit drr_share_on;
+  int drr_share [TENANTS];
+  int drr_outstanding [TENANTS];
+  bit drr_more;                 // some head fits its share after the last pick
+  string drr_first_wrong;
+  longint drr_last_flit;
+  int unsigned drr_bytes [TENANTS];
+  int flit_log [$];             // tenants of the flits while log_flits is set
+  bit log_flits;
+  int last_flit_tenant;
+
+  // SHARE RELEASE
+  bit watch_on;
+  int watch_tenant;
+  int watch_share;
+  int watch_tag_cap;            // 0 to watch the share, else the tag cap to watch
+  int watch_flits;
+  int watch_done_reads;
+  longint watch_flitted;
+  longint watch_released;
+  longint watch_done_at [$];    // cycle of the last R beat of each read, with its bytes below
+  int watch_done_bytes [$];
+  int watch_checks;
+  int watch_early;              // flits that came before the bound required them
+  int watch_late;
+  string watch_first_late;
+
+  // BEAT MET BY A PROBE
+  int probe_ticket;
+  longint probe_latency;
+
+  // UNSUPPORTED REQUESTS
+  int unsupported_beats;
+  int unsupported_expected;
+
   // STATISTICS AFTER A RESET
   longint stats_wait_until;     // a statistics read accepted before this must not be answered earlier
   int stats_waits;
@@ -69,6 +111,12 @@ class scoreboard;
     latency_worst = 0;
     stats_waits = 0;
     stats_wait_until = 0;
+    unsupported_beats = 0;
+    unsupported_expected = 0;
+    probe_ticket = 0;
+    probe_latency = -1;
+    watch_checks = 0;
+    watch_early = 0;
     reset();
   endfunction
 
@@ -84,6 +132,10 @@ class scoreboard;
       tag_ticket[g] = 0;
     untimed_beats = 0;
     other_pending = 0;
+    drr_on = 1'b0;
+    watch_on = 1'b0;
+    log_flits = 1'b0;
+    flit_log.delete();
     r_stall_at = 0;
     for (int t = 0; t < TENANTS; t++) begin
       flit_count[t] = 0;
@@ -154,6 +206,8 @@ class scoreboard;
     entries[entry.ticket] = entry;
     if (entry.kind != READ)
       other_pending++;
+    if (entry.kind == UNSUPPORTED)
+      unsupported_expected += entry.beats;
     order[entry.tenant].push_back(entry.ticket);
     if (entry.kind == READ)
       awaiting[entry.tenant].push_back(entry.ticket);
@@ -172,6 +226,15 @@ class scoreboard;
                      index, tag, tenant, data[79:32]));
       return;
     end
+    if (drr_on)
+      drr_check(tenant, data[11] ? 64 : 32);
+    if (watch_on && tenant == watch_tenant) begin
+      watch_flitted += data[11] ? 64 : 32;
+      watch_flits++;
+    end
+    if (log_flits)
+      flit_log.push_back(tenant);
+    last_flit_tenant = tenant;
     ticket = awaiting[tenant].pop_front();
     if (entries[ticket].addr != data[79:32] || entries[ticket].long_read != data[11])
       fail($sformatf("module %0d tenant %0d: flit tag %0d address %h length %0d, expected address %h length %0d (ticket %0d)",
@@ -180,6 +243,165 @@ class scoreboard;
     entries[ticket].tag = tag;
     tag_ticket[tag] = ticket;
     flit_count[tenant]++;
+  endfunction
+
+  // DEFICIT ROUND-ROBIN
+  // Every tenant is kept backlogged with reads, so each pick follows from the
+  // interface's rules alone: round-robin from the tenant after the last one
+  // picked among those whose head fits its share and deficit, and when none
+  // fits the deficit, one quantum for every tenant whose head fits its share,
+  // capped at the quantum plus 64 bytes. With shares on, every read is held
+  // by the die, so the bytes outstanding are the bytes picked, and a cycle
+  // without a flit while some head fits its share breaks work conservation.
+  // A head counts as seen by the scheduler from ACCEPT_TO_FLIT + 4 cycles
+  // before its flit, and a head accepted later than that leaves the order
+  // open, so the check stops there.
+  function void drr_check(int tenant, int bytes);
+    int head_bytes [TENANTS];
+    bit fits [TENANTS];
+    bit can_pick [TENANTS];
+    bit any_pick = 1'b0;
+    int expected = -1;
+    if (drr_share_on && drr_more && cycle > drr_last_flit + 1)
+      drr_wrong_pick($sformatf("module %0d: no flit in cycles %0d to %0d although a head fitted its share", index,
+                               drr_last_flit + 1, cycle - 1));
+    for (int t = 0; t < TENANTS; t++) begin
+      head_bytes[t] = 0;
+      fits[t] = 1'b0;
+      can_pick[t] = 1'b0;
+      if (awaiting[t].size() == 0) begin
+        drr_deficit[t] = 0;
+        continue;
+      end
+      if (entries[awaiting[t][0]].accepted > cycle - ACCEPT_TO_FLIT - 4) begin
+        fail($sformatf("module %0d: order check lost the backlog of tenant %0d at its %0d-th pick", index, t, drr_checks));
+        drr_on = 1'b0;
+        return;
+      end
+      head_bytes[t] = entries[awaiting[t][0]].long_read ? 64 : 32;
+      fits[t] = !drr_share_on || drr_outstanding[t] + head_bytes[t] <= drr_share[t];
+      can_pick[t] = fits[t] && head_bytes[t] <= drr_deficit[t];
+      any_pick |= can_pick[t];
+    end
+    if (!any_pick)
+      for (int t = 0; t < TENANTS; t++)
+        if (fits[t]) begin
+          drr_deficit[t] += drr_quantum[t];
+          if (drr_deficit[t] > drr_quantum[t] + 64)
+            drr_deficit[t] = drr_quantum[t] + 64;
+          can_pick[t] = head_bytes[t] <= drr_deficit[t];
+        end
+    for (int offset = 1; offset <= TENANTS; offset++)
+      if (can_pick[(drr_last + offset) % TENANTS]) begin
+        expected = (drr_last + offset) % TENANTS;
+        break;
+      end
+
+    // After a wrong pick the check follows the design, so that the service
+    // shares are still measured over the whole window.
+    if (expected != tenant)
+      drr_wrong_pick($sformatf("module %0d: pick %0d went to tenant %0d, but deficit round-robin after tenant %0d gives tenant %0d (deficits %p, heads %p%s)",
+                               index, drr_checks, tenant, drr_last, expected, drr_deficit, head_bytes,
+                               drr_share_on ? $sformatf(", outstanding %p, shares %p", drr_outstanding, drr_share) : ""));
+    drr_deficit[tenant] -= bytes;
+    drr_outstanding[tenant] += bytes;
+    drr_last = tenant;
+    drr_bytes[tenant] += bytes;
+    drr_checks++;
+    drr_last_flit = cycle;
+
+    // whether some head still fits its share after this pick
+    drr_more = 1'b0;
+    for (int t = 0; t < TENANTS; t++) begin
+      int next = t == tenant ? 1 : 0;
+      if (awaiting[t].size() > next)
+        if (drr_outstanding[t] + (entries[awaiting[t][next]].long_read ? 64 : 32) <= drr_share[t])
+          drr_more = 1'b1;
+    end
+  endfunction
+
+  // With shares on, the test first makes sure that no share moved, so the
+  // first wrong pick is kept for it.
+  function void drr_wrong_pick(string message);
+    if (drr_share_on) begin
+      if (drr_wrong == 0)
+        drr_first_wrong = message;
+    end else if (drr_wrong < 3) begin
+      fail(message);
+    end
+    drr_wrong++;
+  endfunction
+
+  function void drr_start(int last, bit shares_on);
+    drr_on = 1'b1;
+    drr_share_on = shares_on;
+    drr_more = 1'b0;
+    drr_last = last;
+    drr_last_flit = cycle;
+    drr_checks = 0;
+    drr_wrong = 0;
+    for (int t = 0; t < TENANTS; t++) begin
+      drr_deficit[t] = 0;
+      drr_bytes[t] = 0;
+      drr_outstanding[t] = 0;
+    end
+  endfunction
+
+  // The watched tenant is alone on the module, its returns come in order with
+  // R always ready, and its share is at least watch_share (or its tag cap is
+  // watch_tag_cap). The charge and the tag of a read are released when its
+  // last beat leaves the return buffer, and a read that waits only for a free
+  // tag has its flit within TAG_REUSE_LIMIT cycles of that last beat at
+  // ucie_rx. A read that waits only for the charge or for its tenant's tag
+  // cap must have its flit just as soon, so a flit is due in cycle n when
+  // the flits before n, less the reads whose last beat arrived by
+  // n - TAG_REUSE_LIMIT, leave room for a visible head. Called before the
+  // flits of cycle n are taken.
+  function void watch_cycle(bit flit_now, logic [255:0] flit_data);
+    int head_bytes;
+    longint bound;
+    bit due;
+    while (watch_done_at.size() > 0 && watch_done_at[0] <= cycle - TAG_REUSE_LIMIT) begin
+      void'(watch_done_at.pop_front());
+      watch_released += watch_done_bytes.pop_front();
+      watch_done_reads++;
+    end
+    if (awaiting[watch_tenant].size() == 0)
+      return;
+    if (entries[awaiting[watch_tenant][0]].accepted > cycle - ACCEPT_TO_FLIT)
+      return;
+    head_bytes = entries[awaiting[watch_tenant][0]].long_read ? 64 : 32;
+    bound = watch_tag_cap > 0 ? watch_flits - watch_done_reads : watch_flitted - watch_released;
+    due = watch_tag_cap > 0 ? bound < watch_tag_cap : bound + head_bytes <= watch_share;
+    if (!due) begin
+      if (flit_now)
+        watch_early++;
+      return;
+    end
+    watch_checks++;
+    if (!flit_now || int'(flit_data[20:16]) != watch_tenant) begin
+      if (watch_late == 0)
+        watch_first_late = watch_tag_cap > 0
+          ? $sformatf("module %0d tenant %0d: no flit in cycle %0d with at most %0d reads outstanding under tag cap %0d",
+                      index, watch_tenant, cycle, bound, watch_tag_cap)
+          : $sformatf("module %0d tenant %0d: no flit in cycle %0d with at most %0d bytes outstanding and a head of %0d bytes under share %0d",
+                      index, watch_tenant, cycle, bound, head_bytes, watch_share);
+      watch_late++;
+    end
+  endfunction
+
+  function void watch_start(int tenant, int share, int tag_cap);
+    watch_on = 1'b1;
+    watch_tenant = tenant;
+    watch_share = share;
+    watch_tag_cap = tag_cap;
+    watch_flits = 0;
+    watch_done_reads = 0;
+    watch_flitted = 0;
+    watch_released = 0;
+    watch_done_at.delete();
+    watch_done_bytes.delete();
+    watch_late = 0;
   endfunction
 
   // BEAT AT UCIE_RX
@@ -213,6 +435,10 @@ class scoreboard;
       ahead_ready = 1'b0;
     entries[ticket].arrived[beat] = 1'b1;
     entries[ticket].timed[beat] = ahead_ready;
+    if (watch_on && tenant == watch_tenant && entries[ticket].arrived[0] && (entries[ticket].arrived[1] || !entries[ticket].long_read)) begin
+      watch_done_at.push_back(cycle);
+      watch_done_bytes.push_back(entries[ticket].long_read ? 64 : 32);
+    end
     if (!ahead_ready)
       untimed_beats++;
     if (beat == 0)
@@ -258,6 +484,8 @@ class scoreboard;
         if (data != expected)
           fail($sformatf("%s: RDATA %h, expected %h (address %h tag %0d)", where, data, expected, entry.addr, entry.tag));
         beat_count[tenant]++;
+        if (ticket == probe_ticket && beat == 0)
+          probe_latency = cycle - entry.arrival0;
         if (!entry.timed[beat])
           untimed_beats--;
         if (check_latency && entry.timed[beat] && r_stall_at < (beat == 0 ? entry.arrival0 : entry.arrival1)) begin
@@ -302,6 +530,7 @@ class scoreboard;
         result_resp[ticket] = resp;
       end
       default: begin
+        unsupported_beats++;
         if (resp != SLVERR)
           fail($sformatf("%s: unsupported request answered with RRESP %b", where, resp));
         if (data != '0)

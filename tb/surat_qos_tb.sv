@@ -193,6 +193,7 @@ module surat_qos_tb;
 
   string test_name;
   bit    started;
+  int    seed;
 
   // CLOCKS
   initial begin
@@ -215,10 +216,10 @@ module surat_qos_tb;
     rrst_n <= !rclk_reset_request;
 
   initial begin
-    int seed;
     started = 1'b0;
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    lclk_random = new(64'(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     cycle = 0;
@@ -308,6 +309,8 @@ module surat_qos_tb;
       if (lrst_n) begin
         for (int k = 0; k < MODULES; k++) begin
           pick_due[k] = pick_check && board[k].read_waiting() && die[k].granted - die[k].flits >= 8 && die[k].busy_count <= 100;
+          if (board[k].watch_on)
+            board[k].watch_cycle(tx_valid[k], tx_data[k]);
           die[k].observe(rx_ready[k], tx_valid[k], tx_data[k]);
           if (pick_due[k]) begin
             pick_checks[k]++;
@@ -484,8 +487,13 @@ module surat_qos_tb;
       end
       die[k].release_all();
     end
+    // A held read may get its flit only after the drain has begun, for
+    // instance behind a lowered cap, so the die lets go of held reads in
+    // every cycle of the drain.
     while (!all_idle()) begin
       cycles(1);
+      for (int k = 0; k < MODULES; k++)
+        die[k].release_all();
       waited++;
       if (waited > timeout) begin
         fail($sformatf("drain: requests still outstanding after %0d cycles", timeout));
@@ -594,6 +602,69 @@ module surat_qos_tb;
     return {tag[1] ^ beat[0], tag[0]};
   endfunction
 
+  // source number index of the sources that the reset map gives the tenant
+  function automatic int source_of(int tenant, int index);
+    return (tenant + TENANTS * index) % SOURCES;
+  endfunction
+
+  function automatic request_t held_read(int source, bit long_read);
+    return read_request(source, 0, line_address(long_read, MARK_SLOW, HELD), long_read);
+  endfunction
+
+  task automatic wait_masters(int timeout);
+    for (int waited = 0; waited < timeout; waited++) begin
+      bit empty = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (master[k].queue.size() > 0)
+          empty = 1'b0;
+      if (empty)
+        return;
+      cycles(1);
+    end
+    fail($sformatf("AR queues of the masters not taken within %0d cycles", timeout));
+  endtask
+
+  task automatic wait_tickets(int tickets [MODULES][$], int timeout = 3000);
+    for (int k = 0; k < MODULES; k++)
+      foreach (tickets[k][i])
+        wait_ticket(k, tickets[k][i], timeout);
+  endtask
+
+  // With its credit returns held, the die lets the partition spend the credits
+  // that it still has on reads of one tenant, after which no read can be
+  // picked until the returns are let go.
+  task automatic spend_credits(int tenant);
+    int tenants [MODULES];
+    for (int k = 0; k < MODULES; k++)
+      tenants[k] = tenant;
+    spend_credits_of(tenants);
+  endtask
+
+  // A tenant number of -1 spreads the reads over all tenants, for use while
+  // the shares are small.
+  task automatic spend_credits_of(int tenants [MODULES]);
+    int credits [MODULES];
+    for (int k = 0; k < MODULES; k++)
+      die[k].credit_hold = 1'b1;
+    cycles(4);
+    for (int k = 0; k < MODULES; k++) begin
+      credits[k] = die[k].granted - die[k].flits;
+      for (int i = 0; i < credits[k]; i++)
+        master[k].push(read_request(tenants[k] < 0 ? i % TENANTS : source_of(tenants[k], i % 4), i,
+                                    line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    end
+    for (int waited = 0; waited < 1000; waited++) begin
+      bit spent = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (die[k].flits != die[k].granted)
+          spent = 1'b0;
+      if (spent)
+        return;
+      cycles(1);
+    end
+    fail("the partitions did not spend their link credits within 1000 cycles");
+  endtask
+
   // TEST WORKLOAD
   task automatic run_workload();
     realtime window_start;
@@ -696,7 +767,12 @@ module surat_qos_tb;
         else
           rest.push_back(tags[t][i]);
     rest.push_back(tags[1][0]);
-    rest.shuffle();
+    for (int i = rest.size() - 1; i > 0; i--) begin
+      int j = lclk_random.range(i, 0);
+      int swap = rest[i];
+      rest[i] = rest[j];
+      rest[j] = swap;
+    end
     foreach (rest[i])
       die[k].release_tag(rest[i]);
     $display("module %0d: tenant 0 has %0d of its 11 stored beats in bank %0d", k, same_bank, drain_bank);
@@ -731,6 +807,236 @@ module surat_qos_tb;
     end
     one_read_per_cycle(0, 400, 300);
     one_read_per_cycle(100, 120, 100);
+
+    pick_order();
+    held_release(0);
+    held_release(1);
+  endtask
+
+  // PICK ORDER WITH UNEQUAL QUANTA
+  // Every partition starts with empty queues and no link credit, so every
+  // deficit is zero and the last pick is known. Each tenant then gets eight
+  // reads, and a feeder keeps every queue between eight and nine reads deep,
+  // so that every pick can be predicted by the scoreboard. The die grants a
+  // credit every other cycle. At one pick per cycle the tenant with the
+  // largest quantum would empty its queue faster than its new reads become
+  // visible to the scheduler.
+  task automatic pick_order();
+    int quanta [TENANTS] = '{64, 80, 96, 128, 160, 200, 256, 320, 400, 512, 700, 1000};
+    int tickets [MODULES][$];
+    set_returns(RETURN_FIXED, 40, 40);
+    set_traffic(25, 100);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++) begin
+        board[k].drr_quantum[t] = quanta[(t + 3 * k) % TENANTS];
+        tickets[k].push_back(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, board[k].drr_quantum[t]));
+      end
+    wait_tickets(tickets);
+    wait_boards(1000);
+    spend_credits(11);
+
+    for (int i = 0; i < 8; i++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int k = 0; k < MODULES; k++)
+          master[k].push(read_request(source_of(t, i % 5), i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    wait_masters(200);
+    cycles(12);
+    for (int k = 0; k < MODULES; k++) begin
+      board[k].drr_start(11, 1'b0);
+      die[k].credit_period = 2;
+      die[k].credit_hold = 1'b0;
+    end
+    repeat (2400) begin
+      for (int k = 0; k < MODULES; k++)
+        feed_lowest(k, 9);
+      cycles(1);
+    end
+    for (int k = 0; k < MODULES; k++) begin
+      board[k].drr_on = 1'b0;
+      $display("module %0d: %0d picks checked against deficit round-robin, %0d wrong, bytes per tenant %p",
+               k, board[k].drr_checks, board[k].drr_wrong, board[k].drr_bytes);
+      if (board[k].drr_wrong > 0)
+        fail($sformatf("module %0d: %0d of %0d picks out of deficit round-robin order", k, board[k].drr_wrong, board[k].drr_checks));
+      if (board[k].drr_checks < 1100)
+        fail($sformatf("module %0d: only %0d picks were checked against deficit round-robin", k, board[k].drr_checks));
+      drr_shares(k);
+      die[k].credit_period = 1;
+    end
+    drain(2000);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        void'(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, QUANTUM_RESET));
+    wait_boards(1000);
+  endtask
+
+  // One read for the tenant with the fewest reads waiting, if below the level.
+  // Two requests stay on the master's queue, since AR takes one per cycle only
+  // while the next is already there.
+  function automatic void feed_lowest(int k, int level);
+    int waiting [TENANTS];
+    int lowest = -1;
+    int start = int'(lclk_random.range(TENANTS - 1, 0));
+    bit long_read;
+    if (master[k].queue.size() >= 2)
+      return;
+    for (int t = 0; t < TENANTS; t++)
+      waiting[t] = board[k].awaiting[t].size();
+    foreach (master[k].queue[i])
+      waiting[board[k].tenant_of(master[k].queue[i].id)]++;
+    for (int i = 0; i < TENANTS; i++) begin
+      int t = (start + i) % TENANTS;
+      if (waiting[t] < level && (lowest < 0 || waiting[t] < waiting[lowest]))
+        lowest = t;
+    end
+    if (lowest < 0)
+      return;
+    long_read = lclk_random.range(99, 0) < master[k].long_pct;
+    master[k].push(read_request(source_of(lowest, int'(lclk_random.range(4, 0))), int'(lclk_random.range(3, 0)),
+                                line_address(long_read, 4'h0, 4'h0), long_read));
+  endfunction
+
+  // Over the checked picks every tenant was backlogged and started with no
+  // deficit, so with R refills its bytes lie between R * quantum - quantum - 64
+  // and R * quantum. Some R must fit every tenant.
+  function automatic void drr_shares(int k);
+    longint rounds_min = 0;
+    longint rounds_max = 64'h7fff_ffff;
+    for (int t = 0; t < TENANTS; t++) begin
+      longint bytes = board[k].drr_bytes[t];
+      longint quantum = board[k].drr_quantum[t];
+      longint low = (bytes + quantum - 1) / quantum;
+      longint high = (bytes + quantum + 64) / quantum;
+      if (low > rounds_min)
+        rounds_min = low;
+      if (high < rounds_max)
+        rounds_max = high;
+    end
+    if (rounds_min > rounds_max)
+      fail($sformatf("module %0d: bytes per tenant %p fit no common number of rounds for quanta %p (%0d to %0d)",
+                     k, board[k].drr_bytes, board[k].drr_quantum, rounds_min, rounds_max));
+    else
+      $display("module %0d: service shares fit %0d to %0d rounds", k, rounds_min, rounds_max);
+  endfunction
+
+  // HELD TENANT RELEASED
+  // Every tenant but one (the runner) is held by a tag cap of 1 while the
+  // runner's refills go by, with at most 32 bytes of deficit left from the
+  // pick of its held read and its quantum then raised to 2048. Once the link
+  // credits come back, such a tenant can send at most one read before the
+  // next refill and one more before the round-robin reaches the runner.
+  task automatic held_release(int pass);
+    int runner [MODULES];
+    int tickets [MODULES][$];
+    int first [MODULES];
+    set_returns(RETURN_FIXED, 30, 30);
+    set_traffic(0, 100);
+    for (int k = 0; k < MODULES; k++) begin
+      runner[k] = (k + 6 * pass) % TENANTS;
+      for (int t = 0; t < TENANTS; t++)
+        if (t != runner[k])
+          tickets[k].push_back(config_access(k, source_of(runner[k], 1), local_address(k, TAG_CAP + t), 1'b1, 1));
+    end
+    wait_tickets(tickets);
+
+    for (int t = 0; t < TENANTS; t++)
+      for (int k = 0; k < MODULES; k++)
+        if (t != runner[k]) begin
+          master[k].push(held_read(source_of(t, 0), 1'b0));
+          for (int i = 0; i < 5; i++)
+            master[k].push(read_request(source_of(t, 0), i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+        end
+    wait_masters(400);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++) begin
+      if (die[k].held.size() != TENANTS - 1)
+        fail($sformatf("module %0d: %0d held reads with a tag cap of 1 on %0d tenants", k, die[k].held.size(), TENANTS - 1));
+      tickets[k].delete();
+      for (int t = 0; t < TENANTS; t++)
+        if (t != runner[k])
+          tickets[k].push_back(config_access(k, source_of(runner[k], 1), local_address(k, QUANTUM + t), 1'b1, 2048));
+    end
+    wait_tickets(tickets);
+
+    // refills of the runner alone
+    for (int i = 0; i < 40; i++)
+      for (int k = 0; k < MODULES; k++)
+        master[k].push(read_request(source_of(runner[k], 2), i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    wait_masters(400);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++)
+      if (board[k].awaiting[runner[k]].size() > 0)
+        fail($sformatf("module %0d: the runner tenant %0d still has reads waiting", k, runner[k]));
+    spend_credits_of(runner);
+
+    // tag caps back to 128 and the held reads returned, with no credit free
+    for (int k = 0; k < MODULES; k++) begin
+      tickets[k].delete();
+      for (int t = 0; t < TENANTS; t++)
+        if (t != runner[k])
+          tickets[k].push_back(config_access(k, source_of(runner[k], 1), local_address(k, TAG_CAP + t), 1'b1, TAG_CAP_RESET));
+    end
+    wait_tickets(tickets);
+    for (int k = 0; k < MODULES; k++)
+      while (die[k].held.size() > 0)
+        die[k].release_tag(die[k].held[0]);
+    for (int waited = 0; waited < 300; waited++) begin
+      bit returned = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (die[k].busy_count > 0)
+          returned = 1'b0;
+      if (returned)
+        break;
+      cycles(1);
+    end
+    cycles(10);
+
+    // the runner's reads come with no deficit
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < MODULES; k++)
+        master[k].push(read_request(source_of(runner[k], 2), i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    wait_masters(100);
+    cycles(12);
+    for (int k = 0; k < MODULES; k++) begin
+      board[k].flit_log.delete();
+      board[k].log_flits = 1'b1;
+      die[k].credit_hold = 1'b0;
+    end
+    for (int waited = 0; waited < 300; waited++) begin
+      bit served = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (!(runner[k] inside {board[k].flit_log}))
+          served = 1'b0;
+      if (served)
+        break;
+      cycles(1);
+    end
+    for (int k = 0; k < MODULES; k++) begin
+      int ahead [TENANTS];
+      board[k].log_flits = 1'b0;
+      for (int t = 0; t < TENANTS; t++)
+        ahead[t] = 0;
+      first[k] = -1;
+      foreach (board[k].flit_log[i]) begin
+        if (board[k].flit_log[i] == runner[k]) begin
+          first[k] = i;
+          break;
+        end
+        ahead[board[k].flit_log[i]]++;
+      end
+      if (first[k] < 0)
+        fail($sformatf("module %0d: runner tenant %0d got no flit after the held tenants were released", k, runner[k]));
+      for (int t = 0; t < TENANTS; t++)
+        if (ahead[t] > 2)
+          fail($sformatf("module %0d: tenant %0d sent %0d reads before runner tenant %0d after being held through its refills, at most 2",
+                         k, t, ahead[t], runner[k]));
+      $display("module %0d: runner tenant %0d served after %0d flits of the released tenants", k, runner[k], first[k]);
+    end
+    drain(2000);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        if (t != runner[k])
+          void'(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, QUANTUM_RESET));
+    wait_boards(1000);
   endtask
 
   task automatic one_read_per_cycle(int long_pct, int window, int minimum);
@@ -758,6 +1064,7 @@ module surat_qos_tb;
     start_up();
     register_checks();
     wait_boards(3000);
+    write_data_bits();
     // A packet that reads its own partition's status sees its own tag and
     // configuration credit in use.
     for (int p = 0; p < MODULES; p++) begin
@@ -791,6 +1098,171 @@ module surat_qos_tb;
     cycles(1200);
     drain(3000);
     check_statistics(2);
+    held_statistics();
+  endtask
+
+  // WRITE DATA BITS
+  // Every data bit of a write passes through each module: a bit above a
+  // field makes the write refused, and the bits of a field are read back
+  // with both values.
+  task automatic write_data_bits();
+    logic [15:0] cap_patterns [4] = '{16'hffff, 16'haaaa, 16'h5555, 16'h0100};
+    logic [11:0] quantum_patterns [4] = '{12'hfff, 12'haaa, 12'h555, 12'h040};
+    for (int k = 0; k < MODULES; k++) begin
+      int t = (5 * k + 1) % TENANTS;
+      for (int b = 16; b < 32; b++)
+        void'(config_access(k, 63, cap_address(t), 1'b1, 32'h100 | (32'd1 << b)));
+      for (int b = 12; b < 32; b++)
+        void'(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, QUANTUM_MIN | (32'd1 << b)));
+      for (int b = 7; b < 32; b++)
+        void'(config_access(k, 63, local_address(k, TAG_CAP + t), 1'b1, 32'd1 | (32'd1 << b)));
+      for (int i = 0; i < 4; i++) begin
+        void'(config_access(k, 63, cap_address(t), 1'b1, 32'(cap_patterns[i])));
+        void'(config_expect(k, 63, cap_address(t), 32'(cap_patterns[i])));
+        void'(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, 32'(quantum_patterns[i])));
+        void'(config_expect(k, 63, local_address(k, QUANTUM + t), 32'(quantum_patterns[i])));
+      end
+      void'(config_access(k, 63, cap_address(t), 1'b1, CAP_RESET));
+      void'(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, QUANTUM_RESET));
+      void'(config_expect(k, 63, local_address(k, TAG_CAP + t), TAG_CAP_RESET));
+    end
+    wait_boards(4000);
+  endtask
+
+  // HELD CYCLES IN THE STATISTICS
+  // Counters 2 and 3 are read before and after two directed cases, each after
+  // a quiet flush lag, so the differences are exact counts. The held span is
+  // known from the pins to within the pipeline between them and the scheduler:
+  // a head is seen at most ACCEPT_TO_FLIT cycles after its AR, a returned
+  // credit or tag is usable a few cycles after the pins, and bounds of 8
+  // cycles below and 4 or 8 above cover both.
+  task automatic held_statistics();
+    longint opening [MODULES][TENANTS][2];
+    longint closing [MODULES][TENANTS][2];
+    longint low [MODULES][TENANTS][2];
+    longint high [MODULES][TENANTS][2];
+    int tickets [MODULES][TENANTS];
+    int held_tag [MODULES][TENANTS];
+    longint accepted [MODULES][TENANTS];
+    longint resumed;
+    int writes [MODULES][$];
+    set_returns(RETURN_FIXED, 20, 20);
+    set_traffic(0, 100);
+    read_held_counters(opening);
+
+    // counter 3: one read of every tenant waits for a link credit
+    spend_credits(0);
+    for (int t = 0; t < TENANTS; t++)
+      for (int k = 0; k < MODULES; k++) begin
+        request_t request = read_request(source_of(t, 1), 1, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+        tickets[k][t] = request.ticket;
+        master[k].push(request);
+      end
+    wait_masters(100);
+    cycles(200);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        accepted[k][t] = board[k].entries.exists(tickets[k][t]) ? board[k].entries[tickets[k][t]].accepted : cycle;
+    resumed = cycle + 1;
+    for (int k = 0; k < MODULES; k++) begin
+      die[k].credit_hold = 1'b0;
+      for (int t = 0; t < TENANTS; t++) begin
+        low[k][t][1] = resumed - accepted[k][t] - 8;
+        high[k][t][1] = resumed - accepted[k][t] + 4;
+        low[k][t][0] = 0;
+        high[k][t][0] = 0;
+      end
+    end
+    wait_boards(500);
+
+    // counter 2: even tenants held by a tag cap of 1, odd ones by a share of
+    // 64 bytes filled by a 64-byte read
+    for (int t = 0; t < TENANTS; t++)
+      for (int k = 0; k < MODULES; k++)
+        if (t % 2 == 0)
+          writes[k].push_back(config_access(k, 63, local_address(k, TAG_CAP + t), 1'b1, 1));
+        else if (k == t % MODULES)
+          writes[k].push_back(config_access(k, 63, cap_address(t), 1'b1, 256));
+    wait_tickets(writes);
+    cycles(CAP_BIND_CYCLES + 4);
+    for (int t = 0; t < TENANTS; t++)
+      for (int k = 0; k < MODULES; k++) begin
+        request_t request = read_request(source_of(t, 1), 2, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+        master[k].push(held_read(source_of(t, 1), t % 2 == 1));
+        tickets[k][t] = request.ticket;
+        master[k].push(request);
+      end
+    wait_masters(200);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++) begin
+      if (die[k].held.size() != TENANTS)
+        fail($sformatf("module %0d: %0d reads held at the die, expected one per tenant", k, die[k].held.size()));
+      for (int t = 0; t < TENANTS; t++) begin
+        held_tag[k][t] = -1;
+        accepted[k][t] = board[k].entries.exists(tickets[k][t]) ? board[k].entries[tickets[k][t]].accepted : cycle;
+      end
+      foreach (die[k].held[i])
+        held_tag[k][die[k].tag_tenant[die[k].held[i]]] = die[k].held[i];
+    end
+    cycles(200);
+    for (int k = 0; k < MODULES; k++)
+      while (die[k].held.size() > 0)
+        die[k].release_tag(die[k].held[0]);
+
+    // The tag can carry the tenant's next read soon after, so the last beat
+    // of the held read is taken as soon as it has arrived.
+    for (int waited = 0; waited < 100; waited++) begin
+      bit open_reads = 1'b0;
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          if (held_tag[k][t] >= 0) begin
+            if (die[k].tag_busy[held_tag[k][t]]) begin
+              open_reads = 1'b1;
+            end else begin
+              low[k][t][0] = die[k].last_beat_at[held_tag[k][t]] - accepted[k][t] - 8;
+              high[k][t][0] = die[k].last_beat_at[held_tag[k][t]] - accepted[k][t] + 8;
+              held_tag[k][t] = -1;
+            end
+          end
+      if (!open_reads)
+        break;
+      cycles(1);
+    end
+    wait_boards(500);
+
+    for (int k = 0; k < MODULES; k++)
+      writes[k].delete();
+    for (int t = 0; t < TENANTS; t++)
+      for (int k = 0; k < MODULES; k++)
+        if (t % 2 == 0)
+          writes[k].push_back(config_access(k, 63, local_address(k, TAG_CAP + t), 1'b1, TAG_CAP_RESET));
+        else if (k == t % MODULES)
+          writes[k].push_back(config_access(k, 63, cap_address(t), 1'b1, CAP_RESET));
+    wait_tickets(writes);
+    read_held_counters(closing);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int c = 0; c < 2; c++)
+          if (closing[k][t][c] - opening[k][t][c] < low[k][t][c] || closing[k][t][c] - opening[k][t][c] > high[k][t][c])
+            fail($sformatf("stat[%0d][%0d][%0d] grew by %0d in the held cases, expected %0d to %0d",
+                           k, t, c + 2, closing[k][t][c] - opening[k][t][c], low[k][t][c], high[k][t][c]));
+    $display("statistics 2 and 3 of partition 0 tenant 1 grew by %0d and %0d (expected %0d to %0d and %0d to %0d)",
+             closing[0][1][0] - opening[0][1][0], closing[0][1][1] - opening[0][1][1], low[0][1][0], high[0][1][0],
+             low[0][1][1], high[0][1][1]);
+  endtask
+
+  task automatic read_held_counters(output longint value [MODULES][TENANTS][2]);
+    int tickets [MODULES][TENANTS][2];
+    cycles(FLUSH_LAG + 16);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int c = 0; c < 2; c++)
+          tickets[k][t][c] = config_access(k, 63, stat_address(k, t, c + 2));
+    wait_boards(3000);
+    for (int k = 0; k < MODULES; k++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int c = 0; c < 2; c++)
+          value[k][t][c] = board[k].result.exists(tickets[k][t][c]) ? longint'(board[k].result[tickets[k][t][c]]) : -1;
   endtask
 
   task automatic register_checks();
@@ -921,23 +1393,444 @@ module surat_qos_tb;
     void'(config_access(3, 63, local_address(3, TAG_CAP + 6), 1'b1, TAG_CAP_RESET));
     cycles(300);
     drain(3000);
+    share_levels();
+    share_donors();
+    share_alone();
     $display("chip-wide and tag caps checked on %0d flits, %0d of them while a lowered cap drained",
              chip.flit_checks, chip.drain_flits);
   endtask
 
-  // The drain of bytes above the lowered share takes at most the slowest
-  // return (140 cycles plus R stalls), so 400 cycles are allowed for it before
-  // the broker's 1,000 cycles start.
+  // HELD AT THE SHARE
+  // At each share level every tenant but one (the spare, which carries the
+  // configuration packets) gets nine held reads of 32 or 64 bytes on every
+  // module while no link credit is free. Once the credits flow again and the
+  // picks have settled, every tenant must hold exactly the longest run of its
+  // reads from the head whose bytes fit its share. The shares are read before
+  // and after the count, and a tenant whose share moved in between is not
+  // judged. The broker may move share while the reads are picked. Up to 96
+  // bytes it has no need to, since no partition can hold 128 bytes of spare
+  // share, so on every module whose shares stayed put every pick must also
+  // follow deficit round-robin within the shares and quanta that the
+  // partitions report, with a flit in every cycle while some head fits.
+  task automatic share_levels();
+    int levels [9] = '{256, 224, 192, 160, 128, 96, 64, 96, 64};
+    int judged = 0;
+    int moved = 0;
+    int ordered = 0;
+    set_returns(RETURN_FIXED, 20, 20);
+    foreach (levels[l]) begin
+      int spare = (5 * l + 2) % TENANTS;
+      bit steady [MODULES];
+      int sizes [MODULES][TENANTS][9];
+      int first_read [MODULES][TENANTS];
+      int second_read [MODULES][TENANTS];
+      int quantum_read [MODULES][TENANTS];
+      int third_read [MODULES][TENANTS];
+      int held_count [MODULES][TENANTS];
+      int held_bytes [MODULES][TENANTS];
+      int tickets [MODULES][$];
+      $display("share level %0d from cycle %0d, tenant %0d spare", levels[l], cycle, spare);
+      for (int k = 0; k < MODULES; k++)
+        tickets[k].delete();
+      for (int t = 0; t < TENANTS; t++)
+        if (t != spare)
+          tickets[t % MODULES].push_back(config_access(t % MODULES, source_of(spare, 1), cap_address(t), 1'b1, 4 * levels[l]));
+      wait_tickets(tickets);
+      cycles(CAP_BIND_CYCLES + 4);
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++) begin
+          first_read[k][t] = config_access(k, source_of(spare, 1), local_address(k, SHARE + t));
+          quantum_read[k][t] = config_access(k, source_of(spare, 1), local_address(k, QUANTUM + t));
+        end
+      wait_boards(1000);
+      spend_credits(-1);
+      wait_boards(500);
+
+      for (int i = 0; i < 9; i++)
+        for (int t = 0; t < TENANTS; t++)
+          for (int k = 0; k < MODULES; k++)
+            if (t != spare) begin
+              sizes[k][t][i] = share_pattern(k, t, l, i);
+              master[k].push(held_read(source_of(t, 0), sizes[k][t][i] == 64));
+            end
+      wait_masters(300);
+      cycles(12);
+      for (int k = 0; k < MODULES; k++) begin
+        board[k].drr_start(board[k].last_flit_tenant, 1'b1);
+        for (int t = 0; t < TENANTS; t++) begin
+          board[k].drr_quantum[t] = board[k].result.exists(quantum_read[k][t]) ? int'(board[k].result[quantum_read[k][t]]) : 0;
+          board[k].drr_share[t] = board[k].result.exists(first_read[k][t]) ? int'(board[k].result[first_read[k][t]]) : 0;
+        end
+        die[k].credit_hold = 1'b0;
+      end
+      for (int waited = 0, quiet = 0; quiet < 40 && waited < 400; waited++, quiet++) begin
+        for (int k = 0; k < MODULES; k++)
+          if (cycle <= board[k].drr_last_flit + 1)
+            quiet = 0;
+        cycles(1);
+      end
+      for (int k = 0; k < MODULES; k++)
+        if (board[k].drr_more)
+          board[k].drr_wrong_pick($sformatf("module %0d: no flit after cycle %0d although a head fitted its share", k,
+                                            board[k].drr_last_flit));
+      for (int k = 0; k < MODULES; k++) begin
+        board[k].drr_on = 1'b0;
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare)
+            second_read[k][t] = config_access(k, source_of(spare, 1), local_address(k, SHARE + t));
+      end
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare)
+            wait_ticket(k, second_read[k][t], 500);
+      for (int k = 0; k < MODULES; k++) begin
+        steady[k] = 1'b1;
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare && board[k].result.exists(first_read[k][t]) && board[k].result.exists(second_read[k][t]))
+            if (board[k].result[first_read[k][t]] != board[k].result[second_read[k][t]])
+              steady[k] = 1'b0;
+        if (levels[l] <= 96 && steady[k]) begin
+          ordered++;
+          if (board[k].drr_wrong > 0)
+            fail($sformatf("%s; %0d of %0d picks wrong at share level %0d", board[k].drr_first_wrong, board[k].drr_wrong,
+                           board[k].drr_checks, levels[l]));
+        end
+      end
+
+
+      // final counts between two more reads of the shares
+      cycles(8);
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare) begin
+            held_count[k][t] = die_flits(k, t);
+            held_bytes[k][t] = chip.bytes_out[k][t];
+            third_read[k][t] = config_access(k, source_of(spare, 1), local_address(k, SHARE + t));
+          end
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare)
+            wait_ticket(k, third_read[k][t], 500);
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          if (t != spare && board[k].result.exists(first_read[k][t]) && board[k].result.exists(second_read[k][t])
+              && board[k].result.exists(third_read[k][t])) begin
+            int share = int'(board[k].result[second_read[k][t]]);
+            int count = 0;
+            int bytes = 0;
+            if (share != int'(board[k].result[third_read[k][t]])) begin
+              moved++;
+              continue;
+            end
+            while (count < 9 && bytes + sizes[k][t][count] <= share) begin
+              bytes += sizes[k][t][count];
+              count++;
+            end
+            judged++;
+            if (share == int'(board[k].result[first_read[k][t]])) begin
+              if (held_count[k][t] != count || held_bytes[k][t] != bytes)
+                fail($sformatf("module %0d tenant %0d: %0d reads (%0d bytes) outstanding under share %0d, expected %0d (%0d bytes) from reads of %p",
+                               k, t, held_count[k][t], held_bytes[k][t], share, count, bytes, sizes[k][t]));
+            end else begin
+              // The share moved while the reads were picked, and the broker
+              // may leave a partition with less share than it has outstanding,
+              // so only the next read not fitting the last share is judged.
+              moved++;
+              if (held_count[k][t] < 9 && held_bytes[k][t] + sizes[k][t][held_count[k][t]] <= share)
+                fail($sformatf("module %0d tenant %0d: %0d bytes outstanding and a read of %0d bytes waiting under share %0d",
+                               k, t, held_bytes[k][t], sizes[k][t][held_count[k][t]], share));
+            end
+          end
+      drain(3000);
+    end
+    for (int t = 0; t < TENANTS; t++)
+      void'(config_access(t % MODULES, 63, cap_address(t), 1'b1, CAP_RESET));
+    wait_boards(1000);
+    $display("outstanding bytes held at the applied share in %0d cases, %0d of them with a share that moved; pick order checked on %0d modules",
+             judged, moved, ordered);
+    if (judged < 300 || ordered < 8)
+      fail($sformatf("only %0d tenants were judged against their applied share and %0d modules for their pick order", judged, ordered));
+  endtask
+
+  // SHARE RELEASED
+  // One tenant per module, each on its own module. With caps of 256 bytes
+  // the shares of 64 bytes cannot move, and with 384 bytes a share of 96 can
+  // only grow while the other partitions hold none of the tenant's reads. A
+  // last set of rounds limits the tenant by a tag cap of 1 to 3 instead. A
+  // feeder keeps two to four reads waiting, returns come in order after 12
+  // cycles, and the scoreboard requires a flit in every cycle in which a
+  // read waits that fits the share or tag cap by what is still outstanding.
+  task automatic share_release();
+    int caps [3] = '{256, 384, CAP_RESET};
+    int checks = 0;
+    int early = 0;
+    set_returns(RETURN_FIXED, 12, 12);
+    set_traffic(50, 100);
+    for (int round = 0; round < 3 * TENANTS; round++) begin
+      int tenant [MODULES];
+      int tag_cap [MODULES];
+      int tickets [MODULES][$];
+      int share_read [MODULES];
+      int cap = caps[round / TENANTS];
+      for (int k = 0; k < MODULES; k++) begin
+        tenant[k] = (3 * k + round) % TENANTS;
+        tag_cap[k] = cap == CAP_RESET ? 1 + (k + round) % 3 : 0;
+        tickets[k].delete();
+        if (cap != CAP_RESET)
+          tickets[k].push_back(config_access(k, source_of(tenant[k], 3), cap_address(tenant[k]), 1'b1, cap));
+        else
+          tickets[k].push_back(config_access(k, source_of(tenant[k], 3), local_address(k, TAG_CAP + tenant[k]), 1'b1,
+                                             tag_cap[k]));
+      end
+      wait_tickets(tickets);
+      cycles(CAP_BIND_CYCLES + 4);
+      for (int k = 0; k < MODULES; k++)
+        board[k].watch_start(tenant[k], cap / 4, tag_cap[k]);
+      repeat (150) begin
+        for (int k = 0; k < MODULES; k++) begin
+          if (master[k].queue.size() < 2 && board[k].awaiting[tenant[k]].size() < 4) begin
+            bit long_read = lclk_random.range(1, 0) == 1;
+            master[k].push(read_request(source_of(tenant[k], int'(lclk_random.range(3, 0))), 0,
+                                        line_address(long_read, 4'h0, 4'h0), long_read));
+          end
+          if (cap == 256 && chip.bytes_out[k][tenant[k]] > 64)
+            fail($sformatf("module %0d tenant %0d: %0d bytes outstanding at the pins with a share of 64", k, tenant[k],
+                           chip.bytes_out[k][tenant[k]]));
+        end
+        cycles(1);
+      end
+      wait_masters(100);
+      wait_boards(500);
+      for (int k = 0; k < MODULES; k++) begin
+        board[k].watch_on = 1'b0;
+        share_read[k] = config_access(k, source_of(tenant[k], 3), local_address(k, SHARE + tenant[k]));
+      end
+      wait_boards(500);
+      for (int k = 0; k < MODULES; k++) begin
+        if (board[k].watch_late > 0) begin
+          if (tag_cap[k] == 0 && board[k].result.exists(share_read[k]) && int'(board[k].result[share_read[k]]) < cap / 4)
+            $display("module %0d tenant %0d: share fell to %0d, so the release check is not judged", k, tenant[k],
+                     board[k].result[share_read[k]]);
+          else
+            fail($sformatf("%s (%0d such cycles)", board[k].watch_first_late, board[k].watch_late));
+        end
+        if (cap != CAP_RESET)
+          void'(config_access(k, source_of(tenant[k], 3), cap_address(tenant[k]), 1'b1, CAP_RESET));
+        else
+          void'(config_access(k, source_of(tenant[k], 3), local_address(k, TAG_CAP + tenant[k]), 1'b1, TAG_CAP_RESET));
+      end
+      wait_boards(500);
+    end
+    for (int k = 0; k < MODULES; k++) begin
+      checks += board[k].watch_checks;
+      early += board[k].watch_early;
+    end
+    $display("share release: a flit was due in %0d cycles, and %0d flits came before the bound needed them", checks, early);
+    if (checks < 300)
+      fail($sformatf("only %0d cycles were held to the release bound", checks));
+  endtask
+
+  // SHARE FOR A LONE PARTITION
+  // In each pass every tenant asks for more than its share on one partition
+  // alone, after its cap has dropped to 1024. The other three partitions hold
+  // none of its reads and keep at least 128 bytes of share spare, so the
+  // asking one, held by its share, must get more within the broker's 1,000
+  // cycles, unless its twelve reads already fit.
+  task automatic share_alone();
+    for (int pass = 0; pass < MODULES; pass++) begin
+      int receiver [TENANTS];
+      int level [TENANTS];
+      int tickets [MODULES][$];
+      longint settled;
+      bit waiting;
+      for (int k = 0; k < MODULES; k++)
+        tickets[k].delete();
+      for (int t = 0; t < TENANTS; t++) begin
+        receiver[t] = (t + pass) % MODULES;
+        tickets[(receiver[t] + 1) % MODULES].push_back(config_access((receiver[t] + 1) % MODULES, source_of(t, 2),
+                                                                     cap_address(t), 1'b1, 1024));
+      end
+      wait_tickets(tickets);
+      cycles(CAP_BIND_CYCLES + 4);
+      for (int i = 0; i < 12; i++)
+        for (int t = 0; t < TENANTS; t++)
+          master[receiver[t]].push(held_read(source_of(t, 1), 1'b0));
+      wait_masters(400);
+      cycles(20);
+      settled = cycle;
+      for (int t = 0; t < TENANTS; t++)
+        level[t] = die_flits(receiver[t], t);
+      do begin
+        waiting = 1'b0;
+        for (int t = 0; t < TENANTS; t++)
+          if (level[t] < 12 && die_flits(receiver[t], t) <= level[t])
+            waiting = 1'b1;
+        if (waiting && cycle > settled + SHARE_LIVENESS + PICK_TO_FLIT + 4) begin
+          for (int t = 0; t < TENANTS; t++)
+            if (level[t] < 12 && die_flits(receiver[t], t) <= level[t])
+              fail($sformatf("module %0d tenant %0d: held by its share at %0d reads for %0d cycles while the other partitions had share to spare",
+                             receiver[t], t, level[t], cycle - settled));
+          break;
+        end
+        if (waiting)
+          cycles(1);
+      end while (waiting);
+      $display("pass %0d: every lone partition got more share within %0d cycles", pass, cycle - settled);
+      drain(3000);
+      for (int t = 0; t < TENANTS; t++)
+        void'(config_access(t % MODULES, 63, cap_address(t), 1'b1, CAP_RESET));
+      wait_boards(1000);
+    end
+  endtask
+
+  // read sizes: all 32, all 64, alternating, or drawn
+  function automatic int share_pattern(int k, int t, int level, int i);
+    case ((k + t + level) % 4)
+      0: return 32;
+      1: return 64;
+      2: return i % 2 == 0 ? 32 : 64;
+      default: return lclk_random.range(1, 0) == 1 ? 64 : 32;
+    endcase
+  endfunction
+
+  // SHARE MOVED FROM A DRAINED PARTITION
+  // In each pass every tenant has one donor partition that holds 320 to 512
+  // bytes when its cap drops to 1024, so that its new share is 256, while the
+  // other three ask for more than 256. The donors hold different amounts for
+  // different tenants. Until a donor has drained, the chip checker allows no
+  // other partition past 256 bytes of that tenant. Once it has drained, the
+  // donor has 256 bytes of share spare, so a receiver held by its share must
+  // get more within the broker's 1,000 cycles.
+  task automatic share_donors();
+    for (int pass = 0; pass < MODULES; pass++) begin
+      int donor [TENANTS];
+      int level [MODULES][TENANTS];
+      int tickets [MODULES][$];
+      longint drained [TENANTS];
+      bit waiting;
+      for (int k = 0; k < MODULES; k++)
+        tickets[k].delete();
+      for (int t = 0; t < TENANTS; t++) begin
+        donor[t] = (t + pass) % MODULES;
+        drained[t] = 0;
+        for (int i = 0; i < 5 + (t + pass) % 4; i++)
+          master[donor[t]].push(held_read(source_of(t, 0), 1'b1));
+      end
+      // The split of a raised cap is free, so a donor may need the broker's
+      // 1,000 cycles to get the share for all its reads.
+      wait_masters(300);
+      for (int waited = 0; waited <= SHARE_LIVENESS + 40; waited++) begin
+        bit short = 1'b0;
+        for (int t = 0; t < TENANTS; t++)
+          if (die_flits(donor[t], t) != 5 + (t + pass) % 4)
+            short = 1'b1;
+        if (!short)
+          break;
+        cycles(1);
+      end
+      for (int t = 0; t < TENANTS; t++)
+        if (die_flits(donor[t], t) != 5 + (t + pass) % 4)
+          fail($sformatf("module %0d: donor tenant %0d holds %0d reads, expected %0d", donor[t], t, die_flits(donor[t], t),
+                         5 + (t + pass) % 4));
+      // A response waits behind the held reads of its own tenant, so each write
+      // goes through a module that holds none of the tenant's reads.
+      for (int t = 0; t < TENANTS; t++)
+        tickets[(donor[t] + 1) % MODULES].push_back(config_access((donor[t] + 1) % MODULES, source_of(t, 2), cap_address(t),
+                                                                  1'b1, 1024));
+      wait_tickets(tickets);
+      cycles(CAP_BIND_CYCLES + 4);
+
+      for (int i = 0; i < 12; i++)
+        for (int t = 0; t < TENANTS; t++)
+          for (int k = 0; k < MODULES; k++)
+            if (k != donor[t])
+              master[k].push(held_read(source_of(t, 1), 1'b0));
+      wait_masters(400);
+      cycles(200);
+      for (int k = 0; k < MODULES; k++)
+        for (int t = 0; t < TENANTS; t++)
+          level[k][t] = die_flits(k, t);
+
+      // the donors let go
+      for (int k = 0; k < MODULES; k++)
+        for (int i = die[k].held.size() - 1; i >= 0; i--)
+          if (donor[die[k].tag_tenant[die[k].held[i]]] == k)
+            die[k].release_tag(die[k].held[i]);
+      do begin
+        cycles(1);
+        waiting = 1'b0;
+        for (int t = 0; t < TENANTS; t++) begin
+          bit grown = 1'b0;
+          for (int k = 0; k < MODULES; k++)
+            if (k != donor[t] && die_flits(k, t) > level[k][t])
+              grown = 1'b1;
+          if (drained[t] == 0 && chip.bytes_out[donor[t]][t] == 0)
+            drained[t] = cycle;
+          if (!grown) begin
+            waiting = 1'b1;
+            if (drained[t] > 0 && cycle > drained[t] + RETURN_LATENCY_LIMIT + SHARE_LIVENESS + PICK_TO_FLIT + 4) begin
+              fail($sformatf("pass %0d tenant %0d: no receiver got more share within %0d cycles of module %0d draining (held %0d %0d %0d %0d)",
+                             pass, t, SHARE_LIVENESS, donor[t], die_flits(0, t), die_flits(1, t), die_flits(2, t), die_flits(3, t)));
+              waiting = 1'b0;
+              break;
+            end
+          end
+        end
+      end while (waiting);
+      $display("pass %0d: every tenant moved share %0d cycles after its donor's reads were let go", pass,
+               cycle - drained[0]);
+      drain(3000);
+      for (int t = 0; t < TENANTS; t++)
+        void'(config_access(t % MODULES, 63, cap_address(t), 1'b1, CAP_RESET));
+      wait_boards(1000);
+    end
+  endtask
+
+  // The broker's 1,000 cycles start once the bytes above the lowered share
+  // have drained, which the chip checker sees at the pins, and once the
+  // partition is held by its share. Random traffic alone does not keep it
+  // held, since other tenants' full queues stall AR for the module, so module
+  // 0 stops generating and its tenant gets two held reads more than the share
+  // takes. The configuration reads that follow then find AR free.
   task automatic share_moves(int ticket, int tenant, int cap);
+    int share = lowered_share(cap);
     wait_ticket(0, ticket);
-    cycles(CAP_BIND_CYCLES + 400 + SHARE_LIVENESS);
-    void'(config_range(0, 63, local_address(0, SHARE + tenant), lowered_share(cap) + 1, cap));
+    master[0].generate_on = 1'b0;
+    cycles(CAP_BIND_CYCLES + PICK_TO_FLIT + 4);
+    for (int waited = 0; (chip.draining[tenant] || master[0].queue.size() > 0) && waited < 3000; waited++)
+      cycles(1);
+    if (chip.draining[tenant])
+      fail($sformatf("tenant %0d still above its lowered share 3000 cycles after the cap of %0d", tenant, cap));
+    for (int i = 0; i < share / 32 + 2; i++)
+      master[0].push(held_read(source_of(tenant, 0), 1'b0));
+    for (int waited = 0; master[0].queue.size() > 0 && waited < 200; waited++)
+      cycles(1);
+    cycles(RETURN_LATENCY_LIMIT + SHARE_LIVENESS);
+    void'(config_range(0, 63, local_address(0, SHARE + tenant), share + 1, cap));
+    wait_boards_except_held(0, 500);
+    die[0].release_all();
+    master[0].generate_on = 1'b1;
+  endtask
+
+  // waits for every response of module k but those of held reads
+  task automatic wait_boards_except_held(int k, int timeout);
+    for (int waited = 0; waited < timeout; waited++) begin
+      bit open_answers = 1'b0;
+      foreach (board[k].entries[ticket])
+        if (board[k].entries[ticket].kind != READ)
+          open_answers = 1'b1;
+      if (!open_answers)
+        return;
+      cycles(1);
+    end
+    fail($sformatf("module %0d: configuration responses still missing after %0d cycles", k, timeout));
   endtask
 
   // TEST SMALL CAPS
   task automatic run_small_caps();
-    int flits_before [2];
-    int flits_after [2];
+    int tickets [$];
+    longint answered;
+    int level [MODULES][2];
     set_returns(RETURN_RANDOM, 20, 60);
     set_traffic(50, 90);
     for (int k = 0; k < MODULES; k++)
@@ -959,30 +1852,72 @@ module surat_qos_tb;
     void'(config_access(3, 63, local_address(3, TAG_CAP + 2), 1'b1, 1));
     void'(config_access(1, 63, local_address(1, TAG_CAP + 3), 1'b1, 1));
     cycles(700);
-
-    flits_before[0] = 0;
-    flits_before[1] = 0;
-    for (int k = 0; k < MODULES; k++) begin
-      flits_before[0] += board[k].flit_count[1];
-      flits_before[1] += board[k].flit_count[2];
-    end
-    void'(config_access(0, 63, cap_address(1), 1'b1, CAP_RESET));
-    void'(config_access(0, 63, cap_address(3), 1'b1, CAP_RESET));
-    void'(config_access(0, 62, local_address(0, TAG_CAP + 2), 1'b1, TAG_CAP_RESET));
-    void'(config_access(3, 63, local_address(3, TAG_CAP + 2), 1'b1, TAG_CAP_RESET));
-    void'(config_access(1, 63, local_address(1, TAG_CAP + 3), 1'b1, TAG_CAP_RESET));
-    cycles(600);
-    flits_after[0] = 0;
-    flits_after[1] = 0;
-    for (int k = 0; k < MODULES; k++) begin
-      flits_after[0] += board[k].flit_count[1];
-      flits_after[1] += board[k].flit_count[2];
-    end
-    $display("flits of tenants 1 and 2 in the 600 cycles after the caps were raised: %0d and %0d",
-             flits_after[0] - flits_before[0], flits_after[1] - flits_before[1]);
-    if (flits_after[0] - flits_before[0] < 50 || flits_after[1] - flits_before[1] < 50)
-      fail("traffic of tenants 1 and 2 did not recover flits_after their caps were raised");
     drain(3000);
+
+    // HELD AT THE SMALL CAPS
+    // A cap of 256 leaves every partition exactly 64 bytes of tenant 1, and a
+    // tag cap of 1 one read of tenant 2, so held reads settle at 2 and 1.
+    for (int k = 0; k < MODULES; k++)
+      for (int i = 0; i < 6; i++) begin
+        master[k].push(read_request(1, i, line_address(1'b0, MARK_SLOW, HELD), 1'b0));
+        master[k].push(read_request(2, i, line_address(1'b0, MARK_SLOW, HELD), 1'b0));
+      end
+    cycles(60);
+    for (int k = 0; k < MODULES; k++) begin
+      level[k][0] = die_flits(k, 1);
+      level[k][1] = die_flits(k, 2);
+      if (level[k][0] != 2 || level[k][1] != (k == 0 || k == 3 ? 1 : 6))
+        fail($sformatf("module %0d: %0d reads of tenant 1 and %0d of tenant 2 held at the die, expected 2 and %0d",
+                       k, level[k][0], level[k][1], k == 0 || k == 3 ? 1 : 6));
+    end
+
+    // RAISED AGAIN
+    // The raising writes come from tenant 0, whose queue is never blocked.
+    tickets.push_back(config_access(0, 60, cap_address(1), 1'b1, CAP_RESET));
+    tickets.push_back(config_access(0, 60, cap_address(3), 1'b1, CAP_RESET));
+    tickets.push_back(config_access(0, 60, local_address(0, TAG_CAP + 2), 1'b1, TAG_CAP_RESET));
+    tickets.push_back(config_access(3, 60, local_address(3, TAG_CAP + 2), 1'b1, TAG_CAP_RESET));
+    tickets.push_back(config_access(1, 60, local_address(1, TAG_CAP + 3), 1'b1, TAG_CAP_RESET));
+    foreach (tickets[i])
+      wait_ticket(i < 3 ? 0 : i == 3 ? 3 : 1, tickets[i], 500);
+    answered = cycle;
+    recovery(answered, 2, 6, PICK_TO_FLIT + 6 + 4, "its tag cap was raised to 128");
+    recovery(answered, 1, 3, CAP_BIND_CYCLES + SHARE_LIVENESS + PICK_TO_FLIT + 4, "its cap was raised");
+    for (int k = 0; k < MODULES; k++)
+      $display("module %0d: tenants 1 and 2 went from %0d and %0d to %0d and %0d held reads",
+               k, level[k][0], level[k][1], die_flits(k, 1), die_flits(k, 2));
+    drain(3000);
+    share_release();
+  endtask
+
+  function automatic int die_flits(int k, int tenant);
+    int count = 0;
+    foreach (die[k].held[i])
+      if (die[k].tag_tenant[die[k].held[i]] == tenant)
+        count++;
+    return count;
+  endfunction
+
+  // Every module must hold at least minimum reads of the tenant at the die by
+  // the deadline, counted from the cycle in which the raising writes were
+  // answered.
+  task automatic recovery(longint answered, int tenant, int minimum, int deadline, string cause);
+    bit short;
+    for (longint now = cycle; now <= answered + deadline; now = cycle) begin
+      short = 1'b0;
+      for (int k = 0; k < MODULES; k++)
+        if (die_flits(k, tenant) < minimum)
+          short = 1'b1;
+      if (!short)
+        break;
+      cycles(1);
+    end
+    for (int k = 0; k < MODULES; k++)
+      if (die_flits(k, tenant) < minimum)
+        fail($sformatf("module %0d: tenant %0d holds %0d reads %0d cycles after %s, expected at least %0d",
+                       k, tenant, die_flits(k, tenant), cycle - answered, cause, minimum));
+    $display("tenant %0d reached %0d held reads on every module %0d cycles after %s",
+             tenant, minimum, cycle - answered, cause);
   endtask
 
   // TEST LCLK RESET
@@ -1091,6 +2026,7 @@ module surat_qos_tb;
     end
     cycles(1200);
     drain(3000);
+    unsupported_lengths();
 
     // dropped returns: a tag that is not outstanding, beat 1 of a 32-byte read
     // and a second copy of a beat
@@ -1132,6 +2068,46 @@ module surat_qos_tb;
     for (int k = 0; k < MODULES; k++)
       void'(config_expect(k, 63, local_address(k, DROPS), die[k].drops_sent));
     drain(1000);
+  endtask
+
+  // Unsupported requests of many lengths on two tenants at once, between
+  // other tenants' reads and with R stalls, so that their SLVERR beats
+  // interleave with other beats. The scoreboard checks every beat, and the
+  // count of SLVERR beats must match the lengths of the accepted requests.
+  task automatic unsupported_lengths();
+    int lengths [$] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 31, 32, 33, 63, 64, 65, 127, 128, 129,
+                        200, 254, 255};
+    for (int k = 0; k < MODULES; k++) begin
+      foreach (lengths[i]) begin
+        request_t request = unsupported_request(12 + i % 2, i, i % 4 == 0 ? 0 : i % 4 == 1 ? 3 : i % 4 == 2 ? 4 : 1);
+        request.len = 8'(lengths[i]);
+        master[k].push(request);
+        if (i % 3 == 2)
+          master[k].push(read_request(12 + i % 2, i, line_address(i % 2 == 1, 4'h0, 4'h0), i % 2 == 1));
+      end
+    end
+    set_traffic(50, 80);
+    traffic(1'b1);
+    cycles(2500);
+    drain(4000);
+
+    // unsupported requests of up to 40 beats from every source, R ready half
+    // of the time, so that several tenants have SLVERR beats to send at once
+    set_traffic(50, 50, 0, 30);
+    for (int k = 0; k < MODULES; k++) begin
+      master[k].unsupported_length_max = 40;
+      set_sources(k, 0, SOURCES);
+    end
+    traffic(1'b1);
+    cycles(3000);
+    drain(4000);
+    for (int k = 0; k < MODULES; k++) begin
+      master[k].unsupported_length_max = 0;
+      if (board[k].unsupported_beats != board[k].unsupported_expected)
+        fail($sformatf("module %0d: %0d SLVERR beats of unsupported requests, expected %0d",
+                       k, board[k].unsupported_beats, board[k].unsupported_expected));
+      $display("module %0d: %0d SLVERR beats of unsupported requests counted", k, board[k].unsupported_beats);
+    end
   endtask
 
   // TEST BIST
@@ -1258,11 +2234,133 @@ module surat_qos_tb;
       void'(config_access(k, 40, local_address(k, MAP + 5), 1'b1, 5));
     cycles(200);
     drain(3000);
+    busy_sources();
+    busiest_sources();
   endtask
 
+  // BUSY SOURCES
+  // Every source of every partition is refused a map write while it holds 33
+  // reads, three sources at a time, so that counts above 31 are covered.
+  task automatic busy_sources();
+    for (int first = 0; first < SOURCES; first += 3) begin
+      int batch [MODULES][$];
+      int writer [MODULES];
+      int tickets [MODULES][$];
+      for (int k = 0; k < MODULES; k++) begin
+        batch[k].delete();
+        tickets[k].delete();
+        for (int j = 0; j < 3 && first + j < SOURCES; j++)
+          batch[k].push_back((first + j + 16 * k) % SOURCES);
+        writer[k] = map_writer(batch[k]);
+        for (int i = 0; i < 33; i++)
+          foreach (batch[k][j])
+            master[k].push(held_read(batch[k][j], 1'b0));
+      end
+      wait_masters(400);
+      cycles(20);
+      for (int k = 0; k < MODULES; k++) begin
+        if (die[k].held.size() != 33 * batch[k].size())
+          fail($sformatf("module %0d: %0d reads of sources %p held, expected %0d", k, die[k].held.size(), batch[k],
+                         33 * batch[k].size()));
+        foreach (batch[k][j]) begin
+          tickets[k].push_back(config_refused(k, writer[k], local_address(k, MAP + batch[k][j]), 1'b1,
+                                              (batch[k][j] + 1) % TENANTS));
+          void'(config_expect(k, writer[k], local_address(k, MAP + batch[k][j]), batch[k][j] % TENANTS));
+        end
+      end
+      wait_tickets(tickets, 500);
+      for (int k = 0; k < MODULES; k++)
+        die[k].release_all();
+      wait_boards(1000);
+      idle_map_writes(batch, writer);
+    end
+  endtask
+
+  // Once the busy sources are idle again, a map write to each must be taken,
+  // and the entry is then written back.
+  task automatic idle_map_writes(int batch [MODULES][$], int writer [MODULES]);
+    int tickets [MODULES][$];
+    for (int k = 0; k < MODULES; k++) begin
+      tickets[k].delete();
+      foreach (batch[k][j]) begin
+        tickets[k].push_back(config_access(k, writer[k], local_address(k, MAP + batch[k][j]), 1'b1, (batch[k][j] + 1) % TENANTS));
+        void'(config_expect(k, writer[k], local_address(k, MAP + batch[k][j]), (batch[k][j] + 1) % TENANTS));
+        tickets[k].push_back(config_access(k, writer[k], local_address(k, MAP + batch[k][j]), 1'b1, batch[k][j] % TENANTS));
+      end
+    end
+    wait_tickets(tickets, 500);
+    wait_boards(500);
+  endtask
+
+  // a source of a tenant that none of the busy sources uses
+  function automatic int map_writer(int busy [$]);
+    for (int w = 0; w < SOURCES; w++) begin
+      bit free = 1'b1;
+      foreach (busy[i])
+        if (w % TENANTS == busy[i] % TENANTS)
+          free = 1'b0;
+      if (free)
+        return w;
+    end
+    return 0;
+  endfunction
+
+  // One source per partition with 70 reads outstanding, and one with 127
+  // outstanding and 9 queued behind a tag cap of 127, which leaves the last
+  // tag to the map write.
+  task automatic busiest_sources();
+    int tickets [MODULES][$];
+    for (int k = 0; k < MODULES; k++) begin
+      int source = 20 + k;
+      for (int i = 0; i < 70; i++)
+        master[k].push(held_read(source, 1'b0));
+      tickets[k].push_back(config_refused(k, map_writer('{source}), local_address(k, MAP + source), 1'b1, 0));
+    end
+    wait_tickets(tickets, 500);
+    for (int k = 0; k < MODULES; k++) begin
+      die[k].release_all();
+      tickets[k].delete();
+    end
+    wait_boards(1000);
+    idle_map_writes('{'{20}, '{21}, '{22}, '{23}}, '{map_writer('{20}), map_writer('{21}), map_writer('{22}), map_writer('{23})});
+
+    for (int k = 0; k < MODULES; k++) begin
+      int source = 40 + k;
+      tickets[k].push_back(config_access(k, map_writer('{source}), local_address(k, TAG_CAP + source % TENANTS), 1'b1, 127));
+    end
+    wait_tickets(tickets, 500);
+    for (int k = 0; k < MODULES; k++) begin
+      int source = 40 + k;
+      tickets[k].delete();
+      for (int i = 0; i < 127; i++)
+        master[k].push(held_read(source, 1'b0));
+      for (int i = 0; i < 9; i++)
+        master[k].push(read_request(source, i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    end
+    wait_masters(400);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++) begin
+      int source = 40 + k;
+      tickets[k].push_back(config_refused(k, map_writer('{source}), local_address(k, MAP + source), 1'b1, 0));
+      void'(config_expect(k, map_writer('{source}), local_address(k, MAP + source), source % TENANTS));
+    end
+    wait_tickets(tickets, 500);
+    for (int k = 0; k < MODULES; k++) begin
+      int source = 40 + k;
+      die[k].release_all();
+      void'(config_access(k, map_writer('{source}), local_address(k, TAG_CAP + source % TENANTS), 1'b1, TAG_CAP_RESET));
+    end
+    drain(2000);
+    idle_map_writes('{'{40}, '{41}, '{42}, '{43}}, '{map_writer('{40}), map_writer('{41}), map_writer('{42}), map_writer('{43})});
+  endtask
+
+  // Held reads of the source may get their flits only after the die was told
+  // to let them go, so the die lets go of held reads in every cycle here.
   task automatic wait_source_idle(int source, int timeout);
     for (int waited = 0; waited < timeout; waited++) begin
       bit idle = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        die[k].release_all();
       for (int k = 0; k < MODULES; k++)
         if (board[k].pending_of_source(source) > 0 || master[k].queue.size() > 0 && source_queued(k, source))
           idle = 1'b0;
@@ -1322,6 +2420,7 @@ module surat_qos_tb;
       end
       cycles(14);
     end
+    reversed_returns();
 
     // in-order returns at a varying rate
     for (int k = 0; k < MODULES; k++) begin
@@ -1341,6 +2440,113 @@ module surat_qos_tb;
         fail($sformatf("module %0d: only %0d tag reuse events were measured", k, die[k].reuse_checks));
       if (board[k].latency_checks < 100)
         fail($sformatf("module %0d: only %0d beats were held to the return latency", k, board[k].latency_checks));
+    end
+    probe_meets_beat();
+  endtask
+
+  // REVERSED 64-BYTE RETURNS
+  // With every tag in use and reads waiting for one, a 64-byte head read gets
+  // beat 1 one cycle before beat 0. The die's reuse check holds the tag to
+  // TAG_REUSE_LIMIT cycles from beat 0, its last beat at ucie_rx.
+  task automatic reversed_returns();
+    int reversed [MODULES];
+    int reuses_before [MODULES];
+    for (int k = 0; k < MODULES; k++) begin
+      reversed[k] = 0;
+      reuses_before[k] = die[k].reuse_checks;
+    end
+    for (int event_index = 0; event_index < 12; event_index++) begin
+      for (int k = 0; k < MODULES; k++)
+        for (int i = 0; i < TENANTS; i++) begin
+          int t = (event_index * 7 + k + i) % TENANTS;
+          if (board[k].order[t].size() > 0) begin
+            int ticket = board[k].order[t][0];
+            if (board[k].entries[ticket].long_read && board[k].entries[ticket].flitted
+                && board[k].entries[ticket].arrived == 2'b00) begin
+              die[k].release_reversed(board[k].entries[ticket].tag);
+              reversed[k]++;
+              break;
+            end
+          end
+        end
+      cycles(14);
+    end
+    for (int k = 0; k < MODULES; k++) begin
+      $display("module %0d: %0d reversed 64-byte returns, %0d tag reuses measured after them", k, reversed[k],
+               die[k].reuse_checks - reuses_before[k]);
+      if (die[k].reuse_checks - reuses_before[k] < 2)
+        fail($sformatf("module %0d: only %0d tag reuses measured after reversed 64-byte returns", k,
+                       die[k].reuse_checks - reuses_before[k]));
+    end
+  endtask
+
+  // PROBE MEETS AN RX BEAT
+  // Tenant 4's unsupported request reaches the head of its list while
+  // tenant 3's read returns and, one cycle later, a read of a tenant from 5
+  // to 11 in the same bank. The first unsupported grant only reads its length
+  // (a probe), and the AR is moved over ten cycles so that the probe meets
+  // the second beat. Every second beat must reach noc_r within
+  // RETURN_LATENCY_LIMIT cycles, since no other beat competes with it for R.
+  task automatic probe_meets_beat();
+    int cases [MODULES];
+    int worst [MODULES];
+    for (int k = 0; k < MODULES; k++) begin
+      cases[k] = 0;
+      worst[k] = 0;
+    end
+    for (int offset = 0; offset < 10; offset++) begin
+      int first [MODULES];
+      int second [MODULES][$];
+      set_returns(RETURN_HOLD, 0, 0);
+      set_traffic(0, 100);
+      for (int k = 0; k < MODULES; k++) begin
+        request_t request = read_request(source_of(3, 0), offset, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+        first[k] = request.ticket;
+        master[k].push(request);
+        second[k].delete();
+        for (int t = 5; t < TENANTS; t++) begin
+          request = read_request(source_of(t, 0), offset, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+          second[k].push_back(request.ticket);
+          master[k].push(request);
+        end
+      end
+      wait_masters(100);
+      cycles(12);
+      for (int k = 0; k < MODULES; k++)
+        master[k].push(unsupported_request(source_of(4, 0), offset, 4));
+      cycles(offset);
+      for (int k = 0; k < MODULES; k++) begin
+        int first_tag = board[k].entries[first[k]].tag;
+        board[k].probe_ticket = 0;
+        board[k].probe_latency = -1;
+        foreach (second[k][i])
+          if (board[k].entries[second[k][i]].tag % 4 == first_tag % 4) begin
+            board[k].probe_ticket = second[k][i];
+            die[k].release_tag(first_tag);
+            die[k].release_tag(board[k].entries[second[k][i]].tag);
+            cases[k]++;
+            break;
+          end
+      end
+      cycles(30);
+      for (int k = 0; k < MODULES; k++)
+        if (board[k].probe_ticket != 0) begin
+          if (board[k].probe_latency < 0)
+            fail($sformatf("module %0d: beat of ticket %0d not at noc_r 30 cycles after ucie_rx", k, board[k].probe_ticket));
+          else if (board[k].probe_latency > RETURN_LATENCY_LIMIT)
+            fail($sformatf("module %0d: return latency %0d cycles for a beat that met an unsupported request's probe (AR offset %0d), limit %0d",
+                           k, board[k].probe_latency, offset, RETURN_LATENCY_LIMIT));
+          if (board[k].probe_latency > worst[k])
+            worst[k] = int'(board[k].probe_latency);
+          board[k].probe_ticket = 0;
+        end
+      drain(1000);
+    end
+    for (int k = 0; k < MODULES; k++) begin
+      $display("module %0d: %0d beats met an unsupported request's probe, worst return latency %0d cycles", k, cases[k],
+               worst[k]);
+      if (cases[k] < 8)
+        fail($sformatf("module %0d: only %0d probe cases found a read in the same bank", k, cases[k]));
     end
   endtask
 

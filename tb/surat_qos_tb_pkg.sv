@@ -48,6 +48,47 @@ package surat_qos_tb_pkg;
     longint maximum;
   } request_t;
 
+  // RANDOM STREAMS
+  // Each clock domain draws from a stream of its own (xorshift64*), so the
+  // order in which a simulator runs the lclk and rclk processes at a shared
+  // edge never changes the stimulus.
+  class random_stream;
+
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9e37_79b9_7f4a_7c15 + 64'h6a09_e667_f3bc_c909;
+      state = (state ^ (state >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      state = (state ^ (state >> 27)) * 64'h94d0_49bb_1331_11eb;
+      state = state ^ (state >> 31);
+      if (state == 0)
+        state = 64'h1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return 32'((state * 64'h2545_f491_4f6c_dd1d) >> 32);
+    endfunction
+
+    // as $urandom_range: a value from low to high, both included
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      int unsigned swap;
+      if (high < low) begin
+        swap = high;
+        high = low;
+        low = swap;
+      end
+      if (high - low == 32'hffff_ffff)
+        return next();
+      return low + next() % (high - low + 1);
+    endfunction
+
+  endclass
+
+  random_stream lclk_random = new(1);
+
   // BENCH STATE
   longint cycle;
   int error_count;
@@ -109,9 +150,9 @@ package surat_qos_tb_pkg;
     logic [47:0] addr;
     addr[47:44] = mark;
     addr[43:40] = detail;
-    addr[39:32] = 8'($urandom);
-    addr[31:6] = 26'($urandom);
-    addr[5] = long_read ? 1'b0 : 1'($urandom);
+    addr[39:32] = 8'(lclk_random.next());
+    addr[31:6] = 26'(lclk_random.next());
+    addr[5] = long_read ? 1'b0 : 1'(lclk_random.next());
     addr[4:0] = 5'd0;
     return addr;
   endfunction
