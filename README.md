@@ -19,7 +19,7 @@ path in the east third. The top after placement is in `doc/images/surat_qos_plac
 Status
 ------
 
-The bench figures come from the RTL of commit `aec6b89`; the physical figures come from the run
+The bench figures come from the RTL and bench of commit `5bdd531`; the physical figures come from the run
 records in `runs/`, each of which says which netlist it placed (run 010 placed that same
 partition RTL; run 011 placed an earlier top RTL). Nothing is signed off yet: no level
 has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
@@ -37,7 +37,9 @@ Closed:
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- mutants: 23 of 30 caught at the partition level and 20 of 30 at the top (bar 26);
+- the bench's test=latency fails on the current RTL in its two review cases (tag reuse 8 cycles,
+  return latency 7), so the mutant check cannot score: the last scores were 23 of 30 at the
+  partition and 20 of 30 at the top (bar 26);
 - tag reuse is 8 cycles and return latency 7 in two corner cases found by the review of the
   return side (`doc/design_review.rst`, R1 and R2);
 - routing, GDS, hand-off views, IR drop, scan-shift and BIST simulation on netlists, flat
