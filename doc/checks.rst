@@ -1,0 +1,170 @@
+Simulation checks
+=================
+
+Four checks cover what sign-off does not simulate: scan shift and memory BIST on the netlists,
+a four-state reset of the top, and the workload's throughput at 12 and 24 tenants. Each is a
+target of ``scripts/sim.mk``, run from the repository root, and each exits non-zero on a
+failure, a missing file, a log without its pass line or a time-out (600 s a simulation).
+Outputs go to ``build/sim``.
+
+Netlists are simulated in Icarus Verilog 13 (``iverilog -g2012``) with zero delay. The cells come
+from the platform's ASAP7 Verilog, which covers only the RVT cells, so the check writes LVT and
+SLVT copies of it under ``build/sim/cells``. The macros use the models in ``models/``. By default
+the checks read the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``PART_NETLIST``
+     - ``build/qos_part/results/asap7/qos_part/base/6_final.v``
+   * - ``TOP_NETLIST``
+     - ``build/surat_qos/results/asap7/surat_qos/base/6_final.v``
+   * - ``PART_VIEW_LEF``
+     - ``build/surat_qos/views/qos_part.lef`` (the top's trace only)
+
+Scan shift
+----------
+
+``make check-scan`` runs ``check-scan-part`` and then ``check-scan-top``. We trace every chain on
+the netlist that is simulated: the netlist is read into OpenROAD and each chain is followed from
+``scan_in[i]`` through buffers and inverters, flop SI to flop QN, to ``scan_out[i]``. The trace
+gives each chain's length and inversion, and it fails when a chain ends early, branches, ends at
+another bit, meets a flop twice, or leaves a scan flop off every chain. At the top a chain that
+enters a partition takes the length and inversion of that partition's own trace, so the top must
+show 36 chains, 32 of them through the partitions.
+
+The testbench then shifts at 100 MHz with ``scan_en`` and ``test_mode`` high and every other
+input unknown. Each chain gets its own stream, which starts with ``0011`` so that a shift by one
+or an inversion cannot pass, and each chain's output is compared from the cycle equal to its
+traced length for 68 more bits.
+
+Memory BIST
+-----------
+
+``make check-bist`` runs ``check-bist-part`` and then ``check-bist-top``. After 20 cycles of
+reset and 10 idle cycles, ``bist_start`` is raised with ``test_mode`` low. ``bist_done`` must
+rise within 8,000 cycles, and ``bist_done`` and ``bist_fail`` must then hold for 50 cycles.
+
+Every level runs once on the models as they are, with ``bist_fail`` expected clear, and with
+copies of some models under ``build/sim/bist/fault`` in which a test-only define holds bit 5
+of word 37 at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - faulty model
+     - expected ``bist_fail``
+   * - ``part-good``
+     - none
+     - 0
+   * - ``part-bank``
+     - ``fakeram7_64x256``
+     - 1
+   * - ``part-regfile``
+     - ``fakeregfile_128x64``
+     - 1
+   * - ``top-good``
+     - none
+     - ``00000``
+   * - ``top-bank``
+     - ``fakeram7_64x256``
+     - ``01111``
+   * - ``top-stats``
+     - ``fakeram7_256x32``
+     - ``10000``
+
+Four-state reset
+----------------
+
+``make check-reset-x`` simulates the top's RTL (``check-reset-x-rtl``) and its final netlist
+(``check-reset-x-top``). ``check-reset-x-part`` does the same for the partition's netlist. Both
+resets are held low for 20 lclk cycles and released, all other inputs are 0, and every
+control output must be 0 or 1 from the tenth reset cycle until 300 cycles after the release.
+
+Control outputs are those that a neighbour acts on in every cycle:
+
+* ``noc{k}_ar_ready``, ``noc{k}_r_valid``, ``ucie{k}_tx_valid``, ``ucie{k}_rx_ready``
+* ``ring_out_valid``, ``bist_done``, ``bist_fail[4:0]``
+* at the partition also ``reg_rsp_valid``, ``cfg_req_valid``, ``brk_rpt_valid`` and ``stat_valid``
+
+Data, IDs, responses and ``last`` are left out because their valid qualifies them.
+``ring_out_data`` is unknown until the first word by the interface definition, and ``scan_out``
+carries only shifted data.
+
+Throughput at 12 and 24 tenants
+-------------------------------
+
+``make check-throughput`` copies the RTL and the bench to ``build/sim/throughput`` and sets
+``TENANTS`` in ``qos_part``, in ``surat_qos`` and in the bench's package, whose reference of the
+source-to-tenant map must agree with the RTL. Nothing else changes, and the bench overrides no
+parameter. The bench is built with Verilator as sign-off builds it and run with
+``+test=workload +period_ns=1``. Each count passes when the run ends in ``BENCH PASS`` and
+prints ``FIGURE read_gbps`` at 127 or more.
+
+Bad inputs
+----------
+
+Each check has a case under ``tests/cases`` that feeds it a bad input and expects it to fail
+with a given message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - expected message
+   * - ``scan``
+     - one scan flop with SI tied low; one with ``scan_en`` tied low
+     - ``ends at net``; ``SCAN FAIL: 1 of 8 chains``
+   * - ``bist``
+     - ``bist_fail`` tied low in the partition netlist
+     - ``bist_fail is 0, expected 1``
+   * - ``reset_x``
+     - the reset of the BIST engine's done flag removed
+     - ``bist_done is x``
+   * - ``throughput``
+     - the partition's R stage cannot load in the cycle it is popped
+     - ``THROUGHPUT FAIL at 12 tenants``
+
+Note that the ``throughput`` case fails on the bench's own verdict (``BENCH FAIL``) while the run
+still prints 128.00 GB/s, so the figure's threshold has not yet been seen to fail on its own.
+
+Results
+-------
+
+No final netlist exists yet. The partition figures below come from a netlist written by
+OpenROAD ``write_verilog`` (physical-only cells removed) from the partition's clock-tree database
+``4_cts.odb`` of the current RTL, passed in as ``PART_NETLIST``. The top's netlist checks have not
+run, because no top netlist with scan chains exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - netlist
+     - result
+     - run time
+   * - ``make check-scan-part``
+     - partition, ``4_cts``
+     - pass: 8 chains of 1,012 or 1,013 flops, 8,098 scan flops, 1,081 shift cycles
+     - 1 min 53 s
+   * - ``make check-bist-part``
+     - partition, ``4_cts``
+     - pass: ``bist_done`` 1,284 cycles after ``bist_start``, fail bit as expected in all three runs
+     - 1 min 34 s
+   * - ``make check-reset-x-rtl``
+     - top RTL
+     - pass: 23 control outputs known
+     - 3 s
+   * - ``make check-reset-x-part``
+     - partition, ``4_cts``
+     - fail: ``noc_r_valid`` unknown from 4 cycles after release
+     - 7 s
+   * - ``make check-throughput``
+     - RTL at 12 and 24 tenants
+     - 12: 128.00 GB/s, pass. 24: the bench does not build, since a quantum list in it has
+       exactly 12 entries
+     - 3 min 42 s
