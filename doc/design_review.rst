@@ -192,21 +192,26 @@ and each case was confirmed on the RTL in a directed simulation of the return-si
        follows the second beat, so the flit with the freed tag is at the TX pins 8 cycles after
        the last beat (limit 7).
      - medium
-     - Release the tag from the take register, with tenant and cost from flops, so reuse is 6
-       cycles in order and 7 in reverse order. Not yet made; listed in the pending list.
-     - ``latency`` with reverse-order 64-byte returns (to be added)
+     - The tag is released from the take register, in the cycle after its last beat was read
+       from its bank or the holding buffer, with tenant and cost from the take register. Reuse
+       is 6 cycles in order and 7 in reverse order.
+     - bench, ``test=latency``
    * - R2
      - An unsupported request's probe outranks an RX beat whose bank is barred for one more cycle
        by the holding buffer, so the beat reaches the R pins 7 cycles after RX (limit 6).
      - medium
-     - Let the RX beat win over a probe, or keep ARLEN in the order-list flops so that no probe is
-       needed. Not yet made; listed in the pending list.
-     - directed return-latency case with an unsupported request (to be added)
+     - A probe gives way to the RX beat once and then ranks as any other request, so it cannot be
+       starved. A probe that has already given way and ranks before the beat still gives 7
+       cycles when the beat's bank is barred next cycle or a second probe ranks before it, and
+       this stays in the pending list. Keeping ARLEN in the order-list flops would need it for
+       every tag, because the third entry moves up by a lookup by tag.
+     - bench, ``test=latency``
    * - R3
      - With no spare cycle in the tag-reuse loop, one competing pick of another tenant makes reuse
        8 cycles, and the interface note's tag-reuse row did not say "without contention", as the
        requirement does.
      - low
-     - The row counts cycles with no other beat competing for the R stage; the fix of R1 restores
-       the spare cycle.
-     - ``latency`` assertions
+     - The interface note's row now states the requirement's condition: no other request is
+       picked for the R stage between the beat's arrival and the release of its tag. The fix of
+       R1 gives the loop its spare cycle back.
+     - bench, ``test=latency``

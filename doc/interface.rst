@@ -517,7 +517,8 @@ allowed.
      - the same beat at ``noc{k}_r_*``
      - 6 cycles
    * - tag reuse
-     - the last beat of a read at ``ucie{k}_rx_*``, with a request waiting only for a tag
+     - the last beat of a read at ``ucie{k}_rx_*``, with a request waiting only for a tag and no
+       other request picked for the R stage between the beat's arrival and the release of its tag
      - a flit with that tag at ``ucie{k}_tx_*``
      - 7 cycles
 

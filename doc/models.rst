@@ -26,7 +26,8 @@ Results
 -------
 
 Measured on the project machine (15 hardware threads, shared with other jobs) with four verifier
-threads.
+threads, except the tag pipeline's row, which is from ``MODEL_THREADS=2 model/murphi/run.sh
+model/murphi/tagpipe.m`` on the model with the release from the take register.
 
 .. list-table::
    :header-rows: 1
@@ -44,14 +45,13 @@ threads.
      - 226 MB
      - no error, three covers hit
    * - ``tagpipe.m``
-     - 3,078,230
-     - 19,137,846
-     - 106 to 112 s
-     - 196 MB
+     - 2,400,178
+     - 15,501,078
+     - 161 s
+     - not recorded
      - no error or deadlock, six covers hit
 
-Of the tag pipeline's states, 2,663,992 belong to the real bank map and 414,238 to the stress
-start state described below. Run times vary with the load of the machine. Rumur reports a cover
+The tag pipeline's states include both start states described below. Run times vary with the load of the machine. Rumur reports a cover
 that is never hit as an error, so the covers also show that the cases they name were reached.
 
 Each model also has deliberately broken variants in ``tests/cases/murphi/``, kept as patches on
@@ -85,7 +85,7 @@ every copy fails with its own error.
      - tag context read on a read's first beat only, its ID held for the second
      - beat carries the ID of a completed read
    * - ``tagpipe_early_release.patch``
-     - tag released when the first beat of its read leaves the R stage
+     - tag released when the first beat of its read is read from the buffer
      - invariant "a tag is free, on one list or draining"
    * - ``tagpipe_no_hold.patch``
      - a write that loses its bank to a read is dropped
@@ -256,8 +256,8 @@ register holds a beat. The rest follows the RTL.
    * - write-holding buffer
      - one entry
    * - R side
-     - take register, R stage, release register, round-robin pointer, and the count of beats in
-       the R register and its three skid entries
+     - take register, R stage, release register loaded from the take register, round-robin
+       pointer, and the count of beats in the R register and its three skid entries
 
 Within a cycle, all from the registers at the start of the cycle:
 
@@ -269,10 +269,10 @@ Within a cycle, all from the registers at the start of the cycle:
   the last beat of a read marks the head as taken.
 - The order lists take the appended tag and move up after a taken head, as in ``qos_tags``.
 - The R stage hands its beat to the R register or a skid entry, where it is checked. The R
-  register gives up its beat unless R is stalled. The last beat of a read loads the release
-  register.
+  register gives up its beat unless R is stalled.
 - The take register's beat is read from its bank, or from the holding buffer when it is the RX
-  beat of the pick cycle and went there. Its context is read in the same cycle.
+  beat of the pick cycle and went there. Its context is read in the same cycle. The last beat of
+  a read loads the release register.
 - The holding buffer's entry retires into its bank. A read of that bank in the same cycle is an
   overflow, since the entry would have to stay and one entry is all there is.
 - The RX beat is written into its bank, or becomes the entry when its bank is read or holds the
@@ -290,8 +290,8 @@ Checks:
    * - property
      - kind
    * - every tag is free, in the issue register, on exactly one order list, or draining (in the
-       take register, R stage or release register as its read's last beat), and every list ends
-       at its tail
+       take register or release register as its read's last beat), and every list ends at its
+       tail
      - invariant
    * - every beat is in at most one place (requested, RX, holding buffer, a bank entry not yet read,
        R stage), requested and arriving beats have no present bit, held and stored beats have one,
@@ -337,16 +337,17 @@ What the model leaves out:
   limit, and with any requesting tenant allowed to win the pick, the real-map start state alone
   passed 15.9 million states in eleven minutes and was still growing. Interleaving of two 64-byte
   reads (A0, B0, A1, B1) is left to ``test=ooo``.
-- Configuration responses, unsupported requests and their context probe, SLVERR beats, dropped and
-  duplicate returns, link credits, and the byte and tag counters. The scheduler pops whenever a tag
+- Configuration responses, unsupported requests and their context probe (so the rule by which a
+  probe gives way to the RX beat once is not checked here), SLVERR beats, dropped and duplicate
+  returns, link credits, and the byte and tag counters. The scheduler pops whenever a tag
   is offered.
 - The data in the R register and the skid entries. They are counted, not stored, and each beat is
   checked when the R stage hands it over, where the RTL captures its data, ID and last flag.
 - The two room flags of ``qos_rout``, which count the output one cycle ahead. The model computes the
   same count from the registers of the current cycle.
 - Cycle counts. Tag reuse and return latency are measured by the testbench, not here, so the
-  model cannot show the late release of a 64-byte read whose beats return in reverse order, nor a
-  probe of an unsupported request delaying a beat from RX.
+  model cannot show the release of a 64-byte read whose beats return in reverse order a cycle
+  later than in order, nor a probe of an unsupported request delaying a beat from RX.
 - The remote die's latency. A beat may enter RX three cycles after its pop, earlier than any real
   return.
 
@@ -358,7 +359,8 @@ What had to be decided:
 - A beat that R takes from the holding buffer is still written into its bank, and that copy is
   never read.
 - The context of a read is not read after its last beat has left the R stage. The model clears it
-  there, so a later read would be an error.
+  there, so a later read would be an error. The tag is released in the same cycle, one cycle after
+  its last beat was read from the buffer, and its context can be written again two cycles later.
 - Both parts of the barring rule are needed. Without either, a read meets the held write in the
   next cycle (the two broken copies below).
 
@@ -413,7 +415,8 @@ of one tenant and a 32-byte read of another returned as A0, B0, A1 in consecutiv
 ready, checking the RID of each beat.
 
 *Tag released early* (``tagpipe_early_release.patch``). A 64-byte read on tag 0 releases its tag when
-beat 0 leaves the R stage, so the tag is free while beat 1 is still in the take register. The
+beat 0 is read from the buffer, so the tag is in the release register while beat 1 is still in
+the take register. The
 testbench has no directed case. ``test=latency`` comes closest, holding all tags and returning one
 read at a time, and its scoreboard would see an overwritten beat.
 

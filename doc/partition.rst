@@ -73,24 +73,24 @@ to the partition's RX and TX registers.
      - bank and context reads from the take register
      - bank or holding-buffer read, context read
    * - 3
-     - R stage with tenant, bytes and ID
+     - tag freed in the free map and released from the counters, with tenant and bytes from the
+       take register
      - R stage with RID
    * - 4
-     - R register loaded; tag freed in the free map and released from the counters
+     - pick with the freed tag; queue head read
      - R register
    * - 5
-     - pick with the freed tag; queue head read
+     - flit assembled into the TX register
      - top R slice, at ``noc_r_*`` pins
    * - 6
-     - flit assembled into the TX register
-     -
-   * - 7
      - flit at ``ucie_tx_*``
      -
 
-Both loops are at their limits measured at the pins: 7 cycles of tag reuse and 5 of return latency
-(the limit is 6). Neither has a cycle to spare, so a register added on either path must be paid
-for elsewhere in the same loop.
+Measured at the pins, tag reuse is 6 cycles against a limit of 7, and return latency 5 against 6.
+When a 64-byte read returns beat 1 before beat 0, beat 1 is picked from its bank in the cycle
+after beat 0, so its tag is released a cycle later and reuse is 7. Each loop has one cycle to
+spare without contention, so a register added on either path must be paid for elsewhere in the
+same loop.
 
 A request accepted at the top's AR pins in cycle 0 is in the top slice in cycle 1, in the
 partition's AR buffer in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
@@ -137,8 +137,46 @@ ready (stored beat present, configuration response in its slot, or an unsupporte
 round-robin. Requests that depend only on flops are ranked first without waiting for the RX tag,
 and the arriving beat wins only when no such request ranks before it. The tag context is read
 once for every beat that enters the R stage, so beats of different tenants may interleave and each
-carries its own RID. When the last beat of a request has left the buffer, the tag returns to the
-free map, the tenant's tag and byte counts are released, and the order-list head advances.
+carries its own RID. The order-list head advances when the last beat of a request is picked.
+
+The beat count of an unsupported request is kept only in its tag context. When such a request
+reaches the head of its list, its first pick is a probe, which reads the count and sends nothing,
+and its SLVERR beats follow once the count is loaded. A probe gives way to the RX beat once. It
+cannot refuse the bypass until it has lost a pick to it, and from then until it is picked it
+ranks as any other request. A stream of RX beats can therefore hold a probe back for one pick at
+most beyond the round-robin order, and a probe that has not yet given way never keeps an
+arriving beat from being picked from RX.
+
+One case still takes 7 cycles of return latency. A probe that has already given way ranks before
+the beat in its RX cycle, and wins. The beat is then picked in the next cycle unless its bank is
+barred, because the bank was read in the RX cycle and the beat went to the holding buffer, or
+unless another unsupported request's probe ranks before it. Either way it is picked a cycle later
+and reaches the ``noc_r_*`` pins in cycle 7. Keeping the beat count of the head and second entries
+in the order-list flops would remove the probe, but the third entry moves up by a lookup by tag,
+so the count would also be needed for every tag.
+
+Release
+-------
+
+A tag is released in the cycle after the last beat of its request was read from its bank or from
+the holding buffer, from the take register. The tag returns to the free map, its present bits are
+cleared, and the tenant's tag count and bytes are released. Tenant and cost come from the take
+register's grant and a size bit, so the release does not wait for the context read. Only a read
+releases bytes. A configuration packet or an unsupported request releases its tag alone.
+
+The early release closes every hazard of tag reuse:
+
+- The freed tag can be popped in the next cycle and its context written a cycle later. The old
+  context was read in the take cycle and used in the R stage, so the write comes after that read.
+- The old read's beats have all been read when its present bits are cleared. A beat of the next
+  read on the tag arrives several cycles after its flit leaves, so it finds neither a stale
+  present bit nor a stale bank entry.
+- No order list holds the tag, since its head advanced at the pick. Its old link and a stale
+  tail are never followed, because the list's valid flags and the tail compare come first.
+- The per-source count in ``qos_ar_in`` drops a cycle after the release, once the context read
+  gives the source. A map write of that source is refused for that one cycle longer.
+- A beat that waits for a stalled R channel is held in the R register or a skid entry, not in
+  its bank, so the release never waits for R.
 
 Free tags are kept in a 128-bit map, and the lowest free tag is offered from a flop. The order in
 which tags are handed out is free.
@@ -181,11 +219,15 @@ configuration, 2 = unsupported. Every signal below is synchronous to ``lclk``.
      - ``qos_rx``
      - ``qos_sched``
      - one link credit returned
-   * - ``rel_valid``, ``rel_tenant[4:0]``, ``rel_cost[1:0]``, ``rel_src[5:0]``
+   * - ``rel_valid``, ``rel_tag[6:0]``, ``rel_tenant[4:0]``, ``rel_cost[1:0]``
      - ``qos_rout``
-     - ``qos_sched``, ``qos_ar_in``
-     - the last beat of a request has left the buffer: release its tag and bytes and its source
-       count
+     - ``qos_tags``, ``qos_retbuf``, ``qos_sched``
+     - the last beat of a request has left the buffer: free its tag and present bits, and release
+       its tag count and bytes
+   * - ``rel_src_valid``, ``rel_src[5:0]``
+     - ``qos_rout``
+     - ``qos_ar_in``
+     - one cycle after ``rel_valid``: release the source count
    * - ``cfg_cred_ret``
      - ``qos_rout``
      - ``qos_sched``

@@ -464,10 +464,12 @@ The RTL column is a plain build, and the sign-off column the build that the muta
      - 8.3
 
 On the RTL ``read_gbps`` is 128.00 (``signoff run --only lock,design,bench`` at both levels). The
-two directed cases of ``test=latency`` fail on the current RTL, as the design review's findings R1
-and R2 predict: tag 25 of module 0 is reused 8 cycles after its last beat at ``ucie0_rx``
-(limit 7), and a beat that meets a probe reaches ``noc1_r_*`` after 7 cycles (limit 6). Both stand
-in ``signoff/pending`` until the RTL fix lands.
+two directed cases of ``test=latency`` were first run on the RTL before the fixes of the design
+review's findings R1 and R2, and both failed: tag 25 of module 0 was reused 8 cycles after its last
+beat at ``ucie0_rx`` (limit 7), and a beat that met a probe reached ``noc1_r_*`` after 7 cycles
+(limit 6). With the release from the take register, ``reversed_returns`` passes. With the bounded
+probe rule, ``probe_meets_beat`` still fails at module 0, cycle 1996, AR offset 5: return latency
+7 cycles (limit 6). That miss stands in ``signoff/pending``.
 
 Mutant check
 ------------

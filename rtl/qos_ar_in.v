@@ -147,8 +147,9 @@ module qos_ar_in #(
   end
 
   // SOURCE COUNTS
-  // A request counts from its acceptance into the buffer until rel_valid, and the count
-  // is raised one cycle after acceptance, so map_busy also covers that cycle.
+  // A request counts from its acceptance into the buffer until rel_valid, which comes a cycle
+  // after the tag release, and the count is raised one cycle after acceptance, so map_busy
+  // also covers that cycle.
   reg         counted;
   reg  [5:0]  counted_source;
   wire [63:0] held_next;

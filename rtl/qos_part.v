@@ -153,6 +153,7 @@ module qos_part #(
   wire                    rel_valid;
   wire [4:0]              rel_tenant;
   wire [1:0]              rel_cost;
+  wire                    rel_src_valid;
   wire [5:0]              rel_src;
   wire [6:0]              rel_tag;
   wire                    crd_ret;
@@ -203,8 +204,6 @@ module qos_part #(
   wire [7:0]              ctx_id;
   wire [7:0]              ctx_len;
   wire [4:0]              ctx_tenant;
-  wire [1:0]              ctx_kind;
-  wire                    ctx_two;
 
   wire [1:0]              hold_valid;
   wire [13:0]             hold_tag;
@@ -251,7 +250,7 @@ module qos_part #(
     .enq_kind     (enq_kind),
     .enq_two      (enq_two),
     .enq_data     (enq_data),
-    .rel_valid    (rel_valid),
+    .rel_valid    (rel_src_valid),
     .rel_src      (rel_src),
     .map_write    (map_write),
     .map_source   (map_source),
@@ -453,9 +452,7 @@ module qos_part #(
     .ctx_raddr    (ctx_raddr),
     .ctx_id       (ctx_id),
     .ctx_len      (ctx_len),
-    .ctx_tenant   (ctx_tenant),
-    .ctx_kind     (ctx_kind),
-    .ctx_two      (ctx_two)
+    .ctx_tenant   (ctx_tenant)
   );
 
   qos_rx rx (
@@ -537,6 +534,7 @@ module qos_part #(
     .rel_valid       (rel_valid),
     .rel_tenant      (rel_tenant),
     .rel_cost        (rel_cost),
+    .rel_src_valid   (rel_src_valid),
     .rel_src         (rel_src),
     .rel_tag         (rel_tag),
     .beat_valid      (beat_valid),
@@ -555,8 +553,6 @@ module qos_part #(
     .ctx_id          (ctx_id),
     .ctx_len         (ctx_len),
     .ctx_tenant      (ctx_tenant),
-    .ctx_kind        (ctx_kind),
-    .ctx_two         (ctx_two),
     .hold_valid      (hold_valid),
     .hold_tag        (hold_tag),
     .hold_beat       (hold_beat),

@@ -25,6 +25,7 @@ module qos_rout #(
   output reg               rel_valid,
   output reg [4:0]         rel_tenant,
   output reg [1:0]         rel_cost,
+  output reg               rel_src_valid,     // one cycle after rel_valid
   output reg [5:0]         rel_src,
   output reg [6:0]         rel_tag,
   output reg               beat_valid,
@@ -49,8 +50,6 @@ module qos_rout #(
   input  [7:0]             ctx_id,
   input  [7:0]             ctx_len,
   input  [4:0]             ctx_tenant,
-  input  [1:0]             ctx_kind,
-  input                    ctx_two,
 
   // BUFFER
   input  [1:0]             hold_valid,
@@ -94,6 +93,7 @@ module qos_rout #(
   reg                take_beat_q;
   reg                take_last;
   reg                take_is_read;
+  reg                take_two;
   reg                take_err;
   reg  [1:0]         take_slot;
   reg  [TENANTS-1:0] take_grant;
@@ -191,10 +191,12 @@ module qos_rout #(
   reg  [TENANTS-1:0]   unsup_known;     // beat count of the head unsupported request loaded
   reg  [TENANTS-1:0]   unsup_probe;     // context read for that count in flight
   reg  [8*TENANTS-1:0] unsup_left;      // beats still to send after the next one
+  reg  [TENANTS-1:0]   probe_waited;    // the probe has given way to an RX beat once
 
   wire [TENANTS-1:0]   early;
   wire [TENANTS-1:0]   bypass;
   wire [TENANTS-1:0]   grant;
+  wire                 bypass_wins;
   wire [TENANTS-1:0]   is_last;
   wire [TENANTS-1:0]   is_probe;
   wire [TENANTS-1:0]   use_slot_0;
@@ -259,6 +261,18 @@ module qos_rout #(
         end
       end
 
+      // A probe gives way to the RX beat once and then ranks as any other request, so a
+      // steady stream of RX beats cannot hold it off.
+      always @(posedge clk) begin
+        if (rst) begin
+          probe_waited[t] <= 1'b0;
+        end else if (grant[t]) begin
+          probe_waited[t] <= 1'b0;
+        end else if (early[t] && is_probe[t] && bypass_wins) begin
+          probe_waited[t] <= 1'b1;
+        end
+      end
+
       always @(posedge clk) begin
         if (unsup_probe[t] && stage_probe && stage_grant[t]) begin
           unsup_left[8*t +: 8] <= ctx_len;
@@ -282,34 +296,45 @@ module qos_rout #(
   // Tenants after the last winner come first, the lowest number first within each group.
   // A win by the highest tenant leaves no one after it, so its bit is not kept. The early
   // winner is found from flops alone, and the bypass request wins only when no early request
-  // is ranked before it.
+  // that can refuse it is ranked before it. A probe that has not yet given way cannot.
   reg  [TENANTS-2:0] last_grant;
   wire [TENANTS-1:0] after_last;
   wire [TENANTS-1:0] early_after;
   wire [TENANTS-1:0] before_after;      // an early request after the last winner is below t
   wire [TENANTS-1:0] before_any;        // an early request is below t
-  wire [TENANTS-1:0] ranked_before;     // an early request comes before t
+  wire [TENANTS-1:0] refusing;          // early requests that can refuse the bypass
+  wire [TENANTS-1:0] refusing_after;
+  wire [TENANTS-1:0] refusing_before_after;
+  wire [TENANTS-1:0] refusing_before_any;
+  wire [TENANTS-1:0] ranked_before;     // a refusing request comes before t
 
-  assign after_last[0]   = 1'b0;
-  assign before_after[0] = 1'b0;
-  assign before_any[0]   = 1'b0;
-  assign early_after     = early & after_last;
+  assign after_last[0]            = 1'b0;
+  assign before_after[0]          = 1'b0;
+  assign before_any[0]            = 1'b0;
+  assign refusing_before_after[0] = 1'b0;
+  assign refusing_before_any[0]   = 1'b0;
+  assign early_after              = early & after_last;
+  assign refusing                 = early & ~(is_probe & ~probe_waited);
+  assign refusing_after           = refusing & after_last;
 
   generate
     for (t = 1; t < TENANTS; t = t + 1) begin : rank
-      assign after_last[t]   = |last_grant[t-1:0];
-      assign before_after[t] = |early_after[t-1:0];
-      assign before_any[t]   = |early[t-1:0];
+      assign after_last[t]            = |last_grant[t-1:0];
+      assign before_after[t]          = |early_after[t-1:0];
+      assign before_any[t]            = |early[t-1:0];
+      assign refusing_before_after[t] = |refusing_after[t-1:0];
+      assign refusing_before_any[t]   = |refusing[t-1:0];
     end
   endgenerate
 
-  wire any_after   = |early_after;
-  wire any_request = |early | |bypass;
+  wire any_after          = |early_after;
+  wire any_refusing_after = |refusing_after;
+  wire any_request        = |early | |bypass;
 
-  assign ranked_before = (after_last & before_after) | (~after_last & ({TENANTS{any_after}} | before_any));
+  assign ranked_before = (after_last & refusing_before_after) | (~after_last & ({TENANTS{any_refusing_after}} | refusing_before_any));
 
   wire [TENANTS-1:0] early_grant = any_after ? (early_after & ~before_after) : (early & ~before_any);
-  wire               bypass_wins = |(bypass & ~ranked_before);
+  assign bypass_wins = |(bypass & ~ranked_before);
 
   assign grant        = bypass_wins ? bypass : early_grant;
   assign head_advance = grant & is_last;
@@ -348,6 +373,8 @@ module qos_rout #(
   // The bypass winner is always a read, so everything else follows the early winner.
   assign slot_take = {2{~bypass_wins}} & {|(early_grant & use_slot_1), |(early_grant & use_slot_0)};
 
+  wire early_two   = |(early_grant & head_two);
+  wire bypass_two  = |(bypass & head_two);
   wire early_last  = |(early_grant & is_last);
   wire bypass_last = |(bypass & is_last);
   wire pick_probe  = ~bypass_wins & |(early_grant & is_probe);
@@ -379,6 +406,7 @@ module qos_rout #(
     take_beat_q  <= bypass_wins ? rx_beat : early_beat;
     take_last    <= bypass_wins ? bypass_last : early_last;
     take_is_read <= bypass_wins | (|early_bank);
+    take_two     <= bypass_wins ? bypass_two : early_two;
     take_err     <= pick_err;
   end
 
@@ -396,7 +424,6 @@ module qos_rout #(
   reg                stage_last;
   reg                stage_read;
   reg                stage_err;
-  reg  [6:0]         stage_tag;
   reg  [1:0]         stage_slot;
 
   always @(posedge clk) begin
@@ -417,7 +444,6 @@ module qos_rout #(
     stage_last <= take_last;
     stage_read <= take_is_read;
     stage_err  <= take_err;
-    stage_tag  <= take_tag_q;
   end
 
   assign take_cfg_data = ({32{stage_slot[0]}} & slot_data_0) | ({32{stage_slot[1]}} & slot_data_1);
@@ -425,18 +451,37 @@ module qos_rout #(
   wire stage_resp_err = stage_read ? beat_err : stage_err;
 
   // RELEASE
-  always @(posedge clk) begin
-    if (rst) begin
-      rel_valid <= 1'b0;
-    end else begin
-      rel_valid <= stage_valid & stage_last;
+  // The tag is released in the cycle after its last beat was read from the bank or the
+  // holding buffer, so tenant and cost come from the take register. Only a read costs bytes.
+  // The freed tag can be popped in the next cycle and its context written a cycle later,
+  // after the R stage has used the old context. rel_src waits a cycle for the context read,
+  // so the source count still drops when it did before the release moved.
+  reg [4:0] take_tenant;
+  integer   n;
+
+  always @(*) begin
+    take_tenant = 5'd0;
+    for (n = 0; n < TENANTS; n = n + 1) begin
+      if (take_grant[n]) begin
+        take_tenant = take_tenant | n[4:0];
+      end
     end
   end
 
   always @(posedge clk) begin
-    rel_tag    <= stage_tag;
-    rel_tenant <= ctx_tenant;
-    rel_cost   <= (ctx_kind == KIND_READ) ? {ctx_two, ~ctx_two} : 2'd0;
+    if (rst) begin
+      rel_valid     <= 1'b0;
+      rel_src_valid <= 1'b0;
+    end else begin
+      rel_valid     <= take_beat_out & take_last;
+      rel_src_valid <= rel_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    rel_tag    <= take_tag_q;
+    rel_tenant <= take_tenant;
+    rel_cost   <= take_is_read ? {take_two, ~take_two} : 2'd0;
     rel_src    <= ctx_id[7:2];
   end
 

@@ -55,9 +55,7 @@ module qos_tags #(
   input  [6:0]             ctx_raddr,
   output [7:0]             ctx_id,
   output [7:0]             ctx_len,
-  output [4:0]             ctx_tenant,
-  output [1:0]             ctx_kind,
-  output                   ctx_two
+  output [4:0]             ctx_tenant
 );
 
   localparam KIND_READ = 2'd0;
@@ -184,8 +182,6 @@ module qos_tags #(
 
   assign ctx_id     = ctx_rf_rdata[7:0];
   assign ctx_len    = ctx_rf_rdata[15:8];
-  assign ctx_two    = ctx_rf_rdata[16];
-  assign ctx_kind   = ctx_rf_rdata[18:17];
   assign ctx_tenant = ctx_rf_rdata[23:19];
 
   // PER-TAG STATE

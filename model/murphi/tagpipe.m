@@ -594,19 +594,16 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
         error "R output queue overflow";
       end;
       queued := queued + 1;
-      release.valid := stage.last;
-      release.tag := stage.tag;
-    else
-      release.valid := false;
-    end;
-    if !release.valid then
-      undefine release.tag;
     end;
 
-    -- Take register to the R stage: bank or holding-buffer read, context read
+    -- Take register to the R stage: bank or holding-buffer read, context read.
+    -- The last beat of a read has left the buffer here, so its tag is released.
     read_bank := BANKS;
     read_hold := false;
+    release.valid := false;
     if take.valid then
+      release.valid := take.last;
+      release.tag := take.tag;
       stage.valid := true;
       stage.tag := take.tag;
       stage.last := take.last;
@@ -626,6 +623,9 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
     else
       undefine stage;
       stage.valid := false;
+    end;
+    if !release.valid then
+      undefine release.tag;
     end;
 
     -- The held write retires into its bank. A held beat that R takes in this
@@ -705,7 +705,7 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       issue.valid := false;
     end;
 
-    -- Release of a tag whose last beat left the R stage in the last cycle
+    -- Release of a tag whose last beat was read from the buffer in the last cycle
     if released.valid then
       tag := released.tag;
       assert !free[tag] "tag freed twice";
@@ -801,11 +801,6 @@ begin
   if take.valid then
     if take.last then
       count[take.tag] := count[take.tag] + 1;
-    end;
-  end;
-  if stage.valid then
-    if stage.last then
-      count[stage.tag] := count[stage.tag] + 1;
     end;
   end;
   if release.valid then

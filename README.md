@@ -19,7 +19,7 @@ path in the east third. The top after placement is in `doc/images/surat_qos_plac
 Status
 ------
 
-The bench figures come from the RTL and bench of commit `5bdd531`; the physical figures come from the run
+The bench figures come from the RTL and bench of the commit that follows `bd1c300`, on which no level has been placed yet. The physical figures come from the run
 records in `runs/`, each of which says which netlist it placed (run 010 placed that same
 partition RTL; run 011 placed an earlier top RTL). Nothing is signed off yet: no level
 has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
@@ -37,11 +37,10 @@ Closed:
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- the bench's test=latency fails on the current RTL in its two review cases (tag reuse 8 cycles,
-  return latency 7), so the mutant check cannot score: the last scores were 23 of 30 at the
-  partition and 20 of 30 at the top (bar 26);
-- tag reuse is 8 cycles and return latency 7 in two corner cases found by the review of the
-  return side (`doc/design_review.rst`, R1 and R2);
+- the bench's test=latency fails in its probe_meets_beat case: return latency is 7 cycles when a
+  probe that has given way once outranks the next RX beat (review R2, `doc/design_review.rst`).
+  While it fails, the mutant check cannot score: the last scores were 23 of 30 at the partition
+  and 20 of 30 at the top (bar 26);
 - routing, GDS, hand-off views, IR drop, scan-shift and BIST simulation on netlists, flat
   timing, coverage: not run yet.
 
@@ -51,8 +50,8 @@ Targets
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload` |
-| tag reuse at the pins | at most 7 cycles | 7; 8 with a 64-byte read returned beat 1 first | bench `test=latency`; review R1 |
-| return latency at the pins | at most 6 cycles | 5; 7 behind an unsupported request's probe | bench `test=latency`; review R2 |
+| tag reuse at the pins | at most 7 cycles | 6; the reversed-beat case passes | bench `test=latency` |
+| return latency at the pins | at most 6 cycles | 5; 7 behind a probe that has given way once | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | placed -6.7 ps, after the tree -0.3 ps (estimated wires) | run 010 |
 | lclk, top | 1.0 GHz at SS with OCV | placed -127 ps (partition's placed views) | run 011 |
 | rclk | 1.1 GHz | ring output +35.8 ps placed | run 011 |
