@@ -129,34 +129,28 @@ RESET_TOP_CONTROLS = $(foreach k,0 1 2 3,noc$(k)_ar_ready noc$(k)_r_valid ucie$(
 RESET_PART_CONTROLS = noc_ar_ready noc_r_valid ucie_tx_valid ucie_rx_ready reg_rsp_valid cfg_req_valid \
 	brk_rpt_valid stat_valid bist_done bist_fail
 
+# $(1) run, $(2) file with the top's ports, $(3) top, $(4) clocks and resets, $(5) controls, $(6) sources
+define reset_run
+	rm -rf $(SIM_OUT)/reset/$(1) && mkdir -p $(SIM_OUT)/reset/$(1)
+	tclsh scripts/sim/dut_ports.tcl $(2) $(3) $(SIM_OUT)/reset/$(1)/dut.vh "$(4)" "$(5)"
+	iverilog -g2012 -o $(SIM_OUT)/reset/$(1)/sim -I $(SIM_OUT)/reset/$(1) scripts/sim/reset_tb.v $(6)
+	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/reset/$(1)/sim | tee $(SIM_OUT)/reset/$(1)/sim.log
+	$(call sim_verdict,$(SIM_OUT)/reset/$(1)/sim.log,RESET X)
+endef
+
 check-reset-x: check-reset-x-rtl check-reset-x-top
 
 check-reset-x-rtl:
-	rm -rf $(SIM_OUT)/reset/rtl && mkdir -p $(SIM_OUT)/reset/rtl
-	tclsh scripts/sim/dut_ports.tcl $(RTL_ROOT)/rtl/surat_qos.v surat_qos $(SIM_OUT)/reset/rtl/dut.vh \
-	  "lclk lrst_n rclk rrst_n" "$(RESET_TOP_CONTROLS)"
-	iverilog -g2012 -o $(SIM_OUT)/reset/rtl/sim -I $(SIM_OUT)/reset/rtl scripts/sim/reset_tb.v \
-	  $(TOP_RTL) $(TOP_MODELS) models/ICGx1_ASAP7_75t_R.v
-	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/reset/rtl/sim | tee $(SIM_OUT)/reset/rtl/sim.log
-	$(call sim_verdict,$(SIM_OUT)/reset/rtl/sim.log,RESET X)
+	$(call reset_run,rtl,$(RTL_ROOT)/rtl/surat_qos.v,surat_qos,lclk lrst_n rclk rrst_n,$(RESET_TOP_CONTROLS),\
+	  $(TOP_RTL) $(TOP_MODELS) models/ICGx1_ASAP7_75t_R.v)
 
 check-reset-x-part: $(SIM_CELLS)
-	rm -rf $(SIM_OUT)/reset/part && mkdir -p $(SIM_OUT)/reset/part
-	tclsh scripts/sim/dut_ports.tcl $(PART_NETLIST) qos_part $(SIM_OUT)/reset/part/dut.vh \
-	  "lclk lrst_n" "$(RESET_PART_CONTROLS)"
-	iverilog -g2012 -o $(SIM_OUT)/reset/part/sim -I $(SIM_OUT)/reset/part scripts/sim/reset_tb.v \
-	  $(PART_NETLIST) $(SIM_CELLS) $(PART_MODELS)
-	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/reset/part/sim | tee $(SIM_OUT)/reset/part/sim.log
-	$(call sim_verdict,$(SIM_OUT)/reset/part/sim.log,RESET X)
+	$(call reset_run,part,$(PART_NETLIST),qos_part,lclk lrst_n,$(RESET_PART_CONTROLS),\
+	  $(PART_NETLIST) $(SIM_CELLS) $(PART_MODELS))
 
 check-reset-x-top: $(SIM_CELLS)
-	rm -rf $(SIM_OUT)/reset/top && mkdir -p $(SIM_OUT)/reset/top
-	tclsh scripts/sim/dut_ports.tcl $(TOP_NETLIST) surat_qos $(SIM_OUT)/reset/top/dut.vh \
-	  "lclk lrst_n rclk rrst_n" "$(RESET_TOP_CONTROLS)"
-	iverilog -g2012 -o $(SIM_OUT)/reset/top/sim -I $(SIM_OUT)/reset/top scripts/sim/reset_tb.v \
-	  $(TOP_NETLIST) $(PART_NETLIST) $(SIM_CELLS) $(TOP_MODELS)
-	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/reset/top/sim | tee $(SIM_OUT)/reset/top/sim.log
-	$(call sim_verdict,$(SIM_OUT)/reset/top/sim.log,RESET X)
+	$(call reset_run,top,$(TOP_NETLIST),surat_qos,lclk lrst_n rclk rrst_n,$(RESET_TOP_CONTROLS),\
+	  $(TOP_NETLIST) $(PART_NETLIST) $(SIM_CELLS) $(TOP_MODELS))
 
 # THROUGHPUT AT 12 AND 24 TENANTS
 # TENANTS is set in copies of the partition, the top and the bench's package, whose reference
