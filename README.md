@@ -19,18 +19,20 @@ path in the east third. The top after placement is in `doc/images/surat_qos_plac
 Status
 ------
 
-The bench figures come from the RTL and bench of the commit that follows `bd1c300`, on which no level has been placed yet. The physical figures come from the run
-records in `runs/`, each of which says which netlist it placed (run 010 placed that same
-partition RTL; run 011 placed an earlier top RTL). Nothing is signed off yet: no level
+The bench figures come from the RTL and bench of commit `0da7c7d`, on which no level has been
+placed yet. The physical figures come from the run records in `runs/`, each of which
+says which netlist it placed (runs 010 and 011 placed earlier RTL of both levels). Nothing is signed off yet: no level
 has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
 `--early`).
 
 Closed:
 
 - specification, interface, partition design, review table and reference model (`doc/`);
-- two Murphi models, both passing in under two minutes (`make model`);
+- two Murphi models, both passing in under five minutes (`make model`; the tag pipeline took
+  161 s on two threads for `0da7c7d`);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
-- the self-checking testbench, twelve runs passing on the RTL and on the reference model;
+- the self-checking testbench: eleven of its twelve runs pass on the RTL; the reference model
+  passed all twelve with the bench before the two review cases of `test=latency`;
 - the partition placed and tree-built at the slow corner within the period (run 010);
 - the top placed with the partition four times (run 011); early sign-off of both levels in CI.
 
@@ -41,8 +43,12 @@ Open (each stands in `signoff/pending`, or below):
   probe that has given way once outranks the next RX beat (review R2, `doc/design_review.rst`).
   While it fails, the mutant check cannot score: the last scores were 23 of 30 at the partition
   and 20 of 30 at the top (bar 26);
-- routing, GDS, hand-off views, IR drop, scan-shift and BIST simulation on netlists, flat
-  timing, coverage: not run yet.
+- our simulation checks (`scripts/sim.mk`) ran only on the partition's netlist from its tree
+  database: scan shift (8 chains) and BIST pass, the four-state reset check sees `noc_r_valid`
+  unknown after reset, and the top-level runs wait for a top netlist. Throughput at 24 tenants is
+  not measured, because the bench does not build at that count;
+- routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks, coverage: not
+  run yet, and the physical checks that `make signoff` calls are not written yet.
 
 Targets
 -------
