@@ -213,6 +213,7 @@ module qos_part #(
   wire [3:0]              take_bank;
   wire                    take_bypass;
   wire [1:0]              take_hold;
+  wire                    hold_pick;
   wire                    take_cfg;
   wire                    take_blank;
   wire [6:0]              take_tag;
@@ -497,6 +498,7 @@ module qos_part #(
     .take_bank       (take_bank),
     .take_bypass     (take_bypass),
     .take_hold       (take_hold),
+    .hold_pick       (hold_pick),
     .take_cfg        (take_cfg),
     .take_blank      (take_blank),
     .take_tag        (take_tag),
@@ -561,6 +563,7 @@ module qos_part #(
     .take_bank       (take_bank),
     .take_bypass     (take_bypass),
     .take_hold       (take_hold),
+    .hold_pick       (hold_pick),
     .take_cfg        (take_cfg),
     .take_blank      (take_blank),
     .take_tag        (take_tag),

@@ -22,8 +22,9 @@ module qos_retbuf (
   // BEAT PICKED LAST CYCLE
   input  [3:0]    take_bank,                    // bank read of a stored beat
   input           take_bypass,                  // the RX beat of last cycle
+  input           hold_pick,                    // the entry is picked now, see STAGE DATA
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [1:0]    take_hold,                    // unused, see the notes on the return side
+  input  [1:0]    take_hold,                    // bit 0: the beat copied at hold_pick
   input           take_cfg,                     // unused, see the notes on the return side
   input           take_blank,                   // unused, see the notes on the return side
   /* verilator lint_on UNUSEDSIGNAL */
@@ -142,6 +143,7 @@ module qos_retbuf (
   always @(posedge clk) begin
     if (!rst) begin
       assert ((read_bank & held) == 4'd0);
+      assert (!(hold_pick && (!hold_full || read_hold)));
     end
   end
 `endif
@@ -190,7 +192,9 @@ module qos_retbuf (
 
   // STAGE DATA
   // A beat served from the holding buffer reaches R through this register, bank beats
-  // straight from the macro outputs.
+  // straight from the macro outputs. An entry that qos_rout picks as a late beat is copied
+  // in its pick cycle and kept for two cycles. No bypass read can load the register in
+  // between, since the bypass lost the pick before a late beat and loses it to one.
   wire stage_clk;
   reg  [255:0] stage_data;
   reg  [3:0]   bank_sel;
@@ -200,7 +204,7 @@ module qos_retbuf (
 
   qos_icg stage_gate (
     .clk     (clk),
-    .en      (read_hold),
+    .en      (read_hold | hold_pick),
     .scan_en (scan_en),
     .gclk    (stage_clk)
   );
@@ -215,7 +219,7 @@ module qos_retbuf (
       stage_sel <= 1'b0;
     end else begin
       bank_sel  <= read_bank;
-      stage_sel <= read_hold;
+      stage_sel <= read_hold | take_hold[0];
     end
   end
 

@@ -62,6 +62,7 @@ module qos_rout #(
   output [3:0]             take_bank,
   output                   take_bypass,
   output [1:0]             take_hold,
+  output                   hold_pick,
   output                   take_cfg,
   output                   take_blank,
   output [6:0]             take_tag,
@@ -89,6 +90,7 @@ module qos_rout #(
   reg                take_beat_out;   // that pick sends a beat
   reg  [3:0]         take_read;       // bank read of a stored beat
   reg                take_pass;       // the RX beat of last cycle
+  reg                take_held;       // beat copied from the holding buffer at its pick
   reg  [6:0]         take_tag_q;
   reg                take_beat_q;
   reg                take_last;
@@ -191,7 +193,6 @@ module qos_rout #(
   reg  [TENANTS-1:0]   unsup_known;     // beat count of the head unsupported request loaded
   reg  [TENANTS-1:0]   unsup_probe;     // context read for that count in flight
   reg  [8*TENANTS-1:0] unsup_left;      // beats still to send after the next one
-  reg  [TENANTS-1:0]   probe_waited;    // the probe has given way to an RX beat once
 
   wire [TENANTS-1:0]   early;
   wire [TENANTS-1:0]   bypass;
@@ -261,18 +262,6 @@ module qos_rout #(
         end
       end
 
-      // A probe gives way to the RX beat once and then ranks as any other request, so a
-      // steady stream of RX beats cannot hold it off.
-      always @(posedge clk) begin
-        if (rst) begin
-          probe_waited[t] <= 1'b0;
-        end else if (grant[t]) begin
-          probe_waited[t] <= 1'b0;
-        end else if (early[t] && is_probe[t] && bypass_wins) begin
-          probe_waited[t] <= 1'b1;
-        end
-      end
-
       always @(posedge clk) begin
         if (unsup_probe[t] && stage_probe && stage_grant[t]) begin
           unsup_left[8*t +: 8] <= ctx_len;
@@ -288,54 +277,60 @@ module qos_rout #(
     if (!rst) begin
       assert ((bypass & (bypass - 1'b1)) == {TENANTS{1'b0}});
       assert ((early & bypass) == {TENANTS{1'b0}});
+      assert ((late & (late - 1'b1)) == {TENANTS{1'b0}});
     end
   end
 `endif
+
+  // LATE BEAT
+  // An RX beat that was its tenant's next beat and lost the pick to a request that reads no
+  // bank (a probe, a configuration response or an SLVERR beat) is picked in the next cycle
+  // ahead of every other request, so such a request delays it by one cycle at most. A beat
+  // that lost to a bank read gets no such place, because its bank may still be barred.
+  reg  [TENANTS-1:0] late;
+
+  wire [TENANTS-1:0] late_go   = late & {TENANTS{out_space}};
+  wire               late_wins = |late_go;
+
+  // A late beat that went to the holding buffer is copied into the stage register at this
+  // pick. The entry retires in this cycle and the next RX beat may take its place, so the
+  // take register could not read it from either.
+  wire late_hold = late_wins & hold_valid[0];
 
   // ROUND-ROBIN PICK
   // Tenants after the last winner come first, the lowest number first within each group.
   // A win by the highest tenant leaves no one after it, so its bit is not kept. The early
   // winner is found from flops alone, and the bypass request wins only when no early request
-  // that can refuse it is ranked before it. A probe that has not yet given way cannot.
+  // is ranked before it.
   reg  [TENANTS-2:0] last_grant;
   wire [TENANTS-1:0] after_last;
   wire [TENANTS-1:0] early_after;
   wire [TENANTS-1:0] before_after;      // an early request after the last winner is below t
   wire [TENANTS-1:0] before_any;        // an early request is below t
-  wire [TENANTS-1:0] refusing;          // early requests that can refuse the bypass
-  wire [TENANTS-1:0] refusing_after;
-  wire [TENANTS-1:0] refusing_before_after;
-  wire [TENANTS-1:0] refusing_before_any;
-  wire [TENANTS-1:0] ranked_before;     // a refusing request comes before t
+  wire [TENANTS-1:0] ranked_before;     // an early request comes before t
 
-  assign after_last[0]            = 1'b0;
-  assign before_after[0]          = 1'b0;
-  assign before_any[0]            = 1'b0;
-  assign refusing_before_after[0] = 1'b0;
-  assign refusing_before_any[0]   = 1'b0;
-  assign early_after              = early & after_last;
-  assign refusing                 = early & ~(is_probe & ~probe_waited);
-  assign refusing_after           = refusing & after_last;
+  assign after_last[0]   = 1'b0;
+  assign before_after[0] = 1'b0;
+  assign before_any[0]   = 1'b0;
+  assign early_after     = early & after_last;
 
   generate
     for (t = 1; t < TENANTS; t = t + 1) begin : rank
-      assign after_last[t]            = |last_grant[t-1:0];
-      assign before_after[t]          = |early_after[t-1:0];
-      assign before_any[t]            = |early[t-1:0];
-      assign refusing_before_after[t] = |refusing_after[t-1:0];
-      assign refusing_before_any[t]   = |refusing[t-1:0];
+      assign after_last[t]   = |last_grant[t-1:0];
+      assign before_after[t] = |early_after[t-1:0];
+      assign before_any[t]   = |early[t-1:0];
     end
   endgenerate
 
-  wire any_after          = |early_after;
-  wire any_refusing_after = |refusing_after;
-  wire any_request        = |early | |bypass;
+  wire any_after   = |early_after;
+  wire any_request = |early | |bypass | late_wins;
 
-  assign ranked_before = (after_last & refusing_before_after) | (~after_last & ({TENANTS{any_refusing_after}} | refusing_before_any));
+  assign ranked_before = (after_last & before_after) | (~after_last & ({TENANTS{any_after}} | before_any));
 
-  wire [TENANTS-1:0] early_grant = any_after ? (early_after & ~before_after) : (early & ~before_any);
-  assign bypass_wins = |(bypass & ~ranked_before);
+  wire [TENANTS-1:0] early_rank  = any_after ? (early_after & ~before_after) : (early & ~before_any);
+  wire [TENANTS-1:0] early_grant = late_wins ? late_go : early_rank;
 
+  assign bypass_wins  = ~late_wins & |(bypass & ~ranked_before);
   assign grant        = bypass_wins ? bypass : early_grant;
   assign head_advance = grant & is_last;
 
@@ -370,6 +365,14 @@ module qos_rout #(
 
   wire early_beat = |(early_grant & next_beat);
 
+  always @(posedge clk) begin
+    if (rst) begin
+      late <= {TENANTS{1'b0}};
+    end else begin
+      late <= bypass & {TENANTS{~bypass_wins & ~late_wins & ~(|early_bank)}};
+    end
+  end
+
   // The bypass winner is always a read, so everything else follows the early winner.
   assign slot_take = {2{~bypass_wins}} & {|(early_grant & use_slot_1), |(early_grant & use_slot_0)};
 
@@ -388,14 +391,16 @@ module qos_rout #(
       take_beat_out <= 1'b0;
       take_read     <= 4'd0;
       take_pass     <= 1'b0;
+      take_held     <= 1'b0;
       take_slot     <= 2'b00;
       take_grant    <= {TENANTS{1'b0}};
     end else begin
       take_valid    <= any_request;
       take_probe    <= pick_probe;
       take_beat_out <= any_request & ~pick_probe;
-      take_read     <= {4{~bypass_wins}} & early_bank;
+      take_read     <= {4{~bypass_wins & ~late_hold}} & early_bank;
       take_pass     <= bypass_wins;
+      take_held     <= late_hold;
       take_slot     <= slot_take;
       take_grant    <= grant;
     end
@@ -416,7 +421,8 @@ module qos_rout #(
   assign take_beat   = take_beat_q;
   assign take_cfg    = |take_slot;
   assign take_blank  = take_beat_out & ~take_is_read & ~(|take_slot);
-  assign take_hold   = 2'b00;
+  assign take_hold   = {1'b0, take_held};
+  assign hold_pick   = late_hold;
   assign ctx_ren     = take_valid;
   assign ctx_raddr   = take_tag_q;
 
