@@ -47,6 +47,7 @@ type
   take_t: record
     valid: boolean;
     pass: boolean;           -- the RX beat of the pick cycle
+    held: boolean;           -- late beat copied from the holding buffer at its pick
     tag: tag_t;
     beat: beat_t;
     last: boolean;
@@ -110,6 +111,9 @@ var
   release: release_t;
   queued: 0..QUEUE;                       -- R register and skid entries in use
   last_winner: tenant_t;
+  late: boolean;                          -- the RX beat lost its pick to a probe
+  late_tenant: tenant_t;
+  copy: beat_reg_t;                       -- stage register loaded at a late pick
 
   -- REMOTE DIE AND CHECKER
   requested: array [tag_t] of arrived_t;
@@ -344,6 +348,11 @@ begin
       age_one(hold.data.age);
     end;
   end;
+  if copy.valid then
+    if copy.data.tenant = t then
+      age_one(copy.data.age);
+    end;
+  end;
   if stage.valid then
     if stage.data.tenant = t then
       age_one(stage.data.age);
@@ -403,6 +412,8 @@ begin
   undefine bank;
   undefine hold;
   undefine take;
+  undefine late_tenant;
+  undefine copy;
   undefine stage;
   undefine release;
   for g: tag_t do
@@ -428,6 +439,8 @@ begin
   rx.valid := false;
   hold.valid := false;
   take.valid := false;
+  late := false;
+  copy.valid := false;
   stage.valid := false;
   release.valid := false;
   queued := 0;
@@ -439,7 +452,7 @@ end;
 
 ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
         return_tag: 0..TAGS; return_beat: beat_t;
-        ready: boolean do
+        ready: boolean; probe: boolean do
 
   rule "cycle"
     (queued = 0 -> ready) &
@@ -448,7 +461,8 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
     (issue_tenant < TENANTS -> offer_valid) &
     (one_bank & issue_tenant < TENANTS -> issue_tenant = 0) &
     (return_tag < TAGS -> requested[return_tag][return_beat]) &
-    (issue_beats = 2 -> !long_read_out())
+    (issue_beats = 2 -> !long_read_out()) &
+    (probe -> exists t: tenant_t do from_rx(t) end)
   ==>
   var completed: boolean;
   var completed_tenant: tenant_t;
@@ -468,6 +482,9 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
   var to_hold: boolean;
   var rx_bank: bank_t;
   var pick: 0..TENANTS;
+  var lost: boolean;
+  var lost_tenant: tenant_t;
+  var copied: boolean;
   var candidate: 0..TAGS;
   var popped: tag_t;
   var tag: tag_t;
@@ -479,11 +496,32 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
     for t: tenant_t do
       advance[t] := false;
     end;
-    pick := pick_now();
+    lost := false;
+    copied := false;
+    if late & out_space() then
+      pick := late_tenant;
+      assert view_valid(pick) & view_arrived(pick, next_beat[pick]) "late beat is no longer its tenant's next beat";
+      copied := hold.valid;
+      if copied then
+        assert hold.tag = view_tag(pick) & hold.beat = next_beat[pick] "late beat is not the held one";
+        copy := hold;
+      end;
+    elsif probe & out_space() then
+      pick := TENANTS;
+      for t: tenant_t do
+        if from_rx(t) then
+          lost := true;
+          lost_tenant := t;
+        end;
+      end;
+    else
+      pick := pick_now();
+    end;
     if pick < TENANTS then
       last_winner := pick;
       picked.valid := true;
       picked.pass := from_rx(pick);
+      picked.held := copied;
       picked.tag := view_tag(pick);
       picked.beat := next_beat[pick];
       picked.last := picked.beat = 1 | !view_two(pick);
@@ -609,7 +647,12 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       stage.last := take.last;
       stage.tenant := context[take.tag].tenant;
       stage.id := context[take.tag].id;
-      if take.pass & hold.valid then
+      if take.held then
+        assert copy.tag = take.tag & copy.beat = take.beat "late beat is not the copied one";
+        stage.data := copy.data;
+        undefine copy;
+        copy.valid := false;
+      elsif take.pass & hold.valid then
         assert hold.tag = take.tag & hold.beat = take.beat "bypass beat is not the held one";
         read_hold := true;
         stage.data := hold.data;
@@ -628,13 +671,13 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       undefine release.tag;
     end;
 
-    -- The held write retires into its bank. A held beat that R takes in this
-    -- cycle is written too, and never read from the bank.
+    -- The held write retires into its bank. A held beat that R takes or copies in
+    -- this cycle is written too, and never read from the bank.
     if hold.valid then
       if bank_of(hold.tag, hold.beat) = read_bank then
         error "write-holding buffer overflow";
       end;
-      if read_hold then
+      if read_hold | copied then
         assert !bank[hold.tag][hold.beat].valid "stored beat overwritten";
       else
         write_bank(hold.tag, hold.beat, hold.data);
@@ -663,6 +706,12 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
     end;
 
     take := picked;
+    late := lost;
+    if lost then
+      late_tenant := lost_tenant;
+    else
+      undefine late_tenant;
+    end;
 
     -- Issue of the last pick: context write and a request to the remote die
     if issue.valid then
@@ -862,6 +911,12 @@ begin
     end;
     count[hold.tag][hold.beat] := count[hold.tag][hold.beat] + 1;
   end;
+  if copy.valid then
+    if !present[copy.tag][copy.beat] then
+      return false;
+    end;
+    count[copy.tag][copy.beat] := count[copy.tag][copy.beat] + 1;
+  end;
   if stage.valid then
     count[stage.tag][stage.data.beat] := count[stage.tag][stage.data.beat] + 1;
   end;
@@ -911,6 +966,12 @@ invariant "arrived flags of the order lists match the present bits"
 
 cover "bypass beat served from the holding buffer"
   take.valid & take.pass & hold.valid;
+
+cover "late beat copied from the holding buffer"
+  take.valid & take.held;
+
+cover "late beat picked to be read from its bank"
+  late & !hold.valid & out_space();
 
 cover "R held back by a barred bank"
   exists t: tenant_t do
