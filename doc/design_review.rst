@@ -200,12 +200,13 @@ and each case was confirmed on the RTL in a directed simulation of the return-si
      - An unsupported request's probe outranks an RX beat whose bank is barred for one more cycle
        by the holding buffer, so the beat reaches the R pins 7 cycles after RX (limit 6).
      - medium
-     - A probe gives way to the RX beat once and then ranks as any other request, so it cannot be
-       starved. A probe that has already given way and ranks before the beat still gives 7
-       cycles when the beat's bank is barred next cycle or a second probe ranks before it, and
-       this stays in the pending list. Keeping ARLEN in the order-list flops would need it for
-       every tag, because the third entry moves up by a lookup by tag.
-     - bench, ``test=latency``
+     - An RX beat that is its tenant's next beat and loses its RX cycle to a request that reads
+       no bank is picked in the next cycle ahead of every other request. If it went to the
+       holding buffer, it is copied into the stage register at that pick, since the entry
+       retires in the same cycle. Probes rank as any other request again, so none is starved.
+     - bench, ``test=latency`` (``probe_meets_beat``: worst 6 cycles at every module, both
+       levels); Murphi model ``tagpipe.m`` with a probe that may win any pick against an
+       arriving beat
    * - R3
      - With no spare cycle in the tag-reuse loop, one competing pick of another tenant makes reuse
        8 cycles, and the interface note's tag-reuse row did not say "without contention", as the

@@ -26,8 +26,8 @@ Results
 -------
 
 Measured on the project machine (15 hardware threads, shared with other jobs) with four verifier
-threads, except the tag pipeline's row, which is from ``MODEL_THREADS=2 model/murphi/run.sh
-model/murphi/tagpipe.m`` on the model with the release from the take register.
+threads. The tag pipeline's row is from ``model/murphi/run.sh model/murphi/tagpipe.m`` on the
+model with the late-beat rule.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +45,11 @@ model/murphi/tagpipe.m`` on the model with the release from the take register.
      - 226 MB
      - no error, three covers hit
    * - ``tagpipe.m``
-     - 2,400,178
-     - 15,501,078
-     - 161 s
+     - 3,544,224
+     - 26,415,392
+     - 163 s
      - not recorded
-     - no error or deadlock, six covers hit
+     - no error or deadlock, eight covers hit
 
 The tag pipeline's states include both start states described below. Run times vary with the load of the machine. Rumur reports a cover
 that is never hit as an error, so the covers also show that the cases they name were reached.
@@ -93,6 +93,9 @@ every copy fails with its own error.
    * - ``tagpipe_stale_beat.patch``
      - the beat number of a finished 64-byte read kept for the tenant's next read
      - deadlock
+   * - ``tagpipe_late_from_bank.patch``
+     - a late beat in the holding buffer read from its bank a cycle after its pick, not copied
+     - write-holding buffer overflow
 
 Share protocol
 --------------
@@ -230,7 +233,9 @@ Tag pipeline
 ``qos_tags`` and ``qos_rout``, at four tags and two tenants, stepped one clock cycle per rule. In
 every cycle the environment may pop the offered tag for a read of 32 or 64 B of either tenant,
 return any one requested beat into RX in any order, and hold ``noc_r_ready`` low while the R
-register holds a beat. The rest follows the RTL.
+register holds a beat. In a cycle in which the RX beat is its tenant's next beat, it may also let
+a probe win the pick. The probe stands for every request that reads no bank (a probe, a
+configuration response or an SLVERR beat), and it sends nothing. The rest follows the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +262,8 @@ register holds a beat. The rest follows the RTL.
      - one entry
    * - R side
      - take register, R stage, release register loaded from the take register, round-robin
-       pointer, and the count of beats in the R register and its three skid entries
+       pointer, the count of beats in the R register and its three skid entries, the late flag
+       with its tenant, and the stage register's copy of a late beat
 
 Within a cycle, all from the registers at the start of the cycle:
 
@@ -265,13 +271,16 @@ Within a cycle, all from the registers at the start of the cycle:
   barred, or when that beat is in RX. Requests are taken only while the R register, its skid
   entries, the R stage and the take register hold at most three beats, so that the new beat finds
   room however long R stalls. The pick is round-robin from the last winner, and the RX beat wins
-  only when no request for a stored beat ranks before it. The pick loads the take register, and
-  the last beat of a read marks the head as taken.
+  only when no request for a stored beat ranks before it. A late beat, one that lost its RX cycle
+  to a probe, wins the next pick outright while there is room, and if it is the holding buffer's
+  entry it is copied at the pick. The pick loads the take register, and the last beat of a read
+  marks the head as taken.
 - The order lists take the appended tag and move up after a taken head, as in ``qos_tags``.
 - The R stage hands its beat to the R register or a skid entry, where it is checked. The R
   register gives up its beat unless R is stalled.
-- The take register's beat is read from its bank, or from the holding buffer when it is the RX
-  beat of the pick cycle and went there. Its context is read in the same cycle. The last beat of
+- The take register's beat is read from its bank, from the holding buffer when it is the RX beat
+  of the pick cycle and went there, or from the copy of a late beat. Its context is read in the
+  same cycle. The last beat of
   a read loads the release register.
 - The holding buffer's entry retires into its bank. A read of that bank in the same cycle is an
   overflow, since the entry would have to stay and one entry is all there is.
@@ -327,9 +336,10 @@ state therefore maps every beat to bank 0 and issues for tenant 0 only. There ev
 every write, and a read in the cycle after a conflict would meet the held write. Both start states
 are part of every run.
 
-Covers, each hit in the run above: a bypass beat served from the holding buffer, R held back by a
-barred bank, the R register and skid entries full, an order list of four reads, beats of two reads
-interleaved in R, and a tag released while no other tag is free.
+Covers, each hit in the run above: a bypass beat served from the holding buffer, a late beat copied
+from the holding buffer, a late beat picked to be read from its bank, R held back by a barred bank,
+the R register and skid entries full, an order list of four reads, beats of two reads interleaved
+in R, and a tag released while no other tag is free.
 
 What the model leaves out:
 
@@ -337,17 +347,19 @@ What the model leaves out:
   limit, and with any requesting tenant allowed to win the pick, the real-map start state alone
   passed 15.9 million states in eleven minutes and was still growing. Interleaving of two 64-byte
   reads (A0, B0, A1, B1) is left to ``test=ooo``.
-- Configuration responses, unsupported requests and their context probe (so the rule by which a
-  probe gives way to the RX beat once is not checked here), SLVERR beats, dropped and duplicate
-  returns, link credits, and the byte and tag counters. The scheduler pops whenever a tag
-  is offered.
+- Configuration responses, unsupported requests and SLVERR beats as requests of their own. The
+  probe of the model has no tenant, does not move the round-robin pointer and takes no room in the
+  output, so the ranking of these requests against stored beats and the room that their beats
+  take are not checked here. Also left out: dropped and duplicate returns, link credits, and the
+  byte and tag counters. The scheduler pops whenever a tag is offered.
 - The data in the R register and the skid entries. They are counted, not stored, and each beat is
   checked when the R stage hands it over, where the RTL captures its data, ID and last flag.
 - The two room flags of ``qos_rout``, which count the output one cycle ahead. The model computes the
   same count from the registers of the current cycle.
 - Cycle counts. Tag reuse and return latency are measured by the testbench, not here, so the
   model cannot show the release of a 64-byte read whose beats return in reverse order a cycle
-  later than in order, nor a probe of an unsupported request delaying a beat from RX.
+  later than in order. It shows that a late beat wins the pick after the one it lost, but not the
+  cycles from the pins.
 - The remote die's latency. A beat may enter RX three cycles after its pop, earlier than any real
   return.
 
@@ -356,8 +368,11 @@ What had to be decided:
 - A stored beat is counted from its bank write until R reads it, and its present bit from its RX
   cycle until its tag is released. The two differ for one cycle while the beat waits in the holding
   buffer, and R must not read the beat in that cycle.
-- A beat that R takes from the holding buffer is still written into its bank, and that copy is
-  never read.
+- A beat that R takes from the holding buffer, or copies from it as a late beat, is still written
+  into its bank, and that copy is never read.
+- A late beat that is the holding buffer's entry must be copied at its pick. Read from its bank a
+  cycle later, it meets the next RX beat of that bank, which has become the entry (the broken copy
+  below).
 - The context of a read is not read after its last beat has left the R stage. The model clears it
   there, so a later read would be an error. The tag is released in the same cycle, one cycle after
   its last beat was read from the buffer, and its context can be written again two cycles later.
@@ -428,3 +443,34 @@ set, so R later reads an empty entry. The bench's drain check in ``test=ooo`` ca
 keeps beat number 1 for the tenant's next read, a 32-byte read that has no beat 1. It is never
 delivered, and once tenant 0 holds every tag the pipeline stands still. In the bench the tenant's
 reads stop, and the drain check fails.
+
+*Late beat read from its bank* (``tagpipe_late_from_bank.patch``). Tenant 0's 32-byte reads on tags
+0 to 3 return in successive cycles from cycle 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - RX register
+     - pick
+     - holding buffer after the cycle
+   * - 4
+     - 0.0
+     - 0.0 from RX
+     -
+   * - 5
+     - 1.0, held because bank 0 is read for 0.0
+     - the probe; 1.0 is late
+     - 1.0
+   * - 6
+     - 2.0, held because 1.0 retires into bank 0
+     - 1.0 as the late beat, to be read from bank 0
+     - 2.0
+   * - 7
+     - 3.0
+     - reads 1.0 from bank 0 while 2.0 must retire there: overflow
+     -
+
+With the copy, 1.0 leaves through the stage register in cycle 7, and bank 0 is free for 2.0.
+``probe_meets_beat`` of ``test=latency`` makes cycles 4 and 5 of this case at the pins, with two
+tenants and no third beat into the bank, so on its own it would not catch this bug.

@@ -141,19 +141,28 @@ carries its own RID. The order-list head advances when the last beat of a reques
 
 The beat count of an unsupported request is kept only in its tag context. When such a request
 reaches the head of its list, its first pick is a probe, which reads the count and sends nothing,
-and its SLVERR beats follow once the count is loaded. A probe gives way to the RX beat once. It
-cannot refuse the bypass until it has lost a pick to it, and from then until it is picked it
-ranks as any other request. A stream of RX beats can therefore hold a probe back for one pick at
-most beyond the round-robin order, and a probe that has not yet given way never keeps an
-arriving beat from being picked from RX.
+and its SLVERR beats follow once the count is loaded. A probe ranks as any other request, so no
+stream of RX beats can hold it off.
 
-One case still takes 7 cycles of return latency. A probe that has already given way ranks before
-the beat in its RX cycle, and wins. The beat is then picked in the next cycle unless its bank is
-barred, because the bank was read in the RX cycle and the beat went to the holding buffer, or
-unless another unsupported request's probe ranks before it. Either way it is picked a cycle later
-and reaches the ``noc_r_*`` pins in cycle 7. Keeping the beat count of the head and second entries
-in the order-list flops would remove the probe, but the third entry moves up by a lookup by tag,
-so the count would also be needed for every tag.
+An arriving beat can still lose its RX cycle to a request that ranks before it. When the winner
+reads no bank (a probe, a configuration response or an SLVERR beat) and the arriving beat was its
+tenant's next beat, the beat is marked late. In the next cycle a late beat is picked ahead of every
+other request, and it reaches the ``noc_r_*`` pins in cycle 6:
+
+- If the beat was written into its bank, it is read from there. No bank was read in the cycle
+  after its arrival, since the winner read none, so no RX beat can become the holding buffer's
+  entry in its bank.
+- If the beat went to the holding buffer, because its bank was read in its RX cycle, it is copied
+  from the buffer into the stage register at its pick. The entry retires in that cycle and the
+  next RX beat may replace it, so neither the bank nor the buffer could serve it a cycle later.
+  The copy stays in the stage register for two cycles. No bypass read can load the register in
+  between, since the bypass lost the pick before a late beat and loses it to one.
+
+A beat that loses its RX cycle to a stored beat gets no such place: that stored beat is read from
+its bank in the next cycle and may bar the late beat's bank, and another beat competing for R in
+the same cycle is outside the latency limit anyway. A late beat is picked at most every second
+cycle, since it follows a pick of another request, so the round-robin order still serves every
+request.
 
 Release
 -------

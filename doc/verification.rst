@@ -467,9 +467,11 @@ On the RTL ``read_gbps`` is 128.00 (``signoff run --only lock,design,bench`` at 
 two directed cases of ``test=latency`` were first run on the RTL before the fixes of the design
 review's findings R1 and R2, and both failed: tag 25 of module 0 was reused 8 cycles after its last
 beat at ``ucie0_rx`` (limit 7), and a beat that met a probe reached ``noc1_r_*`` after 7 cycles
-(limit 6). With the release from the take register, ``reversed_returns`` passes. With the bounded
-probe rule, ``probe_meets_beat`` still fails at module 0, cycle 1996, AR offset 5: return latency
-7 cycles (limit 6). That miss stands in ``signoff/pending``.
+(limit 6). With the release from the take register, ``reversed_returns`` passes. A bounded probe
+rule left ``probe_meets_beat`` failing at module 0, cycle 1996, AR offset 5 (7 cycles). With the
+late-beat rule of the Partition design note (Return side) it passes at both levels: 10 cases per
+module, worst 6 cycles, while the rest of ``test=latency`` shows a worst tag reuse of 7 cycles and
+a worst return latency of 5 (``signoff run --only lock,design,bench`` at both levels).
 
 Mutant check
 ------------
@@ -654,3 +656,7 @@ Not checked
   check runs it, with every mutant switched off.
 - Unknown values. Verilator simulates two states, so X propagation is left to the four-state
   reset check.
+- A late beat copied from the holding buffer while the next RX beat enters the same bank. In
+  ``probe_meets_beat`` no third beat follows, so a late beat read from its bank instead of the copy
+  would pass the bench. The Murphi model of the tag pipeline covers it
+  (``tagpipe_late_from_bank.patch``).

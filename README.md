@@ -19,8 +19,8 @@ path in the east third. The top after placement is in `doc/images/surat_qos_plac
 Status
 ------
 
-The bench figures come from the RTL and bench of commit `0da7c7d`, on which no level has been
-placed yet. The physical figures come from the run records in `runs/`, each of which
+The bench figures come from the RTL with the late-beat rule of review R2, on which no level has
+been placed yet. The physical figures come from the run records in `runs/`, each of which
 says which netlist it placed (runs 010 and 011 placed earlier RTL of both levels). Nothing is signed off yet: no level
 has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
 `--early`).
@@ -29,9 +29,9 @@ Closed:
 
 - specification, interface, partition design, review table and reference model (`doc/`);
 - two Murphi models, both passing in under five minutes (`make model`; the tag pipeline took
-  161 s on two threads for `0da7c7d`);
+  163 s on four threads with the late-beat rule);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
-- the self-checking testbench: eleven of its twelve runs pass on the RTL; the reference model
+- the self-checking testbench: all twelve runs pass on the RTL at both levels; the reference model
   passed all twelve with the bench before the two review cases of `test=latency`;
 - the partition placed and tree-built at the slow corner within the period (run 010);
 - the top placed with the partition four times (run 011); early sign-off of both levels in CI.
@@ -39,10 +39,8 @@ Closed:
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- the bench's test=latency fails in its probe_meets_beat case: return latency is 7 cycles when a
-  probe that has given way once outranks the next RX beat (review R2, `doc/design_review.rst`).
-  While it fails, the mutant check cannot score: the last scores were 23 of 30 at the partition
-  and 20 of 30 at the top (bar 26);
+- the mutant check: the last scores, with the bench before the two latency cases, were 23 of 30
+  at the partition and 20 of 30 at the top (bar 26);
 - our simulation checks (`scripts/sim.mk`) ran only on the partition's netlist from its tree
   database: scan shift (8 chains) and BIST pass, the four-state reset check sees `noc_r_valid`
   unknown after reset, and the top-level runs wait for a top netlist. Throughput at 24 tenants is
@@ -56,8 +54,8 @@ Targets
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload` |
-| tag reuse at the pins | at most 7 cycles | 6; the reversed-beat case passes | bench `test=latency` |
-| return latency at the pins | at most 6 cycles | 5; 7 behind a probe that has given way once | bench `test=latency`; review R2 |
+| tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
+| return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | placed -6.7 ps, after the tree -0.3 ps (estimated wires) | run 010 |
 | lclk, top | 1.0 GHz at SS with OCV | placed -127 ps (partition's placed views) | run 011 |
 | rclk | 1.1 GHz | ring output +35.8 ps placed | run 011 |
