@@ -277,7 +277,6 @@ module qos_rout #(
     if (!rst) begin
       assert ((bypass & (bypass - 1'b1)) == {TENANTS{1'b0}});
       assert ((early & bypass) == {TENANTS{1'b0}});
-      assert ((late & (late - 1'b1)) == {TENANTS{1'b0}});
     end
   end
 `endif
@@ -372,6 +371,14 @@ module qos_rout #(
       late <= bypass & {TENANTS{~bypass_wins & ~late_wins & ~(|early_bank)}};
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((late & (late - 1'b1)) == {TENANTS{1'b0}});
+    end
+  end
+`endif
 
   // The bypass winner is always a read, so everything else follows the early winner.
   assign slot_take = {2{~bypass_wins}} & {|(early_grant & use_slot_1), |(early_grant & use_slot_0)};
