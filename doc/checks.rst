@@ -135,10 +135,24 @@ still prints 128.00 GB/s, so the figure's threshold has not yet been seen to fai
 Results
 -------
 
-No final netlist exists yet. The partition figures below come from a netlist written by
+No final netlist exists yet. Most partition figures below come from a netlist written by
 OpenROAD ``write_verilog`` (physical-only cells removed) from the partition's clock-tree database
-``4_cts.odb`` of the current RTL, passed in as ``PART_NETLIST``. The top's netlist checks have not
-run, because no top netlist with scan chains exists.
+``4_cts.odb``, passed in as ``PART_NETLIST``, of the RTL before the late-beat rule and the reset of
+``taken_view``. The last row is the synthesized netlist of ``make part-synth``
+(``1_2_yosys.v``) of the RTL with both. The top's netlist checks have not run, because no top
+netlist with scan chains exists.
+
+The reset check failed on the tree-stage netlist, and in the same way (``noc_r_valid`` unknown in
+cycle 24) on the synthesized netlists of the RTL before and with the late-beat rule, because
+``taken_view`` in ``qos_tags`` had no reset. It selects between the head and second entries of
+each order list for ``qos_rout``. Both entries are empty after reset, so the RTL's multiplexer
+gives 0 for any select, but in the synthesized netlist before the late-beat rule, traced signal
+by signal, the multiplexer is an ``OA21x2`` fed by a ``NAND2x1``, and its output is unknown for an
+unknown select even with both inputs 0. The unknown head
+reached the pick and ``head_advance``, which loads ``taken_view`` again, so the flops never
+became known, and the pick carried the unknown through the take register and the R stage to
+``noc_r_valid``. ``taken_view`` now resets to ones (the head view then shows the second entry,
+which is just as empty), and the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +176,10 @@ run, because no top netlist with scan chains exists.
    * - ``make check-reset-x-part``
      - partition, ``4_cts``
      - fail: ``noc_r_valid`` unknown from 4 cycles after release
+     - 7 s
+   * - ``make check-reset-x-part``
+     - partition, ``1_2_yosys``, RTL with the ``taken_view`` reset
+     - pass: 10 control outputs known
      - 7 s
    * - ``make check-throughput``
      - RTL at 12 and 24 tenants

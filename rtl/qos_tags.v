@@ -236,8 +236,11 @@ module qos_tags #(
 
   // A head taken for the last time stays in its flops for one more cycle, and the second
   // entry stands in for it, so that the late pick of qos_rout only loads these flops. The
-  // copy without reset drives the head view alone. It differs from the other in its reset
-  // because synthesis merges flops that are alike.
+  // copy that drives the head view alone resets to ones, because synthesis merges flops that
+  // are alike. Both entries are empty in reset and in the first cycle after it, so the view
+  // shows an empty list either way. Without a reset, its unknown start value reaches
+  // noc_r_valid in a four-state netlist simulation, since the view multiplexer and the pick
+  // feed it back to itself.
   reg [TENANTS-1:0] taken;
   reg [TENANTS-1:0] taken_view;
 
@@ -250,7 +253,11 @@ module qos_tags #(
   end
 
   always @(posedge clk) begin
-    taken_view <= head_advance;
+    if (rst) begin
+      taken_view <= {TENANTS{1'b1}};
+    end else begin
+      taken_view <= head_advance;
+    end
   end
 
   // Lookup for the tenant whose head was taken

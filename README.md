@@ -41,9 +41,10 @@ Open (each stands in `signoff/pending`, or below):
 - top placed setup misses by 127 ps (run 011);
 - the mutant check: the last scores, with the bench before the two latency cases, were 23 of 30
   at the partition and 20 of 30 at the top (bar 26);
-- our simulation checks (`scripts/sim.mk`) ran only on the partition's netlist from its tree
-  database: scan shift (8 chains) and BIST pass, the four-state reset check sees `noc_r_valid`
-  unknown after reset, and the top-level runs wait for a top netlist. Throughput at 24 tenants is
+- our simulation checks (`scripts/sim.mk`) ran only on the partition's netlists: scan shift
+  (8 chains) and BIST pass on the tree-stage netlist of earlier RTL, and the four-state reset
+  check passes on the synthesized netlist now that `taken_view` has a reset (it failed on the
+  tree-stage netlist). The top-level runs wait for a top netlist. Throughput at 24 tenants is
   not measured, because the bench does not build at that count;
 - routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks, coverage: not
   run yet, and the physical checks that `make signoff` calls are not written yet.
