@@ -58,11 +58,25 @@ export POST_GLOBAL_PLACE_TCL = $(QOS_FLOW)/qos_part/global_place.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Repair leaves a fifth of the slew and load limits, since routed wires come out longer than
+# placement estimates them (a buffer with 81 loads read 367 ps against 320 after routing).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(QOS_FLOW)/qos_part/detail_place.tcl
 
 # CLOCK TREE
 # Hold keeps 10 ps in the partition, since flat timing across the levels reads a few ps worse.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(QOS_FLOW)/qos_part/pre_cts.tcl
 export POST_CTS_TCL = $(QOS_FLOW)/qos_part/post_cts.tcl
 export QOS_SDC = $(SDC_FILE)
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(QOS_FLOW)/qos_part/global_route.tcl
+
+# FINISHING
+# The fakeram and fakeregfile views come without GDS, so their cells stay empty in the merge.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(QOS_FLOW)/qos_part/final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,3 +1,73 @@
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each pin that pre_cts.tcl took off joins the nearest leaf net of the register tree, so that the
+# SRAMs are clocked with the registers around them and need fewer hold buffers.
+# A leaf below a clock gate carries a gated clock, so only leaves that reach the clock port through
+# buffers alone qualify.
+proc qos_ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && [qos_ungated_leaf $net]} {
+      dict set leaves [$net getName] [[$iterm getInst] getLocation]
+    }
+  }
+}
+puts "ungated register leaf nets: [dict size $leaves]"
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  dict for {name location} $leaves {
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf net for $inst_name/$pin_name"
+  }
+  $iterm connect [$block findNet $best]
+  puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name $best \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean clock arrival at the registers, which exists only now.
 # ORFS has dropped SDC_FILE by this stage, so the path comes as QOS_SDC.

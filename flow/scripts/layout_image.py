@@ -21,6 +21,11 @@ view.max_hier()
 # Cell outlines, blockages and pins only, since wires and cell internals would hide the placement.
 # The signal pins are the M5 pins on the north and south edges.
 colors = {"OUTLINE": 0x5070c0, "PLACEMENT_BLK": 0xe08030, "M5.PIN": 0xc02020}
+
+# A routed layout shows its upper signal layers instead of the blockages.
+if globals().get("routed") == "1":
+    colors = {"M2": 0xd8d8e8, "M3": 0xb8c8e0, "M4": 0x60a060, "M5": 0xc08040, "M6": 0xa050c0,
+              "M5.PIN": 0xc02020}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

@@ -89,7 +89,20 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $net
+
+    # A buffer next to the pin drives scan_out, so that no flop output meets the port.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+      "scan_out_buffer_$bit"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     utl::info FLW 923 "chain $bit ($clock): [llength $order] flops"
   }
 }

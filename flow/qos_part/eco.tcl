@@ -1,0 +1,85 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+
+# REMAINING VIOLATIONS
+# Scan pins are free in the flow's SDC, so hold here covers the shift paths too.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
+# The repair aims at the full margin, but a database that holds 5 ps of hold is left untouched,
+# since each ECO reroutes part of the block.
+if {$setup >= 0 && $hold >= 5e-12} {
+  puts "no ECO needed"
+  file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# RESIZE AND BUFFER
+# Cells that stay where they are keep their place, so only new and resized cells move.
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+foreach inst $locked {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# NETS TO ROUTE AGAIN
+# The router takes the new guides of every net after the incremental global route, and wires
+# kept from the first route then clash with them (two million markers in a first try). Every
+# signal wire is removed and the whole block is routed again on the new guides.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "ECO cells new, moved or resized: $changed"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas
+
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
