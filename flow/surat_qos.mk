@@ -1,5 +1,5 @@
 # TOP LEVEL
-TOP_THREADS ?= 6
+TOP_THREADS ?= 4
 TOP_WORK    ?= $(CURDIR)/build/surat_qos
 TOP_CONFIG  := $(CURDIR)/flow/surat_qos/config.mk
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/surat_qos/base
@@ -25,9 +25,10 @@ TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib ce
 # ORFS follows the RTL and its own databases, not our settings, hooks and constraints. When
 # their hash changes, every stage from the synthesized database on is removed, so that ORFS
 # runs it again.
-TOP_HOOKS = plan die_area floorplan pdn bumps bump_map post_pdn pins post_global_place post_cts stage_setup
+TOP_HOOKS = plan die_area floorplan pdn bumps bump_map post_pdn pins post_global_place scan_chains pre_cts post_cts \
+  post_global_route final_spef stage_setup
 TOP_FLOW_INPUTS = $(TOP_CONFIG) $(foreach hook,$(TOP_HOOKS),$(CURDIR)/flow/surat_qos/$(hook).tcl) \
-  $(CURDIR)/flow/scripts/scan_swap.tcl $(CURDIR)/flow/scripts/scan_stitch.tcl \
+  $(CURDIR)/flow/scripts/scan_swap.tcl \
   $(CURDIR)/flow/sdc/surat_qos.func.sdc
 
 top-inputs:
@@ -94,3 +95,14 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# ROUTING AND FINISH
+.PHONY: top-route top-final top-signoff
+top-route: top-inputs
+	$(TOP_ORFS) route
+
+top-final: top-inputs
+	$(TOP_ORFS) finish
+
+top-signoff:
+	signoff run signoff/surat_qos.toml -j $(TOP_THREADS) --out build/signoff/surat_qos

@@ -80,13 +80,27 @@ set_output_delay {*}$rclk_outside -max 400 $rclk_test_outputs
 set_output_delay {*}$rclk_outside -min 0 $rclk_test_outputs
 
 # RESETS
-# lrst_n is asynchronous at the pin and enters a three-flop lclk synchronizer. Its path to the
-# first stage is bounded to one lclk period from the pin, without clock latency.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports lrst_n]
-# lrst_n is asynchronous, so it has no hold requirement.
-set_false_path -hold -from [get_ports lrst_n]
-# rrst_n is asynchronous at the pin and enters a three-flop rclk synchronizer. Its path to the
-# first stage is bounded to one rclk period from the pin, without clock latency.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rrst_n]
-# rrst_n is asynchronous, so it has no hold requirement.
-set_false_path -hold -from [get_ports rrst_n]
+# lrst_n and rrst_n are asynchronous at the pins, and each enters the first stage of a
+# three-flop synchronizer of its own clock. Each pin gets the test pins' budget against its own
+# clock, so that the timer starts a clocked path there. The path into the first stage is then
+# bounded by one period without clock latency, and has no hold requirement, because the
+# synchronizer takes the metastability.
+set_input_delay {*}$lclk_outside -max 400 [get_ports lrst_n]
+set_input_delay {*}$lclk_outside -min 0 [get_ports lrst_n]
+set_input_delay {*}$rclk_outside -max 400 [get_ports rrst_n]
+set_input_delay {*}$rclk_outside -min 0 [get_ports rrst_n]
+# The first stage is sync_stage[0] in the database and sync_stage\[0\] in a written netlist, and
+# only sync_stage*0* matches both.
+set lclk_sync_first [get_pins u_reset/u_lclk_sync/sync_stage*0*/D]
+set rclk_sync_first [get_pins u_reset/u_rclk_sync/sync_stage*0*/D]
+if {[llength $lclk_sync_first] != 1 || [llength $rclk_sync_first] != 1} {
+  error "reset synchronizers: [llength $lclk_sync_first] lclk and [llength $rclk_sync_first] rclk first stages found, not one each"
+}
+# lrst_n into its synchronizer: asynchronous, bounded to one lclk period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports lrst_n] -to $lclk_sync_first
+# lrst_n into its synchronizer: asynchronous, so no hold check.
+set_false_path -hold -from [get_ports lrst_n] -to $lclk_sync_first
+# rrst_n into its synchronizer: asynchronous, bounded to one rclk period.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rrst_n] -to $rclk_sync_first
+# rrst_n into its synchronizer: asynchronous, so no hold check.
+set_false_path -hold -from [get_ports rrst_n] -to $rclk_sync_first

@@ -88,5 +88,26 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # (min and max_clock_tree_path), so -no_insertion_delay must stay off. Port budgets follow the
 # tree, so repair waits for post_cts.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+
+# FINISH
+# The platform has no GDS for the fakeram macros. The partition's GDS comes from its own
+# routed run, and until that exists the merge leaves the partition empty as well.
+PART_GDS := $(wildcard $(PROJECT_ROOT)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
+export ADDITIONAL_GDS = $(PART_GDS)
+ifeq ($(PART_GDS),)
+  export GDS_ALLOW_EMPTY = fake.*|qos_part
+else
+  export GDS_ALLOW_EMPTY = fake.*
+endif
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_spef.tcl
+# The flow's own drop analysis feeds every strap end, so it shows nothing about the bumps.
+# Sign-off judges the drop from the bump footprints.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1

@@ -58,26 +58,22 @@ foreach row [$block getRows] {
 }
 
 # ADAPTER PINS
-# Each ucie pin stands on the south edge right under the partition pin that it drives or reads.
-# The stub between them stays a bare wire: the nearest rows are in the strip, so a port or
-# repair buffer would take the net up there and back, and the partition's own port buffers
-# drive it.
+# Each ucie pin stands on the south edge right under the partition pin of the same name
+# without the module digit (ucie2_tx_valid over u_part2/ucie_tx_valid). The
+# stub between them stays a bare wire: the nearest rows are in the strip, so a port or repair
+# buffer would take the net up there and back, and the partition's own port buffers drive it.
 set placed 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {![string match ucie* $port]} {
+  if {![regexp {^ucie([0-3])_(.+)$} $port -> k bit_name]} {
     continue
   }
-  set target {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "qos_part"} {
-      lappend target $iterm
-    }
+  set pin_name ucie_$bit_name
+  set target [[lindex $partitions $k 1] findITerm $pin_name]
+  if {$target eq "NULL"} {
+    error "$port has no pin $pin_name on [lindex $partitions $k 0]"
   }
-  if {[llength $target] != 1} {
-    error "$port reaches [llength $target] partition pins, not exactly one"
-  }
-  set box [[lindex $target 0] getBBox]
+  set box [$target getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   place_pin -pin_name $port -layer M5 -location [list $x 0.0] -pin_size {0.024 0.3} -force_to_die_boundary
   [$bterm getNet] setDoNotTouch 1

@@ -11,7 +11,7 @@ foreach region [$block getRegions] {
 }
 
 # SCAN CHAINS
-source $::env(TOP_FLOW)/../scripts/scan_stitch.tcl
+source $::env(TOP_FLOW)/scan_chains.tcl
 
 # SUPPLIES
 # Buffers that timing-driven placement added join VDD and VSS here.

@@ -15,3 +15,8 @@ foreach sdc_line [split [read $sdc_channel] \n] {
   }
 }
 close $sdc_channel
+
+# CLOCK WIRES
+# The tree is routed on M5 and up, so clock estimates take M5 rather than the platform's
+# average of 51 ohm/um.
+set_wire_rc -clock -layer M5
