@@ -22,23 +22,52 @@ TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib ce
   top-part-views top-early top-clean
 
 # STAGE INPUTS
-# ORFS follows the RTL and its own databases, not our settings, hooks and constraints. When
-# their hash changes, every stage from the synthesized database on is removed, so that ORFS
-# runs it again.
-TOP_HOOKS = plan die_area floorplan pdn bumps bump_map post_pdn pins post_global_place scan_chains pre_cts post_cts \
-  post_global_route final_spef stage_setup
-TOP_FLOW_INPUTS = $(TOP_CONFIG) $(foreach hook,$(TOP_HOOKS),$(CURDIR)/flow/surat_qos/$(hook).tcl) \
-  $(CURDIR)/flow/scripts/scan_swap.tcl \
-  $(CURDIR)/flow/sdc/surat_qos.func.sdc
+# A stage runs again when the content of its own inputs changes. Each stamp holds the hash of
+# the stage's files and of the stamp before it, so a change flows down to every later stage.
+# top-inputs removes the results of each stage whose stamp changed, and ORFS rebuilds them.
+TOP_FLOW_DIR = $(CURDIR)/flow/surat_qos
+TOP_STAMPS   = $(TOP_WORK)/stamps
+TOP_STAGES   = synth floorplan place cts grt route finish
+TOP_INPUTS.synth = $(TOP_CONFIG) $(TOP_FLOW_DIR)/stage_setup.tcl $(CURDIR)/flow/sdc/surat_qos.func.sdc \
+  $(CURDIR)/rtl/surat_qos.v $(sort $(wildcard $(CURDIR)/rtl/sq_*.v)) $(CURDIR)/rtl/qos_bist.v \
+  $(CURDIR)/rtl/qos_ram_256x32.v $(CURDIR)/rtl/qos_sync.v $(CURDIR)/rtl/qos_icg.v \
+  $(TOP_VIEWS)/qos_part.lef $(TOP_VIEWS)/qos_part_slow.lib $(TOP_VIEWS)/qos_part_fast.lib
+TOP_INPUTS.floorplan = $(foreach hook,plan die_area floorplan pdn bumps bump_map post_pdn,$(TOP_FLOW_DIR)/$(hook).tcl) \
+  $(CURDIR)/flow/scripts/scan_swap.tcl
+TOP_INPUTS.place = $(foreach hook,pins post_global_place scan_chains detail_place,$(TOP_FLOW_DIR)/$(hook).tcl)
+TOP_INPUTS.cts = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
+TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
+TOP_INPUTS.route =
+TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl \
+  $(wildcard $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
+TOP_PREVIOUS.floorplan = synth
+TOP_PREVIOUS.place = floorplan
+TOP_PREVIOUS.cts = place
+TOP_PREVIOUS.grt = cts
+TOP_PREVIOUS.route = grt
+TOP_PREVIOUS.finish = route
+TOP_REMOVE.synth = 1_*
+TOP_REMOVE.floorplan = 2_* power_sources.toml bump_map.csv
+TOP_REMOVE.place = 3_*
+TOP_REMOVE.cts = 4_*
+TOP_REMOVE.grt = 5_1_* route.guide
+TOP_REMOVE.route = 5_2_* 5_3_* 5_route*
+TOP_REMOVE.finish = 6_*
+
+define top_stamp
+	@sum=$$( ($(if $(2),cat $(TOP_STAMPS)/$(2).sha;) echo '$(TOP_DONT_USE)'; \
+	  for file in $(TOP_INPUTS.$(1)); do echo "$${file#$(CURDIR)/}"; cat "$$file"; done) | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(TOP_STAMPS)/$(1).sha 2>/dev/null)" != "$$sum" ]; then \
+	  echo "surat_qos $(1): inputs changed, its results are removed"; \
+	  (cd $(TOP_RESULTS) 2>/dev/null && rm -f $(TOP_REMOVE.$(1))); \
+	  echo $$sum > $(TOP_STAMPS)/$(1).sha; \
+	fi
+
+endef
 
 top-inputs:
-	@mkdir -p $(TOP_WORK)
-	@sum=$$(cat $(TOP_FLOW_INPUTS) | sha256sum | cut -c1-64); \
-	if [ "$$(cat $(TOP_WORK)/flow_inputs.sha 2>/dev/null)" != "$$sum" ]; then \
-	  echo "surat_qos: flow inputs changed, stages from 1_synth on run again"; \
-	  rm -f $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*; \
-	  echo $$sum > $(TOP_WORK)/flow_inputs.sha; \
-	fi
+	@mkdir -p $(TOP_STAMPS)
+	$(foreach stage,$(TOP_STAGES),$(call top_stamp,$(stage),$(TOP_PREVIOUS.$(stage))))
 
 top-synth: top-inputs
 	$(TOP_ORFS) synth
@@ -72,7 +101,8 @@ top-picture: top-place
 # The bump map and signoff's power sources are read from the M9 straps of the built grid
 # (post_pdn.tcl), so the floorplan must exist.
 top-bumps:
-	cp $(TOP_RESULTS)/power_sources.toml flow/surat_qos/power_sources.toml
+	{ echo '# Written by make top-bumps (flow/surat_qos/bump_map.tcl) from the built grid.'; \
+	  cat $(TOP_RESULTS)/power_sources.toml; } > flow/surat_qos/power_sources.toml
 	@echo "bump map: $(TOP_RESULTS)/bump_map.csv"
 
 # PARTITION VIEWS

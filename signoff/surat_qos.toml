@@ -1,4 +1,4 @@
-include = "signoff/surat_qos.limits.toml"
+include = ["signoff/surat_qos.limits.toml", "flow/surat_qos/power_sources.toml"]
 design = "designs/surat_qos.json"
 
 [files]

@@ -79,6 +79,7 @@ export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -91,6 +91,16 @@ say $report [format "setup at slow: WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 say $report [format "hold at fast: WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+
+# TIMING IN SIGN-OFF'S FUNCTIONAL MODE
+# The flow leaves scan_en and test_mode free, so it also times the reset pins through the
+# synchronizers' test bypass at the functional period. Sign-off's func mode holds both low.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+read_sdc $::env(TOP_SDC)
+say $report [format "func mode, setup at slow: WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+say $report [format "func mode, hold at fast: WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_top_paths.rpt
