@@ -25,6 +25,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
+
+# REPAIR
 repair_timing_helper
 detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
+
+# SUPPLIES
+global_connect
