@@ -126,3 +126,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
      - -
      - 50,243 / 54,910 / 66,364 cells
+   * - :doc:`013 <013-top-placement-repair>`
+     - ``surat_qos``
+     - detailed placement and setup repair
+     - -3.6 (unrepaired -508.7)
+     - -0.039
+     - +1.8 (fast, ideal clocks)
+     - -
+     - -
+     - 133,611 (63.8%)
