@@ -476,11 +476,31 @@ a worst return latency of 5 (``signoff run --only lock,design,bench`` at both le
 Mutant check
 ------------
 
-With ``test=latency`` failing on the unmutated design, the mutant check stops before it draws
-(``signoff run --only mutants``: "with no mutant on, run test=latency ... does not pass"), so no
-score is measured with this bench. The last scores, with the bench before the two directed cases,
-are 23 of 30 at the partition and 20 of 30 at the top, against a bar of 26 (the survivors are
-listed in ``signoff/pending``).
+With the late-beat rule the whole bench passes on the unmutated design, and the mutant check
+draws again (``signoff run --only lock,design,bench,mutants`` on each level, four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants (bar 85%)
+     - control mutants (bar 70%)
+     - survivors
+   * - ``qos_part``
+     - 25 of 30, 83.3%, fail
+     - 16 of 20, 80%, pass
+     - the broker agent's report tenant, held flag and applied share (``qos_share``), the BIST
+       drain compare, the free-tag offer load, the probe-in-flight flag of tenant 8, the
+       scheduler's share and tag compares, and the write enable of bank 3 stuck at 1
+   * - ``surat_qos``
+     - 27 of 30, 90%, pass (one more proved equivalent)
+     - 19 of 20, 95%, pass
+     - a round-robin rank bit of the R pick, a clock-gate clock inversion that zero-delay
+       simulation cannot see, ``ar_seen`` of partition 2 inverted, and the write enable of bank 0
+       stuck at 1
+
+Each level draws its own mutants, so the two lists differ. The partition's miss stands in
+``signoff/pending``.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the

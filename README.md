@@ -39,8 +39,8 @@ Closed:
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- the mutant check: the last scores, with the bench before the two latency cases, were 23 of 30
-  at the partition and 20 of 30 at the top (bar 26);
+- the partition's mutant check: 25 of 30 caught (bar 26), control 16 of 20 (bar 14); the top's
+  passes with 27 of 30 and 19 of 20;
 - our simulation checks (`scripts/sim.mk`) ran only on the partition's netlists: scan shift
   (8 chains) and BIST pass on the tree-stage netlist of earlier RTL, and the four-state reset
   check passes on the synthesized netlist now that `taken_view` has a reset (it failed on the
