@@ -135,3 +135,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
      - -
      - 133,611 (63.8%)
+   * - :doc:`014 <014-part-routed>`
+     - ``qos_part``
+     - GDS, whole sign-off (no ECO)
+     - -1.2
+     - -0.001
+     - -1.7 (fast)
+     - 0
+     - 0
+     - 15,121 (50.4%)
