@@ -1,0 +1,201 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set label "$corner $mode"
+
+proc stop {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# sta's own with_output_to_variable runs its body in a scope of its own and drops any error, so
+# output is taken with this one, which stops on an error.
+proc captured {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$code} {
+    stop "$::label: $result"
+  }
+  return $text
+}
+
+# INPUTS
+foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC REPORT_DIR} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "$label: $name [expr {[info exists ::env($name)] ? $::env($name) : {}}] is missing"
+  }
+}
+if {$::env(CLOCKS) ni {propagated ideal}} {
+  stop "$label: CLOCKS is '$::env(CLOCKS)', not propagated or ideal"
+}
+set_cmd_units -time ps -capacitance fF
+
+# LIBERTY OF THIS CORNER ONLY
+# With several corners in one session, generated and propagated latencies mix the corners. The
+# files are the ones the flow reads (the platform also ships a newer SIMPLE_RVT_FF, left out).
+set families {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach vt {LVT RVT SLVT} {
+  foreach {family suffix} $families {
+    set lib $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$suffix
+    if {![file readable $lib]} {
+      stop "$label: no Liberty $lib"
+    }
+    read_liberty $lib
+  }
+}
+# The SRAM views are typical only and serve every corner.
+foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# BOTH LEVELS
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+set text [captured { link_design surat_qos }]
+if {[regexp -line {^Warning.*$} $text line]} {
+  stop "$label: link: $line"
+}
+set partitions {u_part0 u_part1 u_part2 u_part3}
+foreach partition $partitions {
+  set cell [get_cells -quiet $partition]
+  if {$cell eq "" || [get_property $cell ref_name] ne "qos_part" || ![get_property $cell is_hierarchical]} {
+    stop "$label: $partition is not bound to the partition's netlist"
+  }
+}
+puts "$label: [llength [get_cells -hierarchical *]] instances linked"
+
+# PARASITICS
+# Each level's SPEF goes on its own instances. A name that the SPEF has and the netlist lacks
+# means the two files come from different databases.
+set text [captured {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(PART_SPEF)
+  }
+}]
+if {[regexp -line {^Warning.*$} $text line]} {
+  stop "$label: read_spef: $line"
+}
+
+# Every driver with a load must be annotated. Unread outputs (adder carries, the tree's dummy
+# loads) have no net and no parasitics, so they are counted apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  stop "$label: report_parasitic_annotation gave no counts"
+}
+set missing {}
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  # A top port's net has the port's name. sta gives an unconnected pin the net NULL.
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "$label: report_parasitic_annotation line not understood: $line"
+  }
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+puts "$label: [llength $missing] loaded drivers unannotated, [expr {$unannotated - [llength $missing]}] unread outputs, $partial partly annotated"
+if {[llength $missing] || $partial} {
+  stop "$label: parasitics miss [llength $missing] loaded drivers ([lrange $missing 0 2]) and partly miss $partial"
+}
+
+# CONSTRAINTS
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+
+# The flat netlist keeps the escaped names of the database, so a bracket is two characters in
+# sta (sync_stage\[0\]) and a '?' of the SDC no longer matches it. While the SDC is read, a
+# pattern that finds nothing is tried again with every '?' standing for two characters, and
+# each such match is printed.
+foreach command {get_pins get_cells} {
+  rename $command ${command}_as_read
+  proc $command {args} [string map [list COMMAND $command] {
+    set pattern [lindex $args end]
+    set found [COMMAND_as_read -quiet {*}$args]
+    if {![llength $found] && [string first ? $pattern] >= 0} {
+      set found [COMMAND_as_read -quiet {*}[lrange $args 0 end-1] [string map {? ??} $pattern]]
+      puts "$::label: COMMAND $pattern matched [llength $found] escaped names"
+    }
+    if {![llength $found]} {
+      return [COMMAND_as_read {*}$args]
+    }
+    return $found
+  }]
+}
+set text [captured { read_sdc $::env(SDC) }]
+foreach command {get_pins get_cells} {
+  rename $command {}
+  rename ${command}_as_read $command
+}
+if {[regexp -line {^Warning.*$} $text line]} {
+  stop "$label: the SDC does not read cleanly on the flat netlist: $line"
+}
+# Only the top's SDC is read, so the partition's typical-only SRAM views get the same 10%
+# derates here that the partition's own SDC gives them.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "$label: note: clocks are ideal, since a level has no clock tree yet"
+}
+
+# SLACK
+set faults 0
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {![string is double -strict $worst] || abs($worst) > 1e20} {
+    puts "FAIL: $label: no constrained $check path"
+    incr faults
+    continue
+  }
+  puts [format "%s %s: WNS %.1f ps, TNS %.1f ps" $label $check $worst $total]
+  if {$worst < 0} {
+    puts [format "FAIL: %s: %s slack %.1f ps" $label $check $worst]
+    incr faults
+  }
+}
+set report $::env(REPORT_DIR)/$corner.$mode.worst.rpt
+report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report
+
+# PATHS ACROSS THE BOUNDARY
+# A path crosses when it passes a pin of a partition instance, so paths that stay inside one
+# partition are left out here.
+set boundary [get_pins [lmap partition $partitions {string cat $partition /*}]]
+set report $::env(REPORT_DIR)/$corner.$mode.boundary.rpt
+file delete $report
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack]
+  if {![llength $ends]} {
+    puts "FAIL: $label: no $check path crosses a partition boundary"
+    incr faults
+    continue
+  }
+  foreach end $ends {
+    puts [format "%s %s across: %7.1f ps  %s -> %s" $label $check [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  report_checks -through $boundary -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $report
+}
+
+if {$faults} {
+  puts "flat timing $label: $faults faults"
+  exit 1
+}
+puts "flat timing $label: no negative slack"
