@@ -3,26 +3,30 @@ PHYS_THREADS ?= 2
 PHYS_OUT ?= build/phys
 PHYS_TIMEOUT ?= 900
 
-PHYS_PART_DIR ?= build/qos_part/results/asap7/qos_part/base
-PHYS_TOP_DIR ?= build/surat_qos/results/asap7/surat_qos/base
-PHYS_PART_ODB ?= $(PHYS_PART_DIR)/6_final.odb
-PHYS_TOP_ODB ?= $(PHYS_TOP_DIR)/6_final.odb
-PHYS_PART_NETLIST ?= $(PHYS_PART_DIR)/6_final.v
-PHYS_TOP_NETLIST ?= $(PHYS_TOP_DIR)/6_final.v
-# One SPEF a level and corner, as the flows write them.
-PHYS_PART_SPEF_SS ?= $(PHYS_PART_DIR)/6_final_slow.spef
-PHYS_PART_SPEF_FF ?= $(PHYS_PART_DIR)/6_final_fast.spef
-PHYS_TOP_SPEF_SS ?= $(PHYS_TOP_DIR)/6_final_slow.spef
-PHYS_TOP_SPEF_FF ?= $(PHYS_TOP_DIR)/6_final_fast.spef
+# Databases as the flows leave them, which are also what sign-off reads.
+PHYS_PART_ODB ?= build/qos_part/results/asap7/qos_part/base/6_final.odb
+PHYS_TOP_ODB ?= build/surat_qos/results/asap7/surat_qos/base/6_final.odb
+
+# Netlists, parasitics and reports as each level's sign-off run leaves them.
+PHYS_PART_SIGNOFF ?= build/signoff/qos_part
+PHYS_TOP_SIGNOFF ?= build/signoff/surat_qos
+PHYS_PART_NETLIST ?= $(PHYS_PART_SIGNOFF)/layout/final.v
+PHYS_TOP_NETLIST ?= $(PHYS_TOP_SIGNOFF)/layout/final.v
+PHYS_PART_SPEF_SS ?= $(PHYS_PART_SIGNOFF)/parasitics/SS.spef
+PHYS_PART_SPEF_FF ?= $(PHYS_PART_SIGNOFF)/parasitics/FF.spef
+PHYS_TOP_SPEF_SS ?= $(PHYS_TOP_SIGNOFF)/parasitics/SS.spef
+PHYS_TOP_SPEF_FF ?= $(PHYS_TOP_SIGNOFF)/parasitics/FF.spef
+PHYS_PART_REPORT ?= $(PHYS_PART_SIGNOFF)/report.json
+PHYS_TOP_REPORT ?= $(PHYS_TOP_SIGNOFF)/report.json
+
 # Ideal only for a rehearsal on a level that has no clock tree yet.
 PHYS_CLOCKS ?= propagated
 
 PHYS_OPENROAD = timeout $(PHYS_TIMEOUT) openroad -no_init -no_splash -threads $(PHYS_THREADS) -exit
 PHYS_STA = timeout $(PHYS_TIMEOUT) sta -no_init -no_splash -threads $(PHYS_THREADS) -exit
+PHYS_TCLSH = timeout $(PHYS_TIMEOUT) tclsh
 
-.PHONY: check-phys check-flat-timing check-slvt check-outline check-phys-tests
-
-check-phys: check-flat-timing check-slvt check-outline
+.PHONY: check-flat-timing check-slvt check-outline check-ir-sum check-phys-tests
 
 # FLAT TIMING
 # Every corner and mode runs, and the target fails if any of them does.
@@ -38,10 +42,11 @@ check-flat-timing:
 	  env CORNER=$$corner MODE=$$mode CLOCKS=$(PHYS_CLOCKS) \
 	    TOP_NETLIST=$(PHYS_TOP_NETLIST) PART_NETLIST=$(PHYS_PART_NETLIST) \
 	    TOP_SPEF=$$top PART_SPEF=$$part SDC=flow/sdc/surat_qos.$$mode.sdc \
+	    PART_SDC=flow/sdc/qos_part.$$mode.sdc PART_REPORT=$(PHYS_PART_REPORT) \
 	    REPORT_DIR=$(PHYS_OUT)/flat_timing \
 	    $(PHYS_STA) scripts/phys/flat_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(FAIL|flat timing)|WNS' $$log; \
+	  grep -E '^(FAIL|flat timing|note)|WNS|alone' $$log; \
 	  echo "flat timing $$corner $$mode: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
 	  [ $$status -eq 0 ] || faults=$$((faults + 1)); \
 	done; \
@@ -50,22 +55,36 @@ check-flat-timing:
 # SLVT SHARE
 check-slvt:
 	@mkdir -p $(PHYS_OUT)
-	env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
+	@env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
 	  $(PHYS_OPENROAD) scripts/phys/slvt.tcl > $(PHYS_OUT)/slvt.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|slvt)' $(PHYS_OUT)/slvt.log; exit $$status
+	status=$$?; grep -E '^(FAIL|slvt)' $(PHYS_OUT)/slvt.log; \
+	echo "check-slvt: exit $$status, log $(PHYS_OUT)/slvt.log"; exit $$status
 
 # OUTLINE AND UTILIZATION
 check-outline:
 	@mkdir -p $(PHYS_OUT)
-	env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
+	@env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
 	  $(PHYS_OPENROAD) scripts/phys/outline.tcl > $(PHYS_OUT)/outline.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|outline)' $(PHYS_OUT)/outline.log; exit $$status
+	status=$$?; grep -E '^(FAIL|outline)' $(PHYS_OUT)/outline.log; \
+	echo "check-outline: exit $$status, log $(PHYS_OUT)/outline.log"; exit $$status
+
+# STATIC IR DROP OF BOTH LEVELS
+check-ir-sum:
+	@mkdir -p $(PHYS_OUT)
+	@env PART_REPORT=$(PHYS_PART_REPORT) TOP_REPORT=$(PHYS_TOP_REPORT) \
+	  PART_LIMITS=signoff/qos_part.limits.toml TOP_LIMITS=signoff/surat_qos.limits.toml \
+	  $(PHYS_TCLSH) scripts/phys/ir_sum.tcl > $(PHYS_OUT)/ir_sum.log 2>&1; \
+	status=$$?; cat $(PHYS_OUT)/ir_sum.log; \
+	echo "check-ir-sum: exit $$status, log $(PHYS_OUT)/ir_sum.log"; exit $$status
 
 # BAD INPUTS
 check-phys-tests:
-	for check in flat_timing slvt outline; do \
+	@faults=0; \
+	for check in flat_timing slvt outline ir_sum; do \
 	  env PHYS_PART_ODB=$(PHYS_PART_ODB) PHYS_TOP_ODB=$(PHYS_TOP_ODB) \
 	    PHYS_PART_NETLIST=$(PHYS_PART_NETLIST) PHYS_TOP_NETLIST=$(PHYS_TOP_NETLIST) \
-	    PHYS_PART_SPEF=$(PHYS_PART_SPEF_SS) PHYS_TOP_SPEF=$(PHYS_TOP_SPEF_SS) PHYS_CLOCKS=$(PHYS_CLOCKS) \
-	    bash tests/cases/$$check/run.sh || exit 1; \
-	done
+	    PHYS_PART_SPEF=$(PHYS_PART_SPEF_SS) PHYS_TOP_SPEF=$(PHYS_TOP_SPEF_SS) \
+	    PHYS_PART_REPORT=$(PHYS_PART_REPORT) PHYS_TOP_REPORT=$(PHYS_TOP_REPORT) PHYS_CLOCKS=$(PHYS_CLOCKS) \
+	    bash tests/cases/$$check/run.sh || faults=$$((faults + 1)); \
+	done; \
+	[ $$faults -eq 0 ]

@@ -22,7 +22,7 @@ proc captured {script} {
 }
 
 # INPUTS
-foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC REPORT_DIR} {
+foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC PART_SDC PART_REPORT REPORT_DIR} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     stop "$label: $name [expr {[info exists ::env($name)] ? $::env($name) : {}}] is missing"
   }
@@ -31,6 +31,18 @@ if {$::env(CLOCKS) ni {propagated ideal}} {
   stop "$label: CLOCKS is '$::env(CLOCKS)', not propagated or ideal"
 }
 set_cmd_units -time ps -capacitance fF
+
+# Only the top's SDC is read on the flat design, so an exception in the partition's own SDC
+# would be lost without a word. Such a file stops the check until this script applies it.
+set file [open $::env(PART_SDC)]
+set number 0
+foreach line [split [read $file] \n] {
+  incr number
+  if {[regexp {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups|create_generated_clock|set_data_check|set_clock_latency)\M} $line -> command]} {
+    stop "$label: the partition's SDC line $number holds $command, which the flat run does not apply"
+  }
+}
+close $file
 
 # LIBERTY OF THIS CORNER ONLY
 # With several corners in one session, generated and propagated latencies mix the corners. The
@@ -192,6 +204,52 @@ foreach {check side} {setup max hold min} {
   }
   report_checks -through $boundary -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report
+}
+
+# HOLD INSIDE THE PARTITIONS
+# Register to register within one partition, against the partition's own sign-off figure. The
+# two should differ by a few ps only, since the partition's clock arrives here through the top's
+# tree. The difference is printed and is no pass rule.
+package require json
+set file [open $::env(PART_REPORT)]
+set signoff [json::json2dict [read $file]]
+close $file
+set key hold_slack_${mode}_${corner}_ns
+set alone {}
+foreach {name value} [dict get $signoff figures] {
+  if {$name eq $key} {
+    set alone [expr {1000.0 * $value}]
+  }
+}
+if {$alone eq ""} {
+  stop "$label: the partition's sign-off report $::env(PART_REPORT) has no figure $key"
+}
+foreach register [all_registers -cells] {
+  set partition [lindex [split [get_full_name $register] /] 0]
+  if {$partition in $partitions} {
+    dict lappend own_registers $partition $register
+  }
+}
+set inside {}
+foreach partition $partitions {
+  if {![dict exists $own_registers $partition]} {
+    stop "$label: $partition holds no register"
+  }
+  set own [dict get $own_registers $partition]
+  foreach path [find_timing_paths -from $own -to $own -path_delay min -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$inside eq "" || $slack < $inside} {
+      set inside $slack
+      set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+  }
+}
+if {$inside eq ""} {
+  puts "FAIL: $label: no hold path from register to register inside a partition"
+  incr faults
+} else {
+  puts [format "%s hold inside the partitions %.1f ps (%s), alone %.1f ps in %s, difference %.1f ps" \
+    $label $inside $where $alone $::env(PART_REPORT) [expr {$inside - $alone}]]
 }
 
 if {$faults} {

@@ -57,18 +57,22 @@ proc judge {level cells slvt} {
 
 set faults 0
 lassign [count_cells $::env(PART_ODB)] part_name part_cells part_slvt
+if {$part_name ne "qos_part"} {
+  stop "$::env(PART_ODB) holds $part_name, not qos_part"
+}
+judge qos_part $part_cells $part_slvt
+
 lassign [count_cells $::env(TOP_ODB)] top_name top_cells top_slvt partitions
-if {$part_name ne "qos_part" || $top_name ne "surat_qos"} {
-  stop "databases hold $part_name and $top_name, not qos_part and surat_qos"
+if {$top_name ne "surat_qos"} {
+  stop "$::env(TOP_ODB) holds $top_name, not surat_qos"
 }
 if {$partitions != 4} {
   stop "the top holds $partitions partitions, not 4"
 }
+judge surat_qos $top_cells $top_slvt
 
 # FLAT
 # The top's own cells and four copies of the partition's.
-judge qos_part $part_cells $part_slvt
-judge surat_qos $top_cells $top_slvt
 judge flat [expr {$top_cells + 4 * $part_cells}] [expr {$top_slvt + 4 * $part_slvt}]
 
 if {$faults} {

@@ -3,19 +3,35 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
+failed=0
 
-# BAD INPUT
+# $1 case, $2 message the check must print, then the environment that differs
+bad_input() {
+  local name=$1 message=$2
+  shift 2
+  env CORNER=SS MODE=func CLOCKS="$PHYS_CLOCKS" \
+    TOP_NETLIST="$PHYS_TOP_NETLIST" PART_NETLIST="$PHYS_PART_NETLIST" \
+    TOP_SPEF="$PHYS_TOP_SPEF" PART_SPEF="$PHYS_PART_SPEF" \
+    SDC="$root/flow/sdc/surat_qos.func.sdc" PART_SDC="$root/flow/sdc/qos_part.func.sdc" \
+    PART_REPORT="$PHYS_PART_REPORT" REPORT_DIR="$scratch" "$@" \
+    timeout 900 sta -no_init -no_splash -threads 2 -exit "$root/scripts/phys/flat_timing.tcl" \
+    > "$scratch/$name.log" 2>&1
+  local status=$?
+  grep -E '^FAIL' "$scratch/$name.log" | head -3
+  if [ $status -ne 0 ] && grep -q "$message" "$scratch/$name.log"; then
+    echo "pass: flat timing fails on $name"
+  else
+    echo "FAIL: flat timing did not fail on $name with '$message'"
+    failed=$((failed + 1))
+  fi
+}
+
+# BAD INPUTS
+# A multicycle path in the partition's SDC, which the flat run would drop.
+{ cat "$root/flow/sdc/qos_part.func.sdc"; echo 'set_multicycle_path 2 -setup -to [all_outputs]'; } > "$scratch/part.sdc"
+bad_input partition_exception "FAIL: SS func: the partition's SDC line" PART_SDC="$scratch/part.sdc"
+
 # The levels' SPEF files exchanged, so that no net name fits its netlist.
-env CORNER=SS MODE=func CLOCKS="$PHYS_CLOCKS" \
-  TOP_NETLIST="$PHYS_TOP_NETLIST" PART_NETLIST="$PHYS_PART_NETLIST" \
-  TOP_SPEF="$PHYS_PART_SPEF" PART_SPEF="$PHYS_TOP_SPEF" \
-  SDC="$root/flow/sdc/surat_qos.func.sdc" REPORT_DIR="$scratch" \
-  timeout 900 sta -no_init -no_splash -threads 2 -exit "$root/scripts/phys/flat_timing.tcl" > "$scratch/check.log" 2>&1
-status=$?
-grep -E '^FAIL' "$scratch/check.log" | head -3
-if [ $status -ne 0 ] && grep -q 'FAIL: SS func: read_spef' "$scratch/check.log"; then
-  echo "pass: flat timing fails on exchanged SPEF files"
-else
-  echo "FAIL: flat timing did not fail on exchanged SPEF files"
-  exit 1
-fi
+bad_input exchanged_spef "FAIL: SS func: read_spef" TOP_SPEF="$PHYS_PART_SPEF" PART_SPEF="$PHYS_TOP_SPEF"
+
+exit $((failed > 0))
