@@ -46,7 +46,7 @@ check-flat-timing:
 	    REPORT_DIR=$(PHYS_OUT)/flat_timing \
 	    $(PHYS_STA) scripts/phys/flat_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(FAIL|flat timing|note)|WNS|alone' $$log; \
+	  grep -E '^(FAIL|flat timing|note)|WNS|inside' $$log; \
 	  echo "flat timing $$corner $$mode: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
 	  [ $$status -eq 0 ] || faults=$$((faults + 1)); \
 	done; \

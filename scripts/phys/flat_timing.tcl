@@ -210,20 +210,6 @@ foreach {check side} {setup max hold min} {
 # Register to register within one partition, against the partition's own sign-off figure. The
 # two should differ by a few ps only, since the partition's clock arrives here through the top's
 # tree. The difference is printed and is no pass rule.
-package require json
-set file [open $::env(PART_REPORT)]
-set signoff [json::json2dict [read $file]]
-close $file
-set key hold_slack_${mode}_${corner}_ns
-set alone {}
-foreach {name value} [dict get $signoff figures] {
-  if {$name eq $key} {
-    set alone [expr {1000.0 * $value}]
-  }
-}
-if {$alone eq ""} {
-  stop "$label: the partition's sign-off report $::env(PART_REPORT) has no figure $key"
-}
 foreach register [all_registers -cells] {
   set partition [lindex [split [get_full_name $register] /] 0]
   if {$partition in $partitions} {
@@ -245,12 +231,26 @@ foreach partition $partitions {
   }
 }
 if {$inside eq ""} {
-  puts "FAIL: $label: no hold path from register to register inside a partition"
-  incr faults
-} else {
-  puts [format "%s hold inside the partitions %.1f ps (%s), alone %.1f ps in %s, difference %.1f ps" \
-    $label $inside $where $alone $::env(PART_REPORT) [expr {$inside - $alone}]]
+  stop "$label: no hold path from register to register inside a partition"
 }
+puts [format "%s hold inside the partitions %.1f ps (%s)" $label $inside $where]
+
+package require json
+set file [open $::env(PART_REPORT)]
+set signoff [json::json2dict [read $file]]
+close $file
+set key hold_slack_${mode}_${corner}_ns
+set alone {}
+foreach {name value} [dict get $signoff figures] {
+  if {$name eq $key} {
+    set alone [expr {1000.0 * $value}]
+  }
+}
+if {$alone eq ""} {
+  stop "$label: the partition's sign-off report $::env(PART_REPORT) has no figure $key"
+}
+puts [format "%s hold inside the partition alone %.1f ps in %s, flat minus alone %.1f ps" \
+  $label $alone $::env(PART_REPORT) [expr {$inside - $alone}]]
 
 if {$faults} {
   puts "flat timing $label: $faults faults"
