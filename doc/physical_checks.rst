@@ -1,15 +1,13 @@
 Physical checks
 ===============
 
-Sign-off judges each level on its own, with the partition as a Liberty view at the top. We
-check the rest ourselves on the final databases: timing across the hierarchy, the SLVT share,
-and the outline that the specification fixes at freeze. Each check is a target of
-``scripts/phys.mk``, exits non-zero on a miss, a missing file, an unread report line or a
-time-out (``PHYS_TIMEOUT``, 900 s a tool run), and has a bad-input case under ``tests/cases/``
-that must make it fail (``make check-phys-tests``).
-
-Checks
-------
+Sign-off judges each level on its own, with the partition as a Liberty view and a LEF at the
+top. We check the rest ourselves once both levels have their final databases and sign-off runs:
+timing across the hierarchy, the outline and partition utilization, the SLVT share, and the
+static IR drop of both levels added. Each check is a target of ``scripts/phys.mk``, and
+``make check-phys`` runs all four, as ``make signoff`` does after both sign-off runs. A check
+exits non-zero on a miss, a missing file, a report line that it cannot read, a crash or a
+time-out (``PHYS_TIMEOUT``, 900 s a tool run). Logs go to ``build/phys``.
 
 .. list-table::
    :header-rows: 1
@@ -18,28 +16,40 @@ Checks
      - what it reads
      - pass rule
    * - ``check-flat-timing``
-     - the top's ``6_final.v`` with the partition's ``6_final.v`` in place of the abstract, each
-       level's SPEF on its own instances, SS and FF, func and shift
-     - setup and hold slack of at least 0 everywhere
-   * - ``check-slvt``
-     - both ``6_final.odb``
-     - SLVT cells at most 25% of standard cells in the partition, the top's own cells and the
-       flat design (top plus four partitions)
+     - the final netlist and extracted SPEF of both levels from their sign-off runs, SS and FF,
+       func and shift
+     - setup and hold slack of at least 0 in all four runs
    * - ``check-outline``
      - both ``6_final.odb``
-     - partition utilization within 3 points of 53%, channels between neighbouring partitions
-       above 0 and at most 12 um, partitions in line along the south edge, aspect within 0.1
-       of 3.5
+     - partition utilization within 3 points of 53%, channels above 0 and at most 12 um,
+       partitions in line along the south edge in module order, aspect within 0.1 of 3.5
+   * - ``check-slvt``
+     - both ``6_final.odb``
+     - SLVT cells at most 25% of the standard cells of the partition, of the top's own cells and
+       of the flat design (the top and four partitions)
+   * - ``check-ir-sum``
+     - the reports of both sign-off runs (``build/signoff/qos_part`` and
+       ``build/signoff/surat_qos``) and both limits files
+     - on each rail, 1.25 times the sum of the two levels' worst drops is at most 3% of the
+       supply
 
 Flat timing
 -----------
 
+We read the netlists and parasitics that sign-off itself writes, ``layout/final.v`` and
+``parasitics/SS.spef`` or ``FF.spef`` of each level's run, so flat timing sees the same
+extraction as sign-off. The partition's netlist takes the place of its abstract, and its SPEF
+is read once for each of ``u_part0`` to ``u_part3`` (``read_spef -path``).
+
 Every corner runs in an sta session of its own with that corner's Liberty alone, because
-latencies mix when several corners are loaded. The SRAM views are typical only and serve both
-corners. The top's SDC of each mode is read as it stands, so the uncertainty (30 ps setup on
-``lclk``, 33 ps on ``rclk``, 8 ps hold) and the 5% derates are the flow's. The top's SDC
-derates only the statistics macros, so the script adds the partition's 10% derates on its
-64x256 and 128x64 views, as the partition's own SDC does.
+generated and propagated latencies mix the corners when several are loaded. The SRAM views are
+typical only and serve both corners. The top's SDC of each mode is read as it stands, so
+uncertainty (30 ps setup on ``lclk``, 33 ps on ``rclk``, 8 ps hold) and the 5% derates are the
+flow's. The top's SDC derates only the statistics macros, so the script adds the 10% derates on
+the partition's 64x256 and 128x64 views that the partition's own SDC gives them. The
+partition's SDC holds no exception, only clocks, case analysis on its own test pins, budgets and
+derates, so nothing else of it is lost on the flat design. An exception that appears there later
+stops the check until the script applies it.
 
 The script stops before timing when:
 
@@ -49,35 +59,126 @@ The script stops before timing when:
 - a driver with a load has no parasitics (outputs that drive nothing are counted apart);
 - the SDC reports an object that is not found.
 
-The netlists written from the databases keep escaped names (``sync_stage\[0\]``), so a ``?`` in
-the SDC does not match a bracket in sta. While the SDC is read, a pattern that finds nothing is
+The netlists keep the escaped names of the database (``sync_stage\[0\]``), so a ``?`` in the
+SDC does not match a bracket in sta. While the SDC is read, a pattern that finds nothing is
 tried once more with each ``?`` standing for two characters, and the log prints every such
-match. The paths that cross a partition pin are listed apart in
-``CORNER.MODE.boundary.rpt``.
+match. The paths that cross a partition pin are listed apart in ``CORNER.MODE.boundary.rpt``.
 
-The file names of the final SPEF are make variables (``PHYS_PART_SPEF_SS`` and so on), since
-the flows have not written them yet. ``PHYS_CLOCKS=ideal`` is only for a rehearsal on a level
-without a clock tree.
+The check also prints the worst hold slack from register to register inside a partition and
+the partition's own figure from its sign-off report (``hold_slack_MODE_CORNER_ns``). The two
+should differ by a few ps, since inside the flat design the partition's clock arrives through
+the top's tree. The difference is printed for the record and is no pass rule, and note that the
+partition's own figure also counts its port paths.
 
-Last figures
-------------
+``PHYS_CLOCKS=ideal`` is only for a rehearsal on a level without a clock tree.
 
-No level has a final database yet, so every figure below is a rehearsal and does not count as
-a result. The partition is a copy of its clock-tree database (``4_cts.odb`` of run 010's RTL),
-and the top is a placement made from the committed top flow in a scratch work area on the
-partition's views from that database (``make top-part-views top-synth top-floorplan
-top-place`` with ``TOP_WORK`` and ``TOP_VIEWS`` in scratch, two threads). Netlists and
-placement-estimated SPEF come from ``scripts/phys/export_level.tcl``:
+Outline and utilization
+-----------------------
+
+Utilization is the area of the partition's cells, taps and macros over its core, with fill and
+decap left out, as sign-off counts it. The core was sized in the specification (Floorplan) so
+that about 16,000 um2 of cells give 53%. We accept 50% to 56%. One point is 302 um2, about 2% of
+the cell area, and hold repair and the final repairs moved the cell area by 2% to 8% between
+the tree stage and routing in earlier runs, so a narrower band would judge the repair rather
+than the floorplan. A figure outside the band means the core no longer fits the logic.
+
+The specification asks for an aspect of about 3.5:1, and we hold it to 3.4 to 3.6. The channel
+is the gap between the outlines of neighbouring partition instances. It must be positive and at
+most 12 um, the partitions must share one y and be placed in module order, west to east, and
+the first must sit within half its height of the die's south edge.
+
+SLVT share
+----------
+
+ASAP7 names its Vt flavours by the suffix of the cell (``_L``, ``_R``, ``_SL``). Taps, fill,
+decap, macros and partition instances are left out. A cell with any other suffix stops the
+check. The flat share counts the top's own cells and four times the partition's.
+
+Static IR drop of both levels
+-----------------------------
+
+The specification limits the static drop to 3% per rail at 1.25 times the peak workload's
+power. Sign-off computes drop at the workload's own power (the bench's ``+test=workload`` run on
+the final netlist), with the SRAM power taken as the specification's estimates (``macro_mw`` in
+the limits files). Static drop is linear in the load current, so the limit at the workload's
+power is 3 / 1.25 = 2.4%. The limits files share this out as 0.6% for a partition and 1.8% for
+the top, and sign-off holds each level to its share.
+
+The partition's run feeds it at its own supply pins on M6, where the top's grid meets it, and
+the top's run carries each partition's power as a load on those pins. A partition's rail
+therefore sees the top's drop plus its own, and ``check-ir-sum`` adds the worst of each level
+on every rail. The worst points of the two levels need not lie over each other, so the sum is
+an upper bound.
+
+From each ``report.json`` the check reads:
+
+- the status of the ``power`` and ``ir`` checks, which must both have run (pass or fail);
+- the ``ir`` check's items, one a rail, each with its drop in mV and in percent;
+- the check's ``ir_drop_pct``, which must equal the worst rail read from the items;
+- ``power_mw`` of the ``power`` check, which is printed.
+
+It stops when the two levels' drops are shares of different supplies, when a rail is missing
+or extra, or when the shares in the limits files add to more than 2.4%. Every IR figure rests
+on the SRAM estimates and on the macros' typical-only Liberty, and the check prints a note that
+says so.
+
+Bad inputs
+----------
+
+``make check-phys-tests`` runs each check on a damaged copy of its inputs and fails unless the
+check fails with the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - expected failure
+   * - flat timing
+     - a multicycle path added to the partition's SDC
+     - the exception is named
+   * - flat timing
+     - the two levels' SPEF files exchanged
+     - ``read_spef`` reports a net that is not found
+   * - outline
+     - ``u_part1`` moved 5 um east
+     - the channel of 16.466 um
+   * - outline
+     - one logic cell in five removed from the partition
+     - utilization out of its band
+   * - outline
+     - the die 40 um taller
+     - the aspect
+   * - SLVT
+     - every other logic cell of the partition swapped to its SLVT twin
+     - the partition's and the flat share
+   * - IR sum
+     - see ``tests/cases/ir_sum``
+     - as listed there
+
+Figures
+-------
+
+No level has a final database or a full sign-off run yet, so no check has passed or failed on
+its real inputs, and each stays a row of the pending list. The figures below are a rehearsal
+on earlier stages and count as no result.
+
+Inputs of the rehearsal:
+
+- the partition: a copy of its clock-tree database ``4_cts.odb`` (written 19:17 from the RTL of
+  ``e57e70d``);
+- the top: a copy of the top flow's ``3_place.odb``, placed against views of that same
+  partition database, before its timing repair and without a clock tree;
+- netlists and placement-estimated SPEF written from both by ``scripts/phys/export_level.tcl``.
+  One SPEF serves SS and FF, and clocks are ideal.
 
 .. code-block:: sh
 
    env ODB=4_cts.odb NETLIST=qos_part.v SPEF=qos_part.spef \
      openroad -no_init -no_splash -threads 2 -exit scripts/phys/export_level.tcl
+   make -f scripts/phys.mk check-flat-timing PHYS_CLOCKS=ideal PHYS_PART_NETLIST=qos_part.v ...
 
-The same SPEF serves SS and FF, and clocks are ideal, since the top has no tree. The top has
-had no hold repair either.
-
-.. list-table:: ``make -f scripts/phys.mk check-flat-timing PHYS_CLOCKS=ideal`` on the rehearsal files
+.. list-table:: ``check-flat-timing`` on the rehearsal files, ideal clocks
    :header-rows: 1
 
    * - corner, mode
@@ -85,26 +186,25 @@ had no hold repair either.
      - hold WNS
      - run time
    * - SS func
-     - -96.3 ps (``u_part0`` to ``scan_out[0]``)
-     - -3.7 ps
-     - 1:29
-   * - FF func
-     - +176.4 ps
-     - -8.0 ps
-     - 1:29
+     - -508.7 ps
+     - +36.7 ps
+     - 109 s
    * - SS shift
-     - +7,277 ps
-     - -3.7 ps
-     - 1:26
-   * - FF shift
-     - +7,556 ps
-     - -8.0 ps
-     - 1:18
+     - +7,342.9 ps
+     - +36.7 ps
+     - 98 s
+   * - FF func
+     - +104.8 ps
+     - +8.7 ps
+     - 121 s
 
-The worst setup paths run from partition flops to ``scan_out`` pins in the middle of the north
-edge, as in run 011. The worst crossing hold paths have at least 29 ps of slack. The hold
-misses in every run are one path, from ``scan_in[33]`` into the top's own ``bist_done`` flop,
-which had no hold repair yet.
+The worst setup paths lie inside the top's broker (``u_broker/d_tenant[2]`` to
+``u_broker/g_entry[2].bound[0]``), from a placement that had not had its timing repair. The
+worst paths across a partition boundary read -67.0 ps at SS (``u_cfg/reg_req_addr[0]`` to
+``u_part3/ar_in/map_busy``). At FF the worst hold from register to register inside a partition
+is +15.1 ps (a scan path in ``u_part0/rx``), and the worst crossing hold path +25.4 ps
+(``ucie0_rx_data[203]`` into ``u_part0/rx``). There was no partition sign-off report to compare
+with, so every run ended on the missing ``hold_slack_MODE_CORNER_ns`` figure, as it must.
 
 .. list-table:: ``check-slvt`` and ``check-outline`` on the same databases
    :header-rows: 1
@@ -113,32 +213,27 @@ which had no hold repair yet.
      - value
      - target
    * - SLVT share, partition
-     - 0 of 61,713 cells
+     - 0 of 63,014 cells
      - at most 25%
    * - SLVT share, top
-     - 0 of 36,970 cells
+     - 0 of 38,399 cells
      - at most 25%
    * - SLVT share, flat
-     - 0 of 283,822 cells
+     - 0 of 290,455 cells
      - at most 25%
    * - partition utilization
-     - 49.96% (15,080 um2 in a core of 30,185 um2), a miss at the tree stage
-     - 53% within 3 points
+     - 50.30% (15,183.6 um2 in a core of 30,185.3 um2), tree stage
+     - 50% to 56%
    * - die
-     - 860.544 x 246.240 um, 0.2119 mm2
-     -
-   * - aspect
-     - 3.495
-     - about 3.5
+     - 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495
+     - 3.4 to 3.6
    * - channels
      - 11.466 um, all three
      - at most 12 um
 
-The outline figures become the freeze outline once they are read from the final databases.
+Not run
+-------
 
-Not done
---------
-
-Static IR drop with the levels' drops added (1.25 times peak power against 3% per rail) has
-no check yet. It needs the peak workload's activity and the flows' final grids, and neither
-was run here.
+- ``check-ir-sum`` on real reports: neither level has had a sign-off run with power and IR.
+- Flat timing with propagated clocks, extracted parasitics and the shift mode at FF.
+- Every check on the final databases.

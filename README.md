@@ -47,7 +47,9 @@ Open (each stands in `signoff/pending`, or below):
   tree-stage netlist). The top-level runs wait for a top netlist. Throughput at 24 tenants is
   not measured, because the bench does not build at that count;
 - routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks, coverage: not
-  run yet, and the physical checks that `make signoff` calls are not written yet.
+  run yet on final databases. The physical checks that `make signoff` calls (`make check-phys`,
+  described in the note Physical checks) were rehearsed only on the partition's tree database
+  and the top's placement.
 
 Targets
 -------
