@@ -40,7 +40,7 @@ proc macro_estimates {path} {
 
 # DROP OF EACH RAIL
 # Both checks must have run on the level, and every item of the drop check must name a rail
-# and give its drop in mV and in percent.
+# and give its drop in percent and in mV (drop/VDD: "0.62129 % (at most 0.6), 4.35 mV at ...").
 proc level_drops {level path} {
   global rails
   if {[catch {json::json2dict [read_file $path]} report]} {
@@ -55,15 +55,20 @@ proc level_drops {level path} {
       stop "$level: sign-off's $check check ended '$status' in $path"
     }
   }
-  set ir [dict get $report checks ir]
+  foreach figure {ir_drop_pct ir_drop_mv power_mw} {
+    if {![dict exists $report figures $figure]} {
+      stop "$level: no figure $figure in $path"
+    }
+  }
   set drops {}
-  foreach item [dict get $ir items] {
+  foreach item [dict get $report checks ir items] {
     set name [dict get $item name]
     set text [dict get $item text]
-    if {![regexp {([0-9.]+) mV} $text -> mv] || ![regexp {([0-9.]+) ?%} $text -> pct]} {
+    if {![regexp {^drop/(\w+)$} $name -> rail]
+        || ![regexp {^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$} $text -> pct limit mv place]} {
       stop "$level: ir item '$name' not understood: $text"
     }
-    dict set drops $name [list $mv $pct]
+    dict set drops $rail [list $mv $pct $place]
   }
   foreach rail $rails {
     if {![dict exists $drops $rail]} {
@@ -79,13 +84,17 @@ proc level_drops {level path} {
   dict for {rail drop} $drops {
     set worst [expr {max($worst, [lindex $drop 1])}]
   }
-  set figure [dict get $ir figures ir_drop_pct]
-  if {abs($figure - $worst) > 0.01} {
+  set figure [dict get $report figures ir_drop_pct]
+  if {abs($figure - $worst) > 0.001} {
     stop "$level: worst rail reads $worst% but sign-off's ir_drop_pct is $figure%"
   }
-  set power [dict get $report checks power figures power_mw]
-  puts [format "ir %-9s power %.2f mW at the workload, from %s" $level $power $path]
-  return $drops
+  if {$figure <= 0} {
+    stop "$level: sign-off reads no drop"
+  }
+  set supply [expr {[dict get $report figures ir_drop_mv] / $figure * 100.0}]
+  puts [format "ir %-9s %.2f mW at the workload, supply %.1f mV, from %s" \
+    $level [dict get $report figures power_mw] $supply $path]
+  return [list $supply $drops]
 }
 
 set part_limit [level_limit $::env(PART_LIMITS)]
@@ -95,8 +104,11 @@ if {$part_limit + $top_limit > $share + 1e-9} {
   stop "the levels' limits $part_limit% and $top_limit% add to more than $share%"
 }
 
-set part [level_drops qos_part $::env(PART_REPORT)]
-set top [level_drops surat_qos $::env(TOP_REPORT)]
+lassign [level_drops qos_part $::env(PART_REPORT)] part_supply part
+lassign [level_drops surat_qos $::env(TOP_REPORT)] top_supply top
+if {abs($part_supply - $top_supply) > 0.01 * $top_supply} {
+  stop [format "the levels' drops are shares of different supplies (%.1f and %.1f mV)" $part_supply $top_supply]
+}
 
 # SUM
 # Static drop is linear in the load current, so the drop at 1.25 times the workload's power is
@@ -104,20 +116,13 @@ set top [level_drops surat_qos $::env(TOP_REPORT)]
 # where the top's drop ends, so the worst of each adds.
 set faults 0
 foreach rail $rails {
-  lassign [dict get $part $rail] part_mv part_pct
-  lassign [dict get $top $rail] top_mv top_pct
-  if {$part_pct <= 0 || $top_pct <= 0} {
-    stop "$rail: a level reads no drop ($part_pct%, $top_pct%)"
-  }
-  set part_supply [expr {$part_mv / $part_pct * 100.0}]
-  set top_supply [expr {$top_mv / $top_pct * 100.0}]
-  if {abs($part_supply - $top_supply) > 0.01 * $top_supply} {
-    stop [format "%s: the levels' drops are shares of different supplies (%.0f and %.0f mV)" $rail $part_supply $top_supply]
-  }
+  lassign [dict get $part $rail] part_mv part_pct part_place
+  lassign [dict get $top $rail] top_mv top_pct top_place
   set sum_pct [expr {$part_pct + $top_pct}]
   set peak_pct [expr {$power_scale * $sum_pct}]
-  puts [format "ir %s partition %.2f mV %.3f%% (share %.2f%%), top %.2f mV %.3f%% (share %.2f%%), sum %.3f%%, at %.2f times %.3f%% of %.0f mV (limit %.1f%%)" \
-    $rail $part_mv $part_pct $part_limit $top_mv $top_pct $top_limit $sum_pct $power_scale $peak_pct $top_supply $limit_pct]
+  puts [format "ir %s partition %.3f%% %.2f mV (share %.2f%%) at %s" $rail $part_pct $part_mv $part_limit $part_place]
+  puts [format "ir %s top       %.3f%% %.2f mV (share %.2f%%) at %s" $rail $top_pct $top_mv $top_limit $top_place]
+  puts [format "ir %s sum %.3f%%, times %.2f gives %.3f%% (limit %.1f%%)" $rail $sum_pct $power_scale $peak_pct $limit_pct]
   if {$peak_pct > $limit_pct} {
     puts [format "FAIL: %s drop %.3f%% at %.2f times the workload's power is over %.1f%%" $rail $peak_pct $power_scale $limit_pct]
     incr faults

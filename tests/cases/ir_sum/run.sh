@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failed=0
+
+# REPORTS
+# Only the parts of a sign-off report that the check reads, in sign-off's own form.
+# $1 file, $2 ir status, $3 VDD percent, $4 VDD mV, $5 VSS percent, $6 VSS mV, $7 worst percent, $8 its mV
+report() {
+  cat > "$1" <<JSON
+{"verdict": "FAIL",
+ "figures": {"power_mw": 62.08, "ir_drop_pct": $7, "ir_drop_mv": $8},
+ "checks": {
+  "power": {"status": "pass", "items": [], "figures": {}, "notes": []},
+  "ir": {"status": "$2", "figures": {}, "notes": [], "items": [
+   {"name": "drop/VDD", "status": "pass", "text": "$3 % (at most 0.6), $4 mV at clkbuf_leaf_5_lclk_regs (59.886, 126.63)"},
+   {"name": "drop/VSS", "status": "pass", "text": "$5 % (at most 0.6), $6 mV at clkbuf_leaf_5_lclk_regs (59.886, 126.9)"}]}}}
+JSON
+}
+
+# $1 case, $2 message the check must print, $3 partition report, $4 top report
+run_check() {
+  env PART_REPORT="$3" TOP_REPORT="$4" \
+    PART_LIMITS="$root/signoff/qos_part.limits.toml" TOP_LIMITS="$root/signoff/surat_qos.limits.toml" \
+    timeout 60 tclsh "$root/scripts/phys/ir_sum.tcl" > "$scratch/$1.log" 2>&1
+}
+
+bad_input() {
+  run_check "$@"
+  local status=$?
+  grep -E '^FAIL' "$scratch/$1.log" | head -2
+  if [ $status -ne 0 ] && grep -q "$2" "$scratch/$1.log"; then
+    echo "pass: ir sum fails on $1"
+  else
+    echo "FAIL: ir sum did not fail on $1 with '$2'"
+    failed=$((failed + 1))
+  fi
+}
+
+# CLEAN INPUT
+# Partition 0.50% and 0.55%, top 1.60% and 1.70%: 2.81% at 1.25 times, within 3%.
+report "$scratch/part.json" pass 0.50000 3.50 0.55000 3.85 0.55 3.85
+report "$scratch/top.json" pass 1.60000 11.20 1.70000 11.90 1.7 11.9
+if run_check clean "" "$scratch/part.json" "$scratch/top.json" && grep -q '^ir: both rails within' "$scratch/clean.log"; then
+  echo "pass: ir sum passes on clean reports"
+else
+  cat "$scratch/clean.log"
+  echo "FAIL: ir sum does not pass on clean reports"
+  failed=$((failed + 1))
+fi
+
+# BAD INPUTS
+# The top's VDD at 2.00%, so the sum of 2.50% is 3.125% at 1.25 times.
+report "$scratch/top_vdd.json" fail 2.00000 14.00 1.70000 11.90 2.0 14.0
+bad_input top_vdd_over "FAIL: VDD drop 3.125%" "$scratch/part.json" "$scratch/top_vdd.json"
+
+# The top's drop check did not run.
+report "$scratch/top_error.json" error 1.60000 11.20 1.70000 11.90 1.7 11.9
+bad_input ir_error "sign-off's ir check ended 'error'" "$scratch/part.json" "$scratch/top_error.json"
+
+# A rail line in another form.
+sed 's/0.55000 % (at most 0.6), 3.85 mV at/0.55000 % of 700 mV at/' "$scratch/part.json" > "$scratch/part_form.json"
+bad_input unread_line "ir item 'drop/VSS' not understood" "$scratch/part_form.json" "$scratch/top.json"
+
+# The partition's VSS missing.
+grep -v 'drop/VSS' "$scratch/part.json" | sed 's/126.63)"},$/126.63)"}]}}}/' > "$scratch/part_vss.json"
+bad_input missing_rail "no drop for VSS" "$scratch/part_vss.json" "$scratch/top.json"
+
+# The top's drops taken against 630 mV.
+report "$scratch/top_supply.json" pass 1.60000 10.08 1.70000 10.71 1.7 10.71
+bad_input other_supply "shares of different supplies" "$scratch/part.json" "$scratch/top_supply.json"
+
+# The worst rail of the items is not the report's own figure.
+report "$scratch/top_figure.json" pass 1.60000 11.20 1.70000 11.90 1.2 8.4
+bad_input figure_mismatch "but sign-off's ir_drop_pct is" "$scratch/part.json" "$scratch/top_figure.json"
+
+# No report from the top.
+bad_input missing_report "no file $scratch/none.json" "$scratch/part.json" "$scratch/none.json"
+
+exit $((failed > 0))
