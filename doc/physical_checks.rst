@@ -153,8 +153,30 @@ check fails with the expected message.
      - every other logic cell of the partition swapped to its SLVT twin
      - the partition's and the flat share
    * - IR sum
-     - see ``tests/cases/ir_sum``
-     - as listed there
+     - the top's VDD at 2.00% beside the partition's 0.50%
+     - 3.125% at 1.25 times, over 3%
+   * - IR sum
+     - the top's ``ir`` check ended in an error
+     - the status is named
+   * - IR sum
+     - a rail's line in another form
+     - the line is not understood
+   * - IR sum
+     - the partition's VSS line removed
+     - no drop for VSS
+   * - IR sum
+     - the top's drops taken against 630 mV
+     - different supplies
+   * - IR sum
+     - ``ir_drop_pct`` not the worst rail
+     - the two are named
+   * - IR sum
+     - no report from the top
+     - the missing file
+
+The IR cases read small reports that the test writes, holding only what the check reads, in the
+form of a real partition report. The same test first shows that the check passes on two clean
+reports (2.81% at 1.25 times).
 
 Figures
 -------

@@ -46,6 +46,9 @@ proc level_drops {level path} {
   if {[catch {json::json2dict [read_file $path]} report]} {
     stop "$path is not readable JSON: $report"
   }
+  if {![dict exists $report top] || [dict get $report top] ne $level} {
+    stop "$path is not a sign-off report of $level"
+  }
   if {![dict exists $report checks ir] || ![dict exists $report checks power]} {
     stop "$path has no power or ir check, so sign-off did not run them on $level"
   }
@@ -94,6 +97,10 @@ proc level_drops {level path} {
   set supply [expr {[dict get $report figures ir_drop_mv] / $figure * 100.0}]
   puts [format "ir %-9s %.2f mW at the workload, supply %.1f mV, from %s" \
     $level [dict get $report figures power_mw] $supply $path]
+  dict for {rail drop} $drops {
+    lassign $drop mv pct place
+    puts [format "ir %-9s %s %.3f%% %.2f mV at %s" $level $rail $pct $mv $place]
+  }
   return [list $supply $drops]
 }
 
@@ -116,13 +123,12 @@ if {abs($part_supply - $top_supply) > 0.01 * $top_supply} {
 # where the top's drop ends, so the worst of each adds.
 set faults 0
 foreach rail $rails {
-  lassign [dict get $part $rail] part_mv part_pct part_place
-  lassign [dict get $top $rail] top_mv top_pct top_place
+  lassign [dict get $part $rail] part_mv part_pct
+  lassign [dict get $top $rail] top_mv top_pct
   set sum_pct [expr {$part_pct + $top_pct}]
   set peak_pct [expr {$power_scale * $sum_pct}]
-  puts [format "ir %s partition %.3f%% %.2f mV (share %.2f%%) at %s" $rail $part_pct $part_mv $part_limit $part_place]
-  puts [format "ir %s top       %.3f%% %.2f mV (share %.2f%%) at %s" $rail $top_pct $top_mv $top_limit $top_place]
-  puts [format "ir %s sum %.3f%%, times %.2f gives %.3f%% (limit %.1f%%)" $rail $sum_pct $power_scale $peak_pct $limit_pct]
+  puts [format "ir %s partition %.3f%% (share %.2f%%) and top %.3f%% (share %.2f%%), sum %.3f%%, times %.2f gives %.3f%% (limit %.1f%%)" \
+    $rail $part_pct $part_limit $top_pct $top_limit $sum_pct $power_scale $peak_pct $limit_pct]
   if {$peak_pct > $limit_pct} {
     puts [format "FAIL: %s drop %.3f%% at %.2f times the workload's power is over %.1f%%" $rail $peak_pct $power_scale $limit_pct]
     incr faults

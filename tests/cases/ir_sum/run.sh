@@ -7,10 +7,11 @@ failed=0
 
 # REPORTS
 # Only the parts of a sign-off report that the check reads, in sign-off's own form.
-# $1 file, $2 ir status, $3 VDD percent, $4 VDD mV, $5 VSS percent, $6 VSS mV, $7 worst percent, $8 its mV
+# $1 file, $2 ir status, $3 VDD percent, $4 VDD mV, $5 VSS percent, $6 VSS mV, $7 worst percent,
+# $8 its mV, $9 level
 report() {
   cat > "$1" <<JSON
-{"verdict": "FAIL",
+{"verdict": "FAIL", "top": "$9",
  "figures": {"power_mw": 62.08, "ir_drop_pct": $7, "ir_drop_mv": $8},
  "checks": {
   "power": {"status": "pass", "items": [], "figures": {}, "notes": []},
@@ -41,8 +42,8 @@ bad_input() {
 
 # CLEAN INPUT
 # Partition 0.50% and 0.55%, top 1.60% and 1.70%: 2.81% at 1.25 times, within 3%.
-report "$scratch/part.json" pass 0.50000 3.50 0.55000 3.85 0.55 3.85
-report "$scratch/top.json" pass 1.60000 11.20 1.70000 11.90 1.7 11.9
+report "$scratch/part.json" pass 0.50000 3.50 0.55000 3.85 0.55 3.85 qos_part
+report "$scratch/top.json" pass 1.60000 11.20 1.70000 11.90 1.7 11.9 surat_qos
 if run_check clean "" "$scratch/part.json" "$scratch/top.json" && grep -q '^ir: both rails within' "$scratch/clean.log"; then
   echo "pass: ir sum passes on clean reports"
 else
@@ -53,11 +54,11 @@ fi
 
 # BAD INPUTS
 # The top's VDD at 2.00%, so the sum of 2.50% is 3.125% at 1.25 times.
-report "$scratch/top_vdd.json" fail 2.00000 14.00 1.70000 11.90 2.0 14.0
+report "$scratch/top_vdd.json" fail 2.00000 14.00 1.70000 11.90 2.0 14.0 surat_qos
 bad_input top_vdd_over "FAIL: VDD drop 3.125%" "$scratch/part.json" "$scratch/top_vdd.json"
 
 # The top's drop check did not run.
-report "$scratch/top_error.json" error 1.60000 11.20 1.70000 11.90 1.7 11.9
+report "$scratch/top_error.json" error 1.60000 11.20 1.70000 11.90 1.7 11.9 surat_qos
 bad_input ir_error "sign-off's ir check ended 'error'" "$scratch/part.json" "$scratch/top_error.json"
 
 # A rail line in another form.
@@ -69,12 +70,15 @@ grep -v 'drop/VSS' "$scratch/part.json" | sed 's/126.63)"},$/126.63)"}]}}}/' > "
 bad_input missing_rail "no drop for VSS" "$scratch/part_vss.json" "$scratch/top.json"
 
 # The top's drops taken against 630 mV.
-report "$scratch/top_supply.json" pass 1.60000 10.08 1.70000 10.71 1.7 10.71
+report "$scratch/top_supply.json" pass 1.60000 10.08 1.70000 10.71 1.7 10.71 surat_qos
 bad_input other_supply "shares of different supplies" "$scratch/part.json" "$scratch/top_supply.json"
 
 # The worst rail of the items is not the report's own figure.
-report "$scratch/top_figure.json" pass 1.60000 11.20 1.70000 11.90 1.2 8.4
+report "$scratch/top_figure.json" pass 1.60000 11.20 1.70000 11.90 1.2 8.4 surat_qos
 bad_input figure_mismatch "but sign-off's ir_drop_pct is" "$scratch/part.json" "$scratch/top_figure.json"
+
+# The partition's report given for both levels.
+bad_input same_report "is not a sign-off report of surat_qos" "$scratch/part.json" "$scratch/part.json"
 
 # No report from the top.
 bad_input missing_report "no file $scratch/none.json" "$scratch/part.json" "$scratch/none.json"
