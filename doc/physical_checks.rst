@@ -181,24 +181,28 @@ reports (2.81% at 1.25 times).
 Figures
 -------
 
-No level has a final database or a full sign-off run yet, so no check has passed or failed on
-its real inputs, and each stays a row of the pending list. The figures below are a rehearsal
-on earlier stages and count as no result.
+The partition has a final database, but the top has only a placement, so no check has run on
+the inputs that ``make signoff`` gives it, and each stays a row of the pending list. These are
+the figures of a rehearsal, and they count as no result.
 
 Inputs of the rehearsal:
 
-- the partition: a copy of its clock-tree database ``4_cts.odb`` (written 19:17 from the RTL of
-  ``e57e70d``);
-- the top: a copy of the top flow's ``3_place.odb``, placed against views of that same
-  partition database, before its timing repair and without a clock tree;
-- netlists and placement-estimated SPEF written from both by ``scripts/phys/export_level.tcl``.
-  One SPEF serves SS and FF, and clocks are ideal.
+- the partition: a copy of its ``6_final.odb`` (written 20:30 from the RTL of ``e57e70d``), and
+  the netlist, SPEF and report of a sign-off run on it with ``--only power,ir,slack``
+  (``signoff run signoff/qos_part.toml -j 2 --only power,ir,slack --out
+  build/signoff/phys-qos_part``, 21:00);
+- the top: a copy of the top flow's ``3_place.odb`` (written 20:41), placed against views of
+  the partition's clock-tree database, with no clock tree of its own, and its netlist and
+  placement-estimated SPEF written by ``scripts/phys/export_level.tcl``. One SPEF serves SS and
+  FF, and clocks are ideal.
 
 .. code-block:: sh
 
-   env ODB=4_cts.odb NETLIST=qos_part.v SPEF=qos_part.spef \
+   env ODB=3_place.odb NETLIST=surat_qos.v SPEF=surat_qos.spef \
      openroad -no_init -no_splash -threads 2 -exit scripts/phys/export_level.tcl
-   make -f scripts/phys.mk check-flat-timing PHYS_CLOCKS=ideal PHYS_PART_NETLIST=qos_part.v ...
+   make -f scripts/phys.mk check-flat-timing PHYS_CLOCKS=ideal \
+     PHYS_PART_SIGNOFF=build/signoff/phys-qos_part PHYS_TOP_NETLIST=surat_qos.v \
+     PHYS_TOP_SPEF_SS=surat_qos.spef PHYS_TOP_SPEF_FF=surat_qos.spef
 
 .. list-table:: ``check-flat-timing`` on the rehearsal files, ideal clocks
    :header-rows: 1
@@ -206,45 +210,57 @@ Inputs of the rehearsal:
    * - corner, mode
      - setup WNS
      - hold WNS
+     - hold inside a partition, flat and alone
      - run time
    * - SS func
-     - -508.7 ps
-     - +36.7 ps
-     - 109 s
+     - -98.2 ps
+     - +37.2 ps
+     - +40.3 ps, +20.6 ps
+     - 204 s
    * - SS shift
-     - +7,342.9 ps
-     - +36.7 ps
-     - 98 s
+     - +7,394.4 ps
+     - +37.2 ps
+     - +40.3 ps, +20.6 ps
+     - 147 s
    * - FF func
-     - +104.8 ps
+     - +253.4 ps
      - +8.7 ps
-     - 121 s
+     - +13.2 ps, -1.7 ps
+     - 156 s
+   * - FF shift
+     - +7,537.9 ps
+     - +8.7 ps
+     - +13.2 ps, -1.7 ps
+     - 137 s
 
-The worst setup paths lie inside the top's broker (``u_broker/d_tenant[2]`` to
-``u_broker/g_entry[2].bound[0]``), from a placement that had not had its timing repair. The
-worst paths across a partition boundary read -67.0 ps at SS (``u_cfg/reg_req_addr[0]`` to
-``u_part3/ar_in/map_busy``). At FF the worst hold from register to register inside a partition
-is +15.1 ps (a scan path in ``u_part0/rx``), and the worst crossing hold path +25.4 ps
-(``ucie0_rx_data[203]`` into ``u_part0/rx``). There was no partition sign-off report to compare
-with, so every run ended on the missing ``hold_slack_MODE_CORNER_ns`` figure, as it must.
+The worst setup path crosses the boundary. It starts at the top's ``u_cfg/reg_req_addr[0]``,
+reaches the input buffer of ``u_part3`` at 536 ps, which is 136 ps beyond the 400 ps budget that
+the partition's SDC gives its register bus, and then passes five gates of ``ar_in`` to
+``u_part3/ar_in/map_busy`` at 1,031.5 ps. The same path to ``u_part0`` misses by 82.7 ps. So the
+register bus address is not registered at the partition's input, and the top's wire to the
+outer partitions is longer than the budget. With ideal clocks and estimated wires the figure
+is a warning, not a result. The worst hold paths lie in the top's own logic (+8.7 ps at FF).
+The hold figures inside a partition do not compare here, since ideal clocks remove the skew that
+the partition's own run sees (its -1.7 ps is the hold miss of that run, at
+``queue/regfile/macro/wdata_in[4]``).
 
-.. list-table:: ``check-slvt`` and ``check-outline`` on the same databases
+.. list-table:: ``check-slvt``, ``check-outline`` and the partition's IR drop on the same inputs
    :header-rows: 1
 
    * - figure
      - value
      - target
    * - SLVT share, partition
-     - 0 of 63,014 cells
+     - 0 of 63,520 cells
      - at most 25%
    * - SLVT share, top
-     - 0 of 38,399 cells
+     - 0 of 38,454 cells
      - at most 25%
    * - SLVT share, flat
-     - 0 of 290,455 cells
+     - 0 of 292,534 cells
      - at most 25%
    * - partition utilization
-     - 50.30% (15,183.6 um2 in a core of 30,185.3 um2), tree stage
+     - 50.43% (15,223.5 um2 in a core of 30,185.3 um2)
      - 50% to 56%
    * - die
      - 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495
@@ -252,10 +268,20 @@ with, so every run ended on the missing ``hold_slack_MODE_CORNER_ns`` figure, as
    * - channels
      - 11.466 um, all three
      - at most 12 um
+   * - partition's static drop at 62.08 mW (``+test=workload``, TT)
+     - VDD 0.648% (4.54 mV), VSS 0.683% (4.78 mV), both at ``clkbuf_leaf_5_lclk_regs``
+     - its share, 0.6%
+
+The partition misses its own share of the drop by 0.05 and 0.08 points, fed at its 28 M6 pin
+shapes of each rail. ``check-ir-sum`` read the partition's report and then failed on the
+missing top report, as it must. Its sum can still pass if the top's drop stays under 2.4% less
+the partition's (1.717% on VSS), but the top's own sign-off then fails its share of 1.8% only if
+the top reads above that. The partition's utilization is 0.43 points inside its band.
 
 Not run
 -------
 
-- ``check-ir-sum`` on real reports: neither level has had a sign-off run with power and IR.
-- Flat timing with propagated clocks, extracted parasitics and the shift mode at FF.
-- Every check on the final databases.
+- ``check-ir-sum`` on the top: the top has had no sign-off run with power and IR.
+- Flat timing with propagated clocks and the top's extracted parasitics, and the comparison of
+  hold inside a partition with the partition's own figure.
+- Every check on the top's final database.

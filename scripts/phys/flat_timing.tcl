@@ -251,6 +251,9 @@ if {$alone eq ""} {
 }
 puts [format "%s hold inside the partition alone %.1f ps in %s, flat minus alone %.1f ps" \
   $label $alone $::env(PART_REPORT) [expr {$inside - $alone}]]
+if {$::env(CLOCKS) eq "ideal"} {
+  puts "$label: note: with ideal clocks the flat figure has no skew, so it does not compare with the partition's own"
+}
 
 if {$faults} {
   puts "flat timing $label: $faults faults"
