@@ -274,9 +274,9 @@ the partition's own run sees (its -1.7 ps is the hold miss of that run, at
 
 The partition misses its own share of the drop by 0.05 and 0.08 points, fed at its 28 M6 pin
 shapes of each rail. ``check-ir-sum`` read the partition's report and then failed on the
-missing top report, as it must. Its sum can still pass if the top's drop stays under 2.4% less
-the partition's (1.717% on VSS), but the top's own sign-off then fails its share of 1.8% only if
-the top reads above that. The partition's utilization is 0.43 points inside its band.
+missing top report, as it must. The sum can still pass while the top reads at most
+2.4 - 0.683 = 1.717% on VSS, but the partition's own sign-off fails on its share until its grid
+or its power changes. The partition's utilization is 0.43 points inside its band.
 
 Not run
 -------
