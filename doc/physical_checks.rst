@@ -76,11 +76,11 @@ Outline and utilization
 -----------------------
 
 Utilization is the area of the partition's cells, taps and macros over its core, with fill and
-decap left out, as sign-off counts it. The core was sized in the specification (Floorplan) so
-that about 16,000 um2 of cells give 53%. We accept 50% to 56%. One point is 302 um2, about 2% of
-the cell area, and hold repair and the final repairs moved the cell area by 2% to 8% between
-the tree stage and routing in earlier runs, so a narrower band would judge the repair rather
-than the floorplan. A figure outside the band means the core no longer fits the logic.
+decap left out, as sign-off counts it. The specification (Floorplan) sized the core so that
+about 16,000 um2 of cells give 53%, and that estimate grew by about 10% from placement to the
+tree and repair. We accept 50% to 56%. One point is 302 um2, about 2% of the cell area, so the
+band is about 6% of the cell area either side, which is what the estimate itself could move. A
+figure outside the band means that the core no longer fits the logic, either way.
 
 The specification asks for an aspect of about 3.5:1, and we hold it to 3.4 to 3.6. The channel
 is the gap between the outlines of neighbouring partition instances. It must be positive and at
