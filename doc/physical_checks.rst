@@ -181,7 +181,7 @@ reports (2.81% at 1.25 times).
 Figures
 -------
 
-The partition has a final database, but the top has only a placement, so no check has run on
+The partition has a final database, but the top has only a clock tree, so no check has run on
 the inputs that ``make signoff`` gives it, and each stays a row of the pending list. These are
 the figures of a rehearsal, and they count as no result.
 
@@ -191,20 +191,19 @@ Inputs of the rehearsal:
   the netlist, SPEF and report of a sign-off run on it with ``--only power,ir,slack``
   (``signoff run signoff/qos_part.toml -j 2 --only power,ir,slack --out
   build/signoff/phys-qos_part``, 21:00);
-- the top: a copy of the top flow's ``3_place.odb`` (written 20:41), placed against views of
-  the partition's clock-tree database, with no clock tree of its own, and its netlist and
+- the top: a copy of the top flow's ``4_cts.odb`` (written 21:10), built against views of that
+  same partition database, before the top's timing and hold repair, and its netlist and
   placement-estimated SPEF written by ``scripts/phys/export_level.tcl``. One SPEF serves SS and
-  FF, and clocks are ideal.
+  FF.
 
 .. code-block:: sh
 
-   env ODB=3_place.odb NETLIST=surat_qos.v SPEF=surat_qos.spef \
+   env ODB=4_cts.odb NETLIST=surat_qos.v SPEF=surat_qos.spef \
      openroad -no_init -no_splash -threads 2 -exit scripts/phys/export_level.tcl
-   make -f scripts/phys.mk check-flat-timing PHYS_CLOCKS=ideal \
-     PHYS_PART_SIGNOFF=build/signoff/phys-qos_part PHYS_TOP_NETLIST=surat_qos.v \
-     PHYS_TOP_SPEF_SS=surat_qos.spef PHYS_TOP_SPEF_FF=surat_qos.spef
+   make -f scripts/phys.mk check-flat-timing PHYS_PART_SIGNOFF=build/signoff/phys-qos_part \
+     PHYS_TOP_NETLIST=surat_qos.v PHYS_TOP_SPEF_SS=surat_qos.spef PHYS_TOP_SPEF_FF=surat_qos.spef
 
-.. list-table:: ``check-flat-timing`` on the rehearsal files, ideal clocks
+.. list-table:: ``check-flat-timing`` on the rehearsal files, propagated clocks
    :header-rows: 1
 
    * - corner, mode
@@ -213,36 +212,50 @@ Inputs of the rehearsal:
      - hold inside a partition, flat and alone
      - run time
    * - SS func
-     - -98.2 ps
-     - +37.2 ps
-     - +40.3 ps, +20.6 ps
-     - 204 s
+     - -596.3 ps
+     - -110.9 ps
+     - +23.0 ps, +20.6 ps
+     - 321 s
    * - SS shift
-     - +7,394.4 ps
-     - +37.2 ps
-     - +40.3 ps, +20.6 ps
-     - 147 s
+     - +6,848.9 ps
+     - -110.9 ps
+     - +25.9 ps, +20.6 ps
+     - 315 s
    * - FF func
-     - +253.4 ps
-     - +8.7 ps
-     - +13.2 ps, -1.7 ps
-     - 156 s
+     - -190.5 ps
+     - -135.0 ps
+     - -1.7 ps, -1.7 ps
+     - 379 s
    * - FF shift
-     - +7,537.9 ps
-     - +8.7 ps
-     - +13.2 ps, -1.7 ps
-     - 137 s
+     - +7,301.6 ps
+     - -135.0 ps
+     - -1.7 ps, -1.7 ps
+     - 388 s
 
-The worst setup path crosses the boundary. It starts at the top's ``u_cfg/reg_req_addr[0]``,
-reaches the input buffer of ``u_part3`` at 536 ps, which is 136 ps beyond the 400 ps budget that
-the partition's SDC gives its register bus, and then passes five gates of ``ar_in`` to
-``u_part3/ar_in/map_busy`` at 1,031.5 ps. The same path to ``u_part0`` misses by 82.7 ps. So the
-register bus address is not registered at the partition's input, and the top's wire to the
-outer partitions is longer than the budget. With ideal clocks and estimated wires the figure
-is a warning, not a result. The worst hold paths lie in the top's own logic (+8.7 ps at FF).
-The hold figures inside a partition do not compare here, since ideal clocks remove the skew that
-the partition's own run sees (its -1.7 ps is the hold miss of that run, at
-``queue/regfile/macro/wdata_in[4]``).
+Hold inside the partitions reads within 0 to 5.3 ps of the partition's own run. At SS func the
+worst path is the one that the partition's run reports (``bist/mismatch[7]`` to
+``retbuf/stage_data[142]``, 2.3 ps better flat), and at FF it is the partition's own hold miss
+at ``queue/regfile/macro/wdata_in[4]``, equal in both.
+
+The other misses come from the top before its repair:
+
+- Setup at SS (-596.3 ps) and FF (-190.5 ps) is worst on the two reset pins into their
+  synchronizers. The input delay counts from the reference pin that ``at_mean_arrival`` picks,
+  a ring flop at 676 ps of ``rclk`` latency, so the 909 ps bound of the reset path is spent
+  before the pin.
+- Hold is worst inside the top's broker (``u_broker/rpt_bytes``, -135.0 ps at FF), which has no
+  hold repair yet, and on the adapter inputs of ``u_part2`` (``ucie2_rx_data`` and
+  ``ucie2_rx_tag``, down to -63.6 ps at FF).
+- The worst setup path across the boundary runs from the top's ``u_cfg/reg_req_addr[0]`` into
+  ``u_part0/ar_in/map_busy`` (-149.3 ps at SS, -140.8 ps into ``u_part3``). In a placement
+  rehearsal with ideal clocks the same path reached the input buffer of ``u_part3`` at 536 ps,
+  136 ps beyond the 400 ps that the partition's SDC allows its register bus, and then passed
+  five gates of ``ar_in``. The register bus address is therefore not registered at the
+  partition's input, and the top's wire to the outer partitions is longer than the budget.
+
+Note that port paths on the flat design count from the mean clock arrival over the flat
+design's registers, partitions included, which is not the reference of the top's own sign-off.
+The port figures here are therefore only a guide, and sign-off's are the ones that count.
 
 .. list-table:: ``check-slvt``, ``check-outline`` and the partition's IR drop on the same inputs
    :header-rows: 1
@@ -254,10 +267,10 @@ the partition's own run sees (its -1.7 ps is the hold miss of that run, at
      - 0 of 63,520 cells
      - at most 25%
    * - SLVT share, top
-     - 0 of 38,454 cells
+     - 0 of 47,606 cells
      - at most 25%
    * - SLVT share, flat
-     - 0 of 292,534 cells
+     - 0 of 301,686 cells
      - at most 25%
    * - partition utilization
      - 50.43% (15,223.5 um2 in a core of 30,185.3 um2)
@@ -282,6 +295,5 @@ Not run
 -------
 
 - ``check-ir-sum`` on the top: the top has had no sign-off run with power and IR.
-- Flat timing with propagated clocks and the top's extracted parasitics, and the comparison of
-  hold inside a partition with the partition's own figure.
+- Flat timing with the top's extracted parasitics and routed, repaired top.
 - Every check on the top's final database.

@@ -32,6 +32,7 @@ if {$::env(CLOCKS) ni {propagated ideal}} {
 }
 set_cmd_units -time ps -capacitance fF
 
+# PARTITION SDC
 # Only the top's SDC is read on the flat design, so an exception in the partition's own SDC
 # would be lost without a word. Such a file stops the check until this script applies it.
 set file [open $::env(PART_SDC)]
