@@ -69,7 +69,7 @@ Targets
 | SLVT share | at most 25% | 0% | runs 010, 011 |
 | partition cells | 46,000 planned, 1.5 times allowed | 52,761 logic cells | run 010 |
 | top's own cells | 30,000 planned | 31,157 | run 011 |
-| static IR drop | 3% at 1.25 times peak | not run | |
+| static IR drop | 3% at 1.25 times peak | partition alone 0.683% (VSS) at the workload's power, over its 0.6% share; top not run | sign-off `--only power,ir,slack` on the partition's `6_final.odb` (note Physical checks) |
 | DRC, LVS, routing | clean | not run | |
 
 Building
