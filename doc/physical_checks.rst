@@ -178,6 +178,9 @@ The IR cases read small reports that the test writes, holding only what the chec
 form of a real partition report. The same test first shows that the check passes on two clean
 reports (2.81% at 1.25 times).
 
+On the rehearsal inputs listed under Figures, ``make check-phys-tests`` saw every case fail with
+its expected message and the clean IR reports pass.
+
 Figures
 -------
 
