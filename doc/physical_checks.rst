@@ -112,10 +112,12 @@ an upper bound.
 
 From each ``report.json`` the check reads:
 
+- the level's name, which must be the level that the check expects;
 - the status of the ``power`` and ``ir`` checks, which must both have run (pass or fail);
-- the ``ir`` check's items, one a rail, each with its drop in mV and in percent;
-- the check's ``ir_drop_pct``, which must equal the worst rail read from the items;
-- ``power_mw`` of the ``power`` check, which is printed.
+- the ``ir`` check's items, one a rail, each with its drop in percent and in mV;
+- the figures ``ir_drop_pct``, which must equal the worst rail read from the items, and
+  ``ir_drop_mv``, which with it gives the supply;
+- the figure ``power_mw``, which is printed.
 
 It stops when the two levels' drops are shares of different supplies, when a rail is missing
 or extra, or when the shares in the limits files add to more than 2.4%. Every IR figure rests
@@ -170,6 +172,9 @@ check fails with the expected message.
    * - IR sum
      - ``ir_drop_pct`` not the worst rail
      - the two are named
+   * - IR sum
+     - the partition's report given for the top
+     - the report is not the top's
    * - IR sum
      - no report from the top
      - the missing file
