@@ -114,6 +114,7 @@ From each ``report.json`` the check reads:
 
 - the level's name, which must be the level that the check expects;
 - the status of the ``power`` and ``ir`` checks, which must both have run (pass or fail);
+- the run that gave the power, which must be ``test=workload``;
 - the ``ir`` check's items, one a rail, each with its drop in percent and in mV;
 - the figures ``ir_drop_pct``, which must equal the worst rail read from the items, and
   ``ir_drop_mv``, which with it gives the supply;
@@ -172,6 +173,9 @@ check fails with the expected message.
    * - IR sum
      - ``ir_drop_pct`` not the worst rail
      - the two are named
+   * - IR sum
+     - the top's power from the bench's ``test=stalls`` run
+     - the run is named
    * - IR sum
      - the partition's report given for the top
      - the report is not the top's

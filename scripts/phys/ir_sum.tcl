@@ -58,6 +58,16 @@ proc level_drops {level path} {
       stop "$level: sign-off's $check check ended '$status' in $path"
     }
   }
+  # Peak power comes from the bench's workload run alone.
+  set workload {}
+  foreach item [dict get $report checks power items] {
+    if {[dict get $item name] eq "total"} {
+      regexp {on the run ([^,]+),} [dict get $item text] -> workload
+    }
+  }
+  if {$workload ne "test=workload"} {
+    stop "$level: power in $path comes from the run '$workload', not test=workload"
+  }
   foreach figure {ir_drop_pct ir_drop_mv power_mw} {
     if {![dict exists $report figures $figure]} {
       stop "$level: no figure $figure in $path"
@@ -95,8 +105,8 @@ proc level_drops {level path} {
     stop "$level: sign-off reads no drop"
   }
   set supply [expr {[dict get $report figures ir_drop_mv] / $figure * 100.0}]
-  puts [format "ir %-9s %.2f mW at the workload, supply %.1f mV, from %s" \
-    $level [dict get $report figures power_mw] $supply $path]
+  puts [format "ir %-9s %.2f mW on %s, supply %.1f mV, from %s" \
+    $level [dict get $report figures power_mw] $workload $supply $path]
   dict for {rail drop} $drops {
     lassign $drop mv pct place
     puts [format "ir %-9s %s %.3f%% %.2f mV at %s" $level $rail $pct $mv $place]

@@ -14,7 +14,8 @@ report() {
 {"verdict": "FAIL", "top": "$9",
  "figures": {"power_mw": 62.08, "ir_drop_pct": $7, "ir_drop_mv": $8},
  "checks": {
-  "power": {"status": "pass", "items": [], "figures": {}, "notes": []},
+  "power": {"status": "pass", "figures": {}, "notes": [], "items": [
+   {"name": "total", "status": "pass", "text": "62.08 mW on the run test=workload, mode func, corner TT"}]},
   "ir": {"status": "$2", "figures": {}, "notes": [], "items": [
    {"name": "drop/VDD", "status": "pass", "text": "$3 % (at most 0.6), $4 mV at clkbuf_leaf_5_lclk_regs (59.886, 126.63)"},
    {"name": "drop/VSS", "status": "pass", "text": "$5 % (at most 0.6), $6 mV at clkbuf_leaf_5_lclk_regs (59.886, 126.9)"}]}}}
@@ -76,6 +77,10 @@ bad_input other_supply "shares of different supplies" "$scratch/part.json" "$scr
 # The worst rail of the items is not the report's own figure.
 report "$scratch/top_figure.json" pass 1.60000 11.20 1.70000 11.90 1.2 8.4 surat_qos
 bad_input figure_mismatch "but sign-off's ir_drop_pct is" "$scratch/part.json" "$scratch/top_figure.json"
+
+# The top's power taken from another run of the bench.
+sed 's/on the run test=workload,/on the run test=stalls,/' "$scratch/top.json" > "$scratch/top_run.json"
+bad_input other_run "not test=workload" "$scratch/part.json" "$scratch/top_run.json"
 
 # The partition's report given for both levels.
 bad_input same_report "is not a sign-off report of surat_qos" "$scratch/part.json" "$scratch/part.json"
