@@ -199,7 +199,7 @@ the figures of a rehearsal, and they count as no result.
 
 Inputs of the rehearsal:
 
-- the partition: a copy of its ``6_final.odb`` (written 20:30 from the RTL of ``e57e70d``), and
+- the partition: a copy of its ``6_final.odb`` (written 20:30 from a synthesis of 19:01, when main stood at ``e57e70d``), and
   the netlist, SPEF and report of a sign-off run on it with ``--only power,ir,slack``
   (``signoff run signoff/qos_part.toml -j 2 --only power,ir,slack --out
   build/signoff/phys-qos_part``, 21:00);
