@@ -200,8 +200,8 @@ the figures of a rehearsal, and they count as no result.
 Inputs of the rehearsal:
 
 - the partition: a copy of its ``6_final.odb`` (written 20:30 from a synthesis of 19:01, when
-  main stood at ``e57e70d``), and the netlist, SPEF and report of a sign-off run on it with ``--only power,ir,slack``
-  (``signoff run signoff/qos_part.toml -j 2 --only power,ir,slack --out
+  main stood at ``e57e70d``), and the netlist, SPEF and report of a sign-off run on it with
+  ``--only power,ir,slack`` (``signoff run signoff/qos_part.toml -j 2 --only power,ir,slack --out
   build/signoff/phys-qos_part``, 21:00);
 - the top: a copy of the top flow's ``4_cts.odb`` (written 21:10), built against views of that
   same partition database, before the top's timing and hold repair, and its netlist and
