@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
-failed=0
+. "$(dirname "$0")/../bad_input.sh"
 
 # $1 case, $2 message the check must print, then the environment that differs
 bad_input() {
@@ -18,12 +14,7 @@ bad_input() {
     > "$scratch/$name.log" 2>&1
   local status=$?
   grep -E '^FAIL' "$scratch/$name.log" | head -3
-  if [ $status -ne 0 ] && grep -q "$message" "$scratch/$name.log"; then
-    echo "pass: flat timing fails on $name"
-  else
-    echo "FAIL: flat timing did not fail on $name with '$message'"
-    failed=$((failed + 1))
-  fi
+  expect_failure "flat timing" "$name" "$message" $status "$scratch/$name.log"
 }
 
 # BAD INPUTS

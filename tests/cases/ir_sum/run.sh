@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
-failed=0
+. "$(dirname "$0")/../bad_input.sh"
 
 # REPORTS
 # Only the parts of a sign-off report that the check reads, in sign-off's own form.
@@ -33,12 +29,15 @@ bad_input() {
   run_check "$@"
   local status=$?
   grep -E '^FAIL' "$scratch/$1.log" | head -2
-  if [ $status -ne 0 ] && grep -q "$2" "$scratch/$1.log"; then
-    echo "pass: ir sum fails on $1"
-  else
-    echo "FAIL: ir sum did not fail on $1 with '$2'"
-    failed=$((failed + 1))
-  fi
+  expect_failure "ir sum" "$1" "$2" $status "$scratch/$1.log"
+}
+
+# $1 case, $2 message, $3 top report to write, then its fields from the ir status to the worst mV
+bad_top_report() {
+  local name=$1 message=$2 file=$scratch/$3
+  shift 3
+  report "$file" "$@" surat_qos
+  bad_input "$name" "$message" "$scratch/part.json" "$file"
 }
 
 # CLEAN INPUT
@@ -55,12 +54,10 @@ fi
 
 # BAD INPUTS
 # The top's VDD at 2.00%, so the sum of 2.50% is 3.125% at 1.25 times.
-report "$scratch/top_vdd.json" fail 2.00000 14.00 1.70000 11.90 2.0 14.0 surat_qos
-bad_input top_vdd_over "FAIL: VDD drop 3.125%" "$scratch/part.json" "$scratch/top_vdd.json"
+bad_top_report top_vdd_over "FAIL: VDD drop 3.125%" top_vdd.json fail 2.00000 14.00 1.70000 11.90 2.0 14.0
 
 # The top's drop check did not run.
-report "$scratch/top_error.json" error 1.60000 11.20 1.70000 11.90 1.7 11.9 surat_qos
-bad_input ir_error "sign-off's ir check ended 'error'" "$scratch/part.json" "$scratch/top_error.json"
+bad_top_report ir_error "sign-off's ir check ended 'error'" top_error.json error 1.60000 11.20 1.70000 11.90 1.7 11.9
 
 # A rail line in another form.
 sed 's/0.55000 % (at most 0.6), 3.85 mV at/0.55000 % of 700 mV at/' "$scratch/part.json" > "$scratch/part_form.json"
@@ -71,12 +68,10 @@ grep -v 'drop/VSS' "$scratch/part.json" | sed 's/126.63)"},$/126.63)"}]}}}/' > "
 bad_input missing_rail "no drop for VSS" "$scratch/part_vss.json" "$scratch/top.json"
 
 # The top's drops taken against 630 mV.
-report "$scratch/top_supply.json" pass 1.60000 10.08 1.70000 10.71 1.7 10.71 surat_qos
-bad_input other_supply "shares of different supplies" "$scratch/part.json" "$scratch/top_supply.json"
+bad_top_report other_supply "shares of different supplies" top_supply.json pass 1.60000 10.08 1.70000 10.71 1.7 10.71
 
 # The worst rail of the items is not the report's own figure.
-report "$scratch/top_figure.json" pass 1.60000 11.20 1.70000 11.90 1.2 8.4 surat_qos
-bad_input figure_mismatch "but sign-off's ir_drop_pct is" "$scratch/part.json" "$scratch/top_figure.json"
+bad_top_report figure_mismatch "but sign-off's ir_drop_pct is" top_figure.json pass 1.60000 11.20 1.70000 11.90 1.2 8.4
 
 # The top's power taken from another run of the bench.
 sed 's/on the run test=workload,/on the run test=stalls,/' "$scratch/top.json" > "$scratch/top_run.json"

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
-failed=0
+. "$(dirname "$0")/../bad_input.sh"
 
 # $1 case, $2 database to edit, $3 edit in Tcl on $block, $4 message the check must print
 bad_input() {
@@ -23,12 +19,7 @@ TCL
     openroad -no_init -no_splash -exit "$root/scripts/phys/outline.tcl" > "$scratch/$name.log" 2>&1
   local status=$?
   grep -E '^(FAIL|outline)' "$scratch/$name.log"
-  if [ $status -ne 0 ] && grep -q "$message" "$scratch/$name.log"; then
-    echo "pass: outline fails on $name"
-  else
-    echo "FAIL: outline did not fail on $name with '$message'"
-    failed=$((failed + 1))
-  fi
+  expect_failure outline "$name" "$message" $status "$scratch/$name.log"
 }
 
 # BAD INPUTS

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-scratch=$(mktemp -d)
-trap 'rm -rf "$scratch"' EXIT
+. "$(dirname "$0")/../bad_input.sh"
 
 # BAD INPUT
 # Every other logic cell of the partition swapped to its SLVT twin, about 50%.
