@@ -4,22 +4,7 @@ set max_channel 12.0
 set target_aspect 3.5
 set aspect_band 0.1
 
-proc stop {message} {
-  puts "FAIL: $message"
-  exit 1
-}
-
-proc open_block {path} {
-  if {![file readable $path]} {
-    stop "no database $path"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  if {[$db getChip] eq "NULL"} {
-    stop "$path holds no design"
-  }
-  return [[$db getChip] getBlock]
-}
+source [file join [file dirname [info script]] database.tcl]
 
 set faults 0
 proc fault {message} {

@@ -1,23 +1,11 @@
 set limit 25.0
 
-proc stop {message} {
-  puts "FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] database.tcl]
 
 # Standard cells only: taps, fill and decap have no Vt to choose, and macros and partitions are
 # not standard cells. ASAP7 names its flavours by the suffix _L, _R and _SL.
 proc count_cells {path} {
-  if {![file readable $path]} {
-    stop "no database $path"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set chip [$db getChip]
-  if {$chip eq "NULL"} {
-    stop "$path holds no design"
-  }
-  set block [$chip getBlock]
+  set block [open_block $path]
   set cells 0
   set slvt 0
   set partitions 0
