@@ -52,21 +52,22 @@ check-flat-timing:
 	done; \
 	[ $$faults -eq 0 ]
 
-# SLVT SHARE
-check-slvt:
+# $(1) check, whose script reads both levels' final databases and prints lines that begin with its name
+define database_check
 	@mkdir -p $(PHYS_OUT)
 	@env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
-	  $(PHYS_OPENROAD) scripts/phys/slvt.tcl > $(PHYS_OUT)/slvt.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|slvt)' $(PHYS_OUT)/slvt.log; \
-	echo "check-slvt: exit $$status, log $(PHYS_OUT)/slvt.log"; exit $$status
+	  $(PHYS_OPENROAD) scripts/phys/$(1).tcl > $(PHYS_OUT)/$(1).log 2>&1; \
+	status=$$?; grep -E '^(FAIL|$(1))' $(PHYS_OUT)/$(1).log; \
+	echo "check-$(1): exit $$status, log $(PHYS_OUT)/$(1).log"; exit $$status
+endef
+
+# SLVT SHARE
+check-slvt:
+	$(call database_check,slvt)
 
 # OUTLINE AND UTILIZATION
 check-outline:
-	@mkdir -p $(PHYS_OUT)
-	@env PART_ODB=$(PHYS_PART_ODB) TOP_ODB=$(PHYS_TOP_ODB) \
-	  $(PHYS_OPENROAD) scripts/phys/outline.tcl > $(PHYS_OUT)/outline.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|outline)' $(PHYS_OUT)/outline.log; \
-	echo "check-outline: exit $$status, log $(PHYS_OUT)/outline.log"; exit $$status
+	$(call database_check,outline)
 
 # STATIC IR DROP OF BOTH LEVELS
 check-ir-sum:
