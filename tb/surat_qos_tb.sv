@@ -602,9 +602,12 @@ module surat_qos_tb;
     return {tag[1] ^ beat[0], tag[0]};
   endfunction
 
-  // source number index of the sources that the reset map gives the tenant
+  // Source number index of the sources that the reset map gives the tenant.
+  // Above 16 tenants the later tenants own only two sources, so the index
+  // wraps over the tenant's own sources.
   function automatic int source_of(int tenant, int index);
-    return (tenant + TENANTS * index) % SOURCES;
+    int count = (SOURCES - tenant + TENANTS - 1) / TENANTS;
+    return tenant + TENANTS * (index % count);
   endfunction
 
   function automatic request_t held_read(int source, bit long_read);
@@ -815,15 +818,22 @@ module surat_qos_tb;
 
   // PICK ORDER WITH UNEQUAL QUANTA
   // Every partition starts with empty queues and no link credit, so every
-  // deficit is zero and the last pick is known. Each tenant then gets eight
-  // reads, and a feeder keeps every queue between eight and nine reads deep,
-  // so that every pick can be predicted by the scoreboard. The die grants a
-  // credit every other cycle. At one pick per cycle the tenant with the
-  // largest quantum would empty its queue faster than its new reads become
-  // visible to the scheduler.
+  // deficit is zero and the last pick is known. Each tenant then gets two
+  // reads less than its queue holds, and a feeder keeps every queue one or
+  // two short of full, so that every pick can be predicted by the scoreboard.
+  // Quanta rise geometrically from 64 to 1000 bytes over the tenants. A tenant
+  // with a large quantum is picked many times in a row, and its new reads
+  // become visible to the scheduler only some 12 cycles after the feeder
+  // sends them. The die therefore grants a credit every credit_period
+  // cycles, chosen so that the reads already queued last 16 cycles: 2 at 12
+  // tenants and 6 at 24, where a queue holds only five reads.
   task automatic pick_order();
-    int quanta [TENANTS] = '{64, 80, 96, 128, 160, 200, 256, 320, 400, 512, 700, 1000};
+    int quanta [TENANTS];
     int tickets [MODULES][$];
+    int level = QUEUE_ENTRIES - 1;
+    int credit_period = (16 + QUEUE_ENTRIES - 3) / (QUEUE_ENTRIES - 2);
+    for (int t = 0; t < TENANTS; t++)
+      quanta[t] = int'(64.0 * (1000.0 / 64.0) ** (real'(t) / real'(TENANTS - 1)));
     set_returns(RETURN_FIXED, 40, 40);
     set_traffic(25, 100);
     for (int k = 0; k < MODULES; k++)
@@ -833,22 +843,22 @@ module surat_qos_tb;
       end
     wait_tickets(tickets);
     wait_boards(1000);
-    spend_credits(11);
+    spend_credits(TENANTS - 1);
 
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < level - 1; i++)
       for (int t = 0; t < TENANTS; t++)
         for (int k = 0; k < MODULES; k++)
           master[k].push(read_request(source_of(t, i % 5), i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
     wait_masters(200);
     cycles(12);
     for (int k = 0; k < MODULES; k++) begin
-      board[k].drr_start(11, 1'b0);
-      die[k].credit_period = 2;
+      board[k].drr_start(TENANTS - 1, 1'b0);
+      die[k].credit_period = credit_period;
       die[k].credit_hold = 1'b0;
     end
-    repeat (2400) begin
+    repeat (1200 * credit_period) begin
       for (int k = 0; k < MODULES; k++)
-        feed_lowest(k, 9);
+        feed_lowest(k, level);
       cycles(1);
     end
     for (int k = 0; k < MODULES; k++) begin
@@ -1402,8 +1412,9 @@ module surat_qos_tb;
 
   // HELD AT THE SHARE
   // At each share level every tenant but one (the spare, which carries the
-  // configuration packets) gets nine held reads of 32 or 64 bytes on every
-  // module while no link credit is free. Once the credits flow again and the
+  // configuration packets) gets held reads of 32 or 64 bytes on every module,
+  // one less than its queue holds (nine at 12 tenants), while no link credit
+  // is free. Once the credits flow again and the
   // picks have settled, every tenant must hold exactly the longest run of its
   // reads from the head whose bytes fit its share. The shares are read before
   // and after the count, and a tenant whose share moved in between is not
@@ -1421,7 +1432,7 @@ module surat_qos_tb;
     foreach (levels[l]) begin
       int spare = (5 * l + 2) % TENANTS;
       bit steady [MODULES];
-      int sizes [MODULES][TENANTS][9];
+      int sizes [MODULES][TENANTS][QUEUE_ENTRIES - 1];
       int first_read [MODULES][TENANTS];
       int second_read [MODULES][TENANTS];
       int quantum_read [MODULES][TENANTS];
@@ -1446,7 +1457,7 @@ module surat_qos_tb;
       spend_credits(-1);
       wait_boards(500);
 
-      for (int i = 0; i < 9; i++)
+      for (int i = 0; i < QUEUE_ENTRIES - 1; i++)
         for (int t = 0; t < TENANTS; t++)
           for (int k = 0; k < MODULES; k++)
             if (t != spare) begin
@@ -1522,7 +1533,7 @@ module surat_qos_tb;
               moved++;
               continue;
             end
-            while (count < 9 && bytes + sizes[k][t][count] <= share) begin
+            while (count < QUEUE_ENTRIES - 1 && bytes + sizes[k][t][count] <= share) begin
               bytes += sizes[k][t][count];
               count++;
             end
@@ -1536,7 +1547,7 @@ module surat_qos_tb;
               // may leave a partition with less share than it has outstanding,
               // so only the next read not fitting the last share is judged.
               moved++;
-              if (held_count[k][t] < 9 && held_bytes[k][t] + sizes[k][t][held_count[k][t]] <= share)
+              if (held_count[k][t] < QUEUE_ENTRIES - 1 && held_bytes[k][t] + sizes[k][t][held_count[k][t]] <= share)
                 fail($sformatf("module %0d tenant %0d: %0d bytes outstanding and a read of %0d bytes waiting under share %0d",
                                k, t, held_bytes[k][t], sizes[k][t][held_count[k][t]], share));
             end
@@ -1694,13 +1705,19 @@ module surat_qos_tb;
   endfunction
 
   // SHARE MOVED FROM A DRAINED PARTITION
-  // In each pass every tenant has one donor partition that holds 320 to 512
+  // In each pass each tenant has one donor partition that holds 320 to 512
   // bytes when its cap drops to 1024, so that its new share is 256, while the
   // other three ask for more than 256. The donors hold different amounts for
   // different tenants. Until a donor has drained, the chip checker allows no
   // other partition past 256 bytes of that tenant. Once it has drained, the
   // donor has 256 bytes of share spare, so a receiver held by its share must
   // get more within the broker's 1,000 cycles.
+  //
+  // Each tenant that takes part holds up to eight tags on every module, so
+  // only the first twelve take part: at 24 tenants every tenant would need
+  // 192 of a module's 128 tags.
+  localparam int SHARE_TENANTS = 12;
+
   task automatic share_donors();
     for (int pass = 0; pass < MODULES; pass++) begin
       int donor [TENANTS];
@@ -1710,7 +1727,7 @@ module surat_qos_tb;
       bit waiting;
       for (int k = 0; k < MODULES; k++)
         tickets[k].delete();
-      for (int t = 0; t < TENANTS; t++) begin
+      for (int t = 0; t < SHARE_TENANTS; t++) begin
         donor[t] = (t + pass) % MODULES;
         drained[t] = 0;
         for (int i = 0; i < 5 + (t + pass) % 4; i++)
@@ -1721,34 +1738,34 @@ module surat_qos_tb;
       wait_masters(300);
       for (int waited = 0; waited <= SHARE_LIVENESS + 40; waited++) begin
         bit short = 1'b0;
-        for (int t = 0; t < TENANTS; t++)
+        for (int t = 0; t < SHARE_TENANTS; t++)
           if (die_flits(donor[t], t) != 5 + (t + pass) % 4)
             short = 1'b1;
         if (!short)
           break;
         cycles(1);
       end
-      for (int t = 0; t < TENANTS; t++)
+      for (int t = 0; t < SHARE_TENANTS; t++)
         if (die_flits(donor[t], t) != 5 + (t + pass) % 4)
           fail($sformatf("module %0d: donor tenant %0d holds %0d reads, expected %0d", donor[t], t, die_flits(donor[t], t),
                          5 + (t + pass) % 4));
       // A response waits behind the held reads of its own tenant, so each write
       // goes through a module that holds none of the tenant's reads.
-      for (int t = 0; t < TENANTS; t++)
+      for (int t = 0; t < SHARE_TENANTS; t++)
         tickets[(donor[t] + 1) % MODULES].push_back(config_access((donor[t] + 1) % MODULES, source_of(t, 2), cap_address(t),
                                                                   1'b1, 1024));
       wait_tickets(tickets);
       cycles(CAP_BIND_CYCLES + 4);
 
       for (int i = 0; i < 12; i++)
-        for (int t = 0; t < TENANTS; t++)
+        for (int t = 0; t < SHARE_TENANTS; t++)
           for (int k = 0; k < MODULES; k++)
             if (k != donor[t])
               master[k].push(held_read(source_of(t, 1), 1'b0));
       wait_masters(400);
       cycles(200);
       for (int k = 0; k < MODULES; k++)
-        for (int t = 0; t < TENANTS; t++)
+        for (int t = 0; t < SHARE_TENANTS; t++)
           level[k][t] = die_flits(k, t);
 
       // the donors let go
@@ -1759,7 +1776,7 @@ module surat_qos_tb;
       do begin
         cycles(1);
         waiting = 1'b0;
-        for (int t = 0; t < TENANTS; t++) begin
+        for (int t = 0; t < SHARE_TENANTS; t++) begin
           bit grown = 1'b0;
           for (int k = 0; k < MODULES; k++)
             if (k != donor[t] && die_flits(k, t) > level[k][t])
@@ -2181,13 +2198,17 @@ module surat_qos_tb;
   // TEST MAP
   task automatic run_map();
     int tickets [$];
+    int excluded [$];
     set_returns(RETURN_RANDOM, 4, 60);
     set_traffic(40, 85, 5);
-    // Sources 21, 37 and 53 share tenant 5 with source 5. Their polls would wait
-    // behind the held reads with both configuration credits, and the map
-    // writes could then not be picked until the reads were released.
+    // The other sources of tenant 5 are left out with source 5. Their polls
+    // would wait behind the held reads with both configuration credits, and
+    // the map writes could then not be picked until the reads were released.
+    for (int s = 0; s < SOURCES; s++)
+      if (s % TENANTS == 5 || s == 6 || s == 40)
+        excluded.push_back(s);
     for (int k = 0; k < MODULES; k++)
-      exclude_sources(k, '{5, 6, 21, 37, 40, 53});
+      exclude_sources(k, excluded);
     start_up();
     traffic(1'b1);
     cycles(200);
@@ -2306,8 +2327,8 @@ module surat_qos_tb;
   endfunction
 
   // One source per partition with 70 reads outstanding, and one with 127
-  // outstanding and 9 queued behind a tag cap of 127, which leaves the last
-  // tag to the map write.
+  // outstanding and its tenant's queue one short of full behind a tag cap of
+  // 127, which leaves the last tag to the map write.
   task automatic busiest_sources();
     int tickets [MODULES][$];
     for (int k = 0; k < MODULES; k++) begin
@@ -2334,7 +2355,7 @@ module surat_qos_tb;
       tickets[k].delete();
       for (int i = 0; i < 127; i++)
         master[k].push(held_read(source, 1'b0));
-      for (int i = 0; i < 9; i++)
+      for (int i = 0; i < QUEUE_ENTRIES - 1; i++)
         master[k].push(read_request(source, i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
     end
     wait_masters(400);
