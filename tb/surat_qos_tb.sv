@@ -1406,6 +1406,7 @@ module surat_qos_tb;
     share_levels();
     share_donors();
     share_alone();
+    share_pulse();
     $display("chip-wide and tag caps checked on %0d flits, %0d of them while a lowered cap drained",
              chip.flit_checks, chip.drain_flits);
   endtask
@@ -1694,6 +1695,122 @@ module surat_qos_tb;
     end
   endtask
 
+  // Tenants of the share cases that hold up to eight tags on one module each.
+  // At 24 tenants every tenant would need 192 of a module's 128 tags.
+  localparam int SHARE_TENANTS = 12;
+
+  // SHARE UNDER REPEATED SHORT HOLDS
+  // Every cap drops to 1024. In each of three passes one partition fills the
+  // share of each of the first twelve tenants with held reads (at 24 tenants
+  // all of them would need more than 128 tags). Then each tenant gets one
+  // more read every TENANTS cycles, and the die returns one of its held reads
+  // two cycles after that read's AR. The tenant is thus held by its share for
+  // a few cycles of every TENANTS, with another partition holding at least
+  // 128 bytes of share to spare, and its share must grow within the broker's
+  // 1,000 cycles. The partition reports to the broker one tenant a cycle, so
+  // the held cycles keep their place in its report round. The passes start a
+  // third of a round apart by the bench's cycle count, so that in some pass
+  // no report of a tenant falls in a held cycle. Shares are read through
+  // module 3, which holds no reads, every 50 cycles.
+  task automatic share_pulse();
+    int judged = 0;
+    int skipped = 0;
+    longint slowest = 0;
+    int tickets [MODULES][$];
+    set_traffic(0, 100);
+    for (int k = 0; k < MODULES; k++)
+      tickets[k].delete();
+    for (int t = 0; t < TENANTS; t++)
+      tickets[t % MODULES].push_back(config_access(t % MODULES, 63, cap_address(t), 1'b1, 1024));
+    wait_tickets(tickets);
+    cycles(CAP_BIND_CYCLES + 4);
+
+    for (int m = 0; m < 3; m++) begin
+      int share_read [MODULES][SHARE_TENANTS];
+      int shares [MODULES][SHARE_TENANTS];
+      int pulse [SHARE_TENANTS];
+      int poll [SHARE_TENANTS];
+      bit judge [SHARE_TENANTS];
+      bit grown [SHARE_TENANTS];
+      longint start;
+      bit open_tenants;
+      set_returns(RETURN_HOLD, 0, 0);
+      for (int p = 0; p < MODULES; p++)
+        for (int t = 0; t < SHARE_TENANTS; t++)
+          share_read[p][t] = config_access(3, 63, local_address(p, SHARE + t));
+      wait_boards(1000);
+      for (int t = 0; t < SHARE_TENANTS; t++) begin
+        judge[t] = 1'b0;
+        for (int p = 0; p < MODULES; p++) begin
+          shares[p][t] = board[3].result.exists(share_read[p][t]) ? int'(board[3].result[share_read[p][t]]) : 0;
+          if (p != m && shares[p][t] >= 128)
+            judge[t] = 1'b1;
+        end
+        for (int i = 0; i < shares[m][t] / 32; i++)
+          master[m].push(held_read(source_of(t, 0), 1'b0));
+        grown[t] = 1'b0;
+        pulse[t] = 0;
+        poll[t] = 0;
+      end
+      wait_masters(600);
+      cycles(20);
+
+      while (cycle % TENANTS != m * (TENANTS / 3))
+        cycles(1);
+      start = cycle;
+      do begin
+        int t;
+        t = int'((cycle - start) % TENANTS);
+        if (t < SHARE_TENANTS && !grown[t] && pulse[t] == 0) begin
+          request_t request = held_read(source_of(t, 1), 1'b0);
+          pulse[t] = request.ticket;
+          master[m].push(request);
+        end
+        open_tenants = 1'b0;
+        for (t = 0; t < SHARE_TENANTS; t++) begin
+          if (pulse[t] != 0 && board[m].entries.exists(pulse[t]) && board[m].entries[pulse[t]].accepted + 2 <= cycle) begin
+            foreach (die[m].held[i])
+              if (die[m].tag_tenant[die[m].held[i]] == t) begin
+                die[m].release_tag(die[m].held[i]);
+                break;
+              end
+            pulse[t] = 0;
+          end
+          if (poll[t] != 0 && board[3].result.exists(poll[t])) begin
+            if (int'(board[3].result[poll[t]]) > shares[m][t]) begin
+              grown[t] = 1'b1;
+              if (cycle - start > slowest)
+                slowest = cycle - start;
+            end
+            poll[t] = 0;
+          end else if (poll[t] == 0 && !grown[t] && (cycle - start) % 50 == 0) begin
+            poll[t] = config_access(3, 63, local_address(m, SHARE + t));
+          end
+          if (judge[t] && !grown[t])
+            open_tenants = 1'b1;
+        end
+        cycles(1);
+      end while (open_tenants && cycle <= start + SHARE_LIVENESS + 100);
+      for (int t = 0; t < SHARE_TENANTS; t++)
+        if (!judge[t]) begin
+          skipped++;
+        end else begin
+          judged++;
+          if (!grown[t])
+            fail($sformatf("module %0d tenant %0d: share still %0d bytes %0d cycles into repeated short holds, with share to spare elsewhere",
+                           m, t, shares[m][t], cycle - start));
+        end
+      drain(3000);
+    end
+    for (int t = 0; t < TENANTS; t++)
+      void'(config_access(t % MODULES, 63, cap_address(t), 1'b1, CAP_RESET));
+    wait_boards(1000);
+    $display("share under repeated short holds: %0d tenants judged, %0d without spare share elsewhere, slowest grew after %0d cycles",
+             judged, skipped, slowest);
+    if (judged < 2 * SHARE_TENANTS)
+      fail($sformatf("only %0d of %0d tenants were judged under repeated short holds", judged, 3 * SHARE_TENANTS));
+  endtask
+
   // read sizes: all 32, all 64, alternating, or drawn
   function automatic int share_pattern(int k, int t, int level, int i);
     case ((k + t + level) % 4)
@@ -1711,13 +1828,8 @@ module surat_qos_tb;
   // different tenants. Until a donor has drained, the chip checker allows no
   // other partition past 256 bytes of that tenant. Once it has drained, the
   // donor has 256 bytes of share spare, so a receiver held by its share must
-  // get more within the broker's 1,000 cycles.
-  //
-  // Each tenant that takes part holds up to eight tags on every module, so
-  // only the first twelve take part: at 24 tenants every tenant would need
-  // 192 of a module's 128 tags.
-  localparam int SHARE_TENANTS = 12;
-
+  // get more within the broker's 1,000 cycles. Only the first twelve tenants
+  // take part, since each holds up to eight tags on every module.
   task automatic share_donors();
     for (int pass = 0; pass < MODULES; pass++) begin
       int donor [TENANTS];
@@ -2463,6 +2575,73 @@ module surat_qos_tb;
         fail($sformatf("module %0d: only %0d beats were held to the return latency", k, board[k].latency_checks));
     end
     probe_meets_beat();
+    lone_tag();
+  endtask
+
+  // LONE FREE TAG
+  // The die holds all 128 tags with no read waiting, then returns one read.
+  // Some 20 cycles later, with that tag free for long since, one more read
+  // arrives and must have its flit ACCEPT_TO_FLIT cycles after its AR, as with
+  // any other free tag. The wait grows by one cycle in each of four rounds,
+  // so the read meets the free tag at both parities of the cycle count.
+  task automatic lone_tag();
+    int tickets [MODULES];
+    int worst = 0;
+    set_returns(RETURN_HOLD, 0, 0);
+    set_traffic(0, 100);
+    for (int i = 0; i < TAGS; i++)
+      for (int k = 0; k < MODULES; k++)
+        master[k].push(held_read(source_of(i % TENANTS, i / TENANTS), 1'b0));
+    for (int waited = 0; waited < 1000; waited++) begin
+      bit full = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (die[k].busy_count < TAGS)
+          full = 1'b0;
+      if (full)
+        break;
+      cycles(1);
+    end
+    cycles(10);
+
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < MODULES; k++) begin
+        if (die[k].busy_count < TAGS)
+          fail($sformatf("module %0d: %0d tags at the die before lone-tag round %0d, expected all %0d", k,
+                         die[k].busy_count, round, TAGS));
+        die[k].release_tag(die[k].held[0]);
+      end
+      cycles(20 + round);
+      for (int k = 0; k < MODULES; k++) begin
+        request_t request = held_read(source_of((5 * round + k) % TENANTS, 0), 1'b0);
+        tickets[k] = request.ticket;
+        master[k].push(request);
+      end
+      for (int waited = 0; waited < 40; waited++) begin
+        bit flitted = 1'b1;
+        for (int k = 0; k < MODULES; k++)
+          if (tickets[k] == 0)
+            continue;
+          else if (!board[k].entries.exists(tickets[k]) || !board[k].entries[tickets[k]].flitted)
+            flitted = 1'b0;
+          else begin
+            int latency = int'(cycle - board[k].entries[tickets[k]].accepted);
+            if (latency > worst)
+              worst = latency;
+            if (latency > ACCEPT_TO_FLIT)
+              fail($sformatf("module %0d: flit %0d cycles after its AR, with one tag returned %0d cycles before, limit %0d",
+                             k, latency, 20 + round, ACCEPT_TO_FLIT));
+            tickets[k] = 0;
+          end
+        if (flitted)
+          break;
+        cycles(1);
+      end
+      for (int k = 0; k < MODULES; k++)
+        if (tickets[k] != 0)
+          fail($sformatf("module %0d: no flit 40 cycles after a read met the only free tag", k));
+    end
+    $display("lone free tag: worst %0d cycles from AR to flit over 4 rounds, limit %0d", worst, ACCEPT_TO_FLIT);
+    drain(2000);
   endtask
 
   // REVERSED 64-BYTE RETURNS
