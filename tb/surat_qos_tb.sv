@@ -2017,6 +2017,70 @@ module surat_qos_tb;
                k, level[k][0], level[k][1], die_flits(k, 1), die_flits(k, 2));
     drain(3000);
     share_release();
+    release_over_cap(1'b0);
+    release_over_cap(1'b1);
+  endtask
+
+  // RELEASED ABOVE A LOWERED CAP
+  // Every tenant but the last holds four 32-byte reads on every module when
+  // its cap drops to 256 (a share of 64) or its tag cap to 2, and then gets
+  // one more read. The die returns the held reads one at a time for each
+  // tenant, so that a tenant above its share or tag cap sees a release with a
+  // read waiting. The waiting read may go only once the release leaves room,
+  // which the chip checker holds at every flit. The last tenant carries the
+  // writes, whose responses would otherwise wait behind the held reads.
+  task automatic release_over_cap(bit tag_cap);
+    int spare = TENANTS - 1;
+    int writer = source_of(spare, 1);
+    int tickets [MODULES][$];
+    set_returns(RETURN_HOLD, 0, 0);
+    set_traffic(0, 100);
+    for (int i = 0; i < 4; i++)
+      for (int t = 0; t < spare; t++)
+        for (int k = 0; k < MODULES; k++)
+          master[k].push(held_read(source_of(t, 0), 1'b0));
+    wait_masters(400);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++)
+      tickets[k].delete();
+    for (int t = 0; t < spare; t++)
+      for (int k = 0; k < MODULES; k++)
+        if (tag_cap)
+          tickets[k].push_back(config_access(k, writer, local_address(k, TAG_CAP + t), 1'b1, 2));
+        else if (k == t % MODULES)
+          tickets[k].push_back(config_access(k, writer, cap_address(t), 1'b1, 256));
+    wait_tickets(tickets);
+    cycles(CAP_BIND_CYCLES + 4);
+    for (int t = 0; t < spare; t++)
+      for (int k = 0; k < MODULES; k++)
+        master[k].push(read_request(source_of(t, 1), 0, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+    wait_masters(100);
+    cycles(20);
+    for (int k = 0; k < MODULES; k++)
+      if (die[k].held.size() != 4 * spare)
+        fail($sformatf("module %0d: %0d reads held at the die above the lowered %s, expected %0d", k, die[k].held.size(),
+                       tag_cap ? "tag caps" : "caps", 4 * spare));
+
+    for (int step = 0; step < 4; step++) begin
+      for (int t = 0; t < spare; t++)
+        for (int k = 0; k < MODULES; k++)
+          foreach (die[k].held[i])
+            if (die[k].tag_tenant[die[k].held[i]] == t) begin
+              die[k].release_tag(die[k].held[i]);
+              break;
+            end
+      cycles(2 * TENANTS + 20);
+    end
+    drain(2000);
+    for (int k = 0; k < MODULES; k++)
+      tickets[k].delete();
+    for (int t = 0; t < spare; t++)
+      for (int k = 0; k < MODULES; k++)
+        if (tag_cap)
+          tickets[k].push_back(config_access(k, writer, local_address(k, TAG_CAP + t), 1'b1, TAG_CAP_RESET));
+        else if (k == t % MODULES)
+          tickets[k].push_back(config_access(k, writer, cap_address(t), 1'b1, CAP_RESET));
+    wait_tickets(tickets);
   endtask
 
   function automatic int die_flits(int k, int tenant);
