@@ -126,11 +126,9 @@ with a given message:
      - the reset of the BIST engine's done flag removed
      - ``bist_done is x``
    * - ``throughput``
-     - the partition's R stage cannot load in the cycle it is popped
-     - ``THROUGHPUT FAIL at 12 tenants``
-
-Note that the ``throughput`` case fails on the bench's own verdict (``BENCH FAIL``) while the run
-still prints 128.00 GB/s, so the figure's threshold has not yet been seen to fail on its own.
+     - the partition's R stage cannot load in the cycle it is popped; a copy of the bench that
+       counts 16 bytes per R beat, so that the run passes and prints 64.00
+     - ``THROUGHPUT FAIL at 12 tenants`` in both, the second with ``BENCH PASS``
 
 Results
 -------
@@ -182,7 +180,6 @@ which is just as empty), and the check passes.
      - pass: 10 control outputs known
      - 7 s
    * - ``make check-throughput``
-     - RTL at 12 and 24 tenants
-     - 12: 128.00 GB/s, pass. 24: the bench does not build, since a quantum list in it has
-       exactly 12 entries
-     - 3 min 42 s
+     - RTL of ``c0a865d`` at 12 and 24 tenants
+     - pass: 128.00 GB/s at both
+     - 13 min 17 s
