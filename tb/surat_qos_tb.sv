@@ -2017,19 +2017,21 @@ module surat_qos_tb;
                k, level[k][0], level[k][1], die_flits(k, 1), die_flits(k, 2));
     drain(3000);
     share_release();
-    release_over_cap(1'b0);
-    release_over_cap(1'b1);
+    release_over_cap(1'b0, 1'b0);
+    release_over_cap(1'b0, 1'b1);
+    release_over_cap(1'b1, 1'b0);
   endtask
 
   // RELEASED ABOVE A LOWERED CAP
   // Every tenant but the last holds four 32-byte reads on every module when
   // its cap drops to 256 (a share of 64) or its tag cap to 2, and then gets
-  // one more read. The die returns the held reads one at a time for each
+  // one more read, of 32 bytes or, in a second pass at the share, of 64
+  // bytes. The die returns the held reads one at a time for each
   // tenant, so that a tenant above its share or tag cap sees a release with a
   // read waiting. The waiting read may go only once the release leaves room,
   // which the chip checker holds at every flit. The last tenant carries the
   // writes, whose responses would otherwise wait behind the held reads.
-  task automatic release_over_cap(bit tag_cap);
+  task automatic release_over_cap(bit tag_cap, bit long_wait);
     int spare = TENANTS - 1;
     int writer = source_of(spare, 1);
     int tickets [MODULES][$];
@@ -2053,7 +2055,7 @@ module surat_qos_tb;
     cycles(CAP_BIND_CYCLES + 4);
     for (int t = 0; t < spare; t++)
       for (int k = 0; k < MODULES; k++)
-        master[k].push(read_request(source_of(t, 1), 0, line_address(1'b0, 4'h0, 4'h0), 1'b0));
+        master[k].push(read_request(source_of(t, 1), 0, line_address(long_wait, 4'h0, 4'h0), long_wait));
     wait_masters(100);
     cycles(20);
     for (int k = 0; k < MODULES; k++)
