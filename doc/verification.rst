@@ -176,7 +176,8 @@ Runs
      - six sources on three tenants with few IDs, random latencies, unsupported requests and
        polls mixed in. Then tenants 2 and 9 with ``quantum`` 64, first with 32-byte reads for
        400 cycles and then with 64-byte reads for 120 cycles. Then all tenants with unequal
-       quanta for 2,400 cycles, and two passes of tenants held by a tag cap of 1
+       quanta for 1,200 credit periods (2,400 cycles at 12 tenants), and two passes of tenants
+       held by a tag cap of 1
      - same-ID and same-tenant order. In the two-tenant phases a flit must leave in every cycle
        in which a read accepted at least 6 cycles earlier waits with tags and credits free. Pick
        order and service shares under unequal quanta, and the release of held tenants (Scheduling
@@ -207,15 +208,20 @@ Runs
        the drain end, module 0 stops its random traffic and tenant 0 gets two held reads more
        than the lowered share takes, so that the partition stays held by its share, and the
        share is read 1,006 cycles later (6 for the return latency, 1,000 for the broker). Then
-       share levels, donors and lone partitions for every tenant of every module (Scheduling
-       checks)
+       share levels, donors, lone partitions and repeated short holds (Scheduling checks)
    * - ``test=small_caps``
      - tenants 0 to 11 on all modules. Caps of 0, 64 and 255 (refused), 256 (taken), tag caps of
        0 (refused) and 1, then held reads of tenants 1 and 2, and the caps raised again. Then 36
-       rounds of one tenant per module held by a share of 64 or 96 bytes or a tag cap of 1 to 3
+       rounds of one tenant per module held by a share of 64 or 96 bytes or a tag cap of 1 to 3,
+       and three passes of ``release_over_cap``: every tenant but the last holds four 32-byte
+       reads on every module when its cap drops to 256 or its tag cap to 2, gets one more read
+       (of 32 bytes, or of 64 bytes in a second pass at the share), and the die returns the held
+       reads one at a time
      - held reads settle at 2 of tenant 1 on every module and 1 of tenant 2 where its tag cap is
        1. After the raise, tenant 2 and then tenant 1 must recover within the bounds derived
-       under Scheduling checks, and the release watch holds in the rounds that follow
+       under Scheduling checks, and the release watch holds in the rounds that follow. In
+       ``release_over_cap`` the extra read stays at the queue until the returns leave room under
+       the share or tag cap, which the chip checker holds at every flit
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
        first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
@@ -245,25 +251,28 @@ Runs
        statistics read zero before traffic and equal the bench's counts after it. A
        ``bist_start`` during traffic or in test mode changes nothing
    * - ``test=map``
-     - random traffic on all sources except 5, 6 and 40, and 21, 37 and 53, whose polls would
-       wait behind the held reads of tenant 5 with both configuration credits
+     - random traffic on all sources except 6, 40 and every source of tenant 5, whose polls
+       would wait behind the held reads of tenant 5 with both configuration credits
      - ``map[5]`` written while source 5 has reads outstanding: SLVERR and the map unchanged.
        Written while source 5 is idle: OKAY, and later reads of source 5 go to tenant 9. A
        source writing its own map entry: SLVERR. Then every source of every partition, three
        at a time, with 33 reads outstanding: SLVERR and the map unchanged, and once idle again
        a write is taken and written back. One source per partition with 70 reads outstanding,
-       and one with 127 outstanding and 9 queued behind a tag cap of 127, the same way
+       and one with 127 outstanding and its tenant's queue one short of full (9 reads at 12
+       tenants) behind a tag cap of 127, the same way
    * - ``test=latency``
      - 32-byte and 64-byte reads until the die holds all 128 tags, then one read returned at a
        time, then in-order returns at a varying rate. Then two directed cases per module:
        ``reversed_returns`` (a 64-byte read at the head of its tenant gets beat 1 one cycle
        before beat 0, with every tag in use) and ``probe_meets_beat`` (an unsupported request's
        probe meets another tenant's beat into the bank just read, the AR moved over offsets 0
-       to 9)
+       to 9). Last, ``lone_tag``: the die holds all 128 tags with no read waiting, returns one,
+       and a read arrives 20 to 23 cycles later, in four rounds
      - every returned read frees the only tag, and the next flit must carry it within 7 cycles
        of the last beat at ``ucie{k}_rx``. Return latency of at most 6 cycles for every beat that
        has no competitor for R. In ``reversed_returns`` at least two reuses per module are
-       measured against 7 cycles, and in ``probe_meets_beat`` at least 8 of 10 cases against 6
+       measured against 7 cycles, and in ``probe_meets_beat`` at least 8 of 10 cases against 6.
+       In ``lone_tag`` the read's flit follows its AR by at most 6 cycles (``ACCEPT_TO_FLIT``)
 
 Scheduling checks
 -----------------
@@ -274,14 +283,17 @@ partition notes: a read is picked at the earliest 4 cycles after its AR and its 
 cycles after the pick (``ACCEPT_TO_FLIT`` = 6, ``PICK_TO_FLIT`` = 2).
 
 Pick order (``test=order``)
-  Every module gets its own set of quanta from 64 to 1,000 bytes (80 among them, so that deficits
-  carry remainders). The die holds its credit returns until the partition has spent its credits
-  on one tenant's reads, so that every queue is empty and every deficit is zero, and the last
-  pick is known. Each tenant then gets eight reads, the credits flow one every other cycle, and
-  a feeder keeps every queue eight or nine reads deep. The scoreboard predicts every pick:
+  Every module gets its own order of quanta that rise geometrically from 64 to 1,000 bytes over
+  the tenants (82, 105, 135 and so on at 12 tenants, so that deficits carry remainders). The die
+  holds its credit returns until the partition has spent its credits on the last tenant's reads,
+  so that every queue is empty and every deficit is zero, and the last pick is known. Each tenant
+  then gets two reads less than its queue holds (eight at 12 tenants), and a feeder keeps every
+  queue one or two reads short of full. The credits flow one every 2 cycles at 12 tenants. With
+  shorter queues the period grows so that the queued reads last 16 cycles (6 cycles at 24
+  tenants, where a queue holds five reads), and the phase lasts 1,200 credit periods. The scoreboard predicts every pick:
   round-robin from the tenant after the last one picked among those whose head fits the deficit,
   and when none fits, one quantum for every backlogged tenant (capped at the quantum plus 64) in
-  the same cycle. About 1,200 picks per module are predicted. A head counts as seen by the
+  the same cycle. About 1,200 picks per module are predicted, and fewer than 1,100 fail the run. A head counts as seen by the
   scheduler 10 cycles before its flit, and a head any younger stops the check as a lost backlog.
 
 Service shares (``test=order``)
@@ -315,8 +327,9 @@ Statistics 2 and 3 (``test=config``)
   the return latency.
 
 Share levels (``test=caps``)
-  At caps of 4 x 256 down to 4 x 64 bytes every tenant but one gets nine held reads of 32 or 64
-  bytes on every module while the credits are spent. Once the picks have settled, each tenant must
+  At caps of 4 x 256 down to 4 x 64 bytes every tenant but one gets held reads of 32 or 64 bytes
+  on every module while the credits are spent, one less than its queue holds (nine at 12
+  tenants). Once the picks have settled, each tenant must
   hold exactly the longest run of its reads from the head whose bytes fit the share that its
   partition reports. The share is read before the picks, after them and after the count. The
   broker may move share while the reads are picked, and may then leave a partition with less
@@ -340,13 +353,26 @@ Release watch (``test=small_caps``)
   pins never pass 64.
 
 Donors and lone partitions (``test=caps``)
-  In each of four passes every tenant has one donor partition holding 320 to 512 bytes of held
-  64-byte reads (a different amount for each tenant) when its cap drops to 1024, while the other
-  three ask for more than their new share of 256. Until the donor has drained, the chip checker
-  allows no other partition past 256 bytes. Once it has drained, its 256 bytes of spare share must
-  reach at least one receiver within 1,000 cycles. In four more passes every tenant asks for more
-  than 256 bytes on one partition alone, and that partition must get more share within 1,000
-  cycles, since each of the others has 256 bytes to spare.
+  In each of four passes each of the first twelve tenants has one donor partition holding 320 to
+  512 bytes of held 64-byte reads (a different amount for each tenant) when its cap drops to
+  1024, while the other three ask for more than their new share of 256. Until the donor has
+  drained, the chip checker allows no other partition past 256 bytes. Once it has drained, its
+  256 bytes of spare share must reach at least one receiver within 1,000 cycles. Only twelve
+  tenants take part because each holds up to eight tags on every module, and 24 tenants would
+  need 192 of a module's 128. In four more passes every tenant asks for more than 256 bytes on
+  one partition alone, and that partition must get more share within 1,000 cycles, since each
+  of the others has 256 bytes to spare.
+
+Share under repeated short holds (``test=caps``)
+  Every cap drops to 1024. In each of three passes one partition fills the share of each of the
+  first twelve tenants with held 32-byte reads. Each tenant then gets one more read every
+  ``TENANTS`` cycles, and the die returns one of its held reads two cycles after that read's AR,
+  so the tenant is held by its share for a few cycles of every ``TENANTS`` while another
+  partition has at least 128 bytes to spare. Its share must grow within 1,000 cycles, and the
+  bench reads it through module 3 every 50 cycles until it has. The partition reports to the
+  broker one tenant a cycle, so the held cycles keep their place in the report round. The passes
+  start a third of a round apart by the bench's cycle count, so in some pass no report of a
+  tenant falls in a held cycle, and the partition must remember the hold until the report.
 
 Small caps recovered (``test=small_caps``)
   Tenant 2's tag cap of 1 is in force when the top executes the raising write, before its
@@ -463,6 +489,11 @@ The RTL column is a plain build, and the sign-off column the build that the muta
      - 5.5
      - 8.3
 
+With ``lone_tag``, the repeated share holds and ``release_over_cap`` added, the bench check
+(``signoff run --only design,bench,coverage``) on the RTL of ``2f01245`` reports 4.5 s of
+simulation for the twelve runs together at the top and 4.8 s at the partition, against the
+limit of 40 s.
+
 On the RTL ``read_gbps`` is 128.00 (``signoff run --only lock,design,bench`` at both levels). The
 two directed cases of ``test=latency`` were first run on the RTL before the fixes of the design
 review's findings R1 and R2, and both failed: tag 25 of module 0 was reused 8 cycles after its last
@@ -473,34 +504,106 @@ late-beat rule of the Partition design note (Return side) it passes at both leve
 module, worst 6 cycles, while the rest of ``test=latency`` shows a worst tag reuse of 7 cycles and
 a worst return latency of 5 (``signoff run --only lock,design,bench`` at both levels).
 
-Mutant check
-------------
+Coverage
+--------
 
-With the late-beat rule the whole bench passes on the unmutated design, and the mutant check
-draws again (``signoff run --only lock,design,bench,mutants`` on each level, four threads).
+``signoff run signoff/NAME.toml -j 3 --only design,bench,coverage`` on the RTL of commit
+``2f01245`` and this bench passes at both levels, with no exclusion. The partition's figures
+count the modules of ``u_part0``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all mutants (bar 85%)
-     - control mutants (bar 70%)
-     - survivors
-   * - ``qos_part``
-     - 25 of 30, 83.3%, fail
-     - 16 of 20, 80%, pass
-     - the broker agent's report tenant, held flag and applied share (``qos_share``), the BIST
-       drain compare, the free-tag offer load, the probe-in-flight flag of tenant 8, the
-       scheduler's share and tag compares, and the write enable of bank 3 stuck at 1
+     - lines
+     - branches
    * - ``surat_qos``
-     - 27 of 30, 90%, pass (one more proved equivalent)
-     - 19 of 20, 95%, pass
-     - a round-robin rank bit of the R pick, a clock-gate clock inversion that zero-delay
-       simulation cannot see, ``ar_seen`` of partition 2 inverted, and the write enable of bank 0
-       stuck at 1
+     - 99.84% (1,248 of 1,250)
+     - 99.67% (607 of 609)
+   * - ``qos_part``
+     - 99.74% (782 of 784)
+     - 99.74% (387 of 388)
 
-Each level draws its own mutants, so the two lists differ. The partition's miss stands in
-``signoff/pending``.
+Two places are not reached, and no bench case can reach them:
+
+* ``qos_bist``, the branch that sets ``bist_fail`` on a mismatch, with its two lines. The bench's
+  memory models are good, so March C- never mismatches. ``make check-bist`` covers the branch on
+  the netlist with a stuck-at cell in a copy of each model.
+* ``sq_broker``, the saturating arm of ``report_reclaim`` (``units >= 2045``). A partition
+  reports its outstanding bytes of one tenant, which 128 tags of 64 bytes limit to 8,192 bytes,
+  or 256 units of 32 bytes.
+
+Mutant check
+------------
+
+``signoff run signoff/NAME.toml -j 3 --only mutants``, first on the RTL of commit ``c0a865d``
+with the bench that only derives its settings from ``TENANTS``, then with the ``lone_tag`` and
+repeated-hold cases added, and last on the RTL of ``2f01245`` with ``release_over_cap`` added
+as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - RTL and bench
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - run time
+   * - ``qos_part``
+     - ``c0a865d``, settings from ``TENANTS``
+     - 25
+     - 16
+     - 6 min 29 s
+   * - ``qos_part``
+     - ``c0a865d``, with ``lone_tag`` and repeated holds
+     - 27
+     - 16
+     - 4 min 53 s
+   * - ``qos_part``
+     - ``2f01245``, with ``release_over_cap``
+     - 27
+     - 17
+     - 4 min 49 s
+   * - ``surat_qos``
+     - ``c0a865d``, settings from ``TENANTS``
+     - 27 (one more proved equivalent)
+     - 19
+     - 13 min 46 s
+   * - ``surat_qos``
+     - ``c0a865d``, with ``lone_tag`` and repeated holds
+     - 27 (one more proved equivalent)
+     - 19
+     - 13 min 24 s
+
+The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
+and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the
+fault: ``lone_tag`` saw a flit 7 cycles after its AR in rounds 1 and 3, and the repeated holds
+left tenant 6's share at 256 bytes in two of the three passes. ``release_over_cap`` catches 107
+but not 101. The survivors that remain, and why the bench does not catch them:
+
+* partition 8, the reset value of ``brk_rpt_tenant`` with bit 1 set. The top acts on the report
+  only with ``brk_rpt_valid``, which is low in reset, so no pin of the top shows it.
+* partition 12, ``drain == 2'd1`` inverted in ``qos_bist``. ``done`` then rises at once after
+  reset and the partition's March C- never starts. The top's ``bist_done`` waits for the longer
+  test of the statistics macros, and with good memory models ``bist_fail`` stays low either way,
+  so it shows only with a faulty memory, which the bench cannot have.
+* partition 27, bit 1 of tenant 11's applied share stuck at 0. The broker grants shares in units
+  of 32 bytes, so the bit is always 0.
+* top 1, tenant 9 of partition 1 always ranked after the last R winner. The order of beats of
+  different tenants on R is free, and the return latency is judged only for a beat without a
+  competitor, where the rank plays no part.
+* top 18, a clock gate's clock inverted, which a zero-delay simulation cannot see.
+* top 19, the partition's own AR guard on BIST inverted in partition 2. The top starts the
+  partitions' BIST only when no module has accepted an AR since reset, so the partition's guard
+  never acts in the top.
+* partition control 101, the case item for a step of one unit taken for every larger step in
+  the share compare of tenant 3 for a head that was not picked. A head would then fit with no
+  room left. ``release_over_cap`` stands tenant 3 at its share with a 32-byte and then a
+  64-byte read waiting, and the mutant still survives. Not traced further.
+* partition control 109 and top control 106, a bank's write enable stuck at 1. A read then also
+  writes the entry that it reads, which is never read again, since a beat waiting for R stays
+  in the R register or a skid entry.
+* partition control 95, ``unsup_probe`` of tenant 8 not cleared. Not analyzed yet.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
@@ -671,7 +774,14 @@ Not checked
 - The exact cycle in which the lclk domain leaves reset, beyond the windows given above, and the
   cycle in which the rclk domain enters it.
 - Map writes across partitions.
-- ``TENANTS`` other than 12, since the bench overrides no parameter.
+- ``TENANTS`` other than 12 in sign-off, since the bench overrides no parameter. Other counts
+  run only through copies of the RTL and bench with ``TENANTS`` set, as ``make check-throughput``
+  makes them. With the RTL of ``c0a865d`` and this bench at 24 tenants, eleven of the twelve runs
+  pass. ``test=caps`` fails once, in the first pass of the donor case ("AR queues of the masters
+  not taken within 400 cycles"). We take the cause to be the bench's own stimulus, not traced
+  further: while a donor still holds up to 512 bytes, a receiver's share can be as low as about
+  160 bytes, so that seven of its twelve reads wait, and at 24 tenants a queue holds five. A full
+  queue stalls AR for the module, as the interface allows.
 - Gate-level runs. The netlist of the mutant check's flattened design was run only as the mutant
   check runs it, with every mutant switched off.
 - Unknown values. Verilator simulates two states, so X propagation is left to the four-state

@@ -22,7 +22,7 @@ Status
 The bench figures come from the RTL with the late-beat rule of review R2, on which no level has
 been placed yet. The physical figures come from the run records in `runs/`, each of which
 says which netlist it placed (runs 010 and 011 placed earlier RTL of both levels). Nothing is signed off yet: no level
-has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,mutants` and
+has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,coverage,mutants` and
 `--early`).
 
 Closed:
@@ -33,23 +33,30 @@ Closed:
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
 - the self-checking testbench: all twelve runs pass on the RTL at both levels; the reference model
   passed all twelve with the bench before the two review cases of `test=latency`;
+- coverage at both levels on the RTL of `2f01245` (`signoff run --only coverage`): lines 99.84%
+  and 99.74%, branches 99.67% and 99.74% at the top and the partition;
+- mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 27 of 30
+  and 17 of 20 at the partition on the RTL of `2f01245`, 27 of 30 and 19 of 20 at the top on the
+  RTL of `c0a865d`. The survivors are discussed in the verification note;
+- throughput at 12 and 24 tenants (`make check-throughput`, RTL of `c0a865d`): 128.00 GB/s at
+  both;
 - the partition placed and tree-built at the slow corner within the period (run 010);
 - the top placed with the partition four times (run 011); early sign-off of both levels in CI.
 
 Open (each stands in `signoff/pending`, or below):
 
 - top placed setup misses by 127 ps (run 011);
-- the partition's mutant check: 25 of 30 caught (bar 26), control 16 of 20 (bar 14); the top's
-  passes with 27 of 30 and 19 of 20;
+- the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
+  runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
+  tenants leave;
 - our simulation checks (`scripts/sim.mk`) ran only on the partition's netlists: scan shift
   (8 chains) and BIST pass on the tree-stage netlist of earlier RTL, and the four-state reset
   check passes on the synthesized netlist now that `taken_view` has a reset (it failed on the
-  tree-stage netlist). The top-level runs wait for a top netlist. Throughput at 24 tenants is
-  not measured, because the bench does not build at that count;
-- routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks, coverage: not
-  run yet on final databases. The physical checks that `make signoff` calls (`make check-phys`,
-  described in the note Physical checks) were rehearsed only on the partition's tree database
-  and the top's placement.
+  tree-stage netlist). The top-level runs wait for a top netlist;
+- routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks: not run yet on
+  final databases. The physical checks that `make signoff` calls (`make check-phys`, described
+  in the note Physical checks) were rehearsed only on the partition's tree database and the
+  top's placement.
 
 Targets
 -------
