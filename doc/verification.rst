@@ -284,17 +284,18 @@ cycles after the pick (``ACCEPT_TO_FLIT`` = 6, ``PICK_TO_FLIT`` = 2).
 
 Pick order (``test=order``)
   Every module gets its own order of quanta that rise geometrically from 64 to 1,000 bytes over
-  the tenants (82, 105, 135 and so on at 12 tenants, so that deficits carry remainders). The die
-  holds its credit returns until the partition has spent its credits on the last tenant's reads,
-  so that every queue is empty and every deficit is zero, and the last pick is known. Each tenant
-  then gets two reads less than its queue holds (eight at 12 tenants), and a feeder keeps every
-  queue one or two reads short of full. The credits flow one every 2 cycles at 12 tenants. With
-  shorter queues the period grows so that the queued reads last 16 cycles (6 cycles at 24
-  tenants, where a queue holds five reads), and the phase lasts 1,200 credit periods. The scoreboard predicts every pick:
-  round-robin from the tenant after the last one picked among those whose head fits the deficit,
-  and when none fits, one quantum for every backlogged tenant (capped at the quantum plus 64) in
-  the same cycle. About 1,200 picks per module are predicted, and fewer than 1,100 fail the run. A head counts as seen by the
-  scheduler 10 cycles before its flit, and a head any younger stops the check as a lost backlog.
+  the tenants (at 12 tenants none but 64 is a multiple of 32, so that deficits carry remainders).
+  The die holds its credit returns until the partition has spent its credits on the last tenant's
+  reads, so that every queue is empty and every deficit is zero, and the last pick is known. Each
+  tenant then gets two reads less than its queue holds (eight at 12 tenants), and a feeder keeps
+  every queue one or two reads short of full. The credits flow one every 2 cycles at 12 tenants.
+  With shorter queues the period grows so that the queued reads last 16 cycles (6 cycles at 24
+  tenants, where a queue holds five reads), and the phase lasts 1,200 credit periods. The
+  scoreboard predicts every pick: round-robin from the tenant after the last one picked among
+  those whose head fits the deficit, and when none fits, one quantum for every backlogged tenant
+  (capped at the quantum plus 64) in the same cycle. About 1,200 picks per module are predicted,
+  and fewer than 1,100 fail the run. A head counts as seen by the scheduler 10 cycles before its
+  flit, and a head any younger stops the check as a lost backlog.
 
 Service shares (``test=order``)
   Over the same picks every tenant started with no deficit and stayed backlogged, so with R
@@ -328,17 +329,16 @@ Statistics 2 and 3 (``test=config``)
 
 Share levels (``test=caps``)
   At caps of 4 x 256 down to 4 x 64 bytes every tenant but one gets held reads of 32 or 64 bytes
-  on every module while the credits are spent, one less than its queue holds (nine at 12
-  tenants). Once the picks have settled, each tenant must
-  hold exactly the longest run of its reads from the head whose bytes fit the share that its
-  partition reports. The share is read before the picks, after them and after the count. The
-  broker may move share while the reads are picked, and may then leave a partition with less
-  share than it has outstanding, so a tenant whose share moved is judged only on its next read
-  not fitting the last share. At 64 bytes no share can move, and at 96 no partition holds the
-  128 bytes of spare share for which the liveness rule asks the broker to move share. At these
-  two levels, on every module whose shares stayed put, every pick must also follow the
-  pick-order model within the reported shares and quanta, with a flit in every cycle while some
-  head fits. At least eight modules must be judged this way.
+  on every module while the credits are spent, one less than its queue holds (nine at 12 tenants).
+  Once the picks have settled, each tenant must hold exactly the longest run of its reads from the
+  head whose bytes fit the share that its partition reports. The share is read before the picks,
+  after them and after the count. The broker may move share while the reads are picked, and may
+  then leave a partition with less share than it has outstanding, so a tenant whose share moved is
+  judged only on its next read not fitting the last share. At 64 bytes no share can move, and at
+  96 no partition holds the 128 bytes of spare share for which the liveness rule asks the broker
+  to move share. At these two levels, on every module whose shares stayed put, every pick must
+  also follow the pick-order model within the reported shares and quanta, with a flit in every
+  cycle while some head fits. At least eight modules must be judged this way.
 
 Release watch (``test=small_caps``)
   One tenant per module, each on its own module, with a share of 64 (``cap`` of 256, which
@@ -539,7 +539,7 @@ Mutant check
 ``signoff run signoff/NAME.toml -j 3 --only mutants``, first on the RTL of commit ``c0a865d``
 with the bench that only derives its settings from ``TENANTS``, then with the ``lone_tag`` and
 repeated-hold cases added, and last on the RTL of ``2f01245`` with ``release_over_cap`` added
-as well:
+as well. Both levels pass the last run:
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +574,11 @@ as well:
      - 27 (one more proved equivalent)
      - 19
      - 13 min 24 s
+   * - ``surat_qos``
+     - ``2f01245``, with ``release_over_cap``
+     - 27 (one more proved equivalent)
+     - 19
+     - 12 min 34 s
 
 The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
 and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the

@@ -36,8 +36,8 @@ Closed:
 - coverage at both levels on the RTL of `2f01245` (`signoff run --only coverage`): lines 99.84%
   and 99.74%, branches 99.67% and 99.74% at the top and the partition;
 - mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 27 of 30
-  and 17 of 20 at the partition on the RTL of `2f01245`, 27 of 30 and 19 of 20 at the top on the
-  RTL of `c0a865d`. The survivors are discussed in the verification note;
+  and 17 of 20 at the partition, 27 of 30 and 19 of 20 at the top, both on the RTL of
+  `2f01245`. The survivors are discussed in the verification note;
 - throughput at 12 and 24 tenants (`make check-throughput`, RTL of `c0a865d`): 128.00 GB/s at
   both;
 - the partition placed and tree-built at the slow corner within the period (run 010);
