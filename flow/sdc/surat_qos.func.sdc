@@ -84,11 +84,13 @@ set_output_delay {*}$rclk_outside -min 0 $rclk_test_outputs
 # three-flop synchronizer of its own clock. Each pin gets the test pins' budget against its own
 # clock, so that the timer starts a clocked path there. The path into the first stage is then
 # bounded by one period without clock latency, and has no hold requirement, because the
-# synchronizer takes the metastability.
-set_input_delay {*}$lclk_outside -max 400 [get_ports lrst_n]
-set_input_delay {*}$lclk_outside -min 0 [get_ports lrst_n]
-set_input_delay {*}$rclk_outside -max 400 [get_ports rrst_n]
-set_input_delay {*}$rclk_outside -min 0 [get_ports rrst_n]
+# synchronizer takes the metastability. The budget counts from the clock's ideal edge, not from
+# the mean register arrival: -ignore_clock_latency leaves a reference pin's latency in the
+# input arrival, which after the tree put 790 ps of clock latency into the bound.
+set_input_delay -clock lclk -max 400 [get_ports lrst_n]
+set_input_delay -clock lclk -min 0 [get_ports lrst_n]
+set_input_delay -clock rclk -max 400 [get_ports rrst_n]
+set_input_delay -clock rclk -min 0 [get_ports rrst_n]
 # The first stage is sync_stage[0] in the database and sync_stage\[0\] in a written netlist, and
 # only sync_stage*0* matches both.
 set lclk_sync_first [get_pins u_reset/u_lclk_sync/sync_stage*0*/D]

@@ -18,6 +18,80 @@ dict for {macro_name peers} $::stats_macro_peers {
   utl::info FLW 943 "$macro_name: clock pin on [$leaf getName], beside [[lindex $best 1] getName]"
 }
 
+# CLOCK ARRIVALS
+# The tree builder balanced the partitions' clock pins against its own estimate of the
+# register tree, and the ungated flop of each ring stage against nothing. Buffers in front of
+# a clock pin now bring each partition's internal registers (pin arrival plus the view's
+# insertion delay) and every early rclk flop up to the mean arrival of the top's own
+# registers of that clock, at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_clock_arrival_at {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set ::clock_delay_count 0
+proc delay_clock_pin {pin target} {
+  set inserted 0
+  while {[get_property $pin arrival_max_rise] < $target - 8.0 && $inserted < 30} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # insert_buffer crashes while it makes up a name of its own, so each buffer gets one here.
+    incr ::clock_delay_count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_net_$::clock_delay_count
+    estimate_parasitics -placement
+    incr inserted
+  }
+  return $inserted
+}
+
+# The partition's registers are clocked between the view's min and max clock tree paths after
+# its lclk pin, and are balanced by the middle of that range.
+set lib_channel [open $::env(PART_SLOW_LIB)]
+set lib_text [read $lib_channel]
+close $lib_channel
+set pin_start [string first {pin("lclk")} $lib_text]
+set pin_text [string range $lib_text $pin_start [expr {$pin_start + 3000}]]
+if {$pin_start < 0
+    || ![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $pin_text -> insertion_min]
+    || ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $pin_text -> insertion_max]} {
+  utl::error FLW 944 "no clock tree path for lclk in $::env(PART_SLOW_LIB)"
+}
+set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+set lclk_mean [mean_clock_arrival_at lclk]
+foreach pin [get_pins */lclk] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set before [get_property $pin arrival_max_rise]
+  set count [delay_clock_pin $pin [expr {$lclk_mean - $insertion}]]
+  utl::info FLW 945 [format "%s: %d buffers, pin %.1f to %.1f ps, registers inside at %.1f against %.1f" \
+    [get_full_name $pin] $count $before [get_property $pin arrival_max_rise] \
+    [expr {[get_property $pin arrival_max_rise] + $insertion}] $lclk_mean]
+}
+
+set rclk_mean [mean_clock_arrival_at rclk]
+foreach pin [all_registers -clock rclk -edge_triggered -clock_pins] {
+  set before [get_property $pin arrival_max_rise]
+  if {$before < $rclk_mean - 30.0} {
+    set count [delay_clock_pin $pin $rclk_mean]
+    utl::info FLW 946 [format "%s: %d buffers, %.1f to %.1f ps against %.1f" [get_full_name $pin] $count \
+      $before [get_property $pin arrival_max_rise] $rclk_mean]
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only now, so
 # the constraints are read again before timing repair.
@@ -25,6 +99,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
+# Flow only: with test_mode free, the reset pins also reach the logic through the
+# synchronizers' test bypass, a path that exists only in shift mode, where the period is
+# 10 ns. It gets that period here, so that repair does not chase it at the functional one.
+set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
+# Flow only: the hold check of the same bypass stays on the launch edge.
+set_multicycle_path -hold 9 -from [get_ports {lrst_n rrst_n}]
 
 # REPAIR
 repair_timing_helper
