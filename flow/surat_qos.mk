@@ -18,7 +18,7 @@ TOP_ORFS = env OMP_NUM_THREADS=$(TOP_THREADS) TMPDIR=/tmp \
 # A constraint that matches nothing, and any error, in the tools' own words.
 TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 
 
-.PHONY: top-inputs top-synth top-floorplan top-place top-place-repair top-cts top-picture top-bumps \
+.PHONY: top-inputs top-synth top-floorplan top-place top-place-repair top-cts top-picture top-picture-routed top-bumps \
   top-part-views top-early top-clean
 
 # STAGE INPUTS
@@ -92,11 +92,18 @@ top-cts: top-inputs
 
 # The display settings act only in a GUI run, which is offscreen here. Cells are drawn only
 # when they span a few pixels, so the picture is taken large and scaled down.
-top-picture: top-place
+top-picture:
 	env QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/surat_qos/picture.tcl
 	mkdir -p doc/images
-	magick $(TOP_WORK)/reports/asap7/surat_qos/base/surat_qos_placed_full.png -resize 1100x -colors 64 \
+	magick $(TOP_WORK)/reports/asap7/surat_qos/base/surat_qos_3_place_full.png -resize 1100x -colors 64 \
 	  doc/images/surat_qos_placed.png
+
+top-picture-routed:
+	env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final $(TOP_ORFS) run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(CURDIR)/flow/surat_qos/picture.tcl
+	mkdir -p doc/images
+	magick $(TOP_WORK)/reports/asap7/surat_qos/base/surat_qos_6_final_full.png -resize 900x -colors 48 \
+	  doc/images/surat_qos_routed.png
 
 # The bump map and signoff's power sources are read from the M9 straps of the built grid
 # (post_pdn.tcl), so the floorplan must exist.

@@ -20,10 +20,13 @@ dict for {macro_name peers} $::stats_macro_peers {
 
 # CLOCK ARRIVALS
 # The tree builder balanced the partitions' clock pins against its own estimate of the
-# register tree, and the ungated flop of each ring stage against nothing. Buffers in front of
-# a clock pin now bring each partition's internal registers (pin arrival plus the view's
-# insertion delay) and every early rclk flop up to the mean arrival of the top's own
-# registers of that clock, at the slow corner.
+# register tree. Buffers in front of each partition's clock pin now bring its latest registers
+# (pin arrival plus the view's max clock tree path) up to the mean arrival of the top's own
+# lclk registers at the slow corner, stopping once within 25 ps of it. The adapter stubs carry
+# no buffer, so the hold of the partitions' RX registers against the pins' budget (0 ps from
+# that mean) depends on this alone: balanced by the middle of the partition's clock tree
+# paths, 1,068 RX pins missed hold by up to 52 ps at the fast corner. Early rclk flops are
+# brought up to the rclk mean in the same way.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -41,9 +44,9 @@ proc mean_clock_arrival_at {clock_name} {
 }
 
 set ::clock_delay_count 0
-proc delay_clock_pin {pin target} {
+proc delay_clock_pin {pin target margin} {
   set inserted 0
-  while {[get_property $pin arrival_max_rise] < $target - 8.0 && $inserted < 30} {
+  while {[get_property $pin arrival_max_rise] < $target - $margin && $inserted < 30} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     # insert_buffer crashes while it makes up a name of its own, so each buffer gets one here.
@@ -57,8 +60,6 @@ proc delay_clock_pin {pin target} {
   return $inserted
 }
 
-# The partition's registers are clocked between the view's min and max clock tree paths after
-# its lclk pin, and are balanced by the middle of that range.
 set lib_channel [open $::env(PART_SLOW_LIB)]
 set lib_text [read $lib_channel]
 close $lib_channel
@@ -69,15 +70,15 @@ if {$pin_start < 0
     || ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $pin_text -> insertion_max]} {
   utl::error FLW 944 "no clock tree path for lclk in $::env(PART_SLOW_LIB)"
 }
-set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+set insertion $insertion_max
 set lclk_mean [mean_clock_arrival_at lclk]
 foreach pin [get_pins */lclk] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
   set before [get_property $pin arrival_max_rise]
-  set count [delay_clock_pin $pin [expr {$lclk_mean - $insertion}]]
-  utl::info FLW 945 [format "%s: %d buffers, pin %.1f to %.1f ps, registers inside at %.1f against %.1f" \
+  set count [delay_clock_pin $pin [expr {$lclk_mean - $insertion}] 25.0]
+  utl::info FLW 945 [format "%s: %d buffers, pin %.1f to %.1f ps, latest registers inside at %.1f against %.1f" \
     [get_full_name $pin] $count $before [get_property $pin arrival_max_rise] \
     [expr {[get_property $pin arrival_max_rise] + $insertion}] $lclk_mean]
 }
@@ -86,7 +87,7 @@ set rclk_mean [mean_clock_arrival_at rclk]
 foreach pin [all_registers -clock rclk -edge_triggered -clock_pins] {
   set before [get_property $pin arrival_max_rise]
   if {$before < $rclk_mean - 30.0} {
-    set count [delay_clock_pin $pin $rclk_mean]
+    set count [delay_clock_pin $pin $rclk_mean 8.0]
     utl::info FLW 946 [format "%s: %d buffers, %.1f to %.1f ps against %.1f" [get_full_name $pin] $count \
       $before [get_property $pin arrival_max_rise] $rclk_mean]
   }
@@ -103,8 +104,9 @@ report_clock_latency -include_internal_latency
 # synchronizers' test bypass, a path that exists only in shift mode, where the period is
 # 10 ns. It gets that period here, so that repair does not chase it at the functional one.
 set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
-# Flow only: the hold check of the same bypass stays on the launch edge.
-set_multicycle_path -hold 9 -from [get_ports {lrst_n rrst_n}]
+# Flow only: the same bypass gets no hold check here. Its input delay counts from the ideal
+# edge in this SDC and from the mean register arrival in shift mode, which sign-off times.
+set_false_path -hold -from [get_ports {lrst_n rrst_n}]
 
 # REPAIR
 repair_timing_helper
