@@ -20,76 +20,109 @@ dict for {macro_name peers} $::stats_macro_peers {
 
 # CLOCK ARRIVALS
 # The tree builder balanced the partitions' clock pins against its own estimate of the
-# register tree. Buffers in front of each partition's clock pin now bring its latest registers
-# (pin arrival plus the view's max clock tree path) up to the mean arrival of the top's own
-# lclk registers at the slow corner, stopping once within 25 ps of it. The adapter stubs carry
-# no buffer, so the hold of the partitions' RX registers against the pins' budget (0 ps from
-# that mean) depends on this alone: balanced by the middle of the partition's clock tree
-# paths, 1,068 RX pins missed hold by up to 52 ps at the fast corner. Early rclk flops are
-# brought up to the rclk mean in the same way.
+# register tree, and reached each pin over a long wire that loads it with the partition's
+# 18 fF clock input. That wire is as slow at the fast corner as at the slow one, while the top's
+# own tree speeds up, so a pin balanced at the slow corner came 114 ps late at the fast one.
+# The adapter stubs carry no buffer, so the hold of the partitions' RX registers against the
+# pins' budget (0 ps from the mean arrival of the top's registers) rests on this alone, and
+# 1,068 RX pins missed hold by up to 52 ps. Each partition pin therefore gets a buffer of its
+# own beside it, and then more buffers in front of it as long as its latest registers (pin
+# arrival plus the view's max clock tree path) stay at or before the top's mean arrival at both
+# corners. Early rclk flops are brought up to the rclk mean at the slow corner.
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
-proc mean_clock_arrival_at {clock_name} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
+proc pin_arrival {pin_name clock_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $clock_name $corner]]
 }
 
+# insert_buffer crashes while it makes up a name of its own, so each buffer gets one here.
 set ::clock_delay_count 0
-proc delay_clock_pin {pin target margin} {
-  set inserted 0
-  while {[get_property $pin arrival_max_rise] < $target - $margin && $inserted < 30} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    # insert_buffer crashes while it makes up a name of its own, so each buffer gets one here.
-    incr ::clock_delay_count
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_net_$::clock_delay_count
-    estimate_parasitics -placement
-    incr inserted
-  }
-  return $inserted
+proc buffer_clock_pin {pin_name master} {
+  set box [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  incr ::clock_delay_count
+  insert_buffer -buffer_cell $master -load_pins [list $pin_name] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_net_$::clock_delay_count
+  estimate_parasitics -placement
+  # The tool appends a number to the given name, so the buffer is found as the pin's driver.
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  return [[[$net getFirstOutput] getInst] getName]
 }
 
-set lib_channel [open $::env(PART_SLOW_LIB)]
-set lib_text [read $lib_channel]
-close $lib_channel
-set pin_start [string first {pin("lclk")} $lib_text]
-set pin_text [string range $lib_text $pin_start [expr {$pin_start + 3000}]]
-if {$pin_start < 0
-    || ![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $pin_text -> insertion_min]
-    || ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $pin_text -> insertion_max]} {
-  utl::error FLW 944 "no clock tree path for lclk in $::env(PART_SLOW_LIB)"
+proc unbuffer_clock_pin {pin_name buffer_name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $buffer_name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $iterm connect $input
+  estimate_parasitics -placement
 }
-set insertion $insertion_max
-set lclk_mean [mean_clock_arrival_at lclk]
-foreach pin [get_pins */lclk] {
-  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+
+proc view_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("lclk")} $text]
+  if {$start < 0 || ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
+      [string range $text $start [expr {$start + 3000}]] -> insertion]} {
+    utl::error FLW 944 "no max clock tree path for lclk in $lib_file"
+  }
+  return $insertion
+}
+
+set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
+set lclk_mean [dict create slow [mean_clock_arrival lclk slow] fast [mean_clock_arrival lclk fast]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qos_part"} {
     continue
   }
-  set before [get_property $pin arrival_max_rise]
-  set count [delay_clock_pin $pin [expr {$lclk_mean - $insertion}] 25.0]
-  utl::info FLW 945 [format "%s: %d buffers, pin %.1f to %.1f ps, latest registers inside at %.1f against %.1f" \
-    [get_full_name $pin] $count $before [get_property $pin arrival_max_rise] \
-    [expr {[get_property $pin arrival_max_rise] + $insertion}] $lclk_mean]
+  set pin_name [$inst getName]/lclk
+  set before [pin_arrival $pin_name lclk fast]
+  buffer_clock_pin $pin_name BUFx12f_ASAP7_75t_R
+  set count 1
+  while {$count < 20} {
+    set buffer [buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R]
+    set late 0
+    foreach corner {slow fast} {
+      if {[pin_arrival $pin_name lclk $corner] + [dict get $insertion $corner] > [dict get $lclk_mean $corner]} {
+        set late 1
+      }
+    }
+    if {$late} {
+      unbuffer_clock_pin $pin_name $buffer
+      break
+    }
+    incr count
+  }
+  foreach corner {slow fast} {
+    utl::info FLW 945 [format "%s: %d buffers, latest registers inside at %.1f ps against the mean %.1f (%s)" \
+      $pin_name $count [expr {[pin_arrival $pin_name lclk $corner] + [dict get $insertion $corner]}] \
+      [dict get $lclk_mean $corner] $corner]
+  }
 }
 
-set rclk_mean [mean_clock_arrival_at rclk]
+set rclk_mean [mean_clock_arrival rclk slow]
 foreach pin [all_registers -clock rclk -edge_triggered -clock_pins] {
-  set before [get_property $pin arrival_max_rise]
-  if {$before < $rclk_mean - 30.0} {
-    set count [delay_clock_pin $pin $rclk_mean 8.0]
-    utl::info FLW 946 [format "%s: %d buffers, %.1f to %.1f ps against %.1f" [get_full_name $pin] $count \
-      $before [get_property $pin arrival_max_rise] $rclk_mean]
+  set pin_name [get_full_name $pin]
+  set before [pin_arrival $pin_name rclk slow]
+  set count 0
+  while {[pin_arrival $pin_name rclk slow] < $rclk_mean - 30.0 && $count < 30} {
+    buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R
+    incr count
+  }
+  if {$count} {
+    utl::info FLW 946 [format "%s: %d buffers, %.1f to %.1f ps against %.1f" $pin_name $count \
+      $before [pin_arrival $pin_name rclk slow] $rclk_mean]
   }
 }
 
