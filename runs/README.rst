@@ -144,3 +144,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,121 (50.4%)
+   * - :doc:`015 <015-top-tree-final-views>`
+     - ``surat_qos``
+     - clock tree and repair, partition's routed views
+     - -97.1 (placed -31.3)
+     - -0.36
+     - -2.8 (fast)
+     - -
+     - -
+     - 134,557 (64.2%)
