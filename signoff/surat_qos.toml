@@ -1,5 +1,6 @@
 include = ["signoff/surat_qos.limits.toml", "flow/surat_qos/power_sources.toml"]
 design = "designs/surat_qos.json"
+patience = 3
 
 [files]
 synth = "build/surat_qos/results/asap7/surat_qos/base/1_2_yosys.v"

@@ -149,3 +149,65 @@ estimate_parasitics -placement
 
 # SUPPLIES
 global_connect
+
+# CONSTANT ADAPTER PINS
+# 800 adapter outputs (ucie*_tx_data bits that the flit never uses) are driven by tie cells in
+# the strip, not by a partition. Under their partition they can only be reached across it,
+# where M1 to M7 are taken, and global routing overflowed on every one of them. They move to
+# the south edge of the channels and side margins, in x order, on free M5 tracks, so that each
+# runs straight down a channel. The floorplan places them under the partition pins of the same
+# name; they are moved here to spare a new placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set constant_pins {}
+set gaps {}
+set edges [list [$die xMin] [$die xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qos_part"} {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set edges [lsort -integer $edges]
+foreach {gap_x0 gap_x1} $edges {
+  lappend gaps [list [expr {$gap_x0 + round(0.3 * $dbu)}] [expr {$gap_x1 - round(0.3 * $dbu)}]]
+}
+foreach bterm [$block getBTerms] {
+  if {![string match ucie* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driven_by_partition 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "qos_part"} {
+      set driven_by_partition 1
+    }
+  }
+  if {!$driven_by_partition} {
+    set box [$bterm getBBox]
+    lappend constant_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+  }
+}
+set slots {}
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+foreach x [$m5_grid getGridX] {
+  foreach gap $gaps {
+    if {$x >= [lindex $gap 0] && $x <= [lindex $gap 1]} {
+      lappend slots $x
+    }
+  }
+}
+if {[llength $slots] < [llength $constant_pins]} {
+  utl::error FLW 947 "[llength $constant_pins] constant adapter pins, but only [llength $slots] M5 tracks in the channels"
+}
+
+# Spread the spare tracks evenly, so that every channel keeps some.
+set slots [lsort -integer $slots]
+set step [expr {double([llength $slots]) / [llength $constant_pins]}]
+set index 0
+foreach entry [lsort -integer -index 0 $constant_pins] {
+  set x [lindex $slots [expr {int($index * $step)}]]
+  place_pin -pin_name [lindex $entry 1] -layer M5 -location [list [expr {$x / double($dbu)}] 0.0] \
+    -pin_size {0.024 0.3} -force_to_die_boundary
+  incr index
+}
+utl::info FLW 948 "[llength $constant_pins] constant adapter pins moved to [llength $slots] M5 tracks in the channels"
