@@ -153,3 +153,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
      - -
      - 134,557 (64.2%)
+   * - :doc:`016 <016-top-route>`
+     - ``surat_qos``
+     - global route; detailed route's first pass
+     - -84.6 (global route's parasitics)
+     - -0.305
+     - +2.5 (fast)
+     - 0
+     - 26,298 after the first pass
+     - 134,687 (64.3%)

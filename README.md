@@ -41,11 +41,17 @@ Closed:
 - throughput at 12 and 24 tenants (`make check-throughput`, RTL of `c0a865d`): 128.00 GB/s at
   both;
 - the partition placed and tree-built at the slow corner within the period (run 010);
-- the top placed with the partition four times (run 011); early sign-off of both levels in CI.
+- the top placed with the partition four times (run 011); early sign-off of both levels in CI;
+- the top on the partition's routed views (runs 013 to 016): placed within 31.3 ps, tree-built
+  with its partitions' clock pins balanced at both corners, and globally routed with no
+  overflow; early sign-off (`--early` on the globally routed database) passes placement, sdc,
+  constrained and exceptions.
 
 Open (each stands in `signoff/pending`, or below):
 
-- top placed setup misses by 127 ps (run 011);
+- the top's detailed routing, fill, GDS and whole sign-off run had not ended when run 016 was
+  recorded; the register bus into the partitions misses setup by 121 ps and the partitions' RX
+  pins miss hold by 12.5 ps (estimates, run 016);
 - the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
   runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
   tenants leave;
@@ -67,15 +73,15 @@ Targets
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | placed -6.7 ps, after the tree -0.3 ps (estimated wires) | run 010 |
-| lclk, top | 1.0 GHz at SS with OCV | placed -127 ps (partition's placed views) | run 011 |
-| rclk | 1.1 GHz | ring output +35.8 ps placed | run 011 |
-| hold | FF, 8 ps uncertainty | +8.4 ps after the partition's tree | run 010 |
+| lclk, top | 1.0 GHz at SS with OCV | placed -31.3 ps; globally routed -84.6 ps (global route's parasitics), -120.8 ps (placement estimates), on the register bus | runs 013 to 016 |
+| rclk | 1.1 GHz | ring output +18.5 ps globally routed (placement estimates) | run 016 |
+| hold | FF, 8 ps uncertainty | +8.4 ps after the partition's tree; top -12.5 ps at the partitions' RX pins (placement estimates) | runs 010, 016 |
 | partition utilization | 53% | 47.9% placed, 50% after the tree | run 010 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 011 |
 | channels | at most 12 um | 11.47 um | run 011 |
-| SLVT share | at most 25% | 0% | runs 010, 011 |
+| SLVT share | at most 25% | 0% | runs 010, 016 |
 | partition cells | 46,000 planned, 1.5 times allowed | 52,761 logic cells | run 010 |
-| top's own cells | 30,000 planned | 31,157 | run 011 |
+| top's own cells | 30,000 planned | 32,060 synthesized, 56,427 globally routed | runs 013, 016 |
 | static IR drop | 3% at 1.25 times peak | partition alone 0.683% (VSS) at the workload's power, over its 0.6% share; top not run | sign-off `--only power,ir,slack` on the partition's `6_final.odb` (note Physical checks) |
 | DRC, LVS, routing | clean | not run | |
 
