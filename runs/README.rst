@@ -162,3 +162,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 26,298 after the first pass
      - 134,687 (64.3%)
+   * - :doc:`017 <017-part-routed-new-rtl>`
+     - ``qos_part``
+     - GDS, whole sign-off (ECO killed)
+     - -7.5
+     - -0.018
+     - -0.3 (fast)
+     - 0
+     - 0
+     - 15,394 (51.3%)

@@ -16,13 +16,16 @@ foreach corner $::env(CORNERS) {
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+set slew [sta::max_slew_violation_count]
+set load [sta::max_capacitance_violation_count]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $load]
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# The repair aims at the full margin, but a database that holds 5 ps of hold is left untouched,
-# since each ECO reroutes part of the block.
-if {$setup >= 0 && $hold >= 5e-12} {
+# The repair aims at the full margin, but a database that meets timing is left untouched, since
+# the ECO routes the whole block again.
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0} {
   puts "no ECO needed"
   file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -38,6 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -10,20 +10,22 @@ that splits each tenant's chip-wide byte cap among the modules, the configuratio
 statistics store and two flop stages of the 512-bit broadcast ring. The design is in ASAP7 at a
 1.0 GHz link clock, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed partition](doc/images/qos_part_placed.png)
+![routed partition](doc/images/qos_part_routed.png)
 
-The picture is `qos_part` after detailed placement (run 010): the four 64x256 banks as a 2 x 2
-block around the return spine in the west, the two 128x64 regfiles east of it, and the request
-path in the east third. The top after placement is in `doc/images/surat_qos_placed.png`.
+The picture is `qos_part` after detailed routing (run 017), M2 to M6 drawn: the four 64x256 banks
+as a 2 x 2 block around the return spine in the west, the two 128x64 regfiles east of it, the
+M5 and M6 supply straps across the whole block, and the request path in the east third. The
+placed partition is in `doc/images/qos_part_placed.png` and the placed top in
+`doc/images/surat_qos_placed.png`.
 
 Status
 ------
 
-The bench figures come from the RTL with the late-beat rule of review R2, on which no level has
-been placed yet. The physical figures come from the run records in `runs/`, each of which
-says which netlist it placed (runs 010 and 011 placed earlier RTL of both levels). Nothing is signed off yet: no level
-has been routed, and `signoff` has only been run in parts (`--only lock,design,bench,coverage,mutants` and
-`--early`).
+Nothing is signed off yet. The RTL of every figure below is that of commit `2af208a` (the
+late-beat rule of review R2 and the `taken_view` reset), unchanged up to the commit that added
+this text, except where a row names earlier RTL. The partition's physical figures come from run
+017, the top's from runs 013 to 016, each in `runs/`. Sign-off ran whole on the partition
+(`SIGNOFF FAIL`, 23 checks passed); the top has not been run whole yet.
 
 Closed:
 
@@ -31,59 +33,62 @@ Closed:
 - two Murphi models, both passing in under five minutes (`make model`; the tag pipeline took
   163 s on four threads with the late-beat rule);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
-- the self-checking testbench: all twelve runs pass on the RTL at both levels; the reference model
-  passed all twelve with the bench before the two review cases of `test=latency`;
-- coverage at both levels on the RTL of `2f01245` (`signoff run --only coverage`): lines 99.84%
-  and 99.74%, branches 99.67% and 99.74% at the top and the partition;
+- the self-checking testbench: all twelve runs pass on the RTL at both levels, on the RTL and on
+  the partition's synthesized and final netlists (sign-off's bench and gatesim, run 017);
+- coverage at both levels (`signoff run --only coverage`, RTL of `2f01245`, same as `2af208a`):
+  lines 99.84% and 99.74%, branches 99.67% and 99.74% at the top and the partition;
 - mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 27 of 30
-  and 17 of 20 at the partition, 27 of 30 and 19 of 20 at the top, both on the RTL of
-  `2f01245`. The survivors are discussed in the verification note;
+  and 17 of 20 at the partition, 27 of 30 and 19 of 20 at the top. The survivors are discussed
+  in the verification note;
 - throughput at 12 and 24 tenants (`make check-throughput`, RTL of `c0a865d`): 128.00 GB/s at
   both;
-- the partition placed and tree-built at the slow corner within the period (run 010);
-- the top placed with the partition four times (run 011); early sign-off of both levels in CI;
+- the partition routed to GDS (run 017): no overflow and no router marker, and sign-off's drc,
+  lvs, routing, equiv, grid, crossings, IR (0.355% against its 0.6% share), structure, power,
+  bench, gatesim and coverage pass;
+- on the partition's final netlist of run 017: scan shift through all eight chains, memory BIST
+  (a clean run and one fault in a bank and in a regfile found) and the four-state reset check
+  (`make -f scripts/sim.mk check-scan-part check-bist-part check-reset-x-part`);
 - the top on the partition's routed views (runs 013 to 016): placed within 31.3 ps, tree-built
   with its partitions' clock pins balanced at both corners, and globally routed with no
-  overflow; early sign-off (`--early` on the globally routed database) passes placement, sdc,
-  constrained and exceptions.
+  overflow.
 
-Open (each stands in `signoff/pending`, or below):
+Open (each stands in `signoff/pending`):
 
-- the top's detailed routing, fill, GDS and whole sign-off run had not ended when run 016 was
-  recorded; the register bus into the partitions misses setup by 121 ps and the partitions' RX
-  pins miss hold by 12.5 ps (estimates, run 016);
+- the partition's last misses (run 017): setup -7.5 ps at SS on five endpoints, hold -0.3 ps at
+  FF on one input, and slew up to 416 ps (limit 320) behind placement buffers with up to 83
+  loads. The ECO that repairs the timing was killed for memory; the flow now limits fanout to
+  32 at global routing and repairs slew in the ECO, and that run has not been routed;
+- the partition's row in `runs/signoff.csv` (sign-off's record check);
+- the top's detailed routing, fill, GDS and whole sign-off; the register bus into the partitions
+  misses setup by 121 ps, because the partition does not register it at its pins as the plan
+  says, and the partitions' RX pins miss hold by 12.5 ps (estimates, run 016);
 - the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
   runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
   tenants leave;
-- our simulation checks (`scripts/sim.mk`) ran only on the partition's netlists: scan shift
-  (8 chains) and BIST pass on the tree-stage netlist of earlier RTL, and the four-state reset
-  check passes on the synthesized netlist now that `taken_view` has a reset (it failed on the
-  tree-stage netlist). The top-level runs wait for a top netlist;
-- routing, GDS, hand-off views, IR drop, flat timing, the SLVT and outline checks: not run yet on
-  final databases. The physical checks that `make signoff` calls (`make check-phys`, described
-  in the note Physical checks) were rehearsed only on the partition's tree database and the
-  top's placement.
+- our checks on the top's final database: scan, BIST, flat timing, SLVT, outline and the IR
+  sum (`make check-sim check-phys`), rehearsed only on earlier databases;
+- RTL freeze: not declared.
 
 Targets
 -------
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload` |
+| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 017 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | placed -6.7 ps, after the tree -0.3 ps (estimated wires) | run 010 |
-| lclk, top | 1.0 GHz at SS with OCV | placed -31.3 ps; globally routed -84.6 ps (global route's parasitics), -120.8 ps (placement estimates), on the register bus | runs 013 to 016 |
+| lclk, partition | 1.0 GHz at SS with OCV | routed -7.5 ps (5 endpoints), extracted | run 017 |
+| lclk, top | 1.0 GHz at SS with OCV | placed -31.3 ps; globally routed -120.8 ps (placement estimates) on the register bus | runs 013 to 016 |
 | rclk | 1.1 GHz | ring output +18.5 ps globally routed (placement estimates) | run 016 |
-| hold | FF, 8 ps uncertainty | +8.4 ps after the partition's tree; top -12.5 ps at the partitions' RX pins (placement estimates) | runs 010, 016 |
-| partition utilization | 53% | 47.9% placed, 50% after the tree | run 010 |
+| hold | FF, 8 ps uncertainty | partition -0.3 ps routed; top -12.5 ps at the partitions' RX pins (placement estimates) | runs 017, 016 |
+| partition utilization | 53% | 51.3% routed | run 017 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 011 |
 | channels | at most 12 um | 11.47 um | run 011 |
 | SLVT share | at most 25% | 0% | runs 010, 016 |
-| partition cells | 46,000 planned, 1.5 times allowed | 52,761 logic cells | run 010 |
+| partition cells | 46,000 planned, 1.5 times allowed | 57,307 synthesized, 66,835 placed | run 017 |
 | top's own cells | 30,000 planned | 32,060 synthesized, 56,427 globally routed | runs 013, 016 |
-| static IR drop | 3% at 1.25 times peak | partition alone 0.683% (VSS) at the workload's power, over its 0.6% share; top not run | sign-off `--only power,ir,slack` on the partition's `6_final.odb` (note Physical checks) |
-| DRC, LVS, routing | clean | not run | |
+| static IR drop | 3% at 1.25 times peak | partition alone 0.355% (VSS) at 63.2 mW, inside its 0.6% share; top not run | run 017 |
+| DRC, LVS, routing | clean | partition clean (drc, lvs, routing); top not run | run 017 |
 
 Building
 --------
@@ -98,10 +103,11 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make ci` | what CI runs (`.ci/run`): lock, design, bench and mutants of both levels, the partition through global placement with its checks and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make bench` | lock, design and the bench's twelve runs at both levels |
 | `make model` | the two Murphi models and their deliberately broken copies (outside CI) |
-| `make part-cts`, `make top-place` | the partition through the clock tree, the top through placement |
+| `make part-finish`, `make part-views` | the partition to GDS, and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make top-place` | the top through placement |
 | `make signoff` | every level from RTL to GDS, then sign-off (not yet complete) |
 
-`make ci` took 30 minutes on 15 cores from a clean checkout (about 5 minutes of partition mutants, 11 of top mutants, 17 for the partition flow with its checks, and the top's views, synthesis and early sign-off). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` took 29 minutes from a clean clone of `15f6b48`, on 15 cores shared with two flow runs (partition mutants 4.3 minutes, top mutants 8.7). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
