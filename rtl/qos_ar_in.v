@@ -201,7 +201,7 @@ module qos_ar_in #(
   endgenerate
 
   // MAP WRITE CHECK
-  // map_busy is formed a cycle early for the source that the register bus presents now, from
+  // map_busy is formed a cycle early for the source in the register bus's input register, from
   // the next counts and this cycle's acceptance, so that the map write starts from a flop.
   always @(posedge clk) begin
     if (rst) begin

@@ -168,6 +168,7 @@ module qos_part #(
   wire                    map_write;
   wire [5:0]              map_source;
   wire [4:0]              map_tenant;
+  wire [5:0]              next_source;
   wire [TENANTS*8-1:0]    tag_cap;
   wire [TENANTS*12-1:0]   quantum;
   wire [TENANTS*16-1:0]   share;
@@ -256,7 +257,7 @@ module qos_part #(
     .map_write    (map_write),
     .map_source   (map_source),
     .map_tenant   (map_tenant),
-    .next_source  (reg_req_addr[5:0]),
+    .next_source  (next_source),
     .map_busy     (map_busy),
     .map_table    (map_table)
   );
@@ -364,6 +365,7 @@ module qos_part #(
     .map_write     (map_write),
     .map_source    (map_source),
     .map_tenant    (map_tenant),
+    .next_source   (next_source),
     .tag_cap       (tag_cap),
     .quantum       (quantum),
     .share         (share),

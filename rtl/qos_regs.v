@@ -20,6 +20,7 @@ module qos_regs #(
   output                     map_write,
   output [5:0]               map_source,
   output [4:0]               map_tenant,
+  output [5:0]               next_source,        // map_source of the next cycle
 
   // LIMITS
   output [TENANTS*8-1:0]     tag_cap,
@@ -63,6 +64,30 @@ module qos_regs #(
     end
   endfunction
 
+  // BUS REGISTER
+  // Every request pin goes straight into a flop. The bus comes from sq_cfg across the top, and
+  // that wire leaves no time for logic in front of the first flop.
+  reg        bus_valid;
+  reg        bus_write;
+  reg [7:0]  bus_addr;
+  reg [31:0] bus_wdata;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= reg_req_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    bus_write <= reg_req_write;
+    bus_addr  <= reg_req_addr;
+    bus_wdata <= reg_req_wdata;
+  end
+
+  assign next_source = bus_addr[5:0];
+
   // REQUEST REGISTER
   // The address is decoded on its way into the register, so that the read mux and the write
   // enables start from one-hot flops. A single address register fanned out to every field
@@ -87,30 +112,30 @@ module qos_regs #(
     if (rst) begin
       req_valid <= 1'b0;
     end else begin
-      req_valid <= reg_req_valid;
+      req_valid <= bus_valid;
     end
   end
 
   integer n;
 
   always @(posedge clk) begin
-    req_write      <= reg_req_write;
-    req_source     <= reg_req_addr[5:0];
-    req_wdata      <= reg_req_wdata;
-    in_map         <= reg_req_addr[7:6] == 2'b00;
-    in_cap         <= reg_req_addr[7:5] == 3'b010;
-    in_quantum     <= reg_req_addr[7:5] == 3'b011;
-    in_status      <= reg_req_addr == 8'h80;
-    in_drops       <= reg_req_addr == 8'h81;
-    in_params      <= reg_req_addr == 8'h82;
-    in_share       <= reg_req_addr[7:5] == 3'b101;
-    in_outstanding <= reg_req_addr[7:5] == 3'b110;
+    req_write      <= bus_write;
+    req_source     <= bus_addr[5:0];
+    req_wdata      <= bus_wdata;
+    in_map         <= bus_addr[7:6] == 2'b00;
+    in_cap         <= bus_addr[7:5] == 3'b010;
+    in_quantum     <= bus_addr[7:5] == 3'b011;
+    in_status      <= bus_addr == 8'h80;
+    in_drops       <= bus_addr == 8'h81;
+    in_params      <= bus_addr == 8'h82;
+    in_share       <= bus_addr[7:5] == 3'b101;
+    in_outstanding <= bus_addr[7:5] == 3'b110;
     for (n = 0; n < TENANTS; n = n + 1) begin
-      req_tenant[n] <= reg_req_addr[4:0] == n[4:0];
+      req_tenant[n] <= bus_addr[4:0] == n[4:0];
     end
     for (n = 0; n < 8; n = n + 1) begin
-      req_group[n]  <= reg_req_addr[5:3] == n[2:0];
-      req_member[n] <= reg_req_addr[2:0] == n[2:0];
+      req_group[n]  <= bus_addr[5:3] == n[2:0];
+      req_member[n] <= bus_addr[2:0] == n[2:0];
     end
   end
 
