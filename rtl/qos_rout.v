@@ -100,6 +100,28 @@ module qos_rout #(
   reg  [1:0]         take_slot;
   reg  [TENANTS-1:0] take_grant;
 
+  // CONFIGURATION RESPONSE REGISTER
+  // The response pins go straight into flops, and the slots load from these, because the
+  // response crosses the top from sq_cfg.
+  reg         rsp_valid;
+  reg  [6:0]  rsp_tag;
+  reg         rsp_err;
+  reg  [31:0] rsp_rdata;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= cfg_rsp_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    rsp_tag   <= cfg_rsp_tag;
+    rsp_err   <= cfg_rsp_err;
+    rsp_rdata <= cfg_rsp_rdata;
+  end
+
   // CONFIGURATION RESPONSE SLOTS
   // A slot is freed one cycle after its pick, and its word is read in the R stage, one cycle
   // before the slot can be loaded again.
@@ -113,7 +135,7 @@ module qos_rout #(
   wire [1:0]  slot_take;
 
   wire       slot_fill = ~slot_valid[0];
-  wire [1:0] slot_load = {cfg_rsp_valid & ~slot_fill, cfg_rsp_valid & slot_fill};
+  wire [1:0] slot_load = {rsp_valid & ~slot_fill, rsp_valid & slot_fill};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -125,14 +147,14 @@ module qos_rout #(
 
   always @(posedge clk) begin
     if (slot_load[0]) begin
-      slot_tag_0  <= cfg_rsp_tag;
-      slot_err_0  <= cfg_rsp_err;
-      slot_data_0 <= cfg_rsp_rdata;
+      slot_tag_0  <= rsp_tag;
+      slot_err_0  <= rsp_err;
+      slot_data_0 <= rsp_rdata;
     end
     if (slot_load[1]) begin
-      slot_tag_1  <= cfg_rsp_tag;
-      slot_err_1  <= cfg_rsp_err;
-      slot_data_1 <= cfg_rsp_rdata;
+      slot_tag_1  <= rsp_tag;
+      slot_err_1  <= rsp_err;
+      slot_data_1 <= rsp_rdata;
     end
   end
 
@@ -140,7 +162,7 @@ module qos_rout #(
   // Two configuration credits keep a free slot for every response.
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(cfg_rsp_valid && slot_valid == 2'b11));
+      assert (!(rsp_valid && slot_valid == 2'b11));
     end
   end
 `endif
