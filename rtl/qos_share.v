@@ -26,13 +26,34 @@ module qos_share #(
   localparam integer LAST = TENANTS - 1;
   localparam integer IW   = $clog2(TENANTS);
 
+  // GRANT INPUT REGISTER
+  // The grant pins go straight into flops, because the grant crosses the top from the broker.
+  reg        input_valid;
+  reg [4:0]  input_tenant;
+  reg [15:0] input_share;
+  reg        input_seq;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= brk_grant_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    input_tenant <= brk_grant_tenant;
+    input_share  <= brk_grant_share;
+    input_seq    <= brk_grant_seq;
+  end
+
   // GRANT REGISTER
   reg [15:0] grant_share;
   reg        grant_seq;
 
   always @(posedge clk) begin
-    grant_share <= brk_grant_share;
-    grant_seq   <= brk_grant_seq;
+    grant_share <= input_share;
+    grant_seq   <= input_seq;
   end
 
   // APPLIED SHARES
@@ -58,7 +79,7 @@ module qos_share #(
         if (rst) begin
           granted <= 1'b0;
         end else begin
-          granted <= brk_grant_valid & (brk_grant_tenant == t);
+          granted <= input_valid & (input_tenant == t);
         end
       end
 
