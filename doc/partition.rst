@@ -35,14 +35,14 @@ Units
      - four 64x256 banks, present bits, one-entry write-holding buffer
    * - ``qos_rout``
      - R stage: head-of-tenant selection into a take register, context read, configuration
-       response slots, unsupported-request beats, R output register and skid, tag and byte
-       release
+       response register and slots, unsupported-request beats, R output register and skid, tag
+       and byte release
    * - ``qos_regs``
-     - register bus slave
+     - register bus slave behind its own input register
    * - ``qos_stat``
      - four 10-bit counters per tenant and their flush on ``stat_pull``
    * - ``qos_share``
-     - applied shares, sequence bits and reports to the broker
+     - grant input register, applied shares, sequence bits and reports to the broker
    * - ``qos_bist``
      - March C- over the macros of its level
    * - wrappers
@@ -94,6 +94,50 @@ same loop.
 
 A request accepted at the top's AR pins in cycle 0 is in the top slice in cycle 1, in the
 partition's AR buffer in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
+
+Partition boundary
+------------------
+
+Every partition pin other than the adapter's faces a register in the top, so a path across the
+boundary must start or end at a flop on the partition side as well. Each input pin of the register
+bus, the configuration responses, the broker's grants, ``stat_pull``, ``test_mode`` and
+``bist_start`` goes straight to the D pin of a flop, with at most a synchronous reset in front, and
+each output pin of these interfaces leaves a flop. The wire across the top then has a cycle of its
+own with no logic at either end.
+
+Three interfaces have an input register that does nothing but hold the pins for a cycle. Each adds
+one cycle to its interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - input register
+     - unit
+     - timing at the partition pins
+   * - ``reg_req_*``
+     - ``bus_valid``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - ``qos_regs``
+     - ``reg_rsp_*`` three cycles after ``reg_req_valid``; the decode and ``map_busy`` start from
+       the input register
+   * - ``cfg_rsp_*``
+     - ``rsp_valid``, ``rsp_tag``, ``rsp_err``, ``rsp_rdata``
+     - ``qos_rout``
+     - the response is in its slot two cycles after ``cfg_rsp_valid``
+   * - ``brk_grant_*``
+     - ``input_valid``, ``input_tenant``, ``input_share``, ``input_seq``
+     - ``qos_share``
+     - the granted share binds the pick two cycles after ``brk_grant_valid``
+
+``sq_cfg`` waits for ``reg_rsp_valid`` and the broker for the echoed sequence bit, so neither
+depends on these delays. The configuration credits cover the response register as well as the
+slots, because a credit comes back only when a response leaves its slot.
+
+The NoC pins do not follow the rule. ``noc_ar_valid`` forms the AR buffer's accept with the
+registered ``noc_ar_ready``, and the accept enables the buffer's slots and the per-source count.
+``noc_ar_id[7:2]`` is also compared with the source of a pending map write for ``map_busy``, and
+``noc_r_ready`` enables the R output register and its skid. Their top side is the flops of the NoC
+slice, and they are timed against the 400 ps budget of those pins.
 
 Request side
 ------------
