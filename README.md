@@ -21,9 +21,11 @@ placed partition is in `doc/images/qos_part_placed.png` and the placed top in
 Status
 ------
 
-Nothing is signed off yet. The RTL of every figure below is that of commit `2af208a` (the
-late-beat rule of review R2 and the `taken_view` reset), unchanged up to the commit that added
-this text, except where a row names earlier RTL. The partition's physical figures come from run
+Nothing is signed off yet. The RTL of the physical figures below is that of commit `2af208a`
+(the late-beat rule of review R2 and the `taken_view` reset), except where a row names earlier
+RTL. Commits `552ffdc` to `4a2388d` then put input registers at the partition's register bus,
+configuration response and broker grant pins, as the plan asks of every partition-only port;
+both benches pass on that RTL, and no level has been built from it yet. The partition's physical figures come from run
 017, the top's from runs 013 to 016, each in `runs/`. Sign-off ran whole on the partition
 (`SIGNOFF FAIL`, 23 checks passed); the top has not been run whole yet.
 
@@ -60,8 +62,9 @@ Open (each stands in `signoff/pending`):
   32 at global routing and repairs slew in the ECO, and that run has not been routed;
 - the partition's row in `runs/signoff.csv` (sign-off's record check);
 - the top's detailed routing, fill, GDS and whole sign-off; the register bus into the partitions
-  misses setup by 121 ps, because the partition does not register it at its pins as the plan
-  says, and the partitions' RX pins miss hold by 12.5 ps (estimates, run 016);
+  missed setup by 121 ps on RTL that did not register it at the partition's pins, and the
+  partitions' RX pins miss hold by 12.5 ps (estimates, run 016);
+- the partition's NoC pins still meet logic before their first flop;
 - the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
   runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
   tenants leave;
