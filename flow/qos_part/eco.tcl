@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(QOS_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -11,6 +11,13 @@ set_clock_uncertainty -hold 8 [get_clocks lclk]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # The free scan_en would be timed at the functional period, and its buffer tree then missed
+  # setup at the scan enables by up to 104 ps. It switches only in shift mode, whose period is
+  # ten functional cycles (sign-off times it there), so setup gets ten cycles and hold stays
+  # at the launch edge.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
