@@ -134,12 +134,30 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 # ROUTING AND FINISH
-.PHONY: top-route top-final top-signoff
+.PHONY: top-route top-final top-views top-build top-signoff
 top-route: top-inputs
 	$(TOP_ORFS) route
 
 top-final: top-inputs
 	$(TOP_ORFS) finish
 
-top-signoff:
+# FROM THE FINAL PARTITION
+# The top reads the partition's hand-off views. A view is copied only when its content changed,
+# so that ORFS, which goes by file dates, rebuilds nothing for an unchanged partition.
+top-views: part-views
+	mkdir -p $(TOP_VIEWS)
+	for view in qos_part.lef qos_part_slow.lib qos_part_typ.lib qos_part_fast.lib; do \
+	  cmp -s $(PART_VIEWS)/$$view $(TOP_VIEWS)/$$view || cp $(PART_VIEWS)/$$view $(TOP_VIEWS)/ || exit 1; \
+	done
+
+# Each step is its own make, started after the views are in place, since the stage stamps
+# hash them.
+top-build: top-views
+	$(MAKE) top-synth
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-final
+
+top-signoff: top-build
 	signoff run signoff/surat_qos.toml -j $(TOP_THREADS) --out build/signoff/surat_qos
