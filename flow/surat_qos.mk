@@ -1,5 +1,5 @@
 # TOP LEVEL
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_WORK    ?= $(CURDIR)/build/surat_qos
 TOP_CONFIG  := $(CURDIR)/flow/surat_qos/config.mk
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/surat_qos/base

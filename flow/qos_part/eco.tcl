@@ -15,7 +15,6 @@ foreach corner $::env(CORNERS) {
 
 # REMAINING VIOLATIONS
 # Scan pins are free in the flow's SDC, so hold here covers the shift paths too.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set slew [sta::max_slew_violation_count]
@@ -34,7 +33,9 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0} {
 }
 
 # RESIZE AND BUFFER
-# Cells that stay where they are keep their place, so only new and resized cells move.
+# Cells that keep their master keep their place. New cells, and cells that repair gave a larger
+# master, are legalised around them: a resized cell left LOCKED overlaps its neighbours, which the
+# filler placement then reports (75 overlaps, DPL-0033, in the first form of this stage).
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -43,15 +44,29 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design_helper
+# Rerouting the whole block moves slack by a few ps (+0.7 ps before it, -5.4 ps after it, on the
+# boundary-register partition), so setup is repaired to a margin of its own, in ps. It is set
+# here, not in config.mk, whose content is an input of every stage from synthesis on.
+set ::env(SETUP_SLACK_MARGIN) 15
+repair_timing_helper -setup
+repair_timing_helper -hold
+set freed 0
+foreach inst $locked {
+  if {![catch {$inst getName}] && [lindex $before([$inst getName]) 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "ECO: $freed resized cells legalised with the new ones"
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} {
     $inst setPlacementStatus PLACED
   }
 }
+# An overlap or a cell off its row stops the stage here (DPL-0033), not at the filler placement.
+check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # The router takes the new guides of every net after the incremental global route, and wires
@@ -87,5 +102,7 @@ write_spef $::env(OBJECTS_DIR)/eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
-puts [format "after the ECO: setup %.1f ps, hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
