@@ -1,0 +1,327 @@
+Physical design
+===============
+
+The partition ``qos_part`` is hardened once, from RTL to GDS, and its abstract is placed four
+times along the south edge of the top ``surat_qos``, whose own logic stands in a strip above
+the partitions. Both levels are built by OpenROAD-flow-scripts with our hooks under ``flow/``.
+The partition has been routed and run through sign-off in whole (run 017, SIGNOFF FAIL with 23
+checks passed). The top has reached the first pass of detailed routing (run 016). Every figure
+below names its run in ``runs/``. Figures that rest on the SRAMs' typical-only views or on the
+partition's abstract are estimates.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The die is 203.958 x 155.52 um and the core 199.638 x 151.2 um (3,697 sites by 560 rows). The
+2.16 um margin keeps the core corner on both the row grid and the M4 track grid. The core was
+sized from the tree-built partition of run 009, about 16,000 um2 of cells, taps and macros, for
+53% utilization, with the outline rule of the specification (Floorplan). The routed partition
+reads 51.3% in sign-off (run 017).
+
+The macros follow the data flow:
+
+- The four 64x256 banks form a 2 x 2 block flush with the west core edge, centred in y (y 32.40
+  to 79.20 and 79.92 to 126.72, run 009). The west column is mirrored (MY) to turn the pins of
+  all four towards a spine of 30 um between the columns.
+- The two 128x64 regfiles stand upright (R0), pins facing the spine, the tag context below the
+  queue. They end at the east-third line (x 126.90 to 135.26, run 009), unless that would leave
+  less than 14 um of row between them and the east banks' halo.
+- Macros sit on the site grid in x and on a 2.16 um grid in y, a multiple of both the row height
+  and the M4 pitch, so that their M4 pins land on tracks. All six are fixed once placed.
+
+Rows are cut around every macro with a halo of 4 um in x and 2 um in y. The x halo is wide
+because it also keeps cells clear of the pin edge, where about 500 M4 pins of a bank escape. A
+row piece shorter than 14 um would get no tap and is removed. Taps stand every 25 um.
+
+RX pins stand on the south edge under the spine and R pins on the north edge over it, and return
+data runs straight north between them. TX (south) and AR (north) pins take the east third, and
+every other pin sits on the north edge between the spine and the east third. The floorplan hook
+places them on M5, at least two tracks apart, and fixes them. No pin faces a channel.
+
+Top
+~~~
+
+The top's sizes are derived from the partition's LEF by ``flow/surat_qos/plan.tcl``, and the die
+follows the partition when it changes. Partitions step by the largest multiple of 0.576 um (common
+to the M3, M5 and M7 pitches, so partition pins stay on the top's tracks) that leaves a channel of
+at most 12 um. The die height is the larger of the width over 3.5 and the partition plus an 80 um
+strip, rounded up to four rows. This gives a die of 860.544 x 246.24 um (aspect 3.495), partitions
+at x 5.184, 220.608, 436.032 and 651.456 and y 1.08, and channels of 11.466 um (run 011).
+
+- The core covers the whole die, since a partition must fit the core, but rows exist only in
+  the strip (y 158.76 to 245.16). The channels hold no rows and no blockage (run 003). The
+  strip's lowest 100 rows (27 um) are the ring band, which keeps the ring clear of the macros.
+- The ring stages are fenced in columns at one third and two thirds of the width (x 274.8 to
+  298.8 and 561.7 to 585.7, run 011), and the configuration decoder, broker, statistics and
+  their BIST in the middle of the north half, each fence a third full. The fences hold through
+  global placement only, because legalization crashed on them (run 003).
+- The two 256x32 statistics macros stand at the middle of the north edge, 30 um apart, the west
+  one mirrored so that their pins face each other across the statistics logic (y 201.12 to
+  243.12, run 011). Their placement halo is 5 um and their row halo 2 um.
+- Each ``ucie`` pin stands on the south edge on M5 under the partition pin of the same name. The
+  stub is a bare dont-touch wire, because the nearest rows are 150 um up in the strip. Port
+  buffers there took the worst path to -431.6 ps, against -159.8 ps with bare stubs (run 011).
+- The 800 constant ``ucie{k}_tx_data`` outputs, tied in the strip, could not be routed under a
+  partition. They move after the tree to free M5 tracks in the channels (run 016).
+- The NoC pins of module k and the ends of partition k's eight chains stand on the north edge
+  above partition k. ``lclk`` is at the middle of the north edge, with ``lrst_n`` and the test
+  pins within 20 um of it. ``rclk`` and ``rrst_n`` enter on the west edge just above the band,
+  and the ring pins fill the band on the west (in) and east (out) edges.
+
+Bumps stand at a 50 um pitch over the whole die, centred, VDD and VSS alternating in both
+directions, 68 in all (17 x 4, run 011).
+
+Power grid
+----------
+
+The partition has M1 and M2 rails, M5 straps 0.12 um wide every 2.7 um and M6 straps 0.288 um
+wide every 5.4 um. The M6 straps are its supply pins, which the top reaches from M7. The M5 pitch
+was 5.4 um until the rails between two straps dropped 0.65% (VDD) and 0.68% (VSS) at a clock
+buffer, over the partition's share of 0.6% (run 014). At 2.7 um the drop is 0.339% and 0.355%
+at 63.2 mW (run 017). The SRAMs bring VDD and VSS as M4 bars across their width, crossed by M5
+straps every 2.7 um up to M6. This macro grid's halo (1 um) stays inside the rows' halo, so that
+the first row beside a macro keeps its vias to the core's M5 straps (run 006).
+
+The top's grid is built from the bumps down:
+
+- M9 and M8 straps, 1.6 um wide at a 10 um pitch in VDD and VSS pairs, line up with the bumps. A
+  VSS strap runs 2.5 um past every bump centre and a VDD strap 2.5 um before it, so each 16 um
+  bump footprint covers two straps of each net (run 003).
+- M7 straps, 0.544 um wide every 5.4 um, cover the whole die. Over each partition M7 is blocked
+  for signals and holds only the via stacks from M8 down to the partition's M6 pins.
+- Rails on M1 and M2 in the strip join M7 directly. M3 to M6 carry no top straps, which leaves
+  the ring band its M4 and M6 tracks. The statistics macros get M5 and M6 straps of their own.
+- V6 and V8 arrays use a wider cut pitch than pdngen's default, to meet the deck's cut spacing
+  and the GDS wire check.
+
+Every top stage sets the M8 and M9 resistance from the extraction rules, because the platform
+gives none and the grid analysis stops. The sign-off power sources are the bump footprints on M9,
+three points along each M9 strap under a bump, 204 for each net (run 011), written from the
+built grid by ``make top-bumps``. The flow's own drop analysis feeds every strap end and is
+switched off. The limits are 0.6% for a partition and 1.8% for the top at the workload's power,
+the shares of the specification (Layers and power). The top's drop has not been computed.
+
+Constraints
+-----------
+
+Each level has a functional and a shift SDC under ``flow/sdc/``, sign-off's two modes. ``lclk``
+runs at 1,000 ps and ``rclk`` at 909 ps in func mode, both at 10,000 ps in shift mode. Setup
+uncertainty is 30 ps on ``lclk`` and 33 ps on ``rclk``, hold uncertainty 8 ps. Every delay is
+derated by 5% early and late, and the SRAM cells by 10% because their views are typical only.
+Func mode holds ``scan_en`` and ``test_mode`` at 0 and shift mode at 1. The flow leaves both
+pins free (``FLOW_SCAN_FREE``), so that hold repair also covers the shift paths. Because
+``write_sdc`` drops the derates (run 003), each top stage takes them again from the SDC.
+
+=========================  ==========  ===========  ===================
+ports                      input (ps)  output (ps)  clock
+=========================  ==========  ===========  ===================
+partition ``ucie_*``       570         520          lclk
+partition, other pins      400         400          lclk
+top ``noc{k}_*``           400         400          lclk
+top ``ucie{k}_*``          550         500          lclk
+top ``ring_*``             320         320          rclk
+top test and scan pins     400         400          lclk, rclk (34, 35)
+top resets                 400         none         own, ideal edge
+every pin, shift mode      2,000       2,000        own
+=========================  ==========  ===========  ===================
+
+The partition's adapter budgets are the die's plus 20 ps for the stub through the south margin.
+Every minimum delay is 0. A budget counts from the mean clock arrival at the level's registers.
+Before the tree the SDC helper puts it at the ideal edge, and once the flow marks the tree as
+built, at the register whose arrival is nearest the mean at every corner. Both levels therefore
+read the SDC again after the tree, before any timing repair. The reset pins count from the ideal
+edge, because ``-ignore_clock_latency`` leaves a reference pin's latency in the input arrival,
+which put the tree's 790 ps into the synchronizer bound (run 015).
+
+Sign-off reads four exceptions, all in the top's functional SDC on the reset pins into the first
+stage of their synchronizers. The partition gives sign-off none.
+
+
+- ``set_max_delay -ignore_clock_latency`` of 1,000 ps from ``lrst_n`` and 909 ps from
+  ``rrst_n``, because each pin is asynchronous and is bounded to one period of its own clock.
+- ``set_false_path -hold`` on the same two paths, because the synchronizer takes the
+  metastability and no hold requirement exists.
+
+The flow adds three while the test pins are free, which sign-off's case analysis replaces:
+
+- ``set_false_path -from {scan_en test_mode}`` at the top, because both pins are static in every
+  mode and feed both clock domains.
+- ``set_multicycle_path -setup 10`` and ``set_false_path -hold`` from ``lrst_n`` and ``rrst_n``
+  after the top's tree, because the synchronizers' test bypass exists only in shift mode at
+  10 ns, where sign-off times it.
+- ``set_multicycle_path -setup 10 -hold 9`` from ``scan_en`` in the partition, because it
+  switches only in shift mode, whose period is ten functional cycles. Timed at the functional
+  period, its buffer tree missed setup at the scan enables.
+
+Clock trees
+-----------
+
+The tree builder would give the SRAMs a tree of their own, clocked apart from the registers
+around them, and hold repair would pay for that on every macro input. In the partition the eight
+SRAM clock pins therefore leave the clock net before the tree and join the nearest leaf of the
+register tree after it, 6 to 29 um from its buffer (run 014). Only a leaf that reaches ``lclk``
+through buffers alone qualifies, never one below a clock gate. The top does the same for its two
+statistics macros, each joining the leaf of the nearest flop that shared its clock net.
+
+Both levels estimate clock wire as M5 (19 ohm/um), where the trees are routed, rather than at
+the platform's 51 ohm/um. The partition's tree gave 61 ps of skew, 283 ps of insertion at SS and
+55 ps of clock slew in sign-off (run 017).
+
+The top's tree builder balances each partition's ``lclk`` pin by the insertion delay of the
+partition's Liberty view (212.5 to 283.2 ps at SS and 137.1 to 198.9 ps at FF from the routed
+partition, run 015), so ``-no_insertion_delay`` must stay off. It reached each pin over a long
+wire loaded by the partition's 18 fF clock input, whose delay barely changes with the corner
+while the top's tree speeds up. A partition balanced at SS was then clocked 114 ps after the
+top's registers at FF, and 1,068 RX pins behind the bare adapter stubs missed hold. A
+``BUFx12f`` is therefore placed beside each partition clock pin after the tree, and further BUFx4
+only while the partition's latest registers (pin arrival plus the view's maximum clock tree path)
+stay at or before the top's mean arrival at both corners. One buffer sufficed for all four, and
+hold at FF went from -41.3 ps to -2.8 ps (run 015).
+
+``rclk`` feeds only the two ring columns and its synchronizer. Its flops that arrive more than
+30 ps before the rclk mean at SS get delay buffers in front of their clock pins.
+
+Scan
+----
+
+``DFFHQx4`` has no scan twin and is barred from synthesis, so every register maps to a
+``DFFHQN``. After the floorplan each becomes an ``SDFHx1`` of the same Vt, which shares its QN
+output, and any other plain flop stops the flow. Synchronizer stages stay plain flops, and a
+chain may not end on one. The partition has no synchronizer.
+
+Chains are stitched after global placement, by location and per clock domain. No chain crosses
+between ``lclk`` and ``rclk``, so no lockup latch is needed, and shift paths within one clock get
+ordinary hold repair because the flow leaves the test pins free. A buffer drives every
+``scan_out`` pin, and at the top every ``scan_in`` pin too.
+
+========  =====  =========================  ==============================================
+chains    clock  flops each                 order
+========  =====  =========================  ==============================================
+0 to 31   lclk   1,012 (run 010)            eight columns by x in each partition, down and
+                                            back up, both ends at the north edge
+32, 33    lclk   3,256 and 3,257 (run 013)  by clock gate, west to east, from the middle
+                                            out to the pin at the die's end
+34, 35    rclk   513 (run 013)              one per ring column
+========  =====  =========================  ==============================================
+
+At the top, chains ordered by location alone changed gated branch on almost every shift path,
+and hold repair met thousands of such endpoints (run 011). Grouped by gate, each lclk chain
+changes clock net 8 times (run 013). Scan shift passed through all eight partition chains on
+the final netlist (run 017).
+
+Placement, repair margins and routing
+-------------------------------------
+
+============================  ======================================  =============
+setting                       ``qos_part``                            ``surat_qos``
+============================  ======================================  =============
+placement density             0.60                                    0.55
+global placement              timing-driven                           timing-driven
+routability-driven placement  on                                      off
+setup repair after placement  no                                      yes
+slew and load margin          20%                                     not set
+fanout limit                  32, from global route                   none
+hold margin                   10 ps, 15 ps at global route            20 ps
+setup margin                  5 ps at global route, 15 ps in the ECO  0 ps
+signal layers                 M2 to M6                                M2 to M7
+clock layers                  M4 to M6                                M4 to M7
+============================  ======================================  =============
+
+- Routability-driven placement diverged on the top, with overflowed tiles rising from 10.55% to
+  55.95% (run 008). Congestion is judged at global routing instead.
+- The top repairs setup after detailed placement to build its tree on a repaired placement. The
+  broker's visit commit went from -508.7 ps to -3.6 ps in func mode (run 013).
+- The slew and load margins came from a BUFx6f with 81 loads at 367 ps after routing (limit
+  320 ps, run 014), and the fanout limit from 83 loads at 416 ps in the bank multiplexers (run
+  017). The limit is set in the flow, not the SDC, and no routed run has used it yet.
+- The partition keeps 10 ps of hold, since flat timing across the levels reads a few ps worse.
+  Detailed routing took 1.2 ps of setup and 12 ps of hold from the global route's estimate (run
+  014), so the repair after global routing aims at 5 ps and 15 ps.
+
+Global routing ended without overflow at both levels. The partition used M2 35%, M3 34%, M4 17%,
+M5 14% and M6 6% (run 014), the top M2 24.4%, M3 17.3%, M4 27.5%, M5 12.1%, M6 18.1% and M7 0.2%
+for 1.33 m of wire (run 016). The partition's detailed route ends with no marker (runs 014 and
+017) and needs about 24 GB. The top repairs antennas after global routing.
+
+ECO stage
+---------
+
+``flow/qos_part/eco.tcl`` runs between detailed routing and fill, on a copy of the router's
+database. It extracts the block, reads the current functional SDC with propagated clocks, and
+reports setup, hold, slew and load. A database that meets all four passes untouched, since the
+ECO routes the whole block again.
+
+Otherwise every placed cell is locked, and ``repair_design`` runs first for slew and load, then
+setup repair to a margin of 15 ps, then hold repair. Cells whose master changed are unlocked and
+legalised together with the new cells, because a resized cell left locked overlaps its
+neighbours. An overlap stops the stage at ``check_placement``. Every signal wire is then removed
+and the whole block is routed again on the new guides, since kept wires clashed with them (over
+two million markers, run 014). Antennas are repaired, and the database is written before the
+final extraction, which drops the router's patches.
+
+In run 017 the routed database read setup -7.5 ps and hold +1.3 ps in the flow's view. The
+ECO's reroute was killed for memory beside another level's router, and the finishing steps took
+the router's database.
+
+Finishing and hand-off views
+----------------------------
+
+Fill, the final report and the GDS follow the ECO. The fakeram and fakeregfile views have no
+GDS, so their cells stay empty in the merge. The top merges the partition's own GDS. The ASAP7
+extraction rules hold one model, and both corners read the same SPEF, each by a
+``read_spef -corner`` of its own, because a single read left the fast corner's hold a few ps
+off.
+
+``make part-views`` writes the partition's views into ``build/qos_part/views``:
+
+=============  ====================================================================
+view           source
+=============  ====================================================================
+GDS, netlist   ``6_final.gds``, ``6_final.v``
+SPEF           ``6_final.spef``
+LEF            ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
+Liberty        ``write_timing_model`` at slow, typical and fast
+SDC            both modes, as committed
+=============  ====================================================================
+
+Each Liberty session loads one corner's cells, because with several loaded the fast view took
+the slow clock-to-output. The functional SDC is read without its driving cell, which
+``write_timing_model`` would count into every arc. A database from before the tree keeps its
+clock ideal, since its unbuffered clock net gave 6,995 ps of insertion and the top's tree then
+inserted 6,057 delay buffers (run 011).
+
+=================================  ======================================================
+make target                        action
+=================================  ======================================================
+``part-synth`` to ``part-finish``  partition stages, each rerun when its inputs' hash changes
+``part-views``, ``part-signoff``   the views above, and sign-off on the final database
+``part-ci``, ``part-early``        global placement with its gates, and early sign-off
+``top-views``, ``top-build``       the partition's views copied, then the top to GDS
+``top-place`` to ``top-final``     single top stages
+``top-bumps``                      the power sources from the built grid
+``top-signoff``, ``signoff``       the top's sign-off, and both levels with our checks
+=================================  ======================================================
+
+Known gaps
+----------
+
+Each of these stands in the pending list with its figure.
+
+- The partition misses setup by 7.5 ps at SS on five endpoints (``rx/tag_high`` into
+  ``tags/list_second_arrived``), hold by 0.3 ps at FF on ``ucie_rx_credit``, and slew by up to
+  416 ps on 54 pins (run 017). The ECO that repairs them was killed for memory, and the flow with
+  the fanout limit has not been routed.
+- The partition's NoC pins meet logic before their first flop. The input registers added after
+  run 017 on the register bus, configuration response and broker grant pins have not been built
+  at either level.
+- The top's detailed routing stood at 26,298 markers after its first pass (run 016). No fill,
+  GDS, IR or sign-off run of the top exists.
+- On the globally routed top, with placement estimates in sign-off's func mode, the register bus
+  into ``u_part3`` misses setup by 120.8 ps, and ``u_part2``'s RX pins miss hold by 12.5 ps at FF
+  (run 016). The partition clock pins are already as early as one buffer beside each allows.
+
+The flow writes hand-off views for the partition only. The top's final files stay in its
+results folder, and no target writes its LEF or Liberty.

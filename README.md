@@ -118,6 +118,7 @@ Documents
 - `doc/spec.rst`: the specification, with the floorplan, clocking and derived sizes
 - `doc/interface.rst`: ports, registers, ordering and latency, the reference for verification
 - `doc/partition.rst`: the partition's units and pipeline
+- `doc/physical_design.rst`: the physical design of both levels, from floorplan to hand-off views
 - `doc/design_review.rst`: the review table
 - `doc/verification.rst`, `doc/model.rst`, `doc/models.rst`: the bench, the reference model and
   the Murphi models
