@@ -60,7 +60,7 @@ at x 5.184, 220.608, 436.032 and 651.456 and y 1.08, and channels of 11.466 um (
   global placement only, because legalization crashed on them (run 003).
 - The two 256x32 statistics macros stand at the middle of the north edge, 30 um apart, the west
   one mirrored so that their pins face each other across the statistics logic (y 201.12 to
-  243.12, run 011). Their placement halo is 5 um and their row halo 2 um.
+  243.12, run 011). Rows are cut 2 um around them.
 - Each ``ucie`` pin stands on the south edge on M5 under the partition pin of the same name. The
   stub is a bare dont-touch wire, because the nearest rows are 150 um up in the strip. Port
   buffers there took the worst path to -431.6 ps, against -159.8 ps with bare stubs (run 011).
@@ -138,7 +138,6 @@ which put the tree's 790 ps into the synchronizer bound (run 015).
 
 Sign-off reads four exceptions, all in the top's functional SDC on the reset pins into the first
 stage of their synchronizers. The partition gives sign-off none.
-
 
 - ``set_max_delay -ignore_clock_latency`` of 1,000 ps from ``lrst_n`` and 909 ps from
   ``rrst_n``, because each pin is asynchronous and is bounded to one period of its own clock.
