@@ -112,8 +112,9 @@ runs at 1,000 ps and ``rclk`` at 909 ps in func mode, both at 10,000 ps in shift
 uncertainty is 30 ps on ``lclk`` and 33 ps on ``rclk``, hold uncertainty 8 ps. Every delay is
 derated by 5% early and late, and the SRAM cells by 10% because their views are typical only.
 Func mode holds ``scan_en`` and ``test_mode`` at 0 and shift mode at 1. The flow leaves both
-pins free (``FLOW_SCAN_FREE``), so that hold repair also covers the shift paths. Because
-``write_sdc`` drops the derates (run 003), each top stage takes them again from the SDC.
+pins free (``FLOW_SCAN_FREE``), so that hold repair also covers the shift paths. Each top
+stage takes the derates again from the SDC, because in run 003 the SDC written after synthesis
+had lost them.
 
 =========================  ==========  ===========  ===================
 ports                      input (ps)  output (ps)  clock
