@@ -151,13 +151,35 @@ top-views: part-views
 	done
 
 # Each step is its own make, started after the views are in place, since the stage stamps
-# hash them.
+# hash them. Sign-off reads its power sources from the committed file, which must match the
+# grid just built.
 top-build: top-views
 	$(MAKE) top-synth
 	$(MAKE) top-place
+	@tail -n +2 flow/surat_qos/power_sources.toml | cmp -s - $(TOP_RESULTS)/power_sources.toml || \
+	  { echo "surat_qos: the built grid's power sources differ from flow/surat_qos/power_sources.toml (make top-bumps)"; exit 1; }
 	$(MAKE) top-cts
 	$(MAKE) top-route
 	$(MAKE) top-final
 
 top-signoff: top-build
 	signoff run signoff/surat_qos.toml -j $(TOP_THREADS) --out build/signoff/surat_qos
+
+# TOP HAND-OFF VIEWS
+# The same view script as the partition's, one corner per openroad run, with the partition's
+# views of that corner inside.
+TOP_HANDOFF = $(TOP_WORK)/handoff
+.PHONY: top-handoff
+top-handoff: top-build
+	mkdir -p $(TOP_HANDOFF)
+	for corner in slow typ fast; do \
+	  env PART_DB=$(TOP_RESULTS)/6_final.odb PART_SDC=$(CURDIR)/flow/sdc/surat_qos.func.sdc VIEW_NAME=surat_qos \
+	    VIEW_BLOCK_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads $(TOP_THREADS) flow/surat_qos/part_views.tcl \
+	    > $(TOP_HANDOFF)/$$corner.log 2>&1 || { tail -20 $(TOP_HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/surat_qos.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/surat_qos.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/surat_qos.spef
+	cp $(TOP_RESULTS)/bump_map.csv $(TOP_HANDOFF)/
+	cp flow/sdc/surat_qos.func.sdc flow/sdc/surat_qos.shift.sdc $(TOP_HANDOFF)/

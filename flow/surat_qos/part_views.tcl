@@ -1,4 +1,5 @@
 set corner $::env(VIEW_CORNER)
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "qos_part"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flavour [dict get {slow SS typ TT fast FF} $corner]
 
@@ -10,10 +11,15 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_*.lib*] {
   }
 }
 read_db $::env(PART_DB)
+# A hardened partition inside the top comes with its own view of this corner.
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && ![info exists read([$master getName])]} {
-    read_liberty $platform/lib/NLDM/[$master getName].lib
+    set lib $platform/lib/NLDM/[$master getName].lib
+    if {[info exists ::env(VIEW_BLOCK_DIR)] && [file exists $::env(VIEW_BLOCK_DIR)/[$master getName]_$corner.lib]} {
+      set lib $::env(VIEW_BLOCK_DIR)/[$master getName]_$corner.lib
+    }
+    read_liberty $lib
     set read([$master getName]) 1
   }
 }
@@ -42,5 +48,5 @@ if {[regexp {^([0-9])_} [file tail $::env(PART_DB)] -> stage] && $stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name qos_part_$corner $::env(VIEW_DIR)/qos_part_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/qos_part.lef
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
