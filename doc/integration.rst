@@ -11,8 +11,9 @@ Placement on the die
   strip. The ``ucie{k}_*`` pins are on the south edge, each under its own partition, and run
   straight into the partition's RX and TX registers with no top register in between. The short
   stub through the PHY strip is already counted in the partition's budgets (20 ps each way).
-- The NoC pins of module k are on the north edge above partition k, with ``lclk``, the resets and
-  the test pins in the middle of the north edge.
+- The NoC pins of module k are on the north edge above partition k, with ``lclk``, ``lrst_n`` and
+  the test pins in the middle of the north edge. ``rclk`` and ``rrst_n`` enter on the west edge
+  just above the ring's band.
 - The ring enters on the west edge and leaves on the east edge, in the top strip above the
   partitions. It is two ``rclk`` stages; the stage columns sit at about one third and two thirds
   of the width.
@@ -54,6 +55,6 @@ Hand-off views
 
 The hand-off views are GDS, the LEF abstract, Liberty per corner (each written in a session with
 that corner alone loaded, from constraints without a driving cell), the netlist, the SPEF and the
-SDC per mode, for each level. Today ``make top-part-views`` writes the partition's LEF and
-Liberty from its placed database, and the bump map is written by ``make top-bumps``. Routing, GDS
-and the remaining views are not built yet.
+SDC per mode, for each level. ``make part-views`` writes the partition's into
+``build/qos_part/views`` from its final database, and ``make top-handoff`` writes the top's into
+``build/surat_qos/handoff``, with the bump map as built.

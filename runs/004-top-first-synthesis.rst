@@ -47,5 +47,5 @@ without the partitions and macros:
 
 No cell is SLVT (LVT 41%, RVT 59%). The total is over the planned 30,000 of the limits file,
 within the 1.5 times that synthesis may hold. The broker and the configuration decoder are four
-times their estimates, and they set the top's timing in run 005. The RTL changed later the same
+times their estimates, and they set the top's timing in run 008. The RTL changed later the same
 day, and the next synthesis gave 36,247 cells.

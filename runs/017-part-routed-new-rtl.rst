@@ -34,7 +34,7 @@ SIGNOFF FAIL, 23 checks passed. Against run 014:
 
    * - figure
      - run 014
-     - run 015
+     - run 017
    * - IR drop, VDD / VSS
      - 0.648% / 0.683% (fail)
      - 0.339% / 0.355%

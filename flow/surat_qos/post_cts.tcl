@@ -28,7 +28,7 @@ dict for {macro_name peers} $::stats_macro_peers {
 # 1,068 RX pins missed hold by up to 52 ps. Each partition pin therefore gets a buffer of its
 # own beside it, and then more buffers in front of it as long as its latest registers (pin
 # arrival plus the view's max clock tree path) stay at or before the top's mean arrival at both
-# corners. Early rclk flops are brought up to the rclk mean at the slow corner.
+# corners. Early rclk flops are brought to within 30 ps of the rclk mean at the slow corner.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
