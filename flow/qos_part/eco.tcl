@@ -3,9 +3,15 @@ load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(QOS_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
+# The placement estimate comes first, so that nets made by the repair get an estimated wire
+# of their own. Without it they had none (EST-0027), and the reroute took 16 ps from the slack
+# that repair had left.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco.spef
