@@ -141,7 +141,8 @@ part-signoff: part-finish
 	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --out build/signoff/qos_part
 
 # CHECKS AND REPORTS
-.PHONY: part-ci part-check part-check-test part-report part-report-tree part-picture part-early
+.PHONY: part-ci part-check part-check-test part-report part-report-tree part-picture part-early \
+	part-wire-rc
 part-ci: part-gpl part-check-test
 	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_3_place_gp.odb \
 		--out build/signoff-early/qos_part
@@ -178,3 +179,9 @@ part-picture: part-finish
 part-early: part-place
 	cd $(QOS_ROOT) && signoff run signoff/qos_part.toml -j 8 --early $(PART_RESULTS)/3_place.odb \
 		--out build/signoff-early/qos_part
+
+# Placement and global-route estimates against extraction on the router's database, with the
+# signal wire values that fit them. Figures go to the log, the per-net table to the reports.
+part-wire-rc: part-route
+	$(PART_ORFS) run RUN_SCRIPT=$(QOS_ROOT)/flow/scripts/wire_rc_fit.tcl RUN_LOG_NAME_STEM=wire_rc_fit \
+		FIT_ODB=5_2_drt.odb FIT_SDC=5_1_grt.sdc
