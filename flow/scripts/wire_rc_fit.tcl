@@ -145,10 +145,16 @@ proc nets_of {pins} {
 }
 
 # EXTRACTED PARASITICS
+# OpenRCX only warns when a database has no routed wire and then writes no SPEF, so an old SPEF
+# is removed first and a missing one stops the script.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/wire_rc_fit.spef
+file delete $spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "wire_rc_fit: extraction wrote no parasitics for $::env(FIT_ODB)"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
