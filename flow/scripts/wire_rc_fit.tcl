@@ -159,7 +159,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set extracted_pins [slew_violators]
-set extracted_count [sta::max_slew_violation_count]
 if {[dict size $extracted_pins] == 0} {
   error "wire_rc_fit: the extracted database has no slew violation to fit"
 }
