@@ -236,7 +236,8 @@ clock layers                  M4 to M6                                M4 to M7
   broker's visit commit went from -508.7 ps to -3.6 ps in func mode (run 013).
 - The slew and load margins came from a BUFx6f with 81 loads at 367 ps after routing (limit
   320 ps, run 014), and the fanout limit from 83 loads at 416 ps in the bank multiplexers (run
-  017). The limit is set in the flow, not the SDC, and no routed run has used it yet.
+  017). The limit is set in the flow, not the SDC. The first routed database with it is the one
+  measured under Wire parasitics.
 - The partition keeps 10 ps of hold, since flat timing across the levels reads a few ps worse.
   Detailed routing took 1.2 ps of setup and 12 ps of hold from the global route's estimate (run
   014), so the repair after global routing aims at 5 ps and 15 ps.
@@ -245,6 +246,103 @@ Global routing ended without overflow at both levels. The partition used M2 35%,
 M5 14% and M6 6% (run 014), the top M2 24.4%, M3 17.3%, M4 27.5%, M5 12.1%, M6 18.1% and M7 0.2%
 for 1.33 m of wire (run 016). The partition's detailed route ends with no marker (runs 014 and
 017) and needs about 24 GB. The top repairs antennas after global routing.
+
+Wire parasitics
+---------------
+
+The partition repairs slew and load against three kinds of wires: the placement estimate (a
+Steiner tree per net at the platform's 32.3 ohm/um and 0.173 fF/um) after placement, the
+global-routing estimate (the guides at the platform's values per layer and via) after global
+routing, and extraction in the ECO.
+
+``make part-wire-rc`` (``flow/scripts/wire_rc_fit.tcl``) compares both estimates with
+extraction on the router's database, ``5_2_drt.odb`` with ``5_1_grt.sdc``, at SS. It takes every
+net with a pin over its max slew after extraction and a fixed random sample of 300 other signal
+nets, and reads for each the wire capacitance, the largest wire delay from the driver to a load
+and the worst pin slew. It then fits each estimate to the violating nets. The capacitance scale
+is the ratio of the sums of extracted and estimated wire capacitance, and the resistance scale
+is bisected until the median worst-pin slew of those nets matches extraction. The placement
+estimate is scaled through ``set_wire_rc -signal``, the global-routing estimate through
+``set_layer_rc`` on every layer and via. The per-net figures go to ``wire_rc_fit.txt`` in the
+reports.
+
+The figures below are from one run of the script on a copy of the router's database written at
+01:31 on 23 December by the first partition run with the fanout limit. The ECO of that run read
+the same 1,016 violations. No record in ``runs/`` covers that run yet, so its commit is not named.
+
+========================================  ================  =================  ================  ====  ===========
+parasitics                                pins over 320 ps  of them extracted  extracted missed  nets  nets missed
+========================================  ================  =================  ================  ====  ===========
+extraction                                1,016             1,016              0                 46    0
+placement estimate, platform values       684               634                382               22    25
+global-routing estimate, platform values  4,532             992                24                146   1
+placement estimate, fitted                2,042             921                95                62    10
+global-routing estimate, fitted           2,823             930                86                91    7
+========================================  ================  =================  ================  ====  ===========
+
+======================================================  ==============  ===============  ============================
+estimate on the 46 violating nets                       wire cap ratio  far delay ratio  worst slew error (mean, RMS)
+======================================================  ==============  ===============  ============================
+placement, platform values                              0.79            0.41             -48.7 ps, 99.3 ps
+global routing, platform values                         1.32            0.96             +26.8 ps, 34.8 ps
+placement, wire R x0.536 and C x1.260                   1.00            0.25             -34.3 ps, 89.3 ps
+global routing, layer and via R x0.883, layer C x0.758  1.00            0.76             -10.6 ps, 27.1 ps
+======================================================  ==============  ===============  ============================
+
+On the 300 sample nets both estimates are close with the platform's values: a wire cap ratio of
+0.93 for placement and 1.15 for global routing, a far delay ratio of 0.82 and 0.99, and a worst
+slew within 1.4 ps on average. Some lines of the log:
+
+::
+
+   extracted                        1016 pins ( 1016 in all corners),  1016 extracted among them,     0 missed |   46 nets,   46 extracted among them,    0 missed
+   placement, platform values        684 pins (  684 in all corners),   634 extracted among them,   382 missed |   22 nets,   21 extracted among them,   25 missed
+   global routing, platform values  4532 pins ( 4532 in all corners),   992 extracted among them,    24 missed |  146 nets,   45 extracted among them,    1 missed
+     routing         violators  far delay (ps)       46 nets  mean    -1.35  median    -1.77  rms    7.90  sum ratio 0.958
+     set_wire_rc -signal -resistance 0.017324 -capacitance 0.21842  (x0.536, x1.260)
+     (layers and vias x0.883 in resistance, layers x0.758 in capacitance)
+
+The per-um values do not explain the gap:
+
+- 40 of the 46 violating nets are ``BUFx2`` buffers named ``fanout...`` with exactly 32 loads,
+  made by the fanout repair at global routing. Their slew comes from the buffer's drive, and the
+  global-routing estimate already puts 39 of them over the limit (339 to 414 ps, against 320 to
+  420 ps extracted). The stage runs ``repair_design`` once, and nothing after the fanout repair
+  mends slew. The estimate reads the guides that the stage saved, so its 4,532 pins are what the
+  stage itself left.
+- The other six are ``INVx1`` outputs with one or two loads (``rx_data[17]``, ``rx_data[178]``,
+  ``retbuf/hold_data[123]``, ``[142]`` and ``[183]``, ``retbuf/_02897_``). Extraction reads 20
+  to 27 fF of wire on them and the placement estimate 4 to 8 fF, so they are routed about three
+  times the length of their Steiner tree. The global-routing estimate reads 21 to 33 fF. No
+  per-um value gives the placement estimate these lengths without raising every other net, and
+  the placement fit doubles the count while still missing 10 nets.
+- The global-routing estimate does not under-count resistance. Its far delay is 0.96 of
+  extraction on the violating nets and 0.99 on the sample. It over-counts wire capacitance by 15
+  to 32%, and it flags about a hundred nets that extraction passes.
+
+We keep the platform's values and propose a slew repair at the end of the global-route stage,
+in the ``POST_GLOBAL_ROUTE_TCL`` hook, followed by hold repair because upsized fanout buffers
+speed up the scan-enable paths:
+
+.. code-block:: tcl
+
+   global_route -start_incremental
+   repair_design -slew_margin 20 -cap_margin 20
+   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+   detailed_placement
+   global_route -end_incremental
+   estimate_parasitics -global_routing
+
+With the platform's values the global-routing estimate flags 45 of the 46 nets that extraction
+flags, while the fitted values would miss seven. The hook is not in the flow and has not been
+routed, so its effect on extracted slew and hold is unknown.
+
+The fit uses nets that were picked because extraction puts them over the limit, so its scales
+lean towards the extracted side, and the sample rows show its effect on other nets. Both corners
+are loaded, and in every case the count over both equals the count at SS. Two of the sample nets
+carry no arrival and have no delay figure. The script stops with an error on a report line that
+it cannot read, a violating pin that it cannot find, a database that extraction finds no wire
+in, no violation to fit, or a slew median outside the searched scales (0.125 to 8).
 
 ECO stage
 ---------
@@ -314,6 +412,8 @@ Each of these stands in the pending list with its figure.
   ``tags/list_second_arrived``), hold by 0.3 ps at FF on ``ucie_rx_credit``, and slew by up to
   416 ps on 54 pins (run 017). The ECO that repairs them was killed for memory, and the flow with
   the fanout limit has not been routed.
+- The global-route stage leaves 4,532 pins on 146 nets over the max slew in its own estimate,
+  and nothing after its fanout repair mends slew (Wire parasitics).
 - The partition's NoC pins meet logic before their first flop. The input registers added after
   run 017 on the register bus, configuration response and broker grant pins have not been built
   at either level.
