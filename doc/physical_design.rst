@@ -318,7 +318,8 @@ The per-um values do not explain the gap:
   the placement fit doubles the count while still missing 10 nets.
 - The global-routing estimate does not under-count resistance. Its far delay is 0.96 of
   extraction on the violating nets and 0.99 on the sample. It over-counts wire capacitance by 15
-  to 32%, and it flags about a hundred nets that extraction passes.
+  to 32%, and it flags about a hundred nets that extraction passes. Per-layer and via values
+  were therefore not fitted on their own.
 
 We keep the platform's values and propose a slew repair at the end of the global-route stage,
 in the ``POST_GLOBAL_ROUTE_TCL`` hook, followed by hold repair because upsized fanout buffers
@@ -342,7 +343,9 @@ lean towards the extracted side, and the sample rows show its effect on other ne
 are loaded, and in every case the count over both equals the count at SS. Two of the sample nets
 carry no arrival and have no delay figure. The script stops with an error on a report line that
 it cannot read, a violating pin that it cannot find, a database that extraction finds no wire
-in, no violation to fit, or a slew median outside the searched scales (0.125 to 8).
+in, no violation to fit, or a slew median outside the searched scales (0.125 to 8). Run on the
+global-route database (``FIT_ODB=5_1_grt.odb``), which has no routed wire, it stops at extraction.
+Before that check was added, the same run read the SPEF left by the previous run and finished.
 
 ECO stage
 ---------
