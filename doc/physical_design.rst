@@ -322,8 +322,8 @@ The per-um values do not explain the gap:
   were therefore not fitted on their own.
 
 We keep the platform's values and propose a slew repair at the end of the global-route stage,
-in the ``POST_GLOBAL_ROUTE_TCL`` hook, followed by hold repair because upsized fanout buffers
-speed up the scan-enable paths:
+in the ``POST_GLOBAL_ROUTE_TCL`` hook. Hold repair follows it, since faster fanout buffers
+shorten the scan-enable paths that the stage's hold repair has just fixed:
 
 .. code-block:: tcl
 
