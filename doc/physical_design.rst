@@ -321,22 +321,14 @@ The per-um values do not explain the gap:
   to 32%, and it flags about a hundred nets that extraction passes. Per-layer and via values
   were therefore not fitted on their own.
 
-We keep the platform's values and propose a slew repair at the end of the global-route stage,
-in the ``POST_GLOBAL_ROUTE_TCL`` hook. Hold repair follows it, since faster fanout buffers
-shorten the scan-enable paths that the stage's hold repair has just fixed:
-
-.. code-block:: tcl
-
-   global_route -start_incremental
-   repair_design -slew_margin 20 -cap_margin 20
-   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-   detailed_placement
-   global_route -end_incremental
-   estimate_parasitics -global_routing
-
-With the platform's values the global-routing estimate flags 45 of the 46 nets that extraction
-flags, while the fitted values would miss seven. The hook is not in the flow and has not been
-routed, so its effect on extracted slew and hold is unknown.
+We keep the platform's values and repair slew a second time at the end of the global-route
+stage, in ``flow/qos_part/post_global_route.tcl``. Hold repair follows it, since faster fanout
+buffers shorten the scan-enable paths that the stage's hold repair has just fixed. On a copy of
+the stage's database the second pass resized 154 cells and added 315 buffers, the global-routing
+estimate then read no slew violation (from 4,532 pins), and 25 hold buffers took hold back to
++1.2 ps. With the platform's values the global-routing estimate flags 45 of the 46 nets that
+extraction flags, while the fitted values would miss seven. No partition has been routed with
+the hook yet, so its effect on extracted slew and hold is unknown.
 
 The fit uses nets that were picked because extraction puts them over the limit, so its scales
 lean towards the extracted side, and the sample rows show its effect on other nets. Both corners

@@ -34,7 +34,8 @@ PART_GPL_INPUTS = $(PART_STAMPS)/floorplan.sha $(QOS_ROOT)/flow/qos_part/global_
 PART_PLACE_INPUTS = $(PART_STAMPS)/gpl.sha $(QOS_ROOT)/flow/qos_part/detail_place.tcl
 PART_CTS_INPUTS = $(PART_STAMPS)/place.sha $(QOS_ROOT)/flow/qos_part/pre_cts.tcl \
 	$(QOS_ROOT)/flow/qos_part/post_cts.tcl
-PART_GRT_INPUTS = $(PART_STAMPS)/cts.sha $(QOS_ROOT)/flow/qos_part/global_route.tcl
+PART_GRT_INPUTS = $(PART_STAMPS)/cts.sha $(QOS_ROOT)/flow/qos_part/global_route.tcl \
+	$(QOS_ROOT)/flow/qos_part/post_global_route.tcl
 PART_ROUTE_INPUTS = $(PART_STAMPS)/grt.sha
 PART_ECO_INPUTS = $(PART_STAMPS)/route.sha $(QOS_ROOT)/flow/qos_part/eco.tcl
 PART_FINISH_INPUTS = $(PART_STAMPS)/eco.sha $(QOS_ROOT)/flow/qos_part/final_report.tcl

@@ -74,6 +74,7 @@ export QOS_SDC = $(SDC_FILE)
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(QOS_FLOW)/qos_part/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QOS_FLOW)/qos_part/post_global_route.tcl
 
 # FINISHING
 # The fakeram and fakeregfile views come without GDS, so their cells stay empty in the merge.
