@@ -1,4 +1,4 @@
-// AR input buffer, request check, source-to-tenant map and per-source request counts.
+// AR input register and buffer, request check, source-to-tenant map and per-source request counts.
 module qos_ar_in #(
   parameter TENANTS = 16
 ) (
@@ -13,7 +13,8 @@ module qos_ar_in #(
   input  [7:0]            noc_ar_len,
   input  [2:0]            noc_ar_size,
   input  [1:0]            noc_ar_burst,
-  output                  ar_accept,
+  input                   ar_stop,            // hold noc_ar_ready low in the next cycle
+  output                  ar_accept,          // the input register holds a transfer
 
   // ENQUEUE
   input  [TENANTS*4-1:0]  queue_count,
@@ -32,7 +33,7 @@ module qos_ar_in #(
   input  [5:0]            map_source,
   input  [4:0]            map_tenant,
   input  [5:0]            next_source,        // map_source of the next cycle
-  output reg              map_busy,           // map_source has a request queued or outstanding
+  output                  map_busy,           // map_source has a request queued or outstanding
   output [319:0]          map_table
 );
 
@@ -43,28 +44,53 @@ module qos_ar_in #(
   localparam KIND_CFG   = 2'd1;
   localparam KIND_UNSUP = 2'd2;
 
+  // INPUT REGISTER
+  // The pins load these flops in every cycle, with no enable, and the ready shown with them
+  // tells whether they hold a transfer.
+  reg         in_valid;
+  reg  [68:0] in_request;
+  reg         in_ready;
+
+  always @(posedge clk) begin
+    in_valid   <= noc_ar_valid;
+    in_request <= {noc_ar_burst, noc_ar_size, noc_ar_len, noc_ar_addr, noc_ar_id};
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= noc_ar_ready;
+    end
+  end
+
+  assign ar_accept = in_valid & in_ready;
+
   // AR BUFFER
+  // A request in the input register goes on at once when the slots are empty and its queue has
+  // room, and is written into a slot otherwise. Ready for the next cycle is formed before the
+  // transfer of this cycle is known, so it counts one transfer in each cycle of ready.
   reg  [68:0] slot_0;
   reg  [68:0] slot_1;
   reg  [1:0]  fill;
   reg         write_side;
   reg         read_side;
 
-  wire [68:0] incoming = {noc_ar_burst, noc_ar_size, noc_ar_len, noc_ar_addr, noc_ar_id};
-  wire        take;
-
-  assign ar_accept = noc_ar_valid & noc_ar_ready;
+  wire empty = fill == 2'd0;
+  wire take;
+  wire store     = ar_accept & ~(empty & take);
+  wire slot_take = take & ~empty;
 
   always @(posedge clk) begin
-    if (ar_accept && !write_side) begin
-      slot_0 <= incoming;
+    if (store && !write_side) begin
+      slot_0 <= in_request;
     end
-    if (ar_accept && write_side) begin
-      slot_1 <= incoming;
+    if (store && write_side) begin
+      slot_1 <= in_request;
     end
   end
 
-  wire [1:0] fill_next = fill + {1'b0, ar_accept} - {1'b0, take};
+  wire [1:0] fill_next = fill + {1'b0, store} - {1'b0, slot_take};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -74,19 +100,18 @@ module qos_ar_in #(
       noc_ar_ready <= 1'b0;
     end else begin
       fill         <= fill_next;
-      noc_ar_ready <= fill_next != 2'd2;
-      if (ar_accept) begin
+      noc_ar_ready <= ~ar_stop & ((fill_next == 2'd0) | ((fill_next == 2'd1) & ~noc_ar_ready));
+      if (store) begin
         write_side <= ~write_side;
       end
-      if (take) begin
+      if (slot_take) begin
         read_side <= ~read_side;
       end
     end
   end
 
   // REQUEST CHECK
-  wire [68:0] front       = read_side ? slot_1 : slot_0;
-  wire        front_valid = fill != 2'd0;
+  wire [68:0] front       = empty ? in_request : (read_side ? slot_1 : slot_0);
   wire [7:0]  id          = front[7:0];
   wire [47:0] addr        = front[55:8];
   wire [7:0]  len         = front[63:56];
@@ -104,11 +129,12 @@ module qos_ar_in #(
   wire [63:0] unsup_entry = {48'd0, len, id};
   wire [63:0] entry       = is_read ? read_entry : (is_cfg ? cfg_entry : unsup_entry);
 
-  // Both slots look up their tenant, and read_side only selects, so that the buffer's
-  // front mux is not in series with the map lookup on the way to take.
-  wire [4:0] tenant_0 = map_table[5*slot_0[7:2] +: 5];
-  wire [4:0] tenant_1 = map_table[5*slot_1[7:2] +: 5];
-  wire [4:0] tenant   = read_side ? tenant_1 : tenant_0;
+  // The input register and both slots look up their tenant, and the front only selects, so
+  // that the buffer's front mux is not in series with the map lookup on the way to take.
+  wire [4:0] tenant_in = map_table[5*in_request[7:2] +: 5];
+  wire [4:0] tenant_0  = map_table[5*slot_0[7:2] +: 5];
+  wire [4:0] tenant_1  = map_table[5*slot_1[7:2] +: 5];
+  wire [4:0] tenant    = empty ? tenant_in : (read_side ? tenant_1 : tenant_0);
 
   // QUEUE ROOM
   // The stage register's entry is counted against its queue. A pick in this cycle is not,
@@ -123,10 +149,11 @@ module qos_ar_in #(
     end
   endgenerate
 
-  wire room_0 = room[tenant_0[IW-1:0]];
-  wire room_1 = room[tenant_1[IW-1:0]];
+  wire room_in = room[tenant_in[IW-1:0]];
+  wire room_0  = room[tenant_0[IW-1:0]];
+  wire room_1  = room[tenant_1[IW-1:0]];
 
-  assign take = front_valid & (read_side ? room_1 : room_0);
+  assign take = empty ? (ar_accept & room_in) : (read_side ? room_1 : room_0);
 
   // ENQUEUE STAGE
   always @(posedge clk) begin
@@ -147,24 +174,9 @@ module qos_ar_in #(
   end
 
   // SOURCE COUNTS
-  // A request counts from its acceptance into the buffer until rel_valid, which comes a cycle
-  // after the tag release, and the count is raised one cycle after acceptance, so map_busy
-  // also covers that cycle.
-  reg         counted;
-  reg  [5:0]  counted_source;
+  // A request counts from the cycle after it reaches the input register until rel_valid, which
+  // comes a cycle after the tag release.
   wire [63:0] held_next;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      counted <= 1'b0;
-    end else begin
-      counted <= ar_accept;
-    end
-  end
-
-  always @(posedge clk) begin
-    counted_source <= noc_ar_id[7:2];
-  end
 
   genvar s;
   generate
@@ -174,7 +186,7 @@ module qos_ar_in #(
       reg  [7:0] requests;
       reg  [4:0] mapped;
 
-      wire up   = counted & (counted_source == s);
+      wire up   = ar_accept & (in_request[7:2] == s);
       wire down = rel_valid & (rel_src == s);
 
       wire [7:0] requests_next = requests + {7'd0, up} - {7'd0, down};
@@ -201,14 +213,19 @@ module qos_ar_in #(
   endgenerate
 
   // MAP WRITE CHECK
-  // map_busy is formed a cycle early for the source in the register bus's input register, from
-  // the next counts and this cycle's acceptance, so that the map write starts from a flop.
+  // The counts are looked up a cycle early for the source in the register bus's input register,
+  // so that the map write starts from a flop. The request in the input register is not counted
+  // yet and is compared in the write's own cycle, because it may take the old tenant at once.
+  reg held_source;
+
   always @(posedge clk) begin
     if (rst) begin
-      map_busy <= 1'b0;
+      held_source <= 1'b0;
     end else begin
-      map_busy <= held_next[next_source] | (ar_accept & (noc_ar_id[7:2] == next_source));
+      held_source <= held_next[next_source];
     end
   end
+
+  assign map_busy = held_source | (ar_accept & (in_request[7:2] == map_source));
 
 endmodule

@@ -90,22 +90,29 @@ module qos_part #(
   // RESET AND BIST CONTROL
   // rst holds the functional logic from lrst_n and from the start of BIST until the next
   // lrst_n. The BIST engine itself runs on port_rst alone.
+  // An AR at the pins is seen a cycle later in the input register, so a start is asked for
+  // first, with AR ready low from the next cycle, and taken in the next cycle only if no AR
+  // has arrived by then.
   reg  port_rst;
   reg  rst;
   reg  rx_open;
   reg  start_seen;
   reg  test_seen;
   reg  ar_seen;
+  reg  bist_asked;
   reg  bist_hold;
   wire ar_accept;
 
-  wire bist_go   = start_seen & ~test_seen & ~ar_seen & ~ar_accept & ~bist_hold & ~port_rst;
+  wire bist_ask  = start_seen & ~test_seen & ~ar_seen & ~ar_accept & ~bist_hold & ~port_rst;
+  wire bist_go   = bist_asked & ~ar_seen & ~ar_accept & ~bist_hold & ~port_rst;
+  wire ar_stop   = bist_ask | bist_go;
   wire hold_next = ~port_rst & (bist_hold | bist_go);
 
   always @(posedge clk) begin
     port_rst   <= ~lrst_n;
     rst        <= ~lrst_n | hold_next;
     rx_open    <= lrst_n & ~hold_next;
+    bist_asked <= bist_ask;
     bist_hold  <= hold_next;
     start_seen <= bist_start;
     test_seen  <= test_mode;
@@ -245,6 +252,7 @@ module qos_part #(
     .noc_ar_len   (noc_ar_len),
     .noc_ar_size  (noc_ar_size),
     .noc_ar_burst (noc_ar_burst),
+    .ar_stop      (ar_stop),
     .ar_accept    (ar_accept),
     .queue_count  (queue_count),
     .enq_valid    (enq_valid),
