@@ -176,18 +176,19 @@ module qos_rout #(
   end
 
   // OUTPUT SPACE
-  // A beat picked in cycle n reaches the output queue at the end of cycle n+2, so the pick
-  // is allowed only while the queue, the R stage and the take register leave room for it.
-  // The beats in the queue and the R stage are counted one cycle ahead into two flags.
+  // A beat picked in cycle n reaches the skid entries at the end of cycle n+2 if the top's
+  // slice does not allow it out, so the pick is allowed only while the skid entries, the R
+  // stage and the take register leave room for it. The beats in the skid entries and the R
+  // stage are counted one cycle ahead into two flags.
   reg                stage_valid;
   reg                stage_probe;
   reg  [TENANTS-1:0] stage_grant;
   reg                out_valid;
   reg  [1:0]         skid_count;
-  reg                room_two;        // queue and R stage hold at most two beats
-  reg                room_three;      // they hold at most three
+  reg                room_one;        // skid entries and R stage hold at most one beat
+  reg                room_two;        // they hold at most two
 
-  wire out_space = take_beat_out ? room_two : room_three;
+  wire out_space = take_beat_out ? room_one : room_two;
 
   // BANKS NOT TO READ
   // A bank read in cycle n+1 must not find the entry of the write-holding buffer in its bank,
@@ -521,8 +522,12 @@ module qos_rout #(
   end
 
   // OUTPUT QUEUE
-  // The R register drives the ports. Three skid entries catch the beats already in the
-  // take register and the R stage when the NoC stops taking them.
+  // The R register drives the ports, and every beat that it shows is taken by the top's slice.
+  // noc_r_ready goes straight into slice_ready, and a beat is loaded into the R register only
+  // while slice_ready is high, so the slice sees each beat two cycles after the ready that
+  // allowed it and keeps room for it. Three skid entries catch the beats already in the take
+  // register and the R stage while the slice holds them off.
+  reg                       slice_ready;
   reg  [255:0]              out_data;
   reg  [7:0]                out_id;
   reg                       out_err;
@@ -538,26 +543,27 @@ module qos_rout #(
   reg  [1:0]                skid_head;
   reg  [1:0]                skid_tail;
 
-  wire out_pop    = out_valid & noc_r_ready;
-  wire out_free   = ~out_valid | out_pop;
-  wire from_skid  = out_free & (skid_count != 2'd0);
-  wire out_load   = out_free & ((skid_count != 2'd0) | stage_valid);
-  wire skid_push  = stage_valid & ~(out_free & (skid_count == 2'd0));
+  always @(posedge clk) begin
+    slice_ready <= noc_r_ready;
+  end
+
+  wire from_skid  = slice_ready & (skid_count != 2'd0);
+  wire out_load   = slice_ready & ((skid_count != 2'd0) | stage_valid);
+  wire skid_push  = stage_valid & ~(slice_ready & (skid_count == 2'd0));
 
   wire [1:0] skid_head_next = (skid_head == 2'd2) ? 2'd0 : skid_head + 2'd1;
   wire [1:0] skid_tail_next = (skid_tail == 2'd2) ? 2'd0 : skid_tail + 2'd1;
 
-  wire       out_valid_next  = ~out_free | out_load;
   wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, from_skid};
-  wire [2:0] queued_next     = {2'd0, out_valid_next} + {1'd0, skid_count_next} + {2'd0, take_beat_out};
+  wire [2:0] queued_next     = {1'd0, skid_count_next} + {2'd0, take_beat_out};
 
   always @(posedge clk) begin
     if (rst) begin
-      room_two   <= 1'b1;
-      room_three <= 1'b1;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
     end else begin
-      room_two   <= queued_next <= 3'd2;
-      room_three <= queued_next <= 3'd3;
+      room_one <= queued_next <= 3'd1;
+      room_two <= queued_next <= 3'd2;
     end
   end
 
@@ -568,7 +574,7 @@ module qos_rout #(
       skid_head  <= 2'd0;
       skid_tail  <= 2'd0;
     end else begin
-      out_valid  <= out_valid_next;
+      out_valid  <= out_load;
       skid_count <= skid_count_next;
       if (from_skid) begin
         skid_head <= skid_head_next;
@@ -656,7 +662,7 @@ module qos_rout #(
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= out_pop & out_read;
+      beat_valid <= out_valid & out_read;
     end
   end
 

@@ -104,58 +104,103 @@ module sq_noc_slice (
   assign {part_ar_id, part_ar_addr, part_ar_len, part_ar_size, part_ar_burst} = ar_main;
 
   // R SLICE
+  // The partition registers part_r_ready and sends a beat in every cycle in which
+  // part_r_valid is high, without a ready of its own cycle, so every such beat is taken here.
+  // A beat arrives two cycles after the ready that allowed it. Ready is raised only while the
+  // main register and three skid entries have room for the beats that the last two readies
+  // allowed and one more, which keeps one beat a cycle flowing while the pins are ready.
   localparam R_BITS = 267;
+  localparam R_SKID = 3;
 
   wire [R_BITS-1:0] r_in = {part_r_id, part_r_data, part_r_resp, part_r_last};
 
-  reg              r_main_valid;
-  reg [R_BITS-1:0] r_main;
-  reg              r_skid_valid;
-  reg [R_BITS-1:0] r_skid;
-  reg              r_ready_q;
+  reg                      r_main_valid;
+  reg  [R_BITS-1:0]        r_main;
+  wire [R_BITS*R_SKID-1:0] r_skid;
+  reg  [1:0]               r_skid_count;
+  reg  [1:0]               r_skid_head;
+  reg  [1:0]               r_skid_tail;
+  reg                      r_ready_q;
+  reg                      r_ready_last;     // r_ready_q of the cycle before
 
-  wire r_in_take = part_r_valid & r_ready_q;
   wire r_main_free = ~r_main_valid | pin_r_ready;
-  wire r_skid_next = r_skid_valid ? ~r_main_free : (r_in_take & ~r_main_free);
+  wire r_from_skid = r_main_free & (r_skid_count != 2'd0);
+  wire r_main_load = r_main_free & ((r_skid_count != 2'd0) | part_r_valid);
+  wire r_skid_push = part_r_valid & ~(r_main_free & (r_skid_count == 2'd0));
+
+  wire       r_main_valid_next = ~r_main_free | r_main_load;
+  wire [1:0] r_skid_count_next = r_skid_count + {1'b0, r_skid_push} - {1'b0, r_from_skid};
+  wire [2:0] r_booked_next     = {2'd0, r_main_valid_next} + {1'b0, r_skid_count_next}
+                               + {2'd0, r_ready_q} + {2'd0, r_ready_last};
+
+  wire [1:0] r_skid_head_next = (r_skid_head == 2'd2) ? 2'd0 : r_skid_head + 2'd1;
+  wire [1:0] r_skid_tail_next = (r_skid_tail == 2'd2) ? 2'd0 : r_skid_tail + 2'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       r_main_valid <= 1'b0;
-      r_skid_valid <= 1'b0;
+      r_skid_count <= 2'd0;
+      r_skid_head <= 2'd0;
+      r_skid_tail <= 2'd0;
       r_ready_q <= 1'b0;
+      r_ready_last <= 1'b0;
     end else begin
-      if (r_main_free) begin
-        r_main_valid <= r_skid_valid | r_in_take;
+      r_main_valid <= r_main_valid_next;
+      r_skid_count <= r_skid_count_next;
+      if (r_from_skid) begin
+        r_skid_head <= r_skid_head_next;
       end
-      r_skid_valid <= r_skid_next;
-      r_ready_q <= ~r_skid_next;
+      if (r_skid_push) begin
+        r_skid_tail <= r_skid_tail_next;
+      end
+      r_ready_q <= r_booked_next <= 3'd3;
+      r_ready_last <= r_ready_q;
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(r_skid_push && !r_from_skid && r_skid_count == 2'd3));
+    end
+  end
+`endif
+
   wire r_main_clk;
-  wire r_skid_clk;
 
   qos_icg u_r_main_gate (
     .clk     (clk),
-    .en      (r_main_free & (r_skid_valid | r_in_take)),
+    .en      (r_main_load),
     .scan_en (scan_en),
     .gclk    (r_main_clk)
   );
 
-  qos_icg u_r_skid_gate (
-    .clk     (clk),
-    .en      (r_in_take & ~r_main_free),
-    .scan_en (scan_en),
-    .gclk    (r_skid_clk)
-  );
+  wire [R_BITS-1:0] r_skid_head_data = r_skid[R_BITS*r_skid_head +: R_BITS];
 
   always @(posedge r_main_clk) begin
-    r_main <= r_skid_valid ? r_skid : r_in;
+    r_main <= r_from_skid ? r_skid_head_data : r_in;
   end
 
-  always @(posedge r_skid_clk) begin
-    r_skid <= r_in;
-  end
+  genvar k;
+  generate
+    for (k = 0; k < R_SKID; k = k + 1) begin : r_skid_entry
+      wire              entry_clk;
+      reg  [R_BITS-1:0] data;
+
+      qos_icg gate (
+        .clk     (clk),
+        .en      (r_skid_push & (r_skid_tail == k)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data <= r_in;
+      end
+
+      assign r_skid[R_BITS*k +: R_BITS] = data;
+    end
+  endgenerate
 
   assign part_r_ready = r_ready_q;
   assign pin_r_valid = r_main_valid;
