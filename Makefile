@@ -11,6 +11,7 @@ help:
 	@echo "               through global placement, early sign-off and the floorplan check"
 	@echo "make bench     lock, design and bench of both levels"
 	@echo "make model     Murphi models of the share protocol and the tag pipeline"
+	@echo "make check-noc-boundary   the partition's NoC pins meet flops alone"
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
 
 # CI
@@ -44,6 +45,12 @@ coverage:
 model:
 	bash model/murphi/run.sh
 	bash model/murphi/check_broken.sh
+
+# PARTITION BOUNDARY
+# Every NoC pin of qos_part meets flops and nothing else in the elaborated RTL.
+.PHONY: check-noc-boundary
+check-noc-boundary:
+	python3 scripts/noc_boundary.py --design designs/qos_part.json --out build/noc_boundary
 
 # SIGN-OFF
 # Both levels to GDS with their sign-off runs, then our own checks on the final databases. The
