@@ -15,8 +15,8 @@ Units
    * - unit
      - job
    * - ``qos_ar_in``
-     - AR input buffer (two entries, ready from a flop), legality check, source-to-tenant map,
-       per-source request counts, enqueue
+     - AR input register and two-entry buffer (ready from a flop), legality check,
+       source-to-tenant map, per-source request counts, enqueue
    * - ``qos_queue``
      - per-tenant FIFOs in the queue regfile (``128 / TENANTS`` entries each), head and tail
        pointers, cost and kind of every entry in flops
@@ -93,17 +93,19 @@ spare without contention, so a register added on either path must be paid for el
 same loop.
 
 A request accepted at the top's AR pins in cycle 0 is in the top slice in cycle 1, in the
-partition's AR buffer in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
+partition's AR input register in cycle 2, and enqueued in cycle 3. It can be picked in cycle 4.
+A request that finds the AR buffer's slots occupied, or its queue full, waits in a slot instead.
 
 Partition boundary
 ------------------
 
 Every partition pin other than the adapter's faces a register in the top, so a path across the
-boundary must start or end at a flop on the partition side as well. Each input pin of the register
-bus, the configuration responses, the broker's grants, ``stat_pull``, ``test_mode`` and
-``bist_start`` goes straight to the D pin of a flop, with at most a synchronous reset in front, and
-each output pin of these interfaces leaves a flop. The wire across the top then has a cycle of its
-own with no logic at either end.
+boundary must start or end at a flop on the partition side as well. Each input pin of the NoC
+channels, the register bus, the configuration responses, the broker's grants, ``stat_pull``,
+``test_mode`` and ``bist_start`` goes straight to the D pin of a flop, and each output pin of
+these interfaces leaves a flop. Outside the NoC pins a synchronous reset may stand in front of the
+flop. The NoC pins meet flops alone, which ``make check-noc-boundary`` shows on the elaborated
+RTL. The wire across the top then has a cycle of its own with no logic at either end.
 
 Three interfaces have an input register that does nothing but hold the pins for a cycle. Each adds
 one cycle to its interface:
@@ -133,11 +135,53 @@ one cycle to its interface:
 depends on these delays. The configuration credits cover the response register as well as the
 slots, because a credit comes back only when a response leaves its slot.
 
-The NoC pins do not follow the rule. ``noc_ar_valid`` forms the AR buffer's accept with the
-registered ``noc_ar_ready``, and the accept enables the buffer's slots and the per-source count.
-``noc_ar_id[7:2]`` is also compared with the source of a pending map write for ``map_busy``, and
-``noc_r_ready`` enables the R output register and its skid. Their top side is the flops of the NoC
-slice, and they are timed against the 400 ps budget of those pins.
+The NoC input registers add no cycle at the die pins. They are described below.
+
+AR input register
+~~~~~~~~~~~~~~~~~
+
+``noc_ar_valid`` and the request fields load ``in_valid`` and ``in_request`` in every cycle, and
+``in_ready`` keeps the ``noc_ar_ready`` that was shown with them, so the partition sees a transfer
+one cycle after it happened at its pins. A request in the input register goes straight into the
+enqueue stage when both slots are empty and its queue has room, and is written into a slot
+otherwise. A read can therefore be picked 4 cycles after its AR at the die pins.
+
+``noc_ar_ready`` for the next cycle is formed before the transfer of this cycle is known, so each
+cycle in which ready is shown counts as a transfer. Ready is raised when the slots will be empty in
+the next cycle, or will hold one request while ready is low in this cycle. The slots then take the
+transfers of this cycle and the next even when no request leaves, so two slots are enough.
+Requests that go straight on never occupy a slot, so one AR per cycle needs no more.
+
+The per-source count rises in the cycle after the request reaches the input register, two cycles
+after the transfer at the pins. A map write looks up the counts a cycle early and also
+compares its source with the request in the input register in its own cycle, because that
+request may be looked up under the old tenant in the same cycle.
+
+A BIST start is asked for in one cycle, which holds ``noc_ar_ready`` low from the next cycle, and
+is taken in the next cycle only if no AR has reached the input register by then.
+
+R output and the top's slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``noc_r_ready`` goes straight into ``slice_ready``, so the R handshake between the partition and
+the top's NoC slice is not AXI. The partition loads its R register only while ``slice_ready`` is
+high, and the slice takes every beat that is shown with ``noc_r_valid`` high. A beat reaches the
+slice two cycles after the ready that allowed it. AXI rules hold at the die pins, where the slice's
+main register waits for ``noc{k}_r_ready``.
+
+The slice holds a main register and three skid entries. When a stall at the die pins starts in
+cycle n, the slice's ready is low from n+1, ``slice_ready`` from n+2, and the partition's R
+register is empty from n+3. The beats that arrive in n, n+1 and n+2 take the three skid entries
+while the main register keeps its beat. The slice raises ready when the beats it will hold in the
+next cycle, with one for each of its last two readies, come to at most three. With the die pins
+ready it holds one beat in its main register and two are on their way, so ready stays high and one
+beat per cycle passes.
+
+On the partition side the R register passes every beat on and holds none. Three skid entries catch
+the beats in the take register, the R stage and the cycle's pick while ``slice_ready`` is low, and
+a beat is picked only while they have room. The R register and the slice's main register are the
+last two stages before the die pins, as in the pipeline table, so these buffers add no cycle to
+the return latency.
 
 Request side
 ------------
@@ -228,8 +272,8 @@ The early release closes every hazard of tag reuse:
   tail are never followed, because the list's valid flags and the tail compare come first.
 - The per-source count in ``qos_ar_in`` drops a cycle after the release, once the context read
   gives the source. A map write of that source is refused for that one cycle longer.
-- A beat that waits for a stalled R channel is held in the R register or a skid entry, not in
-  its bank, so the release never waits for R.
+- A beat that waits for a stalled R channel is held in a skid entry here or in the top's slice,
+  not in its bank, so the release never waits for R.
 
 Free tags are kept in a 128-bit map, and the lowest free tag is offered from a flop. The order in
 which tags are handed out is free.
@@ -238,8 +282,9 @@ Configuration responses wait in two slots in flops. A configuration credit retur
 scheduler when the R stage takes a response out of its slot, so a response never finds both slots
 full.
 
-The R output holds the R register and three skid entries, and a beat is picked only while they have
-room for it, so a registered ``noc_r_ready`` never stalls the pipeline with a beat in flight.
+The R output holds three skid entries behind the R register, and a beat is picked only while
+they, the R stage and the take register have room for it, so a low ``slice_ready`` never stalls
+the pipeline with a beat in flight.
 
 Signals between the units
 -------------------------
