@@ -24,10 +24,13 @@ Status
 Nothing is signed off yet. The RTL of the physical figures below is that of commit `2af208a`
 (the late-beat rule of review R2 and the `taken_view` reset), except where a row names earlier
 RTL. Commits `552ffdc` to `4a2388d` then put input registers at the partition's register bus,
-configuration response and broker grant pins, as the plan asks of every partition-only port;
-both benches pass on that RTL, and no level has been built from it yet. The partition's physical figures come from run
-017, the top's from runs 013 to 016, each in `runs/`. Sign-off ran whole on the partition
-(`SIGNOFF FAIL`, 23 checks passed); the top has not been run whole yet.
+configuration response and broker grant pins, as the plan asks of every partition-only port.
+The NoC pins followed: an AR input register and a registered R ready in the partition, and two
+more R skid entries in the top's NoC slice (`make check-noc-boundary` passes on all thirteen NoC
+pins). Both benches pass on that RTL with the same return latency, tag reuse and throughput, and
+no level has been built from it yet. The partition's physical figures come from run 017, the
+top's from runs 013 to 016, each in `runs/`. Sign-off ran whole on the partition (`SIGNOFF FAIL`,
+23 checks passed); the top has not been run whole yet.
 
 Closed:
 
@@ -64,7 +67,6 @@ Open (each stands in `signoff/pending`):
 - the top's detailed routing, fill, GDS and whole sign-off; the register bus into the partitions
   missed setup by 121 ps on RTL that did not register it at the partition's pins, and the
   partitions' RX pins miss hold by 12.5 ps (estimates, run 016);
-- the partition's NoC pins still meet logic before their first flop;
 - the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
   runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
   tenants leave;
@@ -106,6 +108,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make ci` | what CI runs (`.ci/run`): lock, design, bench and mutants of both levels, the partition through global placement with its checks and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make bench` | lock, design and the bench's twelve runs at both levels |
 | `make model` | the two Murphi models and their deliberately broken copies (outside CI) |
+| `make check-noc-boundary` | the partition's NoC pins meet flops and nothing else in the elaborated RTL |
 | `make part-finish`, `make part-views` | the partition to GDS, and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make top-place` | the top through placement |
 | `make signoff` | every level from RTL to GDS, then sign-off (not yet complete) |
