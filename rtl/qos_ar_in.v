@@ -110,6 +110,14 @@ module qos_ar_in #(
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(store && !slot_take && fill == 2'd2));
+    end
+  end
+`endif
+
   // REQUEST CHECK
   wire [68:0] front       = empty ? in_request : (read_side ? slot_1 : slot_0);
   wire [7:0]  id          = front[7:0];
