@@ -409,9 +409,9 @@ Each of these stands in the pending list with its figure.
   the fanout limit has not been routed.
 - The global-route stage leaves 4,532 pins on 146 nets over the max slew in its own estimate,
   and nothing after its fanout repair mends slew (Wire parasitics).
-- The partition's NoC pins meet logic before their first flop. The input registers added after
-  run 017 on the register bus, configuration response and broker grant pins have not been built
-  at either level.
+- The input registers added after run 017 on the partition's NoC, register bus, configuration
+  response and broker grant pins, and the deeper R slice in the top, have not been built at
+  either level.
 - The top's detailed routing stood at 26,298 markers after its first pass (run 016). No fill,
   GDS, IR or sign-off run of the top exists.
 - On the globally routed top, with placement estimates in sign-off's func mode, the register bus
