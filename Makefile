@@ -15,10 +15,11 @@ help:
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
 
 # CI
-# Function of both levels with mutants, the partition through global placement with its gates and
-# early sign-off, and the top's early sign-off on its synthesized netlist.
+# Function of both levels with mutants, the NoC boundary check, the partition through global
+# placement with its gates and early sign-off, and the top's early sign-off on its synthesized
+# netlist.
 .PHONY: ci-function ci-top-early
-ci: ci-function part-ci ci-top-early
+ci: ci-function check-noc-boundary part-ci ci-top-early
 
 ci-function:
 	for level in $(LEVELS); do \
