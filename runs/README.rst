@@ -171,3 +171,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,394 (51.3%)
+   * - :doc:`018 <018-part-eco-signoff>`
+     - ``qos_part``
+     - GDS after the ECO, whole sign-off
+     - -2.7
+     - -0.003
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 15,399 (51.4%)
