@@ -27,7 +27,7 @@ dict for {macro_name peers} $::stats_macro_peers {
 # pins' budget (0 ps from the mean arrival of the top's registers) rests on this alone, and
 # 1,068 RX pins missed hold by up to 52 ps. Each partition pin therefore gets a buffer of its
 # own beside it, and then more buffers in front of it as long as its latest registers (pin
-# arrival plus the view's max clock tree path) stay 5 ps or more before the top's mean arrival at both
+# arrival plus the view's max clock tree path) stay at or before the top's mean arrival at both
 # corners. Early rclk flops are brought to within 30 ps of the rclk mean at the slow corner.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -80,79 +80,25 @@ proc view_insertion {lib_file} {
   return $insertion
 }
 
-# A partition is late when its latest registers come after the top's mean arrival, less a
-# margin, at either corner.
-proc partition_late {pin_name} {
-  foreach corner {slow fast} {
-    set latest [expr {[pin_arrival $pin_name lclk $corner] + [dict get $::insertion $corner]}]
-    if {$latest > [dict get $::lclk_mean $corner] - $::partition_clock_margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A clock buffer whose output net has lost its last load goes, and so on up the tree.
-proc remove_unloaded {net} {
-  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return
-    }
-    set parent [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $parent
-  }
-}
-
-set ::insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
-set ::lclk_mean [dict create slow [mean_clock_arrival lclk slow] fast [mean_clock_arrival lclk fast]]
-set insertion $::insertion
-set lclk_mean $::lclk_mean
-set ::partition_clock_margin 5.0
+set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
+set lclk_mean [dict create slow [mean_clock_arrival lclk slow] fast [mean_clock_arrival lclk fast]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qos_part"} {
     continue
   }
   set pin_name [$inst getName]/lclk
-  set head [$block findInst [buffer_clock_pin $pin_name BUFx12f_ASAP7_75t_R]]
-
-  # EARLIER TAP
-  # The wire down to the pin is as slow at the fast corner as at the slow one, so a pin that the
-  # tree balanced at the slow corner can still be late at the fast one (27 ps in run 016), and its
-  # RX registers then miss hold behind stubs that no top buffer can reach. While the partition
-  # is late, its buffer is fed one tree level nearer the root, through clock buffers only.
-  while {[partition_late $pin_name]} {
-    set tap [[$head findITerm A] getNet]
-    set driver_term [$tap getFirstOutput]
-    if {$driver_term eq "NULL" || $driver_term eq ""} {
-      break
-    }
-    set driver [$driver_term getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set before [pin_arrival $pin_name lclk fast]
-    set parent [[$driver findITerm A] getNet]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $parent
-    estimate_parasitics -placement
-    # A level nearer the root can be farther away, and its longer wire slower than the level.
-    if {[pin_arrival $pin_name lclk fast] >= $before} {
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $tap
-      estimate_parasitics -placement
-      break
-    }
-    remove_unloaded $tap
-    estimate_parasitics -placement
-    utl::info FLW 949 "$pin_name: fed from [$parent getName]"
-  }
+  set before [pin_arrival $pin_name lclk fast]
+  buffer_clock_pin $pin_name BUFx12f_ASAP7_75t_R
   set count 1
   while {$count < 20} {
     set buffer [buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R]
-    if {[partition_late $pin_name]} {
+    set late 0
+    foreach corner {slow fast} {
+      if {[pin_arrival $pin_name lclk $corner] + [dict get $insertion $corner] > [dict get $lclk_mean $corner]} {
+        set late 1
+      }
+    }
+    if {$late} {
       unbuffer_clock_pin $pin_name $buffer
       break
     }
