@@ -142,7 +142,11 @@ set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
 set_false_path -hold -from [get_ports {lrst_n rrst_n}]
 
 # REPAIR
-repair_timing_helper
+# The slices' gated branches come out of the tree builder far behind the free tree, and holding
+# the partitions' outputs and the broker's reports against them took 8,892 buffers in run 015.
+# On the partition of run 018 the default limit of a fifth of the instances stopped hold repair
+# (RSZ-0060), so a third is allowed.
+repair_timing_helper -max_buffer_percent 33
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
