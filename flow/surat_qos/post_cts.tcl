@@ -19,16 +19,14 @@ dict for {macro_name peers} $::stats_macro_peers {
 }
 
 # CLOCK ARRIVALS
-# The tree builder balanced the partitions' clock pins against its own estimate of the
-# register tree, and reached each pin over a long wire that loads it with the partition's
-# 18 fF clock input. That wire is as slow at the fast corner as at the slow one, while the top's
-# own tree speeds up, so a pin balanced at the slow corner came 114 ps late at the fast one.
-# The adapter stubs carry no buffer, so the hold of the partitions' RX registers against the
-# pins' budget (0 ps from the mean arrival of the top's registers) rests on this alone, and
-# 1,068 RX pins missed hold by up to 52 ps. Each partition pin therefore gets a buffer of its
-# own beside it, and then more buffers in front of it as long as its latest registers (pin
-# arrival plus the view's max clock tree path) stay at or before the top's mean arrival at both
-# corners. Early rclk flops are brought to within 30 ps of the rclk mean at the slow corner.
+# The adapter pins reach each partition's RX registers over bare stubs, so no top cell can mend
+# their timing, and the partition's clock pin alone sets it: later helps setup at SS and costs
+# hold at FF. The wire down to the pin is as slow at the fast corner as at the slow one, while the
+# top's own tree speeds up, so one arrival cannot suit both corners by itself. Each partition pin
+# gets a buffer of its own beside it, and then more buffers in front of it while they raise the
+# worse of the RX pins' setup slack at SS and hold slack at FF, read on the partition's views.
+# Every other partition pin meets a top register, whose paths repair mends. Early rclk flops are
+# brought to within 30 ps of the rclk mean at the slow corner.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -68,47 +66,43 @@ proc unbuffer_clock_pin {pin_name buffer_name} {
   estimate_parasitics -placement
 }
 
-proc view_insertion {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set start [string first {pin("lclk")} $text]
-  if {$start < 0 || ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
-      [string range $text $start [expr {$start + 3000}]] -> insertion]} {
-    utl::error FLW 944 "no max clock tree path for lclk in $lib_file"
+# Worst setup and hold slack over a partition's adapter inputs.
+proc rx_slacks {inst_name} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins $inst_name/ucie_rx*] {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
   }
-  return $insertion
+  return [list $setup $hold]
 }
 
-set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
-set lclk_mean [dict create slow [mean_clock_arrival lclk slow] fast [mean_clock_arrival lclk fast]]
+# The RX pins' budgets count from the mean arrival at the top's registers, which exists now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qos_part"} {
     continue
   }
-  set pin_name [$inst getName]/lclk
-  set before [pin_arrival $pin_name lclk fast]
+  set inst_name [$inst getName]
+  set pin_name $inst_name/lclk
   buffer_clock_pin $pin_name BUFx12f_ASAP7_75t_R
+  lassign [rx_slacks $inst_name] setup hold
   set count 1
-  while {$count < 20} {
+  while {$count < 30 && $setup < $hold} {
     set buffer [buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R]
-    set late 0
-    foreach corner {slow fast} {
-      if {[pin_arrival $pin_name lclk $corner] + [dict get $insertion $corner] > [dict get $lclk_mean $corner]} {
-        set late 1
-      }
-    }
-    if {$late} {
+    lassign [rx_slacks $inst_name] new_setup new_hold
+    if {min($new_setup, $new_hold) <= min($setup, $hold)} {
       unbuffer_clock_pin $pin_name $buffer
       break
     }
+    set setup $new_setup
+    set hold $new_hold
     incr count
   }
-  foreach corner {slow fast} {
-    utl::info FLW 945 [format "%s: %d buffers, latest registers inside at %.1f ps against the mean %.1f (%s)" \
-      $pin_name $count [expr {[pin_arrival $pin_name lclk $corner] + [dict get $insertion $corner]}] \
-      [dict get $lclk_mean $corner] $corner]
-  }
+  utl::info FLW 945 [format "%s: %d buffers, RX setup %.1f ps at SS and hold %.1f ps at FF" \
+    $pin_name $count $setup $hold]
 }
 
 set rclk_mean [mean_clock_arrival rclk slow]
