@@ -2,7 +2,8 @@ const
   TAGS: 4;
   TENANTS: 2;
   BANKS: 4;
-  QUEUE: 4;        -- R register and three skid entries
+  SKID: 3;         -- behind the partition's R register
+  SLICE_SKID: 3;   -- behind the slice's main register
 
 type
   tag_t: 0..TAGS-1;
@@ -109,11 +110,19 @@ var
   take: take_t;
   stage: stage_t;
   release: release_t;
-  queued: 0..QUEUE;                       -- R register and skid entries in use
+  skid: 0..SKID;                          -- skid entries in use
+  slice_ready: boolean;                   -- noc_r_ready, registered
+  out_valid: boolean;                     -- R register, taken by the slice
   last_winner: tenant_t;
   late: boolean;                          -- the RX beat lost its pick to a probe
   late_tenant: tenant_t;
   copy: beat_reg_t;                       -- stage register loaded at a late pick
+
+  -- TOP'S R SLICE
+  main_valid: boolean;
+  slice_skid: 0..SLICE_SKID;
+  ready_q: boolean;                       -- drives noc_r_ready
+  ready_last: boolean;                    -- ready_q of the cycle before
 
   -- REMOTE DIE AND CHECKER
   requested: array [tag_t] of arrived_t;
@@ -192,18 +201,19 @@ begin
   return false;
 end;
 
--- A picked beat reaches the output queue two cycles later.
+-- A picked beat leaves the R stage two cycles later, into a skid entry if
+-- slice_ready is low by then.
 function out_space(): boolean;
-var count: 0..QUEUE + 1;
+var count: 0..SKID + 1;
 begin
-  count := queued;
+  count := skid;
   if stage.valid then
     count := count + 1;
   end;
   if take.valid then
-    return count <= 2;
+    return count <= 1;
   end;
-  return count <= 3;
+  return count <= 2;
 end;
 
 function from_bank(t: tenant_t): boolean;
@@ -443,7 +453,13 @@ begin
   copy.valid := false;
   stage.valid := false;
   release.valid := false;
-  queued := 0;
+  skid := 0;
+  slice_ready := false;
+  out_valid := false;
+  main_valid := false;
+  slice_skid := 0;
+  ready_q := false;
+  ready_last := false;
   last_winner := TENANTS - 1;
 end;
 end;
@@ -452,10 +468,10 @@ end;
 
 ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
         return_tag: 0..TAGS; return_beat: beat_t;
-        ready: boolean; probe: boolean do
+        pin_ready: boolean; probe: boolean do
 
   rule "cycle"
-    (queued = 0 -> ready) &
+    (!main_valid -> pin_ready) &
     (return_tag = TAGS -> return_beat = 0) &
     (issue_tenant = TENANTS -> issue_beats = 1) &
     (issue_tenant < TENANTS -> offer_valid) &
@@ -477,6 +493,13 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
   var second_kept: boolean;
   var third_kept: boolean;
   var more: boolean;
+  var arriving: boolean;
+  var from_skid: boolean;
+  var skid_push: boolean;
+  var main_free: boolean;
+  var slice_from_skid: boolean;
+  var slice_push: boolean;
+  var booked: 0..SLICE_SKID + 3;
   var read_bank: 0..BANKS;
   var read_hold: boolean;
   var to_hold: boolean;
@@ -620,19 +643,53 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       list[t] := entry;
     end;
 
-    -- R stage to the output queue
-    if queued > 0 & ready then
-      queued := queued - 1;
-    end;
+    -- R stage to the R register or a skid entry. The R register loads only
+    -- while slice_ready is high, and the slice takes every beat that it shows.
     if stage.valid then
       completed_tenant := stage.data.tenant;
       completed_tag := stage.tag;
       deliver(completed);
-      if queued = QUEUE then
-        error "R output queue overflow";
-      end;
-      queued := queued + 1;
     end;
+    arriving := out_valid;
+    from_skid := slice_ready & skid > 0;
+    out_valid := slice_ready & (skid > 0 | stage.valid);
+    skid_push := stage.valid & !(slice_ready & skid = 0);
+    if skid_push & !from_skid then
+      if skid = SKID then
+        error "R skid overflow";
+      end;
+      skid := skid + 1;
+    elsif from_skid & !skid_push then
+      skid := skid - 1;
+    end;
+    slice_ready := ready_q;
+
+    -- Top's R slice. Ready allows a beat two cycles later, so it is raised only
+    -- while the beats held and the last two readies leave room for one more.
+    main_free := !main_valid | pin_ready;
+    slice_from_skid := main_free & slice_skid > 0;
+    slice_push := arriving & !(main_free & slice_skid = 0);
+    main_valid := !main_free | slice_skid > 0 | arriving;
+    if slice_push & !slice_from_skid then
+      if slice_skid = SLICE_SKID then
+        error "R slice overflow";
+      end;
+      slice_skid := slice_skid + 1;
+    elsif slice_from_skid & !slice_push then
+      slice_skid := slice_skid - 1;
+    end;
+    booked := slice_skid;
+    if main_valid then
+      booked := booked + 1;
+    end;
+    if ready_q then
+      booked := booked + 1;
+    end;
+    if ready_last then
+      booked := booked + 1;
+    end;
+    ready_last := ready_q;
+    ready_q := booked <= 3;
 
     -- Take register to the R stage: bank or holding-buffer read, context read.
     -- The last beat of a read has left the buffer here, so its tag is released.
@@ -978,8 +1035,11 @@ cover "R held back by a barred bank"
     view_valid(t) & view_arrived(t, next_beat[t]) & barred(bank_of(view_tag(t), next_beat[t]))
   end;
 
-cover "R output queue full"
-  queued = QUEUE;
+cover "R skid entries full"
+  skid = SKID;
+
+cover "R slice full"
+  main_valid & slice_skid = SLICE_SKID;
 
 cover "order list of four reads"
   exists t: tenant_t do
