@@ -8,7 +8,7 @@ threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 
 if [ $# -eq 0 ]; then
-    set -- "$here/share.m" "$here/tagpipe.m"
+    set -- "$here/share.m" "$here/tagpipe.m" "$here/slice.m"
 fi
 
 for tool in rumur gcc timeout; do

@@ -2,8 +2,7 @@ const
   TAGS: 4;
   TENANTS: 2;
   BANKS: 4;
-  SKID: 3;         -- behind the partition's R register
-  SLICE_SKID: 3;   -- behind the slice's main register
+  SKID: 3;         -- behind the R register
 
 type
   tag_t: 0..TAGS-1;
@@ -112,17 +111,10 @@ var
   release: release_t;
   skid: 0..SKID;                          -- skid entries in use
   slice_ready: boolean;                   -- noc_r_ready, registered
-  out_valid: boolean;                     -- R register, taken by the slice
   last_winner: tenant_t;
   late: boolean;                          -- the RX beat lost its pick to a probe
   late_tenant: tenant_t;
   copy: beat_reg_t;                       -- stage register loaded at a late pick
-
-  -- TOP'S R SLICE
-  main_valid: boolean;
-  slice_skid: 0..SLICE_SKID;
-  ready_q: boolean;                       -- drives noc_r_ready
-  ready_last: boolean;                    -- ready_q of the cycle before
 
   -- REMOTE DIE AND CHECKER
   requested: array [tag_t] of arrived_t;
@@ -214,6 +206,20 @@ begin
     return count <= 1;
   end;
   return count <= 2;
+end;
+
+-- The noc_r_ready of this cycle is used in the next one only when a beat is in
+-- the R stage or a skid entry then. It is held high otherwise, so that states
+-- differ in it only where it counts.
+function ready_used(): boolean;
+begin
+  if take.valid | skid > 1 then
+    return true;
+  end;
+  if skid = 1 then
+    return stage.valid | !slice_ready;
+  end;
+  return stage.valid & !slice_ready;
 end;
 
 function from_bank(t: tenant_t): boolean;
@@ -455,11 +461,6 @@ begin
   release.valid := false;
   skid := 0;
   slice_ready := false;
-  out_valid := false;
-  main_valid := false;
-  slice_skid := 0;
-  ready_q := false;
-  ready_last := false;
   last_winner := TENANTS - 1;
 end;
 end;
@@ -468,10 +469,10 @@ end;
 
 ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
         return_tag: 0..TAGS; return_beat: beat_t;
-        pin_ready: boolean; probe: boolean do
+        ready: boolean; probe: boolean do
 
   rule "cycle"
-    (!main_valid -> pin_ready) &
+    (!ready_used() -> ready) &
     (return_tag = TAGS -> return_beat = 0) &
     (issue_tenant = TENANTS -> issue_beats = 1) &
     (issue_tenant < TENANTS -> offer_valid) &
@@ -493,13 +494,8 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
   var second_kept: boolean;
   var third_kept: boolean;
   var more: boolean;
-  var arriving: boolean;
   var from_skid: boolean;
   var skid_push: boolean;
-  var main_free: boolean;
-  var slice_from_skid: boolean;
-  var slice_push: boolean;
-  var booked: 0..SLICE_SKID + 3;
   var read_bank: 0..BANKS;
   var read_hold: boolean;
   var to_hold: boolean;
@@ -650,9 +646,7 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
       completed_tag := stage.tag;
       deliver(completed);
     end;
-    arriving := out_valid;
     from_skid := slice_ready & skid > 0;
-    out_valid := slice_ready & (skid > 0 | stage.valid);
     skid_push := stage.valid & !(slice_ready & skid = 0);
     if skid_push & !from_skid then
       if skid = SKID then
@@ -662,34 +656,7 @@ ruleset issue_tenant: 0..TENANTS; issue_beats: size_t;
     elsif from_skid & !skid_push then
       skid := skid - 1;
     end;
-    slice_ready := ready_q;
-
-    -- Top's R slice. Ready allows a beat two cycles later, so it is raised only
-    -- while the beats held and the last two readies leave room for one more.
-    main_free := !main_valid | pin_ready;
-    slice_from_skid := main_free & slice_skid > 0;
-    slice_push := arriving & !(main_free & slice_skid = 0);
-    main_valid := !main_free | slice_skid > 0 | arriving;
-    if slice_push & !slice_from_skid then
-      if slice_skid = SLICE_SKID then
-        error "R slice overflow";
-      end;
-      slice_skid := slice_skid + 1;
-    elsif slice_from_skid & !slice_push then
-      slice_skid := slice_skid - 1;
-    end;
-    booked := slice_skid;
-    if main_valid then
-      booked := booked + 1;
-    end;
-    if ready_q then
-      booked := booked + 1;
-    end;
-    if ready_last then
-      booked := booked + 1;
-    end;
-    ready_last := ready_q;
-    ready_q := booked <= 3;
+    slice_ready := ready;
 
     -- Take register to the R stage: bank or holding-buffer read, context read.
     -- The last beat of a read has left the buffer here, so its tag is released.
@@ -1037,9 +1004,6 @@ cover "R held back by a barred bank"
 
 cover "R skid entries full"
   skid = SKID;
-
-cover "R slice full"
-  main_valid & slice_skid = SLICE_SKID;
 
 cover "order list of four reads"
   exists t: tenant_t do
