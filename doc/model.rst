@@ -155,7 +155,16 @@ What the model abstracts
 - The AR register slices and AR buffer are a fixed delay. ``noc{k}_ar_ready`` is low while any
   tenant queue holds ``128 / TENANTS`` requests, counted from acceptance at the pins. The RTL has
   a few more places in its slices, so its ready may fall a few requests later.
-- The R register and the top's R slice are a four-beat queue between the R stage and the pins.
+- The R path from the R stage to the pins is a queue of four beats with a fixed delay. In the
+  RTL, the top's slice drives the partition's ``noc_r_ready`` pin from a flop, the partition
+  registers it (``slice_ready``) and loads its R register only while that register is high, and
+  the slice takes every beat shown into its main register, which drives ``noc{k}_r_*``, or one of
+  three skid entries. The partition holds up to three more
+  beats in skid entries of its own behind the R register, so up to seven beats can wait past the
+  R stage, and a beat is picked while those skid entries, the R stage and the take register hold
+  at most two. After a stall at the pins the RTL can therefore take more beats out of the buffer
+  than the model before its R stage stops. The order and content of the beats are the same, and
+  with the pins ready both give the return latency of the table above.
 - The register bus and ``cfg_req``/``cfg_rsp`` are fixed delays. The decoder takes one packet per
   cycle from the four partitions in turn.
 
