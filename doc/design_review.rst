@@ -216,3 +216,40 @@ and each case was confirmed on the RTL in a directed simulation of the return-si
        picked for the R stage between the beat's arrival and the release of its tag. The fix of
        R1 gives the loop its spare cycle back.
      - bench, ``test=latency``
+
+NoC boundary registers
+----------------------
+
+Putting the partition's NoC pins behind flops changed the R handshake between the partition and
+the top's slice. The case below was worked through on that change, and the last column names the
+checks that ran on its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - ``noc_r_ready`` enabled the partition's R register and skid, so the pin met logic before
+       its first flop, against the rule that every partition pin other than the adapter's faces
+       a flop on both sides. Once the partition registers the ready, it acts on a stall at the
+       die pins two cycles after the stall starts, and a slice that counts only its own ready
+       flop takes one beat more than it holds. A stream stalls at the pins in cycle 5, the beats
+       of cycles 5 to 7 fill three skid entries, and a fourth arrives in cycle 8.
+     - high
+     - ``noc_r_ready`` goes straight into ``slice_ready``, the R register is loaded only while it
+       is high, and the slice takes every beat shown. The slice has a main register and three
+       skid entries, and raises ready while the beats it will hold and its last two readies come
+       to at most three. The partition keeps three skid entries behind its R register and picks
+       only while they, the R stage and the take register hold at most two beats.
+     - bench at both levels (all twelve runs pass, return latency worst 5 cycles and 6 with a
+       probe, tag reuse worst 7, ``read_gbps`` 128.00) with the skid overflow assertions of
+       ``qos_rout`` and ``sq_noc_slice`` compiled in; in a copy of the RTL with either bound
+       loosened by one, its assertion stops ``ooo`` and seven or eight other runs at the top;
+       Murphi models ``tagpipe.m`` and ``slice.m`` and their broken copies
+       (``tagpipe_skid_room_short``, ``slice_room_short``, ``slice_one_ready``,
+       ``slice_unready_load``); ``make check-noc-boundary``

@@ -4,15 +4,17 @@ Protocol models
 Two Murphi models check the places where surat-qos keeps protocol state across a pipeline. The
 first is the broker's share protocol on ``brk_*``, with its messages in flight between the top
 and two partitions. The second is the return path of one partition (tags, order lists, return
-buffer and R stage), stepped cycle by cycle. Each is sized as small as it can be while requests
-still collide, and each checks ownership, data, order and progress.
+buffer and R stage), stepped cycle by cycle. Its R output continues into the top's NoC slice,
+which is checked in a small file of its own, because the two together ran far past the time
+limit. Each model is sized as small as it can be while requests still collide, and each checks
+ownership, data, order and progress.
 
 The models are checked with Rumur (Debian package ``rumur``). ``make model`` runs them, outside
 CI. The same scripts can be called directly:
 
 .. code-block:: sh
 
-   model/murphi/run.sh            # both models
+   model/murphi/run.sh            # share.m, tagpipe.m and slice.m
    model/murphi/check_broken.sh   # the deliberately broken copies
 
 ``run.sh`` translates each model with ``rumur --threads 4 --deadlock-detection stuttering``,
@@ -26,8 +28,8 @@ Results
 -------
 
 Measured on the project machine (15 hardware threads, shared with other jobs) with four verifier
-threads. The tag pipeline's row is from ``model/murphi/run.sh model/murphi/tagpipe.m`` on the
-model with the late-beat rule.
+threads, in one run of ``make model`` on the models with the registered ``noc_r_ready``. The whole
+target, broken copies included, took 7 min 19 s.
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +38,34 @@ model with the late-beat rule.
      - states
      - rules fired
      - time
-     - memory
      - result
    * - ``share.m``
      - 4,971,904
      - 44,266,904
-     - 101 s
-     - 226 MB
+     - 109 s
      - no error, three covers hit
    * - ``tagpipe.m``
-     - 3,544,224
-     - 26,415,392
-     - 163 s
-     - not recorded
+     - 5,146,882
+     - 38,637,216
+     - 242 s
      - no error or deadlock, eight covers hit
+   * - ``slice.m``
+     - 272
+     - 915
+     - 0 s
+     - no error or deadlock, three covers hit
 
-The tag pipeline's states include both start states described below. Run times vary with the load of the machine. Rumur reports a cover
-that is never hit as an error, so the covers also show that the cases they name were reached.
+The tag pipeline's states include both start states described below. Run times vary with the load
+of the machine, and the tag pipeline is within a minute of the limit. Rumur reports a cover that
+is never hit as an error, so the covers also show that the cases they name were reached.
+
+For the handshake before ``slice_ready`` (R register held by ``noc_r_ready``), ``tagpipe.m`` had
+3,544,224 states and took 165 s (``model/murphi/run.sh model/murphi/tagpipe.m`` on that model,
+same machine). The first model of the registered ready stepped the slice inside ``tagpipe.m``,
+with the die pins' ready as the free input (commit "Tag pipeline model: the R path of the
+registered ready, with the top's R slice stepped inside"). It found no error and hit all nine
+covers, but took 1,243 s for 23,459,178 states and 1.6 GB, so the check was split at
+``noc_r_ready`` as described under R slice.
 
 Each model also has deliberately broken variants in ``tests/cases/murphi/``, kept as patches on
 the model so that they follow it as it changes. The first line of a patch names its bug, the
@@ -96,6 +109,25 @@ every copy fails with its own error.
    * - ``tagpipe_late_from_bank.patch``
      - a late beat in the holding buffer read from its bank a cycle after its pick, not copied
      - write-holding buffer overflow
+   * - ``tagpipe_skid_room_short.patch``
+     - a pick while the skid entries, R stage and take register hold three beats, as if the R
+       register were a fourth place to wait
+     - R skid overflow
+   * - ``slice_room_short.patch``
+     - the slice raises ready while the beats held and booked come to four
+     - R slice overflow
+   * - ``slice_one_ready.patch``
+     - the slice books the ready of its own register only, not the one still in ``slice_ready``
+     - R slice overflow
+   * - ``slice_unready_load.patch``
+     - the partition loads its R register whether or not ``slice_ready`` is high
+     - R slice overflow
+   * - ``slice_slow_ready.patch``
+     - the slice raises ready only while the beats held and booked come to two
+     - invariant "the R path runs free after a calm spell"
+   * - ``slice_settle_short.patch``
+     - the calm spell taken as four cycles instead of five
+     - invariant "the R path runs free after a calm spell"
 
 Share protocol
 --------------
@@ -232,10 +264,16 @@ Tag pipeline
 ``tagpipe.m`` is the return side of one partition as built in ``qos_rx``, ``qos_retbuf``,
 ``qos_tags`` and ``qos_rout``, at four tags and two tenants, stepped one clock cycle per rule. In
 every cycle the environment may pop the offered tag for a read of 32 or 64 B of either tenant,
-return any one requested beat into RX in any order, and hold ``noc_r_ready`` low while the R
-register holds a beat. In a cycle in which the RX beat is its tenant's next beat, it may also let
-a probe win the pick. The probe stands for every request that reads no bank (a probe, a
-configuration response or an SLVERR beat), and it sends nothing. The rest follows the RTL.
+return any one requested beat into RX in any order, and drive ``noc_r_ready`` high or low. In a
+cycle in which the RX beat is its tenant's next beat, it may also let a probe win the pick. The
+probe stands for every request that reads no bank (a probe, a configuration response or an
+SLVERR beat), and it sends nothing. The rest follows the RTL.
+
+``noc_r_ready`` is free in every cycle, so it includes every sequence that the top's slice can
+give, and the partition's side holds whatever the slice does. It is held high only in cycles
+whose ready the next cycle does not use (no beat in the take register, and none left in the R
+stage or a skid entry in the next cycle), so that no two states differ in a flop that is never
+read. The slice itself is checked in ``slice.m`` (R slice, below).
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +300,25 @@ configuration response or an SLVERR beat), and it sends nothing. The rest follow
      - one entry
    * - R side
      - take register, R stage, release register loaded from the take register, round-robin
-       pointer, the count of beats in the R register and its three skid entries, the late flag
-       with its tenant, and the stage register's copy of a late beat
+       pointer, ``slice_ready``, the count of beats in the three skid entries, the late flag with
+       its tenant, and the stage register's copy of a late beat. The R register is not kept,
+       since the slice takes its beat in the next cycle
 
 Within a cycle, all from the registers at the start of the cycle:
 
 - A tenant requests the R stage when the next beat of its head read is stored and its bank is not
-  barred, or when that beat is in RX. Requests are taken only while the R register, its skid
-  entries, the R stage and the take register hold at most three beats, so that the new beat finds
-  room however long R stalls. The pick is round-robin from the last winner, and the RX beat wins
+  barred, or when that beat is in RX. Requests are taken only while the skid entries, the R stage
+  and the take register hold at most two beats, so that the new beat finds a skid entry however
+  long ``slice_ready`` stays low. The pick is round-robin from the last winner, and the RX beat wins
   only when no request for a stored beat ranks before it. A late beat, one that lost its RX cycle
   to a probe, wins the next pick outright while there is room, and if it is the holding buffer's
   entry it is copied at the pick. The pick loads the take register, and the last beat of a read
   marks the head as taken.
 - The order lists take the appended tag and move up after a taken head, as in ``qos_tags``.
-- The R stage hands its beat to the R register or a skid entry, where it is checked. The R
-  register gives up its beat unless R is stalled.
+- The R stage hands its beat over, where it is checked. While ``slice_ready`` is high the R
+  register is loaded from the oldest skid entry, or from the R stage when no skid entry is in use,
+  and a beat of the R stage that does not go to the R register takes a skid entry. The cycle's
+  ``noc_r_ready`` is loaded into ``slice_ready``.
 - The take register's beat is read from its bank, from the holding buffer when it is the RX beat
   of the pick cycle and went there, or from the copy of a late beat. Its context is read in the
   same cycle. The last beat of
@@ -316,8 +357,8 @@ Checks:
      - error when the R stage hands the beat over
    * - the holding buffer's entry always retires in the cycle after it was loaded
      - error ("write-holding buffer overflow")
-   * - the R register and its skid entries never take a fifth beat
-     - error
+   * - the three skid entries never take a fourth beat
+     - error ("R skid overflow")
    * - no state in which the pipeline can only stand still
      - deadlock check
 
@@ -338,8 +379,8 @@ are part of every run.
 
 Covers, each hit in the run above: a bypass beat served from the holding buffer, a late beat copied
 from the holding buffer, a late beat picked to be read from its bank, R held back by a barred bank,
-the R register and skid entries full, an order list of four reads, beats of two reads interleaved
-in R, and a tag released while no other tag is free.
+the skid entries full, an order list of four reads, beats of two reads interleaved in R, and a tag
+released while no other tag is free.
 
 What the model leaves out:
 
@@ -352,10 +393,14 @@ What the model leaves out:
   output, so the ranking of these requests against stored beats and the room that their beats
   take are not checked here. Also left out: dropped and duplicate returns, link credits, and the
   byte and tag counters. The scheduler pops whenever a tag is offered.
-- The data in the R register and the skid entries. They are counted, not stored, and each beat is
-  checked when the R stage hands it over, where the RTL captures its data, ID and last flag.
-- The two room flags of ``qos_rout``, which count the output one cycle ahead. The model computes the
-  same count from the registers of the current cycle.
+- The data in the skid entries and the R register. Beats in the skid entries are counted, not
+  stored, and each beat is checked when the R stage hands it over, where the RTL captures its
+  data, ID and last flag.
+- The two room flags of ``qos_rout`` (``room_one`` and ``room_two``), which count the skid entries
+  and the R stage one cycle ahead. The model computes the same count from the registers of the
+  current cycle.
+- The top's slice, which ``noc_r_ready`` stands for. Stepped together with the slice, this
+  model passed without error but took four times the limit (see Results).
 - Cycle counts. Tag reuse and return latency are measured by the testbench, not here, so the
   model cannot show the release of a 64-byte read whose beats return in reverse order a cycle
   later than in order. It shows that a late beat wins the pick after the one it lost, but not the
@@ -378,6 +423,11 @@ What had to be decided:
   its last beat was read from the buffer, and its context can be written again two cycles later.
 - Both parts of the barring rule are needed. Without either, a read meets the held write in the
   next cycle (the two broken copies below).
+- The pick's room counts the skid entries, the R stage and the take register, and not the R
+  register. The R register is loaded only while ``slice_ready`` is high and gives its beat to the
+  slice in the next cycle, so a stall never keeps a beat there. Counted as a fourth place to wait,
+  as for the handshake before ``slice_ready``, it lets a fourth beat reach the three skid entries
+  (``tagpipe_skid_room_short.patch``).
 
 Counterexamples:
 
@@ -474,3 +524,152 @@ reads stop, and the drain check fails.
 With the copy, 1.0 leaves through the stage register in cycle 7, and bank 0 is free for 2.0.
 ``probe_meets_beat`` of ``test=latency`` makes cycles 4 and 5 of this case at the pins, with two
 tenants and no third beat into the bank, so on its own it would not catch this bug.
+
+*Pick room one entry short* (``tagpipe_skid_room_short.patch``). Tenant 0's 32-byte reads on tags
+0 to 3 return in successive cycles from cycle 3, and ``noc_r_ready`` is low from cycle 5, so
+``slice_ready`` is low from cycle 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - pick
+     - skid entries after the cycle
+   * - 4
+     - 0.0 from RX
+     - empty
+   * - 5
+     - 1.0
+     - empty, 0.0 in the R stage
+   * - 6
+     - 2.0
+     - 0.0
+   * - 7
+     - 3.0, with 0.0 in a skid entry, 1.0 in the R stage and 2.0 in the take register
+     - 0.0, 1.0
+   * - 8
+     -
+     - 0.0, 1.0, 2.0
+   * - 9
+     -
+     - 3.0 leaves the R stage with every entry in use: overflow
+
+The pick rule as built refuses the pick of cycle 7. The bench's skid assertion in ``qos_rout``
+(a push into three full entries) is the matching check in simulation.
+
+R slice
+-------
+
+``slice.m`` steps the R path from the take register to the die pins: the take register, the R
+stage, the three skid entries, ``slice_ready`` and the R register of ``qos_rout``, and the main
+register, the three skid entries and the two ready flops of ``sq_noc_slice``. Beats are counted,
+not stored. In every cycle the environment may pick a beat whenever the room rule of the tag
+pipeline allows one, which includes every pick that ``tagpipe.m`` can make, and may hold
+``noc{k}_r_ready`` low while the main register holds a beat. The rest follows the RTL:
+
+- ``qos_rout`` moves beats as in the tag pipeline. The R register's beat is at the slice in the
+  next cycle, and the slice takes it without a ready of that cycle.
+- A beat at the slice goes to the main register when that is empty or gives its beat to the pins
+  and no skid entry is in use, and to a skid entry otherwise. A free main register takes the
+  oldest skid entry first.
+- The slice raises ready for the next cycle when the beats that it will hold, with one more for
+  each of its two ready flops, come to at most three. The first of these flops drives
+  ``noc_r_ready``, and the second holds its value of the cycle before, which is the one now in
+  ``slice_ready``. A beat reaches the slice two cycles after the ready that allowed it, so these
+  are the beats that may still arrive.
+
+Checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - kind
+   * - the partition's three skid entries never take a fourth beat
+     - error ("R skid overflow")
+   * - the slice's three skid entries never take a fourth beat
+     - error ("R slice overflow")
+   * - five cycles after the die pins last held a beat, both skids are empty and ``noc_r_ready``
+       and ``slice_ready`` are high
+     - invariant
+   * - no state in which the path can only stand still
+     - deadlock check
+
+The invariant is the R path's part of the latency bounds. With both skids empty and both readies
+high, a beat passes from the R stage through the R register into the main register in two
+cycles, as in the Pipeline section of the Partition design note, and the room rule allows a pick
+in every cycle, so the handshake adds no cycle to the return latency and costs no throughput. It
+also shows that the path empties once the pins are ready. Five cycles is the smallest count for
+which it holds. After a one-cycle stall a beat can still wait in a partition skid entry four
+cycles later (``slice_settle_short.patch``).
+
+Covers, each hit in the run above: the partition's skid entries full, the slice's skid entries
+full, and a calm spell with beats in the take register, the R stage, the R register and the main
+register at once, which is one beat per cycle at the pins.
+
+The two files meet at ``noc_r_ready`` and at the picks. ``tagpipe.m`` lets ``noc_r_ready`` take
+any value, and ``slice.m`` lets a beat be picked whenever the room allows, so each gives the other
+side every behaviour that the RTL can show there, and the checks of each hold for the two
+together. The tag pipeline's deadlock check needs ``noc_r_ready`` to rise again after a stall,
+and the slice's invariant shows that it does within five cycles of ready pins.
+
+What had to be decided:
+
+- The slice books a beat for each of its last two readies, since ``slice_ready`` holds a ready for
+  a cycle before the partition acts on it. Booking only the newest lets a fifth beat in
+  (``slice_one_ready.patch``), and so does a limit of four instead of three
+  (``slice_room_short.patch``).
+- A limit of two is safe but drops ready whenever one beat is held with both readies out
+  (``slice_slow_ready.patch``). Of the limits tried, two, three and four, only three is both safe
+  and free.
+- The partition must not load its R register while ``slice_ready`` is low, because the slice
+  cannot refuse a beat (``slice_unready_load.patch``).
+
+What the model leaves out:
+
+- Data and order. Both skids are counted, and the order of their entries, the head and tail
+  pointers and the per-entry clock gates are not modelled. The bench checks the data, ID and order
+  of every beat at the pins.
+- Probes, configuration responses and SLVERR beats apart from reads. A probe takes no room and
+  sends nothing, and the other two are beats like any read here.
+- Resets. Both sides start empty with ready low, and a reset of one side alone is not stepped.
+
+Counterexamples:
+
+*Room one entry short* (``slice_room_short.patch``) and *one ready booked*
+(``slice_one_ready.patch``) give the same trace. A beat is picked in each of cycles 1 to 5, the
+first reaches the main register in cycle 4, and the pins hold it from cycle 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - slice after the cycle
+     - ``noc_r_ready`` in the next cycle
+   * - 5
+     - main register, one skid entry
+     - high (low as built, since 1 + 1 + 2 = 4)
+   * - 6
+     - main register, two skid entries
+     - low
+   * - 7
+     - main register, three skid entries
+     - low
+   * - 8
+     - the beat allowed by ``noc_r_ready`` of cycle 6 arrives: overflow
+     -
+
+As built, ``noc_r_ready`` is low from cycle 6 and ``slice_ready`` from cycle 7, so the R register
+loads nothing in cycle 7 and no beat arrives in cycle 8.
+
+*R register loaded without slice_ready* (``slice_unready_load.patch``). The same stream stalls at
+the pins from cycle 5, with one more pick in cycle 6. ``noc_r_ready`` is low from cycle 6 and
+``slice_ready`` from cycle 7, and the beats of cycles 5 to 7 fill the slice's skid entries, as
+they do in the RTL. The broken R register still loads the R stage's beat in cycle 8, and that
+beat finds no entry in cycle 9.
+
+*Ready limit of two* (``slice_slow_ready.patch``). One beat is picked in cycle 2 with the pins
+ready throughout. It reaches the main register in cycle 5, where it and the two readies come to
+three, so ready falls although the pins have held nothing. By the same count, ready is high in at
+most every other cycle while the main register holds a beat, so a steady stream runs at half rate.
+
