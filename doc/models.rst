@@ -271,9 +271,9 @@ SLVERR beat), and it sends nothing. The rest follows the RTL.
 
 ``noc_r_ready`` is free in every cycle, so it includes every sequence that the top's slice can
 give, and the partition's side holds whatever the slice does. It is held high only in cycles
-whose ready the next cycle does not use (no beat in the take register, and none left in the R
-stage or a skid entry in the next cycle), so that no two states differ in a flop that is never
-read. The slice itself is checked in ``slice.m`` (R slice, below).
+whose ready the next cycle does not use, that is, with no beat in the take register (the R
+stage's beat of the next cycle) and no skid entry in use in the next cycle. No two states then
+differ in a flop that is never read. The slice itself is checked in ``slice.m`` (R slice, below).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +573,7 @@ pipeline allows one, which includes every pick that ``tagpipe.m`` can make, and 
   and no skid entry is in use, and to a skid entry otherwise. A free main register takes the
   oldest skid entry first.
 - The slice raises ready for the next cycle when the beats that it will hold, with one more for
-  each of its two ready flops, come to at most three. The first of these flops drives
+  each of its two ready flops that is high, come to at most three. The first of these flops drives
   ``noc_r_ready``, and the second holds its value of the cycle before, which is the one now in
   ``slice_ready``. A beat reaches the slice two cycles after the ready that allowed it, so these
   are the beats that may still arrive.
