@@ -424,6 +424,18 @@ module surat_qos_tb;
     repeat (count) @(negedge lclk);
   endtask
 
+  task automatic wait_tags_held(int timeout);
+    for (int waited = 0; waited < timeout; waited++) begin
+      bit full = 1'b1;
+      for (int k = 0; k < MODULES; k++)
+        if (die[k].busy_count < TAGS)
+          full = 1'b0;
+      if (full)
+        return;
+      cycles(1);
+    end
+  endtask
+
   function automatic bit all_idle();
     for (int k = 0; k < MODULES; k++)
       if (master[k].queue.size() > 0 || !board[k].idle() || !die[k].idle())
@@ -2592,15 +2604,7 @@ module surat_qos_tb;
     end
     start_up();
     traffic(1'b1);
-    for (int waited = 0; waited < 1000; waited++) begin
-      bit full = 1'b1;
-      for (int k = 0; k < MODULES; k++)
-        if (die[k].busy_count < TAGS)
-          full = 1'b0;
-      if (full)
-        break;
-      cycles(1);
-    end
+    wait_tags_held(1000);
     cycles(30);
 
     for (int event_index = 0; event_index < 20; event_index++) begin
@@ -2658,15 +2662,7 @@ module surat_qos_tb;
     for (int i = 0; i < TAGS; i++)
       for (int k = 0; k < MODULES; k++)
         master[k].push(held_read(source_of(i % TENANTS, i / TENANTS), 1'b0));
-    for (int waited = 0; waited < 1000; waited++) begin
-      bit full = 1'b1;
-      for (int k = 0; k < MODULES; k++)
-        if (die[k].busy_count < TAGS)
-          full = 1'b0;
-      if (full)
-        break;
-      cycles(1);
-    end
+    wait_tags_held(1000);
     cycles(10);
 
     for (int round = 0; round < 4; round++) begin
