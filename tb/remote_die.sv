@@ -270,29 +270,29 @@ class remote_die;
 
   // SCRIPTED RETURNS
   function void release_tag(int tag);
-    script.push_back('{tag: tag, beat: 0, due: 0, inject: 1'b0, data: '0});
+    release_beat(tag, 0);
     if (tag_long[tag])
-      script.push_back('{tag: tag, beat: 1, due: 0, inject: 1'b0, data: '0});
-    foreach (held[i])
-      if (held[i] == tag) begin
-        held.delete(i);
-        break;
-      end
+      release_beat(tag, 1);
+    forget_held(tag);
   endfunction
 
   // beat 1 of a 64-byte read one cycle before beat 0
   function void release_reversed(int tag);
-    script.push_back('{tag: tag, beat: 1, due: 0, inject: 1'b0, data: '0});
-    script.push_back('{tag: tag, beat: 0, due: 0, inject: 1'b0, data: '0});
+    release_beat(tag, 1);
+    release_beat(tag, 0);
+    forget_held(tag);
+  endfunction
+
+  function void release_beat(int tag, int beat);
+    script.push_back('{tag: tag, beat: beat, due: 0, inject: 1'b0, data: '0});
+  endfunction
+
+  function void forget_held(int tag);
     foreach (held[i])
       if (held[i] == tag) begin
         held.delete(i);
         break;
       end
-  endfunction
-
-  function void release_beat(int tag, int beat);
-    script.push_back('{tag: tag, beat: beat, due: 0, inject: 1'b0, data: '0});
   endfunction
 
   function void inject(int tag, int beat, logic [255:0] data);
