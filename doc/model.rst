@@ -104,7 +104,7 @@ reproduces that table's figures at the pins, not its internal stages.
      -
    * - configuration packet executed
      - response ready for the R stage
-     - 3
+     - 4
      -
    * - ``cap[t]`` write executed
      - first pick bound by the new cap and shares

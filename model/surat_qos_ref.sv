@@ -126,7 +126,7 @@ module surat_qos_ref #(
   localparam int SHARE_MIN = 64;
   localparam longint CAP_DELAY = 32;            // cap write to the first pick that it binds
   localparam longint REBALANCE_PERIOD = 128;
-  localparam longint CONFIG_TO_SLOT = 3;        // decoder to the response slot of the partition
+  localparam longint CONFIG_TO_SLOT = 4;        // decoder to the response slot of the partition
   localparam int BIST_CYCLES = 2600;
   localparam longint STATS_CLEAR_CYCLES = 256;
   localparam int SHARE_SLACK = 128;             // spare share at which a held partition takes no more
