@@ -434,6 +434,10 @@ module surat_qos_tb;
         return;
       cycles(1);
     end
+    for (int k = 0; k < MODULES; k++)
+      if (die[k].busy_count < TAGS)
+        fail($sformatf("module %0d: %0d tags at the die after %0d cycles, expected all %0d", k, die[k].busy_count,
+                       timeout, TAGS));
   endtask
 
   function automatic bit all_idle();
