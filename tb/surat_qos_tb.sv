@@ -424,20 +424,26 @@ module surat_qos_tb;
     repeat (count) @(negedge lclk);
   endtask
 
-  task automatic wait_tags_held(int timeout);
+  // With held_only set, only the reads that the die holds for the run count.
+  function automatic int die_tags(int k, bit held_only);
+    return held_only ? die[k].held.size() : die[k].busy_count;
+  endfunction
+
+  task automatic wait_die_tags(int count, int timeout, bit held_only = 1'b0);
+    string counted = held_only ? "held reads" : "tags";
     for (int waited = 0; waited < timeout; waited++) begin
-      bit full = 1'b1;
+      bit reached = 1'b1;
       for (int k = 0; k < MODULES; k++)
-        if (die[k].busy_count < TAGS)
-          full = 1'b0;
-      if (full)
+        if (die_tags(k, held_only) < count)
+          reached = 1'b0;
+      if (reached)
         return;
       cycles(1);
     end
     for (int k = 0; k < MODULES; k++)
-      if (die[k].busy_count < TAGS)
-        fail($sformatf("module %0d: %0d tags at the die after %0d cycles, expected all %0d", k, die[k].busy_count,
-                       timeout, TAGS));
+      if (die_tags(k, held_only) < count)
+        fail($sformatf("module %0d: %0d %s at the die after %0d cycles, expected at least %0d", k,
+                       die_tags(k, held_only), counted, timeout, count));
   endtask
 
   function automatic bit all_idle();
@@ -731,15 +737,7 @@ module surat_qos_tb;
       for (int t = 0; t < 4; t++)
         for (int k = 0; k < MODULES; k++)
           master[k].push(read_request(t, i, line_address(1'b0, 4'h0, 4'h0), 1'b0));
-    for (int waited = 0; waited < 600; waited++) begin
-      bit all_held = 1'b1;
-      for (int k = 0; k < MODULES; k++)
-        if (die[k].held.size() < 48)
-          all_held = 1'b0;
-      if (all_held)
-        break;
-      cycles(1);
-    end
+    wait_die_tags(48, 600, 1'b1);
     for (int k = 0; k < MODULES; k++)
       holding_buffer_returns(k);
     wait_boards(2000);
@@ -2250,15 +2248,7 @@ module surat_qos_tb;
       master[k].push(read_request(13, 0, line_address(1'b0, 4'h0, 4'h0), 1'b0));
       master[k].push(read_request(14, 0, line_address(1'b1, 4'h0, 4'h0), 1'b1));
     end
-    for (int waited = 0; waited < 200; waited++) begin
-      bit all_held = 1'b1;
-      for (int k = 0; k < MODULES; k++)
-        if (die[k].held.size() < 2)
-          all_held = 1'b0;
-      if (all_held)
-        break;
-      cycles(1);
-    end
+    wait_die_tags(2, 200, 1'b1);
     for (int k = 0; k < MODULES; k++) begin
       int short_tag;
       int long_tag;
@@ -2608,7 +2598,7 @@ module surat_qos_tb;
     end
     start_up();
     traffic(1'b1);
-    wait_tags_held(1000);
+    wait_die_tags(TAGS, 1000);
     cycles(30);
 
     for (int event_index = 0; event_index < 20; event_index++) begin
@@ -2666,7 +2656,7 @@ module surat_qos_tb;
     for (int i = 0; i < TAGS; i++)
       for (int k = 0; k < MODULES; k++)
         master[k].push(held_read(source_of(i % TENANTS, i / TENANTS), 1'b0));
-    wait_tags_held(1000);
+    wait_die_tags(TAGS, 1000);
     cycles(10);
 
     for (int round = 0; round < 4; round++) begin
