@@ -658,9 +658,9 @@ Apart from the ring and the return latency, the checks behind them are unchanged
      - bist
      - BIST
 
-Each new or changed check was then seen to fail on one fault, made either in a copy of
-the reference model, in a wrapper around its ports, or by the mutant check. Every other run passed
-on each of the earlier designs unless named here.
+Each new or changed check was then seen to fail on one fault, made either in a copy of the
+reference model or of the bench, in a wrapper around its ports, or by the mutant check. Every
+other run passed on each of the earlier designs unless named here.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +756,10 @@ on each of the earlier designs unless named here.
    * - bit 2 of the unsupported beat count of module 0 stuck at 1 (mutant)
      - errors
      - RLAST under random unsupported lengths
+   * - the waits for full dies cut to 5 cycles in ``test=latency`` and in the holding-buffer
+       case (bench copy, on the model, no other run made)
+     - latency, ooo
+     - tags or held reads at the die
 
 Not checked
 -----------
