@@ -538,8 +538,11 @@ Mutant check
 
 ``signoff run signoff/NAME.toml -j 3 --only mutants``, first on the RTL of commit ``c0a865d``
 with the bench that only derives its settings from ``TENANTS``, then with the ``lone_tag`` and
-repeated-hold cases added, and last on the RTL of ``2f01245`` with ``release_over_cap`` added
-as well. Both levels pass the last run:
+repeated-hold cases added, then on the RTL of ``2f01245`` with ``release_over_cap`` added as
+well, and last on the RTL of ``4a2388d`` (input registers at the register bus, configuration
+response and broker grant pins) with the bench's waits for full dies in one task. The top's last
+run had ``-j 2``, and the top was also run on ``4a2388d`` with the bench as it stood before that
+change. Both levels pass the runs on ``2f01245`` and ``4a2388d``:
 
 .. list-table::
    :header-rows: 1
@@ -574,11 +577,26 @@ as well. Both levels pass the last run:
      - 27 (one more proved equivalent)
      - 19
      - 13 min 24 s
+   * - ``qos_part``
+     - ``4a2388d``, waits for full dies in one task
+     - 27
+     - 18
+     - 4 min 57 s
    * - ``surat_qos``
      - ``2f01245``, with ``release_over_cap``
      - 27 (one more proved equivalent)
      - 19
      - 12 min 34 s
+   * - ``surat_qos``
+     - ``4a2388d``, bench before that change
+     - 26 (one more proved equivalent)
+     - 19
+     - 16 min 32 s
+   * - ``surat_qos``
+     - ``4a2388d``, waits for full dies in one task
+     - 26 (one more proved equivalent)
+     - 19
+     - 22 min 20 s
 
 The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
 and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the
@@ -609,6 +627,14 @@ but not 101. The survivors that remain, and why the bench does not catch them:
   writes the entry that it reads, which is never read again, since a beat waiting for R stays
   in the R register or a skid entry.
 * partition control 95, ``unsup_probe`` of tenant 8 not cleared. Not analyzed yet.
+
+The draw follows the RTL, so the runs on ``4a2388d`` number their mutants afresh. The partition's
+survivors there are 8, 12, 29 and control 95 and 102, which are the faults of partition 8, 12,
+27 and control 95 and 101 above, and no bank write enable is drawn. The top keeps survivors 1,
+18, 19 and control 106, and adds top 29, the case item for a step of zero inverted in the share
+compare of tenant 6 of partition 3 for a head that was not picked. It is the same kind of fault
+as partition control 101 and survives the bench before and after the change of the waits alike.
+Not traced further.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
