@@ -166,7 +166,10 @@ What the model abstracts
   than the model before its R stage stops. The order and content of the beats are the same, and
   with the pins ready both give the return latency of the table above.
 - The register bus and ``cfg_req``/``cfg_rsp`` are fixed delays. The decoder takes one packet per
-  cycle from the four partitions in turn.
+  cycle from the four partitions in turn. The delay is the same for every packet, so the model
+  answers a configuration packet a few cycles earlier than the RTL, and the gap differs between
+  top registers, partition registers and statistics reads. A testbench should therefore not hold
+  a configuration response to an exact cycle.
 
 Choices where the notes are open
 --------------------------------
