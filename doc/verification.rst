@@ -813,7 +813,10 @@ Not checked
   run only through copies of the RTL and bench with ``TENANTS`` set, as ``make check-throughput``
   makes them. With the RTL of ``c0a865d`` and this bench at 24 tenants, eleven of the twelve runs
   pass. ``test=caps`` fails once, in the first pass of the donor case ("AR queues of the masters
-  not taken within 400 cycles"). We take the cause to be the bench's own stimulus, not traced
+  not taken within 400 cycles"). With the RTL of ``4a2388d`` and the bench's waits for full dies
+  in one task, the copy that ``make check-throughput THROUGHPUT_COUNTS=24`` builds again passes
+  eleven runs, and ``test=caps`` fails with the same line in the first and the second pass of the
+  donor case (cycles 16,488 and 17,438). We take the cause to be the bench's own stimulus, not traced
   further: while a donor still holds up to 512 bytes, a receiver's share can be as low as about
   160 bytes, so that seven of its twelve reads wait, and at 24 tenants a queue holds five. A full
   queue stalls AR for the module, as the interface allows.
