@@ -825,7 +825,8 @@ module surat_qos_tb;
     one_read_per_cycle(0, 400, 300);
     one_read_per_cycle(100, 120, 100);
 
-    pick_order();
+    pick_order(0);
+    pick_order(TENANTS / 2);
     held_release(0);
     held_release(1);
   endtask
@@ -840,8 +841,10 @@ module surat_qos_tb;
   // become visible to the scheduler only some 12 cycles after the feeder
   // sends them. The die therefore grants a credit every credit_period
   // cycles, chosen so that the reads already queued last 16 cycles: 2 at 12
-  // tenants and 6 at 24, where a queue holds only five reads.
-  task automatic pick_order();
+  // tenants and 6 at 24, where a queue holds only five reads. The run makes
+  // a second pass with the quanta rotated by half the tenants, so that each
+  // tenant of each module is predicted at a small and at a large quantum.
+  task automatic pick_order(int rotation);
     int quanta [TENANTS];
     int tickets [MODULES][$];
     int level = QUEUE_ENTRIES - 1;
@@ -852,7 +855,7 @@ module surat_qos_tb;
     set_traffic(25, 100);
     for (int k = 0; k < MODULES; k++)
       for (int t = 0; t < TENANTS; t++) begin
-        board[k].drr_quantum[t] = quanta[(t + 3 * k) % TENANTS];
+        board[k].drr_quantum[t] = quanta[(t + 3 * k + rotation) % TENANTS];
         tickets[k].push_back(config_access(k, 63, local_address(k, QUANTUM + t), 1'b1, board[k].drr_quantum[t]));
       end
     wait_tickets(tickets);
