@@ -176,8 +176,8 @@ Runs
      - six sources on three tenants with few IDs, random latencies, unsupported requests and
        polls mixed in. Then tenants 2 and 9 with ``quantum`` 64, first with 32-byte reads for
        400 cycles and then with 64-byte reads for 120 cycles. Then all tenants with unequal
-       quanta for 1,200 credit periods (2,400 cycles at 12 tenants), and two passes of tenants
-       held by a tag cap of 1
+       quanta for two passes of 1,200 credit periods (2,400 cycles each at 12 tenants), and two
+       passes of tenants held by a tag cap of 1
      - same-ID and same-tenant order. In the two-tenant phases a flit must leave in every cycle
        in which a read accepted at least 6 cycles earlier waits with tags and credits free. Pick
        order and service shares under unequal quanta, and the release of held tenants (Scheduling
@@ -290,7 +290,9 @@ Pick order (``test=order``)
   tenant then gets two reads less than its queue holds (eight at 12 tenants), and a feeder keeps
   every queue one or two reads short of full. The credits flow one every 2 cycles at 12 tenants.
   With shorter queues the period grows so that the queued reads last 16 cycles (6 cycles at 24
-  tenants, where a queue holds five reads), and the phase lasts 1,200 credit periods. The
+  tenants, where a queue holds five reads), and the phase lasts 1,200 credit periods. It runs
+  twice, the second time with every module's quanta rotated by half the tenants, so that each
+  tenant is predicted at a small and at a large quantum on every module. The
   scoreboard predicts every pick: round-robin from the tenant after the last one picked among
   those whose head fits the deficit, and when none fits, one quantum for every backlogged tenant
   (capped at the quantum plus 64) in the same cycle. About 1,200 picks per module are predicted,
@@ -540,9 +542,10 @@ Mutant check
 with the bench that only derives its settings from ``TENANTS``, then with the ``lone_tag`` and
 repeated-hold cases added, then on the RTL of ``2f01245`` with ``release_over_cap`` added as
 well, and last on the RTL of ``4a2388d`` (input registers at the register bus, configuration
-response and broker grant pins) with the bench's waits for full dies in one task. The top's last
-run had ``-j 2``, and the top was also run on ``4a2388d`` with the bench as it stood before that
-change. Both levels pass the runs on ``2f01245`` and ``4a2388d``:
+response and broker grant pins), first with the bench's waits for full dies in one task and then
+with the second pick-order pass of ``test=order``. The top was also run on ``4a2388d`` with the
+bench as it stood before these changes. Both levels pass the runs on ``2f01245`` and
+``4a2388d``:
 
 .. list-table::
    :header-rows: 1
@@ -582,6 +585,11 @@ change. Both levels pass the runs on ``2f01245`` and ``4a2388d``:
      - 27
      - 18
      - 4 min 57 s
+   * - ``qos_part``
+     - ``4a2388d``, second pick-order pass (``-j 4``)
+     - 27
+     - 18
+     - 3 min 44 s
    * - ``surat_qos``
      - ``2f01245``, with ``release_over_cap``
      - 27 (one more proved equivalent)
@@ -593,10 +601,15 @@ change. Both levels pass the runs on ``2f01245`` and ``4a2388d``:
      - 19
      - 16 min 32 s
    * - ``surat_qos``
-     - ``4a2388d``, waits for full dies in one task
+     - ``4a2388d``, waits for full dies in one task (``-j 2``)
      - 26 (one more proved equivalent)
      - 19
      - 22 min 20 s
+   * - ``surat_qos``
+     - ``4a2388d``, second pick-order pass (``-j 4``)
+     - 27 (one more proved equivalent)
+     - 19
+     - 12 min 38 s
 
 The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
 and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the
@@ -634,7 +647,11 @@ survivors there are 8, 12, 29 and control 95 and 102, which are the faults of pa
 18, 19 and control 106, and adds top 29, the case item for a step of zero inverted in the share
 compare of tenant 6 of partition 3 for a head that was not picked. It is the same kind of fault
 as partition control 101 and survives the bench before and after the change of the waits alike.
-Not traced further.
+In the first pick-order pass tenant 6 of module 3 has the fourth smallest quantum, and a copy of
+the RTL with this compare failing for a step of zero in every partition broke the pick order only
+on module 1, where tenant 6 has the tenth. The second pass rotates the quanta by half the
+tenants, and ``test=order`` then catches top 29. Partition control 102 (the case item for a step
+of one unit taken for every larger step of tenant 3) still survives it.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
@@ -786,6 +803,10 @@ other run passed on each of the earlier designs unless named here.
        case (bench copy, on the model, no other run made)
      - latency, ooo
      - tags or held reads at the die
+   * - the share compare of tenant 6 for a head that was not picked fails for a step of zero,
+       in every partition (RTL copy, only ``test=order`` made)
+     - order
+     - pick order, on module 1 in the first pass and on module 3 only in the second
 
 Not checked
 -----------
