@@ -543,9 +543,9 @@ with the bench that only derives its settings from ``TENANTS``, then with the ``
 repeated-hold cases added, then on the RTL of ``2f01245`` with ``release_over_cap`` added as
 well, and last on the RTL of ``4a2388d`` (input registers at the register bus, configuration
 response and broker grant pins), first with the bench's waits for full dies in one task and then
-with the second pick-order pass of ``test=order``. The top was also run on ``4a2388d`` with the
-bench as it stood before these changes. Both levels pass the runs on ``2f01245`` and
-``4a2388d``:
+with the second pick-order pass of ``test=order``, and then on the RTL of ``4fb81dc`` (the NoC
+input registers) with that bench. The top was also run on ``4a2388d`` with the bench as it stood
+before these changes. Both levels pass the runs on ``2f01245``, ``4a2388d`` and ``4fb81dc``:
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +590,11 @@ bench as it stood before these changes. Both levels pass the runs on ``2f01245``
      - 27
      - 18
      - 3 min 44 s
+   * - ``qos_part``
+     - ``4fb81dc``, second pick-order pass (``-j 4``)
+     - 28
+     - 18
+     - 3 min 54 s
    * - ``surat_qos``
      - ``2f01245``, with ``release_over_cap``
      - 27 (one more proved equivalent)
@@ -610,6 +615,11 @@ bench as it stood before these changes. Both levels pass the runs on ``2f01245``
      - 27 (one more proved equivalent)
      - 19
      - 12 min 38 s
+   * - ``surat_qos``
+     - ``4fb81dc``, second pick-order pass
+     - 28 (one more proved equivalent)
+     - 19
+     - 14 min 8 s
 
 The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
 and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the
@@ -651,7 +661,8 @@ In the first pick-order pass tenant 6 of module 3 has the fourth smallest quantu
 the RTL with this compare failing for a step of zero in every partition broke the pick order only
 on module 1, where tenant 6 has the tenth. The second pass rotates the quanta by half the
 tenants, and ``test=order`` then catches top 29. Partition control 102 (the case item for a step
-of one unit taken for every larger step of tenant 3) still survives it.
+of one unit taken for every larger step of tenant 3) still survives it. On ``4fb81dc`` the
+partition's survivors are 8, 12 and control 95 and 102, and the top's 1, 18 and control 106.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
