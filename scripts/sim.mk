@@ -7,7 +7,9 @@ TOP_NETLIST ?= build/surat_qos/results/asap7/surat_qos/base/6_final.v
 PART_VIEW_LEF ?= build/surat_qos/views/qos_part.lef
 RTL_ROOT ?= .
 SIM_OUT ?= build/sim
-SIM_TIMEOUT ?= 600
+# Each simulation step has half an hour: the 24-tenant bench build took over ten minutes on a
+# loaded machine.
+SIM_TIMEOUT ?= 1800
 SIM_THREADS ?= 2
 
 SIM_PLATFORM = $(FLOW_HOME)/platforms/asap7
