@@ -69,15 +69,19 @@ top-inputs:
 	@mkdir -p $(TOP_STAMPS)
 	$(foreach stage,$(TOP_STAGES),$(call top_stamp,$(stage),$(TOP_PREVIOUS.$(stage))))
 
+# STAGES
+# ORFS's own targets go by file dates, and a checkout laid anew is newer than every result. Each
+# stage therefore runs its steps by name when its result is missing, and top-inputs removes the
+# results whose inputs changed in content.
 top-synth: top-inputs
-	$(TOP_ORFS) synth
+	test -f $(TOP_RESULTS)/1_synth.odb || $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	tclsh flow/surat_qos/synth_count.tcl $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-inputs
-	$(TOP_ORFS) floorplan
+top-floorplan: top-synth
+	test -f $(TOP_RESULTS)/2_floorplan.odb || $(TOP_ORFS) do-floorplan
 
-top-place: top-inputs
-	$(TOP_ORFS) place
+top-place: top-floorplan
+	test -f $(TOP_RESULTS)/3_place.odb || $(TOP_ORFS) do-place
 	@! grep -HE '$(TOP_LOG_FAULTS)' $(TOP_LOGS)/[123]_*.log
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/surat_qos/place_report.tcl
 
@@ -87,8 +91,8 @@ top-place-repair: top-place
 	$(TOP_ORFS) place_repair_timing
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/surat_qos/place_report.tcl REPORT_STAGE=3_6_place_repair_timing
 
-top-cts: top-inputs
-	$(TOP_ORFS) cts
+top-cts: top-place
+	test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ORFS) do-cts
 
 # The display settings act only in a GUI run, which is offscreen here. Cells are drawn only
 # when they span a few pixels, so the picture is taken large and scaled down.
@@ -134,12 +138,15 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 # ROUTING AND FINISH
-.PHONY: top-route top-final top-views top-build top-signoff
-top-route: top-inputs
-	$(TOP_ORFS) route
+.PHONY: top-grt top-route top-final top-views top-build top-signoff
+top-grt: top-cts
+	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
 
-top-final: top-inputs
-	$(TOP_ORFS) finish
+top-route: top-grt
+	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) do-finish do-gds
 
 # FROM THE FINAL PARTITION
 # The top reads the partition's hand-off views. A view is copied only when its content changed,
