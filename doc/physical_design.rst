@@ -171,15 +171,24 @@ the platform's 51 ohm/um. The partition's tree gave 61 ps of skew, 283 ps of ins
 55 ps of clock slew in sign-off (run 017).
 
 The top's tree builder balances each partition's ``lclk`` pin by the insertion delay of the
-partition's Liberty view (212.5 to 283.2 ps at SS and 137.1 to 198.9 ps at FF from the routed
-partition, run 015), so ``-no_insertion_delay`` must stay off. It reached each pin over a long
-wire loaded by the partition's 18 fF clock input, whose delay barely changes with the corner
-while the top's tree speeds up. A partition balanced at SS was then clocked 114 ps after the
-top's registers at FF, and 1,068 RX pins behind the bare adapter stubs missed hold. A
-``BUFx12f`` is therefore placed beside each partition clock pin after the tree, and further BUFx4
-only while the partition's latest registers (pin arrival plus the view's maximum clock tree path)
-stay at or before the top's mean arrival at both corners. One buffer sufficed for all four, and
-hold at FF went from -41.3 ps to -2.8 ps (run 015).
+partition's Liberty view (224.5 to 334.4 ps at SS and 144.7 to 244.7 ps at FF on the views of
+run 018), so ``-no_insertion_delay`` must stay off. It reaches each pin over a long wire loaded
+by the partition's 18 fF clock input, whose delay barely changes with the corner while the top's
+tree speeds up. The top's registers spread 258 ps between SS and FF (mean 693 and 435 ps, run
+019), a partition pin about 100 ps.
+
+The adapter pins reach the partitions' RX registers over bare stubs, so only the partition's
+clock pin sets their timing: a later clock helps setup at SS and costs hold at FF. A ``BUFx12f``
+is placed beside each partition clock pin after the tree, and further BUFx4 while each raises the
+worse of the RX pins' setup slack at SS and hold slack at FF, read on the partition's views. Each
+BUFx4 moves the pin by about 45 ps at SS and 22 ps at FF. In run 019 this took three or four
+buffers per partition, and left both slacks negative at three of the four (down to -23.4 ps
+setup and -23.9 ps hold at the tree stage): the RX window does not fit this clock structure.
+
+Two other rules were tried on run 019's placement and dropped. Keeping the latest partition
+register at or before the top's mean (runs 015 and 016) left the partitions early at SS and the
+RX pins 118 ps short of setup. Feeding a late partition from a higher tree level made it
+earlier at both corners, and the RX pins 164 ps short of setup.
 
 ``rclk`` feeds only the two ring columns and its synchronizer. Its flops that arrive more than
 30 ps before the rclk mean at SS get delay buffers in front of their clock pins.
@@ -355,9 +364,12 @@ and the whole block is routed again on the new guides, since kept wires clashed 
 two million markers, run 014). Antennas are repaired, and the database is written before the
 final extraction, which drops the router's patches.
 
-In run 017 the routed database read setup -7.5 ps and hold +1.3 ps in the flow's view. The
-ECO's reroute was killed for memory beside another level's router, and the finishing steps took
-the router's database.
+In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.
+Repair had reached +15.9 ps, and the reroute read -0.4 ps, because the nets that repair made had
+no parasitics of their own (``EST-0027``) and it saw new buffers with no wire. The ECO also ran
+without the platform's dont-use list and left 14 HB1xp67 cells, one of them over its load limit
+in sign-off. Both are mended for the next build: the placement estimate goes in under the
+extracted SPEF, and ``set_dont_use`` is applied.
 
 Finishing and hand-off views
 ----------------------------
@@ -393,7 +405,8 @@ make target                        action
 ``part-views``, ``part-signoff``   the views above, and sign-off on the final database
 ``part-ci``, ``part-early``        global placement with its gates, and early sign-off
 ``top-views``, ``top-build``       the partition's views copied, then the top to GDS
-``top-place`` to ``top-final``     single top stages
+``top-synth`` to ``top-final``     top stages, each run when its result is missing
+``top-handoff``                    the top's views, as the partition's, with the bump map
 ``top-bumps``                      the power sources from the built grid
 ``top-signoff``, ``signoff``       the top's sign-off, and both levels with our checks
 =================================  ======================================================
