@@ -12,66 +12,67 @@ statistics store and two flop stages of the 512-bit broadcast ring. The design i
 
 ![routed partition](doc/images/qos_part_routed.png)
 
-The picture is `qos_part` after detailed routing (run 017), M2 to M6 drawn: the four 64x256 banks
-as a 2 x 2 block around the return spine in the west, the two 128x64 regfiles east of it, the
-M5 and M6 supply straps across the whole block, and the request path in the east third. The
-placed partition is in `doc/images/qos_part_placed.png` and the placed top in
+The picture is `qos_part` after detailed routing and the ECO (run 018), M2 to M6 drawn: the four
+64x256 banks as a 2 x 2 block around the return spine in the west, the two 128x64 regfiles east
+of it, the M5 and M6 supply straps across the whole block, and the request path in the east
+third. The placed partition is in `doc/images/qos_part_placed.png` and the placed top in
 `doc/images/surat_qos_placed.png`.
 
 Status
 ------
 
-Nothing is signed off yet. The RTL of the physical figures below is that of commit `2af208a`
-(the late-beat rule of review R2 and the `taken_view` reset), except where a row names earlier
-RTL. Commits `552ffdc` to `4a2388d` then put input registers at the partition's register bus,
-configuration response and broker grant pins, as the plan asks of every partition-only port.
-The NoC pins followed: an AR input register and a registered R ready in the partition, and two
-more R skid entries in the top's NoC slice (`make check-noc-boundary` passes on all thirteen NoC
-pins). Both benches pass on that RTL with the same return latency, tag reuse and throughput, and
-no level has been built from it yet. The partition's physical figures come from run 017, the
-top's from runs 013 to 016, each in `runs/`. Sign-off ran whole on the partition (`SIGNOFF FAIL`,
-23 checks passed); the top has not been run whole yet.
+Nothing is signed off yet. The latest physical figures come from run 018 (the partition, built
+from commit `108f00a` and signed off from a checkout of it) and run 019 (the top of commit
+`ccb58c9` on run 018's views), each in `runs/`. Their RTL is that of `4a2388d`: input
+registers on the partition's register bus, configuration response and broker grant pins. Main
+has moved on since. The NoC pins got their boundary registers (an AR input register, a
+registered R ready in the partition, and three R skid entries in the top's slice; `make
+check-noc-boundary` passes on all thirteen NoC pins), and the flow gained a second slew repair
+at global routing and an ECO with estimated parasitics for its new nets and the dont-use list.
+No level has been built from main's RTL yet, so main is not frozen. The partition of main's RTL
+was taken through global routing on the flow of `1d83041`: the second slew repair left no slew
+violation in the estimate, but cost 84 ps of setup, which `aaa7011` mends by repairing setup and
+hold after it.
 
 Closed:
 
-- specification, interface, partition design, review table and reference model (`doc/`);
-- two Murphi models, both passing in under five minutes (`make model`; the tag pipeline took
-  163 s on four threads with the late-beat rule);
+- specification, interface, partition design, physical design note, review table and
+  reference model (`doc/`);
+- Murphi models of the share protocol, the tag pipeline and the top's R slice, all passing with
+  their sixteen broken copies failing (`make model`: 109 s, 242 s and under a second on four
+  threads, on main's RTL);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
-- the self-checking testbench: all twelve runs pass on the RTL at both levels, on the RTL and on
-  the partition's synthesized and final netlists (sign-off's bench and gatesim, run 017);
-- coverage at both levels (`signoff run --only coverage`, RTL of `2f01245`, same as `2af208a`):
-  lines 99.84% and 99.74%, branches 99.67% and 99.74% at the top and the partition;
-- mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 27 of 30
-  and 17 of 20 at the partition, 27 of 30 and 19 of 20 at the top. The survivors are discussed
-  in the verification note;
-- throughput at 12 and 24 tenants (`make check-throughput`, RTL of `c0a865d`): 128.00 GB/s at
-  both;
-- the partition routed to GDS (run 017): no overflow and no router marker, and sign-off's drc,
-  lvs, routing, equiv, grid, crossings, IR (0.355% against its 0.6% share), structure, power,
-  bench, gatesim and coverage pass;
-- on the partition's final netlist of run 017: scan shift through all eight chains, memory BIST
-  (a clean run and one fault in a bank and in a regfile found) and the four-state reset check
-  (`make -f scripts/sim.mk check-scan-part check-bist-part check-reset-x-part`);
-- the top on the partition's routed views (runs 013 to 016): placed within 31.3 ps, tree-built
-  with its partitions' clock pins balanced at both corners, and globally routed with no
-  overflow.
+- the self-checking testbench: all twelve runs pass at both levels on main's RTL, and on the RTL
+  and the synthesized and final netlists of run 018 (sign-off's bench and gatesim);
+- coverage (`signoff run --only coverage`): lines 99.75% and branches 99.75% at the partition
+  (run 018), 99.84% and 99.67% at the top (RTL of `2f01245`);
+- mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 28 of 30
+  and 18 of 20 at the partition, 28 of 30 and 19 of 20 at the top, on main's RTL and bench. The
+  survivors are discussed in the verification note;
+- throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both;
+- the partition to GDS with the ECO (run 018): no overflow, no router marker, and sign-off's
+  drc, lvs, routing, equiv, grid, crossings, IR (0.449% against its 0.6% share), structure,
+  power, bench, gatesim, coverage and mutants pass; its figures stand in `runs/signoff.csv`;
+- the top placed, tree-built and globally routed with no overflow on the partition's final
+  views (run 019).
 
 Open (each stands in `signoff/pending`):
 
-- the partition's last misses (run 017): setup -7.5 ps at SS on five endpoints, hold -0.3 ps at
-  FF on one input, and slew up to 416 ps (limit 320) behind placement buffers with up to 83
-  loads. The ECO that repairs the timing was killed for memory; the flow now limits fanout to
-  32 at global routing and repairs slew in the ECO, and that run has not been routed;
-- the partition's row in `runs/signoff.csv` (sign-off's record check);
-- the top's detailed routing, fill, GDS and whole sign-off; the register bus into the partitions
-  missed setup by 121 ps on RTL that did not register it at the partition's pins, and the
-  partitions' RX pins miss hold by 12.5 ps (estimates, run 016);
-- the bench built at 24 tenants (copies as `make check-throughput` makes them): eleven of twelve
-  runs pass, and `test=caps` fails in its donor case, whose reads need deeper queues than 24
-  tenants leave;
+- the partition's last misses (run 018): setup -2.7 ps at SS on two endpoints behind an adapter
+  pin, slew up to 460 ps (limit 320) at 27 pins behind BUFx2 fanout buffers, and one load on a
+  cell that the ECO placed without the dont-use list. The flow fixes for all three are in main
+  and not yet built;
+- the partitions' RX pins at the top: no clock arrival at the partition pin meets RX setup at SS
+  and hold at FF together (about -23 ps of each at the tree stage, run 019), since the stubs
+  carry no cell and the partition pins' clock spreads less between corners than the top's
+  registers;
+- the top's detailed routing, GDS and whole sign-off (run 019 is routing);
+- the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
+  case, whose reads need deeper queues than 24 tenants leave;
 - our checks on the top's final database: scan, BIST, flat timing, SLVT, outline and the IR
-  sum (`make check-sim check-phys`), rehearsed only on earlier databases;
+  sum (`make check-sim check-phys`);
+- no sign-off mode times `scan_en` switching, and the top's flow-only reset exceptions have no
+  proof or assertion;
 - RTL freeze: not declared.
 
 Targets
@@ -79,21 +80,21 @@ Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 017 |
+| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 018 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | routed -7.5 ps (5 endpoints), extracted | run 017 |
-| lclk, top | 1.0 GHz at SS with OCV | placed -31.3 ps; globally routed -120.8 ps (placement estimates) on the register bus | runs 013 to 016 |
+| lclk, partition | 1.0 GHz at SS with OCV | routed -2.7 ps (2 endpoints), extracted | run 018 |
+| lclk, top | 1.0 GHz at SS with OCV | tree stage -22.7 ps, global route -63.8 ps, both at the partitions' RX pins (estimates) | run 019 |
 | rclk | 1.1 GHz | ring output +18.5 ps globally routed (placement estimates) | run 016 |
-| hold | FF, 8 ps uncertainty | partition -0.3 ps routed; top -12.5 ps at the partitions' RX pins (placement estimates) | runs 017, 016 |
-| partition utilization | 53% | 51.3% routed | run 017 |
+| hold | FF, 8 ps uncertainty | partition +8.8 ps routed; top -25.1 ps at the partitions' RX pins after the tree (estimates) | runs 018, 019 |
+| partition utilization | 53% | 51.4% routed | run 018 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 011 |
 | channels | at most 12 um | 11.47 um | run 011 |
 | SLVT share | at most 25% | 0% | runs 010, 016 |
-| partition cells | 46,000 planned, 1.5 times allowed | 57,307 synthesized, 66,835 placed | run 017 |
+| partition cells | 46,000 planned, 1.5 times allowed | 57,599 synthesized, 66,482 placed | run 018 |
 | top's own cells | 30,000 planned | 32,060 synthesized, 56,427 globally routed | runs 013, 016 |
-| static IR drop | 3% at 1.25 times peak | partition alone 0.355% (VSS) at 63.2 mW, inside its 0.6% share; top not run | run 017 |
-| DRC, LVS, routing | clean | partition clean (drc, lvs, routing); top not run | run 017 |
+| static IR drop | 3% at 1.25 times peak | partition alone 0.449% at 62.9 mW, inside its 0.6% share; top not run | run 018 |
+| DRC, LVS, routing | clean | partition clean (drc, lvs, routing); top not run | run 018 |
 
 Building
 --------
@@ -107,13 +108,13 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | --- | --- |
 | `make ci` | what CI runs (`.ci/run`): lock, design, bench and mutants of both levels, the partition through global placement with its checks and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make bench` | lock, design and the bench's twelve runs at both levels |
-| `make model` | the two Murphi models and their deliberately broken copies (outside CI) |
+| `make model` | the three Murphi models and their deliberately broken copies (outside CI) |
 | `make check-noc-boundary` | the partition's NoC pins meet flops and nothing else in the elaborated RTL |
 | `make part-finish`, `make part-views` | the partition to GDS, and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make top-place` | the top through placement |
-| `make signoff` | every level from RTL to GDS, then sign-off (not yet complete) |
+| `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
+| `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
 
-`make ci` took 29 minutes from a clean clone of `15f6b48`, on 15 cores shared with two flow runs (partition mutants 4.3 minutes, top mutants 8.7). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` took 27 minutes from a clean clone of `7ad7ae9`, on 15 cores shared with a top route and two other jobs (partition mutants 3.4 minutes, top mutants 9.0). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
