@@ -19,24 +19,29 @@ module qos_rx (
   input  [255:0] present,               // beat {tag, beat} has arrived
 
   // RX REGISTER
-  output reg         rx_valid,
+  output             rx_valid,
   output reg [6:0]   rx_tag,
   output reg         rx_beat,
   output reg         rx_err,
   output reg [255:0] rx_data,
   output             rx_accept,
 
-  output reg         crd_ret,
+  output             crd_ret,
   output reg [15:0]  drops
 );
 
   // RX REGISTER
-  wire rx_load = rx_open & ucie_rx_valid;
+  // Every pin loads its flop in every cycle, and rx_open is applied behind the flops from a
+  // copy one cycle late, so that no pin meets the reset or the enable. Each reader of rx_tag,
+  // rx_beat, rx_err and rx_data qualifies it with rx_valid or rx_accept in the same cycle.
+  reg rx_live;                          // rx_open of the beat in the register
+  reg valid_in;
+  reg credit_in;
   wire rx_data_clk;
 
   qos_icg rx_data_gate (
     .clk     (clk),
-    .en      (rx_load),
+    .en      (ucie_rx_valid),
     .scan_en (scan_en),
     .gclk    (rx_data_clk)
   );
@@ -46,31 +51,25 @@ module qos_rx (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      rx_valid <= 1'b0;
-    end else begin
-      rx_valid <= rx_load;
-    end
+    rx_live   <= rx_open;
+    valid_in  <= ucie_rx_valid;
+    credit_in <= ucie_rx_credit;
+    rx_tag    <= ucie_rx_tag;
+    rx_beat   <= ucie_rx_beat;
+    rx_err    <= ucie_rx_err;
   end
 
-  always @(posedge clk) begin
-    if (rx_load) begin
-      rx_tag  <= ucie_rx_tag;
-      rx_beat <= ucie_rx_beat;
-      rx_err  <= ucie_rx_err;
-    end
-  end
+  assign rx_valid = valid_in & rx_live;
 
   // The drop check takes the tag as two one-hot groups from its own flops, so that the
-  // lookups wait neither for a decoder nor for the load on rx_tag in the other units.
+  // lookups wait neither for a decoder nor for the load on rx_tag in the other units. The
+  // decoder is the only logic left between ucie_rx_tag and a flop.
   reg [7:0]  tag_high;
   reg [15:0] tag_low;
 
   always @(posedge clk) begin
-    if (rx_load) begin
-      tag_high <= 8'b0000_0001 << ucie_rx_tag[6:4];
-      tag_low  <= 16'b0000_0000_0000_0001 << ucie_rx_tag[3:0];
-    end
+    tag_high <= 8'b0000_0001 << ucie_rx_tag[6:4];
+    tag_low  <= 16'b0000_0000_0000_0001 << ucie_rx_tag[3:0];
   end
 
   // DROP CHECK
@@ -122,12 +121,6 @@ module qos_rx (
   end
 
   // LINK CREDITS
-  always @(posedge clk) begin
-    if (rst) begin
-      crd_ret <= 1'b0;
-    end else begin
-      crd_ret <= rx_open & ucie_rx_credit;
-    end
-  end
+  assign crd_ret = credit_in & rx_live;
 
 endmodule
