@@ -12,6 +12,7 @@ help:
 	@echo "make bench     lock, design and bench of both levels"
 	@echo "make model     Murphi models of the share protocol and the tag pipeline"
 	@echo "make check-noc-boundary   the partition's NoC pins meet flops alone"
+	@echo "make rx-timing   setup and hold that the adapter RX pins ask of qos_rx, at synthesis level"
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
 
 # CI
@@ -52,6 +53,16 @@ model:
 .PHONY: check-noc-boundary
 check-noc-boundary:
 	python3 scripts/noc_boundary.py --design designs/qos_part.json --out build/noc_boundary
+
+# RX PINS
+# qos_rx alone, mapped by abc and timed with an ideal clock. rx-timing-test runs it once on a
+# broken copy, which must fail.
+.PHONY: rx-timing rx-timing-test
+rx-timing:
+	bash scripts/rx_timing/run.sh rtl/qos_rx.v build/rx_timing
+
+rx-timing-test:
+	bash tests/cases/rx_timing/run.sh
 
 # SIGN-OFF
 # Both levels to GDS with their sign-off runs, then our own checks on the final databases. The
