@@ -31,13 +31,14 @@ module qos_rx (
 );
 
   // RX REGISTER
-  // Every pin loads its flop in every cycle, and rx_open is applied behind the flops from a
-  // copy one cycle late, so that no pin meets the reset or the enable. Each reader of rx_tag,
-  // rx_beat, rx_err and rx_data qualifies it with rx_valid or rx_accept in the same cycle.
-  reg rx_live;                          // rx_open of the beat in the register
-  reg valid_in;
-  reg credit_in;
-  wire rx_data_clk;
+  // No pin meets a reset or an enable. rx_open is applied behind the flops from a copy one
+  // cycle late, and each reader of rx_tag, rx_beat, rx_err and rx_data qualifies it with
+  // rx_valid or rx_accept in the same cycle.
+  reg       rx_live;                    // rx_open of the beat in the register
+  reg       valid_in;
+  reg       credit_in;
+  reg [6:0] check_tag;                  // own copy of the tag for the drop check
+  wire      rx_data_clk;
 
   qos_icg rx_data_gate (
     .clk     (clk),
@@ -46,8 +47,11 @@ module qos_rx (
     .gclk    (rx_data_clk)
   );
 
+  // check_tag sits on the gated clock so that synthesis cannot merge it into rx_tag, whose
+  // load in the other units the drop check must not wait for.
   always @(posedge rx_data_clk) begin
-    rx_data <= ucie_rx_data;
+    rx_data   <= ucie_rx_data;
+    check_tag <= ucie_rx_tag;
   end
 
   always @(posedge clk) begin
@@ -61,41 +65,45 @@ module qos_rx (
 
   assign rx_valid = valid_in & rx_live;
 
-  // The drop check takes the tag as two one-hot groups from its own flops, so that the
-  // lookups wait neither for a decoder nor for the load on rx_tag in the other units. The
-  // decoder is the only logic left between ucie_rx_tag and a flop.
-  reg [7:0]  tag_high;
-  reg [15:0] tag_low;
-
-  always @(posedge clk) begin
-    tag_high <= 8'b0000_0001 << ucie_rx_tag[6:4];
-    tag_low  <= 16'b0000_0000_0000_0001 << ucie_rx_tag[3:0];
-  end
-
   // DROP CHECK
-  wire [127:0] tag_line;
+  // The lookups run in two steps: the high tag bits pick one of eight entries for each value
+  // of the low bits, and the low bits then pick one of those sixteen. The low decoder runs
+  // beside the first step, so only the high decoder is in the path.
+  wire [7:0]  tag_high = 8'b0000_0001 << check_tag[6:4];
+  wire [15:0] tag_low  = 16'b0000_0000_0000_0001 << check_tag[3:0];
+
+  wire [15:0] read_of_low;
+  wire [15:0] two_of_low;
+  wire [15:0] arrived_0_of_low;
+  wire [15:0] arrived_1_of_low;
 
   genvar i;
+  genvar j;
   generate
-    for (i = 0; i < 128; i = i + 1) begin : tag_decode
-      assign tag_line[i] = tag_high[i / 16] & tag_low[i % 16];
+    for (i = 0; i < 16; i = i + 1) begin : low_column
+      wire [7:0] read_entry;
+      wire [7:0] two_entry;
+      wire [7:0] arrived_0_entry;
+      wire [7:0] arrived_1_entry;
+
+      for (j = 0; j < 8; j = j + 1) begin : high_row
+        assign read_entry[j]      = tag_read[16*j + i];
+        assign two_entry[j]       = tag_two[16*j + i];
+        assign arrived_0_entry[j] = present[2*(16*j + i)];
+        assign arrived_1_entry[j] = present[2*(16*j + i) + 1];
+      end
+
+      assign read_of_low[i]      = |(tag_high & read_entry);
+      assign two_of_low[i]       = |(tag_high & two_entry);
+      assign arrived_0_of_low[i] = |(tag_high & arrived_0_entry);
+      assign arrived_1_of_low[i] = |(tag_high & arrived_1_entry);
     end
   endgenerate
 
-  wire [127:0] present_0;
-  wire [127:0] present_1;
-
-  generate
-    for (i = 0; i < 128; i = i + 1) begin : present_split
-      assign present_0[i] = present[2*i];
-      assign present_1[i] = present[2*i + 1];
-    end
-  endgenerate
-
-  wire rx_outstanding = |(tag_line & tag_read);
-  wire rx_two         = |(tag_line & tag_two);
-  wire rx_arrived_0   = |(tag_line & present_0);
-  wire rx_arrived_1   = |(tag_line & present_1);
+  wire rx_outstanding = |(tag_low & read_of_low);
+  wire rx_two         = |(tag_low & two_of_low);
+  wire rx_arrived_0   = |(tag_low & arrived_0_of_low);
+  wire rx_arrived_1   = |(tag_low & arrived_1_of_low);
   wire rx_beat_legal  = ~rx_beat | rx_two;
   wire rx_duplicate   = rx_beat ? rx_arrived_1 : rx_arrived_0;
 
