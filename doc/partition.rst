@@ -183,6 +183,90 @@ a beat is picked only while they have room. The R register and the slice's main 
 last two stages before the die pins, as in the pipeline table, so these buffers add no cycle to
 the return latency.
 
+Adapter RX register
+~~~~~~~~~~~~~~~~~~~
+
+The adapter pins reach the partition over bare stubs, so no top cell can mend the time that an RX
+pin asks of the partition. Every RX pin therefore goes to flops with no enable or reset in front
+of them:
+
+- ``ucie_rx_data`` loads ``rx_data`` through its clock gate, whose enable is ``ucie_rx_valid``;
+- ``ucie_rx_tag`` loads ``rx_tag`` and, on the gated clock, ``check_tag``, the drop check's own
+  copy;
+- ``ucie_rx_valid``, ``ucie_rx_beat``, ``ucie_rx_err`` and ``ucie_rx_credit`` load plain flops.
+
+``rx_valid`` and ``crd_ret`` are the valid and credit flops ANDed with ``rx_live``, which holds
+the ``rx_open`` of the cycle in which the beat or credit was at the pins, so a beat or a credit
+that arrives in reset or BIST is still dropped. Every reader of ``rx_tag``, ``rx_beat``,
+``rx_err`` and ``rx_data`` qualifies it in the same cycle. ``qos_tags`` and ``qos_retbuf`` use
+them only under ``rx_accept``, and ``qos_rout`` uses them in its bypass match and its bank bar
+only under ``rx_valid``. The error index and value in ``qos_retbuf`` load in every cycle and are
+written one cycle later under the delayed ``rx_accept``. No reader needs a value kept from an
+earlier beat, so the argument rests on the RTL alone and no assertion is needed.
+
+``ucie_rx_valid`` is the one RX pin that meets more than flops, because the clock gate of
+``rx_data`` and ``check_tag`` must see it in the beat's own cycle. Note that in a built tree the
+gate is clocked earlier than the flops behind it, so this pin asks the gate's setup time plus that
+difference.
+
+The drop check looks the tag up in two steps. The high tag bits pick one of eight entries for each
+value of the low bits, and the low bits then pick one of the sixteen results. The low decoder runs
+beside the first step, so only the high decoder is on the path to ``rx_accept``. Earlier RTL took
+the tag one-hot from flops loaded through a decoder at the pins (``tag_high`` and ``tag_low``),
+and that decoder made ``ucie_rx_tag[1]`` into ``rx/tag_low[13]`` the partition's worst path in
+run 018.
+
+The table gives what the RX pins ask of ``qos_rx`` alone (``make rx-timing``): abc maps the unit
+to the RVT cells at the typical corner, and OpenSTA times the netlist with an ideal clock, no wires
+and the tag and buffer state at time zero. The figures compare the two forms of the unit and are
+not the partition's budget. The earlier form is the ``rtl/qos_rx.v`` of ``fa36653``, saved by
+``git show`` and given to ``scripts/rx_timing/run.sh`` as its first argument, and the present form
+is the one described here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup at SS, ``fa36653``
+     - setup at SS, now
+     - hold at FF, ``fa36653``
+     - hold at FF, now
+   * - ``ucie_rx_valid``
+     - 197.7 ps (``tag_low`` enable)
+     - 61.6 ps (clock gate)
+     - -9.1 ps
+     - 7.8 ps
+   * - ``ucie_rx_tag``
+     - 142.0 ps (``tag_low``)
+     - 30.8 ps
+     - -9.8 ps
+     - 7.6 ps
+   * - ``ucie_rx_beat``, ``ucie_rx_err``
+     - 87.7 and 87.6 ps
+     - 29.3 ps
+     - -15.0 ps
+     - 8.1 ps
+   * - ``ucie_rx_credit``
+     - 64.9 ps
+     - 29.3 ps
+     - -3.1 ps
+     - 8.1 ps
+   * - ``ucie_rx_data``
+     - 29.3 ps
+     - 29.3 ps
+     - 8.1 ps
+     - 8.1 ps
+   * - ``rx_accept`` from the flops, at SS
+     - 646.4 ps
+     - 561.2 ps
+     -
+     -
+
+A negative hold figure means that the logic in front of the flop covered its hold time. The
+partition's own hold repair sets the hold that the built views ask, so the narrower window between
+the setup and hold figures is the gain that matters to the top. No partition has been built from
+this RTL yet.
+
 Request side
 ------------
 
