@@ -27,7 +27,10 @@ from commit `108f00a` and signed off from a checkout of it) and run 019 (the top
 registers on the partition's register bus, configuration response and broker grant pins. Main
 has moved on since. The NoC pins got their boundary registers (an AR input register, a
 registered R ready in the partition, and three R skid entries in the top's slice; `make
-check-noc-boundary` passes on all thirteen NoC pins), and the flow gained a second slew repair
+check-noc-boundary` passes on all thirteen NoC pins). The adapter RX pins now load their flops in
+every cycle, with the drop check's tag decoded behind its own copy, which takes the tag pins'
+setup requirement from 142.0 to 30.8 ps at SS in a synthesis-level view of `qos_rx` (`make
+rx-timing`). The flow gained a second slew repair
 at global routing and an ECO with estimated parasitics for its new nets and the dont-use list.
 No level has been built from main's RTL yet, so main is not frozen. The partition of main's RTL
 was taken through global routing on the flow of `1d83041`: the second slew repair left no slew
