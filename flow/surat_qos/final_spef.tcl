@@ -5,6 +5,6 @@ foreach corner {slow fast} {
   file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_final_$corner.spef
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
-report_worst_slack -max -corner slow -digits 1
-report_worst_slack -min -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
