@@ -110,9 +110,24 @@ module qos_ar_in #(
     end
   end
 
+  // CHECKS
+  // Flops start at any value in a netlist simulation, so the checks wait for a first reset.
+  // Synthesis drops reset_seen, which only the checks read.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(store && !slot_take && fill == 2'd2));
     end
   end

@@ -158,9 +158,24 @@ module sq_noc_slice (
     end
   end
 
+  // CHECKS
+  // Flops start at any value in a netlist simulation, so the checks wait for a first reset.
+  // Synthesis drops reset_seen, which only the checks read.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(r_skid_push && !r_from_skid && r_skid_count == 2'd3));
     end
   end
