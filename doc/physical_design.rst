@@ -193,6 +193,82 @@ earlier at both corners, and the RX pins 164 ps short of setup.
 ``rclk`` feeds only the two ring columns and its synchronizer. Its flops that arrive more than
 30 ps before the rclk mean at SS get delay buffers in front of their clock pins.
 
+Clock branches to the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-clock-branch`` (``flow/scripts/partition_clock_branch.tcl``) tries clock branches
+built of buffers on the top's tree-stage database, in memory only. Each partition pin leaves the
+tree stage's delay buffers and is fed by a chain of RVT buffers from the root net
+``clknet_0_lclk``, the output of the port's first buffer. The buffers are spaced evenly along the
+strip and then down to the pin, and a large buffer beside the pin drives the partition's 18 fF
+clock input. Timing uses placement estimates, and the functional SDC is read again after the tree,
+so that the RX budgets count from the mean register arrival. The RX slacks are read at both
+corners on the partition pins ``ucie_rx*``, which include the ``ucie_rx_ready`` output.
+
+The figures below come from one run of the script, at four threads, on a copy of run 019's
+tree-stage database (``4_cts.odb`` with ``4_cts.sdc``, written at 05:13 on 23 December, after the
+stage's own delay buffers and repair) with the views of run 018. They are estimates, because they
+rest on the partition's abstract and on placement parasitics. The branches were not routed.
+
+An RVT buffer spreads about 2:1 between SS and FF, where the top's tree of BUFx24 (LVT) spreads
+1.6:1, and a partition pin on the tree builder's leaf only 90 to 101 ps in all. The spread falls
+as the spacing grows:
+
+===========  ====================  ====================  ================
+buffer       stage at 20 um (ps)   stage at 40 um (ps)   ratio at 40 um
+===========  ====================  ====================  ================
+BUFx2 RVT    44.6 SS, 20.9 FF      66.4 SS, 31.2 FF      2.13
+BUFx4f RVT   33.3 SS, 16.7 FF      47.3 SS, 24.3 FF      1.94
+BUFx6f RVT   28.6 SS, 15.1 FF      39.8 SS, 21.9 FF      1.81
+BUFx12f RVT  26.1 SS, 15.1 FF      35.0 SS, 21.7 FF      1.61
+===========  ====================  ====================  ================
+
+The binding limit turned out to be at SS alone. Between RX setup at SS (``ucie_rx_tag[1]``, whose
+slow view asks 95 ps of setup) and RX hold at SS (``ucie_rx_data[193]`` and ``ucie_rx_tag[0]``,
+160 and 157 ps of hold), the pin's SS arrival has a window of only 4.8 to 9.0 ps as built, and it
+narrows as the derated clock delay grows. No clock arrangement can leave more than about 3 ps on
+both at SS. A branch must hit that window at SS and still arrive early enough at FF for RX hold
+there. The near partitions, 120 and 135 um from the root, reach it with buffers 9 to 19 um apart.
+The far ones, 335 and 351 um away, must use the faster BUFx6f 48 to 59 um apart to stay inside
+the window, and their spread then falls a few ps short at FF.
+
+The script picks a count for each kind and then trims the pin end of the best chain. The best
+branch of each partition, first alone and then with all four built, reads:
+
+========  ==================  ==================  ==================  ===================
+pin       branch              alone (ps)          all four (ps)       run 019 as built
+========  ==================  ==================  ==================  ===================
+u_part0   7 BUFx6f + BUFx12f  +5.5, +0.2, +0.7    +5.0, -0.4, +0.3    +1.9, +5.6, -21.7
+u_part1   13 BUFx6f + BUFx10  +1.0, +3.2, +17.8   +0.6, +2.5, +17.4   -9.4, +18.4, -21.9
+u_part2   7 BUFx2 + BUFx12f   +2.1, +3.2, +33.0   +1.5, +2.4, +32.5   -3.6, +11.5, -21.9
+u_part3   6 BUFx6f + BUFx16f  -0.2, +7.5, -1.9    -0.7, +6.9, -2.3    +20.9, -16.1, -36.6
+========  ==================  ==================  ==================  ===================
+
+Each entry gives RX setup at SS, RX hold at SS and RX hold at FF. RX setup at FF is above 140 ps
+everywhere. The worst RX slack goes from -36.6 ps to -2.3 ps. Three partitions close when tried
+alone and two when all four are built, because each branch also moves the others' budgets (the
+mean falls by 2.0 ps at SS). Some
+lines of the report::
+
+   u_part0  7 BUFx6f_R + BUFx12f_R  335.0 um  pin SS  440.4 FF  245.6  RX SS setup   5.5 hold   0.2  FF setup 171.9 hold   0.7  slew 34.4
+   u_part3  6 BUFx6f_R + BUFx12f_R  350.7 um  pin SS  431.8 FF  246.1  RX SS setup  -1.9 hold   9.8  FF setup 172.4 hold   0.2  slew 37.9
+   u_part3  pin SS  435.1 FF  248.9 spread  186.2  RX SS setup   -0.8 hold    7.2  FF setup  173.7 hold   -2.2
+   as built to branches at SS: 6516 registers, mean 692.9 to 690.9 ps, largest move 17.6 ps (u_slice0/r_skid[133]$_DFF_P_/CLK)
+
+The branches' own slew stays under 48 ps, and detailed placement moves their buffers by at most
+2.2 um, which changes no RX slack by more than 1.0 ps. The top's mean register arrival moves by
+2.0 ps at SS and 1.1 ps at FF, but single registers move by up to 17.6 ps at SS and 10.3 ps at FF,
+the largest in ``u_slice0/r_skid``. Taking the tree stage's delay buffers off moves no register by
+more than 4.7 ps, so we put the rest down to the leaves that lose the partition pins and their
+long wires, which the tree builder balanced with them on. This was not traced net by net. Those
+arrivals would hold if the partition pins left the clock net before the tree, as the statistics
+macros do, and got their branches after it. The flow has neither step yet, so no tree has been
+built that way.
+
+These figures rest on the views of run 018. The RTL has since taken every RX pin straight into
+flops (Partition design, Adapter RX register), which changes what the views ask at the RX pins, so
+the window at SS must be read again on the views of the next partition build.
+
 Scan
 ----
 

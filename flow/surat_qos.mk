@@ -18,7 +18,7 @@ TOP_ORFS = env OMP_NUM_THREADS=$(TOP_THREADS) TMPDIR=/tmp \
 # A constraint that matches nothing, and any error, in the tools' own words.
 TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 
 
-.PHONY: top-inputs top-synth top-floorplan top-place top-place-repair top-cts top-picture top-picture-routed top-bumps \
+.PHONY: top-inputs top-synth top-floorplan top-place top-place-repair top-cts top-picture top-picture-routed top-bumps top-clock-branch \
   top-part-views top-early top-clean
 
 # STAGE INPUTS
@@ -133,6 +133,14 @@ top-part-views:
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.odb
 top-early:
 	signoff run signoff/surat_qos.toml -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) --out build/signoff-early/surat_qos
+
+# PARTITION CLOCK BRANCHES
+# Clock branches built of buffers from the root to each partition pin, tried in memory on the
+# tree stage's database, which is only read.
+BRANCH_ODB ?= $(TOP_RESULTS)/4_cts.odb
+top-clock-branch:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_clock_branch.tcl RUN_LOG_NAME_STEM=clock_branch \
+	  BRANCH_ODB=$(BRANCH_ODB) BRANCH_REPORT=$(TOP_WORK)/reports/asap7/surat_qos/base/clock_branch.rpt
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
