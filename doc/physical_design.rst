@@ -205,9 +205,9 @@ clock input. Timing uses placement estimates, and the functional SDC is read aga
 so that the RX budgets count from the mean register arrival. The RX slacks are read at both
 corners on the partition pins ``ucie_rx*``, which include the ``ucie_rx_ready`` output.
 
-The figures below come from one run of the script, at four threads, on a copy of run 019's
+The figures below come from ``make top-clock-branch TOP_THREADS=4``, on a copy of run 019's
 tree-stage database (``4_cts.odb`` with ``4_cts.sdc``, written at 05:13 on 23 December, after the
-stage's own delay buffers and repair) with the views of run 018. They are estimates, because they
+stage's own delay buffers and repair) with the views of run 018. A second run gave the same report line for line. They are estimates, because they
 rest on the partition's abstract and on placement parasitics. The branches were not routed.
 
 An RVT buffer spreads about 2:1 between SS and FF, where the top's tree of BUFx24 (LVT) spreads
