@@ -233,7 +233,7 @@ module sq_cfg #(
   reg        answer_valid;
   reg [2:0]  answer_slot;
   reg        answer_err;
-  reg [1:0]  answer_source;
+  (* fsm_encoding = "none" *) reg [1:0]  answer_source;  // kept as coded, for the register comparison
 
   always @(posedge clk) begin
     if (rst) begin
