@@ -139,9 +139,24 @@ module qos_retbuf (
     hold_data <= rx_data;
   end
 
+  // CHECKS
+  // Flops start at any value in a netlist simulation, so the checks wait for a first reset.
+  // Synthesis drops reset_seen, which only the checks read.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((read_bank & held) == 4'd0);
       assert (!(hold_pick && (!hold_full || read_hold)));
     end

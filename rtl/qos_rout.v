@@ -158,10 +158,25 @@ module qos_rout #(
     end
   end
 
+  // CHECKS
+  // Flops start at any value in a netlist simulation, so the checks wait for a first reset.
+  // Synthesis drops reset_seen, which only the checks read.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   // Two configuration credits keep a free slot for every response.
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(rsp_valid && slot_valid == 2'b11));
     end
   end
@@ -296,7 +311,7 @@ module qos_rout #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((bypass & (bypass - 1'b1)) == {TENANTS{1'b0}});
       assert ((early & bypass) == {TENANTS{1'b0}});
     end
@@ -396,7 +411,7 @@ module qos_rout #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((late & (late - 1'b1)) == {TENANTS{1'b0}});
     end
   end
@@ -581,7 +596,7 @@ module qos_rout #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(skid_push && !from_skid && skid_count == 2'd3));
     end
   end

@@ -151,9 +151,24 @@ module qos_tags #(
     popped_tag <= offer_tag;
   end
 
+  // CHECKS
+  // Flops start at any value in a netlist simulation, so the checks wait for a first reset.
+  // Synthesis drops reset_seen, which only the checks read.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(tag_pop && !offer_valid));
       assert (!(rel_valid && free_map[rel_tag]));
     end
@@ -439,7 +454,7 @@ module qos_tags #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((taken & (taken - 1'b1)) == {TENANTS{1'b0}});
     end
   end
