@@ -48,3 +48,75 @@ moves the pin by about 45 ps at SS and 22 ps at FF. The stubs carry no cell, so 
 partition or the top's clock structure can close this window: a clock branch to the partition
 pins built of cells, which spread like the top's tree, or RX paths inside the partition that ask
 less setup.
+
+Routing and finish
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree and repair
+     - setup -22.7 ps (RX pins), hold -25.1 ps (RX pins) after 9,241 hold buffers
+   * - global route with repair
+     - no overflow, 1,335,329 um; setup -63.8 ps on six RX endpoints, 835 more hold buffers
+   * - detailed route
+     - 25,217 markers after the first pass, 3,478 after the second, 0 after the thirteenth;
+       80 minutes on eight threads, 44.1 GB at its peak
+   * - finish
+     - 134,677 um2 of cells, taps and macros (64% of the core); flow's view setup -48.2 ps,
+       hold -40.4 ps
+
+The router's memory rose from 20 GB in its first passes to 44.1 GB in the passes that work on
+whole guide tiles, so no other large job can share the machine with a top route. The first
+final report stopped on ``report_worst_slack -corner`` (STA-0562), which this OpenSTA refuses,
+and ``final_spef.tcl`` now reports without it.
+
+Sign-off
+--------
+
+``signoff run signoff/surat_qos.toml -j 8 --record`` ran whole on the checkout of ``647702e``.
+SIGNOFF FAIL. lock, size, placement, equiv, design, grid, bench, coverage, parasitics, corners,
+macros, power, routing, exceptions, constrained, sdc and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what failed
+     - cause, and what follows
+   * - slack
+     - setup -48.2 ps at SS, ``u_broker/d_hot[1]`` into ``brk_grant_tenant[7]`` (153 of 16,974
+       endpoints), ring output -12.0 ps; hold -46.5 ps at FF on u_part3's RX pins (1,063
+       endpoints); in shift mode hold -81.4 ps from ``lrst_n`` into its synchronizer
+     - the RX window above; the broker path has no repair after global routing; the flow's
+       hold false path on the reset pins hid the shift-mode path from repair
+   * - electrical
+     - slew over 320 ps at 645 pins at SS, worst 637 ps in ``u_cfg``; 1,300 ports meet a
+       partition pin with no buffer between
+     - the top has no second slew repair after its fanout split; the adapter stubs are bare by
+       the floorplan, with no row between the die edge and the partitions
+   * - clocks
+     - port skew 185 ps at SS (``u_slice0/r_skid_valid`` at 875 ps against the mean 690, 146 of
+       1,658 port registers over 50 ps); clock slew 95.8 ps at TT on ``u_ring0/out_valid``
+       (limit 60)
+     - the slices' gated branches come out of the tree builder late; the rclk delay buffers
+       drive the ring flops' clock pins weakly
+   * - ir
+     - VDD 3.65%, VSS 4.05% (limit 1.8%), under u_part3 and u_part0
+     - not yet read
+   * - lvs
+     - ``qos_part is not drawn as in its library``, so no connection was traced
+     - not yet read
+   * - gatesim
+     - 0 of 24: in every run the one-hot check on ``taken`` in u_part2's ``qos_tags`` fires at
+       the first clock edge
+     - the partitions run a few cycles before their reset arrives through the top's netlist,
+       and their checks did not wait for a first reset as the top's do; they do now
+   * - rtl
+     - 185 registers' next states differ, all behind ``u_cfg.answer_source``
+     - yosys recoded that state register one-hot; it keeps its coding now
+   * - structure, crossings
+     - 800 constant TX outputs not allowed; 448 crossings from ``reg_rsp_rdata[31:18]``
+     - the top's configuration lacked the entries that the partition's has; it has them now
