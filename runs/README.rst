@@ -180,3 +180,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,399 (51.4%)
+   * - :doc:`019 <019-top-on-run-018>`
+     - ``surat_qos``
+     - GDS, whole sign-off
+     - -48.2
+     - -1.518
+     - -46.5 (fast)
+     - 0
+     - 0 (router)
+     - 134,677 (64%)

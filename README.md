@@ -15,27 +15,32 @@ statistics store and two flop stages of the 512-bit broadcast ring. The design i
 The picture is `qos_part` after detailed routing and the ECO (run 018), M2 to M6 drawn: the four
 64x256 banks as a 2 x 2 block around the return spine in the west, the two 128x64 regfiles east
 of it, the M5 and M6 supply straps across the whole block, and the request path in the east
-third. The placed partition is in `doc/images/qos_part_placed.png` and the placed top in
-`doc/images/surat_qos_placed.png`.
+third. The placed partition is in `doc/images/qos_part_placed.png`, and the routed top of run
+019 in `doc/images/surat_qos_routed.png`.
 
 Status
 ------
 
-Nothing is signed off yet. The latest physical figures come from run 018 (the partition, built
-from commit `108f00a` and signed off from a checkout of it) and run 019 (the top of commit
-`ccb58c9` on run 018's views), each in `runs/`. Their RTL is that of `4a2388d`: input
-registers on the partition's register bus, configuration response and broker grant pins. Main
-has moved on since. The NoC pins got their boundary registers (an AR input register, a
-registered R ready in the partition, and three R skid entries in the top's slice; `make
-check-noc-boundary` passes on all thirteen NoC pins). The adapter RX pins now load their flops in
-every cycle, with the drop check's tag decoded behind its own copy, which takes the tag pins'
-setup requirement from 142.0 to 30.8 ps at SS in a synthesis-level view of `qos_rx` (`make
-rx-timing`). The flow gained a second slew repair
-at global routing and an ECO with estimated parasitics for its new nets and the dont-use list.
-No level has been built from main's RTL yet, so main is not frozen. The partition of main's RTL
-was taken through global routing on the flow of `1d83041`: the second slew repair left no slew
-violation in the estimate, but cost 84 ps of setup, which `aaa7011` mends by repairing setup and
-hold after it.
+Nothing is signed off yet. Both levels have been taken to GDS and through a whole sign-off run:
+the partition in run 018 (built from commit `108f00a`, signed off from a checkout of it) and the
+top in run 019 (commit `647702e`, the top of `9d823ed` with its clock and repair changes, on run
+018's views), each recorded in `runs/`. Their RTL is that of `4a2388d`: input registers on the
+partition's register bus, configuration response and broker grant pins.
+
+Main has moved on since, and no level has been built from its RTL, so main is not frozen:
+
+- the NoC pins got their boundary registers (an AR input register, a registered R ready in the
+  partition, and three R skid entries in the top's slice; `make check-noc-boundary` passes on all
+  thirteen NoC pins);
+- the adapter RX pins load their flops in every cycle, with the drop check's tag decoded behind a
+  copy of its own, which takes the tag pins' setup requirement from 142.0 to 30.8 ps at SS in a
+  synthesis-level view of `qos_rx` (`make rx-timing`);
+- the partitions' checks wait for a first reset, and `u_cfg.answer_source` keeps its coding
+  through synthesis, after run 019's gatesim and rtl checks;
+- the flow gained a second slew repair at global routing with setup and hold repair after it, an
+  ECO with estimated parasitics for its new nets and the dont-use list, and top stages that go by
+  content, not file dates. On main's RTL (before the RX change) the partition's global route then
+  read +5.1 ps setup, +15.0 ps hold and no slew violation in its estimate.
 
 Closed:
 
@@ -48,32 +53,39 @@ Closed:
 - the self-checking testbench: all twelve runs pass at both levels on main's RTL, and on the RTL
   and the synthesized and final netlists of run 018 (sign-off's bench and gatesim);
 - coverage (`signoff run --only coverage`): lines 99.75% and branches 99.75% at the partition
-  (run 018), 99.84% and 99.67% at the top (RTL of `2f01245`);
+  (run 018), 99.84% and 99.68% at the top (main's RTL before the reset-wait change);
 - mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 28 of 30
-  and 18 of 20 at the partition, 28 of 30 and 19 of 20 at the top, on main's RTL and bench. The
-  survivors are discussed in the verification note;
+  and 18 of 20 at the partition, 28 of 30 and 19 of 20 at the top, on main's RTL and bench;
+  the top's whole run 019 passes mutants too. The survivors are discussed in the verification
+  note;
 - throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both;
 - the partition to GDS with the ECO (run 018): no overflow, no router marker, and sign-off's
   drc, lvs, routing, equiv, grid, crossings, IR (0.449% against its 0.6% share), structure,
   power, bench, gatesim, coverage and mutants pass; its figures stand in `runs/signoff.csv`;
-- the top placed, tree-built and globally routed with no overflow on the partition's final
-  views (run 019).
+- the top to GDS (run 019): no overflow, the router's markers from 25,217 to 0, and sign-off's
+  lock, size, placement, equiv, design, grid, bench, coverage, parasitics, corners, macros,
+  power, routing, exceptions, constrained, sdc and mutants pass; structure and crossings pass
+  with the configuration entries added after the whole run (`--only` on `f177de2`);
+- our checks on the final databases of runs 018 and 019: scan shift through the partition's
+  eight chains and the trace of all 36 at the top, memory BIST at both levels (a clean run, and
+  the injected faults found), the four-state reset check at both levels, no SLVT cell, and the
+  outline (51.35% utilization, 860.5 x 246.2 um at 3.495, channels of 11.466 um).
 
 Open (each stands in `signoff/pending`):
 
 - the partition's last misses (run 018): setup -2.7 ps at SS on two endpoints behind an adapter
   pin, slew up to 460 ps (limit 320) at 27 pins behind BUFx2 fanout buffers, and one load on a
-  cell that the ECO placed without the dont-use list. The flow fixes for all three are in main
-  and not yet built;
-- the partitions' RX pins at the top: no clock arrival at the partition pin meets RX setup at SS
-  and hold at FF together (about -23 ps of each at the tree stage, run 019), since the stubs
-  carry no cell and the partition pins' clock spreads less between corners than the top's
-  registers;
-- the top's detailed routing, GDS and whole sign-off (run 019 is routing);
+  cell that the ECO placed without the dont-use list;
+- the top's misses (run 019): setup -48.2 ps in the broker, hold -46.5 ps at FF on the RX pins
+  and -81.4 ps in shift mode on the reset pin, slew at 645 pins in `u_cfg`, 1,300 adapter ports
+  without a buffer, port skew 185 ps on the slices' gated branches, IR 3.65% and 4.05% against
+  1.8%, lvs (the partition's GDS not as its library), and gatesim and rtl, whose causes are
+  mended in main's RTL and not yet built;
+- the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
+  ps wide at SS on run 018's views, and no clock structure tried closes it;
+- the top's scan shift simulation (its step's time limit), flat timing and the IR sum;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
-- our checks on the top's final database: scan, BIST, flat timing, SLVT, outline and the IR
-  sum (`make check-sim check-phys`);
 - no sign-off mode times `scan_en` switching, and the top's flow-only reset exceptions have no
   proof or assertion;
 - RTL freeze: not declared.
@@ -87,17 +99,17 @@ Targets
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | routed -2.7 ps (2 endpoints), extracted | run 018 |
-| lclk, top | 1.0 GHz at SS with OCV | tree stage -22.7 ps, global route -63.8 ps, both at the partitions' RX pins (estimates) | run 019 |
-| rclk | 1.1 GHz | ring output +18.5 ps globally routed (placement estimates) | run 016 |
-| hold | FF, 8 ps uncertainty | partition +8.8 ps routed; top -25.1 ps at the partitions' RX pins after the tree (estimates) | runs 018, 019 |
+| lclk, top | 1.0 GHz at SS with OCV | routed -48.2 ps (153 endpoints, broker), extracted | run 019 |
+| rclk | 1.1 GHz | routed -12.0 ps at a ring output, extracted | run 019 |
+| hold | FF, 8 ps uncertainty | partition +8.8 ps; top -46.5 ps at the partitions' RX pins, both routed | runs 018, 019 |
 | partition utilization | 53% | 51.4% routed | run 018 |
-| outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 011 |
-| channels | at most 12 um | 11.47 um | run 011 |
-| SLVT share | at most 25% | 0% | runs 010, 016 |
+| outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 019 (`make check-outline`) |
+| channels | at most 12 um | 11.466 um | run 019 (`make check-outline`) |
+| SLVT share | at most 25% | 0% at both levels and flat | runs 018, 019 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 57,599 synthesized, 66,482 placed | run 018 |
-| top's own cells | 30,000 planned | 32,060 synthesized, 56,427 globally routed | runs 013, 016 |
-| static IR drop | 3% at 1.25 times peak | partition alone 0.449% at 62.9 mW, inside its 0.6% share; top not run | run 018 |
-| DRC, LVS, routing | clean | partition clean (drc, lvs, routing); top not run | run 018 |
+| top's own cells | 30,000 planned | 49,495 placed and routed | run 019 |
+| static IR drop | 3% at 1.25 times peak | partition 0.449% at 62.9 mW (share 0.6%); top 3.65% VDD and 4.05% VSS (share 1.8%) | runs 018, 019 |
+| DRC, LVS, routing | clean | partition clean; top routing clean, LVS not traced | runs 018, 019 |
 
 Building
 --------
