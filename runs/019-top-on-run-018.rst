@@ -120,3 +120,7 @@ macros, power, routing, exceptions, constrained, sdc and mutants pass.
    * - structure, crossings
      - 800 constant TX outputs not allowed; 448 crossings from ``reg_rsp_rdata[31:18]``
      - the top's configuration lacked the entries that the partition's has; it has them now
+
+A run with ``--only structure,crossings,gatesim`` on ``f177de2``, the build's commit with those
+configuration entries and the partitions' checks waiting for a first reset, passed all three:
+structure 7 of 7 (800 constant outputs listed), crossings 5 of 5, gatesim 24 of 24.

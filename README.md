@@ -64,8 +64,9 @@ Closed:
   power, bench, gatesim, coverage and mutants pass; its figures stand in `runs/signoff.csv`;
 - the top to GDS (run 019): no overflow, the router's markers from 25,217 to 0, and sign-off's
   lock, size, placement, equiv, design, grid, bench, coverage, parasitics, corners, macros,
-  power, routing, exceptions, constrained, sdc and mutants pass; structure and crossings pass
-  with the configuration entries added after the whole run (`--only` on `f177de2`);
+  power, routing, exceptions, constrained, sdc and mutants pass; structure, crossings and
+  gatesim pass with the configuration entries and the partitions' reset wait added after the
+  whole run (`--only` on `f177de2`, gatesim 24 of 24);
 - our checks on the final databases of runs 018 and 019: scan shift through the partition's
   eight chains and the trace of all 36 at the top, memory BIST at both levels (a clean run, and
   the injected faults found), the four-state reset check at both levels, no SLVT cell, and the
@@ -79,8 +80,8 @@ Open (each stands in `signoff/pending`):
 - the top's misses (run 019): setup -48.2 ps in the broker, hold -46.5 ps at FF on the RX pins
   and -81.4 ps in shift mode on the reset pin, slew at 645 pins in `u_cfg`, 1,300 adapter ports
   without a buffer, port skew 185 ps on the slices' gated branches, IR 3.65% and 4.05% against
-  1.8%, lvs (the partition's GDS not as its library), and gatesim and rtl, whose causes are
-  mended in main's RTL and not yet built;
+  1.8%, lvs (the partition's GDS not as its library), and rtl, whose cause is mended in main's
+  RTL and not yet built;
 - the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
   ps wide at SS on run 018's views, and no clock structure tried closes it;
 - the top's scan shift simulation (its step's time limit), flat timing and the IR sum;
