@@ -4,8 +4,9 @@ Physical design
 The partition ``qos_part`` is hardened once, from RTL to GDS, and its abstract is placed four
 times along the south edge of the top ``surat_qos``, whose own logic stands in a strip above
 the partitions. Both levels are built by OpenROAD-flow-scripts with our hooks under ``flow/``.
-The partition has been routed and run through sign-off in whole (run 017, SIGNOFF FAIL with 23
-checks passed). The top has reached the first pass of detailed routing (run 016). Every figure
+Both levels have been routed to GDS and run through sign-off in whole: the partition in run 018
+(SIGNOFF FAIL with 25 checks passed, slack and electrical open) and the top on its views in run
+019 (SIGNOFF FAIL). Every figure
 below names its run in ``runs/``. Figures that rest on the SRAMs' typical-only views or on the
 partition's abstract are estimates.
 
@@ -492,20 +493,18 @@ Known gaps
 
 Each of these stands in the pending list with its figure.
 
-- The partition misses setup by 7.5 ps at SS on five endpoints (``rx/tag_high`` into
-  ``tags/list_second_arrived``), hold by 0.3 ps at FF on ``ucie_rx_credit``, and slew by up to
-  416 ps on 54 pins (run 017). The ECO that repairs them was killed for memory, and the flow with
-  the fanout limit has not been routed.
-- The global-route stage leaves 4,532 pins on 146 nets over the max slew in its own estimate,
-  and nothing after its fanout repair mends slew (Wire parasitics).
-- The input registers added after run 017 on the partition's NoC, register bus, configuration
-  response and broker grant pins, and the deeper R slice in the top, have not been built at
-  either level.
-- The top's detailed routing stood at 26,298 markers after its first pass (run 016). No fill,
-  GDS, IR or sign-off run of the top exists.
-- On the globally routed top, with placement estimates in sign-off's func mode, the register bus
-  into ``u_part3`` misses setup by 120.8 ps, and ``u_part2``'s RX pins miss hold by 12.5 ps at FF
-  (run 016). The partition clock pins are already as early as one buffer beside each allows.
-
-The flow writes hand-off views for the partition only. The top's final files stay in its
-results folder, and no target writes its LEF or Liberty.
+- The partition misses setup by 2.7 ps at SS behind an adapter pin, and slew by up to 460 ps
+  on 27 pins behind the global-route stage's fanout buffers (run 018). The second slew repair at
+  global routing and the ECO's estimate and dont-use list are in the flow and not yet routed.
+- The partitions' RX pins leave the top a window of a few ps for the partition pin's clock
+  arrival at SS (run 019's tree, views of run 018), and the stubs carry no cell. Main's RTL takes
+  the RX pins straight into flops, which should widen it, and a row of port buffers in the south
+  margin would let the top repair the stubs. Neither has been built.
+- The top misses setup by 48.2 ps in the broker and hold by 46.5 ps at FF on the RX pins, its
+  ``u_cfg`` slew reaches 637 ps, the slices' gated branches leave 185 ps of port skew, and its
+  static drop is 3.65% and 4.05% against 1.8% (run 019). The top has no second slew repair and
+  no ECO stage yet.
+- The top's LVS stops because the partition's GDS does not match its library cell, and the
+  cause has not been read.
+- The NoC and RX boundary registers in main's RTL, and the deeper R slice in the top, have not
+  been built at either level.
