@@ -35,11 +35,20 @@ set_cmd_units -time ps -capacitance fF
 # PARTITION SDC
 # Only the top's SDC is read on the flat design, so an exception in the partition's own SDC
 # would be lost without a word. Such a file stops the check until this script applies it.
+# The branch that the flow alone takes (FLOW_SCAN_FREE set) is skipped, as sign-off skips it.
 set file [open $::env(PART_SDC)]
 set number 0
+set branch none
 foreach line [split [read $file] \n] {
   incr number
-  if {[regexp {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups|create_generated_clock|set_data_check|set_clock_latency)\M} $line -> command]} {
+  if {[regexp {^if \{!\[info exists ::env\(FLOW_SCAN_FREE\)\]\} \{} $line]} {
+    set branch signoff
+  } elseif {$branch eq "signoff" && [regexp {^\} else \{} $line]} {
+    set branch flow
+  } elseif {$branch ne "none" && [regexp {^\}} $line]} {
+    set branch none
+  }
+  if {$branch ne "flow" && [regexp {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups|create_generated_clock|set_data_check|set_clock_latency)\M} $line -> command]} {
     stop "$label: the partition's SDC line $number holds $command, which the flat run does not apply"
   }
 }
