@@ -76,9 +76,11 @@ and ``final_spef.tcl`` now reports without it.
 Sign-off
 --------
 
-``signoff run signoff/surat_qos.toml -j 8 --record`` ran whole on the checkout of ``647702e``.
-SIGNOFF FAIL. lock, size, placement, equiv, design, grid, bench, coverage, parasitics, corners,
-macros, power, routing, exceptions, constrained, sdc and mutants pass.
+``signoff run signoff/surat_qos.toml -j 8 --record`` ran whole on the checkout of ``647702e``
+in 52 minutes, drc most of it. SIGNOFF FAIL, 18 checks passed: lock, size, placement, equiv,
+design, grid, bench, coverage, parasitics, corners, macros, power, routing, exceptions,
+constrained, sdc, mutants and goals. The run wrote the top's figures to ``runs/signoff.csv``
+(power 315.6 mW, 37,673 timed endpoints). levels fails because the partition's own run failed.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +119,11 @@ macros, power, routing, exceptions, constrained, sdc and mutants pass.
    * - rtl
      - 185 registers' next states differ, all behind ``u_cfg.answer_source``
      - yosys recoded that state register one-hot; it keeps its coding now
+   * - drc
+     - 142,075 V6 spacing markers, and M4 width, spacing and bend markers (23,561, 4,432, 303
+       and 2) near u_part3's edges; the partition cell as in lvs
+     - the grid's M6 to M7 via arrays use pdngen's default cut pitch; the M4 markers have not
+       been read
    * - structure, crossings
      - 800 constant TX outputs not allowed; 448 crossings from ``reg_rsp_rdata[31:18]``
      - the top's configuration lacked the entries that the partition's has; it has them now

@@ -14,3 +14,19 @@ qos_part,setup_slack_ns,-0.002694
 qos_part,synth_cells,57599
 qos_part,timed_endpoints,36188
 qos_part,wire_length_um,460632
+surat_qos,bench_read_gbps,128
+surat_qos,bench_window_end_ns,2399
+surat_qos,bench_window_start_ns,399
+surat_qos,cell_area_um2,6902.65
+surat_qos,core_area_um2,209514
+surat_qos,die_area_um2,211900
+surat_qos,excepted_endpoints,4
+surat_qos,exceptions,8
+surat_qos,hold_slack_ns,-0.081437
+surat_qos,max_delays_ns,1.909
+surat_qos,period_ns,1
+surat_qos,power_mw,315.647
+surat_qos,setup_slack_ns,-0.048183
+surat_qos,synth_cells,32060
+surat_qos,timed_endpoints,37673
+surat_qos,wire_length_um,1.256e+06
