@@ -77,7 +77,7 @@ Sign-off
 --------
 
 ``signoff run signoff/surat_qos.toml -j 8 --record`` ran whole on the checkout of ``647702e``
-in 52 minutes, drc most of it. SIGNOFF FAIL, 18 checks passed: lock, size, placement, equiv,
+in about an hour, 52 minutes of it in drc. SIGNOFF FAIL, 18 checks passed: lock, size, placement, equiv,
 design, grid, bench, coverage, parasitics, corners, macros, power, routing, exceptions,
 constrained, sdc, mutants and goals. The run wrote the top's figures to ``runs/signoff.csv``
 (power 315.6 mW, 37,673 timed endpoints). levels fails because the partition's own run failed.

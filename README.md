@@ -62,9 +62,9 @@ Closed:
 - the partition to GDS with the ECO (run 018): no overflow, no router marker, and sign-off's
   drc, lvs, routing, equiv, grid, crossings, IR (0.449% against its 0.6% share), structure,
   power, bench, gatesim, coverage and mutants pass; its figures stand in `runs/signoff.csv`;
-- the top to GDS (run 019): no overflow, the router's markers from 25,217 to 0, and sign-off's
-  lock, size, placement, equiv, design, grid, bench, coverage, parasitics, corners, macros,
-  power, routing, exceptions, constrained, sdc and mutants pass; structure, crossings and
+- the top to GDS (run 019): no overflow, the router's markers from 25,217 to 0, and 18 of
+  sign-off's checks pass (lock, size, placement, equiv, design, grid, bench, coverage,
+  parasitics, corners, macros, power, routing, exceptions, constrained, sdc, mutants, goals); structure, crossings and
   gatesim pass with the configuration entries and the partitions' reset wait added after the
   whole run (`--only` on `f177de2`, gatesim 24 of 24);
 - our checks on the final databases of runs 018 and 019: scan shift through the partition's
@@ -80,8 +80,9 @@ Open (each stands in `signoff/pending`):
 - the top's misses (run 019): setup -48.2 ps in the broker, hold -46.5 ps at FF on the RX pins
   and -81.4 ps in shift mode on the reset pin, slew at 645 pins in `u_cfg`, 1,300 adapter ports
   without a buffer, port skew 185 ps on the slices' gated branches, IR 3.65% and 4.05% against
-  1.8%, lvs (the partition's GDS not as its library), and rtl, whose cause is mended in main's
-  RTL and not yet built;
+  1.8%, drc (142,075 V6 spacing markers in the grid's via arrays, and M4 markers near u_part3),
+  lvs (the partition's GDS not as its library), and rtl, whose cause is mended in main's RTL and
+  not yet built;
 - the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
   ps wide at SS on run 018's views, and no clock structure tried closes it;
 - the top's scan shift simulation (its step's time limit), flat timing and the IR sum;
@@ -110,7 +111,7 @@ Targets
 | partition cells | 46,000 planned, 1.5 times allowed | 57,599 synthesized, 66,482 placed | run 018 |
 | top's own cells | 30,000 planned | 49,495 placed and routed | run 019 |
 | static IR drop | 3% at 1.25 times peak | partition 0.449% at 62.9 mW (share 0.6%); top 3.65% VDD and 4.05% VSS (share 1.8%) | runs 018, 019 |
-| DRC, LVS, routing | clean | partition clean; top routing clean, LVS not traced | runs 018, 019 |
+| DRC, LVS, routing | clean | partition clean; top routing clean, 142,075 V6 and 28,298 M4 DRC markers, LVS not traced | runs 018, 019 |
 
 Building
 --------
