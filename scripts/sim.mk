@@ -7,9 +7,10 @@ TOP_NETLIST ?= build/surat_qos/results/asap7/surat_qos/base/6_final.v
 PART_VIEW_LEF ?= build/surat_qos/views/qos_part.lef
 RTL_ROOT ?= .
 SIM_OUT ?= build/sim
-# Each simulation step has half an hour: the 24-tenant bench build took over ten minutes on a
+# Each simulation step has an hour: the top's scan check took 39 minutes in Icarus, with its
+# compile and the partition's own check (run 019), and the 24-tenant bench build over ten on a
 # loaded machine.
-SIM_TIMEOUT ?= 1800
+SIM_TIMEOUT ?= 3600
 SIM_THREADS ?= 2
 
 SIM_PLATFORM = $(FLOW_HOME)/platforms/asap7

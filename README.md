@@ -68,7 +68,8 @@ Closed:
   gatesim pass with the configuration entries and the partitions' reset wait added after the
   whole run (`--only` on `f177de2`, gatesim 24 of 24);
 - our checks on the final databases of runs 018 and 019: scan shift through the partition's
-  eight chains and the trace of all 36 at the top, memory BIST at both levels (a clean run, and
+  eight chains (1,095 cycles) and through all 36 at the top (3,325 cycles), memory BIST at both
+  levels (a clean run, and
   the injected faults found), the four-state reset check at both levels, no SLVT cell, and the
   outline (51.35% utilization, 860.5 x 246.2 um at 3.495, channels of 11.466 um).
 
@@ -85,7 +86,8 @@ Open (each stands in `signoff/pending`):
   not yet built;
 - the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
   ps wide at SS on run 018's views, and no clock structure tried closes it;
-- the top's scan shift simulation (its step's time limit), flat timing and the IR sum;
+- flat timing across the levels (SS: setup -50.4 ps, hold -31.7 ps in func, -66.2 ps in shift)
+  and the IR sum;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
 - no sign-off mode times `scan_en` switching, and the top's flow-only reset exceptions have no
