@@ -193,9 +193,36 @@ its expected message and the clean IR reports pass.
 Figures
 -------
 
-The partition has a final database, but the top has only a clock tree, so no check has run on
-the inputs that ``make signoff`` gives it, and each stays a row of the pending list. These are
-the figures of a rehearsal, and they count as no result.
+The checks ran on the final databases of run 018 (the partition) and run 019 (the top on run
+018's views), with the netlists, SPEF and reports of both levels' whole sign-off runs, from
+``make check-slvt check-outline check-flat-timing`` in a checkout of the project.
+
+.. list-table:: Runs 018 and 019
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-slvt``
+     - 0 SLVT cells of 66,482 in the partition, 49,495 in the top and 315,423 flat (pass)
+   * - ``check-outline``
+     - partition utilization 51.35%, die 860.544 x 246.240 um at 3.495, channels 11.466 um
+       (pass)
+   * - ``check-flat-timing``, SS func
+     - setup -50.4 ps, hold -31.7 ps (fail); the top's own misses in the broker and at the RX
+       pins, see run 019
+   * - ``check-flat-timing``, SS shift
+     - setup +7,320.1 ps, hold -66.2 ps (fail) on the reset pin's synchronizer; hold inside the
+       partitions 32.2 ps flat against 30.9 ps alone
+   * - ``check-flat-timing``, FF
+     - not ended when this note was written
+   * - ``check-ir-sum``
+     - not run; the top alone reads 3.65% and 4.05% against its 1.8% share
+
+The first attempt of ``check-flat-timing`` stopped in both functional runs on the partition
+SDC's flow-only multicycle from ``scan_en``, which sign-off does not read either. The check now
+skips that branch, and it still stops on an exception anywhere else in the file.
+
+The figures below are those of an earlier rehearsal, and they count as no result.
 
 Inputs of the rehearsal:
 
@@ -306,6 +333,6 @@ or its power changes. The partition's utilization is 0.43 points inside its band
 Not run
 -------
 
-- ``check-ir-sum`` on the top: the top has had no sign-off run with power and IR.
-- Flat timing with the top's extracted parasitics and routed, repaired top.
-- Every check on the top's final database.
+- ``check-ir-sum``: the top's own drop is over its share, so the sum cannot pass, and the script
+  was not run on run 019.
+- ``check-flat-timing`` at FF on run 019: it had not ended when this note was written.
