@@ -25,7 +25,9 @@ Nothing is signed off yet. Both levels have been taken to GDS and through a whol
 the partition in run 018 (built from commit `108f00a`, signed off from a checkout of it) and the
 top in run 019 (commit `647702e`, the top of `9d823ed` with its clock and repair changes, on run
 018's views), each recorded in `runs/`. Their RTL is that of `4a2388d`: input registers on the
-partition's register bus, configuration response and broker grant pins.
+partition's register bus, configuration response and broker grant pins. The stages ran from
+copies of those commits, one level after the other; `make signoff` has not yet been run in one
+go from a clean checkout.
 
 Main has moved on since, and no level has been built from its RTL, so main is not frozen:
 
