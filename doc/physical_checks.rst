@@ -213,8 +213,11 @@ The checks ran on the final databases of run 018 (the partition) and run 019 (th
    * - ``check-flat-timing``, SS shift
      - setup +7,320.1 ps, hold -66.2 ps (fail) on the reset pin's synchronizer; hold inside the
        partitions 32.2 ps flat against 30.9 ps alone
-   * - ``check-flat-timing``, FF
-     - not ended when this note was written
+   * - ``check-flat-timing``, FF func
+     - setup +162.8 ps, hold -41.4 ps (fail); hold inside the partitions 9.0 ps flat against
+       8.8 ps alone
+   * - ``check-flat-timing``, FF shift
+     - setup +7,518.0 ps, hold -49.1 ps (fail)
    * - ``check-ir-sum``
      - not run; the top alone reads 3.65% and 4.05% against its 1.8% share
 
@@ -335,4 +338,3 @@ Not run
 
 - ``check-ir-sum``: the top's own drop is over its share, so the sum cannot pass, and the script
   was not run on run 019.
-- ``check-flat-timing`` at FF on run 019: it had not ended when this note was written.

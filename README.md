@@ -88,8 +88,8 @@ Open (each stands in `signoff/pending`):
   not yet built;
 - the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
   ps wide at SS on run 018's views, and no clock structure tried closes it;
-- flat timing across the levels (SS: setup -50.4 ps, hold -31.7 ps in func, -66.2 ps in shift)
-  and the IR sum;
+- flat timing across the levels (setup -50.4 ps at SS, hold -41.4 ps at FF in func and -66.2 ps
+  at SS in shift, all the top's own misses) and the IR sum;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
 - no sign-off mode times `scan_en` switching, and the top's flow-only reset exceptions have no
