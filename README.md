@@ -41,8 +41,9 @@ Main has moved on since, and no level has been built from its RTL, so main is no
   through synthesis, after run 019's gatesim and rtl checks;
 - the flow gained a second slew repair at global routing with setup and hold repair after it, an
   ECO with estimated parasitics for its new nets and the dont-use list, and top stages that go by
-  content, not file dates. On main's RTL (before the RX change) the partition's global route then
-  read +5.1 ps setup, +15.0 ps hold and no slew violation in its estimate.
+  content, not file dates. The new global-route hook, run again on a globally routed partition
+  of main's RTL before the RX change, read +5.1 ps setup, +15.0 ps hold and no slew violation in
+  its estimate; no partition has been routed with it.
 
 Closed:
 
