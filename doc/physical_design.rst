@@ -181,7 +181,8 @@ tree speeds up. The top's registers spread 258 ps between SS and FF (mean 693 an
 The adapter pins reach the partitions' RX registers over bare stubs, so only the partition's
 clock pin sets their timing: a later clock helps setup at SS and costs hold at FF. A ``BUFx12f``
 is placed beside each partition clock pin after the tree, and further BUFx4 while each raises the
-worse of the RX pins' setup slack at SS and hold slack at FF, read on the partition's views. Each
+worse of the RX pins' setup and hold slack, each the worst over both corners, read on the
+partition's views. Each
 BUFx4 moves the pin by about 45 ps at SS and 22 ps at FF. In run 019 this took three or four
 buffers per partition, and left both slacks negative at three of the four (down to -23.4 ps
 setup and -23.9 ps hold at the tree stage): the RX window does not fit this clock structure.

@@ -23,7 +23,7 @@ the same placement.
    * - latest partition register at or before the top's mean (runs 015 and 016)
      - the partitions sat 23 to 86 ps early at SS, the RX pins missed setup by 118 ps at the
        tree stage, and hold repair stopped at its buffer limit again
-   * - delay buffers that balance RX setup at SS against RX hold at FF (``ccb58c9``)
+   * - delay buffers that balance the RX pins' setup against their hold (``ccb58c9``)
      - the tree stage completed; hold repair took 9,241 buffers, with a third of the
        instances allowed
 
@@ -39,8 +39,10 @@ keeps the buffer while the worse of the two rises::
    [INFO FLW-0945] u_part2/lclk: 3 buffers, RX setup -19.2 ps at SS and hold -9.6 ps at FF
    [INFO FLW-0945] u_part3/lclk: 4 buffers, RX setup 4.7 ps at SS and hold -23.9 ps at FF
 
-Both slacks are negative at three of the four partitions, so no clock arrival suits both
-corners. The views of run 018 ask 82 ps of setup at SS and 75 ps of hold at FF at
+Each slack is the worst over both corners (``get_property slack_max`` and ``slack_min``), so
+the message's "at SS" and "at FF" name only the corners expected to bind. The clock branch study
+(Physical design, Clock trees) found hold at SS nearly binding as well. Both slacks are negative at three of the four
+partitions, so no clock arrival suits every check. The views of run 018 ask 82 ps of setup at SS and 75 ps of hold at FF at
 ``ucie_rx_tag[1]``, whose path inside the partition is also the partition's own worst (-2.7 ps
 in run 018). The top's registers spread 258 ps between SS and FF (mean 693 and 435 ps), and a
 partition pin, reached over a long wire, about 100 ps. One step of the delay chain, a BUFx4,

@@ -24,7 +24,8 @@ dict for {macro_name peers} $::stats_macro_peers {
 # hold at FF. The wire down to the pin is as slow at the fast corner as at the slow one, while the
 # top's own tree speeds up, so one arrival cannot suit both corners by itself. Each partition pin
 # gets a buffer of its own beside it, and then more buffers in front of it while they raise the
-# worse of the RX pins' setup slack at SS and hold slack at FF, read on the partition's views.
+# worse of the RX pins' setup and hold slack, each the worst over both corners, read on the
+# partition's views.
 # Every other partition pin meets a top register, whose paths repair mends. Early rclk flops are
 # brought to within 30 ps of the rclk mean at the slow corner.
 source /opt/signoff/sdc.tcl
@@ -101,7 +102,7 @@ foreach inst [$block getInsts] {
     set hold $new_hold
     incr count
   }
-  utl::info FLW 945 [format "%s: %d buffers, RX setup %.1f ps at SS and hold %.1f ps at FF" \
+  utl::info FLW 945 [format "%s: %d buffers, RX setup %.1f ps and hold %.1f ps, worst over both corners" \
     $pin_name $count $setup $hold]
 }
 
