@@ -7,8 +7,8 @@ set bumps [bump_sites [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / doubl
 set footprint 16.0
 
 # M9 STRAPS UNDER EACH BUMP
-# A bump feeds the M9 straps of its own net that lie under its footprint, at three points
-# along each strap, so the sources are the footprint and not the strap ends.
+# A bump feeds the M9 straps of its own net that lie under its footprint, at points 2 um
+# apart along each strap, so the sources are the footprint and not the strap ends.
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -33,7 +33,7 @@ foreach bump $bumps {
     if {abs($centre - $x) > $footprint / 2 || $y < $y0 || $y > $y1} {
       continue
     }
-    foreach dy {-5.0 0.0 5.0} {
+    foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
       dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
       incr count
     }

@@ -58,7 +58,7 @@ endif
 export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO     = 5 5
 export MACRO_ROWS_HALO_X    = 2
-export MACRO_ROWS_HALO_Y    = 2
+export MACRO_ROWS_HALO_Y    = 0.54
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL         = $(TOP_FLOW)/post_pdn.tcl
 

@@ -48,20 +48,22 @@ if {$macro_y < [dict get $plan band_y1] + 2.0} {
 }
 
 # ROWS
-# Nothing of the top stands beside or below the partitions, so the channels stay plain and
-# the rows start at the strip.
+# The top's logic stands in the strip. Below the partitions a band of rows holds the adapter
+# port buffers and their hold repair, and the channels stay plain.
 set strip_floor [expr {round([dict get $plan band_y0] * $dbu)}]
+set port_band_top [expr {round([dict get $plan part_y] * $dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $strip_floor} {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip_floor && [$box yMax] > $port_band_top} {
     odb::dbRow_destroy $row
   }
 }
 
 # ADAPTER PINS
 # Each ucie pin stands on the south edge right under the partition pin of the same name
-# without the module digit (ucie2_tx_valid over u_part2/ucie_tx_valid). The
-# stub between them stays a bare wire: the nearest rows are in the strip, so a port or repair
-# buffer would take the net up there and back, and the partition's own port buffers drive it.
+# without the module digit (ucie2_tx_valid over u_part2/ucie_tx_valid), so that its port
+# buffer lands in the band between them. The flit bits that no partition drives stay
+# dont-touch: their tie cells are in the strip (post_cts.tcl).
 set placed 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -76,7 +78,10 @@ foreach bterm [$block getBTerms] {
   set box [$target getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   place_pin -pin_name $port -layer M5 -location [list $x 0.0] -pin_size {0.024 0.3} -force_to_die_boundary
-  [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] qos_part] < 0} {
+    $net setDoNotTouch 1
+  }
   incr placed
 }
 puts "floorplan: $placed adapter pins under their partition pins"

@@ -15,14 +15,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rows exist in the top strip only. Rails join M7 through via stacks, so M3 to M6 carry no
-# straps and the ring band keeps its M4 and M6 tracks. M7 and M9 run over the partitions to
-# the die edge, and M8 comes from the partitions' grid there. M8 and M9 line up with the
-# bumps: a VSS strap runs 2.5 um past every bump centre and a VDD strap 2.5 um before it, so
-# that each 16 um footprint covers two straps of each net. pdngen's offset is the centre of
-# the first strap.
-set strap_pitch 10.0
-set strap_width 1.6
+# Rows exist in the strip and in the port band under the partitions. Rails join M7 through
+# via stacks, so M3 to M6 carry no straps and the ring band keeps its M4 and M6 tracks. M7
+# and M9 run over the partitions to the die edge, and M8 comes from the partitions' grid
+# there. M7 straps alternate every 1.35 um: the top routes next to nothing on M7, and each
+# partition's current leaves its M6 pins at the nearest V6 array, so the M6 run stays short.
+# M8 and M9 straps are 1.96 um wide (the deck allows 2 um) at a 6 um pitch for each pair, so
+# that every 16 um bump footprint covers at least two straps of its net. The first pair is
+# set against the first bump, and pdngen's offset is the centre of the first strap.
+set strap_pitch 6.0
+set strap_width 1.96
 lassign [lindex $bumps 0] bump_x bump_y
 set m9_offset [expr {fmod($bump_x + $strap_pitch / 4 - $core_x0 + 10 * $strap_pitch, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y + $strap_pitch / 4 - $core_y0 + 10 * $strap_pitch, $strap_pitch)}]
@@ -31,12 +33,13 @@ set pair_spacing [expr {$strap_pitch / 2 - $strap_width}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m9_offset -starts_with GROUND \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 arrays at pdngen's default cut pitch break the deck's 45 nm cut spacing.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 arrays at the default pitch fail the GDS wire check, hence the wider cut pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -54,7 +57,7 @@ set part_m8_offset [expr {fmod($bump_y + $strap_pitch / 4 - $part_y0 + 10 * $str
 define_pdn_grid -name partitions -macro -cells qos_part -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
   -offset $part_m8_offset -starts_with GROUND
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
