@@ -38,7 +38,7 @@ TOP_INPUTS.place = $(foreach hook,pins post_global_place scan_chains detail_plac
 TOP_INPUTS.cts = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
 TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
 TOP_INPUTS.route =
-TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl \
+TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl $(TOP_FLOW_DIR)/merge_part.py \
   $(wildcard $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
 TOP_PREVIOUS.floorplan = synth
 TOP_PREVIOUS.place = floorplan
@@ -146,7 +146,7 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 # ROUTING AND FINISH
-.PHONY: top-grt top-route top-final top-views top-build top-signoff
+.PHONY: top-grt top-route top-final top-gds top-views top-build top-signoff
 top-grt: top-cts
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
 
@@ -154,7 +154,17 @@ top-route: top-grt
 	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
-	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) do-finish do-gds
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) do-finish
+	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-gds
+
+# do-gds copies the merge to 6_final.gds before the partition is drawn in, so a failed
+# merge_part.py removes that file, and top-final runs the step again.
+PART_GDS = $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds
+top-gds:
+	$(TOP_ORFS) do-gds
+	klayout -zz -r flow/surat_qos/merge_part.py -rd top_gds=$(TOP_RESULTS)/6_1_merged.gds \
+	  -rd part_gds=$(PART_GDS) -rd out_gds=$(TOP_RESULTS)/6_final.gds || \
+	  { rm -f $(TOP_RESULTS)/6_final.gds; exit 1; }
 
 # FROM THE FINAL PARTITION
 # The top reads the partition's hand-off views. A view is copied only when its content changed,

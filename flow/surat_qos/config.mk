@@ -97,15 +97,12 @@ export HOLD_SLACK_MARGIN      = 20
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # FINISH
-# The platform has no GDS for the fakeram macros. The partition's GDS comes from its own
-# routed run, and until that exists the merge leaves the partition empty as well.
-PART_GDS := $(wildcard $(PROJECT_ROOT)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
-export ADDITIONAL_GDS = $(PART_GDS)
-ifeq ($(PART_GDS),)
-  export GDS_ALLOW_EMPTY = fake.*|qos_part
-else
-  export GDS_ALLOW_EMPTY = fake.*
-endif
+# The platform has no GDS for the fakeram macros. The merge leaves the partition empty as well,
+# and merge_part.py draws it from the partition's own GDS (make top-gds). The partition's GDS is
+# kept out of ADDITIONAL_GDS because the merge adds its cells to the top's cells of the same
+# names, which draws every standard cell twice and lays the top's VIA45_1_2_58_58 over the
+# partition's.
+export GDS_ALLOW_EMPTY = fake.*|qos_part
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_spef.tcl
 # The flow's own drop analysis feeds every strap end, so it shows nothing about the bumps.
 # Sign-off judges the drop from the bump footprints.
