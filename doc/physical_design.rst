@@ -50,11 +50,14 @@ follows the partition when it changes. Partitions step by the largest multiple o
 to the M3, M5 and M7 pitches, so partition pins stay on the top's tracks) that leaves a channel of
 at most 12 um. The die height is the larger of the width over 3.5 and the partition plus an 80 um
 strip, rounded up to four rows. This gives a die of 860.544 x 246.24 um (aspect 3.495), partitions
-at x 5.184, 220.608, 436.032 and 651.456 and y 1.08, and channels of 11.466 um (run 011).
+at x 5.184, 220.608, 436.032 and 651.456 and channels of 11.466 um (run 011). The partitions
+stand at y 3.24 since run 021 (y 1.08 before), above a band of port rows.
 
 - The core covers the whole die, since a partition must fit the core, but rows exist only in
-  the strip (y 158.76 to 245.16). The channels hold no rows and no blockage (run 003). The
-  strip's lowest 100 rows (27 um) are the ring band, which keeps the ring clear of the macros.
+  the strip (y 160.92 to 245.16) and in the port band of eight rows below the partitions (y 1.08
+  to 3.24), whose two upper rows are cut under the partitions by the 0.54 um row halo. The
+  channels hold no rows and no blockage (run 003). The strip's lowest 100 rows (27 um) are the
+  ring band, which keeps the ring clear of the macros.
 - The ring stages are fenced in columns at one third and two thirds of the width (x 274.8 to
   298.8 and 561.7 to 585.7, run 011), and the configuration decoder, broker, statistics and
   their BIST in the middle of the north half, each fence a third full. The fences hold through
@@ -62,9 +65,11 @@ at x 5.184, 220.608, 436.032 and 651.456 and y 1.08, and channels of 11.466 um (
 - The two 256x32 statistics macros stand at the middle of the north edge, 30 um apart, the west
   one mirrored so that their pins face each other across the statistics logic (y 201.12 to
   243.12, run 011). Rows are cut 2 um around them.
-- Each ``ucie`` pin stands on the south edge on M5 under the partition pin of the same name. The
-  stub is a bare dont-touch wire, because the nearest rows are 150 um up in the strip. Port
-  buffers there took the worst path to -431.6 ps, against -159.8 ps with bare stubs (run 011).
+- Each ``ucie`` pin stands on the south edge on M5 under the partition pin of the same name, and
+  its port buffer stands in the port band between them. Up to run 019 the stub was a bare
+  dont-touch wire, because the nearest rows were 150 um up in the strip, where port buffers had
+  taken the worst path to -431.6 ps (run 011). Bare stubs left sign-off's port buffer check
+  failing on 1,300 ports and gave hold repair nothing to work on (run 019).
 - The 800 constant ``ucie{k}_tx_data`` outputs, tied in the strip, could not be routed under a
   partition. They move after the tree to free M5 tracks in the channels (run 016).
 - The NoC pins of module k and the ends of partition k's eight chains stand on the north edge
@@ -88,22 +93,34 @@ the first row beside a macro keeps its vias to the core's M5 straps (run 006).
 
 The top's grid is built from the bumps down:
 
-- M9 and M8 straps, 1.6 um wide at a 10 um pitch in VDD and VSS pairs, line up with the bumps. A
-  VSS strap runs 2.5 um past every bump centre and a VDD strap 2.5 um before it, so each 16 um
-  bump footprint covers two straps of each net (run 003).
-- M7 straps, 0.544 um wide every 5.4 um, cover the whole die. Over each partition M7 is blocked
-  for signals and holds only the via stacks from M8 down to the partition's M6 pins.
+- M9 and M8 straps, 1.96 um wide (the deck's limit is 2 um) at a 6 um pitch in VDD and VSS
+  pairs, so that each 16 um bump footprint covers at least two straps of its net. Up to run 019
+  they were 1.6 um wide at a 10 um pitch.
+- M7 straps, 0.544 um wide, alternate between VDD and VSS every 1.35 um over the whole die (every
+  2.7 um up to run 019). The top's global route put 0.12% of its demand on M7 (run 019). Over each
+  partition M7 is blocked for signals and holds only the via stacks from M8 down to the
+  partition's M6 pins.
 - Rails on M1 and M2 in the strip join M7 directly. M3 to M6 carry no top straps, which leaves
   the ring band its M4 and M6 tracks. The statistics macros get M5 and M6 straps of their own.
 - V6 and V8 arrays use a wider cut pitch than pdngen's default, to meet the deck's cut spacing
-  and the GDS wire check.
+  and the GDS wire check. The rails' via stacks had the default pitch up to run 019, which gave
+  142,075 V6 spacing markers in sign-off's drc.
 
 Every top stage sets the M8 and M9 resistance from the extraction rules, because the platform
 gives none and the grid analysis stops. The sign-off power sources are the bump footprints on M9,
-three points along each M9 strap under a bump, 204 for each net (run 011), written from the
-built grid by ``make top-bumps``. The flow's own drop analysis feeds every strap end and is
-switched off. The limits are 0.6% for a partition and 1.8% for the top at the workload's power,
-the shares of the specification (Layers and power). The top's drop has not been computed.
+points 2 um apart along each M9 strap under a bump (eight a strap), written from the built grid
+by ``make top-bumps``. The flow's own drop analysis feeds every strap end and is switched off.
+The limits are 0.6% for a partition and 1.8% for the top at the workload's power, the shares of
+the specification (Layers and power).
+
+Sign-off's drop analysis takes each partition as one instance and feeds its 62.9 mW into the
+partition's M6 pins at the partition's centre line, so the top's grid carries the whole current
+from there to the bumps. With the grid of run 019 it read 3.65% (VDD) and 4.05% (VSS). A scratch
+analysis in OpenROAD of the same kind, with only the four partitions' power on run 018's
+floorplan, read 25.2 mV at u_part3 with that grid (sign-off: 25.5 mV), 14.8 mV with the wider M8
+and M9 straps alone, 14.1 mV with the V6 cut pitch over the partitions as well, and 11.8 mV
+(VDD) and 11.7 mV (VSS) with the denser M7, against 12.6 mV for 1.8%. That analysis is not part
+of the flow.
 
 Constraints
 -----------
@@ -453,7 +470,15 @@ Finishing and hand-off views
 ----------------------------
 
 Fill, the final report and the GDS follow the ECO. The fakeram and fakeregfile views have no
-GDS, so their cells stay empty in the merge. The top merges the partition's own GDS. The ASAP7
+GDS, so their cells stay empty in the merge. The top's merge leaves the partition empty as well,
+and ``flow/surat_qos/merge_part.py`` (``make top-gds``) then draws it from the partition's own
+GDS. Given to the merge as an additional GDS (up to run 019), the partition's cells were added
+to the top's cells of the same names: every standard cell under the partition was drawn twice,
+and the top's ``VIA45_1_2_58_58``, whose M4 pad differs from the partition's via of that name,
+was laid over the partition's 35,325 instances of it. That gave the M4 markers inside the
+partitions and the "not drawn as in its library" finding of run 019. The script renames the
+top's own cell where a name stands for two drawings and stops if the partition is already drawn
+or more than one top cell results. The ASAP7
 extraction rules hold one model, and both corners read the same SPEF, each by a
 ``read_spef -corner`` of its own, because a single read left the fast corner's hold a few ps
 off.
@@ -505,7 +530,5 @@ Each of these stands in the pending list with its figure.
   ``u_cfg`` slew reaches 637 ps, the slices' gated branches leave 185 ps of port skew, and its
   static drop is 3.65% and 4.05% against 1.8% (run 019). The top has no second slew repair and
   no ECO stage yet.
-- The top's LVS stops because the partition's GDS does not match its library cell, and the
-  cause has not been read.
 - The NoC and RX boundary registers in main's RTL, and the deeper R slice in the top, have not
   been built at either level.

@@ -83,6 +83,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# With the port band the placer stopped at the stock step limit of 1.05 (GPL-0307, divergence
+# as the ring fences' overflow rose again); 1.03 converged.
+export MAX_PLACE_STEP_COEF    = 1.03
 
 # CLOCK TREE AND REPAIR
 # The tree builder balances each partition's lclk pin by the insertion delay in its view
