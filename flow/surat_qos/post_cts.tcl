@@ -171,17 +171,13 @@ set edges [lsort -integer $edges]
 foreach {gap_x0 gap_x1} $edges {
   lappend gaps [list [expr {$gap_x0 + round(0.3 * $dbu)}] [expr {$gap_x1 - round(0.3 * $dbu)}]]
 }
+# The floorplan left only the constant bits' nets dont-touch, since the others now reach the
+# partition through a port buffer.
 foreach bterm [$block getBTerms] {
   if {![string match ucie* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set driven_by_partition 0
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "qos_part"} {
-      set driven_by_partition 1
-    }
-  }
-  if {!$driven_by_partition} {
+  if {[[$bterm getNet] isDoNotTouch]} {
     set box [$bterm getBBox]
     lappend constant_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
   }
