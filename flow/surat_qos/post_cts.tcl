@@ -18,6 +18,15 @@ dict for {macro_name peers} $::stats_macro_peers {
   utl::info FLW 943 "$macro_name: clock pin on [$leaf getName], beside [[lindex $best 1] getName]"
 }
 
+# LONG CLOCK WIRES
+# The tree builder's own wire repair leaves leaf nets of about 100 um, and in run 019 eight clock
+# pins saw up to 95.8 ps of slew at TT, the worst on the rclk tree's two leaves to the ring flops
+# and the synchronizer. Every clock net longer than 60 um gets buffers here, before any arrival
+# is read, so that the steps below balance the tree that is built. The macro step above changed
+# clock nets, so the estimate is made again first (EST-0104 otherwise).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+
 # CLOCK ARRIVALS
 # The adapter pins reach each partition's RX registers over bare stubs, so no top cell can mend
 # their timing, and the partition's clock pin alone sets it: later helps setup at SS and costs
@@ -39,31 +48,39 @@ proc pin_arrival {pin_name clock_name corner} {
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $clock_name $corner]]
 }
 
-# insert_buffer crashes while it makes up a name of its own, so each buffer gets one here.
+# insert_buffer crashes while it makes up a name of its own, so each buffer gets one here. The
+# buffer drives the given loads of one net and stands at their centre.
 set ::clock_delay_count 0
-proc buffer_clock_pin {pin_name master} {
-  set box [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getBBox]
+proc buffer_clock_pins {pin_names master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin_name $pin_names {
+    set box [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getBBox]
+    set x [expr {$x + [$box xMin] / double($dbu) / [llength $pin_names]}]
+    set y [expr {$y + [$box yMin] / double($dbu) / [llength $pin_names]}]
+  }
   incr ::clock_delay_count
-  insert_buffer -buffer_cell $master -load_pins [list $pin_name] \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+  insert_buffer -buffer_cell $master -load_pins $pin_names -location [list $x $y] \
     -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_net_$::clock_delay_count
   estimate_parasitics -placement
-  # The tool appends a number to the given name, so the buffer is found as the pin's driver.
-  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  # The tool appends a number to the given name, so the buffer is found as the loads' driver.
+  set net [[sta::sta_to_db_pin [sta::find_pin [lindex $pin_names 0]]] getNet]
   return [[[$net getFirstOutput] getInst] getName]
 }
 
-proc unbuffer_clock_pin {pin_name buffer_name} {
+proc unbuffer_clock_pins {pin_names buffer_name} {
   set block [ord::get_db_block]
   set buffer [$block findInst $buffer_name]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
-  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
-  $iterm disconnect
   odb::dbInst_destroy $buffer
+  foreach pin_name $pin_names {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    $iterm disconnect
+    $iterm connect $input
+  }
   odb::dbNet_destroy $output
-  $iterm connect $input
   estimate_parasitics -placement
 }
 
@@ -88,14 +105,14 @@ foreach inst [$block getInsts] {
   }
   set inst_name [$inst getName]
   set pin_name $inst_name/lclk
-  buffer_clock_pin $pin_name BUFx12f_ASAP7_75t_R
+  buffer_clock_pins [list $pin_name] BUFx12f_ASAP7_75t_R
   lassign [rx_slacks $inst_name] setup hold
   set count 1
   while {$count < 30 && $setup < $hold} {
-    set buffer [buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R]
+    set buffer [buffer_clock_pins [list $pin_name] BUFx4_ASAP7_75t_R]
     lassign [rx_slacks $inst_name] new_setup new_hold
     if {min($new_setup, $new_hold) <= min($setup, $hold)} {
-      unbuffer_clock_pin $pin_name $buffer
+      unbuffer_clock_pins [list $pin_name] $buffer
       break
     }
     set setup $new_setup
@@ -106,19 +123,262 @@ foreach inst [$block getInsts] {
     $pin_name $count $setup $hold]
 }
 
+# Early rclk flops get one delay buffer per clock net in front of the early ones, never one per
+# pin on a shared net, so that each buffer drives a short net of its own.
 set rclk_mean [mean_clock_arrival rclk slow]
+set early [dict create]
 foreach pin [all_registers -clock rclk -edge_triggered -clock_pins] {
   set pin_name [get_full_name $pin]
-  set before [pin_arrival $pin_name rclk slow]
+  if {[pin_arrival $pin_name rclk slow] < $rclk_mean - 30.0} {
+    dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin_name
+  }
+}
+dict for {net_name pin_names} $early {
+  set before [pin_arrival [lindex $pin_names 0] rclk slow]
   set count 0
-  while {[pin_arrival $pin_name rclk slow] < $rclk_mean - 30.0 && $count < 30} {
-    buffer_clock_pin $pin_name BUFx4_ASAP7_75t_R
+  while {[pin_arrival [lindex $pin_names 0] rclk slow] < $rclk_mean - 30.0 && $count < 30} {
+    buffer_clock_pins $pin_names BUFx4_ASAP7_75t_R
     incr count
   }
-  if {$count} {
-    utl::info FLW 946 [format "%s: %d buffers, %.1f to %.1f ps against %.1f" $pin_name $count \
-      $before [pin_arrival $pin_name rclk slow] $rclk_mean]
+  utl::info FLW 946 [format "%s: %d buffers before %d flops, %.1f to %.1f ps against %.1f" $net_name \
+    $count [llength $pin_names] $before [pin_arrival [lindex $pin_names 0] rclk slow] $rclk_mean]
+}
+
+# PORT REGISTER ARRIVALS
+# Sign-off holds every register that meets a port to within 50 ps of the mean lclk arrival. The
+# tree builder misses that in two ways. A gated branch is balanced on the tree of the partitions
+# and clock gates, not on the register tree, and slice 3's R gate came out about 50 ps early in
+# run 019. The few ungated slice registers at the die's ends hang on register-tree leaves over
+# 200 um away and arrived up to 185 ps late. Each branch is brought to within 30 ps of the mean
+# at the slow corner: a late gate moves up its delay chain one net at a time, an early branch
+# gets delay buffers, and late ungated registers get a feed of their own from a nearby earlier
+# net of the lclk tree.
+proc walk_to_registers {nets forward} {
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          dict set found $inst 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && (($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]))} {
+          lappend nets $next
+        }
+      }
+    }
   }
+  return [dict keys $found]
+}
+
+proc clock_gate_above {iterm} {
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach pin_name $pin_names {
+    set sum [expr {$sum + [pin_arrival $pin_name lclk slow]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+proc move_clock_pins {pin_names net} {
+  foreach pin_name $pin_names {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# Delay buffers in front of a branch while they bring its registers nearer the mean.
+proc delay_branch {buffer_pins register_pins target} {
+  set count 0
+  set error [expr {[mean_arrival $register_pins] - $target}]
+  while {$error < -30.0 && $count < 10} {
+    set buffer [buffer_clock_pins $buffer_pins BUFx4_ASAP7_75t_R]
+    set new_error [expr {[mean_arrival $register_pins] - $target}]
+    if {abs($new_error) >= abs($error)} {
+      unbuffer_clock_pins $buffer_pins $buffer
+      break
+    }
+    set error $new_error
+    incr count
+  }
+  return $count
+}
+
+set lclk_mean [mean_clock_arrival lclk slow]
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {lclk rclk lrst_n rrst_n scan_en test_mode bist_start} || [string match scan_* $name]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs [$bterm getNet]
+  } else {
+    lappend outputs [$bterm getNet]
+  }
+}
+set branches [dict create]
+foreach inst [lsort -unique [concat [walk_to_registers $inputs 1] [walk_to_registers $outputs 0]]] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set pin_name [$inst getName]/CLK
+  if {[catch {pin_arrival $pin_name lclk slow}]} {
+    continue
+  }
+  set gate [clock_gate_above $clock_pin]
+  if {$gate ne ""} {
+    dict lappend branches [list gate [$gate getName]] $pin_name
+  } else {
+    dict lappend branches [list net [[$clock_pin getNet] getName]] $pin_name
+  }
+}
+
+# Ungated nets of the lclk tree, as feeds for late registers.
+set feeds {}
+set nets [list [[$block findBTerm lclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  lappend feeds $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+
+dict for {branch pin_names} $branches {
+  lassign $branch kind name
+  set before [mean_arrival $pin_names]
+  set error [expr {$before - $lclk_mean}]
+  if {abs($error) <= 30.0} {
+    continue
+  }
+  set steps 0
+  if {$kind eq "gate" && $error > 0} {
+    set gate_pin [[$block findInst $name] findITerm CLK]
+    while {$error > 30.0} {
+      set old_net [$gate_pin getNet]
+      set driver [$old_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      move_clock_pins [list $name/CLK] [[[$driver getInst] findITerm A] getNet]
+      set new_error [expr {[mean_arrival $pin_names] - $lclk_mean}]
+      if {abs($new_error) >= abs($error)} {
+        move_clock_pins [list $name/CLK] $old_net
+        break
+      }
+      set error $new_error
+      incr steps
+    }
+  } elseif {$kind eq "gate"} {
+    set steps [delay_branch [list $name/CLK] $pin_names $lclk_mean]
+  } elseif {$error < 0} {
+    set steps [delay_branch $pin_names $pin_names $lclk_mean]
+  } else {
+    # Feed from the nearest tree net whose loads see the clock well before the mean.
+    set sum_x 0
+    set sum_y 0
+    foreach pin_name $pin_names {
+      lassign [[[sta::sta_to_db_pin [sta::find_pin $pin_name]] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pin_names]}]
+    set y [expr {$sum_y / [llength $pin_names]}]
+    # The latest such net within 100 um, or else the nearest one.
+    set best {}
+    foreach net $feeds {
+      if {[$net getName] eq $name} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$best ne "" && $distance > 100.0 && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[catch {pin_arrival $load_name lclk slow} arrival]} {
+          continue
+        }
+        if {$arrival >= $lclk_mean - 40.0} {
+          continue
+        }
+        set near [expr {$distance <= 100.0}]
+        if {$best eq "" || ($near && ([lindex $best 0] > 100.0 || $arrival > [lindex $best 2])) || (!$near && $distance < [lindex $best 0])} {
+          set best [list $distance $net $arrival]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 949 "$name: no earlier lclk net to feed [llength $pin_names] port registers from"
+      continue
+    }
+    set old_net [$block findNet $name]
+    set buffer [buffer_clock_pins $pin_names BUFx4_ASAP7_75t_R]
+    move_clock_pins [list $buffer/A] [lindex $best 1]
+    set error [expr {[mean_arrival $pin_names] - $lclk_mean}]
+    if {$error > -30.0 && abs($error) >= abs($before - $lclk_mean)} {
+      utl::warn FLW 950 [format "%s: a feed from %s would leave %.1f ps, so it stays" $name [[lindex $best 1] getName] $error]
+      set feed_net [[[$block findInst $buffer] findITerm Y] getNet]
+      move_clock_pins $pin_names $old_net
+      odb::dbInst_destroy [$block findInst $buffer]
+      odb::dbNet_destroy $feed_net
+      estimate_parasitics -placement
+      continue
+    }
+    set steps [expr {1 + [delay_branch [list $buffer/A] $pin_names $lclk_mean]}]
+  }
+  utl::info FLW 951 [format "%s %s: %d port registers, %d steps, %.1f to %.1f ps against the mean %.1f" \
+    $kind $name [llength $pin_names] $steps $before [mean_arrival $pin_names] $lclk_mean]
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -132,9 +392,15 @@ report_clock_latency -include_internal_latency
 # synchronizers' test bypass, a path that exists only in shift mode, where the period is
 # 10 ns. It gets that period here, so that repair does not chase it at the functional one.
 set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
-# Flow only: the same bypass gets no hold check here. Its input delay counts from the ideal
-# edge in this SDC and from the mean register arrival in shift mode, which sign-off times.
-set_false_path -hold -from [get_ports {lrst_n rrst_n}]
+# Flow only: shift mode counts the reset pins' hold budget from the mean register arrival and
+# checks every endpoint of the pins, the first synchronizer stage included, while this SDC counts
+# from the ideal edge and has no hold check into that stage. Repair gets the shift-mode budget
+# here, so that it delays the stub from each pin. Setup keeps the func SDC's bound into the first
+# stage, which is a max delay and outranks the multicycle above.
+unset_path_exceptions -hold -from [get_ports lrst_n] -to [get_pins u_reset/u_lclk_sync/sync_stage*0*/D]
+unset_path_exceptions -hold -from [get_ports rrst_n] -to [get_pins u_reset/u_rclk_sync/sync_stage*0*/D]
+set_input_delay -min 0 {*}[at_mean_arrival lclk] [get_ports lrst_n]
+set_input_delay -min 0 {*}[at_mean_arrival rclk] [get_ports rrst_n]
 
 # REPAIR
 # The slices' gated branches come out of the tree builder far behind the free tree, and holding
