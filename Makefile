@@ -7,7 +7,7 @@ LEVELS := qos_part surat_qos
 .PHONY: help ci bench mutants coverage model signoff
 
 help:
-	@echo "make ci        what CI runs: lock, design, bench and mutants of both levels, the partition"
+	@echo "make ci        what CI runs: lock, design, bench, coverage and mutants of both levels, the partition"
 	@echo "               through global placement, early sign-off and the floorplan check"
 	@echo "make bench     lock, design and bench of both levels"
 	@echo "make model     Murphi models of the share protocol and the tag pipeline"
@@ -16,15 +16,15 @@ help:
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
 
 # CI
-# Function of both levels with mutants, the NoC boundary check, the partition through global
-# placement with its gates and early sign-off, and the top's early sign-off on its synthesized
-# netlist.
+# Function of both levels with coverage (sign-off's bar: 90% of lines and branches) and mutants,
+# the NoC boundary check, the partition through global placement with its gates and early
+# sign-off, and the top's early sign-off on its synthesized netlist.
 .PHONY: ci-function ci-top-early
 ci: ci-function check-noc-boundary part-ci ci-top-early
 
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-$$level || exit 1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-$$level || exit 1; \
 	done
 
 ci-top-early: part-gpl

@@ -128,7 +128,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | what CI runs (`.ci/run`): lock, design, bench and mutants of both levels, the partition through global placement with its checks and early sign-off, and the top's early sign-off on its synthesized netlist |
+| `make ci` | what CI runs (`.ci/run`): lock, design, bench, coverage (at least 90% of lines and branches) and mutants of both levels, the partition through global placement with its checks and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make bench` | lock, design and the bench's twelve runs at both levels |
 | `make model` | the three Murphi models and their deliberately broken copies (outside CI) |
 | `make check-noc-boundary` | the partition's NoC pins meet flops and nothing else in the elaborated RTL |
