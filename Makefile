@@ -13,12 +13,13 @@ help:
 	@echo "make model     Murphi models of the share protocol and the tag pipeline"
 	@echo "make check-noc-boundary   the partition's NoC pins meet flops alone"
 	@echo "make rx-timing   setup and hold that the adapter RX pins ask of qos_rx, at synthesis level"
+	@echo "make check-reset-paths   lrst_n and rrst_n reach only their synchronizers' first stages in func mode"
 	@echo "make signoff   every level from RTL to GDS, then sign-off and our own checks"
 
 # CI
 # Function of both levels with coverage (sign-off's bar: 90% of lines and branches) and mutants,
 # the NoC boundary check, the partition through global placement with its gates and early
-# sign-off, and the top's early sign-off on its synthesized netlist.
+# sign-off, and on the top's synthesized netlist the reset pins' endpoints and early sign-off.
 .PHONY: ci-function ci-top-early
 ci: ci-function check-noc-boundary part-ci ci-top-early
 
@@ -30,6 +31,7 @@ ci-function:
 ci-top-early: part-gpl
 	$(MAKE) top-part-views PART_DB=$(CURDIR)/build/qos_part/results/asap7/qos_part/base/3_3_place_gp.odb
 	$(MAKE) top-synth
+	$(MAKE) check-reset-paths PHYS_TOP_NETLIST=build/surat_qos/results/asap7/surat_qos/base/1_2_yosys.v
 	$(MAKE) top-early TOP_EARLY_INPUT=build/surat_qos/results/asap7/surat_qos/base/1_2_yosys.v
 
 # FUNCTION

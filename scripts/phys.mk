@@ -26,7 +26,7 @@ PHYS_OPENROAD = timeout $(PHYS_TIMEOUT) openroad -no_init -no_splash -threads $(
 PHYS_STA = timeout $(PHYS_TIMEOUT) sta -no_init -no_splash -threads $(PHYS_THREADS) -exit
 PHYS_TCLSH = timeout $(PHYS_TIMEOUT) tclsh
 
-.PHONY: check-flat-timing check-slvt check-outline check-ir-sum check-phys-tests
+.PHONY: check-flat-timing check-slvt check-outline check-ir-sum check-reset-paths check-phys-tests
 
 # FLAT TIMING
 # Every corner and mode runs, and the target fails if any of them does.
@@ -78,14 +78,37 @@ check-ir-sum:
 	status=$$?; cat $(PHYS_OUT)/ir_sum.log; \
 	echo "check-ir-sum: exit $$status, log $(PHYS_OUT)/ir_sum.log"; exit $$status
 
+# RESET PIN ENDPOINTS
+# The top's netlist with the partition's slow view, one sta run a mode. func fails when a reset
+# pin reaches anything but its synchronizer's first stage, and shift lists what the test bypass
+# adds. A run passes only on exit 0 with its closing line.
+PHYS_PART_SLOW_LIB ?= build/surat_qos/views/qos_part_slow.lib
+
+check-reset-paths:
+	@mkdir -p $(PHYS_OUT)/reset_paths
+	@faults=0; \
+	for mode in func shift; do \
+	  log=$(PHYS_OUT)/reset_paths/$$mode.log; \
+	  start=$$(date +%s); \
+	  env MODE=$$mode NETLIST=$(PHYS_TOP_NETLIST) PART_LIB=$(PHYS_PART_SLOW_LIB) \
+	    SDC=flow/sdc/surat_qos.$$mode.sdc \
+	    $(PHYS_STA) scripts/phys/reset_paths.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|reset paths)' $$log; \
+	  echo "check-reset-paths $$mode: exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	  [ $$status -eq 0 ] && grep -q "^reset paths $$mode: done" $$log || faults=$$((faults + 1)); \
+	done; \
+	[ $$faults -eq 0 ]
+
 # BAD INPUTS
 check-phys-tests:
 	@faults=0; \
-	for check in flat_timing slvt outline ir_sum; do \
+	for check in flat_timing slvt outline ir_sum reset_paths; do \
 	  env PHYS_PART_ODB=$(PHYS_PART_ODB) PHYS_TOP_ODB=$(PHYS_TOP_ODB) \
 	    PHYS_PART_NETLIST=$(PHYS_PART_NETLIST) PHYS_TOP_NETLIST=$(PHYS_TOP_NETLIST) \
 	    PHYS_PART_SPEF=$(PHYS_PART_SPEF_SS) PHYS_TOP_SPEF=$(PHYS_TOP_SPEF_SS) \
 	    PHYS_PART_REPORT=$(PHYS_PART_REPORT) PHYS_TOP_REPORT=$(PHYS_TOP_REPORT) PHYS_CLOCKS=$(PHYS_CLOCKS) \
+	    PHYS_PART_SLOW_LIB=$(PHYS_PART_SLOW_LIB) \
 	    bash tests/cases/$$check/run.sh || faults=$$((faults + 1)); \
 	done; \
 	[ $$faults -eq 0 ]
