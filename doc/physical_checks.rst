@@ -125,6 +125,26 @@ or extra, or when the shares in the limits files add to more than 2.4%. Every IR
 on the SRAM estimates and on the macros' typical-only Liberty, and the check prints a note that
 says so.
 
+Reset pin endpoints
+-------------------
+
+The top's flow gives the paths from ``lrst_n`` and ``rrst_n`` ten lclk periods of setup, because
+with ``test_mode`` free the synchronizers' test bypass joins the pins to logic by paths that
+exist only in shift mode, where the period is 10 ns. Into the first synchronizer stage the func
+SDC's max delay outranks the multicycle. ``make check-reset-paths`` shows that functional mode
+has no other path from the pins. It reads the top's netlist (``PHYS_TOP_NETLIST``, in CI the
+synthesized one) with the SS cell views, the statistics macro and the partition's slow view, and
+in one sta run for each mode asks for every endpoint with a path from each pin, constrained or
+not. The SDC's path exceptions are dropped as it is read, because a false path hides its
+endpoints from the search, so the reach is set by case analysis alone. With the func SDC a pin
+must reach the first stage of its own synchronizer and nothing else, and any other register,
+clock gate, macro or partition pin or output port is listed. With the shift SDC the script lists
+what the bypass adds. On a synthesized top in CI's setting (views of a globally placed
+partition) each pin reached its first stage alone in func mode, and in shift mode ``lrst_n``
+also reached ``u_reset/lclk_pipe1_n`` and ``rrst_n`` the valid flops and clock gates of both
+ring stages, 2 and 5 endpoints in all. The two runs took 13 s together. The check has not been
+run on a final netlist, where scan flops replace these registers.
+
 Bad inputs
 ----------
 
@@ -182,13 +202,20 @@ check fails with the expected message.
    * - IR sum
      - no report from the top
      - the missing file
+   * - reset paths
+     - the func SDC without its case analysis on ``test_mode``
+     - the bypass endpoints of both pins are listed
+   * - reset paths
+     - ``u_part2`` fed from ``lrst_n`` itself
+     - ``u_part2/lrst_n`` is listed
 
 The IR cases read small reports that the test writes, holding only what the check reads, in the
 form of a real partition report. The same test first shows that the check passes on two clean
 reports (2.81% at 1.25 times).
 
 On the rehearsal inputs listed under Figures, ``make check-phys-tests`` saw every case fail with
-its expected message and the clean IR reports pass.
+its expected message and the clean IR reports pass. The two reset paths cases ran on the
+synthesized top alone, and both failed as expected.
 
 Figures
 -------
