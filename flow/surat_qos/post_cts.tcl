@@ -394,13 +394,17 @@ report_clock_latency -include_internal_latency
 set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
 # Flow only: shift mode counts the reset pins' hold budget from the mean register arrival and
 # checks every endpoint of the pins, the first synchronizer stage included, while this SDC counts
-# from the ideal edge and has no hold check into that stage. Repair gets the shift-mode budget
-# here, so that it delays the stub from each pin. Setup keeps the func SDC's bound into the first
-# stage, which is a max delay and outranks the multicycle above.
+# from the ideal edge and has no hold check into that stage. Repair gets a hold check into that
+# stage here, so that it delays the stub from each pin. The budget is a plain number, the slow
+# corner's mean arrival less 100 ps, because a reference pin on the min delay also moves the
+# max arrival, which the func SDC's max delay into the first stage reads without clock latency
+# (a trial's repair then chased -339 ps there). The 100 ps cover the fast corner, where the mean
+# comes about 300 ps earlier and the stub's own delay is about 40% shorter. Setup keeps the func
+# SDC's bound into the first stage, which is a max delay and outranks the multicycle above.
 unset_path_exceptions -hold -from [get_ports lrst_n] -to [get_pins u_reset/u_lclk_sync/sync_stage*0*/D]
 unset_path_exceptions -hold -from [get_ports rrst_n] -to [get_pins u_reset/u_rclk_sync/sync_stage*0*/D]
-set_input_delay -min 0 {*}[at_mean_arrival lclk] [get_ports lrst_n]
-set_input_delay -min 0 {*}[at_mean_arrival rclk] [get_ports rrst_n]
+set_input_delay -clock lclk -min [expr {[mean_clock_arrival lclk slow] - 100.0}] [get_ports lrst_n]
+set_input_delay -clock rclk -min [expr {[mean_clock_arrival rclk slow] - 100.0}] [get_ports rrst_n]
 
 # REPAIR
 # The slices' gated branches come out of the tree builder far behind the free tree, and holding
