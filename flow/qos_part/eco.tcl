@@ -51,10 +51,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design_helper
-# Rerouting the whole block moves slack by a few ps (+0.7 ps before it, -5.4 ps after it, on the
-# boundary-register partition), so setup is repaired to a margin of its own, in ps. It is set
-# here, not in config.mk, whose content is an input of every stage from synthesis on.
-set ::env(SETUP_SLACK_MARGIN) 15
+# Rerouting the whole block moves slack: repair to +15.9 ps read -0.4 ps after it (run 018), and
+# repair to +15.1 ps read -7.0 ps (run 020). Setup is therefore repaired to a margin of its own,
+# in ps, set here, not in config.mk, whose content is an input of every stage from synthesis on.
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup
 repair_timing_helper -hold
 set freed 0

@@ -1,6 +1,8 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each pin that pre_cts.tcl took off joins the nearest leaf net of the register tree, so that the
-# SRAMs are clocked with the registers around them and need fewer hold buffers.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the net above the
+# nearest leaf of the register tree, so that it is clocked with the registers around it and needs
+# few hold buffers. Hung on the leaf itself, two SRAMs' 25 fF pins and their wire slowed a BUFx24
+# leaf of 19 flops to 77.7 ps of clock slew at TT (run 020, limit 60).
 # A leaf below a clock gate carries a gated clock, so only leaves that reach the clock port through
 # buffers alone qualify.
 proc qos_ungated_leaf {net} {
@@ -45,6 +47,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 puts "ungated register leaf nets: [dict size $leaves]"
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -63,9 +66,28 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register leaf net for $inst_name/$pin_name"
   }
-  $iterm connect [$block findNet $best]
-  puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name $best \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  dict lappend sram_pins $inst_name [list $iterm $best $x $y]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set count 0
+dict for {inst_name pins} $sram_pins {
+  lassign [lindex $pins 0] iterm leaf x y
+  set leaf_driver [[$block findNet $leaf] getFirstOutput]
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  incr count
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d clock pins on %s, fed from %s above %s" $inst_name [llength $pins] \
+    [$buffer getName] [$parent getName] $leaf]
 }
 
 # PORT BUDGETS AFTER THE TREE

@@ -392,6 +392,9 @@ report_clock_latency -include_internal_latency
 # synchronizers' test bypass, a path that exists only in shift mode, where the period is
 # 10 ns. It gets that period here, so that repair does not chase it at the functional one.
 set_multicycle_path -setup 10 -from [get_ports {lrst_n rrst_n}]
+# The hold check stays at the launch edge, where a setup multicycle alone would move it nine
+# periods on.
+set_multicycle_path -hold 9 -from [get_ports {lrst_n rrst_n}]
 # Flow only: shift mode counts the reset pins' hold budget from the mean register arrival and
 # checks every endpoint of the pins, the first synchronizer stage included, while this SDC counts
 # from the ideal edge and has no hold check into that stage. Repair gets a hold check into that
