@@ -189,3 +189,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0 (router)
      - 134,677 (64%)
+   * - :doc:`020 <020-part-main-rtl>`
+     - ``qos_part``
+     - GDS after the ECO, whole sign-off
+     - -7.0
+     - -0.057
+     - +5.7 (fast)
+     - 0
+     - 0
+     - 15,564 (51.6%)
