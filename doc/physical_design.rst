@@ -137,7 +137,7 @@ had lost them.
 =========================  ==========  ===========  ===================
 ports                      input (ps)  output (ps)  clock
 =========================  ==========  ===========  ===================
-partition ``ucie_*``       570         520          lclk
+partition ``ucie_*``       620, -50    520          lclk
 partition, other pins      400         400          lclk
 top ``noc{k}_*``           400         400          lclk
 top ``ucie{k}_*``          550         500          lclk
@@ -148,6 +148,12 @@ every pin, shift mode      2,000       2,000        own
 =========================  ==========  ===========  ===================
 
 The partition's adapter budgets are the die's plus 20 ps for the stub through the south margin.
+Its RX inputs also take 50 ps each way (620 ps late, -50 ps early) for the offset between the
+top's mean register arrival and the partition's. The top cannot hold that offset at zero at both
+corners, because the partition pin's branch and the top's tree scale differently between SS and
+FF and sign-off derates both long clock paths against each other. On a top trial with the
+partition's global-route views and the pin's arrival balanced between the two checks, the RX pins
+read -30.5 ps of setup at SS and -30.3 ps of hold at FF.
 Every minimum delay is 0. A budget counts from the mean clock arrival at the level's registers.
 Before the tree the SDC helper puts it at the ideal edge, and once the flow marks the tree as
 built, at the register whose arrival is nearest the mean at every corner. Both levels therefore

@@ -181,7 +181,8 @@ Port budgets
      - ``rclk``
 
 Budgets count from the mean clock arrival at the registers. The partition's adapter pins take the
-die's budgets plus 20 ps for the stub through the south margin (570 ps in, 520 ps out). Its other
-pins face top registers next to the boundary and get 400 ps each way, which leaves 600 ps for the
-flop and the short wire on the top side. Inside the partition, every one of these pins goes
+die's budgets plus 20 ps for the stub through the south margin (570 ps in, 520 ps out), and the
+RX inputs 50 ps more each way for the clock offset between the levels (620 ps late, -50 ps
+early). Its other pins face top registers next to the boundary and get 400 ps each way, which
+leaves 600 ps for the flop and the short wire on the top side. Inside the partition, every one of these pins goes
 straight to a flop or comes straight from one (:doc:`partition`, Partition boundary).

@@ -36,10 +36,14 @@ set outside [at_mean_arrival lclk]
 
 # ADAPTER RX AND TX
 # Die budgets of 550 ps in and 500 ps out, plus 20 ps for the stub through the south margin.
+# The RX pins also take 50 ps each way for the offset between the top's mean register arrival
+# and this partition's. The top's pin arrival cannot follow its own tree at both corners, and
+# derating the long clock paths on both sides opens the gap: with the pin's arrival balanced,
+# the RX pins read -30.5 ps setup at SS and -30.3 ps hold at FF on a top trial (grt-stage views).
 set adapter_inputs [get_ports -filter "direction == input" ucie_*]
 set adapter_outputs [get_ports -filter "direction == output" ucie_*]
-set_input_delay {*}$outside -max 570 $adapter_inputs
-set_input_delay {*}$outside -min 0 $adapter_inputs
+set_input_delay {*}$outside -max 620 $adapter_inputs
+set_input_delay {*}$outside -min -50 $adapter_inputs
 set_output_delay {*}$outside -max 520 $adapter_outputs
 set_output_delay {*}$outside -min 0 $adapter_outputs
 
