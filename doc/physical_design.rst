@@ -51,11 +51,16 @@ to the M3, M5 and M7 pitches, so partition pins stay on the top's tracks) that l
 at most 12 um. The die height is the larger of the width over 3.5 and the partition plus an 80 um
 strip, rounded up to four rows. This gives a die of 860.544 x 246.24 um (aspect 3.495), partitions
 at x 5.184, 220.608, 436.032 and 651.456 and channels of 11.466 um (run 011). The partitions
-stand at y 3.24 since run 021 (y 1.08 before), above a band of port rows.
+stand at y 6.48 (y 1.08 up to run 019), above a band of rows for the adapter port buffers and
+their hold buffers.
 
 - The core covers the whole die, since a partition must fit the core, but rows exist only in
-  the strip (y 160.92 to 245.16) and in the port band of eight rows below the partitions (y 1.08
-  to 3.24), whose two upper rows are cut under the partitions by the 0.54 um row halo. The
+  the strip (y 164.16 to 245.16) and in the port band of twenty rows below the partitions (y
+  1.08 to 6.48), whose two upper rows are cut under the partitions by the 0.54 um row halo. A
+  band of eight rows was tried first: in that trial the tree stage's hold repair met 8,426
+  failing endpoints, its legalisation moved cells up to 161.8 um, and global routing stopped on
+  congestion (GRT-0116). Its congestion map was not read. With twenty rows and the tree stage's
+  repair, global routing had no overflow (a trial on the partition's global-route views). The
   channels hold no rows and no blockage (run 003). The strip's lowest 100 rows (27 um) are the
   ring band, which keeps the ring clear of the macros.
 - The ring stages are fenced in columns at one third and two thirds of the width (x 274.8 to

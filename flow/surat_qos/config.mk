@@ -46,6 +46,9 @@ export ASAP7_USE_VT   = LVT RVT
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# No adder map: the platform maps adders to FAx1 and HAxp5, whose views time SN from CON, so
+# hold repair takes SN for a load of the CON net and stops (ODB-1200 on u_slice1, twice in a trial).
+export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
 # FLOORPLAN

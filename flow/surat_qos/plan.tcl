@@ -5,7 +5,7 @@ proc top_plan {part_w part_h} {
   set row 0.27
   set channel_max 12.0
   set side_margin 5.0
-  set south_margin 3.24                 ;# port buffer rows under the partitions
+  set south_margin 6.48                 ;# port buffer and hold rows under the partitions
   set core_margin 1.08
   set strip_min 80.0
   set band_rows 100                     ;# 27 um ring band
