@@ -198,3 +198,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,564 (51.6%)
+   * - :doc:`022 <022-top-trials>`
+     - ``surat_qos``
+     - global route (trial, partition views of global routing)
+     - -
+     - -
+     - -143.9 (tree stage)
+     - 0
+     - -
+     - -
