@@ -530,16 +530,14 @@ Known gaps
 
 Each of these stands in the pending list with its figure.
 
-- The partition misses setup by 2.7 ps at SS behind an adapter pin, and slew by up to 460 ps
-  on 27 pins behind the global-route stage's fanout buffers (run 018). The second slew repair at
-  global routing and the ECO's estimate and dont-use list are in the flow and not yet routed.
-- The partitions' RX pins leave the top a window of a few ps for the partition pin's clock
-  arrival at SS (run 019's tree, views of run 018), and the stubs carry no cell. Main's RTL takes
-  the RX pins straight into flops, which should widen it, and a row of port buffers in the south
-  margin would let the top repair the stubs. Neither has been built.
-- The top misses setup by 48.2 ps in the broker and hold by 46.5 ps at FF on the RX pins, its
-  ``u_cfg`` slew reaches 637 ps, the slices' gated branches leave 185 ps of port skew, and its
-  static drop is 3.65% and 4.05% against 1.8% (run 019). The top has no second slew repair and
-  no ECO stage yet.
-- The NoC and RX boundary registers in main's RTL, and the deeper R slice in the top, have not
-  been built at either level.
+- The partition of run 020 misses setup by 7.0 ps at SS on 13 endpoints into an SRAM's data
+  pins, after the ECO's whole-block reroute lost 22 ps of its repair, and clock slew by 17.7 ps
+  at TT on five flops whose leaf also drove two SRAM clock pins. Run 021 carries the ECO's
+  30 ps margin and a clock buffer for each SRAM.
+- No top of main's RTL has been routed. The top trials of run 022 reached global routing with
+  no overflow, and left the RX pins 3 to 16 ps short of a pin arrival that meets both checks,
+  a scan hold path of -143.9 ps that repair does not mend, and gated port register branches
+  balanced at SS only.
+- Run 019's top misses (broker setup, RX hold, ``u_cfg`` slew, port skew, IR, drc and lvs)
+  stand until the next top build, which has the port band, the second slew repair, the denser
+  grid and the partition's GDS drawn in after the merge.

@@ -21,29 +21,22 @@ third. The placed partition is in `doc/images/qos_part_placed.png`, and the rout
 Status
 ------
 
-Nothing is signed off yet. Both levels have been taken to GDS and through a whole sign-off run:
-the partition in run 018 (built from commit `108f00a`, signed off from a checkout of it) and the
-top in run 019 (commit `647702e`, the top of `9d823ed` with its clock and repair changes, on run
-018's views), each recorded in `runs/`. Their RTL is that of `4a2388d`: input registers on the
-partition's register bus, configuration response and broker grant pins. The stages ran from
-copies of those commits, one level after the other; `make signoff` has not yet been run in one
-go from a clean checkout.
+Nothing is signed off yet. The figures below come from main at `462d960` and the runs it
+records; `make signoff` has not yet been run in one go from a clean checkout.
 
-Main has moved on since, and no level has been built from its RTL, so main is not frozen:
+The partition has been built twice from main's RTL (the NoC boundary registers, and the RX pins
+loading their flops in every cycle): run 020 from `2227202`, taken to GDS and through a whole
+sign-off run, and run 021 from `7884834`, with each SRAM on a clock buffer of its own, the ECO's
+setup margin at 30 ps and the RX budgets widened by 50 ps each way.
+Run 021's sign-off had not finished at `462d960`; run 020 stands in the figures below.
 
-- the NoC pins got their boundary registers (an AR input register, a registered R ready in the
-  partition, and three R skid entries in the top's slice; `make check-noc-boundary` passes on all
-  thirteen NoC pins);
-- the adapter RX pins load their flops in every cycle, with the drop check's tag decoded behind a
-  copy of its own, which takes the tag pins' setup requirement from 142.0 to 30.8 ps at SS in a
-  synthesis-level view of `qos_rx` (`make rx-timing`);
-- the partitions' checks wait for a first reset, and `u_cfg.answer_source` keeps its coding
-  through synthesis, after run 019's gatesim and rtl checks;
-- the flow gained a second slew repair at global routing with setup and hold repair after it, an
-  ECO with estimated parasitics for its new nets and the dont-use list, and top stages that go by
-  content, not file dates. The new global-route hook, run again on a globally routed partition
-  of main's RTL before the RX change, read +5.1 ps setup, +15.0 ps hold and no slew violation in
-  its estimate; no partition has been routed with it.
+No top has been built from main's RTL yet. Run 019 (RTL of `4a2388d`, on run 018's partition) is
+the last top taken to GDS. Top trials on the partition's global-route views (run 022) went
+through the tree stage and global routing, and found and mended four faults of the top flow: the
+reset pins' hold budget moved their setup arrival, the reset multicycle moved their hold check
+nine periods on, hold repair stopped at `ODB-1200` on the adder cells, and a port band of eight
+rows stopped global routing on congestion. The last trial routed globally with no overflow after
+7,684 hold buffers.
 
 Closed:
 
@@ -53,70 +46,66 @@ Closed:
   their sixteen broken copies failing (`make model`: 109 s, 242 s and under a second on four
   threads, on main's RTL);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
-- the self-checking testbench: all twelve runs pass at both levels on main's RTL, and on the RTL
-  and the synthesized and final netlists of run 018 (sign-off's bench and gatesim);
-- coverage (`signoff run --only coverage`): lines 99.75% and branches 99.75% at the partition
-  (run 018), 99.84% and 99.68% at the top (main's RTL before the reset-wait change);
-- mutants (`signoff run --only mutants`, bar 26 of 30 and 14 of 20 in control logic): 28 of 30
-  and 18 of 20 at the partition, 28 of 30 and 19 of 20 at the top, on main's RTL and bench;
-  the top's whole run 019 passes mutants too. The survivors are discussed in the verification
-  note;
+- the self-checking testbench: all twelve runs pass at both levels on main's RTL (CI), and on the
+  RTL and the synthesized and final netlists of run 020 (sign-off's bench and gatesim, 24 of 24);
+- coverage, now in CI at sign-off's bar of 90%: lines 99.76% and branches 99.75% at the
+  partition, 99.85% and 99.68% at the top, on main's RTL (`make ci` on `9c4f82f`);
+- mutants (bar 26 of 30 and 14 of 20 in control logic): 28 of 30 and 18 of 20 at the
+  partition, 28 of 30 and 19 of 20 at the top, on main's RTL (`make ci` on `9c4f82f`, and the
+  partition's run 020). The survivors are discussed in the verification note;
 - throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both;
-- the partition to GDS with the ECO (run 018): no overflow, no router marker, and sign-off's
-  drc, lvs, routing, equiv, grid, crossings, IR (0.449% against its 0.6% share), structure,
-  power, bench, gatesim, coverage and mutants pass; its figures stand in `runs/signoff.csv`;
-- the top to GDS (run 019): no overflow, the router's markers from 25,217 to 0, and 18 of
-  sign-off's checks pass (lock, size, placement, equiv, design, grid, bench, coverage,
-  parasitics, corners, macros, power, routing, exceptions, constrained, sdc, mutants, goals); structure, crossings and
-  gatesim pass with the configuration entries and the partitions' reset wait added after the
-  whole run (`--only` on `f177de2`, gatesim 24 of 24);
+- the partition to GDS on main's RTL (run 020): no overflow, no router marker, and 24 of
+  sign-off's checks pass, among them drc, lvs (0 of 68,679 nets open), routing, equiv, grid,
+  crossings, IR (0.401% VDD, 0.357% VSS against its 0.6% share), electrical (worst slew 267 ps),
+  structure, power (62.95 mW), bench, gatesim, coverage and mutants;
+- the reset pins' flow-only multicycle: `make check-reset-paths` (in CI) shows on the
+  synthesized top that in func mode each reset pin reaches its synchronizer's first stage alone;
 - our checks on the final databases of runs 018 and 019: scan shift through the partition's
   eight chains (1,095 cycles) and through all 36 at the top (3,325 cycles), memory BIST at both
-  levels (a clean run, and
-  the injected faults found), the four-state reset check at both levels, no SLVT cell, and the
-  outline (51.35% utilization, 860.5 x 246.2 um at 3.495, channels of 11.466 um).
+  levels (a clean run, and the injected faults found), the four-state reset check at both
+  levels, no SLVT cell, and the outline (51.35% utilization, 860.5 x 246.2 um at 3.495,
+  channels of 11.466 um). They have not been run on run 020's or 021's partition.
 
 Open (each stands in `signoff/pending`):
 
-- the partition's last misses (run 018): setup -2.7 ps at SS on two endpoints behind an adapter
-  pin, slew up to 460 ps (limit 320) at 27 pins behind BUFx2 fanout buffers, and one load on a
-  cell that the ECO placed without the dont-use list;
-- the top's misses (run 019): setup -48.2 ps in the broker, hold -46.5 ps at FF on the RX pins
-  and -81.4 ps in shift mode on the reset pin, slew at 645 pins in `u_cfg`, 1,300 adapter ports
-  without a buffer, port skew 185 ps on the slices' gated branches, IR 3.65% and 4.05% against
-  1.8%, drc (142,075 V6 spacing markers in the grid's via arrays, and M4 markers near u_part3),
-  lvs (the partition's GDS not as its library), and rtl, whose cause is mended in main's RTL and
-  not yet built;
-- the partitions' RX pins at the top: the window for the partition pin's clock arrival is a few
-  ps wide at SS on run 018's views, and no clock structure tried closes it;
-- flat timing across the levels (setup -50.4 ps at SS, hold -41.4 ps at FF in func and -66.2 ps
-  at SS in shift, all the top's own misses) and the IR sum;
+- the partition (run 020): setup -7.0 ps at SS on 13 endpoints into an SRAM's data pins, and
+  clock slew of 77.7 ps at TT (limit 60) on five flops that shared a leaf with two SRAM clock
+  pins; run 021 carries the fixes for both;
+- the top: no top of main's RTL to GDS; run 019's misses (broker setup -48.2 ps, RX hold
+  -46.5 ps, reset hold in shift mode, `u_cfg` slew, port skew 185 ps, IR 3.65% and 4.05%
+  against 1.8%, drc, lvs and rtl) stand until the next top build, for which the flow now has a
+  port band with port and hold buffers, a second slew repair at global routing, balanced port
+  register branches, a denser grid and the partition's GDS drawn in after the merge;
+- the partitions' RX pins at the top: with run 021's global-route views the best pin arrival
+  still leaves -3.7 to -16.6 ps on one of the two checks at each partition (run 022);
+- at the top's tree stage, hold repair stops at -143.9 ps on a scan path into the slice's gated
+  R branch, and the port register step balances the gated branches at SS only (run 022);
+- flat timing across the levels and the IR sum, which wait for a top of main's RTL;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
-- no sign-off mode times `scan_en` switching, and the top's flow-only reset exceptions have no
-  proof or assertion;
-- RTL freeze: not declared.
+- no sign-off mode times `scan_en` switching;
+- RTL freeze: not declared, because no top of main's RTL has been through its sign-off runs.
 
 Targets
 -------
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 018 |
+| read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | routed -2.7 ps (2 endpoints), extracted | run 018 |
+| lclk, partition | 1.0 GHz at SS with OCV | routed -7.0 ps (13 endpoints), extracted | run 020 |
 | lclk, top | 1.0 GHz at SS with OCV | routed -48.2 ps (153 endpoints, broker), extracted | run 019 |
 | rclk | 1.1 GHz | routed -12.0 ps at a ring output, extracted | run 019 |
-| hold | FF, 8 ps uncertainty | partition +8.8 ps; top -46.5 ps at the partitions' RX pins, both routed | runs 018, 019 |
-| partition utilization | 53% | 51.4% routed | run 018 |
+| hold | FF, 8 ps uncertainty | partition +5.7 ps; top -46.5 ps at the partitions' RX pins, both routed | runs 020, 019 |
+| partition utilization | 53% | 51.6% routed (cells and macros over the core) | run 020 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 019 (`make check-outline`) |
 | channels | at most 12 um | 11.466 um | run 019 (`make check-outline`) |
 | SLVT share | at most 25% | 0% at both levels and flat | runs 018, 019 (`make check-slvt`) |
-| partition cells | 46,000 planned, 1.5 times allowed | 57,599 synthesized, 66,482 placed | run 018 |
+| partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
 | top's own cells | 30,000 planned | 49,495 placed and routed | run 019 |
-| static IR drop | 3% at 1.25 times peak | partition 0.449% at 62.9 mW (share 0.6%); top 3.65% VDD and 4.05% VSS (share 1.8%) | runs 018, 019 |
-| DRC, LVS, routing | clean | partition clean; top routing clean, 142,075 V6 and 28,298 M4 DRC markers, LVS not traced | runs 018, 019 |
+| static IR drop | 3% at 1.25 times peak | partition 0.401% VDD and 0.357% VSS at 62.95 mW (share 0.6%); top 3.65% VDD and 4.05% VSS (share 1.8%) | runs 020, 019 |
+| DRC, LVS, routing | clean | partition clean; top routing clean, 142,075 V6 and 28,298 M4 DRC markers, LVS not traced | runs 020, 019 |
 
 Building
 --------
@@ -136,7 +125,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
 
-`make ci` took 27 minutes from a clean clone of `7ad7ae9`, on 15 cores shared with a top route and two other jobs (partition mutants 3.4 minutes, top mutants 9.0). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` took 28 minutes from a clean clone of `9c4f82f` with an empty HOME, on 15 cores shared with a partition route and a top trial (the function checks took 4.0 minutes at the partition and 9.3 at the top). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
