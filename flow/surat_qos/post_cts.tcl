@@ -415,6 +415,37 @@ set_input_delay -clock rclk -min [expr {[mean_clock_arrival rclk slow] - 100.0}]
 # On the partition of run 018 the default limit of a fifth of the instances stopped hold repair
 # (RSZ-0060), so a third is allowed.
 repair_timing_helper -max_buffer_percent 33
+
+# LAST HOLD ENDPOINTS
+# Hold repair stops with a few endpoints left (RSZ-0064), in a trial -143.9 ps on a scan path into
+# u_slice0's gated R branch with 827 ps of setup to spare. Each of the 200 worst gets BUFx2 delay
+# in front of its pin while its setup keeps 40 ps. A scratch run of this step on that trial's
+# tree stage, with the 20 worst and a setup floor of 150 ps, took 13 of them to positive hold with
+# 69 buffers (u_slice0/r_ready_last SI from -144.2 to +20.2 ps) and left the RX pins at the floor.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_names {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend hold_names [get_full_name [get_property $path endpoint]]
+}
+set hold_count 0
+foreach pin_name $hold_names {
+  set steps 0
+  while {$steps < 12} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN) / 2.0 || [get_property $pin slack_max] < 40.0} {
+      break
+    }
+    set box [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getBBox]
+    incr hold_count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin_name] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name hold_delay_$hold_count -net_name hold_delay_net_$hold_count
+    estimate_parasitics -placement
+    incr steps
+  }
+}
+utl::info FLW 952 "[llength $hold_names] endpoints left by hold repair, $hold_count delay buffers in front of them"
+report_worst_slack -min -digits 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
