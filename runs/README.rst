@@ -198,6 +198,15 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,564 (51.6%)
+   * - :doc:`021 <021-part-rx-budgets>`
+     - ``qos_part``
+     - GDS after the ECO, whole sign-off
+     - -24.9
+     - -0.089
+     - +3.3 (fast)
+     - 0
+     - 0
+     - 15,626 (51.8%)
    * - :doc:`022 <022-top-trials>`
      - ``surat_qos``
      - global route (trial, partition views of global routing)

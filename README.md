@@ -21,14 +21,17 @@ third. The placed partition is in `doc/images/qos_part_placed.png`, and the rout
 Status
 ------
 
-Nothing is signed off yet. The figures below come from main at `462d960` and the runs it
-records; `make signoff` has not yet been run in one go from a clean checkout.
+Nothing is signed off yet. The figures below come from the runs recorded in `runs/` up to run
+022, on main at `a4adc35`; `make signoff` has not yet been run in one go from a clean checkout.
 
 The partition has been built twice from main's RTL (the NoC boundary registers, and the RX pins
 loading their flops in every cycle): run 020 from `2227202`, taken to GDS and through a whole
 sign-off run, and run 021 from `7884834`, with each SRAM on a clock buffer of its own, the ECO's
 setup margin at 30 ps and the RX budgets widened by 50 ps each way.
-Run 021's sign-off had not finished at `462d960`; run 020 stands in the figures below.
+Run 021 passed 25 of sign-off's checks with slack and clocks open: the SRAM clock buffers
+cleared run 020's clock slew pins, but the wider RX budgets moved the worst setup to the RX pins
+(-24.9 ps at SS), and the ECO's whole-block reroute lost 40 ps of its setup repair. Both the
+budgets and the ECO need another form before the next partition build.
 
 No top has been built from main's RTL yet. Run 019 (RTL of `4a2388d`, on run 018's partition) is
 the last top taken to GDS. Top trials on the partition's global-route views (run 022) went
@@ -68,9 +71,9 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- the partition (run 020): setup -7.0 ps at SS on 13 endpoints into an SRAM's data pins, and
-  clock slew of 77.7 ps at TT (limit 60) on five flops that shared a leaf with two SRAM clock
-  pins; run 021 carries the fixes for both;
+- the partition: setup -24.9 ps at SS on 12 RX pins under the wider budgets (run 021; -7.0 ps
+  into an SRAM's data pins without them, run 020), an ECO whose reroute loses 22 to 40 ps of its
+  repair, and clock slew of 67.9 ps at TT (limit 60) on three flops of `retbuf` (run 021);
 - the top: no top of main's RTL to GDS; run 019's misses (broker setup -48.2 ps, RX hold
   -46.5 ps, reset hold in shift mode, `u_cfg` slew, port skew 185 ps, IR 3.65% and 4.05%
   against 1.8%, drc, lvs and rtl) stand until the next top build, for which the flow now has a
@@ -94,10 +97,10 @@ Targets
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | routed -7.0 ps (13 endpoints), extracted | run 020 |
+| lclk, partition | 1.0 GHz at SS with OCV | routed -7.0 ps (13 endpoints); -24.9 ps (12 RX pins) with the wider RX budgets, extracted | runs 020, 021 |
 | lclk, top | 1.0 GHz at SS with OCV | routed -48.2 ps (153 endpoints, broker), extracted | run 019 |
 | rclk | 1.1 GHz | routed -12.0 ps at a ring output, extracted | run 019 |
-| hold | FF, 8 ps uncertainty | partition +5.7 ps; top -46.5 ps at the partitions' RX pins, both routed | runs 020, 019 |
+| hold | FF, 8 ps uncertainty | partition +5.7 ps and +3.3 ps; top -46.5 ps at the partitions' RX pins, all routed | runs 020, 021, 019 |
 | partition utilization | 53% | 51.6% routed (cells and macros over the core) | run 020 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 019 (`make check-outline`) |
 | channels | at most 12 um | 11.466 um | run 019 (`make check-outline`) |
