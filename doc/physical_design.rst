@@ -340,7 +340,7 @@ setup repair after placement  no                                      yes
 slew and load margin          20%                                     not set
 fanout limit                  32, from global route                   none
 hold margin                   10 ps, 15 ps at global route            20 ps
-setup margin                  5 ps at global route, 15 ps in the ECO  0 ps
+setup margin                  5 ps at global route, 30 ps in the ECO  0 ps
 signal layers                 M2 to M6                                M2 to M7
 clock layers                  M4 to M6                                M4 to M7
 ============================  ======================================  =============
@@ -463,11 +463,12 @@ reports setup, hold, slew and load. A database that meets all four passes untouc
 ECO routes the whole block again.
 
 Otherwise every placed cell is locked, and ``repair_design`` runs first for slew and load, then
-setup repair to a margin of 15 ps, then hold repair. Cells whose master changed are unlocked and
+setup repair to a margin of 30 ps (15 ps up to run 020), then hold repair. Cells whose master changed are unlocked and
 legalised together with the new cells, because a resized cell left locked overlaps its
 neighbours. An overlap stops the stage at ``check_placement``. Every signal wire is then removed
 and the whole block is routed again on the new guides, since kept wires clashed with them (over
-two million markers, run 014). Antennas are repaired, and the database is written before the
+two million markers, run 014). That reroute moves setup by more than the margin: the repair
+reached +15.1 ps and +30.2 ps, and the reroutes read -7.0 ps and -10.2 ps (runs 020, 021). Antennas are repaired, and the database is written before the
 final extraction, which drops the router's patches.
 
 In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.
@@ -530,10 +531,11 @@ Known gaps
 
 Each of these stands in the pending list with its figure.
 
-- The partition of run 020 misses setup by 7.0 ps at SS on 13 endpoints into an SRAM's data
-  pins, after the ECO's whole-block reroute lost 22 ps of its repair, and clock slew by 17.7 ps
-  at TT on five flops whose leaf also drove two SRAM clock pins. Run 021 carries the ECO's
-  30 ps margin and a clock buffer for each SRAM.
+- The partition of run 021 misses setup by 24.9 ps at SS on 12 RX pins, whose budgets now take
+  50 ps each way for the clock offset between the levels (run 020, without them, missed by
+  7.0 ps into an SRAM's data pins). The ECO's whole-block reroute lost 22 and 40 ps of its setup
+  repair in runs 020 and 021, so it needs a reroute of the changed nets alone. Three flops of
+  ``retbuf`` see 67.9 ps of clock slew at TT; the SRAM clock buffers cleared the five of run 020.
 - No top of main's RTL has been routed. The top trials of run 022 reached global routing with
   no overflow, and left the RX pins 3 to 16 ps short of a pin arrival that meets both checks,
   a scan hold path of -143.9 ps that repair does not mend, and gated port register branches
