@@ -82,7 +82,9 @@ Open (each stands in `signoff/pending`):
 - the partitions' RX pins at the top: with run 021's global-route views the best pin arrival
   still leaves -3.7 to -16.6 ps on one of the two checks at each partition (run 022);
 - at the top's tree stage, hold repair stops at -143.9 ps on a scan path into the slice's gated
-  R branch, and the port register step balances the gated branches at SS only (run 022);
+  R branch, and the port register step balances the gated branches at SS only (run 022); the
+  tree stage now puts delay buffers in front of the endpoints that repair leaves, which a scratch
+  run on that trial's database showed (-144.2 to +20.2 ps) and no flow run has used yet;
 - flat timing across the levels and the IR sum, which wait for a top of main's RTL;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
