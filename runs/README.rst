@@ -216,3 +216,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - -
      - -
+   * - :doc:`023 <023-part-clean-rebuild>`
+     - ``qos_part``
+     - GDS after the ECO, whole sign-off (run 021's partition from an empty build folder)
+     - -24.9
+     - -0.089
+     - +3.3 (fast)
+     - 0
+     - 0
+     - 15,626 (51.8%)
