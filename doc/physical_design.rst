@@ -471,6 +471,14 @@ two million markers, run 014). That reroute moves setup by more than the margin:
 reached +15.1 ps and +30.2 ps, and the reroutes read -7.0 ps and -10.2 ps (runs 020, 021). Antennas are repaired, and the database is written before the
 final extraction, which drops the router's patches.
 
+Run 023 tried the other form once more, on a copy of the stage: only the wires of the 700 nets
+on a cell that was new, moved or resized were removed. The router's first pass stood at
+2,295,242 markers at 80% (run 014: 2,115,542), so the whole-block reroute stays. Since the
+routed block already reads -8.8 ps before the ECO, the next form repairs setup with a margin at
+global routing, which the first detailed route keeps, and leaves the ECO hold alone. The ECO's
+detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
+routes run side by side: in run 023 the kernel stopped one of two.
+
 In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.
 Repair had reached +15.9 ps, and the reroute read -0.4 ps, because the nets that repair made had
 no parasitics of their own (``EST-0027``) and it saw new buffers with no wire. The ECO also ran
