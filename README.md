@@ -22,24 +22,29 @@ Status
 ------
 
 Nothing is signed off yet. The figures below come from the runs recorded in `runs/` up to run
-022, on main at `a4adc35`; `make signoff` has not yet been run in one go from a clean checkout.
+024, on main at `8ae0608` and the commits after it that touch only records and documents.
 
-The partition has been built twice from main's RTL (the NoC boundary registers, and the RX pins
-loading their flops in every cycle): run 020 from `2227202`, taken to GDS and through a whole
-sign-off run, and run 021 from `7884834`, with each SRAM on a clock buffer of its own, the ECO's
-setup margin at 30 ps and the RX budgets widened by 50 ps each way.
-Run 021 passed 25 of sign-off's checks with slack and clocks open: the SRAM clock buffers
-cleared run 020's clock slew pins, but the wider RX budgets moved the worst setup to the RX pins
-(-24.9 ps at SS), and the ECO's whole-block reroute lost 40 ps of its setup repair. Both the
-budgets and the ECO need another form before the next partition build.
+The first full pass of both levels from one checkout is under way: the partition (run 023) and
+the top (run 024) were built from an empty build folder on the checkout of `4773f54`, with the
+same targets that `make signoff` runs. The partition went to GDS and through a whole sign-off
+run; the top reached detailed routing, whose end, the GDS and the top's sign-off run are not
+recorded yet. `make signoff` itself has not been run in one go.
 
-No top has been built from main's RTL yet. Run 019 (RTL of `4a2388d`, on run 018's partition) is
-the last top taken to GDS. Top trials on the partition's global-route views (run 022) went
-through the tree stage and global routing, and found and mended four faults of the top flow: the
-reset pins' hold budget moved their setup arrival, the reset multicycle moved their hold check
-nine periods on, hold repair stopped at `ODB-1200` on the adder cells, and a port band of eight
-rows stopped global routing on congestion. The last trial routed globally with no overflow after
-7,684 hold buffers.
+The partition has been built three times from main's RTL: run 020 from `2227202`, and runs 021
+and 023 from the partition files of `7884834` (each SRAM on a clock buffer of its own, the
+ECO's setup margin at 30 ps, the RX budgets widened by 50 ps each way). Run 023, from an empty
+build folder, repeated run 021 at every stage read, and passed 26 of sign-off's checks with
+slack (-24.9 ps at SS on 12 RX pins) and clocks (67.9 ps of clock slew at TT on three flops)
+open. The routed block reads -8.8 ps before the ECO, whose whole-block reroute lost 40 ps of
+its repair; an ECO that kept the untouched wires met 2.3 million router markers (run 023).
+
+The top of main's RTL (run 024) went through placement, the tree stage and global routing with
+no overflow, setup -28.8 ps and hold +20.0 ps at the global route's estimate. On the
+partition's final views the tree stage found clock arrivals for all four partitions' RX pins
+that leave setup and hold positive (+10.1 ps and more), where the global-route views of run 022
+had left -3.7 to -16.6 ps; the stage's hold repair stopped at -72.5 ps on a scan path into the
+slice's gated R branch, and the delay buffers in front of the endpoints left took it to
+-13.9 ps. Run 019 (RTL of `4a2388d`) is the last top taken to GDS and through sign-off.
 
 Closed:
 
@@ -67,24 +72,28 @@ Closed:
   eight chains (1,095 cycles) and through all 36 at the top (3,325 cycles), memory BIST at both
   levels (a clean run, and the injected faults found), the four-state reset check at both
   levels, no SLVT cell, and the outline (51.35% utilization, 860.5 x 246.2 um at 3.495,
-  channels of 11.466 um). They have not been run on run 020's or 021's partition.
+  channels of 11.466 um); on run 023's final partition netlist, the partition's scan shift
+  (8 chains, 1,101 cycles), BIST (clean, and a stuck cell in a bank or a regfile found) and
+  four-state reset check pass. The top's checks wait for run 024's final netlist.
 
 Open (each stands in `signoff/pending`):
 
-- the partition: setup -24.9 ps at SS on 12 RX pins under the wider budgets (run 021; -7.0 ps
-  into an SRAM's data pins without them, run 020), an ECO whose reroute loses 22 to 40 ps of its
-  repair, and clock slew of 67.9 ps at TT (limit 60) on three flops of `retbuf` (run 021);
-- the top: no top of main's RTL to GDS; run 019's misses (broker setup -48.2 ps, RX hold
+- the partition: setup -24.9 ps at SS on 12 RX pins under the wider budgets (runs 021 and 023;
+  -7.0 ps into an SRAM's data pins without them, run 020), an ECO whose reroute loses 22 to
+  40 ps of its repair, and clock slew of 67.9 ps at TT (limit 60) on three flops of `retbuf`,
+  whose leaf buffer drives nine flops from the side of a 19 x 22 um box (runs 021 and 023);
+- the top: no top of main's RTL to GDS yet (run 024 stopped at detailed routing when this was
+  written, global route setup -28.8 ps); run 019's misses (broker setup -48.2 ps, RX hold
   -46.5 ps, reset hold in shift mode, `u_cfg` slew, port skew 185 ps, IR 3.65% and 4.05%
   against 1.8%, drc, lvs and rtl) stand until the next top build, for which the flow now has a
   port band with port and hold buffers, a second slew repair at global routing, balanced port
   register branches, a denser grid and the partition's GDS drawn in after the merge;
-- the partitions' RX pins at the top: with run 021's global-route views the best pin arrival
-  still leaves -3.7 to -16.6 ps on one of the two checks at each partition (run 022);
-- at the top's tree stage, hold repair stops at -143.9 ps on a scan path into the slice's gated
-  R branch, and the port register step balances the gated branches at SS only (run 022); the
-  tree stage now puts delay buffers in front of the endpoints that repair leaves, which a scratch
-  run on that trial's database showed (-144.2 to +20.2 ps) and no flow run has used yet;
+- the partitions' RX pins at the top: positive at the tree stage of run 024 on the final
+  views, not yet confirmed on a routed top;
+- at the top's tree stage, setup repair stops at -92.7 ps on a slice's clock gate enable, and
+  hold repair at -72.5 ps on a scan path into the slice's gated R branch, which the delay
+  buffers in front of the endpoints left take to -13.9 ps (run 024); the port register step
+  balances the gated branches at SS only (run 022);
 - flat timing across the levels and the IR sum, which wait for a top of main's RTL;
 - the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
   case, whose reads need deeper queues than 24 tenants leave;
