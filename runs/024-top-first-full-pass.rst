@@ -47,3 +47,16 @@ after the clock edge in that view) over a long wire and three buffers into the c
 unit's answer logic and ``u_cfg/g_slot[5].data[16]``. On run 023's final views the build's
 RX balance came out positive at all four partitions (table above): the global-route views
 carry placement estimates, and their clock arrival differs from the routed block's.
+
+Detailed routing
+----------------
+
+The detailed router started at 23:51 UTC on eight threads. Its markers after each pass, as read
+at 01:56 (2 hours 5 minutes in), with 26 GB resident at most at the readings taken::
+
+   51,049  14,964  14,163  2,309  892  549  380
+
+The first pass took about 30 minutes and the first optimization pass about 45. The routing's end,
+fill, the final report, the GDS with the partition drawn in, the top's sign-off run and our
+checks on its final netlist had not been reached when this record was written, so none of
+their figures is given here.
