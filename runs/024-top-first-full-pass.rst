@@ -52,11 +52,13 @@ Detailed routing
 ----------------
 
 The detailed router started at 23:51 UTC on eight threads. Its markers after each pass, as read
-at 01:56 (2 hours 5 minutes in), with 26 GB resident at most at the readings taken::
+at 02:40 (2 hours 49 minutes in), with 28.6 GB resident at most at the readings taken::
 
-   51,049  14,964  14,163  2,309  892  549  380
+   51,049  14,964  14,163  2,309  892  549  380  294  269  248  202  184  174  173  168
 
-The first pass took about 30 minutes and the first optimization pass about 45. The routing's end,
+The first pass took about 30 minutes and the first optimization pass about 45; the later passes
+take 4 to 5 minutes each and removed fewer than ten markers each from the twelfth on, where
+run 019's top reached none after its thirteenth. The markers' kinds and places were not read. The routing's end,
 fill, the final report, the GDS with the partition drawn in, the top's sign-off run and our
 checks on its final netlist had not been reached when this record was written, so none of
 their figures is given here.

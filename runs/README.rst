@@ -227,7 +227,7 @@ parentheses. A dash means the stage was not reached or not measured.
      - 15,626 (51.8%)
    * - :doc:`024 <024-top-first-full-pass>`
      - ``surat_qos``
-     - detailed routing (380 markers after its seventh pass when recorded)
+     - detailed routing (168 markers after its fifteenth pass when recorded)
      - -28.8 (global route estimate)
      - -
      - +20.0 (global route estimate)
