@@ -67,13 +67,13 @@ database. Its first pass read::
    Completing 80% with 2295242 violations.
    elapsed time = 00:15:46, memory = 29189.45 (MB).
 
-as in run 014, where the same form read 2,115,542. The router lays the new guides of every net
-over the wires that were kept. The markers' nets (``net8428`` 54 times among the 301 printed,
+as in run 014, where the same form read 2,115,542. The cause was not read; run 014's record
+took it for the new guides of every net laid over the wires that were kept. The markers' nets (``net8428`` 54 times among the 301 printed,
 ``net18285`` 30, ``rx/_0215_`` 27) were not checked against the touched list. The copy was
 stopped there.
 
-Both routers together passed the machine's 47 GB: the kernel stopped the flow's own ECO (29.2 and
-26.1 GB resident), and ``part-eco`` was run again alone, to the figures above. No two detailed
+Both routers together passed the machine's 47 GB (the copy's router read 29.2 GB, and the flow's
+ECO held 26.1 GB when the kernel stopped it), and ``part-eco`` was run again alone, to the figures above. No two detailed
 routes may share this machine; a top route alone reaches 44 GB (run 019).
 
 What follows for the next partition build:

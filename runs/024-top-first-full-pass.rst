@@ -1,5 +1,5 @@
-024: the top of main's RTL to GDS on run 023's partition
-========================================================
+024: the top of main's RTL on run 023's partition, through global routing
+==========================================================================
 
 ``make top-build`` built the top of ``4773f54`` (flow files as in ``f81de8a``, the committed
 power sources written again from the built grid) on the hand-off views of run 023, eight
@@ -43,7 +43,7 @@ main's RTL had yet run: the tree stage placed 7,225 hold buffers and left hold a
 no endpoint for the delay buffers; the RX balance on those views left -10.8/-4.5, -7.3/-4.8,
 -16.3/-0.7 and +7.4/-11.5 ps (setup/hold); global routing had no overflow and read setup
 -16.0 ps and hold +8.3 ps. Its worst setup path ran from ``u_part3/reg_rsp_valid`` (477.8 ps
-after the clock edge in that view) over a long wire and three buffers into the configuration
+after the clock edge in that view) over a long wire and four buffers into the configuration
 unit's answer logic and ``u_cfg/g_slot[5].data[16]``. On run 023's final views the build's
 RX balance came out positive at all four partitions (table above): the global-route views
 carry placement estimates, and their clock arrival differs from the routed block's.
@@ -58,7 +58,7 @@ at 02:40 (2 hours 49 minutes in), with 28.6 GB resident at most at the readings 
 
 The first pass took about 30 minutes and the first optimization pass about 45; the later passes
 take 4 to 5 minutes each and removed fewer than ten markers each from the twelfth on, where
-run 019's top reached none after its thirteenth. The markers' kinds and places were not read. The routing's end,
-fill, the final report, the GDS with the partition drawn in, the top's sign-off run and our
-checks on its final netlist had not been reached when this record was written, so none of
-their figures is given here.
+run 019's top reached none after its thirteenth. The markers' kinds and places were not read.
+The routing's end, fill, the final report, the GDS with the partition drawn in, the top's
+sign-off run and our checks on its final netlist had not been reached when this record was
+written, so none of their figures is given here.

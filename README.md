@@ -82,8 +82,8 @@ Open (each stands in `signoff/pending`):
   -7.0 ps into an SRAM's data pins without them, run 020), an ECO whose reroute loses 22 to
   40 ps of its repair, and clock slew of 67.9 ps at TT (limit 60) on three flops of `retbuf`,
   whose leaf buffer drives nine flops from the side of a 19 x 22 um box (runs 021 and 023);
-- the top: no top of main's RTL to GDS yet (run 024 was in detailed routing, 168 markers after its fifteenth pass, when this was
-  written, global route setup -28.8 ps); run 019's misses (broker setup -48.2 ps, RX hold
+- the top: no top of main's RTL to GDS yet (run 024 was in detailed routing, 168 markers after
+  its fifteenth pass, when this was written; global route setup -28.8 ps); run 019's misses (broker setup -48.2 ps, RX hold
   -46.5 ps, reset hold in shift mode, `u_cfg` slew, port skew 185 ps, IR 3.65% and 4.05%
   against 1.8%, drc, lvs and rtl) stand until the next top build, for which the flow now has a
   port band with port and hold buffers, a second slew repair at global routing, balanced port
