@@ -18,8 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rows exist in the strip and in the port band under the partitions. Rails join M7 through
 # via stacks, so M3 to M6 carry no straps and the ring band keeps its M4 and M6 tracks. M7
 # and M9 run over the partitions to the die edge, and M8 comes from the partitions' grid
-# there. M7 straps alternate every 1.35 um: the top routes next to nothing on M7, and each
-# partition's current leaves its M6 pins at the nearest V6 array, so the M6 run stays short.
+# there. M7 straps alternate about every 1.35 um: the top routes next to nothing on M7, and
+# each partition's current leaves its M6 pins at the nearest V6 array, so the M6 run stays
+# short. A stack from the M2 rails to M7 as wide as the strap puts a 0.51 um bar across 14
+# M3 and 11 M5 tracks at every rail, which shut 38% of the strip's M3 tracks to vertical
+# runs: run 024's router stalled at 168 markers after fifteen passes, and 200 of the 202
+# markers of its tenth pass were signal M3 wires across those bars in the strip (133 against
+# VSS, 68 against VDD; all 44 spacing markers against VSS, whose bars ended half a pitch off
+# the M3 tracks). Each stack now has two cuts a layer, and the straps stand 1.332 and 1.368
+# um apart (37 and 38 M3 pitches of 36 nm), so that both nets' bars sit alike on the tracks.
+# A stack carries a few microamperes, so two cuts add no drop worth reading.
+set m7_width 0.544
+set m7_pitch 2.7
+set m7_spacing 0.788
+set m7_offset 1.018
 # M8 and M9 straps are 1.96 um wide (the deck allows 2 um) at a 6 um pitch for each pair, so
 # that every 16 um bump footprint covers at least two straps of its net. The first pair is
 # set against the first bump, and pdngen's offset is the centre of the first strap.
@@ -33,13 +45,14 @@ set pair_spacing [expr {$strap_pitch / 2 - $strap_width}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $m9_offset -starts_with GROUND \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 # V6 arrays at pdngen's default cut pitch break the deck's 45 nm cut spacing.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 arrays at the default pitch fail the GDS wire check, hence the wider cut pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
