@@ -38,7 +38,9 @@ PART_GRT_INPUTS = $(PART_STAMPS)/cts.sha $(QOS_ROOT)/flow/qos_part/global_route.
 	$(QOS_ROOT)/flow/qos_part/post_global_route.tcl
 PART_ROUTE_INPUTS = $(PART_STAMPS)/grt.sha
 PART_ECO_INPUTS = $(PART_STAMPS)/route.sha $(QOS_ROOT)/flow/qos_part/eco.tcl
-PART_FINISH_INPUTS = $(PART_STAMPS)/eco.sha $(QOS_ROOT)/flow/qos_part/final_report.tcl
+PART_FINISH_INPUTS = $(PART_STAMPS)/eco.sha $(QOS_ROOT)/flow/qos_part/final_report.tcl \
+	$(QOS_ROOT)/flow/qos_part/pre_final.tcl $(QOS_ROOT)/flow/scripts/pre_final.tcl \
+	$(QOS_ROOT)/flow/scripts/vt_swap.tcl
 
 # The tools' own words for a constraint that matches nothing, and any error.
 PART_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 
@@ -105,9 +107,10 @@ part-eco: part-route
 		RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(PART_RESULTS)/5_2_drt.odb,\
 		$(PART_RESULTS)/5_2_route.odb)
 
+# The last setup misses are mended by threshold swaps before the final database is written.
 part-finish: part-eco
-	$(call part_stage,finish,$(PART_FINISH_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc do-finish \
-		do-gds,$(PART_RESULTS)/6_final.gds)
+	$(call part_stage,finish,$(PART_FINISH_INPUTS),PRE_FINAL_REPORT_TCL=$(QOS_ROOT)/flow/qos_part/pre_final.tcl \
+		do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(PART_RESULTS)/6_final.gds)
 
 # HAND-OFF VIEWS
 # Liberty for each corner is written in an openroad session of its own with only that corner

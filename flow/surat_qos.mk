@@ -39,6 +39,7 @@ TOP_INPUTS.cts = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
 TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
 TOP_INPUTS.route =
 TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl $(TOP_FLOW_DIR)/merge_part.py \
+  $(TOP_FLOW_DIR)/pre_final.tcl $(CURDIR)/flow/scripts/pre_final.tcl $(CURDIR)/flow/scripts/vt_swap.tcl \
   $(wildcard $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
 TOP_PREVIOUS.floorplan = synth
 TOP_PREVIOUS.place = floorplan
@@ -153,8 +154,9 @@ top-grt: top-cts
 top-route: top-grt
 	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The last setup misses are mended by threshold swaps before the final database is written.
 top-final: top-route
-	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) do-finish
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW_DIR)/pre_final.tcl do-finish
 	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-gds
 
 # do-gds copies the merge to 6_final.gds before the partition is drawn in, so a failed
