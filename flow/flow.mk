@@ -40,7 +40,7 @@ PART_ROUTE_INPUTS = $(PART_STAMPS)/grt.sha
 PART_ECO_INPUTS = $(PART_STAMPS)/route.sha $(QOS_ROOT)/flow/qos_part/eco.tcl
 PART_FINISH_INPUTS = $(PART_STAMPS)/eco.sha $(QOS_ROOT)/flow/qos_part/final_report.tcl \
 	$(QOS_ROOT)/flow/qos_part/pre_final.tcl $(QOS_ROOT)/flow/scripts/pre_final.tcl \
-	$(QOS_ROOT)/flow/scripts/vt_swap.tcl
+	$(QOS_ROOT)/flow/scripts/vt_swap.tcl $(QOS_ROOT)/flow/scripts/extract.tcl
 
 # The tools' own words for a constraint that matches nothing, and any error.
 PART_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib cell|library) .[^ ]*. not found|\[ERROR 

@@ -40,6 +40,7 @@ TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
 TOP_INPUTS.route =
 TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl $(TOP_FLOW_DIR)/merge_part.py \
   $(TOP_FLOW_DIR)/pre_final.tcl $(CURDIR)/flow/scripts/pre_final.tcl $(CURDIR)/flow/scripts/vt_swap.tcl \
+  $(CURDIR)/flow/scripts/extract.tcl \
   $(wildcard $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
 TOP_PREVIOUS.floorplan = synth
 TOP_PREVIOUS.place = floorplan

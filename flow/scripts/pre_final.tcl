@@ -1,10 +1,13 @@
 # PARASITICS
-# Sourced before the final report writes 6_final. Both corners read the one extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/pre_final.spef
+# Sourced before the final report writes 6_final. Extraction drops the router's patches from the
+# database that it runs on, and the GDS then lacks them (seven M2 patches in a first try), so the
+# saved database is extracted by a process of its own. Both corners read the one extraction.
+set spef $::env(OBJECTS_DIR)/pre_final.spef
+exec env EXTRACT_ODB=$::env(RESULTS_DIR)/6_1_fill.odb EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/pre_final.spef
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
