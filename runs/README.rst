@@ -234,3 +234,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - -
      - -
+   * - :doc:`026 <026-part-threshold-swap>`
+     - ``qos_part``
+     - GDS, whole sign-off (run 023's routed block with threshold swaps at finishing)
+     - +21.5
+     - 0
+     - +2.5 (fast)
+     - 0
+     - 0
+     - 15,626 (51.8%)

@@ -7,10 +7,10 @@ qos_part,core_area_um2,30185.3
 qos_part,die_area_um2,31719.5
 qos_part,excepted_endpoints,0
 qos_part,exceptions,4
-qos_part,hold_slack_ns,0.00334
+qos_part,hold_slack_ns,0.002523
 qos_part,period_ns,1
 qos_part,power_mw,63.407
-qos_part,setup_slack_ns,-0.024898
+qos_part,setup_slack_ns,0.021542
 qos_part,synth_cells,58780
 qos_part,timed_endpoints,36388
 qos_part,wire_length_um,491588
