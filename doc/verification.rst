@@ -356,14 +356,23 @@ Release watch (``test=small_caps``)
 
 Donors and lone partitions (``test=caps``)
   In each of four passes each of the first twelve tenants has one donor partition holding 320 to
-  512 bytes of held 64-byte reads (a different amount for each tenant) when its cap drops to
-  1024, while the other three ask for more than their new share of 256. Until the donor has
-  drained, the chip checker allows no other partition past 256 bytes. Once it has drained, its
-  256 bytes of spare share must reach at least one receiver within 1,000 cycles. Only twelve
-  tenants take part because each holds up to eight tags on every module, and 24 tenants would
-  need 192 of a module's 128. In four more passes every tenant asks for more than 256 bytes on
-  one partition alone, and that partition must get more share within 1,000 cycles, since each
-  of the others has 256 bytes to spare.
+  512 bytes of held 64-byte reads (a different amount for each tenant) when its cap drops, while
+  the other three ask for more than their new share. Until the donor has drained, the chip
+  checker allows no other partition past the new share. Once it has drained, its spare share must
+  reach at least one receiver within 1,000 cycles. Only twelve tenants take part because each
+  holds up to eight tags on every module, and 24 tenants would need 192 of a module's 128.
+
+  A receiver can start a pass with the smallest share, 64 bytes, left by the reclaim of the pass
+  before, and no share grows while its donor holds more than its new share. Reads beyond that
+  share wait in the tenant's queue, and a full queue may hold AR for the whole module until the
+  donors let go. Each receiver therefore gets ``2 + 128 / TENANTS - 1`` held 32-byte reads, 11
+  at 12 tenants and 6 at 24, which never fill its queue. The lowered cap is four times a share
+  that stays under those reads, so every receiver is held by it: 1024 (a share of 256) up to 16
+  tenants, and 640 (a share of 160) at 24.
+
+  Four more passes follow, in which every tenant asks for more than 256 bytes on one partition
+  alone, and that partition must get more share within 1,000 cycles, since each of the others
+  has 256 bytes to spare.
 
 Share under repeated short holds (``test=caps``)
   Every cap drops to 1024. In each of three passes one partition fills the share of each of the
@@ -413,7 +422,25 @@ Both designs were built with Verilator 5.046. The stimulus was swept over seeds
 top's build on seeds 2 to 11. No run failed in the sweep. The failures seen on earlier seed sweeps
 came from the bench: the two clock domains shared one random stream, held reads were not let go
 during drains, one donor check was wrong, and a share-move check assumed a drain ends within 400
-cycles. The times below were taken before the two directed cases of ``test=latency`` were added.
+cycles.
+
+The donor case also failed at 24 tenants, on 19 of seeds 2 to 21, with "AR queues of the masters
+not taken within 400 cycles". It gave every receiver twelve reads. A trace of the default seed
+shows the cause on all four modules. Tenant 3 on partition 0 kept the share of 64 bytes that the
+reclaim at cycle 17,556 had left it. The raised cap at 17,782 regrew the other three partitions
+one visit at a time, and the lowered cap at 17,862 came before the broker reached partition 0.
+Its first two reads were picked by cycle 17,936 (``sched`` ``fit_share`` low from then on), five
+more filled its queue by 17,980, and at 17,987 the eighth stopped the AR buffer (``ar_in``
+``take`` low). ``noc0_ar_ready`` fell at 17,989 and stayed low, since the donor held 384 bytes
+against its share of 256 and no share may grow until it drains. This is what the interface
+asks for. At 12 tenants three receivers on every module started the first pass at 64 bytes as
+well, and their twelve reads fitted only because two were picked and the queue holds ten, which
+left it full. The case now gives each receiver the reads that fit 64 bytes and a queue one short
+of full, and the donors' AR may wait the broker's 1,000 cycles and 40 more, since at 24 tenants
+a queue holds five of a donor's eight reads. A copy of the broker that never reclaims share fails
+the case at 24 tenants in three of its four passes, with every receiver held at 160 bytes.
+
+The times below were taken before the two directed cases of ``test=latency`` were added.
 The RTL column is a plain build, and the sign-off column the build that the mutant check makes
 (``-O1``, random initial values, every mutant present and switched off).
 
@@ -843,15 +870,8 @@ Not checked
 - Map writes across partitions.
 - ``TENANTS`` other than 12 in sign-off, since the bench overrides no parameter. Other counts
   run only through copies of the RTL and bench with ``TENANTS`` set, as ``make check-throughput``
-  makes them. With the RTL of ``c0a865d`` and this bench at 24 tenants, eleven of the twelve runs
-  pass. ``test=caps`` fails once, in the first pass of the donor case ("AR queues of the masters
-  not taken within 400 cycles"). With the RTL of ``4a2388d`` and the bench's waits for full dies
-  in one task, the copy that ``make check-throughput THROUGHPUT_COUNTS=24`` builds again passes
-  eleven runs, and ``test=caps`` fails with the same line in the first and the second pass of the
-  donor case (cycles 16,488 and 17,438). We take the cause to be the bench's own stimulus, not traced
-  further: while a donor still holds up to 512 bytes, a receiver's share can be as low as about
-  160 bytes, so that seven of its twelve reads wait, and at 24 tenants a queue holds five. A full
-  queue stalls AR for the module, as the interface allows.
+  makes them. With the RTL of ``a619895`` and this bench at 24 tenants, all twelve runs pass, and
+  ``test=caps`` passes on seeds 2 to 21 as well.
 - Gate-level runs. The netlist of the mutant check's flattened design was run only as the mutant
   check runs it, with every mutant switched off.
 - Unknown values. Verilator simulates two states, so X propagation is left to the four-state

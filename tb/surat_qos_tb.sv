@@ -1840,13 +1840,24 @@ module surat_qos_tb;
 
   // SHARE MOVED FROM A DRAINED PARTITION
   // In each pass each tenant has one donor partition that holds 320 to 512
-  // bytes when its cap drops to 1024, so that its new share is 256, while the
-  // other three ask for more than 256. The donors hold different amounts for
-  // different tenants. Until a donor has drained, the chip checker allows no
-  // other partition past 256 bytes of that tenant. Once it has drained, the
-  // donor has 256 bytes of share spare, so a receiver held by its share must
-  // get more within the broker's 1,000 cycles. Only the first twelve tenants
-  // take part, since each holds up to eight tags on every module.
+  // bytes when its cap drops to DONOR_CAP, so that its new share is
+  // DONOR_SHARE, while the other three ask for more than that. The donors hold
+  // different amounts for different tenants. Until a donor has drained, the
+  // chip checker allows no other partition past DONOR_SHARE bytes of that
+  // tenant. Once it has drained, the donor has DONOR_SHARE bytes of share
+  // spare, so a receiver held by its share must get more within the broker's
+  // 1,000 cycles. Only the first twelve tenants take part, since each holds up
+  // to eight tags on every module.
+
+  // A receiver may keep as little as 64 bytes of share from the pass before,
+  // and a full queue may hold AR for the whole module until the donors let go.
+  // Each receiver therefore gets only the reads that 64 bytes and a queue one
+  // short of full can take (11 at 12 tenants, 6 at 24). The cap keeps every
+  // receiver's new share below its reads, so each one is held by its share.
+  localparam int RECEIVER_READS = SHARE_MIN / 32 + QUEUE_ENTRIES - 1;
+  localparam int DONOR_SHARE = RECEIVER_READS > 8 ? 256 : 32 * (RECEIVER_READS - 1);
+  localparam int DONOR_CAP = 4 * DONOR_SHARE;
+
   task automatic share_donors();
     for (int pass = 0; pass < MODULES; pass++) begin
       int donor [TENANTS];
@@ -1863,8 +1874,9 @@ module surat_qos_tb;
           master[donor[t]].push(held_read(source_of(t, 0), 1'b1));
       end
       // The split of a raised cap is free, so a donor may need the broker's
-      // 1,000 cycles to get the share for all its reads.
-      wait_masters(300);
+      // 1,000 cycles to get the share for all its reads. At 24 tenants its
+      // queue holds five of them, so AR may wait for that share as well.
+      wait_masters(SHARE_LIVENESS + 40);
       for (int waited = 0; waited <= SHARE_LIVENESS + 40; waited++) begin
         bit short = 1'b0;
         for (int t = 0; t < SHARE_TENANTS; t++)
@@ -1882,11 +1894,11 @@ module surat_qos_tb;
       // goes through a module that holds none of the tenant's reads.
       for (int t = 0; t < SHARE_TENANTS; t++)
         tickets[(donor[t] + 1) % MODULES].push_back(config_access((donor[t] + 1) % MODULES, source_of(t, 2), cap_address(t),
-                                                                  1'b1, 1024));
+                                                                  1'b1, DONOR_CAP));
       wait_tickets(tickets);
       cycles(CAP_BIND_CYCLES + 4);
 
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < RECEIVER_READS; i++)
         for (int t = 0; t < SHARE_TENANTS; t++)
           for (int k = 0; k < MODULES; k++)
             if (k != donor[t])

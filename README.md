@@ -61,7 +61,8 @@ Closed:
 - mutants (bar 26 of 30 and 14 of 20 in control logic): 28 of 30 and 18 of 20 at the
   partition, 28 of 30 and 19 of 20 at the top, on main's RTL (`make ci` on `9c4f82f`, and the
   partition's run 020). The survivors are discussed in the verification note;
-- throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both;
+- throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both, and all
+  twelve runs of the bench built at 24 tenants pass;
 - the partition to GDS on main's RTL (run 020): no overflow, no router marker, and 24 of
   sign-off's checks pass, among them drc, lvs (0 of 68,679 nets open), routing, equiv, grid,
   crossings, IR (0.401% VDD, 0.357% VSS against its 0.6% share), electrical (worst slew 267 ps),
@@ -95,8 +96,6 @@ Open (each stands in `signoff/pending`):
   buffers in front of the endpoints left take to -13.9 ps (run 024); the port register step
   balances the gated branches at SS only (run 022);
 - flat timing across the levels and the IR sum, which wait for a top of main's RTL;
-- the bench built at 24 tenants: eleven of twelve runs pass, and `test=caps` fails in its donor
-  case, whose reads need deeper queues than 24 tenants leave;
 - no sign-off mode times `scan_en` switching;
 - RTL freeze: not declared, because no top of main's RTL has been through its sign-off runs.
 
