@@ -100,4 +100,11 @@ placed partition, and neither is in the flow yet:
   -23.3 ps on ``rx/rx_beat``, where run 023 reached +7.0 ps.
 - ``CTS_CLUSTER_DIAMETER = 25`` gave 287 leaves of up to 30 sinks, none reaching further than
   22 um, and the stage ended at setup +0.4 ps and hold +8.3 ps with 6,788 hold buffers (run 023:
-  +1.0 ps, +7.0 ps, 6,749). Its clock slew after routing has not been measured.
+  +1.0 ps, +7.0 ps, 6,749). Taken on through global routing (six threads), it read setup
+  -8.1 ps and hold -15.3 ps (run 023: -10.0 and +1.3 ps). We timed clock slew at TT on the
+  global route's parasitics, a reading that gives run 023's three flops 84.7 ps against the
+  67.9 ps of its routed block: the retbuf leaves now stay under 41 ps, but ``rx/rx_beat`` hangs
+  alone on ``clknet_4_8_0_lclk_regs``, a net of the fourth tree level whose buffer stands 81 um
+  away, and reads 147.9 ps. That flop is also the one whose hold repair stopped in the first
+  trial, and its leaf in run 023 (``clknet_leaf_367_lclk_regs``, 52.5 ps of buffer delay at FF)
+  is the one whose late clock sets the RX pins' hold.
