@@ -486,6 +486,30 @@ without the platform's dont-use list and left 14 HB1xp67 cells, one of them over
 in sign-off. Both are mended for the next build: the placement estimate goes in under the
 extracted SPEF, and ``set_dont_use`` is applied.
 
+Threshold swaps at finishing
+----------------------------
+
+The last setup misses are mended without a wire moving. Before the final report writes
+``6_final`` at either level, ``flow/scripts/pre_final.tcl`` reads an extraction of the filled
+database and swaps cells on setup paths under a target from their RVT master to the LVT one of
+the same footprint (``flow/scripts/vt_swap.tcl``). A swap stands only where hold at the cell's
+pins keeps its margin, and each cell is tried once.
+
+=================  ==================  =================
+level              setup target (ps)   hold margin (ps)
+=================  ==================  =================
+``qos_part``       25                  15
+``surat_qos``      20                  10
+=================  ==================  =================
+
+The flow's extraction read the partition's RX paths about 15 ps faster than sign-off's, hence
+the targets. Extraction runs in an openroad process of its own on the saved database, because
+in the finishing session it dropped seven M2 router patches from the GDS. The RX data paths show
+why the swap has room: their hold buffers come from three stages that estimated hold worse than
+the routed block reads, and ``rx/rx_data[197]`` kept 47 ps of hold at FF while it missed setup by
+25 ps at SS. On run 023's routed partition the step swapped 1,371 cells and took sign-off's
+setup from -24.9 to +21.5 ps, with hold at +2.5 ps (run 026).
+
 Finishing and hand-off views
 ----------------------------
 
