@@ -473,10 +473,8 @@ final extraction, which drops the router's patches.
 
 Run 023 tried the other form once more, on a copy of the stage: only the wires of the 700 nets
 on a cell that was new, moved or resized were removed. The router's first pass stood at
-2,295,242 markers at 80% (run 014: 2,115,542), so the whole-block reroute stays. Since the
-routed block already reads -8.8 ps before the ECO, the next form repairs setup with a margin at
-global routing, so that the first detailed route keeps it, and leaves the ECO hold alone
-(planned, not yet built). The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
+2,295,242 markers at 80% (run 014: 2,115,542), so the whole-block reroute stays, and the
+setup that it loses is taken back by the threshold swaps at finishing (below). The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
 routes run side by side: in run 023 the kernel stopped one of two.
 
 In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.
