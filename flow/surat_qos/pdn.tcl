@@ -27,7 +27,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # VSS, 68 against VDD; all 44 spacing markers against VSS, whose bars ended half a pitch off
 # the M3 tracks). Each stack now has two cuts a layer, and the straps stand 1.332 and 1.368
 # um apart (37 and 38 M3 pitches of 36 nm), so that both nets' bars sit alike on the tracks.
-# A stack carries a few microamperes, so two cuts add no drop worth reading.
+# Run 025 read a static drop of 1.812% on VDD (limit 1.8%) at a clock leaf buffer below a
+# statistics macro, where the largest via currents were in the macro's M5 to M7 grid; how much
+# the two-cut stacks add there has not been measured.
 set m7_width 0.544
 set m7_pitch 2.7
 set m7_spacing 0.788
