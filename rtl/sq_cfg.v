@@ -150,6 +150,34 @@ module sq_cfg #(
 
   wire [1:0] pick_target = pick_addr[9:8];
 
+  // PARTITION INPUTS
+  // Configuration packets and register answers are taken into flops as they arrive, because the
+  // path from the farthest partition crosses most of the die.
+  reg [3:0]   packet_valid;
+  reg [27:0]  packet_tag;
+  reg [3:0]   packet_write;
+  reg [47:0]  packet_addr;
+  reg [127:0] packet_wdata;
+  reg [3:0]   rsp_valid;
+  reg [3:0]   rsp_err;
+  reg [127:0] rsp_rdata;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      packet_valid <= 4'd0;
+      rsp_valid <= 4'd0;
+    end else begin
+      packet_valid <= cfg_req_valid;
+      rsp_valid <= reg_rsp_valid;
+    end
+    packet_tag <= cfg_req_tag;
+    packet_write <= cfg_req_write;
+    packet_addr <= cfg_req_addr;
+    packet_wdata <= cfg_req_wdata;
+    rsp_err <= reg_rsp_err;
+    rsp_rdata <= reg_rsp_rdata;
+  end
+
   wire pick_top = pick & (pick_kind == KIND_TOP);
   wire pick_stat = pick & (pick_kind == KIND_STAT);
   wire pick_reg = pick & (pick_kind == KIND_REG);
@@ -174,7 +202,7 @@ module sq_cfg #(
         stat_busy <= 1'b0;
       end
       reg_req_valid <= {3'd0, pick_reg} << pick_target;
-      reg_busy <= (reg_busy & ~reg_rsp_valid) | ({3'd0, pick_reg} << pick_target);
+      reg_busy <= (reg_busy & ~rsp_valid) | ({3'd0, pick_reg} << pick_target);
     end
   end
 
@@ -291,10 +319,10 @@ module sq_cfg #(
       reg        err;
       reg [1:0]  kind;
 
-      wire [11:0] in_addr = cfg_req_addr[12*PART +: 12];
-      wire        in_write = cfg_req_write[PART];
+      wire [11:0] in_addr = packet_addr[12*PART +: 12];
+      wire        in_write = packet_write[PART];
       wire        other_used = (slot_state[entry ^ 1] != SLOT_EMPTY);
-      wire        enqueue = cfg_req_valid[PART] & (SLOT[0] ? other_used : (state == SLOT_EMPTY));
+      wire        enqueue = packet_valid[PART] & (SLOT[0] ? other_used : (state == SLOT_EMPTY));
       wire        issue = pick_slot[entry];
       wire        top_done = answer_valid & (answer_slot == entry);
       wire        stat_done = stat_read_done & stat_busy & (stat_owner == entry);
@@ -303,7 +331,7 @@ module sq_cfg #(
 
       genvar bus;
       for (bus = 0; bus < 4; bus = bus + 1) begin : g_bus
-        assign reg_match[bus] = reg_rsp_valid[bus] & reg_busy[bus] & (reg_owner[3*bus +: 3] == entry);
+        assign reg_match[bus] = rsp_valid[bus] & reg_busy[bus] & (reg_owner[3*bus +: 3] == entry);
       end
 
       wire       reg_done = |reg_match;
@@ -320,8 +348,8 @@ module sq_cfg #(
         bus_err = 1'b0;
         for (bus_index = 0; bus_index < 4; bus_index = bus_index + 1) begin
           if (reg_match[bus_index]) begin
-            bus_rdata = bus_rdata | reg_rsp_rdata[32*bus_index +: 32];
-            bus_err = bus_err | reg_rsp_err[bus_index];
+            bus_rdata = bus_rdata | rsp_rdata[32*bus_index +: 32];
+            bus_err = bus_err | rsp_err[bus_index];
           end
         end
       end
@@ -344,10 +372,10 @@ module sq_cfg #(
 
       always @(posedge clk) begin
         if (enqueue) begin
-          tag <= cfg_req_tag[7*PART +: 7];
+          tag <= packet_tag[7*PART +: 7];
           write <= in_write;
           addr <= in_addr;
-          data <= cfg_req_wdata[32*PART +: 32];
+          data <= packet_wdata[32*PART +: 32];
           kind <= in_kind;
         end else if (done) begin
           data <= top_done ? answer_rdata :

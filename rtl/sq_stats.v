@@ -52,6 +52,25 @@ module sq_stats (
     end
   end
 
+  // FLUSH ARRIVAL
+  // Flushes are taken into flops as they arrive, because the path from the farthest partition
+  // crosses most of the die.
+  reg [3:0]  flush_valid;
+  reg [19:0] flush_tenant;
+  reg [7:0]  flush_counter;
+  reg [39:0] flush_value;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flush_valid <= 4'd0;
+    end else begin
+      flush_valid <= stat_valid;
+    end
+    flush_tenant <= stat_tenant;
+    flush_counter <= stat_counter;
+    flush_value <= stat_value;
+  end
+
   // FLUSH REGISTER
   // Pulls are two cycles apart and answered after a fixed delay, so at most one flush
   // arrives per cycle and a single register takes it from whichever partition sent it.
@@ -65,22 +84,22 @@ module sq_stats (
     if (rst) begin
       update <= 1'b0;
     end else begin
-      update <= |stat_valid;
+      update <= |flush_valid;
     end
   end
 
   integer flush_index;
 
   always @(posedge clk) begin
-    update_part <= {stat_valid[3] | stat_valid[2], stat_valid[3] | stat_valid[1]};
+    update_part <= {flush_valid[3] | flush_valid[2], flush_valid[3] | flush_valid[1]};
     update_tenant <= 5'd0;
     update_counter <= 2'd0;
     update_value <= 10'd0;
     for (flush_index = 0; flush_index < 4; flush_index = flush_index + 1) begin
-      if (stat_valid[flush_index]) begin
-        update_tenant <= stat_tenant[5*flush_index +: 5];
-        update_counter <= stat_counter[2*flush_index +: 2];
-        update_value <= stat_value[10*flush_index +: 10];
+      if (flush_valid[flush_index]) begin
+        update_tenant <= flush_tenant[5*flush_index +: 5];
+        update_counter <= flush_counter[2*flush_index +: 2];
+        update_value <= flush_value[10*flush_index +: 10];
       end
     end
   end
