@@ -62,3 +62,7 @@ run 019's top reached none after its thirteenth. The markers' kinds and places w
 The routing's end, fill, the final report, the GDS with the partition drawn in, the top's
 sign-off run and our checks on its final netlist had not been reached when this record was
 written, so none of their figures is given here.
+
+The route was stopped there, unfinished. Its tenth-pass marker report was read afterwards: 200 of
+its 202 markers were signal M3 wires across the M3 bars of the grid's M2 to M7 via stacks in the
+strip. Run 025 gives the cause in full and the top built again with narrower stacks.

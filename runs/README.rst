@@ -227,13 +227,22 @@ parentheses. A dash means the stage was not reached or not measured.
      - 15,626 (51.8%)
    * - :doc:`024 <024-top-first-full-pass>`
      - ``surat_qos``
-     - detailed routing (168 markers after its fifteenth pass when recorded)
+     - detailed routing, stopped at 168 markers after fifteen passes (stalled on the grid's M3 bars)
      - -28.8 (global route estimate)
      - -
      - +20.0 (global route estimate)
      - 0
      - -
      - -
+   * - :doc:`025 <025-top-routed-signoff>`
+     - ``surat_qos``
+     - GDS, whole sign-off in both modes (run 023's partition views)
+     - -119.9
+     - -21.73
+     - -8.6 (fast)
+     - 0
+     - 0
+     - 8,780 cells + 127,580 macros (65.2%)
    * - :doc:`026 <026-part-threshold-swap>`
      - ``qos_part``
      - GDS, whole sign-off (run 023's routed block with threshold swaps at finishing)

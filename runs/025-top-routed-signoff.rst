@@ -1,0 +1,102 @@
+025: the top of main's RTL to GDS and through a whole sign-off run
+==================================================================
+
+Run 024's detailed route stalled at 168 markers after fifteen passes. Its tenth-pass report
+held 202 markers, and 200 of them were signal M3 wires across the bars of the grid's M2 to M7
+via stacks in the strip (133 against VSS, 68 against VDD, and all 44 spacing markers against
+VSS). Each stack was as wide as its 0.544 um M7 strap, so every rail carried a 0.51 um M3 bar
+across 14 tracks under every strap, and with straps 1.35 um apart that shut 38% of the strip's M3
+tracks to vertical runs. The VSS straps also stood half an M3 pitch off the track grid, since
+1.35 um is 37.5 pitches of 36 nm.
+
+``a619895`` gives each stack two cuts a layer (``add_pdn_connect -max_columns 2``), which
+leaves bars of 0.12 um across about five tracks, and sets the straps 1.332 and 1.368 um apart
+so that both nets sit alike on the tracks. ``make top-build`` then rebuilt the top from its
+floorplan on run 023's views, eight threads, with the finishing hooks of ``e292f13``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 024
+     - run 025
+   * - synthesis to the tree stage
+     - as recorded in run 024
+     - the same figures (setup repair stopped at -92.7 ps, hold at -13.9 ps after the delay
+       buffers)
+   * - global route
+     - no overflow, 1,256,326 um, setup -28.8 ps, hold +20.0 ps
+     - no overflow (M2 24.8%, M3 12.4%, M4 28.5%), 1,230,265 um, setup -16.6 ps, hold +20.0 ps,
+       no slew violation
+   * - detailed route
+     - 168 markers after 15 passes, stopped
+     - 0 markers after 24 passes, 2 h 00 min, 26.6 GB at its peak
+   * - finishing, flow's extraction
+     - -
+     - setup -119.9 ps, hold -8.6 ps; threshold swaps on 1,376 cells left 347 paths under
+       +20 ps and the worst one unchanged
+
+Markers after each pass::
+
+   35,499  7,373  5,098  382  29  4  3  3  1 (14 passes)  0
+
+Sign-off
+--------
+
+``signoff run signoff/surat_qos.toml -j 8`` on the final database, both modes, about 55
+minutes. The table gives the top's own checks against run 019, the last top through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 019
+     - run 025
+   * - rtl
+     - 185 registers' next states differ
+     - passes
+   * - lvs
+     - partition not drawn as in its library
+     - passes
+   * - clocks
+     - port skew 185 ps, clock slew 95.8 ps at TT
+     - port skew passes; clock slew 61.4 ps at TT on 2 of 9,704 pins
+       (``u_broker/g_candidate[1].reclaim_to[10]``, on the leaf that also clocks a statistics
+       macro)
+   * - setup, SS
+     - -48.2 ps (broker)
+     - -119.9 ps on 336 of 21,292 endpoints, 21.73 ns in all
+   * - hold, FF
+     - -46.5 ps (RX pins)
+     - -8.6 ps on 12 endpoints (``u_slice3/r_main[230]`` QN into ``u_slice3/ar_skid[33]`` SI)
+   * - RX pins of the partitions
+     - hold -46.5 ps
+     - setup +30.3 ps (``u_part0``), hold +4.7 ps (``u_part2``)
+   * - slew, SS
+     - 645 pins over 320 ps, worst 637 ps
+     - 196 pins, worst 448 ps (``u_cfg/place20955/A``)
+   * - static IR drop
+     - VDD 3.65%, VSS 4.05%
+     - VDD 1.812%, VSS 1.66% (limit 1.8%)
+
+All 336 setup misses start at ``u_part3``, the partition farthest from the strip's centre: 319
+end in the configuration unit (``reg_rsp_valid`` into the slots' data, ``cfg_req_valid`` into
+their tags) and 17 in the statistics store (``stat_valid`` into its flush register). The worst
+path spends 401 ps in the partition's clock-to-output and about 330 ps on buffers along the wire
+across the die, then 300 ps in the answer logic. The architecture registers every partition-only
+port on both sides, and the RTL took these three interfaces straight into logic; ``cb82d11``
+takes them into flops on arrival, as the broker already did. No top has been built from it.
+
+The worst slews sit on the same wires. The drop over the limit is one spot of 12.7 mV at
+``clkload47`` and ``clkbuf_leaf_130_lclk_regs`` (405.3, 200.1 um), below a statistics macro,
+where the largest via currents were in the macro's M5 to M7 grid. Nine supply pins read below
+0.6875 V, all there. The two-cut stacks' share of that drop was not measured.
+
+The remaining checks of the run are given in the README's status; the drc figures are in the
+section below.
+
+Our checks on the final netlist
+-------------------------------

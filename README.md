@@ -16,35 +16,34 @@ The picture is `qos_part` after detailed routing and the ECO (run 018), M2 to M6
 64x256 banks as a 2 x 2 block around the return spine in the west, the two 128x64 regfiles east
 of it, the M5 and M6 supply straps across the whole block, and the request path in the east
 third. The placed partition is in `doc/images/qos_part_placed.png`, and the routed top of run
-019 in `doc/images/surat_qos_routed.png`.
+025 in `doc/images/surat_qos_routed.png` (the strip's units in colour, the four partitions in
+black below it).
 
 Status
 ------
 
 Nothing is signed off yet. The figures below come from the runs recorded in `runs/` up to run
-024, on main at `8ae0608` and the commits after it that touch only records and documents.
+026. Run 025 is the top built from `a619895` (finishing hooks of `e292f13`) on run 023's
+partition views; run 026 is run 023's routed partition finished again with the finishing step of
+`e292f13`. The RTL changed after both, in `cb82d11` (below), and no level has been built from it.
 
-The first full pass of both levels from one checkout is under way: the partition (run 023) and
-the top (run 024) were built from an empty build folder on the checkout of `4773f54`, with the
-same targets that `make signoff` runs. The partition went to GDS and through a whole sign-off
-run; the top reached detailed routing, whose end, the GDS and the top's sign-off run are not
-recorded yet. `make signoff` itself has not been run in one go.
+Both levels of main's RTL have now been taken to GDS and through a whole sign-off run in both
+modes from one set of flow files, but not by one `make signoff`:
 
-The partition has been built three times from main's RTL: run 020 from `2227202`, and runs 021
-and 023 from the partition files of `7884834` (each SRAM on a clock buffer of its own, the
-ECO's setup margin at 30 ps, the RX budgets widened by 50 ps each way). Run 023, from an empty
-build folder, repeated run 021 at every stage read, and passed 26 of sign-off's checks with
-slack (-24.9 ps at SS on 12 RX pins) and clocks (67.9 ps of clock slew at TT on three flops)
-open. The routed block reads -8.8 ps before the ECO, whose whole-block reroute lost 40 ps of
-its repair; an ECO that kept the untouched wires met 2.3 million router markers (run 023).
-
-The top of main's RTL (run 024) went through placement, the tree stage and global routing with
-no overflow, setup -28.8 ps and hold +20.0 ps at the global route's estimate. On the
-partition's final views the tree stage found clock arrivals for all four partitions' RX pins
-that leave setup and hold positive (+10.1 ps and more), where the global-route views of run 022
-had left -3.7 to -16.6 ps; the stage's hold repair stopped at -72.5 ps on a scan path into the
-slice's gated R branch, and the delay buffers in front of the endpoints left took it to
--13.9 ps. Run 019 (RTL of `4a2388d`) is the last top taken to GDS and through sign-off.
+- The partition (run 026) passes every sign-off check but clocks: setup +21.5 ps at SS after
+  the finishing step's threshold swaps (1,371 cells to LVT, no wire moved), hold +2.5 ps at FF,
+  LVS and DRC clean. Clock slew is 67.9 ps at TT (limit 60) on three flops of one `retbuf` leaf.
+- The top (run 025) routed to no marker in 2 hours once the grid's M2 to M7 stacks were narrowed
+  (run 024 had stalled at 168 markers on their M3 bars). Sign-off passes 21 checks, among them
+  rtl, lvs, drc, routing, equiv, gatesim, crossings, mutants and coverage, port skew (48 ps) and
+  the partitions' RX pins (setup +30.3 ps, hold +4.7 ps). Open: setup -119.9 ps at SS on 336
+  endpoints, all from `u_part3` into `u_cfg` and `u_stats`; hold -8.6 ps on 12 scan paths in
+  `u_slice3`; 196 slew pins on the same long wires; clock slew 61.4 ps on 2 pins; IR 1.812% on
+  VDD at one spot (limit 1.8%); and levels, which follows the partition's open clocks.
+- The architecture registers every partition-only port on both sides, and the top's RTL took
+  the configuration packets, register answers and statistics flushes straight into logic.
+  `cb82d11` takes them into flops on arrival; the bench, coverage and mutants pass on it at both
+  levels. The top must be built again from it.
 
 Closed:
 
@@ -79,25 +78,17 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- the partition: setup -24.9 ps at SS on 12 RX pins under the wider budgets (runs 021 and 023;
-  -7.0 ps into an SRAM's data pins without them, run 020), an ECO whose reroute loses 22 to
-  40 ps of its repair, and clock slew of 67.9 ps at TT (limit 60) on three flops of `retbuf`,
-  whose leaf buffer drives nine flops from the side of a 19 x 22 um box (runs 021 and 023);
-- the top: no top of main's RTL to GDS yet (run 024 was in detailed routing, 168 markers after
-  its fifteenth pass, when this was written; global route setup -28.8 ps); run 019's misses (broker setup -48.2 ps, RX hold
-  -46.5 ps, reset hold in shift mode, `u_cfg` slew, port skew 185 ps, IR 3.65% and 4.05%
-  against 1.8%, drc, lvs and rtl) stand until the next top build, for which the flow now has a
-  port band with port and hold buffers, a second slew repair at global routing, balanced port
-  register branches, a denser grid and the partition's GDS drawn in after the merge;
-- the partitions' RX pins at the top: positive at the tree stage of run 024 on the final
-  views, not yet confirmed on a routed top;
-- at the top's tree stage, setup repair stops at -92.7 ps on a slice's clock gate enable, and
-  hold repair at -72.5 ps on a scan path into the slice's gated R branch, which the delay
-  buffers in front of the endpoints left take to -13.9 ps (run 024); the port register step
-  balances the gated branches at SS only (run 022);
-- flat timing across the levels and the IR sum, which wait for a top of main's RTL;
+- the partition's clock slew, 67.9 ps at TT on three flops of a `retbuf` leaf that reaches
+  27 um from its buffer; two fixes tried through the tree stage each broke `rx/rx_beat` (run 026);
+- the top's setup (-119.9 ps, `u_part3` into `u_cfg` and `u_stats`, mended in the RTL by
+  `cb82d11` and not yet built), hold (-8.6 ps on 12 scan paths in `u_slice3`), slew on the same
+  long wires, clock slew (61.4 ps at TT on the leaf that also clocks a statistics macro) and IR
+  (1.812% on VDD at one spot below a statistics macro) in run 025, and levels while the
+  partition is open;
+- flat timing across the levels and the IR sum on run 025 (see `runs/025-top-routed-signoff.rst`);
 - no sign-off mode times `scan_en` switching;
-- RTL freeze: not declared, because no top of main's RTL has been through its sign-off runs.
+- `make signoff` has not been run in one go from a clean checkout;
+- RTL freeze: not declared, because no top of the RTL of `cb82d11` has been built.
 
 Targets
 -------
@@ -107,18 +98,18 @@ Targets
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | routed -7.0 ps (13 endpoints); -24.9 ps (12 RX pins) with the wider RX budgets, extracted | runs 020, 021 |
-| lclk, top | 1.0 GHz at SS with OCV | routed -48.2 ps (153 endpoints, broker), extracted | run 019 |
-| rclk | 1.1 GHz | routed -12.0 ps at a ring output, extracted | run 019 |
-| hold | FF, 8 ps uncertainty | partition +5.7 ps and +3.3 ps; top -46.5 ps at the partitions' RX pins, all routed | runs 020, 021, 019 |
+| lclk, partition | 1.0 GHz at SS with OCV | +21.5 ps routed and extracted, after the finishing step's threshold swaps (-24.9 ps on 12 RX pins before them) | runs 026, 023 |
+| lclk, top | 1.0 GHz at SS with OCV | -119.9 ps routed and extracted, on 336 endpoints, all from `u_part3` into `u_cfg` and `u_stats` (RTL mended in `cb82d11`, not built) | run 025 |
+| rclk | 1.1 GHz | +5.9 ps routed and extracted | run 025 |
+| hold | FF, 8 ps uncertainty | partition +2.5 ps; top -8.6 ps on 12 scan paths in `u_slice3`, +4.7 ps at the partitions' RX pins; all routed | runs 026, 025 |
 | partition utilization | 53% | 51.6% routed (cells and macros over the core) | run 020 |
 | outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 019 (`make check-outline`) |
 | channels | at most 12 um | 11.466 um | run 019 (`make check-outline`) |
 | SLVT share | at most 25% | 0% at both levels and flat | runs 018, 019 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
-| top's own cells | 30,000 planned | 49,495 placed and routed | run 019 |
-| static IR drop | 3% at 1.25 times peak | partition 0.401% VDD and 0.357% VSS at 62.95 mW (share 0.6%); top 3.65% VDD and 4.05% VSS (share 1.8%) | runs 020, 019 |
-| DRC, LVS, routing | clean | partition clean; top routing clean, 142,075 V6 and 28,298 M4 DRC markers, LVS not traced | runs 020, 019 |
+| top's own cells | 30,000 planned | 39,151 synthesized, 64,331 placed and routed | run 025 |
+| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.43 mW (share 0.6%); top 1.812% VDD and 1.66% VSS at 320.8 mW with the partitions (share 1.8%) | runs 026, 025 |
+| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 026, 025 |
 
 Building
 --------
