@@ -127,7 +127,7 @@ top-part-views:
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
 	  env PART_DB=$(PART_DB) PART_SDC=$(PART_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
-	    openroad -no_init -exit -threads $(TOP_THREADS) flow/surat_qos/part_views.tcl \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(TOP_THREADS) flow/surat_qos/part_views.tcl \
 	    > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
