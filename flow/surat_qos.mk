@@ -12,7 +12,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = env OMP_NUM_THREADS=$(TOP_THREADS) TMPDIR=/tmp \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' PART_VIEWS=$(TOP_VIEWS)
 
 # A constraint that matches nothing, and any error, in the tools' own words.
