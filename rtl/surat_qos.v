@@ -383,14 +383,18 @@ module surat_qos (
   wire [3:0]   part_bist_fail;
 
   // CONSTANT PARTITION OUTPUTS
-  // The reserved flit bits, the top bits of the byte report and RRESP[0] are constants in
-  // the partition. Its timing view has no arc for a constant output, so they are driven
-  // here from constants and the partition pins are left open.
+  // The reserved flit bits, the top bits of the byte report and of a register answer, and
+  // RRESP[0] are constants in the partition. Its timing view has no arc for a constant output,
+  // so they are driven here from constants and the partition pins are left open.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [1023:0] part_tx_data;
   wire [63:0]   part_rpt_bytes;
   wire [7:0]    part_r_resp;
+  wire [127:0]  part_reg_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  assign reg_rsp_rdata = {14'd0, part_reg_rdata[113:96], 14'd0, part_reg_rdata[81:64],
+                          14'd0, part_reg_rdata[49:32], 14'd0, part_reg_rdata[17:0]};
 
   assign ucie0_tx_data = {176'd0, part_tx_data[79:37], 16'd0, part_tx_data[20:16], 4'd0, part_tx_data[11:4], 4'h1};
   assign ucie1_tx_data = {176'd0, part_tx_data[335:293], 16'd0, part_tx_data[276:272], 4'd0, part_tx_data[267:260], 4'h1};
@@ -431,7 +435,7 @@ module surat_qos (
     .reg_req_wdata    (reg_req_wdata),
     .reg_rsp_valid    (reg_rsp_valid[0]),
     .reg_rsp_err      (reg_rsp_err[0]),
-    .reg_rsp_rdata    (reg_rsp_rdata[31:0]),
+    .reg_rsp_rdata    (part_reg_rdata[31:0]),
     .cfg_req_valid    (cfg_req_valid[0]),
     .cfg_req_tag      (cfg_req_tag[6:0]),
     .cfg_req_write    (cfg_req_write[0]),
@@ -495,7 +499,7 @@ module surat_qos (
     .reg_req_wdata    (reg_req_wdata),
     .reg_rsp_valid    (reg_rsp_valid[1]),
     .reg_rsp_err      (reg_rsp_err[1]),
-    .reg_rsp_rdata    (reg_rsp_rdata[63:32]),
+    .reg_rsp_rdata    (part_reg_rdata[63:32]),
     .cfg_req_valid    (cfg_req_valid[1]),
     .cfg_req_tag      (cfg_req_tag[13:7]),
     .cfg_req_write    (cfg_req_write[1]),
@@ -559,7 +563,7 @@ module surat_qos (
     .reg_req_wdata    (reg_req_wdata),
     .reg_rsp_valid    (reg_rsp_valid[2]),
     .reg_rsp_err      (reg_rsp_err[2]),
-    .reg_rsp_rdata    (reg_rsp_rdata[95:64]),
+    .reg_rsp_rdata    (part_reg_rdata[95:64]),
     .cfg_req_valid    (cfg_req_valid[2]),
     .cfg_req_tag      (cfg_req_tag[20:14]),
     .cfg_req_write    (cfg_req_write[2]),
@@ -623,7 +627,7 @@ module surat_qos (
     .reg_req_wdata    (reg_req_wdata),
     .reg_rsp_valid    (reg_rsp_valid[3]),
     .reg_rsp_err      (reg_rsp_err[3]),
-    .reg_rsp_rdata    (reg_rsp_rdata[127:96]),
+    .reg_rsp_rdata    (part_reg_rdata[127:96]),
     .cfg_req_valid    (cfg_req_valid[3]),
     .cfg_req_tag      (cfg_req_tag[27:21]),
     .cfg_req_write    (cfg_req_write[3]),
