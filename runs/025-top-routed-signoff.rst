@@ -95,8 +95,58 @@ The worst slews sit on the same wires. The drop over the limit is one spot of 12
 where the largest via currents were in the macro's M5 to M7 grid. Nine supply pins read below
 0.6875 V, all there. The two-cut stacks' share of that drop was not measured.
 
-The remaining checks of the run are given in the README's status; the drc figures are in the
-section below.
+The run ended SIGNOFF FAIL: 21 checks passed, slack, electrical, clocks and ir are open under
+their rows, and rtl, drc and lvs failed only because their pending rows had nothing left under
+them (the rows are gone). levels failed because the partition's own run (run 023's) is open, and
+because ``cb82d11`` changed two RTL files while the run was going. record failed against run
+019's figures; ``signoff run --only slack,size,routing,placement --record`` on the same
+database wrote those checks' eight figures into ``runs/signoff.csv`` (power and the timed
+endpoint count stay as run 019 left them). Power is 320.8 mW with the four
+partitions, wire 1,154,365 um, 0 DRC violations beyond the stock rules (1,278,994 markers in 17
+rules that stock blocks break too, on 435 of 2,175 windows).
 
 Our checks on the final netlist
 -------------------------------
+
+On run 025's final netlist with run 023's partition netlist, ``make check-scan-top
+check-bist-top check-reset-x-top`` and ``make check-flat-timing check-slvt check-outline
+check-ir-sum check-reset-paths`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass: 36 chains in 4,404 cycles, and the partition's 8 in 1,101
+   * - memory BIST
+     - pass: done 2,567 cycles after start, no fail bit on clean models, and the expected
+       bits with a stuck cell in a partition bank (01111) and in a statistics macro (10000)
+   * - four-state reset
+     - pass: 23 control outputs known from the tenth cycle after reset
+   * - flat timing, SS func
+     - fail: setup -126.0 ps (the same ``u_part3`` paths); hold +5.7 ps
+   * - flat timing, SS shift
+     - pass: hold +28.2 ps
+   * - flat timing, FF func
+     - fail: hold -8.6 ps (the top's ``u_slice3`` scan path); inside the partitions +8.9 ps
+       flat against +3.3 ps alone
+   * - flat timing, FF shift
+     - fail: hold -4.3 ps
+   * - SLVT share
+     - pass: 0% at both levels and flat (337,147 cells)
+   * - outline
+     - pass: partition 52.11% (target 53%), die 860.544 x 246.240 um, 3.495, channels
+       11.466 um
+   * - IR sum
+     - fail: the script stops because the top's own ir check is open; the partition reads
+       VDD 0.341% and VSS 0.357%
+   * - reset paths
+     - pass in both modes
+
+What follows
+------------
+
+The top is to be built again from the RTL of ``cb82d11`` and ``052ea40`` on the partition of run
+026. A trial of that top (a second checkout, the views of run 026's partition, eight threads)
+was started at the end of this run to judge it at global routing.
