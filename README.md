@@ -68,13 +68,12 @@ Closed:
   structure, power (62.95 mW), bench, gatesim, coverage and mutants;
 - the reset pins' flow-only multicycle: `make check-reset-paths` (in CI) shows on the
   synthesized top that in func mode each reset pin reaches its synchronizer's first stage alone;
-- our checks on the final databases of runs 018 and 019: scan shift through the partition's
-  eight chains (1,095 cycles) and through all 36 at the top (3,325 cycles), memory BIST at both
-  levels (a clean run, and the injected faults found), the four-state reset check at both
-  levels, no SLVT cell, and the outline (51.35% utilization, 860.5 x 246.2 um at 3.495,
-  channels of 11.466 um); on run 023's final partition netlist, the partition's scan shift
-  (8 chains, 1,101 cycles), BIST (clean, and a stuck cell in a bank or a regfile found) and
-  four-state reset check pass. The top's checks wait for run 024's final netlist.
+- our checks on the final databases of runs 023 and 025: scan shift through the partition's
+  eight chains (1,101 cycles) and through all 36 at the top (4,404 cycles), memory BIST at both
+  levels (a clean run, and the injected faults in a bank, a regfile and a statistics macro
+  found), the four-state reset check at both levels, the reset paths in both modes, no SLVT
+  cell at either level or flat, and the outline (partition 52.11% utilization, die
+  860.544 x 246.240 um at 3.495, channels of 11.466 um). Flat timing and the IR sum are open.
 
 Open (each stands in `signoff/pending`):
 
@@ -129,7 +128,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
 
-`make ci` took 28 minutes from a clean clone of `9c4f82f` with an empty HOME, on 15 cores shared with a partition route and a top trial (the function checks took 4.0 minutes at the partition and 9.3 at the top). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` took 28 minutes from a clean clone of `95ee758` with an empty HOME and four threads, on 15 cores shared with a sign-off run and a top trial, up to the top's early sign-off; that last step was run again on `052ea40` and passed (the function checks of both levels passed on `052ea40` too). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
