@@ -128,7 +128,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
 
-`make ci` took 28 minutes from a clean clone of `95ee758` with an empty HOME and four threads, on 15 cores shared with a sign-off run and a top trial, up to the top's early sign-off; that last step was run again on `052ea40` and passed (the function checks of both levels passed on `052ea40` too). `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` ran on a clean clone of `8e754af` with an empty HOME, a stripped environment and four threads, on 15 cores shared with a sign-off run and a top trial: every step passed in 28 minutes up to the top's early sign-off, which then needed `FLOW_HOME` passed on (`95ee758`, `64ecd38`). On `052ea40` the early step passed again with an empty HOME, as did the top's lock, design, bench, coverage and mutants and the partition's lock, design and bench; the partition's coverage and mutants last passed on `cb82d11`. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
