@@ -148,5 +148,6 @@ What follows
 ------------
 
 The top is to be built again from the RTL of ``cb82d11`` and ``052ea40`` on the partition of run
-026. A trial of that top (a second checkout, the views of run 026's partition, eight threads)
-was started at the end of this run to judge it at global routing.
+026. A trial of that top (a second checkout of ``8e754af``, the views of run 026's partition, eight
+threads) was started at the end of this run and stopped in its tree stage, so it gives no
+figure.
