@@ -148,6 +148,11 @@ What follows
 ------------
 
 The top is to be built again from the RTL of ``cb82d11`` and ``052ea40`` on the partition of run
-026. A trial of that top (a second checkout of ``8e754af``, the views of run 026's partition, eight
-threads) was started at the end of this run and stopped in its tree stage, so it gives no
-figure.
+026. A trial of that top (a second checkout of ``8e754af``, with ``cb82d11`` but not ``052ea40``,
+on the views of run 026's partition, eight threads) was stopped during its global route repair.
+Its tree stage ended setup repair at -17.6 ps (run 025: -92.7 ps) and hold at +20.0 ps with
+6,979 hold buffers, and the RX balance left setup +37.3 to +59.3 ps and hold +27.7 to +43.2 ps
+at the four partitions. Global routing had no overflow (1,246,153 um); its first repair went
+from -159.8 to -35.3 ps and its second started at -64.0 ps, both led by the broker
+(``u_broker/g_entry[5].bound[7]``, ``u_broker/g_entry[16].bound[9]``), not by ``u_part3``'s
+paths. These are placement and global-route estimates only.
