@@ -101,10 +101,10 @@ Targets
 | lclk, top | 1.0 GHz at SS with OCV | -119.9 ps routed and extracted, on 336 endpoints, all from `u_part3` into `u_cfg` and `u_stats` (RTL mended in `cb82d11`, not built) | run 025 |
 | rclk | 1.1 GHz | +5.9 ps routed and extracted | run 025 |
 | hold | FF, 8 ps uncertainty | partition +2.5 ps; top -8.6 ps on 12 scan paths in `u_slice3`, +4.7 ps at the partitions' RX pins; all routed | runs 026, 025 |
-| partition utilization | 53% | 51.6% routed (cells and macros over the core) | run 020 |
-| outline | about 3.5:1 | 860.5 x 246.2 um, 3.495 | run 019 (`make check-outline`) |
-| channels | at most 12 um | 11.466 um | run 019 (`make check-outline`) |
-| SLVT share | at most 25% | 0% at both levels and flat | runs 018, 019 (`make check-slvt`) |
+| partition utilization | 53% | 52.11% routed (cells and macros over the core), on run 023's partition | run 025 (`make check-outline`) |
+| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 025 (`make check-outline`) |
+| channels | at most 12 um | 11.466 um | run 025 (`make check-outline`) |
+| SLVT share | at most 25% | 0% at both levels and flat (337,147 cells) | run 025 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
 | top's own cells | 30,000 planned | 39,151 synthesized, 64,331 placed and routed | run 025 |
 | static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.43 mW (share 0.6%); top 1.812% VDD and 1.66% VSS at 320.8 mW with the partitions (share 1.8%) | runs 026, 025 |
