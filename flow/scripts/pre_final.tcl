@@ -19,6 +19,11 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd 
 # routing stands as it is.
 source [file join [file dirname [info script]] vt_swap.tcl]
 qos_vt_swap $::env(QOS_SWAP_SETUP_TARGET) $::env(QOS_SWAP_HOLD_MARGIN) 4
+
+# HOLD BY THRESHOLD SWAP
+# Cells on hold paths under the target go one threshold slower while setup at their pins keeps
+# the setup target.
+qos_vt_hold_swap $::env(QOS_SWAP_HOLD_TARGET) $::env(QOS_SWAP_SETUP_TARGET) 4
 puts [format "after the swap: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
