@@ -94,6 +94,10 @@ export MAX_PLACE_STEP_COEF    = 1.03
 # The tree builder balances each partition's lclk pin by the insertion delay in its view
 # (min and max_clock_tree_path), so -no_insertion_delay must stay off. Port budgets follow the
 # tree, so repair waits for post_cts.tcl.
+# The stock arguments are repeated, since CTS_ARGS replaces them. Dummy loads are left out:
+# run 025's tree had 451 of them, 51 of BUFx24 size, two of them on the row of the worst static
+# drop, and they draw clock power for balance alone.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl

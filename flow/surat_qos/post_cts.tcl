@@ -1,6 +1,12 @@
 # STATISTICS MACROS ON THE REGISTER TREE
-# Each macro's clock pin joins the leaf net of the nearest flop that shared its clock net.
+# Each macro gets a clock buffer of its own beside its clock pin, fed from the net above the
+# leaf of the nearest flop that shared its clock net, so that it is clocked with the registers
+# around it, as in the partition. Hung on that leaf itself, the macro's 25 fF pin and its wire
+# slowed the leaf to 61.4 ps of clock slew at TT in run 025 (limit 60). Where the leaf is driven
+# by something other than a buffer, the macro's buffer is fed from the leaf.
 set block [ord::get_db_block]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set macro_count 0
 dict for {macro_name peers} $::stats_macro_peers {
   set macro [$block findInst $macro_name]
   set pin_box [[$macro findITerm clk] getBBox]
@@ -14,8 +20,23 @@ dict for {macro_name peers} $::stats_macro_peers {
     }
   }
   set leaf [[[lindex $best 1] findITerm CLK] getNet]
-  [$macro findITerm clk] connect $leaf
-  utl::info FLW 943 "$macro_name: clock pin on [$leaf getName], beside [[lindex $best 1] getName]"
+  set feed $leaf
+  set leaf_driver [$leaf getFirstOutput]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+  incr macro_count
+  set buffer [odb::dbInst_create $block $macro_buffer_master stats_clock_buffer_$macro_count]
+  set net [odb::dbNet_create $block stats_clock_net_$macro_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 943 "$macro_name: clock pin on [$buffer getName], fed from [$feed getName] above\
+    [$leaf getName], beside [[lindex $best 1] getName]"
 }
 
 # LONG CLOCK WIRES
@@ -408,6 +429,16 @@ unset_path_exceptions -hold -from [get_ports lrst_n] -to [get_pins u_reset/u_lcl
 unset_path_exceptions -hold -from [get_ports rrst_n] -to [get_pins u_reset/u_rclk_sync/sync_stage*0*/D]
 set_input_delay -clock lclk -min [expr {[mean_clock_arrival lclk slow] - 100.0}] [get_ports lrst_n]
 set_input_delay -clock rclk -min [expr {[mean_clock_arrival rclk slow] - 100.0}] [get_ports rrst_n]
+# Flow only: hold repair asks 15 ps more of the NoC inputs and the lclk scan inputs. In run 025
+# such paths lost up to 25 ps at FF between global routing and extraction (the reference
+# register's clock came 17.6 ps earlier, the input buffers ran 12.8 ps faster), and on its
+# extracted parasitics 37 of them, into the port registers of u_slice0 and u_slice3, miss hold
+# by up to 5.4 ps.
+set held_inputs [get_ports -filter "direction == input" noc*]
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend held_inputs [get_ports scan_in\[$chain\]]
+}
+set_input_delay {*}[at_mean_arrival lclk] -min -15 $held_inputs
 
 # REPAIR
 # The slices' gated branches come out of the tree builder far behind the free tree, and holding
@@ -446,6 +477,24 @@ foreach pin_name $hold_names {
 }
 utl::info FLW 952 "[llength $hold_names] endpoints left by hold repair, $hold_count delay buffers in front of them"
 report_worst_slack -min -digits 1
+
+# CLOCK CELLS SPREAD
+# Run 025's worst static drop (VDD 1.812%, limit 1.8%) sat on one row where five clock cells
+# of BUFx24 size abutted (two leaf buffers, a wire repair buffer and two of the tree builder's
+# dummy loads). Every cell that drives a clock net keeps two free sites on each side at this
+# legalisation, so that no row segment carries several of them side by side.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    lappend clock_cells [sta::find_instance [[$driver getInst] getName]]
+  }
+}
+set_placement_padding -instances $clock_cells -left 2 -right 2
+utl::info FLW 953 "[llength $clock_cells] clock cells padded by two sites on each side"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
