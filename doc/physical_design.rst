@@ -192,8 +192,26 @@ The tree builder would give the SRAMs a tree of their own, clocked apart from th
 around them, and hold repair would pay for that on every macro input. In the partition the eight
 SRAM clock pins therefore leave the clock net before the tree and join the nearest leaf of the
 register tree after it, 6 to 29 um from its buffer (run 014). Only a leaf that reaches ``lclk``
-through buffers alone qualifies, never one below a clock gate. The top does the same for its two
-statistics macros, each joining the leaf of the nearest flop that shared its clock net.
+through buffers alone qualifies, never one below a clock gate. Each SRAM then gets a BUFx12f of
+its own beside its clock pins, fed from the net above that leaf, since two SRAMs hung on one
+leaf slowed it to 77.7 ps of clock slew (run 020). The top does the same for its two statistics
+macros, each fed from above the leaf of the nearest flop that shared its clock net: in run 025
+the macro's pin sat on the leaf itself, and two flops there saw 61.4 ps at TT.
+
+The tree builder's sink clusters can leave a flop far from its leaf buffer. In runs 021 and 023
+three ``retbuf`` flops sat 22 to 27 um from theirs, apart from the rest of the cluster, and saw
+67.9 ps of clock slew at TT (limit 60 ps). The partition therefore moves every sink over 20 um
+from its leaf buffer to the nearest other leaf of the same clock whose buffer is within 15 um.
+On run 023's placement this moved those three and one ``retbuf/hold_data`` flop, and no other.
+
+The top builds its tree without dummy loads. Run 025's tree carried 451 of them, 51 of BUFx24
+size, and two stood on the row of the top's worst static drop beside three other clock cells.
+At the last legalisation of the tree stage every cell that drives a clock net keeps two free
+sites on each side, so that clock cells no longer abut in a row. On run 026's views this tree
+ended the stage at -3.3 ps of setup with 5,199 hold buffers, against -17.6 ps and 6,979 with
+dummy loads. The partition keeps them. On run 023's placement its global route read about the
+same without them (setup -3.1 ps, hold -13.6 ps) as with them and the far sinks moved (setup
+-8.4 ps, hold -14.0 ps), so they were left as they are.
 
 Both levels estimate clock wire as M5 (19 ohm/um), where the trees are routed, rather than at
 the platform's 51 ohm/um. The partition's tree gave 61 ps of skew, 283 ps of insertion at SS and
@@ -491,14 +509,25 @@ The last setup misses are mended without a wire moving. Before the final report 
 ``6_final`` at either level, ``flow/scripts/pre_final.tcl`` reads an extraction of the filled
 database and swaps cells on setup paths under a target from their RVT master to the LVT one of
 the same footprint (``flow/scripts/vt_swap.tcl``). A swap stands only where hold at the cell's
-pins keeps its margin, and each cell is tried once.
+pins keeps its margin, and each cell is tried once. Then cells on hold paths under the hold
+target go one threshold slower (LVT to RVT, SLVT to LVT), flops included, where setup at their
+pins keeps the setup target.
 
-=================  ==================  =================
-level              setup target (ps)   hold margin (ps)
-=================  ==================  =================
-``qos_part``       25                  15
-``surat_qos``      20                  10
-=================  ==================  =================
+=================  ==================  =================  =================
+level              setup target (ps)   hold margin (ps)   hold target (ps)
+=================  ==================  =================  =================
+``qos_part``       25                  15                 5
+``surat_qos``      20                  10                 5
+=================  ==================  =================  =================
+
+Pin slacks come from the timer in the library's unit (ps), and up to ``e625dac`` the hold guard
+read them as seconds, so it refused no swap. With the guard in force, run 023's routed partition
+goes from -25.0 to +22.9 ps of setup with 1,094 swaps and 528 refused, hold staying at +3.2 ps
+(a timing run on sign-off's parasitics, not a build). On run 025's routed top the hold swap
+slows 16 cells and takes hold from -8.6 to -5.4 ps. What remains there are 37 paths from NoC and
+scan inputs into the port registers of ``u_slice0`` and ``u_slice3``, whose cells are RVT hold
+buffers already; they lost up to 25 ps between the global-route estimate and extraction, so the
+top's hold repair now asks 15 ps more of those inputs (flow only).
 
 The flow's extraction read the partition's RX paths about 15 ps faster than sign-off's, hence
 the targets. Extraction runs in an openroad process of its own on the saved database, because

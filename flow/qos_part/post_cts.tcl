@@ -90,6 +90,56 @@ dict for {inst_name pins} $sram_pins {
     [$buffer getName] [$parent getName] $leaf]
 }
 
+# FAR SINKS
+# The tree builder left three retbuf flops 22 to 27 um from their leaf buffer, apart from the
+# rest of its cluster, and they saw 67.9 ps of clock slew at TT (runs 021 and 023, limit 60). A
+# sink over 20 um from its leaf buffer moves to the nearest other leaf of the same clock whose
+# buffer stands within 15 um of it. Leaves of one clock carry its name after clkbuf_leaf_N_.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_drivers [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[$driver getInst] getName] -> clock_name]} {
+    continue
+  }
+  dict lappend leaf_drivers $clock_name [list $net [[$driver getInst] getBBox]]
+}
+proc qos_distance {box iterm} {
+  set pin [$iterm getBBox]
+  expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+      + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}
+}
+set moved 0
+dict for {clock_name leaves} $leaf_drivers {
+  foreach leaf $leaves {
+    lassign $leaf net box
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [qos_distance $box $iterm] <= 20 * $dbu} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {15 * $dbu}]
+      foreach other $leaves {
+        lassign $other other_net other_box
+        set distance [qos_distance $other_box $iterm]
+        if {$other_net ne $net && $distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "%s/%s: from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+      }
+    }
+  }
+}
+puts "far sinks moved: $moved"
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean clock arrival at the registers, which exists only now.
 # ORFS has dropped SDC_FILE by this stage, so the path comes as QOS_SDC.
