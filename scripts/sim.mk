@@ -12,6 +12,8 @@ SIM_OUT ?= build/sim
 # loaded machine.
 SIM_TIMEOUT ?= 3600
 SIM_THREADS ?= 2
+# Extra plusargs for the scan bench, set only by its bad-input cases.
+SCAN_PLUSARGS ?=
 
 SIM_PLATFORM = $(FLOW_HOME)/platforms/asap7
 SIM_CELLS = $(SIM_OUT)/cells/asap7_cells.v
@@ -61,7 +63,7 @@ check-scan-part: $(SIM_CELLS)
 	iverilog -g2012 -o $(SIM_OUT)/scan/part/sim -I $(SIM_OUT)/scan/part scripts/sim/scan_tb.v \
 	  $(PART_NETLIST) $(SIM_CELLS) $(PART_MODELS)
 	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/scan/part/sim +chains=$(SIM_OUT)/scan/part/chains.txt \
-	  | tee $(SIM_OUT)/scan/part/sim.log
+	  $(SCAN_PLUSARGS) | tee $(SIM_OUT)/scan/part/sim.log
 	$(call sim_verdict,$(SIM_OUT)/scan/part/sim.log,SCAN)
 
 check-scan-top: check-scan-part $(SIM_CELLS)
@@ -75,7 +77,7 @@ check-scan-top: check-scan-part $(SIM_CELLS)
 	iverilog -g2012 -o $(SIM_OUT)/scan/top/sim -I $(SIM_OUT)/scan/top scripts/sim/scan_tb.v \
 	  $(TOP_NETLIST) $(PART_NETLIST) $(SIM_CELLS) $(TOP_MODELS)
 	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/scan/top/sim +chains=$(SIM_OUT)/scan/top/chains.txt \
-	  | tee $(SIM_OUT)/scan/top/sim.log
+	  $(SCAN_PLUSARGS) | tee $(SIM_OUT)/scan/top/sim.log
 	$(call sim_verdict,$(SIM_OUT)/scan/top/sim.log,SCAN)
 
 # MEMORY BIST

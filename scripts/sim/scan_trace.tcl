@@ -187,8 +187,8 @@ if {[llength $chains] != $::env(CHAINS)} {
 }
 
 # INSTANCE
-# Clocks run at the shift rate, scan_en and test_mode are high, and every other input is
-# unknown, so that nothing but the chain can set what reaches scan_out.
+# Clocks and scan_en come from the bench, test_mode is high, and every other input is unknown,
+# so that nothing but the chain can set what reaches scan_out after a shift.
 set clocks $::env(CLOCKS)
 set ports [dict create]
 foreach bterm [$block getBTerms] {
@@ -212,7 +212,9 @@ dict for {name entry} $ports {
     lappend connections ".$name\($name\[$high:0\])"
   } elseif {$name in $clocks} {
     lappend connections ".$name\(clock)"
-  } elseif {$name in {scan_en test_mode}} {
+  } elseif {$name eq "scan_en"} {
+    lappend connections ".$name\(scan_en)"
+  } elseif {$name eq "test_mode"} {
     lappend connections ".$name\(1'b1)"
   } elseif {$direction eq "INPUT"} {
     lappend connections ".$name\({$width{1'bx}})"
