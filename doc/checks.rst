@@ -35,10 +35,21 @@ another bit, meets a flop twice, or leaves a scan flop off every chain. At the t
 enters a partition takes the length and inversion of that partition's own trace, so the top must
 show 36 chains, 32 of them through the partitions.
 
-The testbench then shifts at 100 MHz with ``scan_en`` and ``test_mode`` high and every other
-input unknown. Each chain gets its own stream, which starts with ``0011`` so that a shift by one
-or an inversion cannot pass, and each chain's output is compared from the cycle equal to its
-traced length for 68 more bits.
+The testbench then shifts at 100 MHz with ``test_mode`` high and every other input unknown,
+except ``scan_en``, which it drives itself. Each chain gets its own stream, which starts with
+``0011`` so that a shift by one or an inversion cannot pass, and each chain's output is compared
+from the cycle equal to its traced length for 68 more bits. ``scan_en`` then falls for one capture
+pulse and rises again, and a second stream is shifted and compared in the same way. What the
+second stream pushes out first must differ in at least one flop from the first stream shifted
+once more, which is all that a capture pulse would do if ``scan_en`` never fell at the flops.
+
+The partition's flow times ``scan_en`` with a multicycle of ten functional periods, and the
+testbench proves it with an assertion on ``scan_en`` at the DUT's pin. Each switch must come
+while the rising clock edges are whole shift periods apart, never in the time step of a rising
+edge, and at least one shift period before the next one. A tester cycle without a clock pulse
+follows each switch, so the next edge comes 15 ns later. The first fault stops the run with
+``SCAN FAIL: scan_en``, and a run that checks no switch fails as well. A passing run prints the
+number of switches checked (two).
 
 Memory BIST
 -----------
@@ -117,8 +128,12 @@ with a given message:
      - bad input
      - expected message
    * - ``scan``
-     - one scan flop with SI tied low; one with ``scan_en`` tied low
-     - ``ends at net``; ``SCAN FAIL: 1 of 8 chains``
+     - one scan flop with SI tied low; one with ``scan_en`` tied low; ``scan_en`` falling 5 ns
+       before the capture edge (``+scan_en_lead=5``), in its time step (``+scan_en_lead=0``), and
+       with the whole run clocked at 1 ns (``+shift_period=1``), passed to the testbench by
+       ``SCAN_PLUSARGS``
+     - ``ends at net``; ``SCAN FAIL: 1 of 8 chains``; ``5.000 ns before a rising clock edge``,
+       ``in the same time step`` and ``with the clock at a 1.000 ns period``
    * - ``bist``
      - ``bist_fail`` tied low in the partition netlist
      - ``bist_fail is 0, expected 1``

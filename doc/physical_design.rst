@@ -183,7 +183,9 @@ The flow adds three while the test pins are free, which sign-off's case analysis
   10 ns, where sign-off times it.
 - ``set_multicycle_path -setup 10 -hold 9`` from ``scan_en`` in the partition, because it
   switches only in shift mode, whose period is ten functional cycles. Timed at the functional
-  period, its buffer tree missed setup at the scan enables.
+  period, its buffer tree missed setup at the scan enables. The scan check holds the testbench
+  to this, and fails when ``scan_en`` switches less than one shift period before a rising clock
+  edge.
 
 Clock trees
 -----------

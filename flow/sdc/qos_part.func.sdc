@@ -15,7 +15,8 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # The free scan_en would be timed at the functional period, and its buffer tree then missed
   # setup at the scan enables by up to 104 ps. It switches only in shift mode, whose period is
   # ten functional cycles (sign-off times it there), so setup gets ten cycles and hold stays
-  # at the launch edge.
+  # at the launch edge. The scan_en assertion of scripts/sim/scan_tb.v is the proof, since it
+  # fails the scan check when scan_en switches less than one shift period before a rising edge.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
