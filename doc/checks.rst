@@ -4,8 +4,8 @@ Simulation checks
 Four checks cover what sign-off does not simulate: scan shift and memory BIST on the netlists,
 a four-state reset of the top, and the workload's throughput at 12 and 24 tenants. Each is a
 target of ``scripts/sim.mk``, run from the repository root, and each exits non-zero on a
-failure, a missing file, a log without its pass line or a time-out (600 s a simulation).
-Outputs go to ``build/sim``.
+failure, a missing file, a log without its pass line or a time-out (an hour a simulation,
+three hours for the scan shift). Outputs go to ``build/sim``.
 
 Netlists are simulated in Icarus Verilog 13 (``iverilog -g2012``) with zero delay. The cells come
 from the platform's ASAP7 Verilog, which covers only the RVT cells, so the check writes LVT and

@@ -12,6 +12,9 @@ SIM_OUT ?= build/sim
 # loaded machine.
 SIM_TIMEOUT ?= 3600
 SIM_THREADS ?= 2
+# The scan simulation shifts every chain twice, around its capture pulse. The top's took 115
+# minutes in Icarus, so it gets three hours.
+SCAN_TIMEOUT ?= 10800
 # Extra plusargs for the scan bench, set only by its bad-input cases.
 SCAN_PLUSARGS ?=
 
@@ -62,7 +65,7 @@ check-scan-part: $(SIM_CELLS)
 	$(call sim_verdict,$(SIM_OUT)/scan/part/trace.log,SCAN TRACE)
 	iverilog -g2012 -o $(SIM_OUT)/scan/part/sim -I $(SIM_OUT)/scan/part scripts/sim/scan_tb.v \
 	  $(PART_NETLIST) $(SIM_CELLS) $(PART_MODELS)
-	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/scan/part/sim +chains=$(SIM_OUT)/scan/part/chains.txt \
+	timeout $(SCAN_TIMEOUT) vvp -n $(SIM_OUT)/scan/part/sim +chains=$(SIM_OUT)/scan/part/chains.txt \
 	  $(SCAN_PLUSARGS) | tee $(SIM_OUT)/scan/part/sim.log
 	$(call sim_verdict,$(SIM_OUT)/scan/part/sim.log,SCAN)
 
@@ -76,7 +79,7 @@ check-scan-top: check-scan-part $(SIM_CELLS)
 	$(call sim_verdict,$(SIM_OUT)/scan/top/trace.log,SCAN TRACE)
 	iverilog -g2012 -o $(SIM_OUT)/scan/top/sim -I $(SIM_OUT)/scan/top scripts/sim/scan_tb.v \
 	  $(TOP_NETLIST) $(PART_NETLIST) $(SIM_CELLS) $(TOP_MODELS)
-	timeout $(SIM_TIMEOUT) vvp -n $(SIM_OUT)/scan/top/sim +chains=$(SIM_OUT)/scan/top/chains.txt \
+	timeout $(SCAN_TIMEOUT) vvp -n $(SIM_OUT)/scan/top/sim +chains=$(SIM_OUT)/scan/top/chains.txt \
 	  $(SCAN_PLUSARGS) | tee $(SIM_OUT)/scan/top/sim.log
 	$(call sim_verdict,$(SIM_OUT)/scan/top/sim.log,SCAN)
 
