@@ -252,3 +252,21 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,626 (51.8%)
+   * - :doc:`027 <027-tree-and-swap-trials>`
+     - ``surat_qos``
+     - global route (trial of the new tree on run 026's views; flow's estimate)
+     - -4.7
+     - -
+     - +20.0 (flow)
+     - 0
+     - -
+     - -
+   * - :doc:`027 <027-tree-and-swap-trials>`
+     - ``qos_part``
+     - global route (trials of the tree on run 023's placement; flow's estimate)
+     - -8.4
+     - -
+     - -14.0 (flow)
+     - 0
+     - -
+     - -

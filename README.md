@@ -26,6 +26,8 @@ Nothing is signed off yet. The figures below come from the runs recorded in `run
 026. Run 025 is the top built from `a619895` (finishing hooks of `e292f13`) on run 023's
 partition views; run 026 is run 023's routed partition finished again with the finishing step of
 `e292f13`. The RTL changed after both, in `cb82d11` (below), and no level has been built from it.
+Run 027 tried the next flow changes up to global routing and on the routed databases (below);
+those changes are in `e625dac`, `9339639` and `e2f0153`, and no level has been routed with them.
 
 Both levels of main's RTL have now been taken to GDS and through a whole sign-off run in both
 modes from one set of flow files, but not by one `make signoff`:
@@ -75,18 +77,36 @@ Closed:
   cell at either level or flat, and the outline (partition 52.11% utilization, die
   860.544 x 246.240 um at 3.495, channels of 11.466 um). Flat timing and the IR sum are open.
 
+Flow changes since run 026, each tried in run 027 but not yet built to GDS:
+
+- the finishing swaps read pin slacks in the timer's unit; until `e625dac` their guards refused
+  no swap. With the guard in force, run 023's routed partition reads setup +22.9 ps and hold
+  +3.2 ps after the setup swap, and a new hold swap takes run 025's top from -8.6 to -5.4 ps
+  (timing runs on sign-off's parasitics);
+- the top's tree (`9339639`): a clock buffer of its own for each statistics macro, no dummy
+  loads, two free sites beside each clock cell, and 15 ps more hold asked of the NoC and scan
+  inputs. On run 026's views the tree stage ends at -3.3 ps with 5,199 hold buffers, and global
+  routing at -4.7 ps setup and +20.0 ps hold with no overflow;
+- the partition's tree (`e2f0153`): sinks over 20 um from their leaf buffer move to a nearer
+  leaf of the same clock, which moves the three flops of the 67.9 ps leaf;
+- the scan bench drops `scan_en` for a capture pulse and asserts that it switches only at the
+  10 ns shift period, the proof of the partition's flow multicycle on `scan_en`; it passes on the
+  final netlists of runs 023 and 025 and fails on three broken protocols.
+
 Open (each stands in `signoff/pending`):
 
 - the partition's clock slew, 67.9 ps at TT on three flops of a `retbuf` leaf that reaches
-  27 um from its buffer; two fixes tried through the tree stage each broke `rx/rx_beat` (run 026);
+  27 um from its buffer (runs 023, 026), mended in `e2f0153` and not yet routed;
 - the top's setup (-119.9 ps, `u_part3` into `u_cfg` and `u_stats`, mended in the RTL by
   `cb82d11` and not yet built), hold (-8.6 ps on 12 scan paths in `u_slice3`), slew on the same
   long wires, clock slew (61.4 ps at TT on the leaf that also clocks a statistics macro) and IR
   (1.812% on VDD at one spot below a statistics macro) in run 025, and levels while the
   partition is open;
 - flat timing across the levels and the IR sum on run 025 (see `runs/025-top-routed-signoff.rst`);
-- no sign-off mode times `scan_en` switching;
-- `make signoff` has not been run in one go from a clean checkout;
+- no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
+  static pin;
+- `make signoff` has not been run in one go from a clean checkout: one from a clean clone of
+  `e08f401` is under way and had not finished when these figures were written;
 - RTL freeze: not declared, because no top of the RTL of `cb82d11` has been built.
 
 Targets
