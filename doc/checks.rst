@@ -119,7 +119,8 @@ Bad inputs
 ----------
 
 Each check has a case under ``tests/cases`` that feeds it a bad input and expects it to fail
-with a given message:
+with a given message. ``make check-sim-tests`` runs the simulation checks' cases on the
+partition's final netlist, and ``make check-phys-tests`` the physical checks' cases:
 
 .. list-table::
    :header-rows: 1

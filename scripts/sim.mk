@@ -35,7 +35,8 @@ define sim_verdict
 endef
 
 .PHONY: check-scan check-scan-part check-scan-top check-bist check-bist-part check-bist-top \
-	check-reset-x check-reset-x-rtl check-reset-x-part check-reset-x-top check-throughput
+	check-reset-x check-reset-x-rtl check-reset-x-part check-reset-x-top check-throughput \
+	check-sim-tests
 
 # CELL MODELS
 # The platform's Verilog covers the RVT cells only. The LVT and SLVT names are made from it, with
@@ -198,3 +199,12 @@ check-throughput:
 	    { echo "THROUGHPUT FAIL at $$count tenants: see $$run/workload.log"; exit 1; }; \
 	done
 	@echo "THROUGHPUT PASS: read_gbps at least $(THROUGHPUT_GOAL) at $(THROUGHPUT_COUNTS) tenants"
+
+# BAD INPUTS
+# Each simulation check on a broken input of its own, which must fail it.
+check-sim-tests:
+	@faults=0; \
+	for check in scan bist reset_x throughput; do \
+	  env PART_NETLIST=$(PART_NETLIST) bash tests/cases/$$check/run.sh || faults=$$((faults + 1)); \
+	done; \
+	[ $$faults -eq 0 ]

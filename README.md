@@ -25,7 +25,8 @@ Status
 Nothing is signed off yet. The figures below come from the runs recorded in `runs/` up to run
 026. Run 025 is the top built from `a619895` (finishing hooks of `e292f13`) on run 023's
 partition views; run 026 is run 023's routed partition finished again with the finishing step of
-`e292f13`. The RTL changed after both, in `cb82d11` (below), and no level has been built from it.
+`e292f13`. The top's RTL changed after both, in `cb82d11` and `052ea40` (below), and no top has
+been built from it; the partition's RTL is unchanged since run 023.
 Run 027 tried the next flow changes up to global routing and on the routed databases (below);
 those changes are in `e625dac`, `9339639` and `e2f0153`, and no level has been routed with them.
 
@@ -77,6 +78,16 @@ Closed:
   cell at either level or flat, and the outline (partition 52.11% utilization, die
   860.544 x 246.240 um at 3.495, channels of 11.466 um). Flat timing and the IR sum are open.
 
+RTL freeze is declared at `052ea40`, the last RTL change of both levels: `cb82d11` and
+`052ea40` were the changes that run 025 and the top's early sign-off called for, and coverage
+runs in CI at 90% of lines and branches. The partition's RTL is that of run 023, whose routed
+partition measures 15,728.2 um2 of cells and macros on a core of 30,185.3 um2 (52.11% against
+the 53% target). The outline that this and the 3.5:1 aspect give is a die of 860.544 x 246.240
+um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, run 025). No top
+of this RTL has been routed yet; its global route in run 027 meets setup to within 4.7 ps
+before detailed routing. From here on an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 Flow changes since run 026, each tried in run 027 but not yet built to GDS:
 
 - the finishing swaps read pin slacks in the timer's unit; until `e625dac` their guards refused
@@ -107,7 +118,6 @@ Open (each stands in `signoff/pending`):
   static pin;
 - `make signoff` has not been run in one go from a clean checkout: one from a clean clone of
   `e08f401` is under way and had not finished when these figures were written;
-- RTL freeze: not declared, because no top of the RTL of `cb82d11` has been built.
 
 Targets
 -------
