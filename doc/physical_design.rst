@@ -592,15 +592,14 @@ Known gaps
 
 Each of these stands in the pending list with its figure.
 
-- The partition of run 021 misses setup by 24.9 ps at SS on 12 RX pins, whose budgets now take
-  50 ps each way for the clock offset between the levels (run 020, without them, missed by
-  7.0 ps into an SRAM's data pins). The ECO's whole-block reroute lost 22 and 40 ps of its setup
-  repair in runs 020 and 021, so it needs a reroute of the changed nets alone. Three flops of
-  ``retbuf`` see 67.9 ps of clock slew at TT; the SRAM clock buffers cleared the five of run 020.
-- No top of main's RTL has been routed. The top trials of run 022 reached global routing with
-  no overflow, and left the RX pins 3 to 16 ps short of a pin arrival that meets both checks,
-  a scan hold path of -143.9 ps that repair does not mend, and gated port register branches
-  balanced at SS only.
-- Run 019's top misses (broker setup, RX hold, ``u_cfg`` slew, port skew, IR, drc and lvs)
-  stand until the next top build, which has the port band, the second slew repair, the denser
-  grid and the partition's GDS drawn in after the merge.
+- The partition's clock slew, 67.9 ps at TT on three ``retbuf`` flops (runs 023 and 026). The
+  far-sink move of the tree stage takes them to a nearer leaf, and has not been routed.
+- The top of the frozen RTL has not been routed. Run 025, on the RTL before it, missed setup by
+  119.9 ps on ``u_part3``'s unregistered inputs, hold by 8.6 ps, clock slew by 1.4 ps on the leaf
+  of a statistics macro and static drop by 0.012 points at one row of clock cells. The RTL, the
+  hold swap, the macro clock buffers and the spread clock cells answer these, and were tried up
+  to global routing only (run 027).
+- The top's flow declares ``scan_en`` and ``test_mode`` false paths as static pins, while the
+  scan check now switches ``scan_en`` at the top too; the partition's multicycle is the form
+  that the check proves.
+- No sign-off mode times ``scan_en`` as it switches between shift and capture.
