@@ -69,7 +69,8 @@ rx-timing-test:
 # SIGN-OFF
 # Both levels to GDS with their sign-off runs, then our own checks on the final databases. The
 # steps are kept going past a failure (make -k), so that one run lists every miss, and make
-# still fails if any step failed.
+# still fails if any step failed. The checks are simulations and timing runs of a few threads
+# each, so four run side by side; the top's scan simulation alone takes one to two hours.
 SIM_CHECKS  := check-scan check-bist check-reset-x check-throughput
 PHYS_CHECKS := check-flat-timing check-slvt check-ir-sum check-outline
 
@@ -78,7 +79,9 @@ check-sim: $(SIM_CHECKS)
 check-phys: $(PHYS_CHECKS)
 
 signoff:
-	$(MAKE) -k part-signoff top-signoff check-sim check-phys
+	$(MAKE) -k part-signoff top-signoff; status=$$?; \
+	$(MAKE) -k -j4 --output-sync=target check-sim check-phys || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/surat_qos.mk
