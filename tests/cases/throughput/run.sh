@@ -5,16 +5,17 @@ scratch=${SCRATCH:-$(mktemp -d)}
 cd "$root"
 
 # BAD INPUT
-# The R stage of the partition may load a beat only when it is empty, not in the cycle that
-# it is popped, so at most one beat leaves every two cycles.
-line="  wire out_free   = ~out_valid | out_pop;"
+# The partition may pick a beat for the return path only in a cycle in which no beat leaves
+# the take register, so under a sustained load picks and takes alternate.
+line="  wire out_space = take_beat_out ? room_one : room_two;"
 if [ "$(grep -cxF "$line" rtl/qos_rout.v)" -ne 1 ]; then
   echo "FAIL: half_rate expects the line '$line' once in qos_rout.v"
   exit 1
 fi
 mkdir -p "$scratch/rtl"
 cp rtl/*.v "$scratch/rtl/"
-sed "s/^  wire out_free   = ~out_valid | out_pop;/  wire out_free   = ~out_valid;/" rtl/qos_rout.v > "$scratch/rtl/qos_rout.v"
+sed "s/^  wire out_space = take_beat_out ? room_one : room_two;/  wire out_space = take_beat_out ? 1'b0 : room_two;/" \
+  rtl/qos_rout.v > "$scratch/rtl/qos_rout.v"
 if make -s -f scripts/sim.mk check-throughput THROUGHPUT_COUNTS=12 RTL_ROOT="$scratch" SIM_OUT="$scratch/out" \
     > "$scratch/half_rate.log" 2>&1; then
   echo "FAIL: half_rate passed the throughput check"
