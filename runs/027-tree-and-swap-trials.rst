@@ -151,6 +151,32 @@ levels pass with two transitions checked, the closest 15 ns before a rising edge
 in about 8 minutes, the top in 115 minutes on a loaded machine, with a pin-only partition LEF
 written from the netlist in place of the view's). Three broken protocols fail it.
 
+The top's scan_en as a multicycle
+---------------------------------
+
+The top's flow declares ``scan_en`` and ``test_mode`` false paths. A trial gave ``scan_en`` the
+partition's multicycle (ten cycles of setup, hold at the launch edge) and kept the false path
+on ``test_mode`` alone. The SDC is an input of synthesis, so the top was placed again, and its
+tree stage ended far from the first trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial
+     - with the multicycle
+   * - tree stage: setup after repair
+     - -3.3 ps
+     - -54.1 ps (``u_broker/g_entry[22].bound[10]``)
+   * - tree stage: hold buffers, worst hold
+     - 5,199, +20.0 ps
+     - 2,367, +0.6 ps (repair stopped at -11.8 ps on ``u_slice0/r_ready_last``)
+
+The broker's ``bound`` paths led the trial of ``cb82d11`` as well (-35 to -64 ps during repair
+at global routing), so they swing with the placement, and this trial does not tell the
+constraint's share from the placement's. It was not adopted; the false path stands in the
+pending list.
+
 Not done
 --------
 
