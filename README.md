@@ -85,7 +85,8 @@ partition measures 15,728.2 um2 of cells and macros on a core of 30,185.3 um2 (5
 the 53% target). The outline that this and the 3.5:1 aspect give is a die of 860.544 x 246.240
 um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, run 025). No top
 of this RTL has been routed yet; its global route in run 027 meets setup to within 4.7 ps
-before detailed routing. From here on an RTL change needs a reason from a report, a review
+before detailed routing, but a second placement of the same RTL ended its tree stage at
+-54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL change needs a reason from a report, a review
 finding or a failing test.
 
 Flow changes since run 026, each tried in run 027 but not yet built to GDS:
@@ -158,7 +159,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
 
-`make ci` ran on a clean clone of `8e754af` with an empty HOME, a stripped environment and four threads, on 15 cores shared with a sign-off run and a top trial: every step passed in 28 minutes up to the top's early sign-off, which then needed `FLOW_HOME` passed on (`95ee758`, `64ecd38`). On `052ea40` the early step passed again with an empty HOME, as did the top's lock, design, bench, coverage and mutants and the partition's lock, design and bench; the partition's coverage and mutants last passed on `cb82d11`. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci` (`.ci/run`) ran on a clean clone of `e08f401` with an empty HOME and a stripped environment, on 15 cores shared with a `make signoff` and a top trial: every step passed in 25 minutes. Later commits change documents, records, pending rows, a bad-input case, the `signoff` target and a target for the simulation checks' bad inputs, none of them in CI. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
