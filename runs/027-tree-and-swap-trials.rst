@@ -174,7 +174,10 @@ tree stage ended far from the first trial:
 
 The broker's ``bound`` paths led the trial of ``cb82d11`` as well (-35 to -64 ps during repair
 at global routing), so they swing with the placement, and this trial does not tell the
-constraint's share from the placement's. It was not adopted; the false path stands in the
+constraint's share from the placement's. On its tree stage's database the worst path, from
+``u_broker/d_hot[1]`` to ``u_broker/g_entry[22].bound[10]``, has 967 ps of data path at SS, and
+its capture clock arrives 91 ps before its launch clock (671.7 against 763.0 ps, 50.6 ps of
+that given back as common path): the miss is in the tree's balance more than in the logic. It was not adopted; the false path stands in the
 pending list.
 
 Not done
