@@ -175,9 +175,12 @@ tree stage ended far from the first trial:
 The broker's ``bound`` paths led the trial of ``cb82d11`` as well (-35 to -64 ps during repair
 at global routing), so they swing with the placement, and this trial does not tell the
 constraint's share from the placement's. On its tree stage's database the worst path, from
-``u_broker/d_hot[1]`` to ``u_broker/g_entry[22].bound[10]``, has 967 ps of data path at SS, and
-its capture clock arrives 91 ps before its launch clock (671.7 against 763.0 ps, 50.6 ps of
-that given back as common path): the miss is in the tree's balance more than in the logic. It was not adopted; the false path stands in the
+``u_broker/d_hot[1]`` to ``u_broker/g_entry[22].bound[10]``, has 967 ps of data path at SS.
+With the 5% derates its capture clock arrives 91 ps before its launch clock (671.7 early
+against 763.0 late), of which the common path gives back 50.6 ps. The tree itself is no worse
+than run 025's: the ungated register leaves spread over 74 ps from the 5th to the 95th
+percentile at SS, against 82 ps in run 025. The broker's logic leaves too little room for the
+derates on a tree of about 750 ps. It was not adopted; the false path stands in the
 pending list.
 
 Not done
