@@ -72,7 +72,9 @@ Closed:
 - the reset pins' flow-only multicycle: `make check-reset-paths` (in CI) shows on the
   synthesized top that in func mode each reset pin reaches its synchronizer's first stage alone;
 - our checks on the final databases of runs 023 and 025: scan shift through the partition's
-  eight chains (1,101 cycles) and through all 36 at the top (4,404 cycles), memory BIST at both
+  eight chains (1,101 cycles) and through all 36 at the top (4,404 cycles), before and after a
+  capture pulse with both `scan_en` switches checked against the shift period (the top's run
+  with a pin-only partition LEF), memory BIST at both
   levels (a clean run, and the injected faults in a bank, a regfile and a statistics macro
   found), the four-state reset check at both levels, the reset paths in both modes, no SLVT
   cell at either level or flat, and the outline (partition 52.11% utilization, die
