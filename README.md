@@ -88,8 +88,8 @@ the 53% target). The outline that this and the 3.5:1 aspect give is a die of 860
 um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, run 025). No top
 of this RTL has been routed yet; its global route in run 027 meets setup to within 4.7 ps
 before detailed routing, but a second placement of the same RTL ended its tree stage at
--54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL change needs a reason from a report, a review
-finding or a failing test.
+-54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 Flow changes since run 026, each tried in run 027 but not yet built to GDS:
 
@@ -120,7 +120,7 @@ Open (each stands in `signoff/pending`):
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` has not been run in one go from a clean checkout: one from a clean clone of
-  `e08f401` is under way and had not finished when these figures were written;
+  `e08f401` is under way and had not finished when these figures were written.
 
 Targets
 -------
