@@ -149,13 +149,47 @@ partition's final netlist, and ``make check-phys-tests`` the physical checks' ca
 Results
 -------
 
-No final netlist exists yet. Most partition figures below come from a netlist written by
-OpenROAD ``write_verilog`` (physical-only cells removed) from the partition's clock-tree database
-``4_cts.odb``, passed in as ``PART_NETLIST``, of the RTL before the late-beat rule and the reset of
-``taken_view``. The last row is the synthesized netlist of ``make part-synth``
-(``1_2_yosys.v``) of the RTL with both. The top's netlist checks have not run, because no top
-netlist with scan chains exists.
+The table gives ``make -k -j4 --output-sync=target check-sim check-phys`` at ``c769138`` on the
+final databases of run 023 (partition) and run 025 (top), four checks at a time on a machine
+shared with a flow run. The top's scan simulation was still running when these figures were
+written; it passed on the same netlists in a run of its own, with a pin-only partition LEF, in
+115 minutes.
 
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - netlist
+     - result
+   * - ``make check-scan-part``
+     - partition, run 023
+     - pass: 8 chains, 1,101 shift cycles before and after one capture, 2 ``scan_en``
+       transitions checked
+   * - ``make check-bist``
+     - partition run 023, top run 025
+     - pass: ``bist_done`` 1,285 cycles after ``bist_start`` in the partition, 2,567 at the top,
+       the fail bits as expected in the clean runs and with injected faults
+   * - ``make check-reset-x``
+     - top RTL, top run 025
+     - pass: 23 control outputs known from reset cycle 10 to 300 cycles after reset
+   * - ``make check-throughput``
+     - RTL at 12 and 24 tenants
+     - pass: 128.00 GB/s at both
+   * - ``make check-slvt``
+     - both levels and flat
+     - pass: no SLVT cell among 337,147
+   * - ``make check-outline``
+     - partition run 023, top run 025
+     - pass: 52.11%, 860.544 x 246.240 um at 3.495, channels 11.466 um
+   * - ``make check-flat-timing``
+     - both, with each level's SPEF
+     - fail: SS func setup -126.0 ps (``u_part3`` into ``u_cfg``, RTL mended later), FF func
+       hold -8.6 ps, FF shift hold -4.3 ps; SS shift passes
+   * - ``make check-ir-sum``
+     - sign-off's reports
+     - fail: the top's own ir check is open
+
+Earlier results on the partition's tree-stage netlist found one fault that the RTL then mended.
 The reset check failed on the tree-stage netlist, and in the same way (``noc_r_valid`` unknown in
 cycle 24) on the synthesized netlists of the RTL before and with the late-beat rule, because
 ``taken_view`` in ``qos_tags`` had no reset. It selects between the head and second entries of
@@ -167,35 +201,3 @@ reached the pick and ``head_advance``, which loads ``taken_view`` again, so the 
 became known, and the pick carried the unknown through the take register and the R stage to
 ``noc_r_valid``. ``taken_view`` now resets to ones (the head view then shows the second entry,
 which is just as empty), and the check passes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - command
-     - netlist
-     - result
-     - run time
-   * - ``make check-scan-part``
-     - partition, ``4_cts``
-     - pass: 8 chains of 1,012 or 1,013 flops, 8,098 scan flops, 1,081 shift cycles
-     - 1 min 53 s
-   * - ``make check-bist-part``
-     - partition, ``4_cts``
-     - pass: ``bist_done`` 1,284 cycles after ``bist_start``, fail bit as expected in all three runs
-     - 1 min 34 s
-   * - ``make check-reset-x-rtl``
-     - top RTL
-     - pass: 23 control outputs known
-     - 3 s
-   * - ``make check-reset-x-part``
-     - partition, ``4_cts``
-     - fail: ``noc_r_valid`` unknown from 4 cycles after release
-     - 7 s
-   * - ``make check-reset-x-part``
-     - partition, ``1_2_yosys``, RTL with the ``taken_view`` reset
-     - pass: 10 control outputs known
-     - 7 s
-   * - ``make check-throughput``
-     - RTL of ``c0a865d`` at 12 and 24 tenants
-     - pass: 128.00 GB/s at both
-     - 13 min 17 s
