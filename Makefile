@@ -67,10 +67,8 @@ rx-timing-test:
 	bash tests/cases/rx_timing/run.sh
 
 # SIGN-OFF
-# Both levels to GDS with their sign-off runs, then our own checks on the final databases. The
-# steps are kept going past a failure (make -k), so that one run lists every miss, and make
-# still fails if any step failed. The checks are simulations and timing runs of a few threads
-# each, so four run side by side; the top's scan simulation alone takes one to two hours.
+# Our own checks on the final databases are simulations and timing runs of a few threads each,
+# so four run side by side; the top's scan simulation alone takes one to two hours.
 SIM_CHECKS  := check-scan check-bist check-reset-x check-throughput
 PHYS_CHECKS := check-flat-timing check-slvt check-ir-sum check-outline
 
@@ -78,10 +76,27 @@ PHYS_CHECKS := check-flat-timing check-slvt check-ir-sum check-outline
 check-sim: $(SIM_CHECKS)
 check-phys: $(PHYS_CHECKS)
 
+# Both levels to GDS with their sign-off runs, then our own checks. The partition's sign-off
+# runs beside the top's build, and the checks that read only the final databases (simulations,
+# SLVT share, outline) beside the top's sign-off; flat timing and the IR sum read both sign-off
+# runs and come last. The side runs write build/logs/*.log, whose tails are shown at the end.
+# Every step runs past a failure, and make fails if any failed.
+SIGNOFF_LOGS := build/logs
 signoff:
-	$(MAKE) -k part-signoff top-signoff; status=$$?; \
-	$(MAKE) -k -j4 --output-sync=target check-sim check-phys || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) part-views || exit 1; \
+	$(MAKE) part-signoff > $(SIGNOFF_LOGS)/part-signoff.log 2>&1 & part=$$!; \
+	$(MAKE) -k top-build || status=1; \
+	$(MAKE) -k -j4 --output-sync=target check-sim check-slvt check-outline \
+	  > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	[ $$status -ne 0 ] || $(MAKE) top-signoff || status=1; \
+	wait $$part || status=1; \
+	$(MAKE) -k check-flat-timing check-ir-sum || status=1; \
+	wait $$checks || status=1; \
+	for log in part-signoff checks; do \
+	  echo "== $(SIGNOFF_LOGS)/$$log.log (last 40 lines)"; tail -40 $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
+	echo "make signoff: exit $$status"; exit $$status
 
 -include flow/flow.mk
 -include flow/surat_qos.mk

@@ -159,7 +159,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make check-noc-boundary` | the partition's NoC pins meet flops and nothing else in the elaborated RTL |
 | `make part-finish`, `make part-views` | the partition to GDS, and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
-| `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases |
+| `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
 `make ci` (`.ci/run`) ran on a clean clone of `e08f401` with an empty HOME and a stripped environment, on 15 cores shared with a `make signoff` and a top trial: every step passed in 25 minutes. Later commits change documents, records, pending rows, a bad-input case, the `signoff` target and a target for the simulation checks' bad inputs, none of them in CI. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
