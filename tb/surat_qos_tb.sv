@@ -2049,6 +2049,7 @@ module surat_qos_tb;
     release_over_cap(1'b0, 1'b0);
     release_over_cap(1'b0, 1'b1);
     release_over_cap(1'b1, 1'b0);
+    release_across_share();
   endtask
 
   // RELEASED ABOVE A LOWERED CAP
@@ -2112,6 +2113,120 @@ module surat_qos_tb;
         else if (k == t % MODULES)
           tickets[k].push_back(config_access(k, writer, cap_address(t), 1'b1, CAP_RESET));
     wait_tickets(tickets);
+  endtask
+
+  // RELEASED ACROSS A LOWERED SHARE
+  // Every tenant holds a 64-byte and then a 32-byte read on every module when
+  // its cap drops to 256, so each partition stands 32 bytes above its share of
+  // 64, and then gets a 32-byte read that must wait. The die returns the
+  // 64-byte read with beat 1 first, one tenant at a time. Its charge and its
+  // tag are released together when its last beat leaves the return buffer,
+  // and the waiting read then fits its share exactly, so its flit is due
+  // within TAG_REUSE_LIMIT cycles of beat 0 at ucie_rx, as for a read that
+  // waited for that tag. The tenant that carries the writes is tested in a
+  // second group, with tenant 0 as the writer.
+  task automatic release_across_share();
+    int worst = 0;
+    int best = 1000;
+    int cases [MODULES];
+    for (int k = 0; k < MODULES; k++)
+      cases[k] = 0;
+    set_returns(RETURN_HOLD, 0, 0);
+    set_traffic(0, 100);
+
+    for (int group = 0; group < 2; group++) begin
+      int writer = group == 0 ? TENANTS - 1 : 0;
+      int tenants [$];
+      int tickets [MODULES][$];
+      int waiting [MODULES][TENANTS];
+      if (group == 0)
+        for (int t = 0; t < TENANTS - 1; t++)
+          tenants.push_back(t);
+      else
+        tenants.push_back(TENANTS - 1);
+
+      // HELD ABOVE THE SHARE
+      foreach (tenants[i])
+        for (int k = 0; k < MODULES; k++) begin
+          master[k].push(held_read(source_of(tenants[i], 0), 1'b1));
+          master[k].push(held_read(source_of(tenants[i], 0), 1'b0));
+        end
+      wait_masters(400);
+      wait_die_tags(2 * tenants.size(), 200, 1'b1);
+      for (int k = 0; k < MODULES; k++)
+        tickets[k].delete();
+      foreach (tenants[i])
+        tickets[tenants[i] % MODULES].push_back(config_access(tenants[i] % MODULES, source_of(writer, 1),
+                                                              cap_address(tenants[i]), 1'b1, 256));
+      wait_tickets(tickets);
+      cycles(CAP_BIND_CYCLES + 4);
+      foreach (tenants[i])
+        for (int k = 0; k < MODULES; k++) begin
+          request_t request = read_request(source_of(tenants[i], 1), 0, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+          waiting[k][tenants[i]] = request.ticket;
+          master[k].push(request);
+        end
+      wait_masters(100);
+      cycles(20);
+
+      // ONE RELEASE AT A TIME
+      foreach (tenants[i]) begin
+        int t = tenants[i];
+        int long_tag [MODULES];
+        bit measured [MODULES];
+        for (int k = 0; k < MODULES; k++) begin
+          long_tag[k] = -1;
+          measured[k] = 1'b0;
+          if (board[k].entries[waiting[k][t]].flitted)
+            fail($sformatf("module %0d tenant %0d: read flitted with 96 bytes outstanding under a lowered share of 64",
+                           k, t));
+          foreach (die[k].held[j])
+            if (die[k].tag_tenant[die[k].held[j]] == t && die[k].tag_long[die[k].held[j]]) begin
+              long_tag[k] = die[k].held[j];
+              break;
+            end
+          if (long_tag[k] < 0)
+            fail($sformatf("module %0d tenant %0d: no 64-byte read held at the die", k, t));
+          else
+            die[k].release_reversed(long_tag[k]);
+        end
+        for (int waited = 0; waited < 30; waited++) begin
+          for (int k = 0; k < MODULES; k++)
+            if (long_tag[k] >= 0 && !measured[k] && board[k].entries[waiting[k][t]].flitted) begin
+              int latency = int'(cycle - die[k].last_beat_at[long_tag[k]]);
+              measured[k] = 1'b1;
+              cases[k]++;
+              if (latency > worst)
+                worst = latency;
+              if (latency < best)
+                best = latency;
+              if (latency > TAG_REUSE_LIMIT)
+                fail($sformatf("module %0d tenant %0d: flit %0d cycles after the last beat that brought the tenant back to its share, limit %0d",
+                               k, t, latency, TAG_REUSE_LIMIT));
+            end
+          cycles(1);
+        end
+        for (int k = 0; k < MODULES; k++)
+          if (long_tag[k] >= 0 && !measured[k])
+            fail($sformatf("module %0d tenant %0d: no flit 30 cycles after the release that brought the tenant back to its share",
+                           k, t));
+      end
+
+      drain(2000);
+      for (int k = 0; k < MODULES; k++)
+        tickets[k].delete();
+      foreach (tenants[i])
+        tickets[tenants[i] % MODULES].push_back(config_access(tenants[i] % MODULES, source_of(writer, 1),
+                                                              cap_address(tenants[i]), 1'b1, CAP_RESET));
+      wait_tickets(tickets);
+    end
+
+    $display("release across a lowered share: %0d %0d %0d %0d cases on modules 0 to 3, %0d to %0d cycles from the last beat to the flit",
+             cases[0], cases[1], cases[2], cases[3], best, worst);
+    for (int k = 0; k < MODULES; k++)
+      if (cases[k] < TENANTS)
+        fail($sformatf("module %0d: only %0d of %0d tenants measured after a release across a lowered share", k, cases[k],
+                       TENANTS));
   endtask
 
   function automatic int die_flits(int k, int tenant);
