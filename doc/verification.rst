@@ -216,12 +216,16 @@ Runs
        and three passes of ``release_over_cap``: every tenant but the last holds four 32-byte
        reads on every module when its cap drops to 256 or its tag cap to 2, gets one more read
        (of 32 bytes, or of 64 bytes in a second pass at the share), and the die returns the held
-       reads one at a time
+       reads one at a time. Last, ``release_across_share``: every tenant holds a 64-byte and a
+       32-byte read on every module when its cap drops to 256, gets a 32-byte read more, and the
+       die returns the 64-byte read with beat 1 first, one tenant at a time
      - held reads settle at 2 of tenant 1 on every module and 1 of tenant 2 where its tag cap is
        1. After the raise, tenant 2 and then tenant 1 must recover within the bounds derived
        under Scheduling checks, and the release watch holds in the rounds that follow. In
        ``release_over_cap`` the extra read stays at the queue until the returns leave room under
-       the share or tag cap, which the chip checker holds at every flit
+       the share or tag cap, which the chip checker holds at every flit. In
+       ``release_across_share`` the waiting read's flit must follow the returned read's last beat
+       within 7 cycles (Scheduling checks)
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
        first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
@@ -353,6 +357,20 @@ Release watch (``test=small_caps``)
   earlier, leave room under the share or tag cap for a head at least 6 cycles old. This also
   asks for back-to-back picks while the tenant fits. With a share of 64 the tenant's bytes at the
   pins never pass 64.
+
+Release across a lowered share (``test=small_caps``)
+  Every tenant holds a 64-byte read and then a 32-byte read on every module when its cap drops
+  to 256, so each partition stands 32 bytes above its new share of 64. The tenant then gets one
+  more 32-byte read, which must wait. The die returns the 64-byte read with beat 1 one cycle
+  before beat 0, for one tenant at a time, with R always ready and nothing else of the module in
+  flight, so no other request is picked for the R stage between beat 0 and the release. The
+  charge and the tag of that read are released together, after which the waiting read fits its
+  share exactly (32 bytes outstanding and 32 waiting). As in the release watch, its flit is then
+  due within 7 cycles of beat 0 at ``ucie{k}_rx``, the limit for a read that waits for that tag.
+  The last tenant carries the cap writes, so it is taken in a second group with tenant 0 as the
+  writer, and every tenant is measured once on every module. The case was added for partition
+  survivor control 102 (Mutant check). On the RTL and the reference model every case takes 7 cycles, since
+  beat 1 leaves the buffer one cycle after the bypassed beat 0.
 
 Donors and lone partitions (``test=caps``)
   In each of four passes each of the first twelve tenants has one donor partition holding 320 to
@@ -647,6 +665,16 @@ before these changes. Both levels pass the runs on ``2f01245``, ``4a2388d`` and 
      - 28 (one more proved equivalent)
      - 19
      - 14 min 8 s
+   * - ``qos_part``
+     - ``39563ae`` (frozen RTL, ``-j 4``)
+     - 28
+     - 18
+     - 7 min 32 s
+   * - ``qos_part``
+     - ``fdeeef6``, with ``release_across_share`` (``-j 4``)
+     - 28
+     - 19
+     - 6 min 57 s
 
 The new cases were written for partition survivors 23, 24, 101 and 107. ``lone_tag`` catches 23
 and the repeated holds catch 24, and each was also run by hand on a copy of the RTL with the
@@ -669,14 +697,17 @@ but not 101. The survivors that remain, and why the bench does not catch them:
 * top 19, the partition's own AR guard on BIST inverted in partition 2. The top starts the
   partitions' BIST only when no module has accepted an AR since reset, so the partition's guard
   never acts in the top.
-* partition control 101, the case item for a step of one unit taken for every larger step in
-  the share compare of tenant 3 for a head that was not picked. A head would then fit with no
-  room left. ``release_over_cap`` stands tenant 3 at its share with a 32-byte and then a
-  64-byte read waiting, and the mutant still survives. Not traced further.
+* partition control 101, the case item for a step of one unit in the share compare of tenant 3
+  for a head that was not picked, matched for other steps too. ``release_over_cap`` stands
+  tenant 3 at its share with a 32-byte and then a 64-byte read waiting, and the mutant still
+  survives. It is traced below as control 102 of the later draws, and ``release_across_share``
+  catches it.
 * partition control 109 and top control 106, a bank's write enable stuck at 1. A read then also
   writes the entry that it reads, which is never read again, since a beat waiting for R stays
   in the R register or a skid entry.
-* partition control 95, ``unsup_probe`` of tenant 8 not cleared. Not analyzed yet.
+* partition control 95, ``unsup_probe`` of tenant 8 cleared in the branch that ends a request
+  of that tenant (``grant`` and ``is_last``), where the RTL keeps it. This is equivalent at the
+  pins (below).
 
 The draw follows the RTL, so the runs on ``4a2388d`` number their mutants afresh. The partition's
 survivors there are 8, 12, 29 and control 95 and 102, which are the faults of partition 8, 12,
@@ -690,6 +721,50 @@ on module 1, where tenant 6 has the tenth. The second pass rotates the quanta by
 tenants, and ``test=order`` then catches top 29. Partition control 102 (the case item for a step
 of one unit taken for every larger step of tenant 3) still survives it. On ``4fb81dc`` the
 partition's survivors are 8, 12 and control 95 and 102, and the top's 1, 18 and control 106.
+
+We ran the partition's check again on the frozen RTL (``signoff run signoff/qos_part.toml -j 4
+--only lock,design,bench,mutants``), first with the bench of ``39563ae`` and then with
+``release_across_share`` added in ``fdeeef6``. The draw numbers the faults as on ``4fb81dc``,
+except that the ``brk_rpt_tenant`` reset value is now partition 9. On ``39563ae`` the survivors
+were 9, 12 and control 95 and 102. On ``fdeeef6`` control 102 is caught by ``test=small_caps``
+and the survivors are 9, 12 and control 95. The mutant check's line for it reads::
+
+   102,control,caught,test=small_caps,"rtl/qos_sched.v:110: the case match for '3'd1: share_covers = ~sign;' stuck at 1, in the logic of sched.tenant[3].fit_share_stay"
+
+Control 102 holds the match for a step of one at 1. The check builds the case as a tree of
+two-way multiplexers, in which that match also chooses between the arms for steps of one and
+two, so the arm for one (``~sign``) is taken for a step of zero and for the codes 6 and 7. Codes
+6 and 7 arise only for heads that are not reads, whose share fit is never used. A step of zero
+for a read is a 32-byte head in a cycle that releases a 64-byte read of the tenant, and the
+compare then asks for a room of 0 where -1 is enough. A tenant exactly 32 bytes above its share
+thus waits one cycle more for its head after such a release. Only a lowered cap puts a tenant
+above its share, and every held read of ``release_over_cap`` is 32 bytes, so no earlier case
+released 64 bytes there. ``release_across_share`` does. In the mutant's run, and on a copy of
+the RTL with the fault in tenant 3 of every partition, its check fails on all four modules with
+"module 0 tenant 3: flit 8 cycles after the last beat that brought the tenant back to its share,
+limit 7". The RTL and the reference model take 7 cycles in all 48 cases. With the case,
+``test=small_caps`` runs 16,900 cycles against 16,205 before, and the bench check reports 8.6 s
+of simulation for the twelve runs at the partition and 10.5 s at the top (both on ``fdeeef6``,
+on a loaded machine).
+
+Control 95 cannot change any pin, for every tenant and not only tenant 8. ``unsup_probe[t]`` is
+set by the grant of a probe, which is never the tenant's last grant (``is_last`` needs
+``unsup_known``), so the head stays. The take and stage registers move on in every cycle, so
+the flag is cleared two cycles later, when the probe reaches the R stage. In those two cycles
+the tenant's head is the unsupported request with ``unsup_known`` low, and nothing can grant it:
+``unsup_ok`` is masked by the flag itself, bank reads, the bypass and the late beat need a read
+at the head, and a slot response needs a configuration packet. The branch that the mutant
+changes is therefore never entered with the flag set. We also ran all twelve runs on two copies
+of the RTL made for this. The copy with the fault in tenant 8 of every partition passes every
+run. The copy that prints every cycle in which a tenant is granted while its ``unsup_probe`` is
+set printed nothing, with the flag set in 1,996 cycles over ``test=order``, ``lclk_reset``,
+``errors`` and ``latency``. The mutant check's proof did not decide it within its time, since
+the argument rests on the order lists of ``qos_tags`` as well as on ``qos_rout``.
+
+Partition 12 was checked again on the frozen RTL and the reasoning above still holds. The top's
+BIST result register ANDs the partitions' ``bist_done`` with that of the statistics macros,
+whose March C- sweeps 256 addresses against the partition's 128, so an early ``done`` from a
+partition never reaches ``bist_done``, and ``bist_fail`` stays low with good models.
 
 The checks were also run against deliberately faulty designs. The faults in the first table were
 made with a wrapper that corrupts single port signals, and were run against the bench before the
