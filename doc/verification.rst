@@ -369,8 +369,8 @@ Release across a lowered share (``test=small_caps``)
   due within 7 cycles of beat 0 at ``ucie{k}_rx``, the limit for a read that waits for that tag.
   The last tenant carries the cap writes, so it is taken in a second group with tenant 0 as the
   writer, and every tenant is measured once on every module. The case was added for partition
-  survivor control 102 (Mutant check). On the RTL and the reference model every case takes 7 cycles, since
-  beat 1 leaves the buffer one cycle after the bypassed beat 0.
+  survivor control 102 (Mutant check). On the RTL and the reference model every case takes 7
+  cycles, since beat 1 leaves the buffer one cycle after the bypassed beat 0.
 
 Donors and lone partitions (``test=caps``)
   In each of four passes each of the first twelve tenants has one donor partition holding 320 to
