@@ -270,3 +270,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - -
      - -
+   * - :doc:`028 <028-release-from-clean-clone>`
+     - ``qos_part``
+     - GDS and views, whole sign-off: SIGNOFF PASS (``make signoff`` from a clean clone)
+     - +22.1
+     - 0
+     - +2.0 (fast)
+     - 0
+     - 0
+     - 15,613 (51.7%)

@@ -22,34 +22,35 @@ black below it).
 Status
 ------
 
-Nothing is signed off yet. The figures below come from the runs recorded in `runs/` up to run
-026. Run 025 is the top built from `a619895` (finishing hooks of `e292f13`) on run 023's
-partition views; run 026 is run 023's routed partition finished again with the finishing step of
-`e292f13`. The top's RTL changed after both, in `cb82d11` and `052ea40` (below), and no top has
-been built from it; the partition's RTL is unchanged since run 023.
-Run 027 tried the next flow changes up to global routing and on the routed databases (below);
-those changes are in `e625dac`, `9339639` and `e2f0153`, and no level has been routed with them.
+Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty
+build folder; its partition figures below come from that run. The top's build of the frozen RTL
+had reached its floorplan when these figures were written, and the run was stopped there (see
+`runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
+from `a619895` on run 023's partition, before the RTL changes `cb82d11` and `052ea40`.
 
-Both levels of main's RTL have now been taken to GDS and through a whole sign-off run in both
-modes from one set of flow files, but not by one `make signoff`:
-
-- The partition (run 026) passes every sign-off check but clocks: setup +21.5 ps at SS after
-  the finishing step's threshold swaps (1,371 cells to LVT, no wire moved), hold +2.5 ps at FF,
-  LVS and DRC clean. Clock slew is 67.9 ps at TT (limit 60) on three flops of one `retbuf` leaf.
+- The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
+  and `shift` at SS and FF, 28 checks passed: setup +22.1 ps at SS, hold +2.0 ps at FF, clock
+  slew 24.0 ps at TT (limit 60), port skew 31.5 ps, IR 0.341% on VDD and 0.357% on VSS (share
+  0.6%), 63.42 mW at TT, LVS and DRC clean. The clock slew of run 026 (67.9 ps on three `retbuf`
+  flops) is mended by `e2f0153`, which moves a sink over 20 um from its leaf buffer to a nearer
+  leaf.
 - The top (run 025) routed to no marker in 2 hours once the grid's M2 to M7 stacks were narrowed
   (run 024 had stalled at 168 markers on their M3 bars). Sign-off passes 21 checks, among them
   rtl, lvs, drc, routing, equiv, gatesim, crossings, mutants and coverage, port skew (48 ps) and
   the partitions' RX pins (setup +30.3 ps, hold +4.7 ps). Open: setup -119.9 ps at SS on 336
   endpoints, all from `u_part3` into `u_cfg` and `u_stats`; hold -8.6 ps on 12 scan paths in
   `u_slice3`; 196 slew pins on the same long wires; clock slew 61.4 ps on 2 pins; IR 1.812% on
-  VDD at one spot (limit 1.8%); and levels, which follows the partition's open clocks.
-- The architecture registers every partition-only port on both sides, and the top's RTL took
-  the configuration packets, register answers and statistics flushes straight into logic.
-  `cb82d11` takes them into flops on arrival; the bench, coverage and mutants pass on it at both
-  levels. The top must be built again from it.
+  VDD at one spot (limit 1.8%); and levels. The RTL now registers those ports on arrival
+  (`cb82d11`), and the tree, hold and IR fixes of run 027 are in the flow; none of it has been
+  routed at the top.
+- The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
+  ECO, which routes the whole block again. With the top's build of about four hours after it,
+  one `make signoff` takes about nine hours, so the ECO's routing is the next flow work.
 
 Closed:
 
+- the partition `qos_part`: SIGNOFF PASS on run 028's build, made by `make signoff` from a
+  clean clone of `39563ae`;
 - specification, interface, partition design, physical design note, review table and
   reference model (`doc/`);
 - Murphi models of the share protocol, the tag pipeline and the top's R slice, all passing with
@@ -60,9 +61,10 @@ Closed:
   RTL and the synthesized and final netlists of run 020 (sign-off's bench and gatesim, 24 of 24);
 - coverage, now in CI at sign-off's bar of 90%: lines 99.76% and branches 99.75% at the
   partition, 99.85% and 99.68% at the top, on main's RTL (`make ci` on `9c4f82f`);
-- mutants (bar 26 of 30 and 14 of 20 in control logic): 28 of 30 and 18 of 20 at the
-  partition, 28 of 30 and 19 of 20 at the top, on main's RTL (`make ci` on `9c4f82f`, and the
-  partition's run 020). The survivors are discussed in the verification note;
+- mutants (bar 26 of 30 and 14 of 20 in control logic): 28 of 30 and 19 of 20 at the
+  partition, 28 of 30 and 19 of 20 at the top, on the frozen RTL with the bench of `fdeeef6`
+  (`make ci-function` on `c4f2f69`). The survivors are discussed in the verification note, and
+  partition control 95 is shown there to be equivalent at the pins;
 - throughput at 12 and 24 tenants (`make check-throughput`): 128.00 GB/s at both, and all
   twelve runs of the bench built at 24 tenants pass;
 - the partition to GDS on main's RTL (run 020): no overflow, no router marker, and 24 of
@@ -91,36 +93,33 @@ before detailed routing, but a second placement of the same RTL ended its tree s
 -54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL
 change needs a reason from a report, a review finding or a failing test.
 
-Flow changes since run 026, each tried in run 027 but not yet built to GDS:
+Flow changes since run 026, tried in run 027 and now routed at the partition in run 028, but
+not yet at the top:
 
-- the finishing swaps read pin slacks in the timer's unit; until `e625dac` their guards refused
-  no swap. With the guard in force, run 023's routed partition reads setup +22.9 ps and hold
-  +3.2 ps after the setup swap, and a new hold swap takes run 025's top from -8.6 to -5.4 ps
-  (timing runs on sign-off's parasitics);
+- the finishing swaps read pin slacks in the timer's unit (`e625dac`). Run 028's partition
+  reads setup +25.0 ps and hold +0.2 ps after the setup swap (730 cells to LVT, 471 refused
+  for hold), on the flow's own extraction;
 - the top's tree (`9339639`): a clock buffer of its own for each statistics macro, no dummy
   loads, two free sites beside each clock cell, and 15 ps more hold asked of the NoC and scan
   inputs. On run 026's views the tree stage ends at -3.3 ps with 5,199 hold buffers, and global
   routing at -4.7 ps setup and +20.0 ps hold with no overflow;
 - the partition's tree (`e2f0153`): sinks over 20 um from their leaf buffer move to a nearer
-  leaf of the same clock, which moves the three flops of the 67.9 ps leaf;
+  leaf of the same clock, which takes the partition's clock slew under the limit;
 - the scan bench drops `scan_en` for a capture pulse and asserts that it switches only at the
   10 ns shift period, the proof of the partition's flow multicycle on `scan_en`; it passes on the
   final netlists of runs 023 and 025 and fails on three broken protocols.
 
 Open (each stands in `signoff/pending`):
 
-- the partition's clock slew, 67.9 ps at TT on three flops of a `retbuf` leaf that reaches
-  27 um from its buffer (runs 023, 026), mended in `e2f0153` and not yet routed;
 - the top's setup (-119.9 ps, `u_part3` into `u_cfg` and `u_stats`, mended in the RTL by
   `cb82d11` and not yet built), hold (-8.6 ps on 12 scan paths in `u_slice3`), slew on the same
   long wires, clock slew (61.4 ps at TT on the leaf that also clocks a statistics macro) and IR
-  (1.812% on VDD at one spot below a statistics macro) in run 025, and levels while the
-  partition is open;
+  (1.812% on VDD at one spot below a statistics macro) in run 025, and levels;
 - flat timing across the levels and the IR sum on run 025 (see `runs/025-top-routed-signoff.rst`);
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
-- `make signoff` has not been run in one go from a clean checkout: one from a clean clone of
-  `e08f401` is under way and had not finished when these figures were written.
+- `make signoff` has not yet run to its end from a clean checkout: run 028 built and signed
+  off the partition and was stopped in the top's build.
 
 Targets
 -------
@@ -130,18 +129,18 @@ Targets
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | +21.5 ps routed and extracted, after the finishing step's threshold swaps (-24.9 ps on 12 RX pins before them) | runs 026, 023 |
+| lclk, partition | 1.0 GHz at SS with OCV | +22.1 ps routed and extracted, signed off | run 028 |
 | lclk, top | 1.0 GHz at SS with OCV | -119.9 ps routed and extracted, on 336 endpoints, all from `u_part3` into `u_cfg` and `u_stats` (RTL mended in `cb82d11`, not built) | run 025 |
 | rclk | 1.1 GHz | +5.9 ps routed and extracted | run 025 |
-| hold | FF, 8 ps uncertainty | partition +2.5 ps; top -8.6 ps on 12 scan paths in `u_slice3`, +4.7 ps at the partitions' RX pins; all routed | runs 026, 025 |
+| hold | FF, 8 ps uncertainty | partition +2.0 ps (signed off); top -8.6 ps on 12 scan paths in `u_slice3`, +4.7 ps at the partitions' RX pins; all routed | runs 028, 025 |
 | partition utilization | 53% | 52.11% routed (cells and macros over the core), on run 023's partition | run 025 (`make check-outline`) |
 | outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 025 (`make check-outline`) |
 | channels | at most 12 um | 11.466 um | run 025 (`make check-outline`) |
 | SLVT share | at most 25% | 0% at both levels and flat (337,147 cells) | run 025 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
 | top's own cells | 30,000 planned | 39,151 synthesized, 64,331 placed and routed | run 025 |
-| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.43 mW (share 0.6%); top 1.812% VDD and 1.66% VSS at 320.8 mW with the partitions (share 1.8%) | runs 026, 025 |
-| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 026, 025 |
+| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.42 mW (share 0.6%); top 1.812% VDD and 1.66% VSS at 320.8 mW with the partitions (share 1.8%) | runs 028, 025 |
+| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 028, 025 |
 
 Building
 --------
@@ -161,7 +160,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
-`make ci` (`.ci/run`) ran on a clean clone of `e08f401` with an empty HOME and a stripped environment, on 15 cores shared with a `make signoff` and a top trial: every step passed in 25 minutes. Later commits change documents, records, pending rows, a bad-input case, the `signoff` target and a target for the simulation checks' bad inputs, none of them in CI. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
