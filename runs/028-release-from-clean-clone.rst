@@ -93,7 +93,7 @@ Top
 ---
 
 The top's build started at 23:50 on run 028's partition views and was in its tree stage at
-00:25, when the run was stopped so that these records could be written; nothing of the top was
-routed or signed off. The top's flow files and RTL are those that run 027 took to global routing
+00:25, when these records were written. The run ended before the top was routed, so nothing of
+the top was signed off. The top's flow files and RTL are those that run 027 took to global routing
 on run 026's views. Flat timing, the IR sum and the simulation checks on the final netlists
 were not run.

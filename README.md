@@ -24,8 +24,8 @@ Status
 
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty
 build folder; its partition figures below come from that run. The top's build of the frozen RTL
-had reached its floorplan when these figures were written, and the run was stopped there (see
-`runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
+was in its tree stage when these figures were written, and the run ended before the top was
+routed (see `runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
 from `a619895` on run 023's partition, before the RTL changes `cb82d11` and `052ea40`.
 
 - The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
@@ -119,7 +119,7 @@ Open (each stands in `signoff/pending`):
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` has not yet run to its end from a clean checkout: run 028 built and signed
-  off the partition and was stopped in the top's build.
+  off the partition and ended before the top was routed.
 
 Targets
 -------
