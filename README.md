@@ -22,10 +22,10 @@ four partitions in black below it).
 Status
 ------
 
-Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty
-build folder; its partition figures below come from that run. The top's build of the frozen RTL
-was in its tree stage when these figures were written, and the run ended before the top was
-routed (see `runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
+Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
+folder; its partition figures below come from that run. The top's build of the frozen RTL was in
+its tree stage when these figures were written, and the run ended before the top was routed (see
+`runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
 from `a619895` on run 023's partition, before the RTL changes `cb82d11` and `052ea40`.
 
 - The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
