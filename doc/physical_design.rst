@@ -494,7 +494,10 @@ final extraction, which drops the router's patches.
 Run 023 tried the other form once more, on a copy of the stage: only the wires of the 700 nets
 on a cell that was new, moved or resized were removed. The router's first pass stood at
 2,295,242 markers at 80% (run 014: 2,115,542), so the whole-block reroute stays, and the
-setup that it loses is taken back by the threshold swaps at finishing (below). The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
+setup that it loses is taken back by the threshold swaps at finishing (below). Run 029 tried it a
+third time on run 028's routed partition, removing the wires of every net with a pin on a new,
+moved or resized cell or whose pins changed (522 nets): the first pass read 1,050,953 markers at
+30% and was stopped. The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
 routes run side by side: in run 023 the kernel stopped one of two.
 
 In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.

@@ -1,0 +1,68 @@
+029: ``make signoff`` in run 028's clone, the top to GDS
+=======================================================
+
+Run 028's clean clone kept its build folder, with the partition built to its views and the top
+stopped in its tree stage. The clone was fast-forwarded from ``39563ae`` to ``771a781``, whose
+changes against it are the bench (``fdeeef6``: the case ``release_across_share``), the pending
+list and documents: no flow file, SDC, configuration or RTL changed, so every stage stamp of
+both levels still matched its inputs. ``make signoff THREADS=8`` then ran again in the clone
+from 01:15, with the machine otherwise idle but for a trial of the ECO (below) in its first
+hour.
+
+Partition
+---------
+
+Every partition stage said "inputs unchanged" and kept its database and views. Its sign-off
+ran again beside the top's build, on the bench of ``771a781``, from 01:15 to 01:47:
+
+.. code-block:: text
+
+   SIGNOFF PASS qos_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   mutants: survivors 9 and 12 (all), 95 (control)
+
+The figures are those of run 028 (setup +22.1 ps at SS, hold +2.0 ps at FF), and control
+mutant 102 is now caught by the bench, so the partition's mutants stand at 28 of 30 and 19 of
+20 on the build that is signed off.
+
+Top
+---
+
+The top's synthesis, floorplan and placement had run in run 028 (23:50 to 00:14) and were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement (run 028)
+     - 46,922 cells placed; 9,092 ``lclk`` scan flops in two chains of 4,546 and 1,026 ``rclk``
+       scan flops in two of 513, with the partitions' 32 chains at the pins
+   * - tree and repair, 01:15 to 01:54
+     - the partitions' RX balance left setup +40.2 to +56.2 ps and hold +25.2 to +40.9 ps at
+       the four ``lclk`` pins; setup repair stopped at -8.0 ps
+       (``u_slice1/u_r_main_gate/gate/ENA``), against -92.7 ps in run 024 before ``cb82d11``;
+       hold repair from -121.0 ps (``u_slice3/r_ready_last`` SI) with 494 buffers, and 38
+       delay buffers in front of the seven endpoints left, to +0.7 ps
+   * - global route with repair, to 02:31
+     - no overflow (16.5% of the resources), 1,226,223 um; setup -1.6 ps, hold +20.0 ps, no slew
+       violation after the second pass (630 hold buffers in all)
+   * - detailed route, from 02:31
+     - markers after each pass: 29,411, 6,487, 4,582, 299, 17, 10, 10, then 1 for nine passes
+       by 06:29; the first pass took 65 minutes and the second 72, against about 30 and 45 in
+       run 024, and 25.5 GB at the peak
+
+ECO trial
+---------
+
+While the top was in its tree stage, a copy of the partition's routed database (run 028's
+``5_2_drt.odb``) went through a trial form of ``flow/qos_part/eco.tcl`` at four threads, in a
+scratch folder outside the build. The repair was the stage's own (the same 270 cells new, moved
+or resized as in run 028), but only the wires of nets with a pin on such a cell, or whose pins
+changed, were removed: 522 nets. The router's first pass read no marker at 10% and 20% and
+1,050,953 at 30%, after 14 minutes of pin access and 10 of routing, and the trial was stopped.
+This repeats run 023's count (2,295,242 at 80%), so the whole-block reroute stays in the stage,
+and the partition's 4 h 49 min in run 028 remain the first half of ``make signoff``. The other
+way to the same end is to leave the ECO nothing to do: in run 028 the global route's last
+repair read +5.3 ps setup and +0.8 ps hold (``rx/rx_beat``, short of its 15 ps margin), and
+the incremental route after it -8.4 and -14.0 ps. The routed database's worst hold, -19.2 ps at
+FF, was an RX input (``ucie_rx_data[150]`` through four buffers into ``rx/rx_data[150]``).

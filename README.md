@@ -23,10 +23,12 @@ Status
 ------
 
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
-folder; its partition figures below come from that run. The top's build of the frozen RTL was in
-its tree stage when these figures were written, and the run ended before the top was routed (see
-`runs/028-release-from-clean-clone.rst`). The top's figures are still those of run 025, built
-from `a619895` on run 023's partition, before the RTL changes `cb82d11` and `052ea40`.
+folder; its partition figures below come from that run. Run 029 is the same command again in that
+clone, fast-forwarded to `771a781` (bench and documents only, so every stage kept its result),
+which signed off the partition again on the bench of `771a781` and took the top of the frozen
+RTL through its tree stage and global routing (`runs/029-release-top.rst`). The top's figures
+below are still those of run 025, built from `a619895` on run 023's partition, before the RTL
+changes `cb82d11` and `052ea40`, until run 029's top is signed off.
 
 - The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
   and `shift` at SS and FF, 28 checks passed: setup +22.1 ps at SS, hold +2.0 ps at FF, clock
