@@ -47,9 +47,14 @@ The top's synthesis, floorplan and placement had run in run 028 (23:50 to 00:14)
      - no overflow (16.5% of the resources), 1,226,223 um; setup -1.6 ps, hold +20.0 ps, no slew
        violation after the second pass (630 hold buffers in all)
    * - detailed route, from 02:31
-     - markers after each pass: 29,411, 6,487, 4,582, 299, 17, 10, 10, then 1 for nine passes
-       by 06:29; the first pass took 65 minutes and the second 72, against about 30 and 45 in
-       run 024, and 25.5 GB at the peak
+     - 0 markers after 24 passes, 02:31 to 06:33 (3 h 54 min in the router), 25.5 GB at the
+       peak; markers after each pass 29,411, 6,487, 4,582, 299, 17, 10, 10, then 1 for fifteen
+       passes, then 0. The first pass took 65 minutes and the second 72, against about 30 and
+       45 in run 024
+   * - finishing, flow's extraction
+     - routed setup -46.6 ps and hold -17.3 ps; the setup swaps took 652 cells to LVT (one
+       refused for hold) and the hold swaps slowed 41, leaving setup +7.9 ps and hold -17.4 ps;
+       GDS at 06:48
 
 ECO trial
 ---------
@@ -66,3 +71,62 @@ way to the same end is to leave the ECO nothing to do: in run 028 the global rou
 repair read +5.3 ps setup and +0.8 ps hold (``rx/rx_beat``, short of its 15 ps margin), and
 the incremental route after it -8.4 and -14.0 ps. The routed database's worst hold, -19.2 ps at
 FF, was an RX input (``ucie_rx_data[150]`` through four buffers into ``rx/rx_data[150]``).
+
+Sign-off of the top
+-------------------
+
+``make top-signoff`` (``signoff run signoff/surat_qos.toml -j 8``) started at 06:48 on the
+final database, both modes, beside the simulation checks. Its rows as they stood at 08:10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 025
+     - run 029
+   * - slack, setup SS func
+     - -119.9 ps on 336 endpoints (``u_part3`` into ``u_cfg``, ``u_stats``)
+     - -0.141 ps on 1 of 22,076 endpoints (``noc1_r_ready`` into ``u_slice1/r_main[34]``)
+   * - slack, hold FF func and shift
+     - -8.6 ps (scan paths in ``u_slice3``)
+     - +1.1 ps in both modes (``u_cfg/cfg_rsp_valid[1]`` into ``u_part1``)
+   * - electrical, slew at SS
+     - 196 pins over 320 ps, worst 448 ps
+     - 184 pins over, worst 408 ps; 148 of them BUFx2 cells driving constant ``ucie*_tx_data``
+       bits from tie cells on dont-touch nets
+   * - clocks, clock slew at TT
+     - 61.4 ps on 2 pins
+     - 60.532 ps on 3 of 10,124 pins, all behind one BUFx4 delay buffer of the tree
+   * - ir
+     - VDD 1.812% (limit 1.8%)
+     - VDD 1.68%, VSS 1.66%: passes, and the row ``surat_qos:ir`` is removed from the pending
+       list
+   * - crossings
+     - passes
+     - fails on a stale entry: the static ``[[crossing]]`` for ``u_part*.reg_rsp_rdata[18]`` to
+       ``[31]`` matches nothing, since ``052ea40`` takes those bits from constants at the top and
+       leaves the partitions' pins open; the entry is removed from ``signoff/surat_qos.toml``
+   * - mutants
+     - -
+     - pass; survivors 1 and 18 (all), 106 (control)
+
+lock, size, design, structure, bench (16 of 16), equiv, placement, coverage, grid, rtl,
+parasitics, corners, power, macros, gatesim (24 of 24), lvs, exceptions, constrained and sdc
+passed.
+
+Checks on the final databases
+-----------------------------
+
+The simulation and database checks ran beside the top's sign-off (``build/logs/checks.log``):
+
+.. code-block:: text
+
+   RESET X PASS: 23 control outputs known from reset cycle 10 to 300 cycles after reset   (RTL and final top)
+   SCAN PASS: 8 chains, 1101 shift cycles before and after one capture, 2 scan_en transitions checked   (partition)
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 00000 / 01111 / 10000 as expected   (top: clean, bank, statistics)
+   slvt qos_part 68051 cells, surat_qos 60629 cells, flat 332833 cells: 0 SLVT
+   outline partition core 30185.3 um2, cells 15715.0 um2, utilization 52.06% (target 53%)
+   outline die 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495; channels 11.466 um (limit 12)
+   THROUGHPUT PASS: read_gbps at least 127 at 12 24 tenants (128.00 at both)
+
+The top's scan simulation (36 chains, started at 06:55) was still running at 08:15.

@@ -279,3 +279,22 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,613 (51.7%)
+   * - :doc:`029 <029-release-top>`
+     - ``qos_part``
+     - whole sign-off again on run 028's build with the bench of ``771a781``: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +2.0 (fast)
+     - 0
+     - 0
+     - 15,613 (51.7%)
+   * - :doc:`029 <029-release-top>`
+     - ``surat_qos``
+     - GDS, whole sign-off (``make signoff`` in run 028's clone): setup, slew, clock slew and a
+       stale crossing entry open
+     - -0.141
+     - -0.0001
+     - +1.1 (fast)
+     - 0
+     - 0
+     - -

@@ -113,10 +113,3 @@ names = [
 ]
 reason = "fixed by the interface: the flit's opcode 4'h1, its zero fields and ARADDR[4:0] of a 32-byte aligned read"
 
-# CONSTANT PARTITION OUTPUTS
-# The partition drives register read data above bit 17 as constant 0, so its timing view has no
-# arc for those pins and they look unclocked at the top.
-[[crossing]]
-scheme = "static"
-from = ["u_part*.reg_rsp_rdata[18]", "u_part*.reg_rsp_rdata[19]", "u_part*.reg_rsp_rdata[20]", "u_part*.reg_rsp_rdata[21]", "u_part*.reg_rsp_rdata[22]", "u_part*.reg_rsp_rdata[23]", "u_part*.reg_rsp_rdata[24]", "u_part*.reg_rsp_rdata[25]", "u_part*.reg_rsp_rdata[26]", "u_part*.reg_rsp_rdata[27]", "u_part*.reg_rsp_rdata[28]", "u_part*.reg_rsp_rdata[29]", "u_part*.reg_rsp_rdata[30]", "u_part*.reg_rsp_rdata[31]"]
-reason = "constant outputs of the partition, fixed by the interface and allowed as constant_output in its own configuration"

@@ -24,11 +24,10 @@ Status
 
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
 folder; its partition figures below come from that run. Run 029 is the same command again in that
-clone, fast-forwarded to `771a781` (bench and documents only, so every stage kept its result),
-which signed off the partition again on the bench of `771a781` and took the top of the frozen
-RTL through its tree stage and global routing (`runs/029-release-top.rst`). The top's figures
-below are still those of run 025, built from `a619895` on run 023's partition, before the RTL
-changes `cb82d11` and `052ea40`, until run 029's top is signed off.
+clone, fast-forwarded to `771a781` (bench and documents only, so every stage kept its result): it
+signed off the partition again on the bench of `771a781` and took the top of the frozen RTL to
+GDS, no router marker, and through its whole sign-off run (`runs/029-release-top.rst`). The
+top's figures below come from run 029.
 
 - The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
   and `shift` at SS and FF, 28 checks passed: setup +22.1 ps at SS, hold +2.0 ps at FF, clock
@@ -36,15 +35,13 @@ changes `cb82d11` and `052ea40`, until run 029's top is signed off.
   0.6%), 63.42 mW at TT, LVS and DRC clean. The clock slew of run 026 (67.9 ps on three `retbuf`
   flops) is mended by `e2f0153`, which moves a sink over 20 um from its leaf buffer to a nearer
   leaf.
-- The top (run 025) routed to no marker in 2 hours once the grid's M2 to M7 stacks were narrowed
-  (run 024 had stalled at 168 markers on their M3 bars). Sign-off passes 21 checks, among them
-  rtl, lvs, drc, routing, equiv, gatesim, crossings, mutants and coverage, port skew (48 ps) and
-  the partitions' RX pins (setup +30.3 ps, hold +4.7 ps). Open: setup -119.9 ps at SS on 336
-  endpoints, all from `u_part3` into `u_cfg` and `u_stats`; hold -8.6 ps on 12 scan paths in
-  `u_slice3`; 196 slew pins on the same long wires; clock slew 61.4 ps on 2 pins; IR 1.812% on
-  VDD at one spot (limit 1.8%); and levels. The RTL now registers those ports on arrival
-  (`cb82d11`), and the tree, hold and IR fixes of run 027 are in the flow; none of it has been
-  routed at the top.
+- The top (run 029) routed to no marker in 3 h 54 min. Its sign-off: setup -0.141 ps at SS on
+  1 of 22,076 endpoints (`noc1_r_ready` into `u_slice1/r_main[34]`), hold +1.1 ps at FF in
+  both modes, IR 1.68% on VDD and 1.66% on VSS (passes; run 025 read 1.812%), lvs, gatesim
+  (24 of 24), equiv, bench, coverage and mutants pass. Open: slew over 320 ps at 184 pins at SS
+  (148 of them BUFx2 cells that drive constant `ucie*_tx_data` bits on dont-touch nets), clock
+  slew 60.532 ps at TT on 3 pins behind one delay buffer of the tree, and a stale crossing entry
+  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml`.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again. With the top's build of about four hours after it,
   one `make signoff` takes about nine hours, so the ECO's routing is the next flow work.
@@ -95,8 +92,8 @@ before detailed routing, but a second placement of the same RTL ended its tree s
 -54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL
 change needs a reason from a report, a review finding or a failing test.
 
-Flow changes since run 026, tried in run 027 and now routed at the partition in run 028, but
-not yet at the top:
+Flow changes since run 026, tried in run 027, routed at the partition in run 028 and at the top
+in run 029:
 
 - the finishing swaps read pin slacks in the timer's unit (`e625dac`). Run 028's partition
   reads setup +25.0 ps and hold +0.2 ps after the setup swap (730 cells to LVT, 471 refused
@@ -113,15 +110,16 @@ not yet at the top:
 
 Open (each stands in `signoff/pending`):
 
-- the top's setup (-119.9 ps, `u_part3` into `u_cfg` and `u_stats`, mended in the RTL by
-  `cb82d11` and not yet built), hold (-8.6 ps on 12 scan paths in `u_slice3`), slew on the same
-  long wires, clock slew (61.4 ps at TT on the leaf that also clocks a statistics macro) and IR
-  (1.812% on VDD at one spot below a statistics macro) in run 025, and levels;
-- flat timing across the levels and the IR sum on run 025 (see `runs/025-top-routed-signoff.rst`);
+- the top's setup (-0.141 ps on one NoC input path), slew (184 pins, most of them the constant
+  adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and levels;
+- flat timing across the levels and the IR sum have not run on run 029's top (run 025's
+  figures stand in the pending list);
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
-- `make signoff` has not yet run to its end from a clean checkout: run 028 built and signed
-  off the partition and ended before the top was routed.
+- `make signoff` takes longer than a working period: the partition took 4 h 49 min in run 028
+  (1 h 49 min of it the ECO, which routes the whole block again; keeping untouched wires failed
+  in three trials) and the top 5 h 33 min from its tree stage to GDS in run 029 (3 h 54 min of
+  it detailed routing), so its one complete pass from a clean clone ran over two periods, with the build folder kept.
 
 Targets
 -------
