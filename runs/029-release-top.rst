@@ -76,7 +76,7 @@ Sign-off of the top
 -------------------
 
 ``make top-signoff`` (``signoff run signoff/surat_qos.toml -j 8``) started at 06:48 on the
-final database, both modes, beside the simulation checks. Its rows as they stood at 08:10:
+final database, both modes, beside the simulation checks. Its rows as they stood at 08:36:
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +111,11 @@ final database, both modes, beside the simulation checks. Its rows as they stood
      - pass; survivors 1 and 18 (all), 106 (control)
 
 lock, size, design, structure, bench (16 of 16), equiv, placement, coverage, grid, rtl,
-parasitics, corners, power, macros, gatesim (24 of 24), lvs, exceptions, constrained and sdc
-passed.
+parasitics, corners, power, macros, gatesim (24 of 24), lvs, exceptions, constrained, sdc and
+routing passed. drc and levels were still running at 08:36, when these records were written,
+and the run ends with the working period, so the top has no sign-off verdict, and flat timing
+and the IR sum, which ``make signoff`` runs after both sign-off runs, did not run. The crossings
+check has not run again with the stale entry removed.
 
 Checks on the final databases
 -----------------------------

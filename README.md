@@ -41,7 +41,8 @@ top's figures below come from run 029.
   (24 of 24), equiv, bench, coverage and mutants pass. Open: slew over 320 ps at 184 pins at SS
   (148 of them BUFx2 cells that drive constant `ucie*_tx_data` bits on dont-touch nets), clock
   slew 60.532 ps at TT on 3 pins behind one delay buffer of the tree, and a stale crossing entry
-  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml`.
+  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml` (not
+  run again since). drc and levels were still running when the working period ended.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again. With the top's build of about four hours after it,
   one `make signoff` takes about nine hours, so the ECO's routing is the next flow work.
