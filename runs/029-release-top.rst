@@ -112,10 +112,21 @@ final database, both modes, beside the simulation checks. Its rows as they stood
 
 lock, size, design, structure, bench (16 of 16), equiv, placement, coverage, grid, rtl,
 parasitics, corners, power, macros, gatesim (24 of 24), lvs, exceptions, constrained, sdc and
-routing passed. drc and levels were still running at 08:36, when these records were written,
-and the run ends with the working period, so the top has no sign-off verdict, and flat timing
-and the IR sum, which ``make signoff`` runs after both sign-off runs, did not run. The crossings
-check has not run again with the stale entry removed.
+routing passed; drc passed at 08:50 (7,417 s), and levels passed. The run's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL surat_qos (not signed off): 23 passed; failed: crossings, ir, levels, record;
+   open: slack, clocks, electrical
+   figures: synth_cells=39655 die_area_um2=2.119e+05 cell_area_um2=8589.8 wire_length_um=1.1479e+06
+            power_mw=321.53 setup_slack_ns=-0.000141 hold_slack_ns=0.001068 timed_endpoints=47877
+
+ir and levels failed only on their pending rows, under which nothing now fails; both rows are
+removed. crossings failed on the stale entry above, and record on figures that moved from run
+025's recorded ones (setup -119.93 to -0.141 ps, cell area 8,779.7 to 8,589.8 um2, timed
+endpoints 37,673 to 47,877); ``runs/signoff.csv`` has not been recorded again, since that takes
+a whole run with ``--record``. Flat timing and the IR sum started after it, as the working period
+ended, and the crossings check has not run again with the stale entry removed.
 
 Checks on the final databases
 -----------------------------

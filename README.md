@@ -42,7 +42,10 @@ top's figures below come from run 029.
   (148 of them BUFx2 cells that drive constant `ucie*_tx_data` bits on dont-touch nets), clock
   slew 60.532 ps at TT on 3 pins behind one delay buffer of the tree, and a stale crossing entry
   for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml` (not
-  run again since). drc and levels were still running when the working period ended.
+  run again since). The run's verdict is SIGNOFF FAIL with 23 passed: slack, clocks and
+  electrical open; crossings, and ir and levels on pending rows under which nothing failed
+  (removed); and record, whose top figures in `runs/signoff.csv` are still run 025's. drc
+  passes.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again. With the top's build of about four hours after it,
   one `make signoff` takes about nine hours, so the ECO's routing is the next flow work.
@@ -112,7 +115,8 @@ in run 029:
 Open (each stands in `signoff/pending`):
 
 - the top's setup (-0.141 ps on one NoC input path), slew (184 pins, most of them the constant
-  adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and levels;
+  adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and its recorded
+  figures;
 - flat timing across the levels and the IR sum have not run on run 029's top (run 025's
   figures stand in the pending list);
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
