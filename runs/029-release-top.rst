@@ -48,7 +48,7 @@ The top's synthesis, floorplan and placement had run in run 028 (23:50 to 00:14)
        violation after the second pass (630 hold buffers in all)
    * - detailed route, from 02:31
      - 0 markers after 24 passes, 02:31 to 06:33 (3 h 54 min in the router), 25.5 GB at the
-       peak; markers after each pass 29,411, 6,487, 4,582, 299, 17, 10, 10, then 1 for fifteen
+       peak; markers after each pass 29,411, 6,487, 4,582, 299, 17, 10, 10, then 1 for sixteen
        passes, then 0. The first pass took 65 minutes and the second 72, against about 30 and
        45 in run 024
    * - finishing, flow's extraction

@@ -47,8 +47,9 @@ top's figures below come from run 029.
   (removed); and record, whose top figures in `runs/signoff.csv` are still run 025's. drc
   passes.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
-  ECO, which routes the whole block again. With the top's build of about four hours after it,
-  one `make signoff` takes about nine hours, so the ECO's routing is the next flow work.
+  ECO, which routes the whole block again, and the top 5 h 33 min from its tree stage to GDS in
+  run 029 and its sign-off two more, so one `make signoff` takes about thirteen hours (see Open
+  below).
 
 Closed:
 
