@@ -76,7 +76,10 @@ their hold buffers.
   taken the worst path to -431.6 ps (run 011). Bare stubs left sign-off's port buffer check
   failing on 1,300 ports and gave hold repair nothing to work on (run 019).
 - The 800 constant ``ucie{k}_tx_data`` outputs, tied in the strip, could not be routed under a
-  partition. They move after the tree to free M5 tracks in the channels (run 016).
+  partition. They move after the tree to free M5 tracks in the channels (run 016). Each pin's
+  ``BUFx2`` driver and its tie cell move with it since run 030: left where the pin had been, up
+  to 170 um away, 148 of the drivers broke the 320 ps slew limit at SS in run 029. In run 030's
+  global route the top's wire fell from 1,226,223 to 1,145,531 um.
 - The NoC pins of module k and the ends of partition k's eight chains stand on the north edge
   above partition k. ``lclk`` is at the middle of the north edge, with ``lrst_n`` and the test
   pins within 20 um of it. ``rclk`` and ``rrst_n`` enter on the west edge just above the band,
@@ -243,6 +246,11 @@ earlier at both corners, and the RX pins 164 ps short of setup.
 ``rclk`` feeds only the two ring columns and its synchronizer. Its flops that arrive more than
 30 ps before the rclk mean at SS get delay buffers in front of their clock pins.
 
+Delay buffers of the top's tree are ``BUFx4``, and ``BUFx6f`` where one drives more than four
+registers: in run 029 a ``BUFx4`` in front of 11 port registers of ``u_slice0`` gave their clock
+pins 60.532 ps of slew at TT (limit 60) and 87.9 ps at SS, and one in front of 12 gave 84.5 ps
+at SS.
+
 Clock branches to the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -377,6 +385,16 @@ clock layers                  M4 to M6                                M4 to M7
   Detailed routing took 1.2 ps of setup and 12 ps of hold from the global route's estimate (run
   014), so the repair after global routing aims at 5 ps and 15 ps.
 
+The partition's timing views carry no transition limit on their inputs (``write_timing_model``
+writes none), so the top's repair and sign-off do not see the slew at a partition input, while
+the first cell behind it has the library's 320 ps at SS. On run 029's routed top 214 inputs were
+over it, up to 1,136 ps, and flat timing read -77.8 ps through one. The top's global-route hook
+now gives each partition input over 320 ps on the estimate a ``BUFx4f`` beside its pin, leaving
+out nets from a top port (the RX stubs), and its second slew pass then buffers the wire up to
+it. In run 030 it buffered 177 inputs (worst 935 ps on the estimate), the slew pass inserted
+512 buffers on 269 nets, and the stage ended at setup -1.2 ps and hold +20.0 ps with two slew
+violations on the estimate (run 029: -1.6 ps, +20.0 ps, none).
+
 Global routing ended without overflow at both levels. The partition used M2 35%, M3 34%, M4 17%,
 M5 14% and M6 6% (run 014), the top M2 24.4%, M3 17.3%, M4 27.5%, M5 12.1%, M6 18.1% and M7 0.2%
 for 1.33 m of wire (run 016). The partition's detailed route ends with no marker (runs 014 and
@@ -497,7 +515,17 @@ on a cell that was new, moved or resized were removed. The router's first pass s
 setup that it loses is taken back by the threshold swaps at finishing (below). Run 029 tried it a
 third time on run 028's routed partition, removing the wires of every net with a pin on a new,
 moved or resized cell or whose pins changed (522 nets): the first pass read 1,050,953 markers at
-30% and was stopped. The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
+30% and was stopped. Those trials kept every net's guides, so the router routed each untouched
+net a second time over its own wires. A fourth trial in run 030, on the same database in a
+scratch script, took the guides off every untouched net: 40 ``BUFx2`` cells became ``BUFx4f``
+and were legalised, and the wires of 2,313 nets were removed (those of the resized cells and of
+every cell within 3 um of one in its row), so that the router read 1,205 guides. Its first
+attempt stopped ten minutes into the first pass with DRT-1231 on a scan input whose net had
+not been touched (``stat/tenant[8].counter[0].value[8]`` SI); with that net's wire removed and
+its guides put back, the second attempt ran on, to 8,687 markers after a first pass of 22
+minutes at 25.5 GB, and its second pass went at the same pace. The whole block's first pass
+took 25 minutes in run 028: the router's passes cost about the same however few nets they
+route, so this form saves no time either, and was stopped and not adopted at either level. The ECO's detailed route holds 24 to 29 GB and the top's up to 44 GB on this 47 GB machine, so no two
 routes run side by side: in run 023 the kernel stopped one of two.
 
 In run 018 the ECO legalised 318 cells, 185 of them resized, and routed again to no marker.

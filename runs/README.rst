@@ -298,3 +298,13 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - -
+   * - :doc:`030 <030-top-slew-fixes>`
+     - ``surat_qos``
+     - global route with the constant drivers moved, larger delay buffers and partition-input
+       buffers (run 029's placement); detailed routing started
+     - -1.1 (global route estimate)
+     - -0.0011
+     - +20.0 (global route estimate)
+     - 0
+     - -
+     - -

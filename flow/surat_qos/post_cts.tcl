@@ -90,6 +90,13 @@ proc buffer_clock_pins {pin_names master} {
   return [[[$net getFirstOutput] getInst] getName]
 }
 
+# Delay buffers that drive several registers are one size up. In run 029 a BUFx4 in front of 11
+# port registers of u_slice0 gave their clock pins 60.5 ps of slew at TT (limit 60), and one in
+# front of 12 gave 58 ps; a BUFx4 in front of 4 gave 22 ps at SS.
+proc delay_master {pin_names} {
+  return [expr {[llength $pin_names] > 4 ? "BUFx6f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+}
+
 proc unbuffer_clock_pins {pin_names buffer_name} {
   set block [ord::get_db_block]
   set buffer [$block findInst $buffer_name]
@@ -158,7 +165,7 @@ dict for {net_name pin_names} $early {
   set before [pin_arrival [lindex $pin_names 0] rclk slow]
   set count 0
   while {[pin_arrival [lindex $pin_names 0] rclk slow] < $rclk_mean - 30.0 && $count < 30} {
-    buffer_clock_pins $pin_names BUFx4_ASAP7_75t_R
+    buffer_clock_pins $pin_names [delay_master $pin_names]
     incr count
   }
   utl::info FLW 946 [format "%s: %d buffers before %d flops, %.1f to %.1f ps against %.1f" $net_name \
@@ -249,7 +256,7 @@ proc delay_branch {buffer_pins register_pins target} {
   set count 0
   set error [expr {[mean_arrival $register_pins] - $target}]
   while {$error < -30.0 && $count < 10} {
-    set buffer [buffer_clock_pins $buffer_pins BUFx4_ASAP7_75t_R]
+    set buffer [buffer_clock_pins $buffer_pins [delay_master $buffer_pins]]
     set new_error [expr {[mean_arrival $register_pins] - $target}]
     if {abs($new_error) >= abs($error)} {
       unbuffer_clock_pins $buffer_pins $buffer
@@ -384,7 +391,7 @@ dict for {branch pin_names} $branches {
       continue
     }
     set old_net [$block findNet $name]
-    set buffer [buffer_clock_pins $pin_names BUFx4_ASAP7_75t_R]
+    set buffer [buffer_clock_pins $pin_names [delay_master $pin_names]]
     move_clock_pins [list $buffer/A] [lindex $best 1]
     set error [expr {[mean_arrival $pin_names] - $lclk_mean}]
     if {$error > -30.0 && abs($error) >= abs($before - $lclk_mean)} {
@@ -478,37 +485,15 @@ foreach pin_name $hold_names {
 utl::info FLW 952 "[llength $hold_names] endpoints left by hold repair, $hold_count delay buffers in front of them"
 report_worst_slack -min -digits 1
 
-# CLOCK CELLS SPREAD
-# Run 025's worst static drop (VDD 1.812%, limit 1.8%) sat on one row where five clock cells
-# of BUFx24 size abutted (two leaf buffers, a wire repair buffer and two of the tree builder's
-# dummy loads). Every cell that drives a clock net keeps two free sites on each side at this
-# legalisation, so that no row segment carries several of them side by side.
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-    lappend clock_cells [sta::find_instance [[$driver getInst] getName]]
-  }
-}
-set_placement_padding -instances $clock_cells -left 2 -right 2
-utl::info FLW 953 "[llength $clock_cells] clock cells padded by two sites on each side"
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# SUPPLIES
-global_connect
-
 # CONSTANT ADAPTER PINS
 # 800 adapter outputs (ucie*_tx_data bits that the flit never uses) are driven by tie cells in
 # the strip, not by a partition. Under their partition they can only be reached across it,
 # where M1 to M7 are taken, and global routing overflowed on every one of them. They move to
 # the south edge of the channels and side margins, in x order, on free M5 tracks, so that each
 # runs straight down a channel. The floorplan places them under the partition pins of the same
-# name; they are moved here to spare a new placement.
+# name; they are moved here to spare a new placement. Each pin's BUFx2 driver and its tie cell
+# follow it, to be legalised with the clock cells below: left where the pin was, up to 170 um
+# away, 148 of the drivers broke the 320 ps slew limit at SS in run 029.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -559,3 +544,49 @@ foreach entry [lsort -integer -index 0 $constant_pins] {
   incr index
 }
 utl::info FLW 948 "[llength $constant_pins] constant adapter pins moved to [llength $slots] M5 tracks in the channels"
+
+set moved_drivers 0
+foreach entry $constant_pins {
+  set bterm [$block findBTerm [lindex $entry 1]]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 954 "constant adapter pin [$bterm getName] has no driver"
+  }
+  set buffer [$driver getInst]
+  set tie_driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$tie_driver eq "NULL" || ![string match TIE* [[[$tie_driver getInst] getMaster] getName]]} {
+    utl::error FLW 955 "constant adapter pin [$bterm getName]: [$buffer getName] is not fed by a tie cell"
+  }
+  set tie [$tie_driver getInst]
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getBBox] getDX] / 2}]
+  set y [lindex [$buffer getLocation] 1]
+  $buffer setLocation $x $y
+  $tie setLocation [expr {$x - [[$tie getBBox] getDX]}] $y
+  incr moved_drivers
+}
+utl::info FLW 956 "$moved_drivers constant adapter drivers and their tie cells moved to their pins"
+
+# CLOCK CELLS SPREAD
+# Run 025's worst static drop (VDD 1.812%, limit 1.8%) sat on one row where five clock cells
+# of BUFx24 size abutted (two leaf buffers, a wire repair buffer and two of the tree builder's
+# dummy loads). Every cell that drives a clock net keeps two free sites on each side at this
+# legalisation, so that no row segment carries several of them side by side.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    lappend clock_cells [sta::find_instance [[$driver getInst] getName]]
+  }
+}
+set_placement_padding -instances $clock_cells -left 2 -right 2
+utl::info FLW 953 "[llength $clock_cells] clock cells padded by two sites on each side"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUPPLIES
+global_connect

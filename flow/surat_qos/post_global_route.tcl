@@ -1,3 +1,42 @@
+# PARTITION INPUTS
+# The partition's timing views (write_timing_model) give its inputs no transition limit, so
+# repair does not see the slew at them, while the first cell behind each input has the library's
+# 320 ps at SS. On run 029's routed top 214 inputs were over it, up to 1,136 ps (u_cfg's response
+# data into u_part0), and flat timing read -77.8 ps on u_cfg's address into u_part3, whose pin
+# saw 1,044 ps. Each input over the limit on this stage's estimate gets a buffer beside its pin,
+# whose own input carries the limit, so that the repair below buffers the wire up to it. Nets from
+# a top port are left alone: the adapter inputs reach the RX registers over bare stubs, whose
+# timing the partition's clock pin sets (post_cts.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set input_buffers 0
+set input_worst 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qos_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $pin_name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 320.0} {
+      continue
+    }
+    set input_worst [expr {max($input_worst, $slew)}]
+    set box [$iterm getBBox]
+    incr input_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list $pin_name] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name partition_input_$input_buffers -net_name partition_input_net_$input_buffers
+  }
+}
+utl::info FLW 957 [format "%d partition inputs over 320 ps at SS (worst %.0f ps) got a buffer beside the pin" \
+  $input_buffers $input_worst]
+
 # SLEW AFTER TIMING REPAIR
 # The stage repairs slew before its setup and hold repair, which then removes and moves buffers,
 # and nothing checks slew after it. Sign-off of run 019 found 645 pins over the limit at SS, among
