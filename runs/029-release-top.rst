@@ -143,4 +143,69 @@ The simulation and database checks ran beside the top's sign-off (``build/logs/c
    outline die 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495; channels 11.466 um (limit 12)
    THROUGHPUT PASS: read_gbps at least 127 at 12 24 tenants (128.00 at both)
 
-The top's scan simulation (36 chains, started at 06:55) was still running at 08:15.
+The top's scan simulation (36 chains, started at 06:55) was still running at 08:15, and flat
+timing and the IR sum had only begun when the working period ended; all three stopped with it.
+
+Checks on run 029's top in the next working period
+--------------------------------------------------
+
+The clone's build folder was kept, and the checks ran again in it on the same databases and
+sign-off outputs, from 09:52 on 25 December; the clone was fast-forwarded to ``daa5c54``
+(documents, the pending list and the crossing entry only) before the crossings run.
+
+.. code-block:: text
+
+   SCAN PASS: 36 chains, 4614 shift cycles before and after one capture, 2 scan_en transitions checked
+   (top, make check-scan-top: 2 h 56 min in vvp on a loaded machine, against the target's 3 h time-out)
+   reset paths func: lrst_n and rrst_n each reach only their synchronizer's first stage (1 endpoint each)
+   reset paths shift: lrst_n 2 endpoints, rrst_n 5 endpoints, as on the synthesized top
+   PASS crossings (signoff run --only crossings, with the stale entry removed)
+
+Flat timing (``make check-flat-timing``, four threads, 12 to 15 minutes a corner and mode) on
+both final netlists with each level's sign-off SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup
+     - hold
+     - hold inside the partitions, flat minus alone
+   * - SS func
+     - -77.8 ps, TNS -2,947 ps: fails
+     - +26.0 ps
+     - +2.4 ps
+   * - SS shift
+     - passes
+     - +32.6 ps
+     - +5.3 ps
+   * - FF func
+     - +187.9 ps
+     - +0.6 ps
+     - +7.0 ps
+   * - FF shift
+     - passes
+     - +0.6 ps
+     - 0.0 ps
+
+The worst path, ``u_cfg/reg_req_addr[7]`` into ``u_part3/regs/bus_addr[7]``, reaches the
+partition's pin with 1,044 ps of slew at SS, over a top wire of 340 ps from a ``BUFx3``
+(``place20394``); behind the pin the partition's first hold buffer takes 170 ps. The
+partition's timing views give their inputs no transition limit, so neither the top's repair nor
+sign-off at the top sees that slew. A timing run on the top's final database with its own SPEF
+counted 214 partition inputs over 320 ps at SS, up to 1,136 ps (``u_cfg``'s response data into
+``u_part0``). Next come the RX inputs of ``u_part2`` at -10.3 ps (``ucie2_rx_data[129]``), which
+reach the RX registers over bare stubs; sign-off at the top reads them on the views and passes.
+Run 025 read -126.0 ps at SS func and missed hold at FF in both modes (-8.6 and -4.3 ps).
+
+The IR sum needs the top's power and ir checks in a report without a stale pending row, so
+``signoff run --only power,ir`` ran again on the final database (ir 1,940 s), and then:
+
+.. code-block:: text
+
+   ir VDD partition 0.341% (share 0.60%) and top 1.678% (share 1.80%), sum 2.019%, times 1.25 gives 2.524% (limit 3.0%)
+   ir VSS partition 0.357% (share 0.60%) and top 1.664% (share 1.80%), sum 2.021%, times 1.25 gives 2.526% (limit 3.0%)
+   ir: both rails within the limit
+
+Both rest on the specification's SRAM power estimates added to the macros' typical-only
+Liberty, as the script's notes say.

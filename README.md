@@ -41,11 +41,17 @@ top's figures below come from run 029.
   (24 of 24), equiv, bench, coverage and mutants pass. Open: slew over 320 ps at 184 pins at SS
   (148 of them BUFx2 cells that drive constant `ucie*_tx_data` bits on dont-touch nets), clock
   slew 60.532 ps at TT on 3 pins behind one delay buffer of the tree, and a stale crossing entry
-  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml` (not
-  run again since). The run's verdict is SIGNOFF FAIL with 23 passed: slack, clocks and
-  electrical open; crossings, and ir and levels on pending rows under which nothing failed
-  (removed); and record, whose top figures in `runs/signoff.csv` are still run 025's. drc
-  passes.
+  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml`. The
+  run's verdict is SIGNOFF FAIL with 23 passed: slack, clocks and electrical open; crossings,
+  and ir and levels on pending rows under which nothing failed (removed); and record, whose top
+  figures in `runs/signoff.csv` are still run 025's. drc passes. Run again on the same database
+  with the entry removed, crossings passes.
+- Our checks on run 029's final databases: scan shift through all 36 chains at the top (4,614
+  cycles) and the partition's eight, BIST, reset X and reset paths pass, and the IR sum passes
+  (2.524% on VDD and 2.526% on VSS at 1.25 times the peak workload, limit 3%). Flat timing
+  fails at SS func with -77.8 ps: partition inputs reach up to 1,136 ps of slew over long top
+  wires, which the partition's views, with no transition limit on their inputs, hide from the
+  top's repair and sign-off.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again, and the top 5 h 33 min from its tree stage to GDS in
   run 029 and its sign-off two more, so one `make signoff` takes about thirteen hours (see Open
@@ -84,7 +90,9 @@ Closed:
   levels (a clean run, and the injected faults in a bank, a regfile and a statistics macro
   found), the four-state reset check at both levels, the reset paths in both modes, no SLVT
   cell at either level or flat, and the outline (partition 52.11% utilization, die
-  860.544 x 246.240 um at 3.495, channels of 11.466 um). Flat timing and the IR sum are open.
+  860.544 x 246.240 um at 3.495, channels of 11.466 um);
+- the IR sum across the levels on run 029 (2.524% and 2.526% against 3%), and the reset paths
+  on run 029's final top netlist.
 
 RTL freeze is declared at `052ea40`, the last RTL change of both levels: `cb82d11` and
 `052ea40` were the changes that run 025 and the top's early sign-off called for, and coverage
@@ -113,18 +121,32 @@ in run 029:
   10 ns shift period, the proof of the partition's flow multicycle on `scan_en`; it passes on the
   final netlists of runs 023 and 025 and fails on three broken protocols.
 
+Flow changes after run 029, through global routing in run 030 (`runs/030-top-slew-fixes.rst`),
+whose detailed route had not ended when these figures were written:
+
+- each constant `ucie*_tx_data` pin's driver and tie cell move with the pin into the channels
+  after the tree (148 of run 029's slew misses); the top's global wire fell from 1.23 to
+  1.15 m;
+- the top's tree uses `BUFx6f` for a delay buffer in front of more than four registers (run
+  029's clock slew miss);
+- the top's global-route hook buffers each partition input over 320 ps on the estimate, which
+  the partition's views hide from repair (177 inputs in run 030; flat timing's -77.8 ps). The
+  stage ended at setup -1.1 ps and hold +20.0 ps on the estimate.
+
 Open (each stands in `signoff/pending`):
 
 - the top's setup (-0.141 ps on one NoC input path), slew (184 pins, most of them the constant
   adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and its recorded
   figures;
-- flat timing across the levels and the IR sum have not run on run 029's top (run 025's
-  figures stand in the pending list);
+- flat timing across the levels on run 029: -77.8 ps at SS func (partition inputs behind long
+  top wires, up to 1,136 ps of slew), and the RX stubs into `u_part2` at -10.3 ps, which
+  sign-off at the top reads on the views and passes;
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` takes longer than a working period: the partition took 4 h 49 min in run 028
   (1 h 49 min of it the ECO, which routes the whole block again; keeping untouched wires failed
-  in three trials) and the top 5 h 33 min from its tree stage to GDS in run 029 (3 h 54 min of
+  in three trials, and a fourth that routed only the touched nets took as long a pass as the
+  whole block's) and the top 5 h 33 min from its tree stage to GDS in run 029 (3 h 54 min of
   it detailed routing), so its one complete pass from a clean clone ran over two periods, with the build folder kept.
 
 Targets
