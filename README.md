@@ -99,11 +99,11 @@ RTL freeze is declared at `052ea40`, the last RTL change of both levels: `cb82d1
 runs in CI at 90% of lines and branches. The partition's RTL is that of run 023, whose routed
 partition measures 15,728.2 um2 of cells and macros on a core of 30,185.3 um2 (52.11% against
 the 53% target). The outline that this and the 3.5:1 aspect give is a die of 860.544 x 246.240
-um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, run 025). No top
-of this RTL has been routed yet; its global route in run 027 meets setup to within 4.7 ps
-before detailed routing, but a second placement of the same RTL ended its tree stage at
--54.1 ps on the broker's `bound` paths, which therefore have little margin. From here on an RTL
-change needs a reason from a report, a review finding or a failing test.
+um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, runs 025 and
+029). The top of this RTL was routed in run 029 and missed setup in sign-off by 0.141 ps on one
+endpoint; a second placement of the same RTL in run 027 ended its tree stage at -54.1 ps on the
+broker's `bound` paths, which therefore have little margin. From here on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Flow changes since run 026, tried in run 027, routed at the partition in run 028 and at the top
 in run 029:
