@@ -152,8 +152,11 @@ top-clean:
 top-grt: top-cts
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
 
+# The router's database is kept on its own, so that a build stopped after detailed routing
+# starts again at the fill step.
 top-route: top-grt
-	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $(TOP_RESULTS)/5_2_route.odb || test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route
+	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The last setup misses are mended by threshold swaps before the final database is written.
 top-final: top-route
