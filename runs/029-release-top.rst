@@ -196,6 +196,11 @@ sign-off at the top sees that slew. A timing run on the top's final database wit
 counted 214 partition inputs over 320 ps at SS, up to 1,136 ps (``u_cfg``'s response data into
 ``u_part0``). Next come the RX inputs of ``u_part2`` at -10.3 ps (``ucie2_rx_data[129]``), which
 reach the RX registers over bare stubs; sign-off at the top reads them on the views and passes.
+Their input budget counts from the mean clock arrival over every register of the flat netlist,
+the partitions' included: the reference pin that the SDC helper picks is a flop of ``u_part2``
+at 744.4 ps at SS, while the top's own registers have their mean at 675.2 ps in the tree stage's
+estimate. About 70 ps of the gap is therefore the reference, which this report shows and no run
+has measured.
 Run 025 read -126.0 ps at SS func and missed hold at FF in both modes (-8.6 and -4.3 ps).
 
 The IR sum needs the top's power and ir checks in a report without a stale pending row, so
