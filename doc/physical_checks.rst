@@ -59,6 +59,14 @@ The script stops before timing when:
 - a driver with a load has no parasitics (outputs that drive nothing are counted apart);
 - the SDC reports an object that is not found.
 
+Port budgets count from the mean clock arrival at the level's registers. Sign-off at the top
+takes each partition as a macro, which the SDC helper leaves out of that mean, while the flat
+netlist holds the partitions' registers as plain ones. While the SDC is read, ``all_registers``
+therefore leaves out every register inside a partition, and the log names the reference pin
+of each clock. On run 029 the mean over every register had put the ``lclk`` reference in
+``u_part2``, and the RX inputs read 31 ps worse in setup and passed hold at FF that they miss
+against the top's own reference. A reference pin inside a partition stops the check.
+
 The netlists keep the escaped names of the database (``sync_stage\[0\]``), so a ``?`` in the
 SDC does not match a bracket in sta. While the SDC is read, a pattern that finds nothing is
 tried once more with each ``?`` standing for two characters, and the log prints every such
@@ -163,6 +171,9 @@ check fails with the expected message.
    * - flat timing
      - the two levels' SPEF files exchanged
      - ``read_spef`` reports a net that is not found
+   * - flat timing
+     - an SDC that empties the list of partitions left out of the mean
+     - the reference pin lies inside a partition
    * - outline
      - ``u_part1`` moved 5 um east
      - the channel of 16.466 um

@@ -196,11 +196,39 @@ sign-off at the top sees that slew. A timing run on the top's final database wit
 counted 214 partition inputs over 320 ps at SS, up to 1,136 ps (``u_cfg``'s response data into
 ``u_part0``). Next come the RX inputs of ``u_part2`` at -10.3 ps (``ucie2_rx_data[129]``), which
 reach the RX registers over bare stubs; sign-off at the top reads them on the views and passes.
-Their input budget counts from the mean clock arrival over every register of the flat netlist,
-the partitions' included: the reference pin that the SDC helper picks is a flop of ``u_part2``
-at 744.4 ps at SS, while the top's own registers have their mean at 675.2 ps in the tree stage's
-estimate. About 70 ps of the gap is therefore the reference, which this report shows and no run
-has measured.
+Their input budget counted from the mean clock arrival over every register of the flat netlist,
+the partitions' included, so that the reference pin that the SDC helper picked was a flop of
+``u_part2`` at 744.4 ps at SS. Sign-off at the top takes the partitions as macros and leaves
+their registers out of the mean. The flat script now does the same while it reads the SDC, and
+names the reference pins (``u_slice1/r_skid_entry[0].data[2]`` for ``lclk`` at SS func). Run
+again on the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup
+     - hold
+   * - SS func
+     - -77.8 ps, TNS -82.7 ps: ``bus_addr[7]`` and ``bus_wdata[6]`` (-4.9 ps) of ``u_part3``
+       fail; the RX inputs read +21.0 ps
+     - +26.0 ps
+   * - SS shift
+     - passes
+     - +29.3 ps
+   * - FF func
+     - +209.5 ps
+     - -7.7 ps: fails on ``ucie1_rx_valid`` into ``u_part1/rx/valid_in``, then ``rx_beat``
+       (-4.7 ps) and a scan input into ``u_part0`` (-1.8 ps)
+   * - FF shift
+     - passes
+     - -13.2 ps: fails on the same RX inputs of ``u_part1``
+
+The tree stage read +25.2 ps of RX hold at ``u_part1`` on the partition's views, and sign-off at
+the top, also on the views, +1.1 ps at FF, so the views' hold at the RX pins is optimistic by
+about 30 ps against the flat netlist. The bad-input cases of the flat check were run again with
+the change, and a new one, an SDC that empties the list of partitions left out of the mean,
+fails on the reference pin's check.
 Run 025 read -126.0 ps at SS func and missed hold at FF in both modes (-8.6 and -4.3 ps).
 
 The IR sum needs the top's power and ir checks in a report without a stale pending row, so

@@ -157,13 +157,37 @@ foreach command {get_pins get_cells} {
     return $found
   }]
 }
+# Port budgets count from the mean clock arrival at the top's registers. Sign-off takes each
+# partition as a macro, which the SDC helper leaves out of that mean, while here its registers
+# are plain ones: counted in, they moved the reference pin into u_part2 and cost the RX inputs
+# 31 ps of setup at SS (run 029). While the SDC is read, all_registers leaves out what lies inside a partition.
+set ::registers_left_out $partitions
+rename ::sta::all_registers ::sta::all_registers_as_read
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [::sta::all_registers_as_read {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] ni $::registers_left_out} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 set text [captured { read_sdc $::env(SDC) }]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_as_read ::sta::all_registers
 foreach command {get_pins get_cells} {
   rename $command {}
   rename ${command}_as_read $command
 }
 if {[regexp -line {^Warning.*$} $text line]} {
   stop "$label: the SDC does not read cleanly on the flat netlist: $line"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  set pin [lindex [split $name ,] 1]
+  puts "$label: budgets of [lindex [split $name ,] 0] count from $pin"
+  if {[lindex [split $pin /] 0] in $partitions} {
+    stop "$label: the reference pin $pin lies inside a partition"
+  }
 }
 # Only the top's SDC is read, so the partition's typical-only SRAM views get the same 10%
 # derates here that the partition's own SDC gives them.

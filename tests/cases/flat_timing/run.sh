@@ -25,4 +25,8 @@ bad_input partition_exception "FAIL: SS func: the partition's SDC line" PART_SDC
 # The levels' SPEF files exchanged, so that no net name fits its netlist.
 bad_input exchanged_spef "FAIL: SS func: read_spef" TOP_SPEF="$PHYS_PART_SPEF" PART_SPEF="$PHYS_TOP_SPEF"
 
+# An SDC that empties the list of partitions whose registers the mean leaves out.
+{ echo 'set ::registers_left_out {}'; cat "$root/flow/sdc/surat_qos.func.sdc"; } > "$scratch/top.sdc"
+bad_input partition_registers "FAIL: SS func: the reference pin" SDC="$scratch/top.sdc"
+
 exit $((failed > 0))

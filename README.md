@@ -49,9 +49,10 @@ top's figures below come from run 029.
 - Our checks on run 029's final databases: scan shift through all 36 chains at the top (4,614
   cycles) and the partition's eight, BIST, reset X and reset paths pass, and the IR sum passes
   (2.524% on VDD and 2.526% on VSS at 1.25 times the peak workload, limit 3%). Flat timing
-  fails at SS func with -77.8 ps: partition inputs reach up to 1,136 ps of slew over long top
-  wires, which the partition's views, with no transition limit on their inputs, hide from the
-  top's repair and sign-off.
+  fails at SS func with -77.8 ps on two endpoints: partition inputs reach up to 1,136 ps of
+  slew over long top wires, which the partition's views, with no transition limit on their
+  inputs, hide from the top's repair and sign-off. It also fails hold at FF on the RX inputs of
+  `u_part1` (-7.7 ps in func, -13.2 ps in shift), where the views read +25.2 ps.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again, and the top 5 h 33 min from its tree stage to GDS in
   run 029 and its sign-off two more, so one `make signoff` takes about thirteen hours (see Open
@@ -139,8 +140,8 @@ Open (each stands in `signoff/pending`):
   adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and its recorded
   figures;
 - flat timing across the levels on run 029: -77.8 ps at SS func (partition inputs behind long
-  top wires, up to 1,136 ps of slew), and the RX stubs into `u_part2` at -10.3 ps, which
-  sign-off at the top reads on the views and passes;
+  top wires, up to 1,136 ps of slew), and hold at FF on the RX inputs of `u_part1` (-7.7 ps in
+  func, -13.2 ps in shift), which sign-off at the top reads on the views and passes;
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` takes longer than a working period: the partition took 4 h 49 min in run 028
