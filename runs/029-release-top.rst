@@ -224,9 +224,9 @@ again on the same files:
      - passes
      - -13.2 ps: fails on the same RX inputs of ``u_part1``
 
-The tree stage read +25.2 ps of RX hold at ``u_part1`` on the partition's views, and sign-off at
-the top, also on the views, +1.1 ps at FF, so the views' hold at the RX pins is optimistic by
-about 30 ps against the flat netlist. The bad-input cases of the flat check were run again with
+Sign-off at the top reads +3.3 ps of hold at ``u_part1/ucie_rx_valid`` at FF func on the
+partition's views, from the same reference pin (``u_slice3/r_skid_entry[2].data[48]``), so the
+views' hold at that RX pin is 11 ps optimistic against the flat netlist. The bad-input cases of the flat check were run again with
 the change, and a new one, an SDC that empties the list of partitions left out of the mean,
 fails on the reference pin's check.
 Run 025 read -126.0 ps at SS func and missed hold at FF in both modes (-8.6 and -4.3 ps).

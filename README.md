@@ -52,7 +52,7 @@ top's figures below come from run 029.
   fails at SS func with -77.8 ps on two endpoints: partition inputs reach up to 1,136 ps of
   slew over long top wires, which the partition's views, with no transition limit on their
   inputs, hide from the top's repair and sign-off. It also fails hold at FF on the RX inputs of
-  `u_part1` (-7.7 ps in func, -13.2 ps in shift), where the views read +25.2 ps.
+  `u_part1` (-7.7 ps in func, -13.2 ps in shift), where sign-off on the views reads +3.3 ps.
 - The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
   ECO, which routes the whole block again, and the top 5 h 33 min from its tree stage to GDS in
   run 029 and its sign-off two more, so one `make signoff` takes about thirteen hours (see Open
