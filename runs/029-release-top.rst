@@ -226,7 +226,11 @@ again on the same files:
 
 Sign-off at the top reads +3.3 ps of hold at ``u_part1/ucie_rx_valid`` at FF func on the
 partition's views, from the same reference pin (``u_slice3/r_skid_entry[2].data[48]``), so the
-views' hold at that RX pin is 11 ps optimistic against the flat netlist. The bad-input cases of the flat check were run again with
+views' hold at that RX pin is 11 ps optimistic against the flat netlist. The data reach the pin
+at the same time in both (406.4 and 406.5 ps). The clock does not: sign-off puts it at the
+partition's ``lclk`` pin at 317.7 ps, while flat it reaches the partition's first clock buffer
+(``clkbuf_regs_0_lclk``) at 328.9 ps over the pin's inner wire, with 47.9 ps of slew. The views
+are written with an ideal clock input, so that wire and slew are missing from their arcs. The bad-input cases of the flat check were run again with
 the change, and a new one, an SDC that empties the list of partitions left out of the mean,
 fails on the reference pin's check.
 Run 025 read -126.0 ps at SS func and missed hold at FF in both modes (-8.6 and -4.3 ps).
