@@ -159,17 +159,17 @@ Targets
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | +22.1 ps routed and extracted, signed off | run 028 |
-| lclk, top | 1.0 GHz at SS with OCV | -119.9 ps routed and extracted, on 336 endpoints, all from `u_part3` into `u_cfg` and `u_stats` (RTL mended in `cb82d11`, not built) | run 025 |
-| rclk | 1.1 GHz | +5.9 ps routed and extracted | run 025 |
-| hold | FF, 8 ps uncertainty | partition +2.0 ps (signed off); top -8.6 ps on 12 scan paths in `u_slice3`, +4.7 ps at the partitions' RX pins; all routed | runs 028, 025 |
-| partition utilization | 53% | 52.11% routed (cells and macros over the core), on run 023's partition | run 025 (`make check-outline`) |
-| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 025 (`make check-outline`) |
-| channels | at most 12 um | 11.466 um | run 025 (`make check-outline`) |
-| SLVT share | at most 25% | 0% at both levels and flat (337,147 cells) | run 025 (`make check-slvt`) |
+| lclk, top | 1.0 GHz at SS with OCV | -0.141 ps routed and extracted, on 1 of 22,076 endpoints (`noc1_r_ready` into `u_slice1/r_main[34]`); flat across the levels -77.8 ps on 2 endpoints into `u_part3` | run 029 |
+| rclk | 1.1 GHz | +20.9 ps routed and extracted (`u_ring1` to `ring_out_data[292]`) | run 029 |
+| hold | FF, 8 ps uncertainty | partition +2.0 ps (signed off); top +1.1 ps in both modes on the partition's views, while flat timing reads -7.7 ps (func) and -13.2 ps (shift) at `u_part1`'s RX inputs; all routed | runs 028, 029 |
+| partition utilization | 53% | 52.06% routed (cells and macros over the core) | run 029 (`make check-outline`) |
+| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 029 (`make check-outline`) |
+| channels | at most 12 um | 11.466 um | run 029 (`make check-outline`) |
+| SLVT share | at most 25% | 0% at both levels and flat (332,833 cells) | run 029 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
-| top's own cells | 30,000 planned | 39,151 synthesized, 64,331 placed and routed | run 025 |
-| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.42 mW (share 0.6%); top 1.812% VDD and 1.66% VSS at 320.8 mW with the partitions (share 1.8%) | runs 028, 025 |
-| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 028, 025 |
+| top's own cells | 30,000 planned | 39,655 synthesized, 60,629 placed and routed | run 029 |
+| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.42 mW (share 0.6%); top 1.678% VDD and 1.664% VSS at 321.53 mW with the partitions (share 1.8%); sum 2.524% VDD and 2.526% VSS (`make check-ir-sum`) | runs 028, 029 |
+| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 028, 029 |
 
 Building
 --------
