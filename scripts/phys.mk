@@ -1,4 +1,7 @@
 # PHYSICAL CHECKS
+# The scripts read the platform from the environment, which need not name it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PHYS_THREADS ?= 2
 PHYS_OUT ?= build/phys
 PHYS_TIMEOUT ?= 900
