@@ -1,6 +1,5 @@
 # PHYSICAL CHECKS
-# The scripts read the platform from the environment, which need not name it.
-FLOW_HOME ?= /opt/orfs/flow
+# The scripts read the platform from the environment, which need not name it (flow.mk sets it).
 export FLOW_HOME
 PHYS_THREADS ?= 2
 PHYS_OUT ?= build/phys
