@@ -108,10 +108,14 @@ module qos_part #(
   wire ar_stop   = bist_ask | bist_go;
   wire hold_next = ~port_rst & (bist_hold | bist_go);
 
+  // rst_next is what rst takes at the next edge. ucie_rx_ready and ucie_tx_valid are cleared
+  // from it, so that both fall in the cycle in which rst rises.
+  wire rst_next  = ~lrst_n | hold_next;
+
   always @(posedge clk) begin
     port_rst   <= ~lrst_n;
-    rst        <= ~lrst_n | hold_next;
-    rx_open    <= lrst_n & ~hold_next;
+    rst        <= rst_next;
+    rx_open    <= ~rst_next;
     bist_asked <= bist_ask;
     bist_hold  <= hold_next;
     start_seen <= bist_start;
@@ -331,6 +335,7 @@ module qos_part #(
   qos_tx tx (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .scan_en       (scan_en),
     .pick_valid    (pick_valid),
     .pick_tag      (tag_next),

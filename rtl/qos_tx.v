@@ -2,6 +2,7 @@
 module qos_tx (
   input          clk,
   input          rst,
+  input          rst_next,              // rst of the next cycle: clears ucie_tx_valid with it
   input          scan_en,
 
   // PICK
@@ -102,7 +103,7 @@ module qos_tx (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       ucie_tx_valid <= 1'b0;
     end else begin
       ucie_tx_valid <= issue_read;

@@ -2,6 +2,7 @@
 module sq_noc_slice (
   input          clk,
   input          rst,
+  input          rst_next,              // the lclk reset of the next cycle
   input          scan_en,
   input          hold,                  // keep AR ready low from the next cycle on
   output reg     ar_taken,              // an AR was accepted at the pins in the last cycle
@@ -44,6 +45,8 @@ module sq_noc_slice (
   // AR SLICE
   // Each slice is a two-entry skid buffer with ready from a flop. The second entry
   // catches the transfer that arrives in the cycle in which the output stalls.
+  // AR ready and R valid are cleared from rst_next, a cycle ahead of rst, so that both pins
+  // are low in every cycle in which rst is high.
   localparam AR_BITS = 69;
 
   wire [AR_BITS-1:0] ar_in = {pin_ar_id, pin_ar_addr, pin_ar_len, pin_ar_size, pin_ar_burst};
@@ -69,7 +72,7 @@ module sq_noc_slice (
         ar_main_valid <= ar_skid_valid | ar_in_take;
       end
       ar_skid_valid <= ar_skid_next;
-      ar_ready_q <= ~ar_skid_next & ~hold;
+      ar_ready_q <= ~ar_skid_next & ~hold & ~rst_next;
       ar_taken <= ar_in_take;
     end
   end
@@ -145,7 +148,7 @@ module sq_noc_slice (
       r_ready_q <= 1'b0;
       r_ready_last <= 1'b0;
     end else begin
-      r_main_valid <= r_main_valid_next;
+      r_main_valid <= r_main_valid_next & ~rst_next;
       r_skid_count <= r_skid_count_next;
       if (r_from_skid) begin
         r_skid_head <= r_skid_head_next;

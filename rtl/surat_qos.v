@@ -156,6 +156,11 @@ module surat_qos (
     .rclk_rst   (rclk_rst)
   );
 
+  // The lclk reset of the next cycle, the partitions' lrst_n port inverted. The outputs that
+  // must be low in reset (AR ready, R valid, bist_done) are cleared from it, so that they are
+  // low in every cycle in which lclk_rst is high, as ucie{k}_rx_ready is.
+  wire lclk_rst_next = ~part_rst_n;
+
   // MEMORY BIST CONTROL
   // A start is asked for in one cycle and taken in the next, and only if no module has
   // accepted an AR up to and including the asking cycle. Asking drops AR ready for the
@@ -212,6 +217,7 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
+    .rst_next      (lclk_rst_next),
     .hold          (ar_hold),
     .ar_taken      (ar_taken[0]),
     .pin_ar_valid  (noc0_ar_valid),
@@ -246,6 +252,7 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
+    .rst_next      (lclk_rst_next),
     .hold          (ar_hold),
     .ar_taken      (ar_taken[1]),
     .pin_ar_valid  (noc1_ar_valid),
@@ -280,6 +287,7 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
+    .rst_next      (lclk_rst_next),
     .hold          (ar_hold),
     .ar_taken      (ar_taken[2]),
     .pin_ar_valid  (noc2_ar_valid),
@@ -314,6 +322,7 @@ module surat_qos (
     .clk           (lclk),
     .rst           (func_rst),
     .scan_en       (scan_en),
+    .rst_next      (lclk_rst_next),
     .hold          (ar_hold),
     .ar_taken      (ar_taken[3]),
     .pin_ar_valid  (noc3_ar_valid),
@@ -803,7 +812,7 @@ module surat_qos (
     end else begin
       part_done_q <= part_bist_done;
       part_fail_q <= part_bist_fail;
-      bist_done_q <= (&part_done_q) & stat_bist_done;
+      bist_done_q <= (&part_done_q) & stat_bist_done & ~lclk_rst_next;
       bist_fail_q <= {stat_bist_fail, part_fail_q};
     end
   end
