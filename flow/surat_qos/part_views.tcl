@@ -8,6 +8,7 @@ set flavour [dict get {slow SS typ TT fast FF} $corner]
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_*.lib*] {
   if {![string match *_FAKE* $lib]} {
     read_liberty $lib
+    set cell_lib $lib
   }
 }
 read_db $::env(PART_DB)
@@ -48,5 +49,45 @@ if {[regexp {^([0-9])_} [file tail $::env(PART_DB)] -> stage] && $stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+set view $::env(VIEW_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $view
+
+# INPUT TRANSITION LIMIT
+# write_timing_model gives the inputs no max_transition, so the top's repair and sign-off would
+# not see the slew at a partition input, where the first cell has the library's limit. Every
+# data input gets that limit (default_max_transition of the standard cells, 320 ps).
+set file [open $cell_lib rb]
+set text [read $file]
+close $file
+if {[string match *.gz $cell_lib]} {
+  set text [zlib gunzip $text]
+}
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+  error "part_views: no default_max_transition in $cell_lib"
+}
+set skipped [list VDD VSS]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped [get_full_name $source]
+  }
+}
+set file [open $view r]
+set lines [split [read $file] \n]
+close $file
+set limited 0
+set out {}
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin_name]} {
+    set current $pin_name
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [info exists current]
+            && $current ni $skipped} {
+    lappend out "${indent}max_transition : $limit;"
+    incr limited
+  }
+}
+set file [open $view w]
+puts -nonewline $file [join $out \n]
+close $file
+puts "part_views: max_transition $limit on $limited inputs of $view"
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
