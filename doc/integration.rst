@@ -46,9 +46,9 @@ Test
 - Scan: 36 chains at ``scan_in[35:0]`` and ``scan_out[35:0]``, inverting, shifted at 100 MHz with
   ``scan_en`` = 1 and ``test_mode`` = 1. Chains 0 to 31 run through the partitions (eight each),
   32 and 33 through the top's lclk flops and 34 and 35 through its rclk flops.
-- Memory BIST: raise ``bist_start`` after an lclk reset, before any traffic, and wait for
-  ``bist_done``. ``bist_fail[k]`` names the failing partition, bit 4 the statistics macros. Reset
-  the lclk domain again before traffic.
+- Memory BIST: raise ``bist_start`` after an lclk reset, with no AR presented since the reset and
+  none until ``bist_done`` (:doc:`interface`, Test). ``bist_fail[k]`` names the failing
+  partition, bit 4 the statistics macros. Reset the lclk domain again before traffic.
 
 Hand-off views
 --------------

@@ -29,9 +29,15 @@ Clocks and resets
 
 ``lrst_n`` is synchronized by three ``lclk`` flops and then passes through two pipeline flops to
 every partition and to the top's own logic, so all lclk logic enters and leaves reset in the same
-cycle, five cycles after the pin. ``rrst_n`` is synchronized by three ``rclk`` flops. Each reset
-acts on its own domain alone: an lclk reset leaves the ring running, and an rclk reset leaves the
-request and return traffic running.
+cycle. ``rrst_n`` is synchronized by three ``rclk`` flops. Each reset acts on its own domain
+alone: an lclk reset leaves the ring running, and an rclk reset leaves the request and return
+traffic running.
+
+With ``lrst_n`` changing at the pin in cycle 0, the lclk logic enters or leaves reset at the end
+of cycle 5, and ``ucie{k}_rx_ready`` changes in cycle 6. On entry, ``noc{k}_ar_ready``,
+``noc{k}_r_valid``, ``ucie{k}_tx_valid`` and ``bist_done`` fall in cycle 6 as well, so an AR
+presented in cycle 6 is not accepted. After a reset, ``noc{k}_ar_ready`` rises in cycle 7. With
+``test_mode`` high each of these cycles comes three cycles earlier.
 
 While the lclk logic is in reset:
 
@@ -45,8 +51,8 @@ While the rclk logic is in reset, ``ring_out_valid`` is low and ``ring_in_valid`
 After reset, each partition raises ``ucie{k}_rx_ready`` and keeps it high until the next reset or
 BIST. The remote die grants its initial link credits, one a cycle on ``ucie{k}_rx_credit``, and
 sends returns only while ``ucie{k}_rx_ready`` is high. An AR presented in the first cycle after
-``lrst_n`` rises is held by its master until ``noc{k}_ar_ready`` rises, and is then served as any
-other.
+``lrst_n`` rises is held by its master until ``noc{k}_ar_ready`` rises in cycle 7, and is then
+served as any other.
 
 NoC AR channel (north edge)
 ---------------------------
@@ -101,9 +107,11 @@ A request is one of three kinds:
      - anything else
      - ARLEN + 1 beats with RRESP = SLVERR and zero data, no link request
 
-Every request is mapped to a tenant when the partition accepts it: tenant =
-``map[ARID[7:2]]``. Reads, configuration packets and unsupported requests of one tenant are
-answered in the order in which they were accepted.
+Every request is mapped to a tenant, ``map[ARID[7:2]]``, in the cycle in which it reaches the
+partition's AR input register. That is two cycles after its acceptance at the pins unless the AR
+path is held, and a request still waiting in the top's AR slice takes the map value in force when
+it moves on. Reads, configuration packets and unsupported requests of one tenant are answered in
+the order in which they were accepted.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -233,9 +241,12 @@ The beats of a read may come back in either order and interleaved with other rea
 is dropped, and counted in the partition's ``drops`` register, when its tag is not held by an
 outstanding read (a tag held by a configuration packet or an unsupported request counts as not
 outstanding),
-when its beat number is 1 for a 32-byte read, or when that beat of the tag has already arrived. The
-link credit counter holds at most 255 credits, and a credit that arrives while it is full is
-lost.
+when its beat number is 1 for a 32-byte read, or when that beat of the tag has already arrived.
+Beats and credits that arrive while ``ucie{k}_rx_ready`` is low are dropped and not counted in
+``drops``.
+
+The link credit counter holds at most 255 credits. A credit is counted in the cycle after it is at
+the pins, and is lost if the counter then holds 255 and no read is picked in that cycle.
 
 Ring (west and east edges)
 --------------------------
@@ -254,9 +265,9 @@ Ring (west and east edges)
      - the same word two ``rclk`` cycles later
 
 The ring has no flow control. ``ring_out_data`` holds its last value while ``ring_out_valid`` is
-low, and is unknown until the first word has passed. The rclk logic leaves reset three ``rclk``
-cycles after ``rrst_n`` rises, so a word presented before then may be dropped. Every later word
-passes.
+low, in reset too, and is unknown until the first word has passed. The rclk logic leaves reset
+three ``rclk`` cycles after ``rrst_n`` rises, so a word presented before then may be dropped.
+Every later word passes.
 
 Test (north edge)
 -----------------
@@ -290,11 +301,14 @@ Test (north edge)
 The scan chains invert (the scan flops have only an inverted output). The chains are inserted
 after synthesis, so the RTL drives ``scan_out`` low.
 
-BIST starts in the first cycle in which ``bist_start`` is seen high while the lclk logic is idle
-after a reset, meaning that no AR has been accepted since the reset ended and ``test_mode`` is
-low. It runs March C- over all 26 macros at once at lclk speed. While it runs, the functional
-logic is held in reset, so no port takes a transfer. ``bist_done`` rises when every macro has been
-tested and stays high, with ``bist_fail`` valid, until the next lclk reset. An lclk reset is
+Take cycle 0 as the first cycle after an lclk reset in which ``bist_start`` is high at the pin.
+BIST starts two cycles later if ``test_mode`` is low and no AR has been accepted since the reset
+ended, cycles 0 and 1 included. ``noc{k}_ar_ready`` is then low from cycle 2, and
+``ucie{k}_rx_ready`` from cycle 6, when the partitions' BIST begins. An AR accepted in cycle 0
+or 1 is served as usual and cancels the start until the next lclk reset, so ``bist_done`` stays
+low. BIST runs March C- over all 26 macros at once at lclk speed. While it runs, the functional
+logic is held in reset, so no port takes a transfer. ``bist_done`` rises when every macro has
+been tested and stays high, with ``bist_fail`` valid, until the next lclk reset. An lclk reset is
 required after ``bist_done`` before traffic. BIST leaves the statistics at zero.
 
 Register map
@@ -343,9 +357,10 @@ that reads its own partition's ``status`` sees its own tag and configuration cre
 above a register's field must be zero in a write, or the write is refused.
 
 After every lclk reset, the top clears both statistics macros in 256 cycles, and a statistics read
-in that time waits until the clearing ends. A statistics read returns the count flushed so far. A partition flushes each of its short counters
-at least once every ``32 * TENANTS`` cycles, so the value read lags by at most that many cycles of
-events.
+in that time waits until the clearing ends. A statistics read returns the count flushed so far. A
+partition flushes each of its short counters at least once every ``32 * TENANTS`` cycles, so the
+value read lags by at most that many cycles of events. The first round starts when the clearing
+ends, so until ``32 * TENANTS`` cycles after that a value can lag by up to 256 cycles more.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +371,7 @@ events.
      - read flits sent on TX
    * - 1
      - R beats of reads (not of configuration or unsupported requests) that left the partition
+       for the top's R slice
    * - 2
      - cycles in which the tenant's head read did not fit its tag cap or byte share
    * - 3
@@ -413,8 +429,8 @@ Partition registers (local address r):
      - 0
      - bytes that tenant t has charged and not yet released
 
-A request is queued or outstanding from the cycle in which the partition accepts its AR until the
-cycle in which its last beat leaves the return buffer.
+A request is queued or outstanding from the cycle in which it is mapped (NoC AR channel) until
+the cycle in which its last beat leaves the return buffer.
 
 Scheduling, caps and the broker
 -------------------------------
@@ -432,13 +448,16 @@ A tenant's head request can be picked when all of these hold:
 - for a read, its bytes are at most the tenant's deficit;
 - a tag is free, and a link credit (read) or a configuration credit (configuration) is free.
 
-The pick is round-robin, starting after the last tenant picked. If no tenant can be picked only
-for want of deficit, every tenant whose head is a read that fits its tag cap and share gets its
-quantum added in the same cycle, and the pick is made with the new deficits. Since the quantum is
-at least 64 bytes, one addition always lets such a tenant fit. The deficit is capped at the
-quantum plus 64 bytes, so a tenant held by its caps cannot save deficit for later. The deficit
-of a tenant whose queue is empty is zero. The scheduler is work-conserving: in a cycle in which some tenant's head fits its
-caps and a tag and the needed credit are free, a request is picked.
+The pick is round-robin, starting after the last tenant picked. After a reset the round starts at
+tenant 0. If no tenant can be picked only for want of deficit, every tenant whose head is a read
+that fits its tag cap and share gets its quantum added in the same cycle, and the pick is made
+with the new deficits. Since the quantum is at least 64 bytes, one addition always lets such a
+tenant fit. The deficit is capped at the
+quantum plus 64 bytes, so a tenant held by its caps cannot save deficit for later. A lowered
+``quantum[t]`` caps the deficit from the tenant's next refill, so deficit already held is spent
+first. The deficit of a tenant whose queue is empty is zero. The scheduler is work-conserving: in
+a cycle in which some tenant's head fits its caps and a tag and the needed credit are free, a
+request is picked.
 
 The broker in the top splits each tenant's ``cap[t]`` into one share per partition, and a
 partition picks a read only while its outstanding bytes, with the read's, stay within the share
@@ -452,10 +471,10 @@ sum over the four partitions of ``outstanding[t]`` is at most ``cap[t]``, with o
   every partition's outstanding bytes of t are at or under its new share, the sum may exceed the
   new cap by the bytes outstanding above those shares, and no partition's share of t grows.
 
-A raised cap is in force from 32 cycles after the write. A partition that is held by its share,
-while the cap has room or another partition holds at least 128 bytes of share above its
-outstanding bytes, gets more share within 1,000 cycles. The split between partitions is otherwise
-free, and ``grant[p][t]`` shows it.
+A raised cap is in force from 32 cycles after the write. A raise during a drain takes effect when
+the drain ends. A partition that is held by its share, while the cap has room or another
+partition holds at least 128 bytes of share above its outstanding bytes, gets more share within
+1,000 cycles. The split between partitions is otherwise free, and ``grant[p][t]`` shows it.
 
 A tenant whose queue is full holds ``noc{k}_ar_ready`` low for the whole module until one of its
 requests has been picked. This is the usual limit of a single AXI channel. The exact cycle in
@@ -503,7 +522,8 @@ Latency
 
 Cycles are counted at the die pins, with the NoC ready and no other beat of the same module
 competing for the R channel in the same cycle. Other tenants' beats in neighbouring cycles are
-allowed.
+allowed. While beats compete no latency is given, and R can stay idle for some cycles while the
+waiting beats' banks take RX writes.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,8 @@ What is modelled exactly
 - The three request kinds and their responses, including SLVERR beats for unsupported requests
   and one-beat configuration responses.
 - The source-to-tenant map and its refusal while the source has a request queued or outstanding,
-  the writing packet included.
+  the writing packet included. The cycle in which a request starts to count is the model's own
+  (below).
 - Per-tenant tag caps, applied shares, deficits and round-robin order, with the refill made in
   the pick cycle, and one pick per cycle.
 - Link credits (zero after reset, granted on ``ucie{k}_rx_credit`` after ``ucie{k}_rx_ready``
@@ -77,7 +78,7 @@ reproduces that table's figures at the pins, not its internal stages.
    * - from
      - to
      - model
-     - limit
+     - interface
    * - AR accepted at ``noc{k}_ar_*``
      - first cycle the request can be picked
      - 4
@@ -110,10 +111,14 @@ reproduces that table's figures at the pins, not its internal stages.
      - first pick bound by the new cap and shares
      - 32
      - 32
-   * - ``lrst_n`` at the pin, either edge
-     - lclk logic in or out of reset
+   * - ``lrst_n`` at the pin in cycle 0, either edge
+     - cycle in which ``ucie{k}_rx_ready`` changes
      - 5
-     -
+     - 6
+   * - ``lrst_n`` at the pin in cycle 0, rising
+     - cycle in which ``noc{k}_ar_ready`` rises
+     - 5
+     - 7
    * - lclk logic out of reset
      - first statistics read executed
      - 256
@@ -145,11 +150,24 @@ What the model abstracts
   bank conflicts never cost a cycle. The queue and tag-context regfiles are plain arrays.
 - No scan and no clock gates. ``scan_out`` is driven low and ``scan_en`` and ``scan_in`` are
   ignored.
-- BIST is a timer of 2,600 cycles, and ``bist_fail`` is always zero.
+- An lclk reset reaches every output of the model in the same cycle, cycle 5 in the table above
+  and cycle 2 with ``test_mode`` high. The interface's outputs change a cycle later, and its
+  ``noc{k}_ar_ready`` rises two cycles later.
+- BIST is a timer of 2,600 cycles, and ``bist_fail`` is always zero. It starts in the first cycle
+  (cycle 0) in which ``bist_start`` is high at the pin, the lclk logic is out of reset,
+  ``test_mode`` is low and no AR has been accepted since the reset, and every output falls in
+  cycle 1. An AR accepted in cycle 0 is lost with the rest of the state. The interface starts
+  BIST two cycles later and lets an AR in cycle 0 or 1 cancel it, so a testbench should present
+  no AR in those two cycles.
 - Statistics are exact 32-bit counts. The short counters, their flush and the two statistics
   macros are not modelled, so a read never lags. The clearing after a reset is a wait of 256
   cycles, in which the decoder holds a statistics read at the head of its partition's packets
-  and serves the other partitions.
+  and serves the other partitions. Read flits are counted at the pick, and read beats when they
+  leave the return buffer, so both are counted a few cycles before the interface counts them (on
+  TX, and when the beat leaves the partition for the top's R slice).
+- A request is mapped, and counts for the ``map`` refusal, from its acceptance at the pins, two
+  cycles before the interface maps it. It counts until its tag is released, two cycles after its
+  last beat has left the return buffer.
 - The broker has no ``brk_*`` messages and no sequence bits. It sees every partition at once, so
   its shares apply in the cycle it sets them.
 - The AR register slices and AR buffer are a fixed delay. ``noc{k}_ar_ready`` is low while any
@@ -187,32 +205,27 @@ Choices where the notes are open
   split between the takers in steps of 32 bytes. A tenant with a cap write pending, or with a
   lowered cap still draining, is left alone.
 - Cap writes. ``cap[t]`` takes a write when the decoder executes it, and the shares follow 32
-  cycles later. A lowering cuts every share above ``cap[t] / 4`` (in steps of 32 bytes, at least 64) to
-  that value and leaves the others. A raise adds the free room to every share in equal steps of
-  32 bytes, unless a lowered cap is still draining. ``grant[p][t]`` always shows the share that
-  the partition applies.
+  cycles later. A lowering cuts every share above ``cap[t] / 4`` (in steps of 32 bytes, at least
+  64) to that value and leaves the others. A raise adds the free room to every share in equal
+  steps of 32 bytes. During a drain it adds nothing, and the free room is given out by the
+  rebalances after the drain has ended. ``grant[p][t]`` always shows the share that the partition
+  applies.
 - Drain. A lowered cap drains while any partition holds more bytes than its share. Partitions at
   or under their share go on picking within it, and no share grows until the drain has ended.
 - Register values. A write is checked as a whole 32-bit value, so a ``cap[t]`` write above
   65,535 is refused like one below 256, and ``quantum[t]`` takes 64 to 4,095.
-- Queued or outstanding. A request counts for the ``map`` refusal from its acceptance at the
-  pins until its tag is released, two cycles after its last beat has left the return buffer.
 - RX. A beat for a tag held by a configuration packet or an unsupported request is dropped as not
   outstanding. A credit beyond 255 is lost.
-- Statistics. Read flits are counted at the pick, and read beats when they leave the return
-  buffer. Counters 2 and 3 count only heads that the scheduler can see. A reset of the lclk
+- Statistics. Counters 2 and 3 count only heads that the scheduler can see. A reset of the lclk
   domain, BIST included, clears every count.
-- BIST. ``bist_start`` is accepted in the first cycle in which the lclk logic is out of reset,
-  has accepted no AR since the reset and ``test_mode`` is low. An AR accepted in that same cycle
-  is lost with the rest of the state. A second BIST needs an lclk reset first. ``bist_done``
-  falls when the next reset reaches the logic.
+- BIST. A second BIST needs an lclk reset first.
 - Test mode. With ``test_mode`` high, ``lrst_n`` skips the three synchronizer flops and reaches
   the logic through the two pipeline flops, and ``rrst_n`` acts at once.
-- Ring. The data stages are not reset, and ``ring_out_data`` changes only with a valid word, in
-  reset too. It is zero until the first word passes, where the RTL is unknown, so a testbench
-  should read it only after ``ring_out_valid``. A word taken at the fourth ``rclk`` edge after
-  ``rrst_n`` rises is the first that passes for certain.
+- Ring. The data stages are not reset, and ``ring_out_data`` holds its last value while
+  ``ring_out_valid`` is low, in reset too. It is zero until the first word passes, where the RTL
+  is unknown, so a testbench should read it only after ``ring_out_valid``. A word taken at the
+  fourth ``rclk`` edge after ``rrst_n`` rises is the first that passes for certain.
 
-Between ``lrst_n`` falling and the reset reaching the logic the model keeps running, and it
-accepts an AR as usual. The NoC master and the remote die are reset with the pin, so no testbench
-should drive traffic in those five cycles.
+Between ``lrst_n`` falling and its outputs falling the model keeps running, and it accepts an AR
+as usual. The NoC master and the remote die are reset with the pin, so no testbench should drive
+traffic in those cycles.

@@ -153,8 +153,8 @@ transfers of this cycle and the next even when no request leaves, so two slots a
 Requests that go straight on never occupy a slot, so one AR per cycle needs no more.
 
 The per-source count rises in the cycle after the request reaches the input register, two cycles
-after the transfer at the pins. A map write looks up the counts a cycle early and also
-compares its source with the request in the input register in its own cycle, because that
+after the transfer at the partition's pins. A map write looks up the counts a cycle early and
+also compares its source with the request in the input register in its own cycle, because that
 request may be looked up under the old tenant in the same cycle.
 
 A BIST start is asked for in one cycle, which holds ``noc_ar_ready`` low from the next cycle, and

@@ -82,9 +82,9 @@ Resets
 
 Both resets are synchronized in the top by three flops of their own clock. ``lrst_n`` then passes
 through two pipeline flops to every partition, so all lclk logic enters and leaves reset in the
-same cycle. All resets behind the synchronizers are synchronous, because no ASAP7 scan flop has an
-asynchronous reset. With ``test_mode`` = 1 each reset bypasses its synchronizer, so scan controls
-it.
+same cycle. The cycles at the pins are given in :doc:`interface`, Clocks and resets. All resets
+behind the synchronizers are synchronous, because no ASAP7 scan flop has an asynchronous reset.
+With ``test_mode`` = 1 each reset bypasses its synchronizer, so scan controls it.
 
 A reset of one domain acts on that domain alone. The adapter, the remote die and the NoC master
 are reset with the lclk domain. ``ucie{k}_rx_ready`` tells the remote die when it may grant its
@@ -99,8 +99,8 @@ partition, two lclk and two rclk chains in the top, 36 at the pins. They are sti
 after placement by our own script.
 
 ``bist_start`` runs March C- on every macro of every level in parallel at lclk speed. The run
-takes ``10 x 256`` operations on the statistics macros, the longest, so about 2,600 cycles. Its
-rules are in :doc:`interface`.
+takes ``10 x 256`` operations on the statistics macros, the longest, so about 2,600 cycles. When
+it starts and what an AR does to it are given in :doc:`interface`, Test.
 
 Floorplan
 ---------

@@ -170,7 +170,7 @@ both final netlists with each level's sign-off SPEF:
    * - corner, mode
      - setup
      - hold
-     - hold inside the partitions, flat minus alone
+     - hold slack inside the partitions, flat minus alone (positive: better flat)
    * - SS func
      - -77.8 ps, TNS -2,947 ps: fails
      - +26.0 ps
