@@ -450,14 +450,13 @@ A tenant's head request can be picked when all of these hold:
 
 The pick is round-robin, starting after the last tenant picked. After a reset the round starts at
 tenant 0. If no tenant can be picked only for want of deficit, every tenant whose head is a read
-that fits its tag cap and share gets its quantum added in the same cycle, and the pick is made
-with the new deficits. Since the quantum is at least 64 bytes, one addition always lets such a
-tenant fit. The deficit is capped at the
-quantum plus 64 bytes, so a tenant held by its caps cannot save deficit for later. A lowered
-``quantum[t]`` caps the deficit from the tenant's next refill, so deficit already held is spent
-first. The deficit of a tenant whose queue is empty is zero. The scheduler is work-conserving: in
-a cycle in which some tenant's head fits its caps and a tag and the needed credit are free, a
-request is picked.
+that fits its tag cap and share gets its quantum added in the same cycle, and the pick is made with
+the new deficits. Since the quantum is at least 64 bytes, one addition always lets such a tenant
+fit. The deficit is capped at the quantum plus 64 bytes, so a tenant held by its caps cannot save
+deficit for later. A lowered ``quantum[t]`` caps the deficit from the tenant's next refill, so
+deficit already held is spent first. The deficit of a tenant whose queue is empty is zero. The
+scheduler is work-conserving: in a cycle in which some tenant's head fits its caps and a tag and
+the needed credit are free, a request is picked.
 
 The broker in the top splits each tenant's ``cap[t]`` into one share per partition, and a
 partition picks a read only while its outstanding bytes, with the read's, stay within the share
