@@ -47,8 +47,10 @@ tree database (800 drivers moved) and the stage started again.
 Detailed routing started at 13:30 on 25 December, from ``make top-final`` in the scratch
 clone. Markers after each pass: 35,103, 6,445, 5,073, 251, 17, 7 and 7 at 17:14, when the working
 period was about to end (run 029, counted the same way: 35,970, 7,103, 5,136, 329, 17, 10, 10). The first pass took
-57 minutes against run 029's 65. The route's end, the finishing swaps and the sign-off run are
-not in this record.
+57 minutes against run 029's 65. The working period ended before the route did, and the
+scratch clone's build folder and run 029's build were gone when the next one began, so run 030
+has no routed database, finishing or sign-off. Its three flow changes go on in run 031, which
+builds both levels again from synthesis.
 
 ECO trial
 ---------
