@@ -56,7 +56,37 @@ repair_design_helper
 # in ps, set here, not in config.mk, whose content is an input of every stage from synthesis on.
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup
+# The RX input pins leave little room between setup at SS and hold at FF. In run 031 hold repair,
+# held to the 30 ps setup margin, stopped at -8.2 ps on rx_beat, so hold buffers may take setup
+# down to 10 ps.
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
+
+# HOLD LEFTOVERS
+# repair_timing can leave an endpoint short of hold with setup to spare (run 031: rx/credit_in
+# at -2.3 ps with +38 ps of setup at SS, RSZ-0064, and +9.4 ps and +9.2 ps with one buffer more).
+# Each such D pin gets a BUFx2 of its own in front of it, while its setup slack is above 25 ps.
+# The new nets keep no parasitics, since a new estimate would replace the extracted ones of
+# every net.
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > 25} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+}
+puts "ECO: $added buffers in front of hold endpoints left by repair"
 set freed 0
 foreach inst $locked {
   if {![catch {$inst getName}] && [lindex $before([$inst getName]) 0] ne [[$inst getMaster] getName]} {
