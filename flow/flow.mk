@@ -24,8 +24,8 @@ PART_OPENROAD = env TMPDIR=/tmp openroad -no_init -no_splash -threads 8 -exit
 # files below, the previous stamp among them, so a change flows down to every later stage.
 PART_RTL = $(addprefix $(QOS_ROOT)/,$(shell python3 -c \
 	'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(QOS_ROOT)/designs/qos_part.json))
-PART_SYNTH_INPUTS = $(QOS_ROOT)/designs/qos_part.json $(PART_RTL) \
-	$(PART_CONFIG) $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
+# The design file also lists the bench's runs, so synthesis takes only its RTL list.
+PART_SYNTH_INPUTS = $(PART_RTL) $(PART_CONFIG) $(QOS_ROOT)/flow/sdc/qos_part.func.sdc
 PART_FLOORPLAN_INPUTS = $(PART_STAMPS)/synth.sha $(PART_CONFIG) \
 	$(QOS_ROOT)/flow/qos_part/floorplan.tcl $(QOS_ROOT)/flow/qos_part/tapcell.tcl \
 	$(QOS_ROOT)/flow/qos_part/pdn.tcl $(QOS_ROOT)/flow/scripts/scan_swap.tcl
