@@ -229,11 +229,16 @@ Runs
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
        first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
-       partition
+       partition. Then the reset-entry cases: the workload's reads (32 bytes, every source in
+       turn, returns 40 cycles after the flit), three lclk resets of 24 cycles, each after 300
+       cycles of traffic, with ``noc{k}_r_ready`` low for the last 4, 9 and 16 cycles before
+       ``lrst_n`` falls and an AR on every module while ``lrst_n`` is low, and a BIST that
+       finished 20 cycles before an lclk reset of 20 cycles. ``test_mode`` stays low
      - ring checked throughout. The master, die and scoreboard reset with ``lrst_n``, and credits
        are granted again after ``ucie{k}_rx_ready`` rises. Every statistic reads zero apart from
        counters 0 and 1 of tenant 9, which are bounded by the pins, and at least two reads per
-       module are accepted during the clearing
+       module are accepted during the clearing. The cycle in which each output falls at reset
+       entry (Reset entry)
    * - ``test=rclk_reset``
      - random traffic, ring valid in every cycle around two rclk resets of 20 and 5 cycles, so
        that the first word that must pass after each reset is there
@@ -422,6 +427,44 @@ its response, that every other beat of the module between the pins was itself he
 and that ``noc{k}_r_ready`` stayed high from the beat's arrival. Beats of other tenants in
 neighbouring cycles are no excuse for a late beat. In the workload and latency runs no beat is
 excused, and the workload run holds 2,300 beats per module to the limit.
+
+Reset entry
+-----------
+
+The second part of ``test=lclk_reset`` judges the first cycles of an lclk reset, which the
+assertions leave open until the tenth. Cycle 0 is the cycle in which ``lrst_n`` is low at the pin.
+The masters and the remote dies are reset with the pin as in every run, but here the bench keeps an
+AR on every module in every cycle while ``lrst_n`` is low. It takes the module's sources in turn
+and changes only when it is accepted. The traffic before each reset starts only once the link
+credits are all granted, so a flit leaves in every cycle up to the reset. The run records the pins
+from the cycle before ``lrst_n`` falls until two cycles after every ``ucie{k}_rx_ready`` is high
+again, and then judges the record:
+
+- ``ucie{k}_rx_ready`` falls in the same cycle on every module, and in cycle 6 at the latest,
+  since the reset reaches the logic five cycles after the pin and the outputs are registered.
+- ``noc{k}_ar_ready``, ``noc{k}_r_valid`` and ``ucie{k}_tx_valid`` are high in the cycle before.
+  Otherwise a late fall would not show, and the run fails.
+- From the cycle in which ``ucie{k}_rx_ready`` falls until it rises again, those three outputs are
+  low and no AR is accepted.
+- In the BIST part ``ucie{k}_rx_ready`` is low throughout, since BIST holds the logic.
+  ``bist_done`` must be high, with ``bist_fail`` zero, up to the cycle in which
+  ``ucie{k}_rx_ready`` fell in the first reset, and low from that cycle on. The other outputs
+  stay low and no AR is accepted until ``ucie{k}_rx_ready`` rises.
+
+An AR accepted between cycle 0 and the fall is lost with the reset, which the interface allows,
+because the logic is not yet in reset then. ``test_mode`` stays low, since with it high the reset
+bypasses its synchronizer and enters earlier.
+
+On the RTL ``ucie{k}_rx_ready`` falls in cycle 6 and rises 6 cycles after ``lrst_n`` rises. The
+reference model takes a cycle less for both, because it clears its outputs in the cycle in which
+its reset pipeline ends. Both are within the limit, and in both the other outputs fall in the same
+cycle as ``ucie{k}_rx_ready``. On the RTL of ``e29c258``, before AR ready, R valid, TX valid and
+``bist_done`` were cleared from the reset's next-cycle value, these cases fail in every reset on
+every module, and every other run passes. The first lines of each kind are::
+
+   module 0, pass 0: noc_ar_ready noc_r_valid ucie_tx_valid high in cycle 6 of the lclk reset, after ucie_rx_ready fell in cycle 6
+   module 0, pass 0: AR accepted in cycle 6 of the lclk reset, after ucie_rx_ready fell in cycle 6
+   BIST: bist_done high in cycle 6 of the lclk reset, but ucie_rx_ready falls in cycle 6
 
 Workload figure
 ---------------
@@ -920,6 +963,29 @@ other run passed on each of the earlier designs unless named here.
        in every partition (RTL copy, only ``test=order`` made)
      - order
      - pick order, on module 1 in the first pass and on module 3 only in the second
+   * - AR ready, R valid, TX valid and ``bist_done`` cleared a cycle after
+       ``ucie{k}_rx_ready`` falls (the RTL of ``e29c258``)
+     - lclk_reset
+     - outputs after ``ucie{k}_rx_ready`` fell, AR accepted, ``bist_done``
+   * - the lclk reset pipeline one flop longer (RTL copy, only ``test=lclk_reset`` made)
+     - lclk_reset
+     - latest cycle of ``ucie{k}_rx_ready`` (cycle 7)
+   * - the outputs of partition 2 cleared a cycle later (model, only ``test=lclk_reset`` made)
+     - lclk_reset
+     - ``ucie{k}_rx_ready`` in the same cycle on every module
+   * - ``bist_done`` cleared a cycle early (model, only ``test=lclk_reset`` made)
+     - lclk_reset
+     - ``bist_done`` (low in cycle 4)
+   * - ``ucie1_rx_ready`` stuck at 1 (model, only ``test=lclk_reset`` made)
+     - lclk_reset
+     - ``ucie{k}_rx_ready`` falls in the reset
+   * - ``bist_fail`` of ``00100`` (model, only ``test=lclk_reset`` made)
+     - lclk_reset
+     - ``bist_fail`` zero while ``bist_done`` is high
+   * - the masters stopped 60 cycles before each reset (bench copy, only ``test=lclk_reset``
+       made)
+     - lclk_reset
+     - outputs high before the fall (``ucie{k}_tx_valid`` low in cycle 5)
 
 Not checked
 -----------
@@ -941,7 +1007,10 @@ Not checked
 - Scan: ``scan_en`` and ``scan_in`` stay at zero and ``scan_out`` is not read. ``test_mode`` is
   raised only to show that BIST cannot start.
 - The exact cycle in which the lclk domain leaves reset, beyond the windows given above, and the
-  cycle in which the rclk domain enters it.
+  cycle in which the rclk domain enters it. Reset entry of the lclk domain is bounded only by
+  cycle 6, and with ``test_mode`` high not at all.
+- RX beats and credits while the lclk logic is in reset, since the remote die is reset with the
+  pin and sends none.
 - Map writes across partitions.
 - ``TENANTS`` other than 12 in sign-off, since the bench overrides no parameter. Other counts
   run only through copies of the RTL and bench with ``TENANTS`` set, as ``make check-throughput``

@@ -255,6 +255,8 @@ module surat_qos_tb;
     bist_running = 1'b0;
     bist_accepted = 1'b0;
     bist_ignore_check = 1'b0;
+    entry_record = 1'b0;
+    entry_probe = 1'b0;
     low_cycles = 0;
     high_cycles = 0;
     for (int k = 0; k < MODULES; k++) begin
@@ -296,6 +298,24 @@ module surat_qos_tb;
   longint  ar_waiting [MODULES];
   bit      ar_stall_reported [MODULES];
 
+  // RESET ENTRY
+  typedef struct {
+    bit                 lrst_n;
+    bit [MODULES-1:0]   rx_ready;
+    bit [MODULES-1:0]   ar_ready;
+    bit [MODULES-1:0]   r_valid;
+    bit [MODULES-1:0]   tx_valid;
+    bit [MODULES-1:0]   ar_taken;
+    bit                 bist_done;
+    bit [4:0]           bist_fail;
+  } entry_sample_t;
+
+  bit            entry_record;
+  bit            entry_probe;           // an AR on every module while lrst_n is low
+  request_t      entry_read [MODULES];
+  int            entry_source [MODULES];
+  entry_sample_t entry_trace [$];
+
   always @(posedge lclk) begin
     bit lrst_next;
     bit pick_due [MODULES];
@@ -332,6 +352,12 @@ module surat_qos_tb;
         end
       end
       check_pins();
+      if (entry_record)
+        entry_trace.push_back('{lrst_n, rx_ready, ar_ready, r_valid, tx_valid, ar_valid & ar_ready, bist_done, bist_fail});
+      if (entry_probe && !lrst_n)
+        for (int k = 0; k < MODULES; k++)
+          if (ar_valid[k] && ar_ready[k])
+            entry_next(k);
 
       // cycle n+1
       lrst_next = !lclk_reset_request;
@@ -346,13 +372,22 @@ module surat_qos_tb;
           die[k].drive(rx_ready[k]);
           master[k].fill();
         end
-        ar_valid[k] <= lrst_next && master[k].queue.size() > 0;
-        if (master[k].queue.size() > 0) begin
-          ar_id[k] <= master[k].queue[0].id;
-          ar_addr[k] <= master[k].queue[0].addr;
-          ar_len[k] <= master[k].queue[0].len;
-          ar_size[k] <= master[k].queue[0].size;
-          ar_burst[k] <= master[k].queue[0].burst;
+        if (!lrst_next && entry_probe) begin
+          ar_valid[k] <= 1'b1;
+          ar_id[k] <= entry_read[k].id;
+          ar_addr[k] <= entry_read[k].addr;
+          ar_len[k] <= entry_read[k].len;
+          ar_size[k] <= entry_read[k].size;
+          ar_burst[k] <= entry_read[k].burst;
+        end else begin
+          ar_valid[k] <= lrst_next && master[k].queue.size() > 0;
+          if (master[k].queue.size() > 0) begin
+            ar_id[k] <= master[k].queue[0].id;
+            ar_addr[k] <= master[k].queue[0].addr;
+            ar_len[k] <= master[k].queue[0].len;
+            ar_size[k] <= master[k].queue[0].size;
+            ar_burst[k] <= master[k].queue[0].burst;
+          end
         end
         r_ready[k] <= lrst_next && master[k].ready_now();
         rx_valid[k] <= die[k].out_valid;
@@ -2936,6 +2971,205 @@ module surat_qos_tb;
     end
   endtask
 
+  // TEST RESET ENTRY
+  task automatic run_reset_entry();
+    int stalls [3] = '{4, 9, 16};
+    int fall [3];
+    int waited = 0;
+    set_returns(RETURN_FIXED, 40, 40);
+    set_traffic(0, 100);
+    for (int k = 0; k < MODULES; k++) begin
+      set_sources(k, 16 * k, SOURCES, 1, 1'b1);
+      master[k].depth = 3;
+    end
+    start_up();
+    entry_probe = 1'b1;
+
+    // reads on every module, R stalled before the reset
+    foreach (stalls[pass]) begin
+      traffic(1'b1);
+      cycles(300);
+      for (int k = 0; k < MODULES; k++)
+        master[k].ready_pct = 0;
+      cycles(stalls[pass]);
+      entry_reset(24);
+      fall[pass] = judge_traffic_entry(pass);
+      cycles(die[0].initial_credits + die[0].credit_wait + 8);
+    end
+    drain(3000);
+
+    // BIST finished before the reset
+    lclk_reset_request = 1'b1;
+    cycles(20);
+    lclk_reset_request = 1'b0;
+    wait_rx_ready();
+    cycles(die[0].initial_credits + die[0].credit_wait + 8);
+    bist_accepted = 1'b1;
+    bist_request = 1'b1;
+    cycles(2);
+    bist_request = 1'b0;
+    cycles(8);
+    bist_running = 1'b1;
+    while (!bist_done && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    bist_running = 1'b0;
+    if (!bist_done)
+      fail("bist_done did not rise within 20000 cycles");
+    entry_trace.delete();
+    entry_record = 1'b1;
+    cycles(20);
+    entry_reset(20);
+    bist_accepted = 1'b0;
+    judge_bist_entry(fall[0]);
+
+    cycles(die[0].initial_credits + die[0].credit_wait + 8);
+    traffic(1'b1);
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // An lclk reset of length cycles. The masters stop with it, and the pins are
+  // recorded until two cycles after every ucie_rx_ready is high again.
+  task automatic entry_reset(int length);
+    for (int k = 0; k < MODULES; k++)
+      entry_next(k);
+    if (!entry_record)
+      entry_trace.delete();
+    entry_record = 1'b1;
+    lclk_reset_request = 1'b1;
+    traffic(1'b0);
+    for (int k = 0; k < MODULES; k++)
+      master[k].ready_pct = 100;
+    cycles(length);
+    lclk_reset_request = 1'b0;
+    wait_rx_ready();
+    cycles(2);
+    entry_record = 1'b0;
+  endtask
+
+  // The AR held through a reset takes the module's sources in turn, so that
+  // the reads spread over the tenants as the traffic before it did.
+  function automatic void entry_next(int k);
+    entry_source[k] = (entry_source[k] + 1) % 16;
+    entry_read[k] = read_request(16 * k + entry_source[k], 0, line_address(1'b0, 4'h0, 4'h0), 1'b0);
+  endfunction
+
+  // Index of cycle 0, the first sample with lrst_n low
+  function automatic int entry_zero();
+    foreach (entry_trace[i])
+      if (!entry_trace[i].lrst_n)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int entry_rise();
+    for (int i = entry_zero(); i < entry_trace.size(); i++)
+      if (entry_trace[i].lrst_n)
+        return i;
+    return entry_trace.size();
+  endfunction
+
+  // Index of the first sample from start on with ucie_rx_ready high after
+  // lrst_n has risen, or the trace's size
+  function automatic int entry_open(int k, int start);
+    for (int i = start; i < entry_trace.size(); i++)
+      if (entry_trace[i].lrst_n && entry_trace[i].rx_ready[k])
+        return i;
+    return entry_trace.size();
+  endfunction
+
+  // From sample from on until ucie_rx_ready rises again, the module's other
+  // outputs are low and no AR is taken.
+  function automatic void judge_closed(int k, int zero, int from, string part, string reason);
+    int reopen = entry_open(k, from);
+    bit shown = 1'b0;
+    bit taken = 1'b0;
+    for (int i = from; i < reopen; i++) begin
+      entry_sample_t sample = entry_trace[i];
+      string high = "";
+      if (sample.ar_ready[k])
+        high = {high, " noc_ar_ready"};
+      if (sample.r_valid[k])
+        high = {high, " noc_r_valid"};
+      if (sample.tx_valid[k])
+        high = {high, " ucie_tx_valid"};
+      if (high != "" && !shown) begin
+        fail($sformatf("module %0d, %s:%s high in cycle %0d of the lclk reset, %s", k, part, high, i - zero, reason));
+        shown = 1'b1;
+      end
+      if (sample.ar_taken[k] && !taken) begin
+        fail($sformatf("module %0d, %s: AR accepted in cycle %0d of the lclk reset, %s", k, part, i - zero, reason));
+        taken = 1'b1;
+      end
+    end
+  endfunction
+
+  // Each output was high in the cycle before ucie_rx_ready fell, so a late
+  // fall shows. Every module enters reset in the same cycle.
+  function automatic int judge_traffic_entry(int pass);
+    int zero = entry_zero();
+    string part = $sformatf("pass %0d", pass);
+    int falls [MODULES];
+    for (int k = 0; k < MODULES; k++) begin
+      int i = zero;
+      entry_sample_t prior;
+      while (i < entry_trace.size() && entry_trace[i].rx_ready[k])
+        i++;
+      falls[k] = i - zero;
+      if (i == entry_trace.size()) begin
+        fail($sformatf("module %0d, %s: ucie_rx_ready did not fall in the lclk reset", k, part));
+        falls[k] = -1;
+        continue;
+      end
+      prior = entry_trace[i - 1];
+      if (!prior.ar_ready[k] || !prior.r_valid[k] || !prior.tx_valid[k])
+        fail($sformatf("module %0d, %s: noc_ar_ready %0d, noc_r_valid %0d, ucie_tx_valid %0d in cycle %0d, before ucie_rx_ready fell, so a late fall would not show",
+                       k, part, prior.ar_ready[k], prior.r_valid[k], prior.tx_valid[k], falls[k] - 1));
+      judge_closed(k, zero, i, part, $sformatf("after ucie_rx_ready fell in cycle %0d", falls[k]));
+    end
+    for (int k = 1; k < MODULES; k++)
+      if (falls[k] >= 0 && falls[0] >= 0 && falls[k] != falls[0])
+        fail($sformatf("%s: ucie_rx_ready fell in cycle %0d of the lclk reset on module %0d but in cycle %0d on module 0",
+                       part, falls[k], k, falls[0]));
+    if (falls[0] > RESET_ENTRY_LATEST)
+      fail($sformatf("%s: ucie_rx_ready fell in cycle %0d of the lclk reset, later than cycle %0d",
+                     part, falls[0], RESET_ENTRY_LATEST));
+    $display("%s: ucie_rx_ready fell in cycle %0d of the lclk reset and rose in cycle %0d, lrst_n rose in cycle %0d",
+             part, falls[0], entry_open(0, zero) - zero, entry_rise() - zero);
+    return falls[0];
+  endfunction
+
+  // bist_done holds with bist_fail zero up to the cycle in which ucie_rx_ready
+  // fell in the first pass, and is low from there on.
+  function automatic void judge_bist_entry(int fall);
+    int zero = entry_zero();
+    int done_fall = 0;
+    while (done_fall < entry_trace.size() && entry_trace[done_fall].bist_done)
+      done_fall++;
+    foreach (entry_trace[i]) begin
+      entry_sample_t sample = entry_trace[i];
+      if (sample.bist_done && sample.bist_fail != 5'd0) begin
+        fail($sformatf("BIST: bist_fail %b with bist_done high in cycle %0d of the lclk reset", sample.bist_fail, i - zero));
+        break;
+      end
+    end
+    foreach (entry_trace[i])
+      if (entry_trace[i].bist_done != (i - zero < fall)) begin
+        string level = "low";
+        if (entry_trace[i].bist_done)
+          level = "high";
+        fail($sformatf("BIST: bist_done %s in cycle %0d of the lclk reset, but ucie_rx_ready falls in cycle %0d",
+                       level, i - zero, fall));
+        break;
+      end
+    for (int k = 0; k < MODULES; k++)
+      judge_closed(k, zero, 0, "BIST", "with BIST finished or the logic in reset");
+    $display("BIST: bist_done high for %0d cycles before lrst_n fell, low from cycle %0d of the lclk reset",
+             zero, done_fall - zero);
+  endfunction
+
   // RUN
   task automatic run_test();
     $display("run %s, lclk period %0.3f ns", test_name, lclk_period);
@@ -2946,7 +3180,10 @@ module surat_qos_tb;
       "config":     run_config();
       "caps":       run_caps();
       "small_caps": run_small_caps();
-      "lclk_reset": run_lclk_reset();
+      "lclk_reset": begin
+        run_lclk_reset();
+        run_reset_entry();
+      end
       "rclk_reset": run_rclk_reset();
       "errors":     run_errors();
       "bist":       run_bist();

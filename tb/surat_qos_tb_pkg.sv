@@ -17,6 +17,7 @@ package surat_qos_tb_pkg;
   localparam int ACCEPT_TO_FLIT = 6;
   localparam int FLUSH_LAG = 32 * TENANTS;
   localparam int STATS_CLEAR_CYCLES = 256;
+  localparam int RESET_ENTRY_LATEST = 6;  // five cycles to the logic, one to the output registers
   localparam int SHARE_LIVENESS = 1000;
   localparam int SHARE_MIN = 64;
 
