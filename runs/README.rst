@@ -308,3 +308,12 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - -
      - -
+   * - :doc:`031 <031-part-reset-entry>`
+     - ``qos_part``
+     - GDS on the reset-entry RTL (``f36579a``); ECO stage run again for the RX pins' hold
+     - +25.0 (flow's extraction, first ECO)
+     - -
+     - -7.9 (flow's extraction, first ECO)
+     - 0
+     - 0
+     - -

@@ -1,0 +1,89 @@
+031: the partition of the reset-entry RTL
+=========================================
+
+The reset-entry mend (``f36579a``) changes both levels: each partition's ``ucie_tx_valid`` flop
+and, at the top, the two NoC slice flops behind ``noc{k}_ar_ready`` and ``noc{k}_r_valid`` and
+the ``bist_done`` flop are now cleared from the reset's next-cycle value. The build folders of
+runs 029 and 030 were gone at the start of this working period, so the partition was built
+again from synthesis with ``make part-finish`` (eight threads) in main's checkout, from 04:07,
+on the flow files of ``e29c258``. The machine was shared with bench runs of four threads for
+most of the period.
+
+Partition to the first ECO
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 031
+     - run 028 (the RTL before)
+   * - synthesis
+     - 58,629 cells (53,284 logic, 5,332 buffers, 13 ties)
+     - 58,780 (run 020)
+   * - tree and repair
+     - setup +0.4 ps, hold +4.4 ps with 6,965 hold buffers
+     - 6,749 hold buffers (run 023)
+   * - global route and repair
+     - no overflow, 24.77% of the resources, 593,314 um; setup -0.6 ps, hold -8.8 ps, no slew
+       violation after the second pass
+     - setup -8.4 ps, hold -14.0 ps
+   * - detailed route
+     - 0 markers after 8 passes (28,823, 5,659, 4,229, 133, 12, 6, 12, 0), 1 h 15 min in the
+       router, 25.2 GB at the peak
+     - 0 markers after the fifth pass, 1 h 31 min, 25.9 GB
+   * - routed, extracted
+     - setup -19.4 ps, hold -11.9 ps (``ucie_rx_data[93]`` into ``rx/rx_data[93]``)
+     - setup -6.0 ps, hold -19.2 ps
+   * - ECO (``e29c258``)
+     - 334 cells new, moved or resized; hold repair stopped at -8.2 ps on ``rx/rx_beat``
+       (RSZ-0064); after the reroute (1 h 23 min) setup +6.5 ps, hold -9.7 ps
+     - 270 cells; setup -0.1 ps, hold -7.1 ps
+   * - finishing swaps
+     - 265 cells to LVT (170 refused for hold), 1 slowed; setup +25.0 ps, hold -7.9 ps
+     - setup +25.0 ps, hold +0.2 ps
+
+Run 028's partition read hold +0.2 ps in the flow and +2.0 ps in sign-off, so this build would
+have missed hold at FF by several ps. It was not run through sign-off.
+
+The RX pins
+-----------
+
+The ECO's hold repair is held to the setup margin of its setup step (30 ps). At the RX pins
+setup at SS and hold at FF leave little room: ``rx_data`` and ``rx_beat`` stood at +30 ps of
+setup after the setup step, and every hold buffer costs about twice its FF delay at SS, so
+repair could add nothing there. The RX flops are also clocked late: ``rx/credit_in`` at 216.8
+ps at FF against a mean register arrival of 161.3 ps. Trials of the ECO's repair alone on the
+routed database (a copy of the stage's script up to the hold step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold repair
+     - setup
+     - hold
+   * - setup margin 30 ps (the stage as run)
+     - +30.1 ps
+     - -8.2 ps (``rx/rx_beat``)
+   * - setup margin 10 ps
+     - +14.2 ps
+     - -2.3 ps (``rx/credit_in``, which had +38 ps of setup: RSZ-0064 again)
+   * - setup margin 5 ps
+     - +6.9 ps
+     - -2.3 ps (the same pin)
+   * - setup margin 10 ps, then one ``BUFx2`` at each hold endpoint with over 25 ps of setup
+     - +9.2 ps (``rx/credit_in``)
+     - +3.4 ps (``rx/rx_beat``), one buffer added
+
+The last is adopted (``50fbfd3``). A first form of the added step estimated the new nets'
+parasitics again, which replaced the extracted parasitics of every net (hold -42.4 ps at the
+banks' ``wd_in``); the new nets now keep none.
+
+The ECO stage then ran again. Its first attempt restarted the partition from synthesis,
+because the synthesis stamp hashed the whole design file, in which the bench's run list had
+changed; it was stopped within a minute, the stamp now hashes the RTL list alone
+(``26db366``), and the stamps of the stages up to detailed routing were written again from
+their unchanged inputs, so that only the ECO and finishing ran.
+
+Not in this record: the second ECO's result, the partition's sign-off and its views, and the
+top, which has not been built on this RTL.

@@ -22,6 +22,15 @@ four partitions in black below it).
 Status
 ------
 
+The RTL changed at `f36579a`: at lclk reset entry `noc{k}_ar_ready`, `noc{k}_r_valid`,
+`ucie{k}_tx_valid` and `bist_done` fell a cycle after `ucie{k}_rx_ready`, so an AR presented in
+that cycle was accepted and lost. They are now cleared from the reset's next-cycle value and fall
+with `ucie{k}_rx_ready` (cycle 6 after the pin), which the bench's `lclk_reset` run checks (it
+fails on the RTL before, `e29c258`). Every layout figure below, runs 028 and 029, is of the RTL
+before it (`052ea40`), so neither level of `f36579a` is signed off yet. Run 031
+(`runs/031-part-reset-entry.rst`) builds the partition of `f36579a` from synthesis; the top of
+`f36579a` has not been built.
+
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
 folder; its partition figures below come from that run. Run 029 is the same command again in that
 clone, fast-forwarded to `771a781` (bench and documents only, so every stage kept its result): it
@@ -60,8 +69,8 @@ top's figures below come from run 029.
 
 Closed:
 
-- the partition `qos_part`: SIGNOFF PASS on run 028's build, made by `make signoff` from a
-  clean clone of `39563ae`;
+- the partition `qos_part` of the RTL before `f36579a`: SIGNOFF PASS on run 028's build, made by
+  `make signoff` from a clean clone of `39563ae`;
 - specification, interface, partition design, physical design note, review table and
   reference model (`doc/`);
 - Murphi models of the share protocol, the tag pipeline and the top's R slice, all passing with
@@ -95,16 +104,18 @@ Closed:
 - the IR sum across the levels on run 029 (2.524% and 2.526% against 3%), and the reset paths
   on run 029's final top netlist.
 
-RTL freeze is declared at `052ea40`, the last RTL change of both levels: `cb82d11` and
-`052ea40` were the changes that run 025 and the top's early sign-off called for, and coverage
-runs in CI at 90% of lines and branches. The partition's RTL is that of run 023, whose routed
+RTL freeze was declared at `052ea40`, after `cb82d11` and `052ea40`, the changes that run 025 and
+the top's early sign-off called for; coverage runs in CI at 90% of lines and branches. The
+reset-entry mend of `f36579a`, which a failing bench case called for, is the only RTL change
+since: a gate in front of two flops of each NoC slice, the top's BIST result flop and each
+partition's TX valid flop. Before it the partition's RTL was that of run 023, whose routed
 partition measures 15,728.2 um2 of cells and macros on a core of 30,185.3 um2 (52.11% against
 the 53% target). The outline that this and the 3.5:1 aspect give is a die of 860.544 x 246.240
 um, 0.2119 mm2, aspect 3.495, with channels of 11.466 um (`make check-outline`, runs 025 and
-029). The top of this RTL was routed in run 029 and missed setup in sign-off by 0.141 ps on one
+029). The top of `052ea40` was routed in run 029 and missed setup in sign-off by 0.141 ps on one
 endpoint; a second placement of the same RTL in run 027 ended its tree stage at -54.1 ps on the
-broker's `bound` paths, which therefore have little margin. From here on an RTL change needs a
-reason from a report, a review finding or a failing test.
+broker's `bound` paths, which therefore have little margin. An RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Flow changes since run 026, tried in run 027, routed at the partition in run 028 and at the top
 in run 029:
@@ -123,7 +134,8 @@ in run 029:
   final netlists of runs 023 and 025 and fails on three broken protocols.
 
 Flow changes after run 029, through global routing in run 030 (`runs/030-top-slew-fixes.rst`),
-whose detailed route had not ended when these figures were written:
+whose detailed route never ended (its build was lost with the working period), and not yet
+routed at the top:
 
 - each constant `ucie*_tx_data` pin's driver and tie cell move with the pin into the channels
   after the tree (148 of run 029's slew misses); the top's global wire fell from 1.23 to
@@ -133,6 +145,21 @@ whose detailed route had not ended when these figures were written:
 - the top's global-route hook buffers each partition input over 320 ps on the estimate, which
   the partition's views hide from repair (177 inputs in run 030; flat timing's -77.8 ps). The
   stage ended at setup -1.1 ps and hold +20.0 ps on the estimate.
+
+Flow changes in run 031, on the partition of `f36579a`:
+
+- the partition's views give every data input the cells' max_transition (320 ps), so that the
+  top's repair and sign-off see the slew at a partition input (flat timing's -77.8 ps in run
+  029); the top has not yet read them;
+- the partition's ECO lets hold repair take setup down to 10 ps (30 before) and gives each hold
+  endpoint left with over 25 ps of setup a buffer of its own: on run 031's routed partition the
+  repair had stopped at hold -8.2 ps on the RX pins and now ends at +3.4 ps (setup +9.2 ps);
+- the partition's synthesis stamp hashes the RTL list alone, not the design file, which also
+  lists the bench's runs.
+
+Both levels of `f36579a` still need GDS and sign-off: run 031 has the partition (its finishing
+and sign-off are in its record), and the top is not built. The misses below are those of runs
+028 and 029.
 
 Open (each stands in `signoff/pending`):
 
