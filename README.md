@@ -180,6 +180,8 @@ Open (each stands in `signoff/pending`):
 Targets
 -------
 
+The layout figures come from runs 028 and 029, on the RTL before `f36579a`.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
