@@ -85,5 +85,24 @@ changed; it was stopped within a minute, the stamp now hashes the RTL list alone
 (``26db366``), and the stamps of the stages up to detailed routing were written again from
 their unchanged inputs, so that only the ECO and finishing ran.
 
-Not in this record: the second ECO's result, the partition's sign-off and its views, and the
-top, which has not been built on this RTL.
+The second ECO
+--------------
+
+.. code-block:: text
+
+   ECO: 1 buffers in front of hold endpoints left by repair
+   ECO cells new, moved or resized: 355
+   detail route: 29,060, 5,294, 4,183, 167, 5, 0 markers, 1 h 25 min, 26.7 GB at the peak
+   after the ECO: setup 1.0 ps, hold 5.2 ps, 0 slew and 0 load violations
+   routed: setup -4.4 ps, hold 7.7 ps                      (finishing's own extraction)
+   threshold swap pass 1: 152 paths under 25.0 ps, 453 cells swapped, 296 refused for hold
+   final report: worst slack max 2.8, worst slack min 7.7, tns max 0.0
+
+Hold now passes with room in the flow's reading, but setup lost what the hold buffers took: the
+worst paths are the RX inputs themselves (``ucie_rx_data[176]`` at +1.0 ps after the ECO,
+``ucie_rx_credit`` at +2.8 ps after the swap), whose hold buffers the setup swap may not speed
+up. The line that the finishing script prints after the swap read setup -1,141.3 ps, while its
+own path report and the final report read +2.8 ps; that print is not understood yet.
+
+Not in this record yet: the partition's sign-off, and the top, which has not been built on this
+RTL.
