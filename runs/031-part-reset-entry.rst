@@ -104,5 +104,57 @@ worst paths are the RX inputs themselves (``ucie_rx_data[176]`` at +1.0 ps after
 up. The line that the finishing script prints after the swap read setup -1,141.3 ps, while its
 own path report and the final report read +2.8 ps; that print is not understood yet.
 
-Not in this record yet: the partition's sign-off, and the top, which has not been built on this
-RTL.
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/qos_part.toml -j 8 --record`` on this build, 10:38 to 11:07, beside the
+top's synthesis and placement and a clean-clone ``make ci THREADS=4``:
+
+.. code-block:: text
+
+   SIGNOFF PASS qos_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: ... synth_cells=58623 cell_area_um2=8836.2 wire_length_um=4.8221e+05 power_mw=63.37
+            period_ns=1 setup_slack_ns=0.001086 hold_slack_ns=0.006417 timed_endpoints=36388
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 028 (the RTL before)
+     - run 031
+   * - setup, SS func
+     - +22.1 ps (``ucie_rx_data[54]``)
+     - +1.1 ps (``ucie_rx_credit`` into ``rx/credit_in``)
+   * - hold, FF func
+     - +2.0 ps (``ucie_rx_beat``)
+     - +6.4 ps (``ucie_rx_valid`` into ``rx/valid_in``)
+   * - hold, FF shift
+     - +9.0 ps
+     - +8.9 ps
+   * - clock slew, TT
+     - 24.0 ps
+     - 34.3 ps
+   * - port skew, SS
+     - 31.5 ps
+     - 28.4 ps
+   * - IR drop
+     - 0.357%
+     - 0.357%
+   * - power, TT
+     - 63.42 mW
+     - 63.37 mW
+   * - utilization
+     - 51.7%
+     - 52.09%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30 (93.3%), 19 of 20 (95%)
+   * - coverage, lines and branches
+     - 99.76%, 99.75%
+     - 99.76%, 99.75%
+
+The partition's window at the RX pins is now spent on hold: sign-off reads setup +1.1 ps on
+the same ``rx/credit_in`` path that the flow read at +2.8 ps, with hold +6.4 ps. The views
+(``make part-views``, with the inputs' max_transition) were written from this build. The top
+of this RTL was started from them (synthesis and placement at 10:40) but not carried to routing
+in this working period.

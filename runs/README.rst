@@ -310,10 +310,11 @@ parentheses. A dash means the stage was not reached or not measured.
      - -
    * - :doc:`031 <031-part-reset-entry>`
      - ``qos_part``
-     - GDS on the reset-entry RTL (``f36579a``); ECO stage run again for the RX pins' hold
-     - +25.0 (flow's extraction, first ECO)
-     - -
-     - -7.9 (flow's extraction, first ECO)
+     - GDS and whole sign-off on the reset-entry RTL (``f36579a``), ECO stage run again for
+       the RX pins' hold: SIGNOFF PASS
+     - +1.1
+     - 0
+     - +6.4 (fast)
      - 0
      - 0
-     - -
+     - 15,622 (52.1%)

@@ -2,18 +2,18 @@ name,figure,value
 qos_part,bench_read_gbps,128
 qos_part,bench_window_end_ns,2399
 qos_part,bench_window_start_ns,399
-qos_part,cell_area_um2,8839.97
+qos_part,cell_area_um2,8836.22
 qos_part,core_area_um2,30185.3
 qos_part,die_area_um2,31719.5
 qos_part,excepted_endpoints,0
 qos_part,exceptions,4
-qos_part,hold_slack_ns,0.002523
+qos_part,hold_slack_ns,0.006417
 qos_part,period_ns,1
-qos_part,power_mw,63.407
-qos_part,setup_slack_ns,0.021542
-qos_part,synth_cells,58780
+qos_part,power_mw,63.3701
+qos_part,setup_slack_ns,0.001086
+qos_part,synth_cells,58623
 qos_part,timed_endpoints,36388
-qos_part,wire_length_um,491588
+qos_part,wire_length_um,482212
 surat_qos,bench_read_gbps,128
 surat_qos,bench_window_end_ns,2399
 surat_qos,bench_window_start_ns,399

@@ -27,9 +27,12 @@ The RTL changed at `f36579a`: at lclk reset entry `noc{k}_ar_ready`, `noc{k}_r_v
 that cycle was accepted and lost. They are now cleared from the reset's next-cycle value and fall
 with `ucie{k}_rx_ready` (cycle 6 after the pin), which the bench's `lclk_reset` run checks (it
 fails on the RTL before, `e29c258`). Every layout figure below, runs 028 and 029, is of the RTL
-before it (`052ea40`), so neither level of `f36579a` is signed off yet. Run 031
-(`runs/031-part-reset-entry.rst`) builds the partition of `f36579a` from synthesis; the top of
-`f36579a` has not been built.
+before it (`052ea40`). Run 031 (`runs/031-part-reset-entry.rst`) built the partition of
+`f36579a` from synthesis with `make part-finish` on main (flow files of `26db366`) and signed it
+off: SIGNOFF PASS, 27 checks, setup +1.1 ps at SS (`ucie_rx_credit`), hold +6.4 ps at FF
+(`ucie_rx_valid`), clock slew 34.3 ps, port skew 28.4 ps, IR 0.357%, 63.37 mW at TT, drc and
+lvs clean, mutants 28 of 30 and 19 of 20. The top of `f36579a` is not built: its synthesis and
+placement started on run 031's views at the end of the working period.
 
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
 folder; its partition figures below come from that run. Run 029 is the same command again in that
@@ -69,8 +72,9 @@ top's figures below come from run 029.
 
 Closed:
 
-- the partition `qos_part` of the RTL before `f36579a`: SIGNOFF PASS on run 028's build, made by
-  `make signoff` from a clean clone of `39563ae`;
+- the partition `qos_part` of `f36579a`: SIGNOFF PASS on run 031's build (`make part-finish`
+  on main); of the RTL before, SIGNOFF PASS on run 028's build, made by `make signoff` from a
+  clean clone of `39563ae`;
 - specification, interface, partition design, physical design note, review table and
   reference model (`doc/`);
 - Murphi models of the share protocol, the tag pipeline and the top's R slice, all passing with
@@ -153,13 +157,13 @@ Flow changes in run 031, on the partition of `f36579a`:
   029); the top has not yet read them;
 - the partition's ECO lets hold repair take setup down to 10 ps (30 before) and gives each hold
   endpoint left with over 25 ps of setup a buffer of its own: on run 031's routed partition the
-  repair had stopped at hold -8.2 ps on the RX pins and now ends at +3.4 ps (setup +9.2 ps);
+  repair had stopped at hold -8.2 ps on the RX pins and now ends at +3.4 ps (setup +9.2 ps), and
+  sign-off reads +1.1 ps of setup and +6.4 ps of hold;
 - the partition's synthesis stamp hashes the RTL list alone, not the design file, which also
   lists the bench's runs.
 
-Both levels of `f36579a` still need GDS and sign-off: run 031 has the partition (its finishing
-and sign-off are in its record), and the top is not built. The misses below are those of runs
-028 and 029.
+The top of `f36579a` still needs GDS and sign-off on run 031's partition; the partition is
+signed off. The misses below are those of run 029's top, on the RTL before.
 
 Open (each stands in `signoff/pending`):
 
@@ -180,17 +184,18 @@ Open (each stands in `signoff/pending`):
 Targets
 -------
 
-The layout figures come from runs 028 and 029, on the RTL before `f36579a`.
+The top's layout figures come from run 029, on the RTL before `f36579a`; the partition's from
+run 031 where it is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | read throughput | at least 127 GB/s | 128.00 GB/s | bench `test=workload`, sign-off run 020 |
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
-| lclk, partition | 1.0 GHz at SS with OCV | +22.1 ps routed and extracted, signed off | run 028 |
+| lclk, partition | 1.0 GHz at SS with OCV | +1.1 ps routed and extracted, signed off (`f36579a`); +22.1 ps on the RTL before | runs 031, 028 |
 | lclk, top | 1.0 GHz at SS with OCV | -0.141 ps routed and extracted, on 1 of 22,076 endpoints (`noc1_r_ready` into `u_slice1/r_main[34]`); flat across the levels -77.8 ps on 2 endpoints into `u_part3` | run 029 |
 | rclk | 1.1 GHz | +20.9 ps routed and extracted (`u_ring1` to `ring_out_data[292]`) | run 029 |
-| hold | FF, 8 ps uncertainty | partition +2.0 ps (signed off); top +1.1 ps in both modes on the partition's views, while flat timing reads -7.7 ps (func) and -13.2 ps (shift) at `u_part1`'s RX inputs; all routed | runs 028, 029 |
+| hold | FF, 8 ps uncertainty | partition +6.4 ps (signed off, run 031; +2.0 ps in run 028); top +1.1 ps in both modes on the partition's views, while flat timing reads -7.7 ps (func) and -13.2 ps (shift) at `u_part1`'s RX inputs; all routed | runs 028, 029 |
 | partition utilization | 53% | 52.06% routed (cells and macros over the core) | run 029 (`make check-outline`) |
 | outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 029 (`make check-outline`) |
 | channels | at most 12 um | 11.466 um | run 029 (`make check-outline`) |
