@@ -155,6 +155,25 @@ top's synthesis and placement and a clean-clone ``make ci THREADS=4``:
 
 The partition's window at the RX pins is now spent on hold: sign-off reads setup +1.1 ps on
 the same ``rx/credit_in`` path that the flow read at +2.8 ps, with hold +6.4 ps. The views
-(``make part-views``, with the inputs' max_transition) were written from this build. The top
-of this RTL was started from them (synthesis and placement at 10:40) but not carried to routing
-in this working period.
+(``make part-views``, with the inputs' max_transition) were written from this build.
+
+The top on run 031's views
+--------------------------
+
+``make top-views``, ``top-synth``, ``top-place``, ``top-cts`` and ``top-grt`` at eight threads
+from 10:40, the views with the inputs' max_transition being new to the top:
+
+- placement repair found 2,163 slew violations and inserted 5,845 buffers on 2,163 nets, then
+  970 more violations and 2,050 buffers after the timing-driven pass (the share of these at
+  partition inputs was not counted); the committed power sources matched the built grid;
+- the tree stage balanced the partition pins with 2 or 3 buffers each (RX setup 30.9 to 41.9
+  ps, hold 38.0 to 43.2 ps over both corners); setup repair ended at +2.0 ps, hold repair at
+  -65.6 ps on ``u_slice0/r_ready_last`` SI with 790 buffers (RSZ-0064), and 17 delay buffers
+  in front of the 5 endpoints left took hold to +0.3 ps; after the constant adapter drivers
+  moved and the clock cells were padded, the stage's report read setup +0.4 ps in func mode and
+  hold -22.7 ps at FF (TNS -24,491 ps);
+- global routing ended with no overflow after extra iterations, 15.05% of the resources and
+  1,129,934 um (run 030: 1,145,531 um).
+
+The global-route hook's repair was running when the working period ended, so nothing after
+global routing was measured.
