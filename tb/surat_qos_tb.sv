@@ -364,6 +364,9 @@ module surat_qos_tb;
       if (!lrst_next)
         chip.reset();
       for (int k = 0; k < MODULES; k++) begin
+        request_t head;
+        bit       queued;
+        bit       held;                   // the AR held through a reset entry
         if (!lrst_next) begin
           master[k].reset();
           die[k].reset();
@@ -372,22 +375,19 @@ module surat_qos_tb;
           die[k].drive(rx_ready[k]);
           master[k].fill();
         end
-        if (!lrst_next && entry_probe) begin
-          ar_valid[k] <= 1'b1;
-          ar_id[k] <= entry_read[k].id;
-          ar_addr[k] <= entry_read[k].addr;
-          ar_len[k] <= entry_read[k].len;
-          ar_size[k] <= entry_read[k].size;
-          ar_burst[k] <= entry_read[k].burst;
-        end else begin
-          ar_valid[k] <= lrst_next && master[k].queue.size() > 0;
-          if (master[k].queue.size() > 0) begin
-            ar_id[k] <= master[k].queue[0].id;
-            ar_addr[k] <= master[k].queue[0].addr;
-            ar_len[k] <= master[k].queue[0].len;
-            ar_size[k] <= master[k].queue[0].size;
-            ar_burst[k] <= master[k].queue[0].burst;
-          end
+        queued = master[k].queue.size() > 0;
+        held = !lrst_next && entry_probe;
+        if (queued)
+          head = master[k].queue[0];
+        if (held)
+          head = entry_read[k];
+        ar_valid[k] <= held || (lrst_next && queued);
+        if (held || queued) begin
+          ar_id[k] <= head.id;
+          ar_addr[k] <= head.addr;
+          ar_len[k] <= head.len;
+          ar_size[k] <= head.size;
+          ar_burst[k] <= head.burst;
         end
         r_ready[k] <= lrst_next && master[k].ready_now();
         rx_valid[k] <= die[k].out_valid;
