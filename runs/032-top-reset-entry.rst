@@ -1,0 +1,50 @@
+032: the top of the reset-entry RTL on run 031's views
+=====================================================
+
+The top of ``f36579a`` (the reset-entry mend) on the views of run 031's signed-off partition,
+in main's build folder, which kept run 031's results: the top's synthesis, floorplan, placement
+and tree stage of run 031 matched their stamps and were kept. Flow files as at ``0efbb94``
+(none changed since run 031). Global routing ran again at eight threads, since run 031's had
+been cut off during its hook's repair; detailed routing and the finishing steps ran at 14
+threads (``make top-build TOP_THREADS=14``) with nothing else heavy on the machine, to bring
+the router's four hours of run 029 down.
+
+Global route
+------------
+
+``make top-grt TOP_THREADS=8``, 12:31 to 12:56 (24 min 25 s, 4.0 GB):
+
+- no overflow after three extra iterations, 1,129,934 um (as in run 031: the stage is
+  repeatable at a fixed thread count);
+- the stage's repair: 26 slew violations (35 buffers); setup from -91.2 ps on 398 endpoints
+  (``u_broker`` bound paths) to +0.4 ps; hold from -54.1 ps (``u_reset/u_rclk_sync`` first stage), with 1,270 endpoints under the
+  20 ps margin, to +20.0 ps (337 buffers);
+- the hook: 2 partition inputs over 320 ps on the estimate (worst 419 ps) got a buffer beside
+  the pin, against 177 in run 030 on views without the inputs' limit, since placement and tree
+  repair now see that limit; the second slew pass found 102 violations (144 buffers, 6
+  resized), then setup -0.2 ps to +0.4 ps (one VT swap) and 13 hold buffers: setup +0.4 ps,
+  hold +20.0 ps and no slew violation on the global route's estimate; no antenna violation.
+
+Checks on run 031's partition
+-----------------------------
+
+Our simulation checks on run 031's final partition netlist, beside the top's global route
+(``make -k -j4 check-scan-part check-bist-part check-reset-x-part check-reset-x-rtl``):
+
+.. code-block:: text
+
+   SCAN TRACE PASS
+   SCAN PASS: 8 chains, 1101 shift cycles before and after one capture, 2 scan_en transitions checked
+   BIST PASS: bist_done 1285 cycles after bist_start, bist_fail 0 as expected
+   BIST PASS: bist_done 1285 cycles after bist_start, bist_fail 1 as expected
+   BIST PASS: bist_done 1285 cycles after bist_start, bist_fail 1 as expected
+   RESET X PASS: 23 control outputs known from reset cycle 10 to 300 cycles after reset   (RTL)
+   RESET X PASS: 10 control outputs known from reset cycle 10 to 300 cycles after reset   (partition)
+
+The routed partition's picture in ``doc/images/qos_part_routed.png`` is now run 031's (``make
+part-picture``).
+
+Detailed route
+--------------
+
+From 12:56 at 14 threads.
