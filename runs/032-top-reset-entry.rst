@@ -44,6 +44,19 @@ Our simulation checks on run 031's final partition netlist, beside the top's glo
 The routed partition's picture in ``doc/images/qos_part_routed.png`` is now run 031's (``make
 part-picture``).
 
+The finishing step's print
+--------------------------
+
+Run 031's finishing step printed "after the swap: setup -1141.3 ps" while its own path report
+right after it read +2.8 ps. A fresh openroad session on run 031's ``6_final.odb``, with the
+flow's SDC, propagated clocks and ``6_final.spef`` read for both corners, reads a worst setup
+slack of +8.2 ps (``sta::worst_slack_cmd max``, the call that the print makes), 5.4 ps above
+the finishing session's own path report. The -1141.3 ps
+is therefore a state of the finishing session after its master swaps, not of the written
+database; sign-off, which extracts afresh, read +1.086 ps. Which swap leaves the timer in that
+state was not found, and the swaps' own path lists, read in that session, may have been made on
+it.
+
 Detailed route
 --------------
 
