@@ -570,6 +570,20 @@ the routed block reads, and ``rx/rx_data[197]`` kept 47 ps of hold at FF while i
 25 ps at SS. On run 023's routed partition the step swapped 1,371 cells and took sign-off's
 setup from -24.9 to +21.5 ps, with hold at +2.5 ps (run 026).
 
+At the top the swaps are chosen on the port budgets of the extracted layout
+(``flow/surat_qos/pre_final.tcl`` with ``flow/surat_qos/swap_fresh.tcl``). The finishing session
+holds the SDC written after the tree, whose port budgets count from the register that was then
+nearest the mean clock arrival. On run 032's global route that register's clock came 8.9 ps
+before the mean at SS (0.7 ps at FF), so every input path read 8.9 ps better in the flow than in
+sign-off, which measures the mean on the final layout; in run 029 a NoC input path read +7.9 ps
+after the swaps and -0.141 ps in sign-off. OpenSTA can neither replace nor unset an input delay
+that has a reference pin, so a session of its own reads the committed SDC on the extraction, as
+sign-off does in func mode, and names the register nearest the mean for each clock; a copy of
+the written SDC takes those registers, a second session makes the swaps on it, and the
+finishing session applies the list. Tried on run 031's routed partition (a trial outside the
+build, not its flow): 2,246 port delays moved to the new register, setup read -3.5 ps against
+-4.4 ps on the written SDC, and 207 swaps took it to +3.7 ps.
+
 Finishing and hand-off views
 ----------------------------
 

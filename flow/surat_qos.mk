@@ -39,7 +39,7 @@ TOP_INPUTS.cts = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
 TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
 TOP_INPUTS.route =
 TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl $(TOP_FLOW_DIR)/merge_part.py \
-  $(TOP_FLOW_DIR)/pre_final.tcl $(CURDIR)/flow/scripts/pre_final.tcl $(CURDIR)/flow/scripts/vt_swap.tcl \
+  $(TOP_FLOW_DIR)/pre_final.tcl $(TOP_FLOW_DIR)/swap_fresh.tcl $(CURDIR)/flow/scripts/vt_swap.tcl \
   $(CURDIR)/flow/scripts/extract.tcl \
   $(wildcard $(CURDIR)/build/qos_part/results/asap7/qos_part/base/6_final.gds)
 TOP_PREVIOUS.floorplan = synth
