@@ -57,7 +57,47 @@ database; sign-off, which extracts afresh, read +1.086 ps. Which swap leaves the
 state was not found, and the swaps' own path lists, read in that session, may have been made on
 it.
 
-Detailed route
---------------
+Detailed route and finishing
+----------------------------
 
-From 12:56 at 14 threads.
+``make top-build TOP_THREADS=14`` from 12:56: detailed routing ended with no marker after 19
+passes in 2 h 23 min (peak 28.1 GB), against 24 passes and 3 h 54 min at eight threads in run
+029. Markers after each pass:
+
+.. code-block:: text
+
+   33,032  6,050  4,714  336  32  2  2  1  1  1  1  1  1  1  1  1  1  1  0
+
+The finishing step, with the swaps now chosen on the layout's port budgets (``62f376d``), read
+on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup (ps)
+     - hold (ps)
+   * - routed, SDC written after the tree
+     - -22.8
+     - -47.0
+   * - routed, port budgets of the layout
+     - -28.5
+     - -47.1
+   * - after 195 setup swaps (4 refused) and 1,051 hold swaps (59 refused), SDC written
+       after the tree
+     - +23.6
+     - -37.8
+
+The registers that the port budgets count from moved from ``u_slice2/part_ar_valid`` to
+``u_slice3/r_skid_entry[2].data[26]`` (lclk, mean arrival 706.2 ps at SS and 443.1 ps at FF)
+and from ``u_reset/u_rclk_sync/sync_stage[2]`` to ``u_ring1/out_valid`` (rclk), 7,074 and
+2,060 port delays. The swap session printed a worst setup of -992.2 ps after its hold swaps
+while its own path report read +20.1 ps, the same kind of print as run 031's -1141.3 ps; the
+finishing session, which applied the same 1,246 swaps, reads +23.6 ps.
+
+Hold at FF is lost between global routing (+20.0 ps on the estimate, with the flow's 15 ps on
+the NoC inputs) and extraction: 352 endpoints stay under the 5 ps target after four hold-swap
+passes, their cells being RVT already. The worst is ``noc2_r_ready`` into
+``u_slice2/r_main[263]``, -37.9 ps with the flow's extra 15 ps: the capture register's clock
+arrives at 543.6 ps at FF, 133 ps after the reference register's 410.7 ps (early and late
+derates included), against a data path of 123 ps.
