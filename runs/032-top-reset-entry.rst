@@ -101,3 +101,122 @@ passes, their cells being RVT already. The worst is ``noc2_r_ready`` into
 ``u_slice2/r_main[263]``, -37.9 ps with the flow's extra 15 ps: the capture register's clock
 arrives at 543.6 ps at FF, 133 ps after the reference register's 410.7 ps (early and late
 derates included), against a data path of 123 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/surat_qos.toml -j 8 --record`` from 15:33 on the final database, beside
+our checks (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 029 (RTL before ``f36579a``)
+     - run 032
+   * - slack, setup SS func
+     - -0.141 ps on 1 endpoint (``noc1_r_ready`` into ``u_slice1/r_main[34]``)
+     - passes: +23.6 ps (``u_broker`` reclaim), +24.5 ps on ``noc2_r_ready`` into
+       ``u_slice2/r_main[169]``
+   * - slack, hold FF (func and shift)
+     - +1.1 ps
+     - -22.6 ps on 268 of 22,074 endpoints, all in ``u_slice2``: 267 from the R skid entries into
+       ``r_main``, 1 from ``noc2_r_ready``; TT -1.7 ps on 2
+   * - electrical, slew at SS
+     - 184 pins over 320 ps, worst 408 ps
+     - 33 pins over, worst 450 ps at ``place20093/A``
+   * - clocks
+     - clock slew 60.532 ps at TT on 3 pins
+     - clock slew passes; port skew 99.7 ps at SS (limit 50 ps), ``u_slice2/r_main[31]`` at
+       805.9 ps against the mean of 706.2 ps, 405 of 1,678 port registers over at SS and 267 at
+       TT and FF
+
+The setup swaps on the layout's port budgets did what they were for: no setup miss at any
+corner or mode. The 148 constant TX-data drivers of run 029 no longer show in the slew list.
+
+One clock net is behind both the hold and the port-skew misses. The tree stage brings each
+late gated branch nearer the mean by moving its gate's clock pin up the tree one net at a time
+(``flow/surat_qos/post_cts.tcl``): ``u_slice2/u_r_main_gate`` moved three nets up (795.6 to
+754.0 ps against the mean 727.3 ps on the placement estimate), to a net whose driver
+(``delaybuf_6_lclk``) stands at x = 712 um, near slice 3, while the gate stands at x = 484 um.
+Placement repair later put two buffers on that wire near its driver, which leaves 190 um of
+clock wire from ``u_slice2/u_r_main_gate/wire22755`` to the gate's clock pin. At FF the clock's
+arrival (mean of early and late) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - global route estimate (ps)
+     - routed, extracted (ps)
+   * - ``u_slice2/u_r_main_gate/wire22755/Y``
+     - 326.1
+     - 333.7
+   * - ``u_slice2/u_r_main_gate/gate/CLK``
+     - 383.0
+     - 423.6
+   * - ``u_slice2/r_main[205]/CLK``
+     - 466.3
+     - 509.7
+   * - ``u_slice2/r_skid_entry[2].data[205]/CLK``
+     - 437.1
+     - 435.4
+
+The 190 um wire was estimated at 56.9 ps and is 89.9 ps once routed, and the skew from the skid
+entries to ``r_main`` grew by 45 ps, which the hold repair's margin did not cover. The same
+lateness puts the branch's 267 port registers outside the port-skew bound. Moving the clock
+earlier alone cannot mend hold: ``noc2_r_ready`` into the same registers has +24.5 ps of setup,
+and the port-skew bound asks the branch to come about 50 ps earlier. The mend belongs in the
+tree stage: a gate that moves up the tree must not be left on a long unbuffered clock wire (a
+buffer beside the gate, or the clock net repair run again after the moves, with the balance
+read after it).
+
+The slew misses are long signal wires driven by placement-repair BUFx3 cells (``place20094``
+drives ``place20093`` 171 um away), which the global-route repair, with 20% margin, read as
+under the limit, and one constant partition input: the tie cell in ``u_broker`` feeds the
+buffer that global routing put beside ``u_part3``'s pin over 196 um (``partition_input_235404``,
+366 ps at FF).
+
+ECO trials
+----------
+
+Trials of a top ECO on the router's database, outside the build and not adopted, with the
+flow's extraction:
+
+- repair_design with 10% slew margin on the extracted parasitics took the flow's slew
+  violations from 35 to 2 with 79 buffers;
+- BUFx2 delay in front of each hold path's first pin after its start register, one per
+  endpoint's worst path and round, took four rounds to move the flow's worst register-to-register
+  hold from -47.0 ps to -21.3 ps, since each ``r_main`` bit has a path from each of three skid
+  entries; counting every path under the target and giving each pin a chain by its shortfall
+  put 4,326 buffers in three rounds without clearing the target. Neither was routed.
+- The first form of the trial, with ``repair_timing -hold``, stopped at -19.6 ps (RSZ-0064) and
+  then crashed in its leftover loop (``sta::Path::vertex``): a path end from
+  ``find_timing_paths`` is stale after any other timing query, so the partition ECO's leftover
+  loop, which reads ``slack_max`` while it walks the path ends, can crash the same way.
+
+Checks on the final databases
+-----------------------------
+
+Beside the sign-off run (``make -k -j4 check-scan-top check-bist-top check-reset-x-top
+check-slvt check-outline``, then ``make -k check-flat-timing check-ir-sum check-reset-paths``
+on the final top netlist):
+
+.. code-block:: text
+
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 00000 as expected
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 01111 as expected
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 10000 as expected
+   RESET X PASS: 23 control outputs known from reset cycle 10 to 300 cycles after reset
+   outline partition core 30185.3 um2, cells 15724.5 um2, utilization 52.09% (target 53%)
+   outline die 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495 (target 3.5)
+   slvt flat       332567 cells      0 SLVT  0.00% (limit 25%)
+   flat timing SS func: no negative slack      (setup +7.1 ps, hold +14.8 ps)
+   flat timing SS shift: no negative slack
+   FAIL: FF func: hold slack -33.3 ps          (u_part2/rout/noc_r_data[83] into u_slice2/r_main[86])
+
+Flat timing's setup at SS across the levels, -77.8 ps in run 029 on partition inputs behind
+long top wires, is +7.1 ps on views that carry the inputs' transition limit. Its hold at FF
+fails on the partition's R data into the same late ``u_slice2/r_main`` registers, 10.7 ps worse
+than sign-off's worst on the views. Hold inside the partitions reads 2.7 ps better alone than
+flat at FF (9.1 ps flat).

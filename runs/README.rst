@@ -318,3 +318,13 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - 15,622 (52.1%)
+   * - :doc:`032 <032-top-reset-entry>`
+     - ``surat_qos``
+     - GDS and whole sign-off on the reset-entry RTL (``f36579a``) and run 031's partition:
+       hold, port skew and slew open
+     - +23.6
+     - 0
+     - -22.6 (fast)
+     - 0
+     - 0
+     - -

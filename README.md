@@ -26,13 +26,26 @@ The RTL changed at `f36579a`: at lclk reset entry `noc{k}_ar_ready`, `noc{k}_r_v
 `ucie{k}_tx_valid` and `bist_done` fell a cycle after `ucie{k}_rx_ready`, so an AR presented in
 that cycle was accepted and lost. They are now cleared from the reset's next-cycle value and fall
 with `ucie{k}_rx_ready` (cycle 6 after the pin), which the bench's `lclk_reset` run checks (it
-fails on the RTL before, `e29c258`). Every layout figure below, runs 028 and 029, is of the RTL
-before it (`052ea40`). Run 031 (`runs/031-part-reset-entry.rst`) built the partition of
-`f36579a` from synthesis with `make part-finish` on main (flow files of `26db366`) and signed it
-off: SIGNOFF PASS, 27 checks, setup +1.1 ps at SS (`ucie_rx_credit`), hold +6.4 ps at FF
-(`ucie_rx_valid`), clock slew 34.3 ps, port skew 28.4 ps, IR 0.357%, 63.37 mW at TT, drc and
-lvs clean, mutants 28 of 30 and 19 of 20. The top of `f36579a` is not built: its synthesis and
-placement started on run 031's views at the end of the working period.
+fails on the RTL before, `e29c258`). Both levels of `f36579a` have been built and run through
+sign-off:
+
+- the partition (run 031, `runs/031-part-reset-entry.rst`, `make part-finish` on main with the
+  flow files of `26db366`): SIGNOFF PASS, 27 checks, setup +1.1 ps at SS (`ucie_rx_credit`),
+  hold +6.4 ps at FF (`ucie_rx_valid`), clock slew 34.3 ps, port skew 28.4 ps, IR 0.357%,
+  63.37 mW at TT, drc and lvs clean, mutants 28 of 30 and 19 of 20; scan, BIST and reset X pass
+  on its final netlist;
+- the top (run 032, `runs/032-top-reset-entry.rst`, `make top-build` on main at `62f376d`, the
+  tree stage from run 031): routed to no marker in 2 h 23 min at 14 threads. Its sign-off
+  (`signoff run signoff/surat_qos.toml -j 8 --record`) passes setup at every corner (+23.6 ps at
+  SS), lvs, ir, crossings, bench, gatesim, equiv, coverage, mutants and routing. It fails hold at
+  FF by 22.6 ps on 268 endpoints, all in `u_slice2` (R skid entries into `r_main`), port skew
+  (99.7 ps at SS against 50 on the same slice's `r_main` branch) and slew (33 pins over 320 ps
+  at SS, worst 450 ps). The `r_main` gate of slice 2, moved up the tree by the tree stage's
+  port-register balance, is fed over 190 um of clock wire that the global route estimated at
+  56.9 ps and that reads 89.9 ps routed (FF). The tree stage needs the mend, since the top has
+  no ECO stage: trials of one on this database are in the run's record.
+
+Runs 028 and 029 below are of the RTL before `f36579a` (`052ea40`).
 
 Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
 folder; its partition figures below come from that run. Run 029 is the same command again in that
@@ -137,24 +150,32 @@ in run 029:
   10 ns shift period, the proof of the partition's flow multicycle on `scan_en`; it passes on the
   final netlists of runs 023 and 025 and fails on three broken protocols.
 
-Flow changes after run 029, through global routing in run 030 (`runs/030-top-slew-fixes.rst`),
-whose detailed route never ended (its build was lost with the working period), and not yet
-routed at the top:
+Flow changes after run 029, tried through global routing in run 030
+(`runs/030-top-slew-fixes.rst`) and routed at the top in run 032:
 
 - each constant `ucie*_tx_data` pin's driver and tie cell move with the pin into the channels
-  after the tree (148 of run 029's slew misses); the top's global wire fell from 1.23 to
-  1.15 m;
+  after the tree (148 of run 029's slew misses, none left in run 032); the top's global wire
+  fell from 1.23 to 1.13 m;
 - the top's tree uses `BUFx6f` for a delay buffer in front of more than four registers (run
-  029's clock slew miss);
+  029's clock slew miss; clock slew passes in run 032);
 - the top's global-route hook buffers each partition input over 320 ps on the estimate, which
-  the partition's views hide from repair (177 inputs in run 030; flat timing's -77.8 ps). The
-  stage ended at setup -1.1 ps and hold +20.0 ps on the estimate.
+  the partition's views hid from repair (177 inputs in run 030, 2 in run 032 on views with
+  the inputs' limit; flat timing's -77.8 ps).
+
+Flow changes in run 032, on the top of `f36579a`:
+
+- the finishing swaps are chosen on the port budgets of the extracted layout: the SDC that the
+  flow wrote after the tree counted input budgets from a register whose clock came 8.9 ps before
+  the mean at SS, so the flow read input paths that much better than sign-off (run 029's +7.9 ps
+  against -0.141 ps). A session of its own reads the committed SDC on the extraction for the
+  registers that sign-off picks, and another makes the swaps on a copy of the written SDC with
+  them. Sign-off's setup at SS went from -0.141 ps (run 029) to +23.6 ps.
 
 Flow changes in run 031, on the partition of `f36579a`:
 
 - the partition's views give every data input the cells' max_transition (320 ps), so that the
   top's repair and sign-off see the slew at a partition input (flat timing's -77.8 ps in run
-  029); the top has not yet read them;
+  029); in run 032 flat timing reads +7.1 ps of setup at SS across the levels;
 - the partition's ECO lets hold repair take setup down to 10 ps (30 before) and gives each hold
   endpoint left with over 25 ps of setup a buffer of its own: on run 031's routed partition the
   repair had stopped at hold -8.2 ps on the RX pins and now ends at +3.4 ps (setup +9.2 ps), and
@@ -162,17 +183,16 @@ Flow changes in run 031, on the partition of `f36579a`:
 - the partition's synthesis stamp hashes the RTL list alone, not the design file, which also
   lists the bench's runs.
 
-The top of `f36579a` still needs GDS and sign-off on run 031's partition; the partition is
-signed off. The misses below are those of run 029's top, on the RTL before.
+The partition of `f36579a` is signed off; the top's misses below are those of run 032.
 
 Open (each stands in `signoff/pending`):
 
-- the top's setup (-0.141 ps on one NoC input path), slew (184 pins, most of them the constant
-  adapter outputs' buffers), clock slew (60.532 ps on 3 pins) in run 029, and its recorded
-  figures;
-- flat timing across the levels on run 029: -77.8 ps at SS func (partition inputs behind long
-  top wires, up to 1,136 ps of slew), and hold at FF on the RX inputs of `u_part1` (-7.7 ps in
-  func, -13.2 ps in shift), which sign-off at the top reads on the views and passes;
+- the top's hold at FF (-22.6 ps on 268 endpoints in `u_slice2`) and port skew (99.7 ps at SS
+  on the same slice's `r_main` branch), both from the gate's long clock feed that the tree stage
+  leaves, and its slew (33 pins, worst 450 ps, long wires behind placement-repair buffers and
+  one constant partition input fed from a distant tie cell), in run 032;
+- flat timing across the levels on run 032: hold at FF func -33.3 ps, the partition's R data
+  into the same `u_slice2/r_main` registers; setup at SS passes (+7.1 ps);
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` takes longer than a working period: the partition took 4 h 49 min in run 028
