@@ -218,5 +218,5 @@ on the final top netlist):
 Flat timing's setup at SS across the levels, -77.8 ps in run 029 on partition inputs behind
 long top wires, is +7.1 ps on views that carry the inputs' transition limit. Its hold at FF
 fails on the partition's R data into the same late ``u_slice2/r_main`` registers, 10.7 ps worse
-than sign-off's worst on the views. Hold inside the partitions reads 2.7 ps better alone than
-flat at FF (9.1 ps flat).
+than sign-off's worst on the views. Hold inside the partitions reads 9.1 ps flat at FF, 2.7 ps
+better than the partition alone (6.4 ps).
