@@ -36,52 +36,29 @@ sign-off:
   on its final netlist;
 - the top (run 032, `runs/032-top-reset-entry.rst`, `make top-build` on main at `62f376d`, the
   tree stage from run 031): routed to no marker in 2 h 23 min at 14 threads. Its sign-off
-  (`signoff run signoff/surat_qos.toml -j 8 --record`) passes setup at every corner (+23.6 ps at
-  SS), lvs, ir, crossings, bench, gatesim, equiv, coverage, mutants and routing. It fails hold at
-  FF by 22.6 ps on 268 endpoints, all in `u_slice2` (R skid entries into `r_main`), port skew
-  (99.7 ps at SS against 50 on the same slice's `r_main` branch) and slew (33 pins over 320 ps
-  at SS, worst 450 ps). The `r_main` gate of slice 2, moved up the tree by the tree stage's
-  port-register balance, is fed over 190 um of clock wire that the global route estimated at
-  56.9 ps and that reads 89.9 ps routed (FF). The tree stage needs the mend, since the top has
-  no ECO stage: trials of one on this database are in the run's record.
-
-Runs 028 and 029 below are of the RTL before `f36579a` (`052ea40`).
-
-Run 028 is `make signoff THREADS=8` from a clean clone of `39563ae`, started with an empty build
-folder; its partition figures below come from that run. Run 029 is the same command again in that
-clone, fast-forwarded to `771a781` (bench and documents only, so every stage kept its result): it
-signed off the partition again on the bench of `771a781` and took the top of the frozen RTL to
-GDS, no router marker, and through its whole sign-off run (`runs/029-release-top.rst`). The
-top's figures below come from run 029.
-
-- The partition is signed off: sign-off's run on run 028's build says SIGNOFF PASS in `func`
-  and `shift` at SS and FF, 28 checks passed: setup +22.1 ps at SS, hold +2.0 ps at FF, clock
-  slew 24.0 ps at TT (limit 60), port skew 31.5 ps, IR 0.341% on VDD and 0.357% on VSS (share
-  0.6%), 63.42 mW at TT, LVS and DRC clean. The clock slew of run 026 (67.9 ps on three `retbuf`
-  flops) is mended by `e2f0153`, which moves a sink over 20 um from its leaf buffer to a nearer
-  leaf.
-- The top (run 029) routed to no marker in 3 h 54 min. Its sign-off: setup -0.141 ps at SS on
-  1 of 22,076 endpoints (`noc1_r_ready` into `u_slice1/r_main[34]`), hold +1.1 ps at FF in
-  both modes, IR 1.68% on VDD and 1.66% on VSS (passes; run 025 read 1.812%), lvs, gatesim
-  (24 of 24), equiv, bench, coverage and mutants pass. Open: slew over 320 ps at 184 pins at SS
-  (148 of them BUFx2 cells that drive constant `ucie*_tx_data` bits on dont-touch nets), clock
-  slew 60.532 ps at TT on 3 pins behind one delay buffer of the tree, and a stale crossing entry
-  for partition pins that `052ea40` left open, now removed from `signoff/surat_qos.toml`. The
-  run's verdict is SIGNOFF FAIL with 23 passed: slack, clocks and electrical open; crossings,
-  and ir and levels on pending rows under which nothing failed (removed); and record, whose top
-  figures in `runs/signoff.csv` are still run 025's. drc passes. Run again on the same database
-  with the entry removed, crossings passes.
-- Our checks on run 029's final databases: scan shift through all 36 chains at the top (4,614
-  cycles) and the partition's eight, BIST, reset X and reset paths pass, and the IR sum passes
-  (2.524% on VDD and 2.526% on VSS at 1.25 times the peak workload, limit 3%). Flat timing
-  fails at SS func with -77.8 ps on two endpoints: partition inputs reach up to 1,136 ps of
-  slew over long top wires, which the partition's views, with no transition limit on their
-  inputs, hide from the top's repair and sign-off. It also fails hold at FF on the RX inputs of
-  `u_part1` (-7.7 ps in func, -13.2 ps in shift), where sign-off on the views reads +3.3 ps.
-- The partition took 4 h 49 min from synthesis to views in run 028, 1 h 49 min of it in the
-  ECO, which routes the whole block again, and the top 5 h 33 min from its tree stage to GDS in
-  run 029 and its sign-off two more, so one `make signoff` takes about thirteen hours (see Open
-  below).
+  (`signoff run signoff/surat_qos.toml -j 8 --record`, 26 checks passed) passes setup at every
+  corner (+20.1 ps at SS on a ring output), drc, lvs, ir (1.675% on VDD), crossings, bench,
+  gatesim, equiv, coverage, mutants and routing, and its figures are now in `runs/signoff.csv`.
+  The verdict is SIGNOFF FAIL: hold at FF misses by 22.6 ps on 268 endpoints, all in `u_slice2`
+  (R skid entries into `r_main`), port skew by 99.7 ps at SS against 50 on the same slice's
+  `r_main` branch, and slew at 33 pins over 320 ps at SS (worst 450 ps); record failed only on
+  its pending row, now removed. The `r_main` gate of slice 2, moved up the tree by the tree
+  stage's port-register balance, is fed over 190 um of clock wire that the global route
+  estimated at 56.9 ps and that reads 89.9 ps routed (FF). The tree stage needs the mend, since
+  the top has no ECO stage: trials of one on this database are in the run's record.
+- Our checks on run 032's final databases: BIST, reset X and the reset paths pass at the top,
+  scan, BIST and reset X on run 031's partition, the IR sum passes (2.520% on VDD and 2.522% on
+  VSS at 1.25 times the peak workload, limit 3%), no SLVT cell at either level, and the outline
+  stands (52.09%, 860.544 x 246.240 um). Flat timing passes at SS in both modes (setup +7.1 ps
+  across the levels, -77.8 ps in run 029) and fails hold at FF: -33.3 ps in func on
+  `u_part2`'s R data into the same late `u_slice2/r_main` registers, and -3.8 ps in shift on
+  `scan_in[31]` into `u_part3`.
+- Runs 028 and 029 are `make signoff THREADS=8` from a clean clone of `39563ae` (run 029
+  fast-forwarded to `771a781`, bench and documents only), on the RTL before `f36579a`
+  (`052ea40`): the partition signed off (28 checks, setup +22.1 ps at SS, hold +2.0 ps at FF),
+  and the top routed to no marker in 3 h 54 min at eight threads, its sign-off failing setup by
+  0.141 ps on one NoC input path, slew at 184 pins and clock slew at 60.532 ps on 3 pins
+  (`runs/029-release-top.rst`).
 
 Closed:
 
@@ -190,22 +167,27 @@ Open (each stands in `signoff/pending`):
 - the top's hold at FF (-22.6 ps on 268 endpoints in `u_slice2`) and port skew (99.7 ps at SS
   on the same slice's `r_main` branch), both from the gate's long clock feed that the tree stage
   leaves, and its slew (33 pins, worst 450 ps, long wires behind placement-repair buffers and
-  one constant partition input fed from a distant tie cell), in run 032;
+  one constant partition input fed from a distant tie cell), in run 032; the top has no ECO
+  stage to mend them on the routed database (trials in the run's record, not routed);
 - flat timing across the levels on run 032: hold at FF func -33.3 ps, the partition's R data
-  into the same `u_slice2/r_main` registers; setup at SS passes (+7.1 ps);
+  into the same `u_slice2/r_main` registers, and -3.8 ps in shift on `scan_in[31]` into
+  `u_part3`; setup at SS passes (+7.1 ps);
+- a lowered cap is applied 9 to 16 cycles after the write at 12 tenants, estimated at about 37
+  at 24 tenants (limit 32), not measured there;
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
   static pin;
 - `make signoff` takes longer than a working period: the partition took 4 h 49 min in run 028
   (1 h 49 min of it the ECO, which routes the whole block again; keeping untouched wires failed
   in three trials, and a fourth that routed only the touched nets took as long a pass as the
   whole block's) and the top 5 h 33 min from its tree stage to GDS in run 029 (3 h 54 min of
-  it detailed routing), so its one complete pass from a clean clone ran over two periods, with the build folder kept.
+  it detailed routing at eight threads; 2 h 23 min at 14 threads in run 032), so its one
+  complete pass from a clean clone ran over two periods, with the build folder kept.
 
 Targets
 -------
 
-The top's layout figures come from run 029, on the RTL before `f36579a`; the partition's from
-run 031 where it is named.
+The layout figures are of `f36579a`: the partition's from run 031 and the top's from run 032,
+except where a row names another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -213,17 +195,17 @@ run 031 where it is named.
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | +1.1 ps routed and extracted, signed off (`f36579a`); +22.1 ps on the RTL before | runs 031, 028 |
-| lclk, top | 1.0 GHz at SS with OCV | -0.141 ps routed and extracted, on 1 of 22,076 endpoints (`noc1_r_ready` into `u_slice1/r_main[34]`); flat across the levels -77.8 ps on 2 endpoints into `u_part3` | run 029 |
-| rclk | 1.1 GHz | +20.9 ps routed and extracted (`u_ring1` to `ring_out_data[292]`) | run 029 |
-| hold | FF, 8 ps uncertainty | partition +6.4 ps (signed off, run 031; +2.0 ps in run 028); top +1.1 ps in both modes on the partition's views, while flat timing reads -7.7 ps (func) and -13.2 ps (shift) at `u_part1`'s RX inputs; all routed | runs 028, 029 |
-| partition utilization | 53% | 52.06% routed (cells and macros over the core) | run 029 (`make check-outline`) |
-| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 029 (`make check-outline`) |
-| channels | at most 12 um | 11.466 um | run 029 (`make check-outline`) |
-| SLVT share | at most 25% | 0% at both levels and flat (332,833 cells) | run 029 (`make check-slvt`) |
+| lclk, top | 1.0 GHz at SS with OCV | +23.6 ps routed and extracted (`u_broker` reclaim path); flat across the levels +7.1 ps | run 032 |
+| rclk | 1.1 GHz | +20.1 ps routed and extracted (`u_ring1` to `ring_out_data[370]`) | run 032 |
+| hold | FF, 8 ps uncertainty | partition +6.4 ps (signed off); top -22.6 ps in both modes on 268 endpoints in `u_slice2` on the partition's views, flat -33.3 ps (func) into the same registers; all routed | runs 031, 032 |
+| partition utilization | 53% | 52.09% routed (cells and macros over the core) | run 032 (`make check-outline`) |
+| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 032 (`make check-outline`) |
+| channels | at most 12 um | 11.466 um | run 032 (`make check-outline`) |
+| SLVT share | at most 25% | 0% at both levels and flat (332,567 cells) | run 032 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
-| top's own cells | 30,000 planned | 39,655 synthesized, 60,629 placed and routed | run 029 |
-| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.42 mW (share 0.6%); top 1.678% VDD and 1.664% VSS at 321.53 mW with the partitions (share 1.8%); sum 2.524% VDD and 2.526% VSS (`make check-ir-sum`) | runs 028, 029 |
-| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 028, 029 |
+| top's own cells | 30,000 planned | 39,626 synthesized, 60,111 placed and routed | run 032 |
+| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.37 mW (share 0.6%); top 1.675% VDD and 1.661% VSS at 320.10 mW with the partitions (share 1.8%); sum 2.520% VDD and 2.522% VSS (`make check-ir-sum`) | runs 031, 032 |
+| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 031, 032 |
 
 Building
 --------
