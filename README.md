@@ -16,7 +16,7 @@ The picture is `qos_part` of `f36579a` after detailed routing and the ECO (run 0
 M2 to M6 drawn: the four 64x256 banks as a 2 x 2 block around the return spine in the west, the two
 128x64 regfiles east of it, the M5 and M6 supply straps across the whole block, and the request
 path in the east third. The placed partition is in `doc/images/qos_part_placed.png`, and the
-routed top of run 029 in `doc/images/surat_qos_routed.png` (the strip's units in colour, the
+routed top of run 032 in `doc/images/surat_qos_routed.png` (the strip's units in colour, the
 four partitions in black below it).
 
 Status
