@@ -220,3 +220,38 @@ long top wires, is +7.1 ps on views that carry the inputs' transition limit. Its
 fails on the partition's R data into the same late ``u_slice2/r_main`` registers, 10.7 ps worse
 than sign-off's worst on the views. Hold inside the partitions reads 9.1 ps flat at FF, 2.7 ps
 better than the partition alone (6.4 ps).
+
+A trial of the tree stage
+-------------------------
+
+A copy of the tree stage's hook, outside the build and not adopted, cut every clock net to
+60 um again (``repair_clock_nets -max_wire_length 60``) after the port-register balance and
+read each branch once more, on run 031's placement (placement estimate, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - after the balance (ps, against 727.3)
+     - after the second clock net repair (ps, against 727.1)
+   * - ``u_slice2/u_r_main_gate``
+     - 754.0
+     - 781.6
+   * - ``u_slice1/u_r_main_gate``
+     - 743.3
+     - 743.3
+   * - ``u_slice0/u_r_main_gate``
+     - 752.5
+     - 752.5
+   * - ``clknet_leaf_104_lclk_regs`` (9 port registers)
+     - 767.0
+     - 786.9
+
+The repair found 8 long clock nets and put 12 buffers on them, and the estimate then reads slice
+2's branch 54.5 ps after the mean, near what the routed layout shows, so buffered wires bring the
+estimate close to the route. Walking the gate up the tree cannot bring that branch to the mean:
+its three steps read 41.6 ps earlier on the bare estimate (795.6 to 754.0 ps) and 14.0 ps once
+the feed is buffered (to 781.6 ps). The mend
+for the next run is for a late gate to take a feed near it, as late ungated registers already
+do (the latest tree net within 100 um whose loads see the clock early), with the clock nets
+repaired before each reading.
