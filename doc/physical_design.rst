@@ -246,6 +246,17 @@ earlier at both corners, and the RX pins 164 ps short of setup.
 ``rclk`` feeds only the two ring columns and its synchronizer. Its flops that arrive more than
 30 ps before the rclk mean at SS get delay buffers in front of their clock pins.
 
+Sign-off holds every register on a port path within 50 ps of the mean ``lclk`` arrival. After
+the tree, each branch of such registers is brought within 30 ps of the mean at SS on the
+placement estimate: a late gated branch moves its gate's clock pin up the tree one net at a
+time, an early branch gets delay buffers, and late ungated registers take a feed from a nearby
+earlier tree net. The gate's walk is not sound where it leaves the gate far from its new feed.
+In run 032 the ``r_main`` gate of ``u_slice2`` ended 230 um from its feed's driver, with 190 um
+of bare clock wire that the global route estimated at 56.9 ps and that read 89.9 ps routed at
+FF. Its 267 port registers came 99.7 ps after the mean at SS and missed hold by 22.6 ps against
+the R skid entries. With the clock nets cut to 60 um after the walk, the estimate already reads
+that branch 54.5 ps late, so a late gate needs a near feed, not a walk up the tree.
+
 Delay buffers of the top's tree are ``BUFx4``, and ``BUFx6f`` where one drives more than four
 registers: in run 029 a ``BUFx4`` in front of 11 port registers of ``u_slice0`` gave their clock
 pins 60.532 ps of slew at TT (limit 60) and 87.9 ps at SS, and one in front of 12 gave 84.5 ps
