@@ -204,6 +204,7 @@ on the final top netlist):
 
 .. code-block:: text
 
+   SCAN PASS: 36 chains, 4614 shift cycles before and after one capture, 2 scan_en transitions checked
    BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 00000 as expected
    BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 01111 as expected
    BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 10000 as expected

@@ -46,7 +46,8 @@ sign-off:
   stage's port-register balance, is fed over 190 um of clock wire that the global route
   estimated at 56.9 ps and that reads 89.9 ps routed (FF). The tree stage needs the mend, since
   the top has no ECO stage: trials of one on this database are in the run's record.
-- Our checks on run 032's final databases: BIST, reset X and the reset paths pass at the top,
+- Our checks on run 032's final databases: scan shift through all 36 chains (4,614 cycles),
+  BIST, reset X and the reset paths pass at the top,
   scan, BIST and reset X on run 031's partition, the IR sum passes (2.520% on VDD and 2.522% on
   VSS at 1.25 times the peak workload, limit 3%), no SLVT cell at either level, and the outline
   stands (52.09%, 860.544 x 246.240 um). Flat timing passes at SS in both modes (setup +7.1 ps
@@ -225,7 +226,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
-`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
