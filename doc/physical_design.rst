@@ -255,7 +255,15 @@ In run 032 the ``r_main`` gate of ``u_slice2`` ended 230 um from its feed's driv
 of bare clock wire that the global route estimated at 56.9 ps and that read 89.9 ps routed at
 FF. Its 267 port registers came 99.7 ps after the mean at SS and missed hold by 22.6 ps against
 the R skid entries. With the clock nets cut to 60 um after the walk, the estimate already reads
-that branch 54.5 ps late, so a late gate needs a near feed, not a walk up the tree.
+that branch 54.5 ps late.
+
+Since run 032 a late gate walks up the tree only while the next net's driver stands within 60 um
+of it, and where the branch is still late the gate takes a feed of its own from a tree net
+within 60 um whose loads see the clock early by the depth of the tree below the gate. The
+balance runs three passes, with the clock nets cut to 60 um before the second and the third,
+because a feed both lengthens wires and loads the net that it takes. On run 031's placement,
+in a trial of the tree stage that was not routed, every branch then reads within 28.2 ps of the
+mean on buffered wires, slice 2's ``r_main`` branch 4.9 ps after it.
 
 Delay buffers of the top's tree are ``BUFx4``, and ``BUFx6f`` where one drives more than four
 registers: in run 029 a ``BUFx4`` in front of 11 port registers of ``u_slice0`` gave their clock

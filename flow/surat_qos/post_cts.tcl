@@ -301,112 +301,192 @@ foreach inst [lsort -unique [concat [walk_to_registers $inputs 1] [walk_to_regis
 }
 
 # Ungated nets of the lclk tree, as feeds for late registers.
-set feeds {}
-set nets [list [[$block findBTerm lclk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  lappend feeds $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
+proc tree_feeds {} {
+  set feeds {}
+  set nets [list [[[ord::get_db_block] findBTerm lclk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    lappend feeds $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       }
     }
   }
+  return $feeds
 }
 
-dict for {branch pin_names} $branches {
-  lassign $branch kind name
+# A clock buffer left without loads by a move or a feed is removed, and so on up the tree.
+proc remove_unloaded_buffers {net} {
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# A late branch takes a feed from the nearest tree net whose loads see the clock early enough:
+# the latest such net within reach, or else the nearest one. A gate's feed must come earlier
+# than a register's by the tree below the gate. The feed's buffer stands beside the pins it
+# drives; the feed is undone where it leaves the branch no nearer the mean. Returns the steps
+# taken, or -1.
+proc feed_branch {kind name pin_names feed_pins reach feeds lclk_mean} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before [mean_arrival $pin_names]
+  if {$kind eq "gate"} {
+    set latest [expr {$lclk_mean - ($before - [pin_arrival [lindex $feed_pins 0] lclk slow]) - 20.0}]
+  } else {
+    set latest [expr {$lclk_mean - 40.0}]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin_name $feed_pins {
+    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin_name]] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $feed_pins]}]
+  set y [expr {$sum_y / [llength $feed_pins]}]
+  set old_net [[sta::sta_to_db_pin [sta::find_pin [lindex $feed_pins 0]]] getNet]
+  set best {}
+  foreach net $feeds {
+    if {$net eq $old_net} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+      if {$best ne "" && $distance > $reach && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[catch {pin_arrival $load_name lclk slow} arrival] || $arrival >= $latest} {
+        continue
+      }
+      set near [expr {$distance <= $reach}]
+      if {$best eq "" || ($near && ([lindex $best 0] > $reach || $arrival > [lindex $best 2])) || (!$near && $distance < [lindex $best 0])} {
+        set best [list $distance $net $arrival]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 949 "$name: no earlier lclk net to feed [llength $pin_names] port registers from"
+    return -1
+  }
+  set buffer [buffer_clock_pins $feed_pins [delay_master $feed_pins]]
+  move_clock_pins [list $buffer/A] [lindex $best 1]
+  set error [expr {[mean_arrival $pin_names] - $lclk_mean}]
+  if {$error > -30.0 && abs($error) >= abs($before - $lclk_mean)} {
+    utl::warn FLW 950 [format "%s: a feed from %s would leave %.1f ps, so it stays" $name [[lindex $best 1] getName] $error]
+    set feed_net [[[$block findInst $buffer] findITerm Y] getNet]
+    move_clock_pins $feed_pins $old_net
+    odb::dbInst_destroy [$block findInst $buffer]
+    odb::dbNet_destroy $feed_net
+    estimate_parasitics -placement
+    return -1
+  }
+  remove_unloaded_buffers $old_net
+  estimate_parasitics -placement
+  return [expr {1 + [delay_branch [list $buffer/A] $pin_names $lclk_mean]}]
+}
+
+# A late gate first moves its clock pin up the tree one net at a time, while the net's driver
+# stands within 60 um of the gate: in run 032 three such steps left slice 2's r_main gate on
+# 190 um of bare clock wire, which the estimate read 33 ps faster than the routed layout at FF.
+# Where that leaves the branch late, the gate takes a feed beside it.
+proc balance_branch {kind name pin_names feeds lclk_mean} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set before [mean_arrival $pin_names]
   set error [expr {$before - $lclk_mean}]
   if {abs($error) <= 30.0} {
-    continue
+    return
   }
   set steps 0
   if {$kind eq "gate" && $error > 0} {
-    set gate_pin [[$block findInst $name] findITerm CLK]
+    set gate [$block findInst $name]
+    set gate_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
     while {$error > 30.0} {
       set old_net [$gate_pin getNet]
       set driver [$old_net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
-      move_clock_pins [list $name/CLK] [[[$driver getInst] findITerm A] getNet]
+      set new_net [[[$driver getInst] findITerm A] getNet]
+      set new_driver [$new_net getFirstOutput]
+      if {$new_driver eq "NULL"} {
+        break
+      }
+      lassign [[$new_driver getInst] getLocation] driver_x driver_y
+      if {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($dbu) > 60.0} {
+        break
+      }
+      move_clock_pins [list $name/CLK] $new_net
       set new_error [expr {[mean_arrival $pin_names] - $lclk_mean}]
       if {abs($new_error) >= abs($error)} {
         move_clock_pins [list $name/CLK] $old_net
         break
       }
+      remove_unloaded_buffers $old_net
+      estimate_parasitics -placement
       set error $new_error
       incr steps
+    }
+    if {$error > 30.0} {
+      set fed [feed_branch gate $name $pin_names [list $name/CLK] 60.0 $feeds $lclk_mean]
+      if {$fed > 0} {
+        incr steps $fed
+      }
     }
   } elseif {$kind eq "gate"} {
     set steps [delay_branch [list $name/CLK] $pin_names $lclk_mean]
   } elseif {$error < 0} {
     set steps [delay_branch $pin_names $pin_names $lclk_mean]
   } else {
-    # Feed from the nearest tree net whose loads see the clock well before the mean.
-    set sum_x 0
-    set sum_y 0
-    foreach pin_name $pin_names {
-      lassign [[[sta::sta_to_db_pin [sta::find_pin $pin_name]] getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    set steps [feed_branch net $name $pin_names $pin_names 100.0 $feeds $lclk_mean]
+    if {$steps < 0} {
+      return
     }
-    set x [expr {$sum_x / [llength $pin_names]}]
-    set y [expr {$sum_y / [llength $pin_names]}]
-    # The latest such net within 100 um, or else the nearest one.
-    set best {}
-    foreach net $feeds {
-      if {[$net getName] eq $name} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron])}]
-        if {$best ne "" && $distance > 100.0 && $distance >= [lindex $best 0]} {
-          continue
-        }
-        set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {[catch {pin_arrival $load_name lclk slow} arrival]} {
-          continue
-        }
-        if {$arrival >= $lclk_mean - 40.0} {
-          continue
-        }
-        set near [expr {$distance <= 100.0}]
-        if {$best eq "" || ($near && ([lindex $best 0] > 100.0 || $arrival > [lindex $best 2])) || (!$near && $distance < [lindex $best 0])} {
-          set best [list $distance $net $arrival]
-        }
-      }
-    }
-    if {$best eq ""} {
-      utl::warn FLW 949 "$name: no earlier lclk net to feed [llength $pin_names] port registers from"
-      continue
-    }
-    set old_net [$block findNet $name]
-    set buffer [buffer_clock_pins $pin_names [delay_master $pin_names]]
-    move_clock_pins [list $buffer/A] [lindex $best 1]
-    set error [expr {[mean_arrival $pin_names] - $lclk_mean}]
-    if {$error > -30.0 && abs($error) >= abs($before - $lclk_mean)} {
-      utl::warn FLW 950 [format "%s: a feed from %s would leave %.1f ps, so it stays" $name [[lindex $best 1] getName] $error]
-      set feed_net [[[$block findInst $buffer] findITerm Y] getNet]
-      move_clock_pins $pin_names $old_net
-      odb::dbInst_destroy [$block findInst $buffer]
-      odb::dbNet_destroy $feed_net
-      estimate_parasitics -placement
-      continue
-    }
-    set steps [expr {1 + [delay_branch [list $buffer/A] $pin_names $lclk_mean]}]
   }
   utl::info FLW 951 [format "%s %s: %d port registers, %d steps, %.1f to %.1f ps against the mean %.1f" \
     $kind $name [llength $pin_names] $steps $before [mean_arrival $pin_names] $lclk_mean]
+}
+
+# Feeds and moves can leave clock nets over 60 um, which are cut before each further pass, so
+# that it reads the branches on buffered wires: in a trial on run 031's placement, the cut after
+# one pass left four branches 47 to 65 ps late. A feed also loads the tree net that it takes,
+# which delays that net's other branches (slice 2's AR gates by 22 ps in a trial of two passes),
+# so a third pass follows (all branches then within 28.2 ps of the mean in the trial). Its feeds
+# reach 60 um at most for a gate and 100 um for registers, and are left as they are.
+foreach pass {1 2 3} {
+  if {$pass > 1} {
+    repair_clock_nets -max_wire_length 60
+    estimate_parasitics -placement
+  }
+  set lclk_mean [mean_clock_arrival lclk slow]
+  set feeds [tree_feeds]
+  dict for {branch pin_names} $branches {
+    balance_branch {*}$branch $pin_names $feeds $lclk_mean
+  }
+}
+dict for {branch pin_names} $branches {
+  utl::info FLW 958 [format "%s %s after the balance: %.1f ps against the mean %.1f" \
+    {*}$branch [mean_arrival $pin_names] [mean_clock_arrival lclk slow]]
 }
 
 # PORT BUDGETS AFTER THE TREE

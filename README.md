@@ -161,6 +161,14 @@ Flow changes in run 031, on the partition of `f36579a`:
 - the partition's synthesis stamp hashes the RTL list alone, not the design file, which also
   lists the bench's runs.
 
+Flow changes after run 032, tried at the tree stage only, on run 031's placement:
+
+- the tree stage's port-register balance no longer walks a late gate up the tree past a driver
+  over 60 um away; such a gate takes a feed of its own beside it, and the balance runs three
+  passes with the clock nets cut to 60 um between them. Every branch then reads within 28.2 ps
+  of the mean on buffered wires (slice 2's `r_main` branch 4.9 ps after it, against 54.5 ps
+  with run 032's walk). Not yet routed.
+
 The partition of `f36579a` is signed off; the top's misses below are those of run 032.
 
 Open (each stands in `signoff/pending`):
