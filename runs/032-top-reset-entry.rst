@@ -256,3 +256,36 @@ the feed is buffered (to 781.6 ps). The mend
 for the next run is for a late gate to take a feed near it, as late ungated registers already
 do (the latest tree net within 100 um whose loads see the clock early), with the clock nets
 repaired before each reading.
+
+The tree stage's mend
+---------------------
+
+``7eee9b3`` changes the balance: a late gate walks up the tree only while the next driver stands
+within 60 um, and otherwise takes a feed within 60 um whose loads see the clock early by the
+depth of the tree below the gate; the balance runs three passes, with the clock nets cut to
+60 um before the second and third. Tried on run 031's placement in a scratch copy of the tree
+stage, not routed (SS, placement estimate, buffered wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - run 031's tree stage, after the cut (ps)
+     - three passes (ps, mean 729.8)
+   * - ``u_slice2/u_r_main_gate``
+     - 781.6
+     - 734.7
+   * - ``u_slice2/u_ar_main_gate``, ``u_ar_skid_gate``
+     - 755.0, 755.3
+     - 757.7, 758.0
+   * - ``clknet_leaf_104_lclk_regs``
+     - 786.9
+     - 745.3
+   * - ``clknet_leaf_105_lclk_regs``
+     - -
+     - 744.4
+
+A first form with one pass read four branches 47 to 65 ps late once the wires were cut, and
+one with two passes left slice 2's AR gates 49 ps late, since the feed of its ``r_main`` gate
+loads the net that they hang on. The rest of the trial's tree stage (repair) had not been read
+when this record was written.

@@ -174,8 +174,8 @@ The partition of `f36579a` is signed off; the top's misses below are those of ru
 Open (each stands in `signoff/pending`):
 
 - the top's hold at FF (-22.6 ps on 268 endpoints in `u_slice2`) and port skew (99.7 ps at SS
-  on the same slice's `r_main` branch), both from the gate's long clock feed that the tree stage
-  leaves, and its slew (33 pins, worst 450 ps, long wires behind placement-repair buffers and
+  on the same slice's `r_main` branch), both from the gate's long clock feed that run 032's tree
+  stage left (the stage is mended above, not yet routed), and its slew (33 pins, worst 450 ps, long wires behind placement-repair buffers and
   one constant partition input fed from a distant tie cell), in run 032; the top has no ECO
   stage to mend them on the routed database (trials in the run's record, not routed);
 - flat timing across the levels on run 032: hold at FF func -33.3 ps, the partition's R data
