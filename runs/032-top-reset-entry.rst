@@ -270,7 +270,7 @@ stage, not routed (SS, placement estimate, buffered wires):
    :header-rows: 1
 
    * - branch
-     - run 031's tree stage, after the cut (ps)
+     - run 032's walk, then the cut (trial above, ps)
      - three passes (ps, mean 729.8)
    * - ``u_slice2/u_r_main_gate``
      - 781.6
@@ -282,7 +282,7 @@ stage, not routed (SS, placement estimate, buffered wires):
      - 786.9
      - 745.3
    * - ``clknet_leaf_105_lclk_regs``
-     - -
+     - not read
      - 744.4
 
 A first form with one pass read four branches 47 to 65 ps late once the wires were cut, and
