@@ -287,5 +287,7 @@ stage, not routed (SS, placement estimate, buffered wires):
 
 A first form with one pass read four branches 47 to 65 ps late once the wires were cut, and
 one with two passes left slice 2's AR gates 49 ps late, since the feed of its ``r_main`` gate
-loads the net that they hang on. The rest of the trial's tree stage (repair) had not been read
-when this record was written.
+loads the net that they hang on. The rest of the trial's tree stage ran to its end: setup
+repair to +0.049 ps (run 031: +2.0 ps), hold repair stopped at -84.3 ps on
+``u_slice0/r_ready_last`` SI (run 031: -65.6 ps), and 64 delay buffers in front of the 22
+endpoints left took hold to +0.3 ps (run 031: 17 in front of 5).
