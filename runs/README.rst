@@ -322,7 +322,7 @@ parentheses. A dash means the stage was not reached or not measured.
      - ``surat_qos``
      - GDS and whole sign-off on the reset-entry RTL (``f36579a``) and run 031's partition:
        hold, port skew and slew open
-     - +23.6
+     - +20.1
      - 0
      - -22.6 (fast)
      - 0
