@@ -300,14 +300,15 @@ foreach inst [lsort -unique [concat [walk_to_registers $inputs 1] [walk_to_regis
   }
 }
 
-# Ungated nets of the lclk tree, as feeds for late registers.
+# Ungated nets of the lclk tree, as feeds for late registers, by name: a move or a feed can
+# remove a buffer and its net while the list is in use.
 proc tree_feeds {} {
   set feeds {}
   set nets [list [[[ord::get_db_block] findBTerm lclk] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
-    lappend feeds $net
+    lappend feeds [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -323,15 +324,20 @@ proc tree_feeds {} {
 
 # A clock buffer left without loads by a move or a feed is removed, and so on up the tree.
 proc remove_unloaded_buffers {net} {
+  set removed 0
   while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return
+      break
     }
     set input [[[$driver getInst] findITerm A] getNet]
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
     set net $input
+    incr removed
+  }
+  if {$removed} {
+    estimate_parasitics -placement
   }
 }
 
@@ -360,8 +366,9 @@ proc feed_branch {kind name pin_names feed_pins reach feeds lclk_mean} {
   set y [expr {$sum_y / [llength $feed_pins]}]
   set old_net [[sta::sta_to_db_pin [sta::find_pin [lindex $feed_pins 0]]] getNet]
   set best {}
-  foreach net $feeds {
-    if {$net eq $old_net} {
+  foreach net_name $feeds {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net_name eq [$old_net getName]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -400,7 +407,6 @@ proc feed_branch {kind name pin_names feed_pins reach feeds lclk_mean} {
     return -1
   }
   remove_unloaded_buffers $old_net
-  estimate_parasitics -placement
   return [expr {1 + [delay_branch [list $buffer/A] $pin_names $lclk_mean]}]
 }
 
@@ -443,7 +449,6 @@ proc balance_branch {kind name pin_names feeds lclk_mean} {
         break
       }
       remove_unloaded_buffers $old_net
-      estimate_parasitics -placement
       set error $new_error
       incr steps
     }
@@ -484,9 +489,10 @@ foreach pass {1 2 3} {
     balance_branch {*}$branch $pin_names $feeds $lclk_mean
   }
 }
+set lclk_mean [mean_clock_arrival lclk slow]
 dict for {branch pin_names} $branches {
   utl::info FLW 958 [format "%s %s after the balance: %.1f ps against the mean %.1f" \
-    {*}$branch [mean_arrival $pin_names] [mean_clock_arrival lclk slow]]
+    {*}$branch [mean_arrival $pin_names] $lclk_mean]
 }
 
 # PORT BUDGETS AFTER THE TREE
