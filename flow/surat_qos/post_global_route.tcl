@@ -7,17 +7,45 @@
 # whose own input carries the limit, so that the repair below buffers the wire up to it. Nets from
 # a top port are left alone: the adapter inputs reach the RX registers over bare stubs, whose
 # timing the partition's clock pin sets (post_cts.tcl).
+#
+# A constant input gets a tie cell of its own beside the pin instead. Run 032 buffered a
+# constant input of u_part3 beside its pin, and the tie cell in u_broker drove that buffer over
+# 196 um of wire (366 ps at FF at sign-off).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set input_buffers 0
 set input_worst 0.0
+set input_ties 0
+# The partitions are listed first, since a tie cell left without loads is destroyed on the way.
+set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "qos_part"} {
-    continue
+  if {[[$inst getMaster] getName] eq "qos_part"} {
+    lappend partitions $inst
   }
+}
+foreach inst $partitions {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      set tie_master [[$driver getInst] getMaster]
+      incr input_ties
+      set tie [odb::dbInst_create $block $tie_master partition_tie_$input_ties]
+      set tie_net [odb::dbNet_create $block partition_tie_net_$input_ties]
+      $tie_net setSigType SIGNAL
+      set box [$iterm getBBox]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
       continue
     }
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]
@@ -36,6 +64,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 957 [format "%d partition inputs over 320 ps at SS (worst %.0f ps) got a buffer beside the pin" \
   $input_buffers $input_worst]
+global_connect
+utl::info FLW 959 "$input_ties constant partition inputs got a tie cell beside the pin"
 
 # SLEW AFTER TIMING REPAIR
 # The stage repairs slew before its setup and hold repair, which then removes and moves buffers,
