@@ -72,9 +72,14 @@ utl::info FLW 959 "$input_ties constant partition inputs got a tie cell beside t
 # and nothing checks slew after it. Sign-off of run 019 found 645 pins over the limit at SS, among
 # them BUFx6f buffers in u_cfg with eight loads over 260 um of wire and the BUFx2 drivers of the
 # constant adapter pins, which run 300 to 410 um down the channels. A second pass mends slew on
-# the global route's estimate, with a fifth of margin against the extracted wire, and setup and
-# hold are repaired once more without buffer removal, so that the new buffers stay.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# the global route's estimate, with margin against the extracted wire, and setup and hold are
+# repaired once more without buffer removal, so that the new buffers stay.
+# The margin is 35%. With 20%, run 032's sign-off still found 33 pins over 320 ps at SS, up to
+# 450 ps: BUFx3 cells driving 150 to 210 um of the configuration and ring buses on M4 and M6.
+# Sign-off's extraction gave those wires 0.25 to 0.27 fF/um against the estimate's 0.19 fF/um on
+# M4 (1.3 to 1.45 times), and their slew follows the load, so the estimate has to stay under
+# 320 ps / 1.45, about 220 ps.
+repair_design -slew_margin 35 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
