@@ -384,7 +384,7 @@ placement density             0.60                                    0.55
 global placement              timing-driven                           timing-driven
 routability-driven placement  on                                      off
 setup repair after placement  no                                      yes
-slew and load margin          20%                                     not set
+slew and load margin          20%                                     35% and 10% after global route
 fanout limit                  32, from global route                   none
 hold margin                   10 ps, 15 ps at global route            20 ps
 setup margin                  5 ps at global route, 30 ps in the ECO  0 ps
@@ -413,6 +413,18 @@ out nets from a top port (the RX stubs), and its second slew pass then buffers t
 it. In run 030 it buffered 177 inputs (worst 935 ps on the estimate), the slew pass inserted
 512 buffers on 269 nets, and the stage ended at setup -1.2 ps and hold +20.0 ps with two slew
 violations on the estimate (run 029: -1.6 ps, +20.0 ps, none).
+
+A constant partition input gets a tie cell of its own beside the pin in the same hook (20
+grant-share bits, whose low five bits the broker holds at zero): in run 032 one of them was
+buffered beside the pin and fed from the broker's tie cell over 196 um, 364 ps at SS in
+sign-off. The second slew pass keeps 35% of margin, since with 20% run 032's sign-off still
+found 33 pins over 320 ps at SS (worst 450 ps). They are the loads of ``BUFx3`` cells that
+placement repair put on the configuration and ring buses, 150 to 210 um of wire mostly on M4
+and M6, which sign-off's extraction gives 0.25 to 0.27 fF/um against the estimate's 0.19 fF/um
+on M4. Their slew follows the load, so the estimate has to stay under 320 ps / 1.45. The
+finishing swaps (``flow/surat_qos/swap_fresh.tcl``) mend slew through the drivers alone, since
+a swap keeps every wire: a hold swap whose output net has a pin over 288 ps is undone, and the
+driver of each pin over 288 ps on the extraction takes LVT where hold keeps its margin.
 
 Global routing ended without overflow at both levels. The partition used M2 35%, M3 34%, M4 17%,
 M5 14% and M6 6% (run 014), the top M2 24.4%, M3 17.3%, M4 27.5%, M5 12.1%, M6 18.1% and M7 0.2%
