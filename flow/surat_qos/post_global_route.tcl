@@ -8,64 +8,74 @@
 # a top port are left alone: the adapter inputs reach the RX registers over bare stubs, whose
 # timing the partition's clock pin sets (post_cts.tcl).
 #
-# A constant input gets a tie cell of its own beside the pin instead. Run 032 buffered a
-# constant input of u_part3 beside its pin, and the tie cell in u_broker drove that buffer over
-# 196 um of wire (366 ps at FF at sign-off).
+# A constant input's tie cell is moved beside the pin instead. Run 032 buffered a constant input
+# of u_part3 beside its pin, and the tie cell in u_broker drove that buffer over 196 um of wire
+# (366 ps at FF at sign-off).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set input_buffers 0
-set input_worst 0.0
-set input_ties 0
-# The partitions are listed first, since a tie cell left without loads is destroyed on the way.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qos_part"} {
     lappend partitions $inst
   }
 }
-foreach inst $partitions {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      set tie_master [[$driver getInst] getMaster]
-      incr input_ties
-      set tie [odb::dbInst_create $block $tie_master partition_tie_$input_ties]
-      set tie_net [odb::dbNet_create $block partition_tie_net_$input_ties]
-      $tie_net setSigType SIGNAL
-      set box [$iterm getBBox]
-      $tie setLocation [$box xMin] [$box yMin]
-      $tie setPlacementStatus PLACED
-      $iterm disconnect
-      $iterm connect $tie_net
-      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
+proc partition_inputs {partitions} {
+  set iterms {}
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+        lappend iterms $iterm
       }
-      continue
     }
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    set pin [get_pins $pin_name]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= 320.0} {
-      continue
-    }
-    set input_worst [expr {max($input_worst, $slew)}]
-    set box [$iterm getBBox]
-    incr input_buffers
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list $pin_name] \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name partition_input_$input_buffers -net_name partition_input_net_$input_buffers
   }
+  return $iterms
+}
+
+# Synthesis gives each constant input a tie cell of its own (20 of them, in u_broker), which
+# placement leaves where it likes. Each is moved beside its pin, with global routing held
+# incremental around the moves and the estimate made again before the slew is read. A tie cell
+# with other loads stays where it is, and its pin is left to the buffers below.
+set moved_ties 0
+set shared_ties 0
+global_route -start_incremental
+foreach iterm [partition_inputs $partitions] {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    incr shared_ties
+    continue
+  }
+  set box [$iterm getBBox]
+  [$driver getInst] setLocation [$box xMin] [$box yMin]
+  incr moved_ties
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 959 "constant partition inputs: $moved_ties tie cells moved beside their pins, $shared_ties shared with other loads left"
+
+set input_buffers 0
+set input_worst 0.0
+foreach iterm [partition_inputs $partitions] {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins $pin_name]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 320.0} {
+    continue
+  }
+  set input_worst [expr {max($input_worst, $slew)}]
+  set box [$iterm getBBox]
+  incr input_buffers
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list $pin_name] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name partition_input_$input_buffers -net_name partition_input_net_$input_buffers
 }
 utl::info FLW 957 [format "%d partition inputs over 320 ps at SS (worst %.0f ps) got a buffer beside the pin" \
   $input_buffers $input_worst]
-global_connect
-utl::info FLW 959 "$input_ties constant partition inputs got a tie cell beside the pin"
 
 # SLEW AFTER TIMING REPAIR
 # The stage repairs slew before its setup and hold repair, which then removes and moves buffers,
