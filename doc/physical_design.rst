@@ -414,9 +414,9 @@ it. In run 030 it buffered 177 inputs (worst 935 ps on the estimate), the slew p
 512 buffers on 269 nets, and the stage ended at setup -1.2 ps and hold +20.0 ps with two slew
 violations on the estimate (run 029: -1.6 ps, +20.0 ps, none).
 
-A constant partition input gets a tie cell of its own beside the pin in the same hook (20
-grant-share bits, whose low five bits the broker holds at zero): in run 032 one of them was
-buffered beside the pin and fed from the broker's tie cell over 196 um, 364 ps at SS in
+Each constant partition input has a tie cell of its own in the broker (the low five bits of
+each partition's grant share are zero), and the same hook moves it beside the pin: in run 032
+one of them was buffered beside the pin and fed from its tie cell over 196 um, 364 ps at SS in
 sign-off. The second slew pass keeps 35% of margin, since with 20% run 032's sign-off still
 found 33 pins over 320 ps at SS (worst 450 ps). They are the loads of ``BUFx3`` cells that
 placement repair put on the configuration and ring buses, 150 to 210 um of wire mostly on M4
