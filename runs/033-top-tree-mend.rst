@@ -53,3 +53,13 @@ cell (``637bdbf``), tried on the tree database before the stage ran again.
   533 violations (894 buffers on 487 nets, 48 cells resized; run 032 at 20%: 102, 144 buffers);
   setup -10.9 ps on 44 endpoints (``u_slice2/r_main``) to +0.2 ps and 28 hold buffers: setup
   +0.2 ps, hold +20.0 ps and no slew violation on the estimate; no antenna violation.
+
+Detailed route and finishing
+----------------------------
+
+``make top-build TOP_THREADS=14`` from 23:25: detailed routing ended with no marker after 24
+passes in 2 h 27 min (peak 28.2 GB; run 032: 19 passes, 2 h 23 min). Markers after each pass:
+
+.. code-block:: text
+
+   32,670  6,297  4,726  316  23  4  4  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  0
