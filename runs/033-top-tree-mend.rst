@@ -63,3 +63,30 @@ passes in 2 h 27 min (peak 28.2 GB; run 032: 19 passes, 2 h 23 min). Markers aft
 .. code-block:: text
 
    32,670  6,297  4,726  316  23  4  4  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  0
+
+The finishing step read on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup (ps)
+     - hold (ps)
+   * - routed, SDC written after the tree
+     - -29.7
+     - -16.0
+   * - routed, port budgets of the layout
+     - -29.7
+     - -10.0
+   * - after 200 setup swaps (6 refused), 38 hold swaps (3 refused) and 34 slew swaps
+     - +18.5
+     - -10.0
+
+Run 032 read -22.8 and -47.0 ps routed, and hold stayed at -37.8 ps after its swaps. The
+registers that the port budgets count from moved to ``u_slice3/r_skid_entry[2].data[23]`` (lclk,
+mean arrival 713.3 ps at SS and 446.4 ps at FF) and ``u_ring0/out_data[341]`` (rclk, 577.4 ps
+and 346.7 ps). The worst hold path is ``noc3_ar_addr[16]`` into ``u_slice3/ar_skid[29]`` through
+six hold buffers, -10.0 ps with the flow's own -15 ps minimum input delay on the NoC inputs
+(sign-off's is 0 ps), its capture clock 65.3 ps after the launch reference at FF. No hold swap
+was undone for slew; the drivers of the 34 pins over 288 ps all took LVT, and the slew report
+then still listed 13 lines over 288 ps (one pin can show at both corners).
