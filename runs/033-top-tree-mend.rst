@@ -90,3 +90,86 @@ six hold buffers, -10.0 ps with the flow's own -15 ps minimum input delay on the
 (sign-off's is 0 ps), its capture clock 65.3 ps after the launch reference at FF. No hold swap
 was undone for slew; the drivers of the 34 pins over 288 ps all took LVT, and the slew report
 then still listed 13 lines over 288 ps (one pin can show at both corners).
+
+Sign-off
+--------
+
+``signoff run signoff/surat_qos.toml -j 8 --record --out build/signoff/surat_qos`` from 02:12
+on 27 December on the final database, beside our checks (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 032
+     - run 033
+   * - slack, setup SS
+     - +20.1 ps (``ring_out_data[370]``)
+     - +18.3 ps (``ring_out_data[329]``); lclk +18.5 ps (``u_cfg/reg_req_valid[0]``)
+   * - slack, hold FF (func and shift)
+     - -22.6 ps on 268 endpoints in ``u_slice2``; TT -1.7 ps
+     - +1.6 ps (``u_part1/brk_grant_share[10]`` from ``u_broker``); TT +17.5 ps
+   * - electrical, slew at SS
+     - 33 pins over 320 ps, worst 450 ps
+     - 3 pins over, all D pins of ``u_ring1/out_data`` flops: [222] 345 ps, [294] 325 ps,
+       [358] 323 ps; none at TT or FF
+   * - clocks
+     - port skew 99.7 ps at SS, 405 port registers over
+     - port skew 53.8 ps at SS (51.5 TT, 50.6 FF), 19 of 1,678 port registers over at SS
+   * - slack check's pending row
+     - held the hold miss
+     - nothing left under it ("remove the row"), so the check fails on the row
+
+The slack check passes every item; its only failing item asks for the pending row to go, which
+is done after this run. The three slew pins are each at the end of about 100 um of wire (M2, M4
+or M6) from a ``BUFx3``: the driver's output slew is 111 to 131 ps and the far end 323 to 345
+ps on sign-off's extraction, which the flow's own extraction reads the same to 0.1 ps. The
+finishing swaps had made all three drivers LVT (34 drivers in all), so no threshold swap is
+left, and only a buffer on the wire mends them.
+
+The 19 port registers over the bound at SS are, by clock arrival on sign-off's SS extraction
+(a scratch STA session listing the registers on paths from inputs and to outputs, which gives
+the same 19): 14 of ``u_slice2``'s ``ar_skid`` registers (763.3 to 765.1 ps against the mean
+713.3 ps), whose gate the tree stage's balance had left at 758.0 ps against 729.7 on the
+placement estimate; the scan-chain heads ``u_broker/g_tenant[4].cap[6]`` (767.1 ps, from
+``scan_in[33]``) and ``g_tenant[2].cap[6]``; ``bist_start_q``; ``u_reset/lclk_pipe1_n`` and
+``u_reset/u_lclk_sync/sync_stage[0]``. The balance aims at the mean within the tree's own
+steps and leaves up to 28.3 ps; routing added about 20 ps to the latest branch.
+
+Both clock gates of each slice's AR path, and 25 of the top's 26 clock gates, are
+``ICGx1_ASAP7_75t_R``, and the tree stage's delay buffers ``BUFx4_ASAP7_75t_R`` (read from the
+final netlist), so the late branches can still be brought earlier by threshold swaps on their
+clock cells, which keep every wire.
+
+The verdict is SIGNOFF FAIL: 26 checks passed; slack failed only on its pending row, now removed
+from ``signoff/pending``; clocks and electrical are open on the items above; drc (5,585 s), lvs,
+routing, ir (1.675% on VDD), power (320.29 mW at TT), crossings, bench, gatesim, equiv,
+coverage and mutants pass. The run's figures went to ``runs/signoff.csv``: cell area 8,729.9
+um2 (run 032: 8,525.9), wire 1,046,570 um, setup +18.3 ps, hold +1.6 ps.
+
+Checks on the final databases
+-----------------------------
+
+Beside the sign-off run (``make -k -j4 check-scan-top check-bist-top check-reset-x-top
+check-slvt check-outline``, then ``make -k check-flat-timing check-ir-sum check-reset-paths``
+on the final top netlist):
+
+.. code-block:: text
+
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 00000 as expected
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 01111 as expected
+   BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 10000 as expected
+   RESET X PASS: 23 control outputs known from reset cycle 10 to 300 cycles after reset
+   outline partition core 30185.3 um2, cells 15724.5 um2, utilization 52.09% (target 53%)
+   outline die 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495 (target 3.5)
+   slvt flat       334015 cells      0 SLVT  0.00% (limit 25%)
+   SS func setup: WNS 0.2 ps, TNS 0.0 ps
+   SS func setup across:     0.2 ps  ucie0_rx_credit -> u_part0/rx/credit_in$_DFF_P_/D
+   FAIL: FF func: hold slack -0.5 ps
+   FF func hold across:    -0.5 ps  u_cfg/cfg_rsp_tag[7]$_DFFE_PP_/QN -> u_part1/rout/rsp_tag[0]$_DFF_P_/D
+   FAIL: FF shift: hold slack -0.5 ps
+   FF func hold inside the partitions 9.1 ps (u_part2/tx/flit_line[33]$_DFF_P_/QN -> u_part2/retbuf/error_index[0]$_DFF_P_/SI)
+
+Flat timing's hold at FF went from -33.3 ps (run 032, into the late ``u_slice2/r_main``) to
+-0.5 ps, on a path into the partition whose worst on the views is +1.6 ps; setup at SS reads
++0.2 ps on the RX credit input, whose pin timing the partition's clock branch sets.

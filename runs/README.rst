@@ -328,3 +328,13 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - -
+   * - :doc:`033 <033-top-tree-mend>`
+     - ``surat_qos``
+     - GDS and whole sign-off with the mended tree stage and the slew fixes (``f36579a``, run
+       031's partition): setup and hold pass, slew at 3 pins and port skew open
+     - +18.3
+     - 0
+     - +1.6 (fast)
+     - 0
+     - 0
+     - -

@@ -17,16 +17,16 @@ qos_part,wire_length_um,482212
 surat_qos,bench_read_gbps,128
 surat_qos,bench_window_end_ns,2399
 surat_qos,bench_window_start_ns,399
-surat_qos,cell_area_um2,8525.9
+surat_qos,cell_area_um2,8729.92
 surat_qos,core_area_um2,209514
 surat_qos,die_area_um2,211900
 surat_qos,excepted_endpoints,4
 surat_qos,exceptions,8
-surat_qos,hold_slack_ns,-0.022645
+surat_qos,hold_slack_ns,0.001624
 surat_qos,max_delays_ns,1.909
 surat_qos,period_ns,1
-surat_qos,power_mw,320.097
-surat_qos,setup_slack_ns,0.02008
+surat_qos,power_mw,320.285
+surat_qos,setup_slack_ns,0.018276
 surat_qos,synth_cells,39626
 surat_qos,timed_endpoints,47877
-surat_qos,wire_length_um,1.04664e+06
+surat_qos,wire_length_um,1.04657e+06

@@ -16,7 +16,7 @@ The picture is `qos_part` of `f36579a` after detailed routing and the ECO (run 0
 M2 to M6 drawn: the four 64x256 banks as a 2 x 2 block around the return spine in the west, the two
 128x64 regfiles east of it, the M5 and M6 supply straps across the whole block, and the request
 path in the east third. The placed partition is in `doc/images/qos_part_placed.png`, and the
-routed top of run 032 in `doc/images/surat_qos_routed.png` (the strip's units in colour, the
+routed top of run 033 in `doc/images/surat_qos_routed.png` (the strip's units in colour, the
 four partitions in black below it).
 
 Status
@@ -34,26 +34,35 @@ sign-off:
   hold +6.4 ps at FF (`ucie_rx_valid`), clock slew 34.3 ps, port skew 28.4 ps, IR 0.357%,
   63.37 mW at TT, drc and lvs clean, mutants 28 of 30 and 19 of 20; scan, BIST and reset X pass
   on its final netlist;
-- the top (run 032, `runs/032-top-reset-entry.rst`, `make top-build` on main at `62f376d`, the
-  tree stage from run 031): routed to no marker in 2 h 23 min at 14 threads. Its sign-off
-  (`signoff run signoff/surat_qos.toml -j 8 --record`, 26 checks passed) passes setup at every
-  corner (+20.1 ps at SS on a ring output), drc, lvs, ir (1.675% on VDD), crossings, bench,
-  gatesim, equiv, coverage, mutants and routing, and its figures are now in `runs/signoff.csv`.
-  The verdict is SIGNOFF FAIL: hold at FF misses by 22.6 ps on 268 endpoints, all in `u_slice2`
-  (R skid entries into `r_main`), port skew by 99.7 ps at SS against 50 on the same slice's
-  `r_main` branch, and slew at 33 pins over 320 ps at SS (worst 450 ps); record failed only on
-  its pending row, now removed. The `r_main` gate of slice 2, moved up the tree by the tree
-  stage's port-register balance, is fed over 190 um of clock wire that the global route
-  estimated at 56.9 ps and that reads 89.9 ps routed (FF). The tree stage needs the mend, since
-  the top has no ECO stage: trials of one on this database are in the run's record.
-- Our checks on run 032's final databases: scan shift through all 36 chains (4,614 cycles),
-  BIST, reset X and the reset paths pass at the top,
-  scan, BIST and reset X on run 031's partition, the IR sum passes (2.520% on VDD and 2.522% on
-  VSS at 1.25 times the peak workload, limit 3%), no SLVT cell at either level, and the outline
-  stands (52.09%, 860.544 x 246.240 um). Flat timing passes at SS in both modes (setup +7.1 ps
-  across the levels, -77.8 ps in run 029) and fails hold at FF: -33.3 ps in func on
-  `u_part2`'s R data into the same late `u_slice2/r_main` registers, and -3.8 ps in shift on
-  `scan_in[31]` into `u_part3`.
+- the top (run 033, `runs/033-top-tree-mend.rst`, `make top-build` on main with the flow files
+  of `637bdbf`, synthesis and placement kept from run 032): the tree stage with the mended
+  port-register balance, the tie cells beside the constant partition inputs and the global
+  route's slew pass at 35% margin; routed to no marker in 2 h 27 min at 14 threads. Its sign-off
+  (`signoff run signoff/surat_qos.toml -j 8 --record`) passes setup and hold at every corner and
+  in both modes (setup +18.3 ps at SS on `ring_out_data[329]`, hold +1.6 ps at FF on
+  `u_part1`'s grant share from `u_broker`), and the hold and port-skew misses on run 032's
+  late `u_slice2/r_main` branch are gone; drc, lvs, routing, ir (1.675% on VDD), crossings, bench, gatesim,
+  equiv, coverage, mutants and power (320.29 mW) pass, 26 checks in all, and its figures are now
+  in `runs/signoff.csv`. The verdict is SIGNOFF FAIL on three items: slew at 3 ring flops' D
+  pins in `u_ring1` (worst 345 ps at SS against 320 ps, at the end of about 100 um of wire from
+  an LVT `BUFx3`), port skew of 53.8 ps at SS against 50 ps (19 of 1,678 port registers: 14
+  of `u_slice2`'s AR skid registers, whose gate the tree stage had left 28.3 ps after the mean
+  on the estimate, two scan-chain heads in `u_broker`, `bist_start_q` and two reset
+  registers; the worst `u_broker/g_tenant[4].cap[6]`, 53.8 ps after the mean), and the
+  pending row of the slack check, which now has nothing to hold and is removed. Run 032's 33
+  slew misses were mostly mended by the wider slew pass and the finishing swaps' slew guard.
+  The flow now has a slew ECO stage written for these pins (`flow/surat_qos/eco.tcl`), tried
+  up to the router on run 033's routed database (34 buffers, 68 nets to route again), not yet
+  run through routing or sign-off.
+- Our checks on run 033's final databases (`make -k -j4 check-scan-top check-bist-top
+  check-reset-x-top check-slvt check-outline`, beside the sign-off): BIST (a clean run and
+  the injected faults) and reset X pass at the top, no SLVT cell at either level or flat
+  (334,015 cells), and the outline stands (52.09%, 860.544 x 246.240 um). Flat timing across
+  the levels (`make -k check-flat-timing`) passes setup at SS in both modes (+0.2 ps on
+  `ucie0_rx_credit` into `u_part0`) and misses hold at FF by 0.5 ps in both modes on `u_cfg`'s
+  response tag into `u_part1` (run 032: -33.3 ps). The top's scan shift, the IR sum and the
+  reset paths had not ended on run 033 when this was written; their figures below are run
+  032's.
 - Runs 028 and 029 are `make signoff THREADS=8` from a clean clone of `39563ae` (run 029
   fast-forwarded to `771a781`, bench and documents only), on the RTL before `f36579a`
   (`052ea40`): the partition signed off (28 checks, setup +22.1 ps at SS, hold +2.0 ps at FF),
@@ -161,26 +170,31 @@ Flow changes in run 031, on the partition of `f36579a`:
 - the partition's synthesis stamp hashes the RTL list alone, not the design file, which also
   lists the bench's runs.
 
-Flow changes after run 032, tried at the tree stage only, on run 031's placement:
+Flow changes in run 033, on the top of `f36579a`:
 
 - the tree stage's port-register balance no longer walks a late gate up the tree past a driver
   over 60 um away; such a gate takes a feed of its own beside it, and the balance runs three
-  passes with the clock nets cut to 60 um between them. Every branch then reads within 28.2 ps
-  of the mean on buffered wires (slice 2's `r_main` branch 4.9 ps after it, against 54.5 ps
-  with run 032's walk). Not yet routed.
+  passes with the clock nets cut to 60 um between them. Every branch then reads within 28.3 ps
+  of the mean on buffered wires, and sign-off's hold at FF went from -22.6 ps (run 032) to
+  +1.6 ps, its port skew from 99.7 ps to 53.8 ps;
+- each constant partition input's tie cell is moved beside its pin after global routing, and
+  the second slew pass there keeps 35% of margin (20% before), since sign-off's extraction gave
+  run 032's over-limit bus wires 1.3 to 1.45 times the estimate's capacitance per um; the
+  finishing swaps undo a hold swap that leaves its net over 288 ps and make the drivers of
+  pins over 288 ps faster. Slew misses fell from 33 pins (worst 450 ps) to 3 (worst 345 ps).
 
-The partition of `f36579a` is signed off; the top's misses below are those of run 032.
+The partition of `f36579a` is signed off; the top's misses below are those of run 033.
 
 Open (each stands in `signoff/pending`):
 
-- the top's hold at FF (-22.6 ps on 268 endpoints in `u_slice2`) and port skew (99.7 ps at SS
-  on the same slice's `r_main` branch), both from the gate's long clock feed that run 032's tree
-  stage left (the stage is mended above, not yet routed), and its slew (33 pins, worst 450 ps, long wires behind placement-repair buffers and
-  one constant partition input fed from a distant tie cell), in run 032; the top has no ECO
-  stage to mend them on the routed database (trials in the run's record, not routed);
-- flat timing across the levels on run 032: hold at FF func -33.3 ps, the partition's R data
-  into the same `u_slice2/r_main` registers, and -3.8 ps in shift on `scan_in[31]` into
-  `u_part3`; setup at SS passes (+7.1 ps);
+- the top's slew at 3 ring flops' D pins (worst 345 ps at SS) and its port skew (53.8 ps at SS
+  on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The slew ECO
+  stage (`flow/surat_qos/eco.tcl`) is written and tried up to the router, not routed, and is
+  not yet part of `make top-build`; the tree stage's balance leaves branches up to 28.3 ps from
+  the mean on the estimate, and routing added about 20 ps to the latest;
+- flat timing across the levels on run 033: hold at FF -0.5 ps in func and shift on `u_cfg`'s
+  response tag into `u_part1`, where sign-off on the partition's views reads +1.6 ps at worst;
+  setup at SS passes (+0.2 ps);
 - a lowered cap is applied 9 to 16 cycles after the write at 12 tenants, estimated at about 37
   at 24 tenants (limit 32), not measured there;
 - no sign-off mode times `scan_en` switching, and the top's flow still treats `scan_en` as a
@@ -195,7 +209,7 @@ Open (each stands in `signoff/pending`):
 Targets
 -------
 
-The layout figures are of `f36579a`: the partition's from run 031 and the top's from run 032,
+The layout figures are of `f36579a`: the partition's from run 031 and the top's from run 033,
 except where a row names another run.
 
 | target | specification | measured | run |
@@ -204,17 +218,17 @@ except where a row names another run.
 | tag reuse at the pins | at most 7 cycles | 6 in order, 7 with a read's beats reversed | bench `test=latency` |
 | return latency at the pins | at most 6 cycles | 5; 6 for a beat that meets a probe | bench `test=latency`; review R2 |
 | lclk, partition | 1.0 GHz at SS with OCV | +1.1 ps routed and extracted, signed off (`f36579a`); +22.1 ps on the RTL before | runs 031, 028 |
-| lclk, top | 1.0 GHz at SS with OCV | +23.6 ps routed and extracted (`u_broker` reclaim path); flat across the levels +7.1 ps | run 032 |
-| rclk | 1.1 GHz | +20.1 ps routed and extracted (`u_ring1` to `ring_out_data[370]`) | run 032 |
-| hold | FF, 8 ps uncertainty | partition +6.4 ps (signed off); top -22.6 ps in both modes on 268 endpoints in `u_slice2` on the partition's views, flat -33.3 ps (func) into the same registers; all routed | runs 031, 032 |
-| partition utilization | 53% | 52.09% routed (cells and macros over the core) | run 032 (`make check-outline`) |
-| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 032 (`make check-outline`) |
-| channels | at most 12 um | 11.466 um | run 032 (`make check-outline`) |
-| SLVT share | at most 25% | 0% at both levels and flat (332,567 cells) | run 032 (`make check-slvt`) |
+| lclk, top | 1.0 GHz at SS with OCV | +18.5 ps routed and extracted (`u_cfg/reg_req_valid[0]`); flat across the levels +0.2 ps | run 033 |
+| rclk | 1.1 GHz | +18.3 ps routed and extracted (`u_ring1` to `ring_out_data[329]`) | run 033 |
+| hold | FF, 8 ps uncertainty | partition +6.4 ps (signed off); top +1.6 ps in both modes on the partition's views (`u_part1`'s grant share from `u_broker`); flat across the levels -0.5 ps (`u_cfg` into `u_part1`) | runs 031, 033 |
+| partition utilization | 53% | 52.09% routed (cells and macros over the core) | run 033 (`make check-outline`) |
+| outline | about 3.5:1 | 860.544 x 246.240 um, 3.495 | run 033 (`make check-outline`) |
+| channels | at most 12 um | 11.466 um | run 033 (`make check-outline`) |
+| SLVT share | at most 25% | 0% at both levels and flat (334,015 cells) | run 033 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
-| top's own cells | 30,000 planned | 39,626 synthesized, 60,111 placed and routed | run 032 |
+| top's own cells | 30,000 planned | 39,626 synthesized, 61,559 placed and routed | run 033 |
 | static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.37 mW (share 0.6%); top 1.675% VDD and 1.661% VSS at 320.10 mW with the partitions (share 1.8%); sum 2.520% VDD and 2.522% VSS (`make check-ir-sum`) | runs 031, 032 |
-| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 031, 032 |
+| DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 031, 033 |
 
 Building
 --------
