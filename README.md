@@ -51,9 +51,10 @@ sign-off:
   registers; the worst `u_broker/g_tenant[4].cap[6]`, 53.8 ps after the mean), and the
   pending row of the slack check, which now has nothing to hold and is removed. Run 032's 33
   slew misses were mostly mended by the wider slew pass and the finishing swaps' slew guard.
-  The flow now has a slew ECO stage written for these pins (`flow/surat_qos/eco.tcl`), tried
-  up to the router on run 033's routed database (34 buffers, 68 nets to route again), not yet
-  run through routing or sign-off.
+  The flow now has a slew ECO stage for these pins (`flow/surat_qos/eco.tcl`, `make
+  top-eco`, part of `make top-build` since `c8fc84f`), tried up to the
+  router on run 033's routed database (34 buffers, 68 nets to route again), not yet run
+  through routing or sign-off.
 - Our checks on run 033's final databases (`make -k -j4 check-scan-top check-bist-top
   check-reset-x-top check-slvt check-outline`, beside the sign-off): BIST (a clean run and
   the injected faults) and reset X pass at the top, no SLVT cell at either level or flat
@@ -189,9 +190,10 @@ Open (each stands in `signoff/pending`):
 
 - the top's slew at 3 ring flops' D pins (worst 345 ps at SS) and its port skew (53.8 ps at SS
   on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The slew ECO
-  stage (`flow/surat_qos/eco.tcl`) is written and tried up to the router, not routed, and is
-  not yet part of `make top-build`; the tree stage's balance leaves branches up to 28.3 ps from
-  the mean on the estimate, and routing added about 20 ps to the latest;
+  stage (`make top-eco`) is tried up to the router only; nothing in the flow yet mends port
+  skew after routing (the late branches' clock gates and delay buffers are RVT, so threshold
+  swaps on them, which keep every wire, are left), and the tree stage's balance leaves
+  branches up to 28.3 ps from the mean on the estimate, to which routing added about 20 ps;
 - flat timing across the levels on run 033: hold at FF -0.5 ps in func and shift on `u_cfg`'s
   response tag into `u_part1`, where sign-off on the partition's views reads +1.6 ps at worst;
   setup at SS passes (+0.2 ps);
