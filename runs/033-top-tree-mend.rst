@@ -173,3 +173,10 @@ on the final top netlist):
 Flat timing's hold at FF went from -33.3 ps (run 032, into the late ``u_slice2/r_main``) to
 -0.5 ps, on a path into the partition whose worst on the views is +1.6 ps; setup at SS reads
 +0.2 ps on the RX credit input, whose pin timing the partition's clock branch sets.
+
+After the sign-off
+------------------
+
+The ECO stage (``c8fc84f``) keeps the router's database as ``5_2_drt.odb``. Run 033's router
+database in main's build folder was renamed to that by hand, so that ``make top-build`` starts
+again at the ECO and keeps the stages before it.
