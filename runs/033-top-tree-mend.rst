@@ -180,3 +180,14 @@ After the sign-off
 The ECO stage (``c8fc84f``) keeps the router's database as ``5_2_drt.odb``. Run 033's router
 database in main's build folder was renamed to that by hand, so that ``make top-build`` starts
 again at the ECO and keeps the stages before it.
+
+The IR sum and the reset paths, run on the final databases after the sign-off:
+
+.. code-block:: text
+
+   ir VDD partition 0.341% (share 0.60%) and top 1.675% (share 1.80%), sum 2.016%, times 1.25 gives 2.520% (limit 3.0%)
+   ir VSS partition 0.357% (share 0.60%) and top 1.661% (share 1.80%), sum 2.018%, times 1.25 gives 2.522% (limit 3.0%)
+   reset paths func: lrst_n reaches only u_reset/u_lclk_sync/sync_stage[0]$_DFF_P_/D
+   reset paths func: rrst_n reaches only u_reset/u_rclk_sync/sync_stage[0]$_DFF_P_/D
+   reset paths shift: lrst_n reaches 2 endpoints
+   reset paths shift: rrst_n reaches 5 endpoints

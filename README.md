@@ -61,9 +61,10 @@ sign-off:
   (334,015 cells), and the outline stands (52.09%, 860.544 x 246.240 um). Flat timing across
   the levels (`make -k check-flat-timing`) passes setup at SS in both modes (+0.2 ps on
   `ucie0_rx_credit` into `u_part0`) and misses hold at FF by 0.5 ps in both modes on `u_cfg`'s
-  response tag into `u_part1` (run 032: -33.3 ps). The top's scan shift, the IR sum and the
-  reset paths had not ended on run 033 when this was written; their figures below are run
-  032's.
+  response tag into `u_part1` (run 032: -33.3 ps). The IR sum passes (2.520% on VDD and
+  2.522% on VSS at 1.25 times the peak workload, limit 3%), and the reset paths are those of
+  run 032 (1 endpoint each in func, 2 and 5 in shift). The top's scan shift had not ended on
+  run 033 when this was written; it passed on run 032 (36 chains, 4,614 cycles).
 - Runs 028 and 029 are `make signoff THREADS=8` from a clean clone of `39563ae` (run 029
   fast-forwarded to `771a781`, bench and documents only), on the RTL before `f36579a`
   (`052ea40`): the partition signed off (28 checks, setup +22.1 ps at SS, hold +2.0 ps at FF),
@@ -229,7 +230,7 @@ except where a row names another run.
 | SLVT share | at most 25% | 0% at both levels and flat (334,015 cells) | run 033 (`make check-slvt`) |
 | partition cells | 46,000 planned, 1.5 times allowed | 58,780 synthesized; 53,290 routed, buffers and ties aside (sign-off's size check) | run 020 |
 | top's own cells | 30,000 planned | 39,626 synthesized, 61,559 placed and routed | run 033 |
-| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.37 mW (share 0.6%); top 1.675% VDD and 1.661% VSS at 320.10 mW with the partitions (share 1.8%); sum 2.520% VDD and 2.522% VSS (`make check-ir-sum`) | runs 031, 032 |
+| static IR drop | 3% at 1.25 times peak | partition 0.357% at 63.37 mW (share 0.6%); top 1.675% VDD and 1.661% VSS at 320.29 mW with the partitions (share 1.8%); sum 2.520% VDD and 2.522% VSS (`make check-ir-sum`) | runs 031, 033 |
 | DRC, LVS, routing | clean | clean at both levels (sign-off's drc, lvs and routing) | runs 031, 033 |
 
 Building
