@@ -566,15 +566,16 @@ without the platform's dont-use list and left 14 HB1xp67 cells, one of them over
 in sign-off. Both are mended for the next build: the placement estimate goes in under the
 extracted SPEF, and ``set_dont_use`` is applied.
 
-The top's ECO stage (``flow/surat_qos/eco.tcl``, ``make top-eco``) repairs slew and load only,
+The top's slew ECO script (``flow/surat_qos/eco.tcl``, outside the build) repairs slew and load only,
 since the top's whole-block route takes about 2.5 hours at 14 threads. It extracts the router's
 database, passes it on untouched when no pin is within 10% of its slew limit, and otherwise locks
 every placed cell, runs ``repair_design`` with 10% slew and load margin, and legalises only the
 new buffers. The wires of every net whose pins changed or that touches a new, moved or resized
 cell are removed, and every other net loses its guides, the form of the fourth trial above. On
-run 033's routed top it put 34 buffers on 34 nets, with 68 nets to route again; it has not yet
-been run through the router, so how long the top's ECO route takes, and whether it meets
-DRT-1231 as the partition's trial did, is not known.
+run 033's routed top it put 34 buffers on 34 nets, with 68 nets to route again, and the
+router then stood at 1,345,823 markers at 30% of its first pass (the whole top's first pass
+ends near 33,000), so it was stopped and the script left the build. It runs as the
+``make top-eco`` stage of ``c8fc84f``.
 
 Threshold swaps at finishing
 ----------------------------

@@ -177,9 +177,16 @@ Flat timing's hold at FF went from -33.3 ps (run 032, into the late ``u_slice2/r
 After the sign-off
 ------------------
 
-The ECO stage (``c8fc84f``) keeps the router's database as ``5_2_drt.odb``. Run 033's router
-database in main's build folder was renamed to that by hand, so that ``make top-build`` starts
-again at the ECO and keeps the stages before it.
+The slew ECO stage of ``c8fc84f`` (``flow/surat_qos/eco.tcl``) ran on run 033's router
+database in main's build folder (renamed to ``5_2_drt.odb`` by hand for it), at ten threads
+from 04:08 on 27 December: extraction read the routed database at setup -29.7 ps, hold -16.0
+ps and 10 slew violations before the finishing swaps, 35 pins within 10% of the limit;
+``repair_design`` put 34 buffers on 34 nets, legalised with a largest move of 1.9 um; 68 nets
+lost their wires and every other net its guides. The router's first pass then read 267,749
+markers at 10%, 1,063,441 at 20% and 1,345,823 at 30%, against about 33,000 at the end of the
+whole top's first pass, and the run was stopped at 04:35. The stage left ``make top-build``
+again (``23f4396``), the router database took its old name back, and the build folder's fill
+and finishing results, which the stage had removed, are to be made again.
 
 The IR sum and the reset paths, run on the final databases after the sign-off:
 

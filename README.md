@@ -51,10 +51,10 @@ sign-off:
   registers; the worst `u_broker/g_tenant[4].cap[6]`, 53.8 ps after the mean), and the
   pending row of the slack check, which now has nothing to hold and is removed. Run 032's 33
   slew misses were mostly mended by the wider slew pass and the finishing swaps' slew guard.
-  The flow now has a slew ECO stage for these pins (`flow/surat_qos/eco.tcl`, `make
-  top-eco`, part of `make top-build` since `c8fc84f`), tried up to the
-  router on run 033's routed database (34 buffers, 68 nets to route again), not yet run
-  through routing or sign-off.
+  A slew ECO script for these pins (`flow/surat_qos/eco.tcl`, outside the build; it runs as
+  the `make top-eco` stage of `c8fc84f`, on run 033's router database) put 34
+  buffers on the wires and left 68 nets to route again with every other net's wires kept; its
+  router stood at 1,345,823 markers at 30% of the first pass and was stopped.
 - Our checks on run 033's final databases (`make -k -j4 check-scan-top check-bist-top
   check-reset-x-top check-slvt check-outline`, beside the sign-off): BIST (a clean run and
   the injected faults) and reset X pass at the top, no SLVT cell at either level or flat
@@ -190,8 +190,8 @@ The partition of `f36579a` is signed off; the top's misses below are those of ru
 Open (each stands in `signoff/pending`):
 
 - the top's slew at 3 ring flops' D pins (worst 345 ps at SS) and its port skew (53.8 ps at SS
-  on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The slew ECO
-  stage (`make top-eco`) is tried up to the router only; nothing in the flow yet mends port
+  on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The top has no
+  working ECO stage (the slew ECO's route did not converge); nothing in the flow yet mends port
   skew after routing (the late branches' clock gates and delay buffers are RVT, so threshold
   swaps on them, which keep every wire, are left), and the tree stage's balance leaves
   branches up to 28.3 ps from the mean on the estimate, to which routing added about 20 ps;
