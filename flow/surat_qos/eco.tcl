@@ -5,6 +5,9 @@
 # wire mends them. The stage extracts the routed layout, repairs slew and load with a margin,
 # legalises only the new cells, and routes again only the nets whose pins changed: every other
 # net keeps its wires and loses its guides, so the router leaves it alone.
+#
+# Outside the build: it runs as the make top-eco stage of c8fc84f. Its first run, on run 033's
+# router database, stood at 1,345,823 markers at 30% of the router's first pass and was stopped.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
