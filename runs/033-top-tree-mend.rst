@@ -160,6 +160,7 @@ on the final top netlist):
    BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 01111 as expected
    BIST PASS: bist_done 2567 cycles after bist_start, bist_fail 10000 as expected
    RESET X PASS: 23 control outputs known from reset cycle 10 to 300 cycles after reset
+   SCAN PASS: 36 chains, 4614 shift cycles before and after one capture, 2 scan_en transitions checked
    outline partition core 30185.3 um2, cells 15724.5 um2, utilization 52.09% (target 53%)
    outline die 860.544 x 246.240 um, 0.2119 mm2, aspect 3.495 (target 3.5)
    slvt flat       334015 cells      0 SLVT  0.00% (limit 25%)

@@ -63,8 +63,8 @@ sign-off:
   `ucie0_rx_credit` into `u_part0`) and misses hold at FF by 0.5 ps in both modes on `u_cfg`'s
   response tag into `u_part1` (run 032: -33.3 ps). The IR sum passes (2.520% on VDD and
   2.522% on VSS at 1.25 times the peak workload, limit 3%), and the reset paths are those of
-  run 032 (1 endpoint each in func, 2 and 5 in shift). The top's scan shift had not ended on
-  run 033 when this was written; it passed on run 032 (36 chains, 4,614 cycles).
+  run 032 (1 endpoint each in func, 2 and 5 in shift). Scan shift passes at the top through
+  all 36 chains (4,614 cycles, both `scan_en` switches checked).
 - Runs 028 and 029 are `make signoff THREADS=8` from a clean clone of `39563ae` (run 029
   fast-forwarded to `771a781`, bench and documents only), on the RTL before `f36579a`
   (`052ea40`): the partition signed off (28 checks, setup +22.1 ps at SS, hold +2.0 ps at FF),
@@ -251,7 +251,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
-`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks, and on `f7cfdc8` in 53 minutes beside the top's checks and finishing. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
