@@ -186,8 +186,8 @@ ps and 10 slew violations before the finishing swaps, 35 pins within 10% of the 
 lost their wires and every other net its guides. The router's first pass then read 267,749
 markers at 10%, 1,063,441 at 20% and 1,345,823 at 30%, against about 33,000 at the end of the
 whole top's first pass, and the run was stopped at 04:34. The stage left ``make top-build``
-again (``23f4396``), the router database took its old name back, and the build folder's fill
-and finishing results, which the stage had removed, are to be made again.
+again (``23f4396``), the router database took its old name back, and ``make top-final`` made the
+fill and finishing results that the stage had removed again (the same 272 swaps).
 
 The IR sum and the reset paths, run on the final databases after the sign-off:
 
