@@ -18,11 +18,14 @@ set block [ord::get_db_block]
 # their own (EST-0027 otherwise).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+  }
 }
+read_extraction
 set slew [sta::max_slew_violation_count]
 set load [sta::max_capacitance_violation_count]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
@@ -52,10 +55,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {
+# A net's pins as sorted instance and pin names.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
 }
 global_route -start_incremental
 repair_design -slew_margin $margin -cap_margin $margin -verbose
@@ -76,14 +83,12 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
-set reroute {}
+set reroute [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
+  set pins [net_pins $net]
   set touched [expr {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne $pins}]
   foreach pin $pins {
     if {[lindex $pin 0] in $moved} {
@@ -91,16 +96,16 @@ foreach net [$block getNets] {
     }
   }
   if {$touched} {
-    lappend reroute $net
+    dict set reroute [$net getName] 1
   }
 }
 global_route -end_incremental
-puts "ECO: [llength $moved] cells new, moved or resized, [llength $reroute] nets to route again"
+puts "ECO: [llength $moved] cells new, moved or resized, [dict size $reroute] nets to route again"
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[lsearch -exact $reroute $net] >= 0} {
+  if {[dict exists $reroute [$net getName]]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -116,11 +121,7 @@ check_antennas
 
 # Extraction drops the router's patches, so the database is written first.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-}
+read_extraction
 puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
