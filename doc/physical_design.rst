@@ -566,16 +566,43 @@ without the platform's dont-use list and left 14 HB1xp67 cells, one of them over
 in sign-off. Both are mended for the next build: the placement estimate goes in under the
 extracted SPEF, and ``set_dont_use`` is applied.
 
-The top's slew ECO script (``flow/surat_qos/eco.tcl``, outside the build) repairs slew and load only,
-since the top's whole-block route takes about 2.5 hours at 14 threads. It extracts the router's
-database, passes it on untouched when no pin is within 10% of its slew limit, and otherwise locks
-every placed cell, runs ``repair_design`` with 10% slew and load margin, and legalises only the
-new buffers. The wires of every net whose pins changed or that touches a new, moved or resized
-cell are removed, and every other net loses its guides, the form of the fourth trial above. On
-run 033's routed top it put 34 buffers on 34 nets, with 68 nets to route again, and the
-router then stood at 1,345,823 markers at 30% of its first pass (the whole top's first pass
-ends near 33,000), so it was stopped and the script left the build. It runs as the
-``make top-eco`` stage of ``c8fc84f``.
+The top's ECO stage (``make top-eco``, ``flow/surat_qos/eco.tcl``) runs between detailed
+routing and fill on the router's database, kept as ``5_2_drt.odb``, and writes
+``5_2_route.odb``, since the top's whole-block route takes about 2.5 hours at 14 threads. It
+extracts the router's database in a process of its own, locks every placed cell, runs
+``repair_design`` with 10% slew and load margin, mends the port registers' clocks
+(``flow/surat_qos/port_clock.tcl``, below), and legalises only the new buffers. The wires of
+every net whose pins changed or that touches a new, moved or resized cell are removed (a
+threshold swap keeps the footprint and no wire), and every other net keeps its wires and loses
+its guides, which are set aside. Where the router rips up such a net and stops with DRT-1231
+(a pin without an access point), that net loses its wires, gets its guides back, and the route
+starts again, up to five times.
+
+Extraction in the stage's own session drops the router's patches from the database, and the
+first run of the stage (``c8fc84f``, on run 033's router database) did so: its router read
+267,749 markers at 10% of the first pass and 1,345,823 at 30%, nearly all tiny shapes on nets
+that it had not touched, and was stopped. With the extraction in a process of its own on the
+database file, the first pass of run 034's ECO read 28 markers at 10%. The partition's
+kept-wire trials above (runs 014, 023, 029 and 030) extracted in the same session as well, so
+their marker counts most likely had the same cause; the partition's ECO, which routes the whole
+block again, was not changed.
+
+Sign-off holds each port register within 5% of the period of the mean clock arrival of all
+registers, at every corner. The ECO lists the port registers (those that an input reaches or
+that reach an output, by the timer's paths), reads each one's arrival as the SDC's
+``at_mean_arrival`` does (midway between early and late, on the extraction), and mends every
+one later than the mean by more than the limit less 4 ps at either corner. A clock cell on the
+register's own branch that serves at most 256 registers and no partition takes its LVT master
+where that makes the register earlier and the paths into and out of the branch's registers keep
+8 ps over the shift. A register still late on an ungated leaf moves to an ungated leaf net
+within 40 um whose registers are clocked between 31 ps before and 41 ps after the mean (limit
+50 ps), the one that shifts it least: alone, or
+with the registers of its own module on the same leaf, and with every register on that leaf
+whose path with the group would otherwise lose its margin (up to 16), so that the paths among
+them keep their clock. The shift is read from the other leaf's registers before the move; the
+common-path credit that a path to another leaf loses is left to the 8 ps. The moves change
+the clock nets through the database after ``repair_design``, which stops with EST-0104
+(inconsistent parasitics state) once a pin has been moved that way.
 
 Threshold swaps at finishing
 ----------------------------
