@@ -566,9 +566,10 @@ without the platform's dont-use list and left 14 HB1xp67 cells, one of them over
 in sign-off. Both are mended for the next build: the placement estimate goes in under the
 extracted SPEF, and ``set_dont_use`` is applied.
 
-The top's ECO stage (``make top-eco``, ``flow/surat_qos/eco.tcl``) runs between detailed
-routing and fill on the router's database, kept as ``5_2_drt.odb``, and writes
+The top's ECO script (``flow/surat_qos/eco.tcl``, outside the build) is written to run between
+detailed routing and fill on the router's database, kept as ``5_2_drt.odb``, and to write
 ``5_2_route.odb``, since the top's whole-block route takes about 2.5 hours at 14 threads. It
+ran as the ``make top-eco`` stage of ``f5e3c24`` in run 034. It
 extracts the router's database in a process of its own, locks every placed cell, runs
 ``repair_design`` with 10% slew and load margin, mends the port registers' clocks
 (``flow/surat_qos/port_clock.tcl``, below), and legalises only the new buffers. The wires of
@@ -582,7 +583,11 @@ Extraction in the stage's own session drops the router's patches from the databa
 first run of the stage (``c8fc84f``, on run 033's router database) did so: its router read
 267,749 markers at 10% of the first pass and 1,345,823 at 30%, nearly all tiny shapes on nets
 that it had not touched, and was stopped. With the extraction in a process of its own on the
-database file, the first pass of run 034's ECO read 28 markers at 10%. The partition's
+database file, the first pass of run 034's ECO read 28 markers at 10%. That pass still ended
+at 3,140 markers, and the next seven at 1,146 down to 1,055, about eight minutes each; the run
+was stopped, and the stage left the build again. The markers were shorts and spacing on M6, M2
+and M4 for the most part; which nets they lie on was not read in that run, since the router
+writes its report only at its end. The partition's
 kept-wire trials above (runs 014, 023, 029 and 030) extracted in the same session as well, so
 their marker counts most likely had the same cause; the partition's ECO, which routes the whole
 block again, was not changed.

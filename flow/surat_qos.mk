@@ -27,7 +27,7 @@ TOP_LOG_FAULTS = \[WARNING STA-[0-9]+\] (port|pin|net|instance|clock|cell|lib ce
 # top-inputs removes the results of each stage whose stamp changed, and ORFS rebuilds them.
 TOP_FLOW_DIR = $(CURDIR)/flow/surat_qos
 TOP_STAMPS   = $(TOP_WORK)/stamps
-TOP_STAGES   = synth floorplan place cts grt route eco finish
+TOP_STAGES   = synth floorplan place cts grt route finish
 TOP_INPUTS.synth = $(TOP_CONFIG) $(TOP_FLOW_DIR)/stage_setup.tcl $(CURDIR)/flow/sdc/surat_qos.func.sdc \
   $(CURDIR)/rtl/surat_qos.v $(sort $(wildcard $(CURDIR)/rtl/sq_*.v)) $(CURDIR)/rtl/qos_bist.v \
   $(CURDIR)/rtl/qos_ram_256x32.v $(CURDIR)/rtl/qos_sync.v $(CURDIR)/rtl/qos_icg.v \
@@ -38,7 +38,6 @@ TOP_INPUTS.place = $(foreach hook,pins post_global_place scan_chains detail_plac
 TOP_INPUTS.cts = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl
 TOP_INPUTS.grt = $(TOP_FLOW_DIR)/post_global_route.tcl
 TOP_INPUTS.route =
-TOP_INPUTS.eco = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/port_clock.tcl $(CURDIR)/flow/scripts/extract.tcl
 TOP_INPUTS.finish = $(TOP_FLOW_DIR)/final_spef.tcl $(TOP_FLOW_DIR)/merge_part.py \
   $(TOP_FLOW_DIR)/pre_final.tcl $(TOP_FLOW_DIR)/swap_fresh.tcl $(CURDIR)/flow/scripts/vt_swap.tcl \
   $(CURDIR)/flow/scripts/extract.tcl \
@@ -48,15 +47,13 @@ TOP_PREVIOUS.place = floorplan
 TOP_PREVIOUS.cts = place
 TOP_PREVIOUS.grt = cts
 TOP_PREVIOUS.route = grt
-TOP_PREVIOUS.eco = route
-TOP_PREVIOUS.finish = eco
+TOP_PREVIOUS.finish = route
 TOP_REMOVE.synth = 1_*
 TOP_REMOVE.floorplan = 2_* power_sources.toml bump_map.csv
 TOP_REMOVE.place = 3_*
 TOP_REMOVE.cts = 4_*
 TOP_REMOVE.grt = 5_1_* route.guide
 TOP_REMOVE.route = 5_2_* 5_3_* 5_route*
-TOP_REMOVE.eco = 5_2_route.odb 5_3_* 5_route*
 TOP_REMOVE.finish = 6_*
 
 define top_stamp
@@ -151,24 +148,18 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 
 # ROUTING AND FINISH
-.PHONY: top-grt top-route top-eco top-final top-gds top-views top-build top-signoff
+.PHONY: top-grt top-route top-final top-gds top-views top-build top-signoff
 top-grt: top-cts
 	test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ORFS) do-5_1_grt
 
-# The router's database is kept as 5_2_drt.odb, so that a build stopped after detailed routing
-# starts again at the ECO, which writes 5_2_route.odb.
+# The router's database is kept on its own, so that a build stopped after detailed routing
+# starts again at the fill step.
 top-route: top-grt
-	test -f $(TOP_RESULTS)/5_2_drt.odb || { $(TOP_ORFS) do-5_2_route && \
-	  mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb; }
-
-# The ECO reads the router's database and writes 5_2_route.odb, which the fill step takes.
-top-eco: top-route
-	test -f $(TOP_RESULTS)/5_2_route.odb || $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(TOP_RESULTS)/5_2_drt.odb
+	test -f $(TOP_RESULTS)/5_2_route.odb || test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_2_route
 	test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The last setup misses are mended by threshold swaps before the final database is written.
-top-final: top-eco
+top-final: top-route
 	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW_DIR)/pre_final.tcl do-finish
 	test -f $(TOP_RESULTS)/6_final.gds || $(MAKE) top-gds
 
@@ -200,7 +191,6 @@ top-build: top-views
 	  { echo "surat_qos: the built grid's power sources differ from flow/surat_qos/power_sources.toml (make top-bumps)"; exit 1; }
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-eco
 	$(MAKE) top-final
 
 top-signoff: top-build

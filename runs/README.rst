@@ -338,3 +338,13 @@ parentheses. A dash means the stage was not reached or not measured.
      - 0
      - 0
      - -
+   * - :doc:`034 <034-top-eco-trial>`
+     - ``surat_qos``
+     - ECO stage on run 033's router database (slew buffers, port register clocks): router
+       stopped at 1,055 markers after nine passes, no database
+     - -
+     - -
+     - -
+     - -
+     - 1,055
+     - -

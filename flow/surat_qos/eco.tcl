@@ -12,6 +12,10 @@
 # router's patches from the database that it runs on, and this script's first run (make top-eco
 # of c8fc84f, which extracted in this session) then met 1,345,823 markers at 30% of the router's
 # first pass, nearly all tiny shapes on nets that it had not touched.
+#
+# Outside the build: it ran as the make top-eco stage of f5e3c24 (run 034, on run 033's router
+# database). Its router read 28 markers at 10% of the first pass, but stood at 1,055 after nine
+# passes of the second attempt, and was stopped. ECO_DRT_END_ITER stops the router early.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -161,9 +165,11 @@ global_connect
 # u_slice2 fifteen minutes into the first pass. Such a net loses its wires, gets its guides
 # back, and the route starts again, up to five times; the pins are read from this run's log.
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+# ECO_DRT_END_ITER stops the router early, for a look at its markers.
+set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 64}]
 set opened {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $end_iter -verbose 1} error]} {
     break
   }
   set file [open $log r]

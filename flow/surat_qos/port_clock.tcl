@@ -39,8 +39,8 @@ proc qos_port_registers {} {
   return $registers
 }
 
-# {corner ps} of a register clock pin's arrival, midway between early and late, as sign-off
-# measures it.
+# {corner ps} of a register clock pin's arrival, midway between early and late, as the SDC's
+# at_mean_arrival reads it (/opt/signoff/sdc.tcl, which the committed SDC sources).
 proc qos_pin_arrival {pin clock} {
   sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]

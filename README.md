@@ -51,10 +51,16 @@ sign-off:
   registers; the worst `u_broker/g_tenant[4].cap[6]`, 53.8 ps after the mean), and the
   pending row of the slack check, which now has nothing to hold and is removed. Run 032's 33
   slew misses were mostly mended by the wider slew pass and the finishing swaps' slew guard.
-  A slew ECO script for these pins (`flow/surat_qos/eco.tcl`, outside the build; it runs as
-  the `make top-eco` stage of `c8fc84f`, on run 033's router database) put 34
-  buffers on the wires and left 68 nets to route again with every other net's wires kept; its
-  router stood at 1,345,823 markers at 30% of the first pass and was stopped.
+  An ECO script for both items (`flow/surat_qos/eco.tcl` with `flow/surat_qos/port_clock.tcl`,
+  outside the build) ran as the `make top-eco` stage of `f5e3c24` on run 033's router database
+  (run 034, `runs/034-top-eco-trial.rst`): 34 buffers on the slew wires; both `u_slice2` AR
+  clock gates LVT (their registers 12 ps earlier at SS); the two scan-chain heads, the reset
+  synchronizer with its module's registers on the same leaf, and `bist_start_q` with the scan
+  neighbour whose hold needed it moved to leaf nets 13 to 16 ps earlier; 74 nets to route again
+  with every other net's wires kept. Its router, with the extraction now in a process of its
+  own (in `c8fc84f` extracting in the stage's session had dropped the router's patches and given
+  1,345,823 markers at 30% of the first pass), read 28 markers at 10% of the first pass but
+  stood at 1,055 after nine passes and was stopped, so run 033's database stands.
 - Our checks on run 033's final databases (`make -k -j4 check-scan-top check-bist-top
   check-reset-x-top check-slvt check-outline`, beside the sign-off): BIST (a clean run and
   the injected faults) and reset X pass at the top, no SLVT cell at either level or flat
@@ -191,10 +197,11 @@ Open (each stands in `signoff/pending`):
 
 - the top's slew at 3 ring flops' D pins (worst 345 ps at SS) and its port skew (53.8 ps at SS
   on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The top has no
-  working ECO stage (the slew ECO's route did not converge); nothing in the flow yet mends port
-  skew after routing (the late branches' clock gates and delay buffers are RVT, so threshold
-  swaps on them, which keep every wire, are left), and the tree stage's balance leaves
-  branches up to 28.3 ps from the mean on the estimate, to which routing added about 20 ps;
+  working ECO stage: the ECO script that mends both (run 034) routes the changed nets with every
+  other wire kept, and its router stood at 1,055 markers after nine passes; which nets the
+  markers lie on is not yet read (`ECO_DRT_END_ITER` stops it early for that). The tree stage's
+  balance leaves branches up to 28.3 ps from the mean on the estimate, to which routing added
+  about 20 ps, and the earliest port registers (`u_slice0`) stand 47.9 ps before the mean;
 - flat timing across the levels on run 033: hold at FF -0.5 ps in func and shift on `u_cfg`'s
   response tag into `u_part1`, where sign-off on the partition's views reads +1.6 ps at worst;
   setup at SS passes (+0.2 ps);
