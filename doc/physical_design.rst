@@ -572,12 +572,15 @@ detailed routing and fill on the router's database, kept as ``5_2_drt.odb``, and
 ran as the ``make top-eco`` stage of ``f5e3c24`` in run 034. It
 extracts the router's database in a process of its own, locks every placed cell, runs
 ``repair_design`` with 10% slew and load margin, mends the port registers' clocks
-(``flow/surat_qos/port_clock.tcl``, below), and legalises only the new buffers. The wires of
-every net whose pins changed or that touches a new, moved or resized cell are removed (a
-threshold swap keeps the footprint and no wire), and every other net keeps its wires and loses
-its guides, which are set aside. Where the router rips up such a net and stops with DRT-1231
-(a pin without an access point), that net loses its wires, gets its guides back, and the route
-starts again, up to five times.
+(``flow/surat_qos/port_clock.tcl``, below), and legalises only the new buffers. A net whose
+pins changed or that touches a new, moved or resized cell gets new guides (a threshold swap
+keeps the footprint and no wire). With ``ECO_ROUTE=changed``, the form of run 034, only those
+nets lose their wires, and every other net keeps its wires and loses its guides, which are set
+aside; where the router rips up such a net and stops with DRT-1231 (a pin without an access
+point), that net loses its wires, gets its guides back, and the route starts again, up to five
+times. Since run 034 the default is ``ECO_ROUTE=all``: every signal wire is removed and the
+whole top is routed again on the guides, as the partition's ECO does, which has not yet run at
+the top (run 033's whole route took 2 h 27 min at 14 threads).
 
 Extraction in the stage's own session drops the router's patches from the database, and the
 first run of the stage (``c8fc84f``, on run 033's router database) did so: its router read

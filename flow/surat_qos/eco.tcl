@@ -5,8 +5,9 @@
 # wire mends them; and 19 lclk port registers up to 53.8 ps after the mean clock arrival, where
 # sign-off allows 50 (port_clock.tcl). The stage extracts the routed layout, repairs slew and
 # load with a margin, moves late port registers to nearby leaf nets, legalises only the new
-# cells, and routes again only the nets whose pins changed: every other net keeps its wires and
-# loses its guides, so the router leaves it alone.
+# cells, and routes the top again on the guides (ECO_ROUTE=all, the default), or only the nets
+# whose pins changed (ECO_ROUTE=changed): every other net then keeps its wires and loses its
+# guides.
 #
 # Extraction runs in a process of its own on the database file: extract_parasitics drops the
 # router's patches from the database that it runs on, and this script's first run (make top-eco
@@ -14,8 +15,9 @@
 # first pass, nearly all tiny shapes on nets that it had not touched.
 #
 # Outside the build: it ran as the make top-eco stage of f5e3c24 (run 034, on run 033's router
-# database). Its router read 28 markers at 10% of the first pass, but stood at 1,055 after nine
-# passes of the second attempt, and was stopped. ECO_DRT_END_ITER stops the router early.
+# database), in the form that ECO_ROUTE=changed now selects. Its router read 28 markers at 10%
+# of the first pass, but stood at 1,055 after nine passes of the second attempt, and was
+# stopped. ECO_DRT_END_ITER stops the router early.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -134,7 +136,14 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-puts "ECO: [llength $moved] cells new, moved or resized, [dict size $reroute] nets to route again"
+puts "ECO: [llength $moved] cells new, moved or resized, [dict size $reroute] nets changed"
+# ECO_ROUTE=all (the default) removes every signal wire and routes the whole top again on the
+# guides, as the partition's ECO does: with the other wires kept (ECO_ROUTE=changed, run 034)
+# the router stood at 1,055 markers after nine passes.
+set route_all [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) eq "all"}]
+if {!$route_all && $::env(ECO_ROUTE) ne "changed"} {
+  error "ECO: ECO_ROUTE is '$::env(ECO_ROUTE)', not all or changed"
+}
 # The guides of the nets that keep their wires are set aside, so that a net can be routed again
 # on them if the router needs it (below).
 set kept_guides [dict create]
@@ -142,7 +151,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[dict exists $reroute [$net getName]]} {
+  if {$route_all || [dict exists $reroute [$net getName]]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -160,9 +169,9 @@ foreach net [$block getNets] {
 global_connect
 
 # DETAILED ROUTE
-# The router may rip up a net that kept its wires, and then stop with DRT-1231 on one of its
-# pins (no access point), as run 033's first ECO with this form did on a scan-enable net in
-# u_slice2 fifteen minutes into the first pass. Such a net loses its wires, gets its guides
+# With ECO_ROUTE=changed the router may rip up a net that kept its wires, and then stop with
+# DRT-1231 on one of its pins (no access point), as run 034 did on a scan-enable net in u_slice2
+# fifteen minutes into the first pass. Such a net loses its wires, gets its guides
 # back, and the route starts again, up to five times; the pins are read from this run's log.
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 # ECO_DRT_END_ITER stops the router early, for a look at its markers.
@@ -171,6 +180,9 @@ set opened {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $end_iter -verbose 1} error]} {
     break
+  }
+  if {$route_all} {
+    error "ECO: detailed route of the whole top stopped ($error)"
   }
   set file [open $log r]
   set text [read $file]
