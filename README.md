@@ -199,7 +199,9 @@ Open (each stands in `signoff/pending`):
   on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The top has no
   working ECO stage: the ECO script that mends both (run 034) routes the changed nets with every
   other wire kept, and its router stood at 1,055 markers after nine passes; which nets the
-  markers lie on is not yet read (`ECO_DRT_END_ITER` stops it early for that). The tree stage's
+  markers lie on is not yet read (`ECO_DRT_END_ITER` stops it early for that). The script now
+  routes the whole top again by default (`ECO_ROUTE=all`, as the partition's ECO does), which
+  has not yet run at the top (about 2.5 hours of routing at 14 threads). The tree stage's
   balance leaves branches up to 28.3 ps from the mean on the estimate, to which routing added
   about 20 ps, and the earliest port registers (`u_slice0`) stand 47.9 ps before the mean;
 - flat timing across the levels on run 033: hold at FF -0.5 ps in func and shift on `u_cfg`'s
@@ -258,7 +260,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
-`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks, and on `f7cfdc8` in 53 minutes beside the top's checks and finishing. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks, and on `f7cfdc8` in 53 minutes beside the top's checks and finishing, and on `a1551a4` in 47 minutes beside run 034's ECO router. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
