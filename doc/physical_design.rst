@@ -589,8 +589,10 @@ that it had not touched, and was stopped. With the extraction in a process of it
 database file, the first pass of run 034's ECO read 28 markers at 10%. That pass still ended
 at 3,140 markers, and the next seven at 1,146 down to 1,055, about eight minutes each; the run
 was stopped, and the stage left the build again. The markers were shorts and spacing on M6, M2
-and M4 for the most part; which nets they lie on was not read in that run, since the router
-writes its report only at its end. The partition's
+and M4 for the most part. A second run stopped after three passes for the router's report: of
+its 1,109 markers, 539 lay on a changed net (against a kept net or a supply rail) and 570 on
+kept nets alone, among them the clock nets below four slices' clock gates, so the router moved
+kept nets that it had no guides for. That is why the whole top is now routed again by default. The partition's
 kept-wire trials above (runs 014, 023, 029 and 030) extracted in the same session as well, so
 their marker counts most likely had the same cause; the partition's ECO, which routes the whole
 block again, was not changed.

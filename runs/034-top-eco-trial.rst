@@ -74,14 +74,39 @@ second attempt's third pass (1,109), by layer:
    Short                0     85      1     10      0    103      0      3      0    292
    eolKeepOut           0     21      0     11      0     27      0     26      0     51
 
-Which nets the markers lie on was not read in this run, since the router writes its report only
-at its end. It did rip up one kept net (``net36871``, the DRT-1231 stop), so kept wires are not
-all fixed to it.
+The router writes its report only at its end, so the stage ran once more for it, from 09:41
+with ``ECO_DRT_END_ITER=2`` (``make top-eco`` with ``f5e3c24``'s stage wiring and the script as
+committed in ``a1551a4``, beside ``make ci``): it read the same up to the router, stopped with DRT-1231 on the same pin, and its
+second attempt's passes read 3,140, 1,146 and 1,109 markers, as before. Its report
+(``5_4_eco_drc.rpt``, read by a scratch script) holds 1,109 markers on 323 nets: 493 shorts,
+429 metal spacing, 136 end-of-line keep-out and the rest cut spacing and end-of-line. Taking
+the 34 buffers' nets and the six leaf nets that the moves changed as the changed nets:
+
+.. code-block:: text
+
+   a changed net with a kept net          413
+   a changed net with VDD or VSS          126
+   kept nets only                         313
+   kept nets with VDD or VSS              257
+
+The worst pairs are a buffer's new net against the kept net beside it (24 markers on
+``net19423`` and ``net37041``). Half the markers lie on kept nets alone, among them the clock
+nets below four of the slices' clock gates, whose wires the original route had left clean, so
+the router did move kept nets that it had no guides for. With these markers in the layout, the
+stage's closing extraction read setup -30.8 ps and hold -15.8 ps (before the finishing swaps),
+no slew violation, and the lclk port registers within 50.5 ps of the mean (one later than 50
+ps, 3 later and 4 earlier than 46 ps), against 53.8 ps before. The run then ended with a Tcl
+error on the script's next line, since the file had been edited while it ran (the form with
+``ECO_ROUTE``); its database, written with the markers, was deleted, the router's database took
+its old name back, and ``make top-final`` made run 033's fill and finishing results again.
 
 Outcome
 -------
 
-No routed database came of the stage, so run 033's final database stands, and its two open
-items stay open. The stage left ``make top-build`` again after this run; its scripts stay in
-the repository outside the build, and ``ECO_DRT_END_ITER`` stops the router early for a look at
-its markers.
+No clean routed database came of the stage, so run 033's final database stands, and its two
+open items stay open. The stage left ``make top-build`` again after this run; its scripts stay
+in the repository outside the build. Since this run the script routes the whole top again by
+default (``ECO_ROUTE=all``, as the partition's ECO does), which has not yet run at the top;
+``ECO_ROUTE=changed`` selects this run's form, and ``ECO_DRT_END_ITER`` stops the router early.
+The port clock mend left one register 0.5 ps beyond the limit on the stage's own extraction,
+so its 4 ps margin does not yet cover the load that the moves add to the receiving leaf nets.
