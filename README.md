@@ -197,9 +197,10 @@ Open (each stands in `signoff/pending`):
 
 - the top's slew at 3 ring flops' D pins (worst 345 ps at SS) and its port skew (53.8 ps at SS
   on 19 port registers, 14 of them `u_slice2`'s AR skid registers), in run 033. The top has no
-  working ECO stage: the ECO script that mends both (run 034) routes the changed nets with every
-  other wire kept, and its router stood at 1,055 markers after nine passes; which nets the
-  markers lie on is not yet read (`ECO_DRT_END_ITER` stops it early for that). The script now
+  working ECO stage: the ECO script that mends both (run 034) routed the changed nets with every
+  other wire kept, and its router stood at 1,055 markers after nine passes, half of them on kept
+  nets alone (the router's report after three passes of a second run, whose closing extraction
+  read no slew violation and the port registers within 50.5 ps of the mean). The script now
   routes the whole top again by default (`ECO_ROUTE=all`, as the partition's ECO does), which
   has not yet run at the top (about 2.5 hours of routing at 14 threads). The tree stage's
   balance leaves branches up to 28.3 ps from the mean on the estimate, to which routing added
