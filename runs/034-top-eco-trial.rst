@@ -110,3 +110,15 @@ default (``ECO_ROUTE=all``, as the partition's ECO does), which has not yet run 
 ``ECO_ROUTE=changed`` selects this run's form, and ``ECO_DRT_END_ITER`` stops the router early.
 The port clock mend left one register 0.5 ps beyond the limit on the stage's own extraction,
 so its 4 ps margin does not yet cover the load that the moves add to the receiving leaf nets.
+
+The whole-top form
+------------------
+
+The script of ``3283635`` ran from 11:51 in its default form (``ECO_ROUTE=all``) on a copy of
+the router's database, at eight threads beside nothing else, through ORFS's ``run`` target
+(not wired as a stage). It read the same up to the router (35 pins near the slew limit, 34
+buffers, the same port clock mends, 74 nets changed), removed every signal wire, and the
+router took 586,762 guides (run 033's route: 586,388) and read 1,431 markers at 10% of its
+first pass (run 033's: 1,430). The session's end stops it; it is a check of the form's front
+part, not a route.
+
