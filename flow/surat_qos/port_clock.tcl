@@ -286,6 +286,14 @@ proc qos_port_clock_mend {clock_name port_registers margin {mode mend}} {
   puts [format "port clocks %s: limit %.1f ps, target %.1f ps, mean %s; %d port registers late, %d early; worst %.1f ps from the mean, %d later than the limit" \
     $clock_name $limit $target $mean [llength $late] $early $worst_off $outside]
   if {$mode eq "report"} {
+    # Each port register beyond the limit, latest first.
+    foreach entry [lsort -real -decreasing -index 0 $late] {
+      lassign $entry over inst pin arrival
+      if {$over > $margin} {
+        puts [format "port clocks: %s at %s ps, %.1f ps beyond the limit" [$inst getName] \
+          [dict map {corner time} $arrival {format %.1f $time}] [expr {$over - $margin}]]
+      }
+    }
     return 0
   }
   set swaps 0
