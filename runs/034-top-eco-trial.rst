@@ -119,6 +119,8 @@ the router's database, at eight threads beside nothing else, through ORFS's ``ru
 (not wired as a stage). It read the same up to the router (35 pins near the slew limit, 34
 buffers, the same port clock mends, 74 nets changed), removed every signal wire, and the
 router took 586,762 guides (run 033's route: 586,388) and read 1,431 markers at 10% of its
-first pass (run 033's: 1,430). The session's end stops it; it is a check of the form's front
-part, not a route.
+first pass (run 033's: 1,430). Its first pass ended at 32,835 markers after 54 minutes at
+eight threads (run 033's: 32,670, at 14 threads), and it was then stopped, for want of time
+for the rest of the route, finishing and sign-off; it is a check of the form's first pass, not
+a route.
 
