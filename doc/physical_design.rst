@@ -579,8 +579,9 @@ nets lose their wires, and every other net keeps its wires and loses its guides,
 aside; where the router rips up such a net and stops with DRT-1231 (a pin without an access
 point), that net loses its wires, gets its guides back, and the route starts again, up to five
 times. Since run 034 the default is ``ECO_ROUTE=all``: every signal wire is removed and the
-whole top is routed again on the guides, as the partition's ECO does, which has not yet run at
-the top (run 033's whole route took 2 h 27 min at 14 threads).
+whole top is routed again on the guides, as the partition's ECO does; at the top only its
+router's first pass has run (32,835 markers, run 033's whole route 32,670; that route took
+2 h 27 min at 14 threads).
 
 Extraction in the stage's own session drops the router's patches from the database, and the
 first run of the stage (``c8fc84f``, on run 033's router database) did so: its router read

@@ -201,8 +201,9 @@ Open (each stands in `signoff/pending`):
   other wire kept, and its router stood at 1,055 markers after nine passes, half of them on kept
   nets alone (the router's report after three passes of a second run, whose closing extraction
   read no slew violation and the port registers within 50.5 ps of the mean). The script now
-  routes the whole top again by default (`ECO_ROUTE=all`, as the partition's ECO does), which
-  has not yet run at the top (about 2.5 hours of routing at 14 threads). The tree stage's
+  routes the whole top again by default (`ECO_ROUTE=all`, as the partition's ECO does), of
+  which only the router's first pass has run at the top (32,835 markers, as run 033's route had
+  32,670; the whole route takes about 2.5 hours at 14 threads). The tree stage's
   balance leaves branches up to 28.3 ps from the mean on the estimate, to which routing added
   about 20 ps, and the earliest port registers (`u_slice0`) stand 47.9 ps before the mean;
 - flat timing across the levels on run 033: hold at FF -0.5 ps in func and shift on `u_cfg`'s
