@@ -50,30 +50,34 @@ proc qos_pin_arrival {pin clock} {
   return [dict map {corner seconds} [dict get $found $clock] {expr {$seconds * 1e12}}]
 }
 
-# The clock cells from a register's clock pin up to the clock port, leaf first: {inst gated}
-# pairs, where gated tells whether a clock gate lies between the cell and the register.
+# The clock cells from a register's clock pin up to the clock port, leaf first.
 proc qos_clock_chain {inst} {
   set chain {}
   set iterm [$inst findITerm CLK]
-  set gated 0
   while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
     set cell [$driver getInst]
-    lappend chain [list $cell $gated]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set gated 1
-      set iterm [$cell findITerm CLK]
-    } else {
-      set iterm [$cell findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      break
-    }
+    lappend chain $cell
+    set iterm [$cell findITerm [expr {[qos_is_clock_gate $cell] ? "CLK" : "A"}]]
   }
   return $chain
+}
+
+proc qos_is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Whether a clock gate lies between a register and the clock port.
+proc qos_gated {inst} {
+  foreach cell [qos_clock_chain $inst] {
+    if {[qos_is_clock_gate $cell]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Registers below a clock cell, and whether a hardened block hangs below it too.
@@ -95,7 +99,7 @@ proc qos_clock_sinks {cell} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
           set block 1
-        } elseif {[string match ICG* [$master getName]] || [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        } elseif {[qos_is_clock_gate $inst] || [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
           lappend todo $inst
         } elseif {[$master isSequential]} {
           lappend registers $inst
@@ -106,6 +110,7 @@ proc qos_clock_sinks {cell} {
   return [list $registers $block]
 }
 
+# vt_swap.tcl's qos_faster_master refuses sequential masters, and a clock gate is one.
 proc qos_lvt_twin {master} {
   if {![regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L} name]} {
     return ""
@@ -197,13 +202,7 @@ proc qos_leaf_for {group arrival mean target margin clock_name} {
     if {[llength $registers] < 2} {
       continue
     }
-    set gated 0
-    foreach link [qos_clock_chain [lindex $registers 0]] {
-      if {[lindex $link 1] || [string match ICG* [[[lindex $link 0] getMaster] getName]]} {
-        set gated 1
-      }
-    }
-    if {$gated} {
+    if {[qos_gated [lindex $registers 0]]} {
       continue
     }
     set other [qos_pin_arrival [lindex [get_pins -of_objects [get_cells [[lindex $registers 0] getName]] -filter "is_clock==1"] 0] $clock_name]
@@ -263,10 +262,10 @@ proc qos_port_clock_mend {clock_name port_registers margin {mode mend}} {
   set outside 0
   set worst_off 0.0
   dict for {pin corners} $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} {
       continue
     }
+    set inst [sta::sta_to_db_inst [$pin instance]]
     set over -1e6
     dict for {corner seconds} $corners {
       set off [expr {$seconds * 1e12 - [dict get $mean $corner]}]
@@ -316,8 +315,7 @@ proc qos_port_clock_mend {clock_name port_registers margin {mode mend}} {
     }
     # Threshold swaps on the register's own clock cells that serve few registers, where the
     # paths into and out of those registers allow the shift.
-    foreach link [qos_clock_chain $inst] {
-      lassign $link cell gated
+    foreach cell [qos_clock_chain $inst] {
       set new [qos_lvt_twin [$cell getMaster]]
       if {$new eq ""} {
         continue
@@ -349,8 +347,7 @@ proc qos_port_clock_mend {clock_name port_registers margin {mode mend}} {
     # A move to another ungated leaf net of the same clock, near the register: alone, or with
     # the registers of its own module on the same leaf net (a reset synchronizer's stages), so
     # that the paths among them keep their clock.
-    set chain [qos_clock_chain $inst]
-    if {![llength $chain] || [lsearch -glob [lmap link $chain {[[lindex $link 0] getMaster] getName}] ICG*] >= 0} {
+    if {![llength [qos_clock_chain $inst]] || [qos_gated $inst]} {
       puts "port clocks: [$inst getName] is behind a clock gate or has no clock buffer, not moved"
       continue
     }
