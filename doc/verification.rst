@@ -229,7 +229,10 @@ Runs
    * - ``test=lclk_reset``
      - random traffic, an lclk reset of 24 cycles, then a read on every module presented from the
        first cycle after ``lrst_n`` rises, followed by reads of every statistic of the module's
-       partition. Then the reset-entry cases: the workload's reads (32 bytes, every source in
+       partition. Then an lclk reset of 20 cycles and, 128 cycles after ``lrst_n`` rises, while
+       the macros are still being cleared, a second one of 20 cycles, with reads of every
+       statistic of the module's partition presented from the first cycle after it. Then the
+       reset-entry cases: the workload's reads (32 bytes, every source in
        turn, returns 40 cycles after the flit), three lclk resets of 24 cycles, each after 300
        cycles of traffic, with ``noc{k}_r_ready`` low for the last 4, 9 and 16 cycles before
        ``lrst_n`` falls and an AR on every module while ``lrst_n`` is low, and a BIST that
@@ -237,8 +240,11 @@ Runs
      - ring checked throughout. The master, die and scoreboard reset with ``lrst_n``, and credits
        are granted again after ``ucie{k}_rx_ready`` rises. Every statistic reads zero apart from
        counters 0 and 1 of tenant 9, which are bounded by the pins, and at least two reads per
-       module are accepted during the clearing. The cycle in which each output falls at reset
-       entry (Reset entry)
+       module are accepted during the clearing. After the second reset in the clearing, every
+       statistic reads zero, at least one read per module is accepted during the clearing, and
+       none is answered before 256 cycles after ``lrst_n`` rises, since the clearing starts
+       again from the first address. The cycle in which each output falls at reset entry (Reset
+       entry)
    * - ``test=rclk_reset``
      - random traffic, ring valid in every cycle around two rclk resets of 20 and 5 cycles, so
        that the first word that must pass after each reset is there
@@ -986,6 +992,14 @@ other run passed on each of the earlier designs unless named here.
        made)
      - lclk_reset
      - outputs high before the fall (``ucie{k}_tx_valid`` low in cycle 5)
+   * - the statistics clear address kept through a reset, so that a clearing cut short by a
+       second reset goes on from where it stopped (``clear_addr`` left out of the reset of
+       ``sq_stats``; RTL copy, all twelve runs made)
+     - lclk_reset
+     - statistics after a reset: after the second reset in the clearing, module 0's first
+       statistics read answered 112 cycles too early. The first read of every module was
+       answered by 162 cycles after ``lrst_n`` rose, against 290 on the RTL and 272 on the
+       reference model, which passes ``test=lclk_reset``. Every other run passes
 
 Not checked
 -----------

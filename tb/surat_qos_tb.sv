@@ -2339,6 +2339,40 @@ module surat_qos_tb;
     drain(3000);
   endtask
 
+  // A second lclk reset while the statistics macros are still being cleared
+  // after the first. The clearing starts again from the first address, so a
+  // statistics read presented from the first cycle after lrst_n rises again is
+  // answered no earlier than 256 cycles after that rise, as after any reset.
+  task automatic reset_in_clearing();
+    int tickets [MODULES];
+    longint released;
+    lclk_reset_request = 1'b1;
+    cycles(20);
+    lclk_reset_request = 1'b0;
+    cycles(STATS_CLEAR_CYCLES / 2);
+    $display("second lclk reset at cycle %0d, %0d cycles after lrst_n rose", cycle, STATS_CLEAR_CYCLES / 2);
+    lclk_reset_request = 1'b1;
+    cycles(20);
+    for (int k = 0; k < MODULES; k++) begin
+      board[k].stats_waits = 0;
+      tickets[k] = config_expect(k, 63, stat_address(k, 0, 0), 0);
+      for (int t = 0; t < TENANTS; t++)
+        for (int c = 0; c < 4; c++)
+          if (t != 0 || c != 0)
+            void'(config_expect(k, 63, stat_address(k, t, c), 0));
+    end
+    lclk_reset_request = 1'b0;
+    released = cycle + 1;
+    for (int k = 0; k < MODULES; k++)
+      wait_ticket(k, tickets[k], 1000);
+    $display("statistics reads presented from cycle %0d, the first answered on every module by cycle %0d (%0d cycles)",
+             released, cycle, cycle - released);
+    wait_boards(3000);
+    for (int k = 0; k < MODULES; k++)
+      if (board[k].stats_waits < 1)
+        fail($sformatf("module %0d: no statistics read was accepted during the clearing after the second reset", k));
+  endtask
+
   function automatic int total_beats();
     int sum = 0;
     for (int k = 0; k < MODULES; k++)
@@ -3182,6 +3216,7 @@ module surat_qos_tb;
       "small_caps": run_small_caps();
       "lclk_reset": begin
         run_lclk_reset();
+        reset_in_clearing();
         run_reset_entry();
       end
       "rclk_reset": run_rclk_reset();
