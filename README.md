@@ -90,7 +90,15 @@ Closed:
   threads, on main's RTL);
 - full RTL of both levels at `TENANTS = 12`, the count nearest the planned partition size;
 - the self-checking testbench: all twelve runs pass at both levels on main's RTL (CI), and on the
-  RTL and the synthesized and final netlists of run 020 (sign-off's bench and gatesim, 24 of 24);
+  RTL and the synthesized and final netlists of run 020 (sign-off's bench and gatesim, 24 of 24).
+  `test=lclk_reset` also resets the lclk domain a second time while the statistics macros are
+  being cleared, and holds the statistics reads after it to the full 256-cycle clearing; on a
+  copy of the RTL whose statistics clear address keeps its value through reset it fails (the
+  first read answered 112 cycles early) and every other run passes, where the bench before
+  `fd68e2c` passed all twelve (sign-off's bench run in a copy of the checkout). On main's RTL
+  with that bench the top's bench, coverage (99.85% and 99.69%) and mutants (28 of 30 and 19 of
+  20) pass (`signoff run signoff/surat_qos.toml --only lock,design,bench,coverage,mutants` on
+  `fd68e2c`);
 - coverage, now in CI at sign-off's bar of 90%: lines 99.76% and branches 99.75% at the
   partition, 99.85% and 99.68% at the top, on main's RTL (`make ci` on `9c4f82f`);
 - mutants (bar 26 of 30 and 14 of 20 in control logic): 28 of 30 and 19 of 20 at the
