@@ -2355,11 +2355,12 @@ module surat_qos_tb;
     cycles(20);
     for (int k = 0; k < MODULES; k++) begin
       board[k].stats_waits = 0;
-      tickets[k] = config_expect(k, 63, stat_address(k, 0, 0), 0);
       for (int t = 0; t < TENANTS; t++)
-        for (int c = 0; c < 4; c++)
-          if (t != 0 || c != 0)
-            void'(config_expect(k, 63, stat_address(k, t, c), 0));
+        for (int c = 0; c < 4; c++) begin
+          int ticket = config_expect(k, 63, stat_address(k, t, c), 0);
+          if (t == 0 && c == 0)
+            tickets[k] = ticket;
+        end
     end
     lclk_reset_request = 1'b0;
     released = cycle + 1;
