@@ -232,11 +232,11 @@ Runs
        partition. Then an lclk reset of 20 cycles and, 128 cycles after ``lrst_n`` rises, while
        the macros are still being cleared, a second one of 20 cycles, with reads of every
        statistic of the module's partition presented from the first cycle after it. Then the
-       reset-entry cases: the workload's reads (32 bytes, every source in
-       turn, returns 40 cycles after the flit), three lclk resets of 24 cycles, each after 300
-       cycles of traffic, with ``noc{k}_r_ready`` low for the last 4, 9 and 16 cycles before
-       ``lrst_n`` falls and an AR on every module while ``lrst_n`` is low, and a BIST that
-       finished 20 cycles before an lclk reset of 20 cycles. ``test_mode`` stays low
+       reset-entry cases: the workload's reads (32 bytes, every source in turn, returns 40
+       cycles after the flit), three lclk resets of 24 cycles, each after 300 cycles of traffic,
+       with ``noc{k}_r_ready`` low for the last 4, 9 and 16 cycles before ``lrst_n`` falls and
+       an AR on every module while ``lrst_n`` is low, and a BIST that finished 20 cycles before
+       an lclk reset of 20 cycles. ``test_mode`` stays low
      - ring checked throughout. The master, die and scoreboard reset with ``lrst_n``, and credits
        are granted again after ``ucie{k}_rx_ready`` rises. Every statistic reads zero apart from
        counters 0 and 1 of tenant 9, which are bounded by the pins, and at least two reads per

@@ -270,7 +270,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make top-build`, `make top-handoff` | the top to GDS on the partition's views, and its hand-off views with the bump map |
 | `make signoff` | every level from RTL to GDS, then sign-off and our checks on the final databases; the partition's sign-off runs beside the top's build and the simulations beside the top's sign-off, with their logs in `build/logs` |
 
-`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks, and on `f7cfdc8` in 53 minutes beside the top's checks and finishing, and on `a1551a4` in 47 minutes beside run 034's ECO router. `.ci/run` itself passed on `08dce54` in a clean clone with only PATH and an empty HOME, in 34 minutes at eight threads with nothing beside it. `.ci/run` itself pins eight threads. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
+`make ci THREADS=4` ran on `39563ae` with an empty build folder and an empty HOME, on 15 cores shared with run 028: every step passed. On `573bc74` it ran again in a clean clone with nothing in the environment but PATH and an empty HOME: the function part, the NoC boundary and the partition's steps passed, and the top's reset-path check stopped because its script read FLOW_HOME from the environment; with the physical checks' makefile now naming FLOW_HOME itself, `make ci-top-early` passed in the same clone. Its function part (`make ci-function THREADS=4`) passed again on `c4f2f69`, with the bench case of `fdeeef6`: partition mutants 28 of 30 and 19 of 20, top 28 of 30 and 19 of 20. On `6e001c9` (the reset-entry RTL and bench) it passed whole in a clean clone with only PATH and an empty HOME, in 45 minutes beside the partition's ECO, and again on `0baff3f` in 47 minutes beside the top's sign-off checks, and on `f7cfdc8` in 53 minutes beside the top's checks and finishing, and on `a1551a4` in 47 minutes beside run 034's ECO router. `.ci/run` itself pins eight threads; it passed on `08dce54` in a clean clone with only PATH and an empty HOME, in 34 minutes with nothing beside it. `build/` holds every output and is never committed. Known misses are listed in `signoff/pending`.
 
 Documents
 ---------
